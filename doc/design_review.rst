@@ -1,0 +1,67 @@
+==========================
+edp_unpacker design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work began, and the
+changed architecture was reviewed again. Each finding below was shown with a failing
+case and led to a change in the specification. The findings are given in the following
+table, R1 to R11 from the first review and C1 to C4 from the second.
+
+===  ==================================  ======  ==================================  ==============================
+ID   Failing case                        Level   Fix                                 Covered by
+===  ==================================  ======  ==================================  ==============================
+R1   1 lane, RGB 8, 148.5 Mpix/s needs   high    The gearbox cuts up to two units    +test=lanes at the top RGB 8
+     1.10 units a cycle against one, so          a cycle (final rule in C3).         rate of 1 and 2 lanes, latency
+     175 pixels queue at line end                                                    testbench
+R2   4 lanes, 480 Mpix/s, 64-symbol      high    Units packed at their own width,    +test=latency, latency
+     TUs: 18-bit units behind one FIFO           k to a word, so the FIFO takes a    testbench on every pixel
+     beat a cycle take 14 to 15 cycles           burst at the lanes' rate
+R3   4:2:0 8 bits at 240 Mpix/s: a       high    4:2:0 pairs cross the FIFO as       +test=yuv420 with the latency
+     lower line needs 14 writes for 28           units, and the join moves to the    assertion
+     pixels, 18 to 21 cycles                     pixel side
+R4   4:2:0 paced like other formats:     high    de low in the upper line, lower     +test=yuv420, 3,840-pixel
+     the upper line underflows, the              line at twice the rate with upper   pairs, no FIFO over- or
+     lower overflows near pixel 1,000            and lower beats alternating         underflow
+R5   4:2:2 8 bits (16-bit units) was     high    The gearbox accepts 16-bit units    +test=formats
+     rejected, giving no picture
+R6   Workload of 540 Mpix/s with no      medium  Long line period, FIFO peak of      +test=workload, FIFO
+     fill cannot drain at 480 Mpix/s             about 137 words derived             occupancy check and FIGURE
+R7   Format and attributes not tied to   medium  Two header words ahead of every     +test=attributes,
+     frames, and a single-domain reset           frame, CTRL resent after a reset,   +test=resets
+     loses them                                  resume at a frame start after MSA
+R8   A link reset with both pointers at  medium  Replaced by the peer-reset scheme   +test=reset_sweep
+     137 jumps five Gray bits, and a             of C2
+     stale entry leaves with vid_valid
+R9   5,200, 1,600 and 800 flops need     medium  N = sum over domains of             project scan check, shift
+     11 + 4 + 2 = 17 chains of 500,              ceil(flops / 450), 12 + 4 + 2 = 18  simulation through every
+     not the 16 of a flat count                  for these counts, set at the first  chain
+                                                 synthesis
+R10  Outline without halos: rows at      high    46% over the core less macros,      project floorplan check in CI,
+     62% at synthesis, about 80% after           halos and keep-outs, about          global-route run without
+     scan and repair                             2.6 mm2                             overflow
+R11  A line-store pair puts about 266    high    Channels of about 110 um (line      congestion map and global
+     nets through 40 um with no rows             store) and 70 um (FIFO) with a      route of the first placement,
+     for pin registers                           band of rows                        recorded in runs/
+C1   RGB 6, 4 lanes, 480 Mpix/s,         high    Partial word when the oldest        +test=latency, latency
+     64-symbol TUs: after five TUs four          residue unit has waited 2 cycles,   testbench on every pixel
+     pixels wait through the fill, 16            and at line end, 9 cycles in all
+     cycles
+C2   A reset of one domain clears FIFO   high    Peer flag one stage shorter than    +test=reset_sweep,
+     pointers asynchronously while the           the pointer synchronizer, clear     +test=resets
+     other domain reads them                     in the running domain, resume
+                                                 when both are out of reset
+C3   1 lane, RGB 10, 140 Mpix/s: one     high    Two units cut whenever 2P bits      +test=lanes, latency
+     cut a cycle loses pixels, 2 bits            are present, every format at link   testbench
+     gained a cycle                              rate with W >= P + 31
+C4   Blanking beats and the fixed line   medium  The blanking-end event sets the     +test=clock_offset,
+     start conflict when the output              line start, and the back porch      +test=backpressure
+     has no spare cycles                         absorbs the difference
+===  ==================================  ======  ==================================  ==============================
+
+The fixes are specified in the edp_unpacker specification: R1 and C3 in section 4.3,
+R2 and C1 in sections 4.5 and 5, R3, R4 and R6 in sections 7.2 to 7.8, R7 in section
+4.6, R8 and C2 in section 9, R9 in section 11, R10 and R11 in section 12, and C4 in
+section 7.7.

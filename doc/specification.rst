@@ -1,0 +1,899 @@
+==========================
+edp_unpacker specification
+==========================
+
+1. Design
+=========
+
+edp_unpacker is the transfer-unit unpacker of the automotive eDP receive path. It
+takes four deskewed, decoded lanes from the PHY, four symbols per lane per link cycle,
+and delivers a valid/ready stream of four pixels per pixel cycle to the scaler core.
+In each lane a front end descrambles the symbols, decodes the control symbols and drops
+transfer-unit fill. A gearbox cuts the lane's bit stream into pixel units of 16 to 48
+bits, a crossbar restores pixel order across the lanes, and a packer puts the units into
+144-bit words of a 256-entry FIFO into the pixel clock domain. On the pixel side the
+components are placed and MSB-aligned to 12 bits, 4:2:0 line pairs are joined through a
+line store, and a timing generator rebuilds sync and data enable from the Main Stream
+Attributes. An APB4 port holds the control, attribute and error counter registers.
+
+The block is one flat level on IHP SG13G2 with nine SRAM macros: five
+RM_IHPSG13_2P_256x32_c2_bm_bist for the FIFO and four RM_IHPSG13_1P_256x64_c2_bm_bist for
+the line store. Its fixed names are listed in the following table.
+
+==========================  ===========================================================
+Item                        Value
+==========================  ===========================================================
+Top module                  ``edp_unpacker``
+Link clock, reset           ``link_clk`` (7.407 ns, 135 MHz), ``link_rst_n``
+Pixel clock, reset          ``pix_clk`` (8.333 ns, 120 MHz), ``pix_rst_n``
+APB clock, reset            ``pclk`` (20 ns, 50 MHz), ``presetn``
+Modes                       ``func``, ``shift`` (every clock at 40 ns)
+Sizing parameter            ``GEARBOX_BITS``, 80 by default, 79 to 96 accepted
+Port prefixes               ``phy_`` (west), ``vid_`` (east), ``apb_`` (north)
+==========================  ===========================================================
+
+The resets are active low. Every port and register is specified in the document
+edp_unpacker interface, which also gives the outcome wherever two requests meet.
+
+The link delivers up to 128 bits of symbols a cycle, which is 17.28 Gb/s of payload on
+four lanes at 540 Mbaud each. The pixel side delivers at most four pixels a cycle at
+120 MHz, which is 480 Mpix/s. Every format runs at link rate on every lane count
+(section 4.3), so the pixel side and the stream's own rate set the limit.
+
+2. Pixel formats
+================
+
+2.1 Pixel units
+---------------
+
+A unit is what the gearbox cuts from a lane. It is one pixel in RGB, YCbCr 4:4:4 and
+YCbCr 4:2:2, and one horizontal pair of a line in YCbCr 4:2:0. The unit width P and the
+number of units per FIFO word, k = floor(144 / P), are given for each format in the
+following table.
+
+===============  ====  ===  ==  =================================================
+Format           bpc   P    k   Components, first to last in the unit
+===============  ====  ===  ==  =================================================
+RGB              6     18   8   R, G, B
+RGB              8     24   6   R, G, B
+RGB              10    30   4   R, G, B
+RGB              12    36   4   R, G, B
+RGB              16    48   3   R, G, B
+YCbCr 4:4:4      8     24   6   Cb, Y, Cr
+YCbCr 4:4:4      10    30   4   Cb, Y, Cr
+YCbCr 4:4:4      12    36   4   Cb, Y, Cr
+YCbCr 4:4:4      16    48   3   Cb, Y, Cr
+YCbCr 4:2:2      8     16   9   even pixel Cb, Y, odd pixel Cr, Y
+YCbCr 4:2:2      10    20   7   even pixel Cb, Y, odd pixel Cr, Y
+YCbCr 4:2:2      12    24   6   even pixel Cb, Y, odd pixel Cr, Y
+YCbCr 4:2:2      16    32   4   even pixel Cb, Y, odd pixel Cr, Y
+YCbCr 4:2:0      8     24   6   upper line Y0, Y1, Cb, lower line Y0, Y1, Cr
+YCbCr 4:2:0      10    30   4   upper line Y0, Y1, Cb, lower line Y0, Y1, Cr
+===============  ====  ===  ==  =================================================
+
+YCbCr at 6 bits and YCbCr 4:2:0 at 12 or 16 bits are unsupported. A frame in an
+unsupported format is dropped and counted (error counter 4). Hwidth counts pixels, so a
+4:2:0 line has Hwidth/2 units. Hwidth is even in 4:2:2 and 4:2:0.
+
+2.2 Format source
+-----------------
+
+The format comes from the MSA's MISC fields unless the APB override is enabled, in
+which case the override's format and depth replace both. MISC0[2:1] selects the colour
+format (00 RGB, 01 YCbCr 4:2:2, 10 YCbCr 4:4:4, 11 unsupported). MISC0[7:5] selects the
+depth (000 6, 001 8, 010 10, 011 12, 100 16 bits, others unsupported). MISC1[6] = 1 means
+YCbCr 4:2:0, and MISC0[2:1] is then ignored. Internally the format is coded as fmt[1:0]
+(0 RGB, 1 YCbCr 4:4:4, 2 YCbCr 4:2:2, 3 YCbCr 4:2:0) and the depth as bpc[2:0], coded
+as MISC0[7:5].
+
+2.3 Output placement
+--------------------
+
+Each component is MSB-aligned to 12 bits with zero LSBs: a 6-bit component is shifted
+left by 6, an 8-bit one by 4 and a 10-bit one by 2, a 12-bit one is taken as it is and
+a 16-bit one is shifted right by 4. Pixel p of a beat sits at vid_data[36p +: 36], with
+R or Cr at [35:24], G or Y at [23:12] and B or Cb at [11:0].
+
+In 4:2:2, pixels 2i and 2i+1 both take the Cb of pixel 2i and the Cr of pixel 2i+1. In
+4:2:0, the pair (Y0, Y1) of an upper line takes the Cb of its own unit and the Cr of the
+lower line's pair at the same position. The lower line's pair takes its own Cr and the
+upper pair's Cb.
+
+3. Symbol stream
+================
+
+3.1 Control symbols
+-------------------
+
+A symbol with its K flag set is a control symbol. The recognized control symbols and
+their decoded byte values are listed in the following table. Any other K symbol is an
+unexpected control symbol.
+
+====  ==================================  =====  =====
+Name  Function                            Code   Value
+====  ==================================  =====  =====
+BS    blanking start                      K28.5  0xBC
+BE    blanking end                        K27.7  0xFB
+SR    scrambler reset, every 512th BS     K28.0  0x1C
+SS    secondary data start                K28.2  0x5C
+SE    secondary data end                  K29.7  0xFD
+FS    fill start                          K30.7  0xFE
+FE    fill end                            K23.7  0xF7
+====  ==================================  =====  =====
+
+3.2 Scrambler
+-------------
+
+Every active lane has its own 16-bit LFSR with the polynomial x^16 + x^5 + x^4 + x^3 + 1
+in Galois form. It is 0xFFFF after reset. For each symbol the LFSR takes eight steps,
+and step i (i = 0 to 7) gives bit i of the symbol's key byte::
+
+    key[i] = lfsr[15];
+    lfsr   = {lfsr[14:0], 1'b0} ^ (lfsr[15] ? 16'h0039 : 16'h0000);
+
+The LFSR steps on every symbol, control or data. A data symbol is XORed with its key
+byte (data[i] ^ key[i]), while a control symbol is not. An SR symbol sets the LFSR to
+0xFFFF for the symbol that follows it, so the SR's own eight steps are not applied.
+Every lane sees SR at the same position. After a link reset the descramblers are in step
+with the source again from the next SR.
+
+3.3 Lane framing
+----------------
+
+Every active lane carries the same control symbols at the same positions. A line
+consists of a blanking period and an active period.
+
+The blanking period starts with BS, or SR in its place. Three data symbols follow: VB-ID,
+Mvid[7:0] and Maud[7:0]. VB-ID bit 0 is the vertical blanking flag, 1 in vertical
+blanking, and belongs to the line that follows the BS. Any number of dummy data symbols
+may follow, then optionally the MSA packet and other secondary packets, then BE. A line
+in vertical blanking carries no BE.
+
+The MSA packet is SS SS, the lane's share of the 24 MSA bytes and SE. MSA byte i
+(i = 0 to 23) is carried on lane (i mod L) at the (i div L)-th data position after SS SS,
+for L active lanes. A packet whose lane shares are incomplete at SE, with bytes missing
+or extra, is discarded. The MSA bytes are given in order in the following table.
+
+=====  =====================  =====  =====================
+Byte   Content                Byte   Content
+=====  =====================  =====  =====================
+0      Mvid[23:16]            12     Vstart[7:0]
+1      Mvid[15:8]             13     VSP<<7 | VSW[14:8]
+2      Mvid[7:0]              14     VSW[7:0]
+3      Htotal[15:8]           15     Hwidth[15:8]
+4      Htotal[7:0]            16     Hwidth[7:0]
+5      Vtotal[15:8]           17     Vheight[15:8]
+6      Vtotal[7:0]            18     Vheight[7:0]
+7      HSP<<7 | HSW[14:8]     19     Nvid[23:16]
+8      HSW[7:0]               20     Nvid[15:8]
+9      Hstart[15:8]           21     Nvid[7:0]
+10     Hstart[7:0]            22     MISC0
+11     Vstart[15:8]           23     MISC1
+=====  =====================  =====  =====================
+
+SS followed by a data symbol, not by a second SS, starts another secondary packet, which
+is ignored up to its SE.
+
+After BE the data symbols are pixel data. Fill is FS, any number of data symbols and FE,
+and fill symbols are dropped. The line ends at the next BS or SR, which may also arrive
+inside fill. At line end, leftover bits of less than one unit in a lane are discarded.
+
+A frame starts at the BS or SR whose VB-ID bit 0 is 0 when the VB-ID of the previous BS
+or SR had bit 0 set. The BE that follows opens the frame's first line.
+
+3.4 Pixel data
+--------------
+
+Within a lane, bits are taken MSB first from each data symbol, symbols in order. Pixel p
+of a line (pair p in 4:2:0) is carried on lane (p mod L). A unit is the next P bits of
+its lane's stream, and its first bit is unit bit P-1.
+
+When the line's unit count is not a multiple of L, the lanes l >= (units mod L) carry
+one unit fewer. The source then pads these lanes with zero data symbols to the same
+symbol count as the others, as every lane carries its control symbols at the same
+positions. A unit whose pixel index is at or beyond the line's unit count is padding and
+is dropped without an error.
+
+The source sends transfer units of 32 to 64 symbols a lane. Each transfer unit starts
+with its data symbols and ends with its fill, and the data symbols sent from the line's
+BE up to any point are never fewer than the stream's average for that time, less one
+symbol. The average is a data fraction f = Mvid/Nvid * b / (8L) of the lane's symbols,
+for b bits a pixel (P, or P/2 in 4:2:0), and f = 1 means no fill. The pacing and the
+line start delay rely on this rule.
+
+3.5 Front-end errors
+--------------------
+
+The front end reports two kinds of framing error, each a one-cycle pulse. An event in
+any lane in a cycle counts one in the error counters.
+
+* Control symbol error (counter 0): an unexpected control symbol, BE outside blanking,
+  SE with no open SS, SS inside active data or fill, or FS outside active data.
+* Fill framing error (counter 1): FE outside fill, FS inside fill, or BE inside fill.
+
+Lanes l >= L are held idle and never report errors.
+
+4. Link pipeline
+================
+
+4.1 Stages
+----------
+
+The link side is a pipeline of seven stages in link_clk from the input register to the
+FIFO write. Its stages are listed in the following table.
+
+=====  ===================================  ================================================
+Stage  Unit                                 Register at the end of the stage
+=====  ===================================  ================================================
+1      ``phy_input``                        symbols and K flags
+2      ``lane_descrambler``,                compacted data bytes (0 to 4 a lane), line
+       ``lane_symbol_decode``               start and end, VB-ID, MSA bytes, error pulses
+3      ``lane_queue``                       the same fields again, for timing slack
+4      ``lane_gearbox``                     window register and up to two unit registers
+5      ``pixel_crossbar``                   eight unit slots in pixel order
+6      ``unit_packer``                      144-bit word and sideband, residue
+7      ``fifo_write``                       word, sideband and address at the macros' A port
+=====  ===================================  ================================================
+
+Each stage adds one cycle. A unit whose last symbol is at phy_symbol in cycle c is at the
+macros' pins in cycle c + 7 when it waits nowhere, and the macros store it at the edge
+that ends that cycle. The gearbox's bit-pointer update is its only loop and closes in one
+cycle.
+
+4.2 Front end
+-------------
+
+The descrambler's keystream is computed a cycle ahead, with the scrambler reset possible
+at any of the four symbol positions. The decoder drops control symbols and fill and
+compacts the remaining data bytes of the active period, first in time at the top. It
+flags a line start when a BE is in the cycle (the bytes then follow the BE) and a line
+end when a BS or SR is in the cycle (the bytes then precede it). It also passes the
+lane's VB-ID and its compacted MSA bytes to ``msa_capture``.
+
+4.3 Gearbox
+-----------
+
+The gearbox window holds n bits, with W = GEARBOX_BITS. Each cycle it adds the lane's new
+bits, a = n + 8 * count, and cuts two units if a >= 2P, one if a >= P and none otherwise,
+keeping a - kP bits. This keeps n < P after every cycle, so a window of W >= P + 31 bits
+always accepts the 32 new bits of a full cycle, and no unit waits in the gearbox. Three
+complete units never meet in the window, since a < P + 32 <= 3P for every P of 16 or
+more. Every format therefore runs at link rate on 1, 2 and 4 lanes with the default
+window of 80 bits, and with any window from 79 to 96 bits. A gearbox that cut one unit
+a cycle would not. RGB at 10 bits and 140 Mpix/s on one lane, a legal rate, brings 32
+bits a cycle in a burst against 30 cut, so the window would gain 2 bits every cycle and
+overflow within the first transfer unit.
+
+The widest unit, 48 bits, sets the lower bound W >= 79, and 96 bits is the upper bound
+accepted after trial synthesis. The RTL checks the range with an immediate assertion.
+At 64 bits the 36- and 48-bit units (RGB and 4:4:4 at 12 and 16 bits) could not take a
+full cycle's 32 bits after a remainder of P - 1 bits and would run below link rate,
+which is why the design accepts windows of 79 to 96 bits only.
+
+A line start clears the window before the new bytes are added. At a line end the bits
+left after the last whole unit are discarded. The gearbox output carries up to two units
+right-aligned, their count, a start-of-line flag on the first unit of a line and an
+end-of-line flag, which may come with no unit.
+
+4.4 Crossbar
+------------
+
+Slot i (i = 0 to 7) takes unit (i div L) of lane (i mod L), so the slots are in pixel
+order. All active lanes complete their units in the same cycles, except at line end
+where lanes l >= (units mod L) may have one unit fewer. The valid slots form a prefix of
+0 to 8 units. Slots at or beyond the line's unit count are padding and are cleared
+(section 3.4). When the lanes are not in step, so that line start and end do not come
+together or the valid units do not form a prefix, a lane alignment error pulses
+(counter 2) and the beat is dropped.
+
+4.5 Packer
+----------
+
+The packer places unit j of a word at bits [j*P +: P] of the 144-bit data. It writes at
+most one word a cycle, under the following rules.
+
+* A full word is written as soon as k units are present, oldest first.
+* A partial word, with fewer than k units, is written when the oldest unit in the
+  residue has waited 2 cycles, or at line end.
+* The residue holds at most 16 units. Units beyond it are dropped and a queue overflow
+  error pulses (counter 3).
+* When the FIFO is full as a word must be written, the word is dropped and a FIFO
+  overflow error pulses (counter 6).
+* While the pixel domain is in reset, units are dropped without an error.
+
+4.6 Frame control
+-----------------
+
+``msa_capture`` holds the frame control. After any reset, after a resync and after an
+unsupported format, the write side drops units until a frame start that follows a new
+complete MSA capture. A resync is forced by every change of the lane count or of the
+enable bit (edp_unpacker interface, section 6.1).
+
+At each accepted frame start the link side latches the frame's format, from the MSA or
+from the override as the override register stands at that frame start, and writes
+header 0 and header 1 into the FIFO. This happens in blanking ahead of the frame's first
+line, so the headers never compete with units. Every later frame start is accepted
+while the format is supported, with the latest MSA captured.
+
+Lines of a frame are numbered from 0 at the frame's first BE. A line whose unit count at
+line end differs from Hwidth in units (pixels, or pairs in 4:2:0) is counted as a line
+length error (counter 5). The frame's last unit is the last unit of line Vheight - 1.
+
+5. Latency
+==========
+
+5.1 Bound
+---------
+
+A pixel's latency is counted in link cycles from the cycle its last symbol is at
+phy_symbol to the cycle its word is at the macros' pins and is stored at that cycle's
+closing edge. It is at most 12 cycles for every pixel, format, lane count and
+transfer-unit size of 32 to 64 symbols at the highest rate. A word seen at the inputs of
+``u_fifo_write`` with word_valid high and full low in cycle t is stored at the end of
+cycle t + 1, so the latency testbench checks t + 1 - c <= 12 at those ports. The bound
+applies to the FIFO write of both lines of a 4:2:0 pair, since the line store is on the
+pixel side.
+
+The line start delay of section 7.6 relies on this bound. Four parts add up to a
+pixel's latency.
+
+* Pipeline: 6 cycles for stages 1 to 6, since the gearbox cuts every unit in the cycle
+  its last bits arrive (section 4.3) and the crossbar takes up to 8 units a cycle.
+* Packer queueing: a unit can wait behind a full word when more than k units arrive in
+  one cycle or, for 30-bit units on 4 lanes, when the burst brings 4.27 units a cycle
+  against the 4 of one word a cycle.
+* Residue wait: a unit in a partial word waits at most 2 cycles, by the age rule.
+* FIFO write: 1 cycle in stage 7, at whose end the macros store the word.
+
+During a burst of 30-bit units the queue grows by 0.27 units a cycle for at most 13.3
+cycles (a 64-symbol transfer unit at 83% data), which stays below one word, so queueing
+is at most one cycle. A unit that waits for the age rule has no full word ahead of it,
+so queueing and residue wait together stay within 2 cycles for every unit.
+
+5.2 Worst case per format
+-------------------------
+
+The burst arrival rate is 128/P units a cycle on 4 lanes (32/P a lane), against one
+word of k units a cycle. The worst case for each unit width is given in the following
+table for its highest rate on 4 lanes. On 1 and 2 lanes at most 2 units a lane arrive a
+cycle, the packer never queues, and the worst case is 9 cycles for every format.
+
+==  ==  ========  =======  ======  =====  =======  =====  =====  ============================
+P   k   Highest   Burst    Stages  Queue  Residue  FIFO   Worst  Formats
+        rate      units a  1 to 6         wait     write
+        (Mpix/s)  cycle
+==  ==  ========  =======  ======  =====  =======  =====  =====  ============================
+16  9   480       8.00     6       0      2        1      9      4:2:2 8
+18  8   480       7.11     6       0      2        1      9      RGB 6
+20  7   480       6.40     6       1      2        1      9      4:2:2 10
+24  6   480       5.33     6       1      2        1      9      RGB and 4:4:4 8, 4:2:2 12, 4:2:0 8
+30  4   480       4.27     6       1      1        1      8      RGB and 4:4:4 10, 4:2:0 10
+32  4   540       4.00     6       0      1        1      8      4:2:2 16
+36  4   480       3.56     6       0      1        1      8      RGB and 4:4:4 12
+48  3   360       2.67     6       1      2        1      9      RGB and 4:4:4 16
+==  ==  ========  =======  ======  =====  =======  =====  =====  ============================
+
+The highest rate of 4:2:0 is 240 Mpix/s, 120 M units/s, with the same burst rate.
+The queue and residue columns give the largest wait of each kind, which never add up to
+more than 2 cycles in one unit. The bound of 12 cycles thus holds with at least 3 cycles
+to spare. The figures follow from the rules of section 4 with the source of section 3.4,
+worked cycle by cycle over transfer-unit sizes of 32 to 64 symbols, the four BE
+positions in a cycle and line lengths that end on every lane.
+
+5.3 Partial words in fill
+-------------------------
+
+The age rule is needed for fill periods. With RGB 6 bits on 4 lanes at 480 Mpix/s and
+64-symbol transfer units, the data rate is half the link's, so each transfer unit
+carries 32 data symbols and 32 symbols of fill a lane, which is 14 2/9 units a lane.
+After five transfer units a lane has delivered 1,280 bits, 71 units, and the four lanes
+284 pixels, which is 35 words of 8 and 4 pixels over. Without the age rule these four
+pixels would wait in the residue through the 8 cycles of fill for the sixth unit's data,
+16 cycles in all. With the rule they are written as a partial word 2 cycles after they
+arrive, 9 cycles after their last symbol.
+
+6. FIFO
+=======
+
+6.1 Words
+---------
+
+The FIFO holds 256 words of 160 bits, {side[15:0], data[143:0]}, in five 256x32 two-port
+macros. Macro m (m = 0 to 4) holds bits [32m +: 32]. Port A writes in link_clk and
+port B reads in pix_clk, and the read data is registered at the macros' pins. The
+sideband fields are given in the following table.
+
+=======  =========================================================================
+Bits     Field
+=======  =========================================================================
+[15:14]  kind: 0 pixel units, 1 header 0, 2 header 1, 3 reserved
+[13:10]  unit count, 1 to 9 (pixel words)
+[9]      sol: the first unit opens a line
+[8]      eol: the last unit closes a line
+[7]      sof: the word holds the frame's first unit
+[6]      eof: the word holds the frame's last unit
+[5]      lower: 4:2:0 lower line (odd line number)
+[4:0]    line number mod 32
+=======  =========================================================================
+
+Header 0 carries the frame's timing attributes in its data bits, as given in the
+following table.
+
+=========  =======================
+Bits       Field
+=========  =======================
+[15:0]     Htotal
+[31:16]    Vtotal
+[47:32]    Hstart
+[63:48]    Vstart
+[79:64]    HSP<<15 | HSW
+[95:80]    VSP<<15 | VSW
+[111:96]   Hwidth
+[127:112]  Vheight
+[135:128]  MISC0
+[143:136]  MISC1
+=========  =======================
+
+Header 1 carries the pacing and the format in force, as given in the following table.
+
+=========  ========================================
+Bits       Field
+=========  ========================================
+[23:0]     Mvid
+[47:24]    Nvid
+[49:48]    fmt
+[52:50]    bpc
+[58:53]    P
+[62:59]    k
+[63]       override in force
+[143:64]   0
+=========  ========================================
+
+6.2 Pointers
+------------
+
+The pointers are 9-bit binary counters with Gray copies. Each Gray pointer crosses to
+the other domain through a 3-stage synchronizer. Each domain also receives the other's
+reset state through a 2-stage synchronizer of its own, the peer-in-reset flag. Section 9
+gives the reset scheme that keeps the pointers consistent.
+
+7. Pixel side
+=============
+
+7.1 Unpacking and mapping
+-------------------------
+
+``fifo_read`` passes the words in order, header words included, with valid and ready.
+``unit_unpacker`` loads header words into the frame registers and splits pixel words
+into beats of four pixels, pixels 4b to 4b+3 of the line in beat b, joining units across
+words where partial words require it. The last beat of a line is partial when Hwidth is
+not a multiple of 4. In 4:2:0 a beat of each line holds two pairs. A header pair that
+arrives before the frame in progress has ended closes that frame.
+``component_mapper`` places the components (section 2.3) and pairs the 4:2:2 chroma.
+
+7.2 Line store
+--------------
+
+In 4:2:0 the upper line of each pair is written into four 256x64 single-port macros as
+960 words of two pairs: pair 2w at [29:0] and pair 2w+1 at [61:32] of word w, with the
+macro chosen by w[9:8]. This holds 3,840 pixels at up to 10 bits a component. The upper
+line's beats are written into the store as they pass. During the lower line each
+stored word is read ahead and joined with the arriving pairs, and each lower beat leaves
+as two beats, the joined upper beat first. The macros' clock-to-output
+is 5.2 to 5.4 ns at the slow corner, so the read data is registered at their pins.
+
+7.3 Line timing
+---------------
+
+The timing generator takes each frame's timing from its header words. A line is laid
+out in beats of four pixels in the order given in the following table. Counts are
+rounded up to whole beats.
+
+==============  ====================================  ===================================
+Part            Beats                                 Beat content
+==============  ====================================  ===================================
+active          ceil(Hwidth/4)                        de = 1, pixels
+front porch     ceil((Htotal - Hstart - Hwidth)/4)    de = 0
+hsync           ceil(HSW/4)                           de = 0, hsync = 1
+back porch      the rest of ceil(Htotal/4),           de = 0
+                adjusted (section 7.7)
+==============  ====================================  ===================================
+
+Blanking beats carry data 0 and pixel_valid 0. The syncs are active high at the port,
+and their polarity bits are readable in the attribute registers.
+
+In 4:2:0 an upper line has the same layout with de held at 0 in its active beats, so
+the scaler sees its hsync but no pixels. A lower line sends 2 * ceil(Hwidth/4) active
+beats, upper and lower beats alternating, upper first, with vid_lower_line set on the
+lower beats. Its active beats are paced at twice the stream's rate, so both lines leave
+in one line time. At 240 Mpix/s this uses the pixel side's full capacity.
+
+After the frame's last line the generator paces blanking lines of ceil(Htotal/4) beats on
+its own: the vertical front porch of Vtotal - Vstart - Vheight lines, then VSW lines
+with vid_vsync set on every beat, then blank lines until the next frame's first line
+opens. Blanking lines keep their hsync beats.
+
+7.4 Pacing
+----------
+
+The generator paces beats at the stream's pixel rate. The stream's rate is
+540 MHz * Mvid/Nvid, since Mvid/Nvid is the ratio of the pixel clock to the link
+symbol rate of 540 Mbaud. At four pixels a beat and 120 MHz, the beats due per pix_clk
+cycle are 540 / 480 * Mvid/Nvid = 9 * Mvid / (8 * Nvid). A credit accumulator therefore
+adds 9 * Mvid every pix_clk cycle, and one beat is due each time it passes 8 * Nvid,
+which is then subtracted. The arithmetic is exact in integers. The credit is capped at
+4 beats, so a stall of vid_ready is made up by at most 4 beats sent back to back.
+Beats are sent only when due and only one a cycle, so a stream faster than 480 Mpix/s
+leaves at 480 Mpix/s.
+
+The credit is cleared when a line opens, and the line's first active beat is due when
+one beat of credit has accrued, which at the top rate is the cycle after the line opens.
+Each beat is then due no earlier than the average arrival time of its last pixel. Were the
+first beat due at the open itself, a slow stream on one lane would underflow at every
+line start, since its fourth pixel can come one beat period after the first (1 lane,
+RGB 8 bits, 25 Mpix/s: about 70 ns short).
+
+7.5 Supported rates
+-------------------
+
+Streams up to 480 Mpix/s are supported in every format, and up to 240 Mpix/s in 4:2:0,
+on every lane count whose link carries them. The link's capacity is L * 4,320 Mb/s of
+payload over P bits a unit. A stream faster than 480 Mpix/s is supported for 32-bit units
+(4:2:2 16 bits) up to the full link rate of 540 Mpix/s, with lines of at most 3,840
+pixels, as in the workload (section 7.8). Its line period must then leave the pixel
+side time to send the active part, front porch and hsync at 480 Mpix/s, so Htotal must
+be at least 1.125 times their sum.
+
+7.6 Line start delay
+--------------------
+
+Each BE of a packed frame reaches the pixel side as a toggle through a 2-stage
+synchronizer. The line opens LINE_DELAY = 24 pix_clk cycles after the synchronized event.
+The delay must cover the time from the BE to the first unit being ready at the timing
+generator. That time is summed in the following table, counted from the start of the
+link cycle that holds the BE.
+
+=============================================  =======  ======  ========  ==========
+Step                                           Clock    Cycles  Time      Sum
+                                                                (ns)      (ns)
+=============================================  =======  ======  ========  ==========
+first unit's last symbol, 6 symbols of 48      link     2       14.8      14.8
+bits after a BE in the last position
+latency bound, to the cycle of the macro       link     12      88.9      103.7
+write
+macro write and write pointer update at the    link     1       7.4       111.1
+end of that cycle
+Gray pointer synchronizer, 3 stages and phase  pix      4       33.3      144.4
+empty compare and read request                 pix      1       8.3       152.8
+macro read, registered at the pins             pix      1       8.3       161.1
+unpacker, mapper and line store registers to   pix      4       33.3      194.4
+the generator's input
+=============================================  =======  ======  ========  ==========
+
+The sum is 194.4 ns, or 23.3 pix_clk cycles, so 24 cycles (200.0 ns) cover it even if
+the event took no time. The event in fact takes at least 38 ns. Its toggle changes at
+the end of the fourth link cycle, after the input, decode, frame control and toggle
+registers, and the synchronizer adds at least one pix_clk cycle. The first beat is due
+one beat period after the open, so at least 51 ns are left at every line start. The
+pixel side must keep its read path within the 6 cycles of the table. The margin covers
+a clock offset that drifts by 51 ns over the line's active time, which is 0.6% for a
+3,840-pixel line at 480 Mpix/s. The design is specified for pix_clk within 0.1% of its
+nominal ratio to link_clk and for active times of up to 40 us.
+
+7.7 Back porch adjustment
+-------------------------
+
+The blanking-end event sets the line start. The generator cuts the previous line's back
+porch short, or extends it with extra blanking beats, so that the line opens 24 cycles
+after the synchronized event. Front porch and hsync beats are always complete. If the
+event comes before they are, the line opens right after them and the back porch is 0
+beats. This is a timing adjustment and not counted as a line start error.
+
+In steady traffic the back porch stays within 2 beats of its nominal length, from the
+synchronizer's phase, the credit's phase and the rounding of the line period to link
+cycles. It is shortened, down to 0 beats, when the output has fallen behind, after
+vid_ready stalls of more than 4 beats or with a stream faster than 480 Mpix/s. The
+scaler must accept a back porch of 0 beats up to its nominal length plus 2 beats plus
+the clock offset's share, which is the offset times ceil(Htotal/4) beats (1 beat at
+0.1% for Htotal up to 4,000). The last blank line before a frame is set by the same
+rule. Active, front porch and hsync lengths never change.
+
+7.8 FIFO occupancy
+------------------
+
+The FIFO's peak occupancy for the fastest stream of each format is the sum of three
+terms, which are counted in pixels and then divided by the pixels per word. The drain
+is at most 480 Mpix/s. In 4:2:0 the units of both lines are drained at the stream's
+rate, the upper line's into the line store and the lower line's to the port.
+
+* Line start: the pixels that arrive between the line's first FIFO write and its first
+  due beat. The write is stored 59.3 ns after the start of the BE's cycle at the
+  earliest (8 link cycles). The beat is due at most 262.0 ns after it (37.0 ns for the
+  event to leave the link side, 3 pix_clk cycles of synchronizer and 24 of LINE_DELAY),
+  plus one beat period. That is 202.7 ns at the stream's rate plus 4 pixels.
+* Burst: a transfer unit's data arrives at the link rate in its first part, so at the
+  end of a burst the FIFO holds (1 - f) of the unit's pixels more than average, for a
+  data fraction f. The figure is taken at 64 symbols.
+* Rate excess: for a stream faster than 480 Mpix/s, Hwidth * (1 - 480 / rate).
+
+One partial word at the end of a burst is added. The figures are given in the following
+table for 4 lanes. On 1 and 2 lanes the rates and bursts are lower, and the peak stays
+below 20 words, partial words from the age rule included.
+
+=========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
+Formats                    P   k   Rate      f      Burst      Start  Burst  Excess  Peak
+                                   (Mpix/s)         (Mpix/s)   (pix)  (pix)  (pix)   words
+=========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
+4:2:2 8                    16  9   480       0.444  1,080      101    32     0       16
+RGB 6                      18  8   480       0.500  960        101    28     0       18
+4:2:2 10                   20  7   480       0.556  864        101    25     0       20
+RGB, 4:4:4 8, 4:2:2 12     24  6   480       0.667  720        101    19     0       22
+RGB, 4:4:4 10              30  4   480       0.833  576        101    9      0       29
+4:2:2 16                   32  4   480       0.889  540        101    6      0       28
+4:2:2 16 (workload)        32  4   540       1.000  540        113    0      427     137
+RGB, 4:4:4 12              36  4   480       1.000  480        101    0      0       27
+RGB, 4:4:4 16              48  3   360       1.000  360        77     0      0       27
+4:2:0 8                    24  6   240       0.167  1,440      53     24     0       8
+4:2:0 10                   30  4   240       0.208  1,152      53     23     0       11
+=========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
+
+The workload sends 3,840-pixel lines of 4:2:2 at 16 bits with no fill, one unit a lane
+a cycle, which is 540 Mpix/s against the drain of 480 Mpix/s. Over the line's 960 link
+cycles the rate difference leaves 3,840 / 9 = 427 pixels, about 107 words, and the line
+start adds about 30 words, so the peak is about 137 of the 256 entries. The FIFO empties
+before the next line when the line period meets the rule of section 7.5.
+
+7.9 Pixel-side errors
+---------------------
+
+At line open the FIFO head must be the sol unit of that line number. Otherwise a line
+start error pulses (counter 8) and units are discarded up to the next matching sol or
+the frame's end. When an active beat is due and its units are not there, a FIFO
+underflow error pulses (counter 7) and a beat with de = 1, pixel_valid = 0 and data 0
+is sent in its place.
+
+7.10 Stream output
+------------------
+
+``stream_output`` is a two-entry skid buffer, so vid_ready is taken straight into a
+register. The generator advances only on accepted beats. vid_valid is 0 while pix_rst_n
+is low and until both header words of a frame have been read.
+
+8. Clocks and modes
+===================
+
+The block has three clocks, and they are mutually asynchronous. Their periods are given
+in the following table.
+
+========  ======  ========  ===========  =====================================
+Clock     MHz     Period    Shift        Domain
+                  (ns)      period (ns)
+========  ======  ========  ===========  =====================================
+link_clk  135     7.407     40           PHY input, lanes, crossbar, packer,
+                                         FIFO write, frame control
+pix_clk   120     8.333     40           FIFO read, unpacker, mapper, line
+                                         store, timing generator, stream output
+pclk      50      20.0      40           APB registers and shadows
+========  ======  ========  ===========  =====================================
+
+The link clock gives 5.4 Gb/s per lane at four symbols a cycle. The pixel clock covers
+the panel's fastest mode at four pixels a cycle. In ``func`` mode scan_en and test_mode
+are 0. In ``shift`` mode both are 1 and every clock runs at 40 ns from its own port.
+Every register bank of 8 bits or more with a load enable is clocked through a
+``clock_gate`` cell, which scan_en forces on.
+
+9. Resets
+=========
+
+9.1 Reset of one domain
+-----------------------
+
+Each domain has its own reset with asynchronous assertion and synchronous release through
+a ``reset_sync`` of two flops. In shift mode test_mode bypasses the synchronizer with the
+port reset. What a reset of each domain alone does is given in the following table.
+
+==========  =================================  =====================================
+Reset       Inside its domain                  In the other domains
+==========  =================================  =====================================
+link_rst_n  Lanes, crossbar, packer, frame     The pixel side stops reading, ignores
+            control, write pointer and link    the write pointer and clears its read
+            counters are reset. The PHY        pointer. It sends the beats already in
+            input is ignored and the           the skid buffer, then holds vid_valid
+            attributes are lost.               at 0 until the next header pair. The
+                                               APB side reads 0 from the link
+                                               shadows and sends CTRL again after
+                                               the release.
+pix_rst_n   Read side, unpacker, line store    The link side stops writing, drops
+            state, generator, output and       units without an error and clears its
+            pixel counters are reset.          write pointer. After the release it
+            vid_valid is 0 at once.            waits for a frame start after a new
+                                               MSA capture. The APB side reads 0
+                                               from the pixel shadows.
+presetn     Registers take their reset         The other domains keep running. After
+            values and shadows read 0.         the release CTRL is sent with its
+            apb_pready is 0.                   reset value, which forces a resync
+                                               if it changes the lane count or
+                                               enable. A clear in flight is lost.
+==========  =================================  =====================================
+
+A domain's own pointers, synchronizers and FIFO logic reset asynchronously with its own
+reset. The running domain learns of the peer's reset through the 2-stage peer-in-reset
+flag. Since the flag's synchronizer is one stage shorter than the pointer's, the running
+domain sees the peer's reset before the peer's pointer jump reaches it. While the flag
+is set, the running domain stops FIFO access, ignores the incoming pointer and clears
+its own pointers synchronously. It resumes when the flag falls. The link side then waits
+for a frame start after a new MSA, and the pixel side discards words up to the next
+header. Handshakes in flight are abandoned and restarted once both sides are out of
+reset (edp_unpacker interface, section 6.1).
+
+9.2 Minimum reset length
+------------------------
+
+Every reset must be held low for at least 16 pclk periods, 320 ns. The longest action a
+reset must complete is seen from pclk: the APB side must sample a peer's in-reset flag
+through 2 stages, which takes up to 3 pclk periods, and act on it in a fourth, 80 ns in
+all. The link and pixel domains need at most 3 of their own cycles to see a peer flag
+and one to clear their pointers, 33 ns at most. The peer's own pointer then stays 0
+until its reset_sync releases, so no stale pointer can cross. A reset's own domain
+resets asynchronously and needs no clock during the reset. The 320 ns therefore give a
+margin of four over the longest need, and every peer flag is sure to see the pulse, with
+one figure for all three resets. Resets may
+be released in any order.
+
+10. Control and status
+======================
+
+``apb_regs`` answers every access with no wait state outside its own reset. Control
+values (lane count, enable, override) reach the link domain by a handshake that carries
+the whole CTRL word. Attribute copies and error counters are kept in their own domains
+and copied into pclk shadows by a continuous handshake loop. The edp_unpacker interface
+gives the registers, the handshake timing and the outcome of every pair of requests that
+can meet.
+
+11. Test
+========
+
+The block has full scan. Every chain stays within one clock domain, so no lockup latch
+is needed, and holds at most 500 flops. The chain count is the sum over the three
+domains of ceil(flops / 450), which leaves 10% of each chain free for repair and ECO
+flops. The count is set at the first synthesis from its flop counts and frozen with the
+RTL. The scan ports stand in the RTL with scan_out tied low and are stitched by the
+flow. In shift mode every clock gate is forced on and each reset synchronizer is
+bypassed by its port. The SRAM BIST pins are tied inactive.
+
+12. Floorplan
+=============
+
+The outline is a 2:1 rectangle, wider than tall, fixed at RTL freeze. Its starting
+utilization is the standard-cell area after scan replacement over the placeable core,
+which is the core less the macros, their halos and any hard keep-out. It is 46%, low
+because the crossbar is wire-bound. With about 0.64 mm2 of cells, 0.85 mm2 of macros
+(five of 702.8 x 137.0 um and four of 784.5 x 118.8 um) and 0.35 mm2 of halos, the
+placeable core is 0.64 / 0.46 = 1.39 mm2 and the core about 2.6 mm2, about 2,300 um by
+1,150 um.
+
+The data flows west to east, and the regions follow it as given in the following table.
+
+==============  ===========================================================================
+Region          Content
+==============  ===========================================================================
+west band       four lanes as horizontal stripes, lane 0 southmost beside link_clk, each
+                lane's PHY pins at its stripe's height
+centre west     crossbar and packer, at low density, as each output draws on all four lanes
+centre          FIFO: five macros stacked horizontally, two face-to-face pairs and one
+                single, write registers at each channel's west end, read registers at its
+                east end
+east            line store: two face-to-face pairs, with unpacker, mapper and timing
+                generator around them
+east strip      stream output and the video pins
+north centre    ``apb_regs`` and the APB pins
+==============  ===========================================================================
+
+All macro pins lie on one long edge in Metal2, with data bits spread over 700 to 785 um.
+The macros obstruct Metal1 to Metal4, so nothing crosses them north to south below
+TopMetal1 and only Metal5 crosses them east to west. Channels are sized from the nets
+they carry plus a band of rows for the pin registers: about 110 um for a line-store pair
+and 70 um for a FIFO pair. Halos are at least 20 um. The stacks then fit the height:
+five FIFO macros of 137 um, two 70 um channels and two 40 um gaps take about 905 um, and
+four line-store macros, two 110 um channels and a 40 um gap about 735 um, of 1,150 um.
+
+Pins use Metal3 on the west and east edges and Metal2 or Metal4 on the north and south
+edges. link_clk is the southmost west pin and pix_clk the middle east pin, both on
+Metal5. The test ports are on the south edge.
+
+13. Clock distribution
+======================
+
+The link and pixel clock trunks run on Metal4 and Metal5 at double width and spacing
+from the entry pin to the last trunk branch. link_clk enters at the south-west corner.
+Its trunk runs east along the south side on Metal5 and north on Metal4 west of the FIFO
+stack, with taps at each lane stripe, the crossbar and each FIFO channel's west end.
+pix_clk enters mid-east, and its trunk feeds the line-store channels, the east regions
+and each FIFO channel's east end. Trunk buffers are placed by script, the trunk nets are
+routed first with their non-default rule, and the leaf trees are built below the taps.
+Both clocks are held to 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner,
+with slews of at most 0.3 ns. pclk has an ordinary tree.
+
+14. Power
+=========
+
+Metal1 rails feed the rows. Metal5 straps run east to west and cross the macros, where
+they join the macros' Metal4 straps (VDD! and VDDARRAY! to VDD, VSS! to VSS). TopMetal1
+straps run north to south and are the block's supply pins. TopMetal2 belongs to the chip
+and the block draws nothing on it. The static drop budget is 3% of the supply on each
+rail, from the TopMetal1 pins to the cell rails. The chip's grid above the pins has its
+own share of the chip's limit, since the drops add. The strap pitch is set from the
+workload's power, so that the farthest row meets the budget.
+
+15. Timing budgets
+==================
+
+The margins in the following table apply in every mode. Setup is checked at
+slow_1p08V_125C and hold at the slow and fast corners.
+
+=======================  ==============================================================
+Item                     Value
+=======================  ==============================================================
+OCV                      5% early and late on cells and nets
+aging                    4% more late cell delay, so the late cell derate is
+                         1.05 * 1.04 = 1.092, applied as 1.09
+setup uncertainty        3% of each period: 0.2222 ns link, 0.25 ns pixel, 0.6 ns APB,
+                         1.2 ns in shift
+hold uncertainty         50 ps
+PHY input delay          3.0 ns to link_clk, leaving 4.19 ns to the input register
+video outputs            4.2 ns to pix_clk, leaving 3.88 ns from the clock pin,
+                         insertion delay included
+vid_ready input          4.2 ns, leaving 3.88 ns to the skid buffer's register
+APB                      9 ns each way to pclk, leaving 10.4 ns on each side
+scan ports               12 ns each way in shift, 30% of the period
+transition               0.6 ns on data nets, 0.3 ns on clock nets
+clock crossings          set_max_delay of at most 7.4 ns, with set_false_path -hold
+=======================  ==============================================================
+
+Every port register sits by its pins with no logic between, so the port budgets are
+mostly clock insertion and wire. The inputs' minimum delay is 0 ns while the capture
+clock arrives up to 2.7 ns after the clock pin, so hold repair adds delay between the
+input pins and their registers. The APB outputs come from registers loaded in the setup
+phase, so no path runs from an APB input to an APB output.
+
+The three clocks are asynchronous. Each crossing is bounded by set_max_delay of at most
+7.4 ns, one period of the fastest clock, so that the bits of a Gray pointer or a
+handshake word settle within one period of the receiving clock. set_false_path -hold
+removes the meaningless hold checks. Clock groups are not used, because they would
+remove the max delay bound as well and leave the crossings unchecked.
+
+16. Verification
+================
+
+The specification and a Python reference model come before the RTL. The self-checking
+testbench, written from this specification by someone other than the RTL's author,
+contains a DisplayPort source model following section 3 exactly and checks every output
+bit in every cycle against the model. Its runs are selected by +test=NAME and are given
+in the following table.
+
+=============  ========================================================================
+Run            Content
+=============  ========================================================================
+workload       4:2:2 16 bits on 4 lanes, 3,840-pixel lines with no fill, FIFO occupancy
+               check, prints ``FIGURE pixels_per_kcycle N``, activity for power
+formats        every format and depth of section 2.1, unsupported ones included
+lanes          1, 2 and 4 lanes at the highest rate of each unit width, lane changes
+latency        highest rates with 64-symbol transfer units, RGB 6, 4:2:2 10, RGB 8
+yuv420         4:2:0 with 3,840-pixel line pairs at 240 Mpix/s
+attributes     MSA changes, overrides around frame starts, format changes
+resets         each reset alone in mid-traffic, an access in the first cycle after each
+               reset ends
+reset_sweep    resets of 320 ns, alone and together, from random states and in every
+               cycle of each crossing transfer
+errors         every error counter's event, saturation
+registers      every register, pslverr cases, strobes, clears against increments
+backpressure   vid_ready stalls of random length
+clock_offset   pix_clk 0.1% fast and slow with ready stalls
+=============  ========================================================================
+
+The workload run measures the throughput at the PHY input: for each line, the line's
+pixels over the link cycles from the cycle holding its first pixel symbol to the cycle
+holding its last, times 1,000, provided every pixel later leaves the port correct and
+no error counter moved. The target is 4,000, four pixels a link cycle. The project's own
+latency testbench measures the same figure at
+the ports of ``u_fifo_write`` and asserts the 12-cycle bound on every pixel.
