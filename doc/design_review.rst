@@ -28,7 +28,7 @@ R4   4:2:0 paced like other formats:     high    de low in the upper line, lower
 R5   4:2:2 8 bits (16-bit units) was     high    The gearbox accepts 16-bit units    +test=formats
      rejected, giving no picture
 R6   Workload of 540 Mpix/s with no      medium  Long line period, FIFO peak of      +test=workload, FIFO
-     fill cannot drain at 480 Mpix/s             about 137 words derived             occupancy check and FIGURE
+     fill cannot drain at 480 Mpix/s             about 136 words derived             occupancy check and FIGURE
 R7   Format and attributes not tied to   medium  Two header words ahead of every     +test=attributes,
      frames, and a single-domain reset           frame, CTRL resent after a reset,   +test=resets
      loses them                                  resume at a frame start after MSA
@@ -36,9 +36,8 @@ R8   A link reset with both pointers at  medium  Replaced by the peer-reset sche
      137 jumps five Gray bits, and a             of C2
      stale entry leaves with vid_valid
 R9   5,200, 1,600 and 800 flops need     medium  N = sum over domains of             project scan check, shift
-     11 + 4 + 2 = 17 chains of 500,              ceil(flops / 450), 12 + 4 + 2 = 18  simulation through every
-     not the 16 of a flat count                  for these counts, set at the first  chain
-                                                 synthesis
+     11 + 4 + 2 = 17 chains of 500,              ceil(flops / 450), set at the       simulation through every
+     not the 16 of a flat count                  first synthesis to 10 + 6 + 2 = 18  chain
 R10  Outline without halos: rows at      high    46% over the core less macros,      project floorplan check in CI,
      62% at synthesis, about 80% after           halos and keep-outs, about          global-route run without
      scan and repair                             2.6 mm2                             overflow
@@ -46,8 +45,8 @@ R11  A line-store pair puts about 266    high    Channels of about 110 um (line 
      nets through 40 um with no rows             store) and 70 um (FIFO) with a      route of the first placement,
      for pin registers                           band of rows                        recorded in runs/
 C1   RGB 6, 4 lanes, 480 Mpix/s,         high    Partial word when the oldest        +test=latency, latency
-     64-symbol TUs: after five TUs four          residue unit has waited 2 cycles,   testbench on every pixel
-     pixels wait through the fill, 16            and at line end, 9 cycles in all
+     64-symbol TUs: after five TUs four          residue unit reaches the age        testbench on every pixel
+     pixels wait through the fill, 16            limit, and at line end
      cycles
 C2   A reset of one domain clears FIFO   high    Peer flag one stage shorter than    +test=reset_sweep,
      pointers asynchronously while the           the pointer synchronizer, clear     +test=resets
@@ -64,4 +63,5 @@ C4   Blanking beats and the fixed line   medium  The blanking-end event sets the
 The fixes are specified in the edp_unpacker specification: R1 and C3 in section 4.3,
 R2 and C1 in sections 4.5 and 5, R3, R4 and R6 in sections 7.2 to 7.8, R7 in section
 4.6, R8 and C2 in section 9, R9 in section 11, R10 and R11 in section 12, and C4 in
-section 7.7.
+section 7.7. Two points that remain open are listed in its section 17, Known
+limitations.

@@ -89,8 +89,8 @@ apb_pslverr  1      out        pclk   the access failed
 1.5 Test
 --------
 
-The test ports are listed in the following table. The chain count SCAN_CHAINS is set at
-the first synthesis and frozen with the RTL.
+The test ports are listed in the following table. The chain count SCAN_CHAINS is 18,
+set from the first synthesis (edp_unpacker specification, section 11).
 
 ==========  ===========  =========  =============  ====================================
 Name        Width        Direction  Clock          Description
@@ -112,7 +112,8 @@ scan_out    SCAN_CHAINS  out        chain's clock  chain outputs, the last flop 
 A beat is transferred at a rising pix_clk edge with vid_valid and vid_ready both set.
 Once vid_valid is set, it stays set and the beat stays unchanged until the beat is
 accepted, except when pix_rst_n falls. The block offers a beat only when one is due by
-the pacing, so vid_valid can be 0 between beats at stream rates below 480 Mpix/s.
+the pacing, so vid_valid can be 0 between beats at stream rates below 480 Mpix/s. It is
+also 0 while units ahead of a line are discarded at its start.
 
 vid_valid is 0 in the following cases:
 
@@ -134,11 +135,13 @@ Beat        vid_de  pixel_valid   vid_data        lower_line    hsync, vsync
 active      1       1111, or the  pixels, 0 in    1 on 4:2:0    0
                     last beat's   invalid pixel   lower beats
                     mask          slots
-underflow   1       0000          0               as active     0
+empty       1       0000          0               as active     0
 blanking    0       0000          0               0             as the line layout
 ==========  ======  ============  ==============  ============  ==================
 
-Pixel p of a beat is valid when bit p of vid_pixel_valid is set. The last beat of a line
+An empty beat stands in for an active beat whose units are missing, counted as an
+underflow, or that follows the line's last unit. Pixel p of a beat is valid when bit p
+of vid_pixel_valid is set. The last beat of a line
 with n = Hwidth mod 4 not zero has bits [n-1:0] set. vid_hsync is set on the hsync beats
 of every line, blank lines included. vid_vsync is set on every beat of the VSW lines of
 vertical blanking. The line layout, the 4:2:0 beat order and the back porch adjustment
@@ -150,15 +153,17 @@ are specified in the edp_unpacker specification, sections 7.3 to 7.7.
 3.1 Timing
 ----------
 
-Every access completes with no wait state while the APB logic is out of reset.
-apb_pready is 1 in a cycle of the access phase (psel and penable set) when the APB logic
-was out of reset in that cycle and the one before, and 0 in every other cycle. An
-access whose setup phase falls in the APB reset is therefore extended with pready 0
-until the cycle after the logic leaves reset, and then completes.
+apb_pready, apb_pslverr and apb_prdata are registers loaded at the edge that ends the
+setup phase, so no path runs from an APB input to an APB output. Every access therefore
+completes with no wait state. The one exception is an access whose access phase is open
+when the APB logic leaves reset. It takes one wait state and completes at the second
+pclk edge after the release. pready is 1 only in the cycle that completes an access,
+and it is 0 while presetn is low.
 
-apb_prdata holds the read data in the access-phase cycle of a read with pready 1, and
-is 0 in every other cycle. apb_pslverr is 1 in the access-phase cycle with pready 1 of
-a failed access, and 0 in every other cycle.
+A read returns the register's value at the end of the setup phase. apb_prdata holds it
+in the access-phase cycle with pready 1 and is 0 in every other cycle. apb_pslverr is 1
+in the access-phase cycle with pready 1 of a failed access, and 0 in every other
+cycle.
 
 3.2 Errors
 ----------
@@ -207,7 +212,8 @@ Address     Name         Access  Reset value  Content
 ==========  ===========  ======  ===========  ======================================
 
 The reset values of STATUS and of the copies hold after a reset of all three domains.
-The copies read 0 while the domain they come from is in reset.
+The copies read 0 while the domain they come from is in reset, and until the first copy
+taken after that reset or after the APB reset has arrived.
 
 4.2 CTRL
 --------
@@ -245,8 +251,9 @@ Bits     Field                Function
 [10:8]   bpc                  depth of the frame being packed, latched at its start
 =======  ===================  ======================================================
 
-Bits [0] and [1] come through 2-stage synchronizers. Bits [2], [5:4] and [10:8] come
-from the link shadow and bit [3] from the pixel shadow (section 5.2).
+Bits [0] and [1] come through 2-stage synchronizers and read 1 for 2 pclk cycles after
+the APB reset ends. Bits [2], [5:4] and [10:8] come from the link shadow and bit [3] from
+the pixel shadow (section 5.2), and read 0 while their domain is in reset.
 
 4.4 Attribute copies
 --------------------
@@ -282,8 +289,9 @@ n   Counter          Domain  Event
 1   fill framing     link    FE outside fill, FS inside fill, BE inside fill
 2   lane align       link    lanes not in step at the crossbar
 3   queue overflow   link    units beyond the packer's 16-unit residue
-4   unsupported      link    frame start in an unsupported format
-5   line length      link    a line's unit count differs from Hwidth in units
+4   unsupported      link    frame start in an unsupported format while enabled
+5   line length      link    a line's units, padding included, differ from Hwidth in
+                             units rounded up to a multiple of the lane count
 6   fifo overflow    link    a word dropped because the FIFO is full
 7   fifo underflow   pixel   an active beat due with no units
 8   line start       pixel   the FIFO head is not the opening line's sol unit
@@ -342,31 +350,35 @@ changed                  units until a frame start after a new complete MSA capt
                          line cut short is not checked for length. On the pixel side the
                          active beats of the line in progress whose units were dropped
                          are underflow beats (counter 7). Blanking beats follow until
-                         the new frame's header pair and its first line. A write that leaves lanes and enable unchanged does not
-                         resync.
+                         the new frame's header pair and its first line. A write that
+                         leaves enable and the decoded lane count unchanged does not
+                         resync, and lane codes 2 and 3 both mean four lanes.
 FIFO full                The word is dropped and counter 6 counts. On the pixel side the
                          next line whose head is missing counts a line start error
                          (counter 8), units are discarded up to the next matching sol,
-                         and beats without units are underflow beats (counter 7).
+                         and beats without units are underflow beats (counter 7). The
+                         output realigns at that line start only under the line length
+                         condition of the edp_unpacker specification, section 7.9.
 APB access during        The access completes at once. A write of CTRL is held and sent
 another domain's reset   after the link domain leaves reset. A clear for a domain in
                          reset is sent after its release and clears what it counted
                          since. Reads return the shadows, which read 0 for the domain in
                          reset, and STATUS[0] or [1] shows the reset.
-handshake in flight      The transfer is abandoned and restarted once both sides are out
-during a reset           of reset. CTRL is then sent with its current value. A clear in
-                         flight during the counters' reset is sent again after the
-                         release, like one written during the reset. A clear in flight
-                         during the APB reset is lost.
+handshake in flight      The transfer is abandoned. CTRL is sent again with its current
+during a reset           value once the link domain is out of reset. A clear in flight
+                         when its counters' domain resets is dropped, since that reset
+                         clears the counters. A clear in flight or pending during the
+                         APB reset is lost.
 reset of one domain      Specified in the edp_unpacker specification, section 9.1. In
 during traffic           short, a link reset ends the pixel side's frame after the
                          buffered beats, a pixel reset sets vid_valid to 0 at once and
                          the link side drops units without an error, and an APB reset
                          resends CTRL with its reset value.
-access in the first      The APB access is extended until the cycle after the APB logic
-cycle after a reset      leaves reset. After a link or pixel reset, an APB access
-                         completes at once, a CTRL write reaches the link domain within
-                         section 5.1's times, and vid_valid stays 0 until a header pair.
+access in the first      An APB access whose access phase is open when the APB reset
+cycle after a reset      ends takes one wait state (section 3.1). After a link or pixel
+                         reset, an APB access completes at once, a CTRL write reaches the
+                         link domain within section 5.1's times, and vid_valid stays 0
+                         until a header pair.
 vid_ready held low       The pacing credit grows to at most 4 beats, which are sent back
                          to back when ready returns. A later line start shortens the back
                          porch. If the FIFO fills, counter 6 counts.

@@ -28,9 +28,15 @@ Link clock, reset           ``link_clk`` (7.407 ns, 135 MHz), ``link_rst_n``
 Pixel clock, reset          ``pix_clk`` (8.333 ns, 120 MHz), ``pix_rst_n``
 APB clock, reset            ``pclk`` (20 ns, 50 MHz), ``presetn``
 Modes                       ``func``, ``shift`` (every clock at 40 ns)
-Sizing parameter            ``GEARBOX_BITS``, 80 by default, 79 to 96 accepted
+Sizing parameter            ``GEARBOX_BITS``, 79 in this design, 79 to 96 supported
+Scan chains                 ``SCAN_CHAINS``, 18 (section 11)
 Port prefixes               ``phy_`` (west), ``vid_`` (east), ``apb_`` (north)
 ==========================  ===========================================================
+
+The plan put the window at 80 bits. The first synthesis came out at about 38,000 cells
+with the plain ABC mapping, well above the planned 31,000, so the design uses 79 bits, the
+smallest window it supports and the one that comes nearest the planned count. The window
+alone does not reach that count, and the design is neither padded nor cut to meet it.
 
 The resets are active low. Every port and register is specified in the document
 edp_unpacker interface, which also gives the outcome wherever two requests meet.
@@ -72,7 +78,8 @@ YCbCr 4:2:0      10    30   4   upper line Y0, Y1, Cb, lower line Y0, Y1, Cr
 ===============  ====  ===  ==  =================================================
 
 YCbCr at 6 bits and YCbCr 4:2:0 at 12 or 16 bits are unsupported. A frame in an
-unsupported format is dropped and counted (error counter 4). Hwidth counts pixels, so a
+unsupported format is dropped and counted (error counter 4). A frame is judged only
+while CTRL.enable is set and the link side is packing or holds a new MSA capture. Hwidth counts pixels, so a
 4:2:0 line has Hwidth/2 units. Hwidth is even in 4:2:2 and 4:2:0.
 
 2.2 Format source
@@ -152,7 +159,11 @@ in vertical blanking carries no BE.
 The MSA packet is SS SS, the lane's share of the 24 MSA bytes and SE. MSA byte i
 (i = 0 to 23) is carried on lane (i mod L) at the (i div L)-th data position after SS SS,
 for L active lanes. A packet whose lane shares are incomplete at SE, with bytes missing
-or extra, is discarded. The MSA bytes are given in order in the following table.
+or extra, is discarded. A packet is accepted only when every active lane has opened it
+since the last resync, every lane closes it in the same cycle as lane 0, and each lane
+has delivered exactly 24/L bytes. A packet that opens and closes in one cycle is
+discarded, and a new SS, a BS or SR or a BE abandons an open packet without an error.
+The MSA bytes are given in order in the following table.
 
 =====  =====================  =====  =====================
 Byte   Content                Byte   Content
@@ -179,7 +190,9 @@ and fill symbols are dropped. The line ends at the next BS or SR, which may also
 inside fill. At line end, leftover bits of less than one unit in a lane are discarded.
 
 A frame starts at the BS or SR whose VB-ID bit 0 is 0 when the VB-ID of the previous BS
-or SR had bit 0 set. The BE that follows opens the frame's first line.
+or SR had bit 0 set. Only lane 0's VB-ID is used, and after a reset the first frame
+start needs a VB-ID with bit 0 set ahead of it. The BE that follows opens the frame's
+first line.
 
 3.4 Pixel data
 --------------
@@ -191,8 +204,8 @@ its lane's stream, and its first bit is unit bit P-1.
 When the line's unit count is not a multiple of L, the lanes l >= (units mod L) carry
 one unit fewer. The source then pads these lanes with zero data symbols to the same
 symbol count as the others, as every lane carries its control symbols at the same
-positions. A unit whose pixel index is at or beyond the line's unit count is padding and
-is dropped without an error.
+positions, so each of them delivers one padding unit. A unit whose pixel index is at or
+beyond the line's unit count is padding and is dropped without an error.
 
 The source sends transfer units of 32 to 64 symbols a lane. Each transfer unit starts
 with its data symbols and ends with its fill, and the data symbols sent from the line's
@@ -211,7 +224,12 @@ any lane in a cycle counts one in the error counters.
   SE with no open SS, SS inside active data or fill, or FS outside active data.
 * Fill framing error (counter 1): FE outside fill, FS inside fill, or BE inside fill.
 
-Lanes l >= L are held idle and never report errors.
+FS or BE inside fill counts as a fill framing error only. A BE behind a BS or SR in the
+same cycle, which no legal blanking period contains, is a control symbol error and is
+ignored, so its line is lost. An unexpected control symbol never changes the framing
+state. After a reset, and when a lane becomes active, the decoder waits for the first BS
+or SR and until then reports only unexpected control symbols. Lanes l >= L are held
+idle and never report errors.
 
 4. Link pipeline
 ================
@@ -219,8 +237,8 @@ Lanes l >= L are held idle and never report errors.
 4.1 Stages
 ----------
 
-The link side is a pipeline of seven stages in link_clk from the input register to the
-FIFO write. Its stages are listed in the following table.
+The link side is a pipeline in link_clk from the input register to the FIFO write. Its
+stages are listed in the following table.
 
 =====  ===================================  ================================================
 Stage  Unit                                 Register at the end of the stage
@@ -236,8 +254,8 @@ Stage  Unit                                 Register at the end of the stage
 =====  ===================================  ================================================
 
 Each stage adds one cycle. A unit whose last symbol is at phy_symbol in cycle c is at the
-macros' pins in cycle c + 7 when it waits nowhere, and the macros store it at the edge
-that ends that cycle. The gearbox's bit-pointer update is its only loop and closes in one
+macros' pins in cycle c + S for S stages when it waits nowhere, and the macros store it
+at the edge that ends that cycle. The gearbox's bit-pointer update is its only loop and closes in one
 cycle.
 
 4.2 Front end
@@ -256,16 +274,17 @@ lane's VB-ID and its compacted MSA bytes to ``msa_capture``.
 The gearbox window holds n bits, with W = GEARBOX_BITS. Each cycle it adds the lane's new
 bits, a = n + 8 * count, and cuts two units if a >= 2P, one if a >= P and none otherwise,
 keeping a - kP bits. This keeps n < P after every cycle, so a window of W >= P + 31 bits
-always accepts the 32 new bits of a full cycle, and no unit waits in the gearbox. Three
-complete units never meet in the window, since a < P + 32 <= 3P for every P of 16 or
-more. Every format therefore runs at link rate on 1, 2 and 4 lanes with the default
-window of 80 bits, and with any window from 79 to 96 bits. A gearbox that cut one unit
-a cycle would not. RGB at 10 bits and 140 Mpix/s on one lane, a legal rate, brings 32
+always accepts the 32 new bits of a full cycle, and no unit waits in the gearbox. Since
+a < P + 32, two units meet only when P is 30 bits or less, and three never meet. Every
+format runs at link rate on 1, 2 and 4 lanes with the window of 79 bits used in this
+design, and with any window up to 96 bits. A gearbox that cut one unit a cycle
+would not. RGB at 10 bits and 140 Mpix/s on one lane, a legal rate, brings 32
 bits a cycle in a burst against 30 cut, so the window would gain 2 bits every cycle and
 overflow within the first transfer unit.
 
 The widest unit, 48 bits, sets the lower bound W >= 79, and 96 bits is the upper bound
-accepted after trial synthesis. The RTL checks the range with an immediate assertion.
+accepted after trial synthesis. Since n + 32 <= 79 for every unit, no window bit beyond
+the 79th ever holds data. The RTL checks the range with an immediate assertion.
 At 64 bits the 36- and 48-bit units (RGB and 4:4:4 at 12 and 16 bits) could not take a
 full cycle's 32 bits after a remainder of P - 1 bits and would run below link rate,
 which is why the design accepts windows of 79 to 96 bits only.
@@ -281,10 +300,11 @@ end-of-line flag, which may come with no unit.
 Slot i (i = 0 to 7) takes unit (i div L) of lane (i mod L), so the slots are in pixel
 order. All active lanes complete their units in the same cycles, except at line end
 where lanes l >= (units mod L) may have one unit fewer. The valid slots form a prefix of
-0 to 8 units. Slots at or beyond the line's unit count are padding and are cleared
-(section 3.4). When the lanes are not in step, so that line start and end do not come
-together or the valid units do not form a prefix, a lane alignment error pulses
-(counter 2) and the beat is dropped.
+0 to 8 units. Units at or beyond the line's unit count are padding and are dropped
+(section 3.4). A beat is in step when the active lanes have equal line start and end
+flags and unit counts that never rise with the lane index and differ by at most one.
+Any other beat gives a lane alignment error (counter 2) and is dropped whole, flags
+included. Lane codes other than one and two lanes act as four.
 
 4.5 Packer
 ----------
@@ -294,9 +314,12 @@ most one word a cycle, under the following rules.
 
 * A full word is written as soon as k units are present, oldest first.
 * A partial word, with fewer than k units, is written when the oldest unit in the
-  residue has waited 2 cycles, or at line end.
-* The residue holds at most 16 units. Units beyond it are dropped and a queue overflow
-  error pulses (counter 3).
+  residue reaches the age limit A (section 5), or at line end. A unit that arrives in
+  cycle t is thus written by cycle t + A. Only the two header cycles of a frame start
+  can delay it, and they fall in blanking.
+* The residue and the arriving beat together hold at most 16 units. The newest units
+  beyond them are dropped and a queue overflow error pulses (counter 3).
+* Word bits above count * P are 0.
 * When the FIFO is full as a word must be written, the word is dropped and a FIFO
   overflow error pulses (counter 6).
 * While the pixel domain is in reset, units are dropped without an error.
@@ -306,18 +329,20 @@ most one word a cycle, under the following rules.
 
 ``msa_capture`` holds the frame control. After any reset, after a resync and after an
 unsupported format, the write side drops units until a frame start that follows a new
-complete MSA capture. A resync is forced by every change of the lane count or of the
-enable bit (edp_unpacker interface, section 6.1).
+complete MSA capture. A capture made while the pixel domain is in reset updates the
+attributes but does not count as new. A resync is forced by every change of the lane
+count or of the enable bit (edp_unpacker interface, section 6.1).
 
 At each accepted frame start the link side latches the frame's format, from the MSA or
 from the override as the override register stands at that frame start, and writes
-header 0 and header 1 into the FIFO. This happens in blanking ahead of the frame's first
+header 0 and header 1 into the FIFO in two consecutive cycles. This happens in blanking ahead of the frame's first
 line, so the headers never compete with units. Every later frame start is accepted
 while the format is supported, with the latest MSA captured.
 
-Lines of a frame are numbered from 0 at the frame's first BE. A line whose unit count at
-line end differs from Hwidth in units (pixels, or pairs in 4:2:0) is counted as a line
-length error (counter 5). The frame's last unit is the last unit of line Vheight - 1.
+Lines of a frame are numbered from 0 at the frame's first BE. The line's unit count is
+Hwidth in units (pixels, or pairs in 4:2:0). A line whose received units at line end,
+padding included, differ from that count rounded up to a multiple of L is counted as a
+line length error (counter 5). The frame's last unit is the last unit of line Vheight - 1.
 
 5. Latency
 ==========
@@ -334,51 +359,37 @@ cycle t + 1, so the latency testbench checks t + 1 - c <= 12 at those ports. The
 applies to the FIFO write of both lines of a 4:2:0 pair, since the line store is on the
 pixel side.
 
-The line start delay of section 7.6 relies on this bound. Four parts add up to a
-pixel's latency.
+The line start delay of section 7.6 relies on the bound of 12 cycles, not on the
+design's own worst case, so the figures of this section can change within the bound
+and leave it valid.
 
-* Pipeline: 6 cycles for stages 1 to 6, since the gearbox cuts every unit in the cycle
-  its last bits arrive (section 4.3) and the crossbar takes up to 8 units a cycle.
-* Packer queueing: a unit can wait behind a full word when more than k units arrive in
-  one cycle or, for 30-bit units on 4 lanes, when the burst brings 4.27 units a cycle
-  against the 4 of one word a cycle.
-* Residue wait: a unit in a partial word waits at most 2 cycles, by the age rule.
-* FIFO write: 1 cycle in stage 7, at whose end the macros store the word.
+5.2 Derivation
+--------------
 
-During a burst of 30-bit units the queue grows by 0.27 units a cycle for at most 13.3
-cycles (a 64-symbol transfer unit at 83% data), which stays below one word, so queueing
-is at most one cycle. A unit that waits for the age rule has no full word ahead of it,
-so queueing and residue wait together stay within 2 cycles for every unit.
+A pixel's latency is the pipeline's S stages plus its wait in the packer. The gearbox
+cuts every unit in the cycle its last bits arrive (section 4.3) and the crossbar takes
+up to 8 units a cycle, so the packer is the only place where a unit waits. There it can
+wait behind a full word, when more than k units arrive in one cycle, or in the residue
+for a partial word. The age rule writes every unit at most A cycles after it arrives,
+so the latency is at most S + A, which must not exceed 12.
 
-5.2 Worst case per format
--------------------------
+The age rule also covers the queueing, since the burst arrival rate on 4 lanes, 128/P
+units a cycle, exceeds one word of k units a cycle only for 30-bit units (4.27 against
+4). During such a burst the queue grows by 0.27 units a cycle for at most 13.3 cycles
+(a 64-symbol transfer unit at 83% data), which stays below one word. On 1 and 2 lanes at
+most 2 units a lane arrive in a cycle, and the packer never queues.
 
-The burst arrival rate is 128/P units a cycle on 4 lanes (32/P a lane), against one
-word of k units a cycle. The worst case for each unit width is given in the following
-table for its highest rate on 4 lanes. On 1 and 2 lanes at most 2 units a lane arrive a
-cycle, the packer never queues, and the worst case is 9 cycles for every format.
+The current values are given in the following table.
 
-==  ==  ========  =======  ======  =====  =======  =====  =====  ============================
-P   k   Highest   Burst    Stages  Queue  Residue  FIFO   Worst  Formats
-        rate      units a  1 to 6         wait     write
-        (Mpix/s)  cycle
-==  ==  ========  =======  ======  =====  =======  =====  =====  ============================
-16  9   480       8.00     6       0      2        1      9      4:2:2 8
-18  8   480       7.11     6       0      2        1      9      RGB 6
-20  7   480       6.40     6       1      2        1      9      4:2:2 10
-24  6   480       5.33     6       1      2        1      9      RGB and 4:4:4 8, 4:2:2 12, 4:2:0 8
-30  4   480       4.27     6       1      1        1      8      RGB and 4:4:4 10, 4:2:0 10
-32  4   540       4.00     6       0      1        1      8      4:2:2 16
-36  4   480       3.56     6       0      1        1      8      RGB and 4:4:4 12
-48  3   360       2.67     6       1      2        1      9      RGB and 4:4:4 16
-==  ==  ========  =======  ======  =====  =======  =====  =====  ============================
-
-The highest rate of 4:2:0 is 240 Mpix/s, 120 M units/s, with the same burst rate.
-The queue and residue columns give the largest wait of each kind, which never add up to
-more than 2 cycles in one unit. The bound of 12 cycles thus holds with at least 3 cycles
-to spare. The figures follow from the rules of section 4 with the source of section 3.4,
-worked cycle by cycle over transfer-unit sizes of 32 to 64 symbols, the four BE
-positions in a cycle and line lengths that end on every lane.
+==================================================  ======  =====
+Item                                                Symbol  Value
+==================================================  ======  =====
+pipeline stages, input register to FIFO write       S       7
+residue age limit, in cycles after a unit arrives   A       2
+worst case, S + A                                           9
+worst case measured by the latency testbench                9
+bound                                                       12
+==================================================  ======  =====
 
 5.3 Partial words in fill
 -------------------------
@@ -388,9 +399,9 @@ The age rule is needed for fill periods. With RGB 6 bits on 4 lanes at 480 Mpix/
 carries 32 data symbols and 32 symbols of fill a lane, which is 14 2/9 units a lane.
 After five transfer units a lane has delivered 1,280 bits, 71 units, and the four lanes
 284 pixels, which is 35 words of 8 and 4 pixels over. Without the age rule these four
-pixels would wait in the residue through the 8 cycles of fill for the sixth unit's data,
-16 cycles in all. With the rule they are written as a partial word 2 cycles after they
-arrive, 9 cycles after their last symbol.
+pixels would wait in the residue through the 8 cycles of fill and the first data cycle
+of the sixth transfer unit, S + 9 cycles in all. With the rule they are written as a
+partial word at the age limit.
 
 6. FIFO
 =======
@@ -416,7 +427,8 @@ Bits     Field
 [4:0]    line number mod 32
 =======  =========================================================================
 
-Header 0 carries the frame's timing attributes in its data bits, as given in the
+In header words the sideband holds only the kind, and its other bits are 0. Header 0
+carries the frame's timing attributes in its data bits, as given in the
 following table.
 
 =========  =======================
@@ -486,18 +498,19 @@ is 5.2 to 5.4 ns at the slow corner, so the read data is registered at their pin
 ---------------
 
 The timing generator takes each frame's timing from its header words. A line is laid
-out in beats of four pixels in the order given in the following table. Counts are
-rounded up to whole beats.
+out in beats of four pixels in the order given in the following table. The active part
+is rounded up to whole beats and the other parts down, and a negative front porch
+counts as 0.
 
-==============  ====================================  ===================================
-Part            Beats                                 Beat content
-==============  ====================================  ===================================
-active          ceil(Hwidth/4)                        de = 1, pixels
-front porch     ceil((Htotal - Hstart - Hwidth)/4)    de = 0
-hsync           ceil(HSW/4)                           de = 0, hsync = 1
-back porch      the rest of ceil(Htotal/4),           de = 0
-                adjusted (section 7.7)
-==============  ====================================  ===================================
+==============  ======================================  =================================
+Part            Beats                                   Beat content
+==============  ======================================  =================================
+active          ceil(Hwidth/4)                          de = 1, pixels
+front porch     floor((Htotal - Hstart - Hwidth)/4)     de = 0
+hsync           floor(HSW/4)                            de = 0, hsync = 1
+back porch      the rest of floor(Htotal/4), at least   de = 0
+                one beat, adjusted (section 7.7)
+==============  ======================================  =================================
 
 Blanking beats carry data 0 and pixel_valid 0. The syncs are active high at the port,
 and their polarity bits are readable in the attribute registers.
@@ -508,8 +521,9 @@ beats, upper and lower beats alternating, upper first, with vid_lower_line set o
 lower beats. Its active beats are paced at twice the stream's rate, so both lines leave
 in one line time. At 240 Mpix/s this uses the pixel side's full capacity.
 
-After the frame's last line the generator paces blanking lines of ceil(Htotal/4) beats on
-its own: the vertical front porch of Vtotal - Vstart - Vheight lines, then VSW lines
+The first line opened after vertical blanking or after a new header pair is line 0,
+and every later one is the previous line plus one. After the frame's last line the
+generator paces blanking lines of floor(Htotal/4) beats on its own: the vertical front porch of Vtotal - Vstart - Vheight lines, then VSW lines
 with vid_vsync set on every beat, then blank lines until the next frame's first line
 opens. Blanking lines keep their hsync beats.
 
@@ -520,14 +534,16 @@ The generator paces beats at the stream's pixel rate. The stream's rate is
 540 MHz * Mvid/Nvid, since Mvid/Nvid is the ratio of the pixel clock to the link
 symbol rate of 540 Mbaud. At four pixels a beat and 120 MHz, the beats due per pix_clk
 cycle are 540 / 480 * Mvid/Nvid = 9 * Mvid / (8 * Nvid). A credit accumulator therefore
-adds 9 * Mvid every pix_clk cycle, and one beat is due each time it passes 8 * Nvid,
-which is then subtracted. The arithmetic is exact in integers. The credit is capped at
-4 beats, so a stall of vid_ready is made up by at most 4 beats sent back to back.
-Beats are sent only when due and only one a cycle, so a stream faster than 480 Mpix/s
-leaves at 480 Mpix/s.
+adds 9 * Mvid every pix_clk cycle and turns each 4 * Nvid of it into a half-beat token,
+so the arithmetic is exact in integers. A beat costs two tokens, and an active beat of a
+4:2:0 lower line one. The tokens are capped at eight (4 beats), so a stall of vid_ready
+is made up by at most 4 beats sent back to back, and one cycle after the cap is reached
+the remainder below one token is cleared. Beats are sent only when due and only one a
+cycle, so a stream faster than 480 Mpix/s leaves at 480 Mpix/s.
 
-The credit is cleared when a line opens, and the line's first active beat is due when
-one beat of credit has accrued, which at the top rate is the cycle after the line opens.
+A line open clears the tokens and the remainder, and the line's first active beat is
+due when one beat of credit has accrued, which at the top rate is the cycle after the
+line opens.
 Each beat is then due no earlier than the average arrival time of its last pixel. Were the
 first beat due at the open itself, a slow stream on one lane would underflow at every
 line start, since its fourth pixel can come one beat period after the first (1 lane,
@@ -547,11 +563,16 @@ be at least 1.125 times their sum.
 7.6 Line start delay
 --------------------
 
-Each BE of a packed frame reaches the pixel side as a toggle through a 2-stage
-synchronizer. The line opens LINE_DELAY = 24 pix_clk cycles after the synchronized event.
-The delay must cover the time from the BE to the first unit being ready at the timing
-generator. That time is summed in the following table, counted from the start of the
-link cycle that holds the BE.
+Each BE of a packed frame raises line_event 3 link cycles after the BE is at phy_symbol,
+and the event reaches the pixel side as a toggle through a 2-stage synchronizer. The
+line opens 22 pix_clk cycles after the synchronized event, and up to 3 opens are kept
+pending. The first active beat leaves the generator in cycle event + 22 + m, where
+m = ceil(8 * Nvid / (9 * Mvid)) is one beat period in whole cycles (ceil(4 * Nvid /
+(9 * Mvid)) in a 4:2:0 lower line), and is at the video port one cycle later. At
+480 Mpix/s m is 1, so the first beat is at the port LINE_DELAY = 24 cycles after the
+event. The first unit must be at the generator's input by the first beat's cycle. The
+time it needs is summed in the following table, counted from the start of the link
+cycle that holds the BE.
 
 =============================================  =======  ======  ========  ==========
 Step                                           Clock    Cycles  Time      Sum
@@ -570,31 +591,34 @@ unpacker, mapper and line store registers to   pix      4       33.3      194.4
 the generator's input
 =============================================  =======  ======  ========  ==========
 
-The sum is 194.4 ns, or 23.3 pix_clk cycles, so 24 cycles (200.0 ns) cover it even if
-the event took no time. The event in fact takes at least 38 ns. Its toggle changes at
-the end of the fourth link cycle, after the input, decode, frame control and toggle
-registers, and the synchronizer adds at least one pix_clk cycle. The first beat is due
-one beat period after the open, so at least 51 ns are left at every line start. The
-pixel side must keep its read path within the 6 cycles of the table. The margin covers
-a clock offset that drifts by 51 ns over the line's active time, which is 0.6% for a
-3,840-pixel line at 480 Mpix/s. The design is specified for pix_clk within 0.1% of its
-nominal ratio to link_clk and for active times of up to 40 us.
+The event cycle starts at least 37.9 ns after the start of the BE's cycle, since the
+toggle changes at the end of the fourth link cycle (29.6 ns) and the synchronizer adds
+at least one pix_clk period. At the top rate the first beat's cycle, event + 23, then
+starts at least 37.9 + 191.7 = 229.6 ns after the BE's cycle, which leaves 35.2 ns over
+the sum of 194.4 ns. At lower rates m rounds up and each beat is due no earlier than
+the average arrival of its last pixel, so the margin is no smaller. The pixel side must
+keep its read path within the 6 cycles of the table. The margin covers a clock offset
+that drifts by 35 ns over the line's active time, which is 0.44% for a 3,840-pixel line
+at 480 Mpix/s. The design is specified for pix_clk within 0.1% of its nominal ratio to
+link_clk and for active times of up to 35 us.
 
 7.7 Back porch adjustment
 -------------------------
 
 The blanking-end event sets the line start. The generator cuts the previous line's back
-porch short, or extends it with extra blanking beats, so that the line opens 24 cycles
-after the synchronized event. Front porch and hsync beats are always complete. If the
-event comes before they are, the line opens right after them and the back porch is 0
-beats. This is a timing adjustment and not counted as a line start error.
+porch short, or extends it with extra blanking beats, so that the line opens 22 cycles
+after the synchronized event. Front porch and hsync beats of a frame line are always
+complete. If the event comes before they are, the line opens right after the last hsync
+beat with no back porch. This is a timing adjustment and not counted as a line start
+error. A generated blank line is cut at once by an open, except that its hsync beats
+complete. A frame line whose next event never comes stays in its back porch.
 
 In steady traffic the back porch stays within 2 beats of its nominal length, from the
 synchronizer's phase, the credit's phase and the rounding of the line period to link
 cycles. It is shortened, down to 0 beats, when the output has fallen behind, after
 vid_ready stalls of more than 4 beats or with a stream faster than 480 Mpix/s. The
 scaler must accept a back porch of 0 beats up to its nominal length plus 2 beats plus
-the clock offset's share, which is the offset times ceil(Htotal/4) beats (1 beat at
+the clock offset's share, which is the offset times floor(Htotal/4) beats (1 beat at
 0.1% for Htotal up to 4,000). The last blank line before a frame is set by the same
 rule. Active, front porch and hsync lengths never change.
 
@@ -607,10 +631,12 @@ is at most 480 Mpix/s. In 4:2:0 the units of both lines are drained at the strea
 rate, the upper line's into the line store and the lower line's to the port.
 
 * Line start: the pixels that arrive between the line's first FIFO write and its first
-  due beat. The write is stored 59.3 ns after the start of the BE's cycle at the
-  earliest (8 link cycles). The beat is due at most 262.0 ns after it (37.0 ns for the
-  event to leave the link side, 3 pix_clk cycles of synchronizer and 24 of LINE_DELAY),
-  plus one beat period. That is 202.7 ns at the stream's rate plus 4 pixels.
+  due beat. The write is stored S + 1 link cycles after the start of the BE's cycle at
+  the earliest, 59.3 ns with the S of section 5, and a deeper pipeline only lowers the
+  figures. The beat leaves at most 254.6 ns after the start of that cycle (29.6 ns for
+  the event to leave the link side, 3 pix_clk cycles of synchronizer and 24 to the end
+  of the first beat's cycle) plus one beat period. That is 195.3 ns at the stream's rate
+  plus 4 pixels.
 * Burst: a transfer unit's data arrives at the link rate in its first part, so at the
   end of a burst the FIFO holds (1 - f) of the unit's pixels more than average, for a
   data fraction f. The figure is taken at 64 symbols.
@@ -624,33 +650,44 @@ below 20 words, partial words from the age rule included.
 Formats                    P   k   Rate      f      Burst      Start  Burst  Excess  Peak
                                    (Mpix/s)         (Mpix/s)   (pix)  (pix)  (pix)   words
 =========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
-4:2:2 8                    16  9   480       0.444  1,080      101    32     0       16
-RGB 6                      18  8   480       0.500  960        101    28     0       18
-4:2:2 10                   20  7   480       0.556  864        101    25     0       20
-RGB, 4:4:4 8, 4:2:2 12     24  6   480       0.667  720        101    19     0       22
-RGB, 4:4:4 10              30  4   480       0.833  576        101    9      0       29
-4:2:2 16                   32  4   480       0.889  540        101    6      0       28
-4:2:2 16 (workload)        32  4   540       1.000  540        113    0      427     137
-RGB, 4:4:4 12              36  4   480       1.000  480        101    0      0       27
-RGB, 4:4:4 16              48  3   360       1.000  360        77     0      0       27
-4:2:0 8                    24  6   240       0.167  1,440      53     24     0       8
-4:2:0 10                   30  4   240       0.208  1,152      53     23     0       11
+4:2:2 8                    16  9   480       0.444  1,080      98     32     0       16
+RGB 6                      18  8   480       0.500  960        98     28     0       17
+4:2:2 10                   20  7   480       0.556  864        98     25     0       19
+RGB, 4:4:4 8, 4:2:2 12     24  6   480       0.667  720        98     19     0       21
+RGB, 4:4:4 10              30  4   480       0.833  576        98     9      0       28
+4:2:2 16                   32  4   480       0.889  540        98     6      0       28
+4:2:2 16 (workload)        32  4   540       1.000  540        109    0      427     136
+RGB, 4:4:4 12              36  4   480       1.000  480        98     0      0       26
+RGB, 4:4:4 16              48  3   360       1.000  360        74     0      0       26
+4:2:0 8                    24  6   240       0.167  1,440      51     24     0       8
+4:2:0 10                   30  4   240       0.208  1,152      51     23     0       11
 =========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
 
 The workload sends 3,840-pixel lines of 4:2:2 at 16 bits with no fill, one unit a lane
 a cycle, which is 540 Mpix/s against the drain of 480 Mpix/s. Over the line's 960 link
-cycles the rate difference leaves 3,840 / 9 = 427 pixels, about 107 words, and the line
-start adds about 30 words, so the peak is about 137 of the 256 entries. The FIFO empties
+cycles the rate difference leaves 3,840 / 9 = 427 pixels, about 107 words. The line
+start adds about 27 words and one partial word, so the peak is about 136 of the 256
+entries. The FIFO empties
 before the next line when the line period meets the rule of section 7.5.
 
 7.9 Pixel-side errors
 ---------------------
 
-At line open the FIFO head must be the sol unit of that line number. Otherwise a line
-start error pulses (counter 8) and units are discarded up to the next matching sol or
-the frame's end. When an active beat is due and its units are not there, a FIFO
-underflow error pulses (counter 7) and a beat with de = 1, pixel_valid = 0 and data 0
-is sent in its place.
+At line open the FIFO head must be the line's sol unit, a word with sol set and the
+line number mod 32. Otherwise a line start error pulses once for the line (counter 8)
+and units are discarded until the matching sol, a word with eof or the sol of the next
+line. Active beats are held back while units are discarded. When an active beat is due
+and its units are not there, a FIFO underflow error pulses (counter 7) and a beat with
+de = 1, pixel_valid = 0 and data 0 is sent in its place. After the line's eol, or after
+a search that ended without a match, the remaining active beats are sent the same way
+without an error. The units of a 4:2:0 upper line are taken as they arrive and never
+underflow.
+
+The check tells lines apart by their number mod 32 only, so it realigns the output only
+while the FIFO holds fewer than 32 lines. Lines must therefore be at least 8k units
+long, at least 8 of the 256 words each. That is 72 pixels at 16-bit units, 24 pixels at
+48-bit units and 96 pixels in 4:2:0 at 8 bits. Every video format meets this
+condition.
 
 7.10 Stream output
 ------------------
@@ -721,7 +758,9 @@ reset. The running domain learns of the peer's reset through the 2-stage peer-in
 flag. Since the flag's synchronizer is one stage shorter than the pointer's, the running
 domain sees the peer's reset before the peer's pointer jump reaches it. While the flag
 is set, the running domain stops FIFO access, ignores the incoming pointer and clears
-its own pointers synchronously. It resumes when the flag falls. The link side then waits
+its own pointers synchronously, and the link side drops words without counting them.
+Each side also treats its peer as in reset for 2 cycles after its own reset ends. It
+resumes when the flag falls. The link side then waits
 for a frame start after a new MSA, and the pixel side discards words up to the next
 header. Handshakes in flight are abandoned and restarted once both sides are out of
 reset (edp_unpacker interface, section 6.1).
@@ -743,7 +782,9 @@ be released in any order.
 10. Control and status
 ======================
 
-``apb_regs`` answers every access with no wait state outside its own reset. Control
+``apb_regs`` loads its outputs in the setup phase, so every access completes with no
+wait state, except one whose access phase is open when the APB reset ends, which takes
+one. Control
 values (lane count, enable, override) reach the link domain by a handshake that carries
 the whole CTRL word. Attribute copies and error counters are kept in their own domains
 and copied into pclk shadows by a continuous handshake loop. The edp_unpacker interface
@@ -754,10 +795,21 @@ can meet.
 ========
 
 The block has full scan. Every chain stays within one clock domain, so no lockup latch
-is needed, and holds at most 500 flops. The chain count is the sum over the three
+is needed, and holds at most 500 flops. The chain count N is the sum over the three
 domains of ceil(flops / 450), which leaves 10% of each chain free for repair and ECO
-flops. The count is set at the first synthesis from its flop counts and frozen with the
-RTL. The scan ports stand in the RTL with scan_out tied low and are stitched by the
+flops. It was set from the flop counts of the first synthesis, given in the following
+table, and is frozen with the RTL as SCAN_CHAINS = 18.
+
+========  =====  ======
+Domain    Flops  Chains
+========  =====  ======
+link_clk  4,370  10
+pix_clk   2,586  6
+pclk      461    2
+total     7,417  18
+========  =====  ======
+
+The scan ports stand in the RTL with scan_out tied low and are stitched by the
 flow. In shift mode every clock gate is forced on and each reset synchronizer is
 bypassed by its port. The SRAM BIST pins are tied inactive.
 
@@ -897,3 +949,16 @@ holding its last, times 1,000, provided every pixel later leaves the port correc
 no error counter moved. The target is 4,000, four pixels a link cycle. The project's own
 latency testbench measures the same figure at
 the ports of ``u_fifo_write`` and asserts the 12-cycle bound on every pixel.
+
+17. Known limitations
+=====================
+
+The following points are open in this design.
+
+* After a FIFO overflow the output realigns at the next line start only under the line
+  length condition of section 7.9. With shorter lines, older lines of matching number can
+  stay in the FIFO, and the output then stays behind its line events until a reset.
+* A format with 30- to 36-bit or 48-bit units near its top rate can lose read cycles to
+  the partial words written in every fill gap, since such a word costs a read cycle for
+  fewer than k units. The pixel side may then fall behind the stream. This is under
+  study, and the planned fix is a change of the residue age limit A (section 5).
