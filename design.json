@@ -28,28 +28,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "link_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "pix_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "link_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "link_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "link_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_edp_unpacker",
-    "files": ["tb/tb_edp_unpacker.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/dp_source_pkg.sv",
+      "tb/tb_edp_unpacker.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=lanes",
+      "+test=latency",
+      "+test=directed",
+      "+test=attributes",
+      "+test=resets",
+      "+test=reset_sweep_link",
+      "+test=reset_sweep_pix",
+      "+test=errors",
+      "+test=registers",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/edp_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2609 @@
+// ----------------------------------------------------------------------------
+// tb_edp_unpacker.sv  Self-checking top-level testbench of edp_unpacker
+// ----------------------------------------------------------------------------
+
+module tb_edp_unpacker;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dp_source_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real   link_period = 7.407;
+  real   pix_period  = 8.333;
+  real   apb_period  = 20.0;
+  real   reset_min   = 320.0;
+  string test        = "workload";
+  int    seed        = 1;
+  bit    trace       = 1'b0;
+
+  logic link_clk   = 1'b0;
+  logic pix_clk    = 1'b0;
+  logic pclk       = 1'b0;
+  logic link_rst_n = 1'b1;
+  logic pix_rst_n  = 1'b1;
+  logic presetn    = 1'b1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", link_period));
+    if (test == "backpressure") begin
+      pix_period = 8.333 * 1.003;
+    end
+  end
+
+  // Distinct phases keep the three clocks' edges apart
+  initial begin
+    #0.31;
+    forever #(link_period / 2.0) link_clk = ~link_clk;
+  end
+
+  initial begin
+    #1.13;
+    forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+  end
+
+  initial begin
+    #2.71;
+    forever #(apb_period / 2.0) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic [127:0] phy_symbol = '0;
+  logic [15:0]  phy_ctrl   = '0;
+  logic [143:0] vid_data;
+  logic         vid_valid;
+  logic         vid_ready = 1'b1;
+  logic         vid_hsync;
+  logic         vid_vsync;
+  logic         vid_de;
+  logic [3:0]   vid_pixel_valid;
+  logic         vid_lower_line;
+  logic [11:0]  apb_paddr   = '0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [3:0]   apb_pstrb   = '0;
+  logic [2:0]   apb_pprot   = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+
+  // Scan ports are wider than any chain count, so the bench never needs it
+  logic [63:0]  scan_in = '0;
+  wire  [63:0]  scan_out;
+
+  edp_unpacker dut (
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .phy_symbol      (phy_symbol),
+    .phy_ctrl        (phy_ctrl),
+    .pix_clk         (pix_clk),
+    .pix_rst_n       (pix_rst_n),
+    .vid_data        (vid_data),
+    .vid_valid       (vid_valid),
+    .vid_ready       (vid_ready),
+    .vid_hsync       (vid_hsync),
+    .vid_vsync       (vid_vsync),
+    .vid_de          (vid_de),
+    .vid_pixel_valid (vid_pixel_valid),
+    .vid_lower_line  (vid_lower_line),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .apb_paddr       (apb_paddr),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_pwdata      (apb_pwdata),
+    .apb_pstrb       (apb_pstrb),
+    .apb_pprot       (apb_pprot),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Failures
+  // ==========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (errors >= 12) begin
+      $display("BENCH FAIL (%0d errors, stopped)", errors);
+      $finish;
+    end
+  endfunction
+
+  // Repeated failures of one check print three times and count on
+  int class_count[string];
+
+  function automatic void fail_class(string name, string message);
+    if (!class_count.exists(name)) begin
+      class_count[name] = 0;
+    end
+    class_count[name] = class_count[name] + 1;
+    if (class_count[name] <= 3) begin
+      fail(message);
+    end else if (class_count[name] == 4) begin
+      $display("ERROR %0.1f ns: further '%s' failures are counted, not printed", $realtime, name);
+    end
+  endfunction
+
+  function automatic void note_cover(string message);
+    $display("COVER %s", message);
+  endfunction
+
+  // ==========================================================================
+  // Link side: source and symbol driver
+  // ==========================================================================
+
+  localparam longint NEVER = 64'sd1 << 60;
+
+  dp_source src;
+  bit       directed_mode = 1'b0;
+  longint   link_edges    = 0;
+  real      link_edge0    = 0.0;
+
+  // directed stream from the model's files
+  logic [159:0] stream_mem [0:65535];
+  int           stream_length = 0;
+  int           stream_index  = 0;
+  bit           stream_busy   = 1'b0;
+
+  always @(posedge link_clk) begin
+    bit [127:0] symbol;
+    bit [15:0]  ctrl;
+    if (link_edges == 0) begin
+      link_edge0 = $realtime;
+    end
+    if (directed_mode) begin
+      if (stream_busy && stream_index < stream_length) begin
+        symbol       = stream_mem[stream_index][127:0];
+        ctrl         = stream_mem[stream_index][143:128];
+        stream_index = stream_index + 1;
+      end else begin
+        symbol      = '0;
+        ctrl        = '0;
+        stream_busy = 1'b0;
+      end
+    end else if (src != null) begin
+      src.next_cycle(symbol, ctrl);
+    end else begin
+      symbol = '0;
+      ctrl   = '0;
+    end
+    phy_symbol <= #0.5 symbol;
+    phy_ctrl   <= #0.5 ctrl;
+    link_edges = link_edges + 1;
+  end
+
+  // Cycle in which a column is at the PHY port
+  function automatic longint col_cycle(longint col);
+    if (col < 0) begin
+      return -1;
+    end
+    return col / 4;
+  endfunction
+
+  function automatic real col_time(longint col);
+    return link_edge0 + real'(col / 4) * link_period;
+  endfunction
+
+  function automatic longint now_cycle();
+    return link_edges - 1;
+  endfunction
+
+  // Wait until the port carries a given column
+  task automatic wait_col(longint col);
+    while (now_cycle() < col_cycle(col)) begin
+      @(posedge link_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Frame bookkeeping: disruptions, control history
+  // ==========================================================================
+
+  localparam int D_LINK    = 0;
+  localparam int D_PIX     = 1;
+  localparam int D_RESYNC  = 2;
+  localparam int D_CORRUPT = 3;
+  localparam int D_RECODE  = 4;
+
+  localparam int ST_YES     = 0;
+  localparam int ST_MAYBE   = 1;
+  localparam int ST_NO      = 2;
+  localparam int ST_CORRUPT = 3;
+
+  // Margins in link cycles: CTRL is in force 160 ns after a write and 240 ns
+  // after a link release, a frame start decodes a few cycles after the port.
+  localparam longint HANDSHAKE = 30;
+  localparam longint OVERRIDE  = 24;
+  localparam longint RESUME    = 40;
+
+  typedef struct {
+    int     kind;
+    longint a;
+    longint b;
+  } disruption_t;
+
+  typedef struct {
+    longint cycle;
+    int     lanes;
+    bit     enable;
+    bit     override_en;
+    int     override_fmt;
+    int     override_bpc;
+  } ctrl_event_t;
+
+  disruption_t disruptions[$];
+  ctrl_event_t ctrl_events[$];
+  longint      lag_cycles = 2000;
+  frame_rec    frames[$];
+
+  function automatic int add_disruption(int kind, longint a, longint b);
+    disruption_t d;
+    d.kind = kind;
+    d.a    = a;
+    d.b    = b;
+    disruptions.push_back(d);
+    return disruptions.size() - 1;
+  endfunction
+
+  function automatic int lanes_code(int lanes);
+    return (lanes == 1) ? 0 : (lanes == 2) ? 1 : 2;
+  endfunction
+
+  function automatic ctrl_event_t ctrl_at(longint cycle);
+    ctrl_event_t e;
+    e.cycle        = -1;
+    e.lanes        = 4;
+    e.enable       = 1'b1;
+    e.override_en  = 1'b0;
+    e.override_fmt = 0;
+    e.override_bpc = 0;
+    foreach (ctrl_events[i]) begin
+      if (ctrl_events[i].cycle <= cycle) begin
+        e = ctrl_events[i];
+      end
+    end
+    return e;
+  endfunction
+
+  // First SR at the port after a link release: the descramblers' resync
+  function automatic longint sync_col(longint release_cycle);
+    if (src == null || directed_mode || release_cycle == NEVER) begin
+      return -1;
+    end
+    foreach (src.sr_cols[i]) begin
+      if (col_cycle(src.sr_cols[i]) >= release_cycle + 2) begin
+        return src.sr_cols[i];
+      end
+    end
+    return NEVER;
+  endfunction
+
+  int status_rule = 0;
+
+  function automatic int frame_status(frame_rec f);
+    longint      msa_ss;
+    longint      msa_se;
+    longint      fs;
+    longint      fe;
+    int          st;
+    ctrl_event_t early;
+    ctrl_event_t late;
+    if (f.unsupported || f.col_msa_ss < 0) begin
+      begin status_rule = 1; return ST_NO; end
+    end
+    msa_ss = col_cycle(f.col_msa_ss);
+    msa_se = col_cycle(f.col_msa_se);
+    fs     = col_cycle(f.col_start);
+    fe     = f.complete ? col_cycle(f.col_end) : NEVER;
+    st     = f.corrupt ? ST_CORRUPT : ST_YES;
+
+    // the frame after a faulty one may lose units to the fault's recovery
+    if (f.id > 0 && f.id - 1 < frames.size() && frames[f.id - 1].corrupt && frames[f.id - 1].id == f.id - 1) begin
+      st = ST_CORRUPT;
+    end
+
+    // lane count and enable in force at the frame start
+    early = ctrl_at(msa_ss - HANDSHAKE);
+    late  = ctrl_at(fs);
+    if (early.lanes != f.cfg.lanes && late.lanes != f.cfg.lanes) begin
+      begin status_rule = 2; return ST_NO; end
+    end
+    if (!early.enable && !late.enable) begin
+      begin status_rule = 3; return ST_NO; end
+    end
+    if (early.lanes != late.lanes || early.enable != late.enable) begin
+      st = (st == ST_CORRUPT) ? st : ST_MAYBE;
+    end
+    early = ctrl_at(fs - OVERRIDE);
+    if (early.override_en && late.override_en && !format_supported(early.override_fmt, early.override_bpc) &&
+        !format_supported(late.override_fmt, late.override_bpc)) begin
+      begin status_rule = 4; return ST_NO; end
+    end
+    if ((early.override_en && !format_supported(early.override_fmt, early.override_bpc)) ||
+        (late.override_en && !format_supported(late.override_fmt, late.override_bpc))) begin
+      st = (st == ST_CORRUPT) ? st : ST_MAYBE;
+    end
+
+    foreach (disruptions[i]) begin
+      disruption_t d;
+      d = disruptions[i];
+      if (fe != NEVER && fe + lag_cycles < d.a) begin
+        continue;
+      end
+      case (d.kind)
+        D_LINK: begin
+          if (msa_ss < d.b) begin
+            begin status_rule = 5; return ST_NO; end
+          end
+          if (f.col_msa_bs < sync_col(d.b) && st != ST_CORRUPT) begin
+            st = ST_CORRUPT;
+          end
+          if (msa_ss < d.b + RESUME && st == ST_YES) begin
+            st = ST_MAYBE;
+          end
+        end
+        D_PIX: begin
+          if (msa_se < d.a) begin
+            begin status_rule = 6; return ST_NO; end
+          end
+          if (msa_ss < d.b + RESUME && st == ST_YES) begin
+            st = ST_MAYBE;
+          end
+        end
+        D_RESYNC: begin
+          if (msa_se < d.a) begin
+            begin status_rule = 7; return ST_NO; end
+          end
+          if (msa_ss < d.b + HANDSHAKE && st == ST_YES) begin
+            st = ST_MAYBE;
+          end
+        end
+        D_RECODE: begin
+          if (msa_ss < d.b + HANDSHAKE && st == ST_YES) begin
+            st = ST_MAYBE;
+          end
+        end
+        D_CORRUPT: begin
+          if (fs <= d.b) begin
+            st = ST_CORRUPT;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+    return st;
+  endfunction
+
+  // 0 normal, 1 override, 2 either
+  function automatic int override_expect(frame_rec f);
+    longint      fs;
+    ctrl_event_t early;
+    ctrl_event_t late;
+    fs    = col_cycle(f.col_start);
+    early = ctrl_at(fs - OVERRIDE);
+    late  = ctrl_at(fs);
+    if (early.override_en != late.override_en) begin
+      return 2;
+    end
+    return early.override_en ? 1 : 0;
+  endfunction
+
+  // ==========================================================================
+  // Pixel side: ready driver
+  // ==========================================================================
+
+  prng stall_rnd;
+  int  stall_percent = 0;
+  bit  stall_hold    = 1'b0;
+
+  always @(posedge pix_clk) begin
+    if (stall_hold) begin
+      vid_ready <= #0.5 1'b0;
+    end else if (stall_percent > 0 && stall_rnd != null) begin
+      vid_ready <= #0.5 !stall_rnd.chance(stall_percent);
+    end else begin
+      vid_ready <= #0.5 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Pixel side: stream checker
+  // ==========================================================================
+
+  localparam int MODE_OFF           = 0;
+  localparam int MODE_LOOSE_RESET   = 1;
+  localparam int MODE_LOOSE_CORRUPT = 2;
+  localparam int MODE_STRICT        = 3;
+  localparam int MODE_TAIL_RESET    = 4;
+  localparam int MODE_TAIL_CORRUPT  = 5;
+
+  localparam int SEG_BACK   = 0;
+  localparam int SEG_ACTIVE = 1;
+  localparam int SEG_FRONT  = 2;
+  localparam int SEG_SYNC   = 3;
+  localparam int SEG_UPPER  = 4;
+  localparam int SEG_VBLANK = 5;
+
+  int       mode          = MODE_OFF;
+  int       seg           = SEG_VBLANK;
+  frame_rec frame_now     = null;
+  frame_rec frame_next    = null;
+  bit       frame_alt     = 1'b0;
+  int       line_index    = 0;
+  int       beat_index    = 0;
+  int       seg_count     = 0;
+  int       next_cand     = 0;
+  int       frames_done   = 0;
+  int       beats_seen    = 0;
+  int       pixel_beats   = 0;
+  bit       vblank_clean  = 1'b0;
+  int       vblank_count  = 0;
+  bit       timing_checks = 1'b0;
+  real      active_first  = 0.0;
+  bit       strict_report = 1'b1;
+  bit       strict_bad    = 1'b0;
+  int       line_opens    = 0;
+  real      open_min      = 1.0e9;
+  real      open_max      = 0.0;
+  int       back_min      = 1 << 20;
+  int       back_max      = -(1 << 20);
+  int       last_done_id  = -1;
+  real      last_open     = 0.0;
+
+  function automatic void bad(string message);
+    strict_bad = 1'b1;
+    if (strict_report) begin
+      fail(message);
+    end
+  endfunction
+
+  function automatic void bad_class(string name, string message);
+    strict_bad = 1'b1;
+    if (strict_report) begin
+      fail_class(name, message);
+    end
+  endfunction
+
+  function automatic string beat_text(beat_t b);
+    return $sformatf("data=%036h valid=%b lower=%b", b.data, b.valid, b.lower);
+  endfunction
+
+  function automatic bit beat_equal(beat_t a, beat_t b);
+    return a.data == b.data && a.valid == b.valid && a.lower == b.lower;
+  endfunction
+
+  function automatic int first_line(frame_rec f);
+    return (f.cfg.fmt == FMT_420) ? 1 : 0;
+  endfunction
+
+  function automatic bit first_beat(frame_rec f, bit alt, output beat_t b);
+    int n;
+    int fmt;
+    fmt = alt ? f.cfg.alt_fmt : f.cfg.fmt;
+    n   = (fmt == FMT_420) ? 1 : 0;
+    if (f.lines.size() <= n) begin
+      return 1'b0;
+    end
+    if (alt) begin
+      if (f.lines[n].alt_beats.size() == 0) begin
+        return 1'b0;
+      end
+      b = f.lines[n].alt_beats[0];
+    end else begin
+      if (f.lines[n].beats.size() == 0) begin
+        return 1'b0;
+      end
+      b = f.lines[n].beats[0];
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int frame_fmt();
+    return frame_alt ? frame_now.cfg.alt_fmt : frame_now.cfg.fmt;
+  endfunction
+
+  function automatic int expected_count();
+    line_rec line;
+    line = frame_now.lines[line_index];
+    return frame_alt ? line.alt_beats.size() : line.beats.size();
+  endfunction
+
+  function automatic beat_t expected_beat(int n);
+    line_rec line;
+    line = frame_now.lines[line_index];
+    return frame_alt ? line.alt_beats[n] : line.beats[n];
+  endfunction
+
+  function automatic real beat_rate();
+    real rate;
+    rate = 1.125 * real'(frame_now.cfg.mvid) / real'(frame_now.cfg.nvid);
+    if (frame_fmt() == FMT_420) begin
+      rate = 2.0 * rate;
+    end
+    return (rate > 1.0) ? 1.0 : rate;
+  endfunction
+
+  // A new frame's first beat: find the frame among the candidates
+  function automatic bit frame_start(beat_t b, bit corrupt_mode);
+    bit passed_corrupt;
+    passed_corrupt = 1'b0;
+    for (int i = next_cand; i < frames.size(); i++) begin
+      frame_rec f;
+      int       st;
+      int       ov;
+      beat_t    first;
+      int       hit;
+      f   = frames[i];
+      st  = frame_status(f);
+      ov  = override_expect(f);
+      hit = -1;
+      if (f.lines.size() <= first_line(f) && !f.unsupported) begin
+        break;
+      end
+      if (st != ST_NO) begin
+        if (ov != 1 && first_beat(f, 1'b0, first) && beat_equal(first, b)) begin
+          hit = 0;
+        end else if (ov != 0 && f.cfg.alt_fmt >= 0 && first_beat(f, 1'b1, first) && beat_equal(first, b)) begin
+          hit = 1;
+        end
+      end
+      if (hit >= 0 && f.lines[first_line(f)].col_be >= 0) begin
+        last_open = ($realtime - col_time(f.lines[first_line(f)].col_be)) / pix_period;
+      end
+      if (hit >= 0 && st == ST_CORRUPT) begin
+        next_cand = i + 1;
+        mode      = MODE_LOOSE_CORRUPT;
+        return 1'b1;
+      end
+      if (hit >= 0) begin
+        frame_now    = f;
+        frame_alt    = hit[0];
+        f.shown_alt  = hit[0];
+        next_cand    = i + 1;
+        beat_index   = 1;
+        mode         = MODE_STRICT;
+        active_first = $realtime;
+        line_index   = (frame_fmt() == FMT_420) ? 1 : 0;
+        seg          = SEG_ACTIVE;
+        if (trace) begin
+          $display("TRACE frame %0d starts, line %0d BE at %0.1f ns, frame start at %0.1f ns", f.id, line_index,
+                   col_time(f.lines[line_index].col_be), col_time(f.col_start));
+        end
+        if (beat_index == expected_count()) begin
+          seg       = (frame_now.porch_beats() > 0) ? SEG_FRONT : SEG_SYNC;
+          seg_count = 0;
+        end
+        return 1'b1;
+      end
+      if (st == ST_CORRUPT) begin
+        passed_corrupt = 1'b1;
+      end
+      if (st == ST_YES) begin
+        if (corrupt_mode || passed_corrupt) begin
+          next_cand = i;
+          mode      = MODE_LOOSE_CORRUPT;
+          return 1'b1;
+        end
+        bad($sformatf("frame %0d (%s) expected, first beat differs: seen %s expected %s", f.id,
+                      format_name(f.cfg.fmt, f.cfg.bpc), beat_text(b), beat_text(f.lines[first_line(f)].beats[0])));
+        if (trace && f.lines[0].units.size() > 3) begin
+          $display("TRACE units %012h %012h %012h %012h", f.lines[0].units[0].value, f.lines[0].units[1].value,
+                   f.lines[0].units[2].value, f.lines[0].units[3].value);
+        end
+        return 1'b0;
+      end
+    end
+    if (corrupt_mode || passed_corrupt) begin
+      mode = MODE_LOOSE_CORRUPT;
+      return 1'b1;
+    end
+    bad($sformatf("pixel beat outside any expected frame (stale or repeated): %s", beat_text(b)));
+    if (trace) begin
+      for (int i = (next_cand > 2) ? next_cand - 2 : 0; i < frames.size() && i < next_cand + 3; i++) begin
+        beat_t first;
+        if (first_beat(frames[i], 1'b0, first)) begin
+          $display("TRACE candidate %0d status %0d (rule %0d) first %s", i, frame_status(frames[i]), status_rule,
+                   beat_text(first));
+          if (frames[i].lines[0].units.size() > 3) begin
+            $display("TRACE units %012h %012h %012h %012h", frames[i].lines[0].units[0].value,
+                     frames[i].lines[0].units[1].value, frames[i].lines[0].units[2].value,
+                     frames[i].lines[0].units[3].value);
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Line start delay from the BE at the port
+  function automatic void line_open_check(frame_rec f, int n);
+    real be_time;
+    real delay;
+    real high;
+    if (f.lines[n].col_be < 0) begin
+      return;
+    end
+    be_time = col_time(f.lines[n].col_be);
+    delay   = ($realtime - be_time) / pix_period;
+    last_open = delay;
+    if (!timing_checks) begin
+      return;
+    end
+    high    = 48.0 + 1.0 / beat_rate();
+    line_opens = line_opens + 1;
+    if (delay < open_min) begin
+      open_min = delay;
+    end
+    if (delay > open_max) begin
+      open_max = delay;
+    end
+    if (delay < 24.0 || delay > high) begin
+      bad($sformatf("frame %0d line %0d: first active beat %0.1f pixel cycles after its BE", f.id, n, delay));
+    end
+  endfunction
+
+  // Back porch: within 2 beats of nominal in steady traffic
+  function automatic void back_check(int count, int nominal, string what);
+    if (!timing_checks) begin
+      return;
+    end
+    if (count - nominal < back_min) begin
+      back_min = count - nominal;
+    end
+    if (count - nominal > back_max) begin
+      back_max = count - nominal;
+    end
+    if (count < nominal - 2 || count > nominal + 2) begin
+      bad($sformatf("frame %0d line %0d: %s of %0d beats, nominal %0d", frame_now.id, line_index, what, count,
+                    nominal));
+    end
+  endfunction
+
+  function automatic void pace_check(int count);
+    real span;
+    real expected;
+    if (!timing_checks || count < 2) begin
+      return;
+    end
+    span     = ($realtime - active_first) / pix_period;
+    expected = real'(count - 1) / beat_rate();
+    if (span < expected - 4.0 || span > expected * 1.02 + 4.0) begin
+      bad($sformatf("frame %0d line %0d: %0d active beats took %0.1f cycles, expected %0.1f", frame_now.id,
+                    line_index, count, span, expected));
+    end
+  endfunction
+
+  function automatic void active_done();
+    pace_check(beat_index);
+    seg       = (frame_now.porch_beats() > 0) ? SEG_FRONT : SEG_SYNC;
+    seg_count = 0;
+  endfunction
+
+  function automatic void line_done();
+    line_index = line_index + 1;
+    seg_count  = 0;
+    if (line_index >= frame_now.cfg.vheight) begin
+      frames_done  = frames_done + 1;
+      last_done_id = frame_now.id;
+      seg          = SEG_VBLANK;
+      vblank_count = 0;
+      since_hsync  = 0;
+      hsync_run    = 0;
+      vblank_clean = (mode == MODE_STRICT);
+      frame_next   = (frame_now.id + 1 < frames.size()) ? frames[frame_now.id + 1] : null;
+    end else if (frame_fmt() == FMT_420 && line_index % 2 == 0) begin
+      seg = SEG_UPPER;
+    end else begin
+      seg = SEG_BACK;
+    end
+  endfunction
+
+  // Vertical blanking follows the last frame's line layout: back porch,
+  // then whole lines with their hsync beats, vsync on the VSW lines.
+  int since_hsync = 0;
+  int hsync_run   = 0;
+
+  function automatic void vblank_beat(bit hsync, bit vsync);
+    int  j;
+    int  t;
+    int  n;
+    int  q;
+    bit  want_hsync;
+    bit  want_vsync;
+    bit  layout_kept;
+    j = vblank_count;
+    vblank_count = vblank_count + 1;
+    if (hsync) begin
+      hsync_run   = hsync_run + 1;
+      since_hsync = 0;
+    end else begin
+      if (hsync_run > 0 && vblank_clean && hsync_run != frame_now.sync_beats() &&
+          (frame_next == null || frame_next.same_layout(frame_now))) begin
+        bad($sformatf("vertical blanking after frame %0d: hsync of %0d beats, expected %0d", frame_now.id, hsync_run,
+                      frame_now.sync_beats()));
+      end
+      hsync_run   = 0;
+      since_hsync = since_hsync + 1;
+    end
+    if (!vblank_clean) begin
+      return;
+    end
+    t = j - frame_now.back_beats();
+    n = (t >= 0) ? t / frame_now.line_beats() : -1;
+    q = (t >= 0) ? t % frame_now.line_beats() : 0;
+    want_hsync = (t >= 0) && q >= frame_now.active_beats() + frame_now.porch_beats() &&
+                 q < frame_now.active_beats() + frame_now.porch_beats() + frame_now.sync_beats();
+    want_vsync = n >= frame_now.vfront_lines() && n < frame_now.vfront_lines() + frame_now.cfg.vsw;
+    layout_kept = n < frame_now.vfront_lines() + frame_now.cfg.vsw ||
+                  ((frame_next == null || frame_next.same_layout(frame_now)) &&
+                   n < frame_now.vfront_lines() + frame_now.cfg.vsw + frame_now.vback_lines());
+    if (vsync != want_vsync) begin
+      bad_class("vertical blanking vsync position", $sformatf("vertical blanking after frame %0d, beat %0d (line %0d): vsync %b, expected %b", frame_now.id,
+                    j, n, vsync, want_vsync));
+    end
+    if (layout_kept && hsync != want_hsync) begin
+      bad_class("vertical blanking hsync position", $sformatf("vertical blanking after frame %0d, beat %0d (line %0d position %0d): hsync %b, expected %b",
+                    frame_now.id, j, n, q, hsync, want_hsync));
+    end
+  endfunction
+
+  // Where the next frame's first visible line opens in vertical blanking
+  function automatic void vblank_open_check(frame_rec f);
+    int t;
+    int n;
+    int q;
+    int lines;
+    int expected;
+    int slack;
+    int back;
+    if (!vblank_clean) begin
+      return;
+    end
+    lines = frame_now.line_beats();
+    t = vblank_count - frame_now.back_beats();
+    n = (t >= 0) ? t / lines : -1;
+    q = (t >= 0) ? t % lines : 0;
+    if (n < frame_now.vfront_lines() + frame_now.cfg.vsw) begin
+      bad($sformatf("frame %0d opened %0d beats into the vertical blanking after frame %0d, before vsync ended", f.id,
+                    vblank_count, frame_now.id));
+      return;
+    end
+    if (hsync_run > 0 && hsync_run < frame_now.sync_beats()) begin
+      bad($sformatf("frame %0d opened inside an hsync after frame %0d", f.id, frame_now.id));
+    end
+    back = (f.back_beats() > frame_now.back_beats()) ? f.back_beats() : frame_now.back_beats();
+    if (since_hsync > back + (timing_checks ? 2 : 4)) begin
+      bad($sformatf("frame %0d opened %0d beats after an hsync, back porch %0d", f.id, since_hsync, back));
+    end
+    if (timing_checks && f.id == frame_now.id + 1 && f.same_layout(frame_now)) begin
+      slack    = (f.cfg.fmt == FMT_420) ? 4 : 3;
+      expected = frame_now.vfront_lines() + frame_now.cfg.vsw + frame_now.vback_lines() +
+                 ((f.cfg.fmt == FMT_420) ? 1 : 0);
+      if (!((n == expected && q <= slack) || (n == expected - 1 && q >= lines - slack))) begin
+        bad($sformatf("frame %0d opened at blank line %0d position %0d after frame %0d, expected line %0d", f.id, n,
+                      q, frame_now.id, expected));
+      end
+    end
+  endfunction
+
+  // Strict step; returns 0 at the first difference
+  function automatic bit strict_beat(beat_t b, bit de, bit hsync, bit vsync);
+    strict_bad = 1'b0;
+    if (de && (hsync || vsync)) begin
+      bad("sync asserted on an active beat");
+    end
+    if (!de && (b.data != '0 || b.valid != '0 || b.lower)) begin
+      bad($sformatf("blanking beat carries %s", beat_text(b)));
+    end
+    case (seg)
+      SEG_BACK, SEG_UPPER: begin
+        if (!de) begin
+          if (vsync) begin
+            bad($sformatf("vsync inside frame %0d line %0d", frame_now.id, line_index));
+          end
+          if (hsync) begin
+            if (seg == SEG_UPPER) begin
+              if (seg_count < frame_now.active_beats() + frame_now.porch_beats()) begin
+                bad($sformatf("upper line %0d of frame %0d has %0d blank beats before hsync", line_index,
+                              frame_now.id, seg_count));
+              end
+              back_check(seg_count, frame_now.back_beats() + frame_now.active_beats() + frame_now.porch_beats(),
+                         "back porch, active and front porch of an upper line");
+              seg       = SEG_SYNC;
+              seg_count = 1;
+              if (seg_count == frame_now.sync_beats()) begin
+                line_done();
+              end
+            end else begin
+              bad($sformatf("hsync in the back porch of frame %0d line %0d", frame_now.id, line_index));
+            end
+          end else begin
+            seg_count = seg_count + 1;
+          end
+        end else if (seg == SEG_UPPER) begin
+          bad($sformatf("active beat in upper line %0d of frame %0d", line_index, frame_now.id));
+        end else begin
+          if (!beat_equal(b, expected_beat(0))) begin
+            bad($sformatf("frame %0d line %0d beat 0: seen %s expected %s", frame_now.id, line_index,
+                          beat_text(b), beat_text(expected_beat(0))));
+          end
+          back_check(seg_count, frame_now.back_beats(), "back porch");
+          line_open_check(frame_now, line_index);
+          active_first = $realtime;
+          seg          = SEG_ACTIVE;
+          beat_index   = 1;
+          if (beat_index == expected_count()) begin
+            active_done();
+          end
+        end
+      end
+      SEG_ACTIVE: begin
+        if (!de) begin
+          bad($sformatf("blank beat inside active line %0d of frame %0d at beat %0d", line_index, frame_now.id,
+                        beat_index));
+        end else if (!beat_equal(b, expected_beat(beat_index))) begin
+          bad($sformatf("frame %0d line %0d beat %0d: seen %s expected %s", frame_now.id, line_index, beat_index,
+                        beat_text(b), beat_text(expected_beat(beat_index))));
+        end
+        beat_index = beat_index + 1;
+        if (beat_index == expected_count()) begin
+          active_done();
+        end
+      end
+      SEG_FRONT: begin
+        if (!de && hsync && !vsync) begin
+          // a short front porch is reported once a frame, then followed
+          bad_class("front porch length", $sformatf("frame %0d line %0d: hsync after %0d front porch beats, expected %0d",
+                                                    frame_now.id, line_index, seg_count, frame_now.porch_beats()));
+          seg       = SEG_SYNC;
+          seg_count = 1;
+          if (seg_count == frame_now.sync_beats()) begin
+            line_done();
+          end
+        end else begin
+          if (de || hsync || vsync) begin
+            bad($sformatf("front porch beat %0d of frame %0d line %0d has de=%b hsync=%b vsync=%b", seg_count,
+                          frame_now.id, line_index, de, hsync, vsync));
+          end
+          seg_count = seg_count + 1;
+          if (seg_count == frame_now.porch_beats()) begin
+            seg       = SEG_SYNC;
+            seg_count = 0;
+          end
+        end
+      end
+      SEG_SYNC: begin
+        if (de || !hsync || vsync) begin
+          bad($sformatf("hsync beat %0d of frame %0d line %0d has de=%b hsync=%b vsync=%b", seg_count,
+                        frame_now.id, line_index, de, hsync, vsync));
+        end
+        seg_count = seg_count + 1;
+        if (seg_count == frame_now.sync_beats()) begin
+          line_done();
+        end
+      end
+      default: begin
+        if (!de) begin
+          vblank_beat(hsync, vsync);
+        end else if (b.valid == '0) begin
+          bad("active beat without pixels after vertical blanking");
+        end else begin
+          frame_rec before_frame;
+          bit       clean;
+          before_frame = frame_now;
+          clean        = vblank_clean;
+          if (!frame_start(b, 1'b0)) begin
+            strict_bad = 1'b1;
+          end else if (mode == MODE_STRICT && frame_now != before_frame) begin
+            frame_rec started;
+            started   = frame_now;
+            frame_now = before_frame;
+            vblank_open_check(started);
+            frame_now = started;
+            line_open_check(frame_now, line_index);
+          end
+        end
+      end
+    endcase
+    return !strict_bad;
+  endfunction
+
+  // Loose step after a reset or a fault: no pixel leaves until a frame starts
+  function automatic void loose_beat(beat_t b, bit de, bit hsync, bit vsync);
+    strict_bad = 1'b0;
+    if (de && (hsync || vsync)) begin
+      fail("sync asserted on an active beat");
+    end
+    if (!de && (b.data != '0 || b.valid != '0 || b.lower)) begin
+      fail($sformatf("blanking beat carries %s", beat_text(b)));
+    end
+    if (de && b.valid == '0 && b.data != '0) begin
+      fail($sformatf("underflow beat carries %s", beat_text(b)));
+    end
+    if (de && b.valid != '0) begin
+      void'(frame_start(b, mode == MODE_LOOSE_CORRUPT));
+    end
+  endfunction
+
+  function automatic void process_beat(beat_t b, bit de, bit hsync, bit vsync);
+    beats_seen = beats_seen + 1;
+    if (de && b.valid != '0) begin
+      pixel_beats = pixel_beats + 1;
+    end
+    case (mode)
+      MODE_STRICT: begin
+        strict_report = 1'b1;
+        void'(strict_beat(b, de, hsync, vsync));
+      end
+      MODE_TAIL_RESET, MODE_TAIL_CORRUPT: begin
+        int fallback;
+        fallback      = (mode == MODE_TAIL_RESET) ? MODE_LOOSE_RESET : MODE_LOOSE_CORRUPT;
+        strict_report = 1'b0;
+        if (seg == SEG_VBLANK && de) begin
+          mode          = fallback;
+          strict_report = 1'b1;
+          loose_beat(b, de, hsync, vsync);
+        end else if (!strict_beat(b, de, hsync, vsync)) begin
+          mode          = fallback;
+          strict_report = 1'b1;
+          loose_beat(b, de, hsync, vsync);
+        end
+        strict_report = 1'b1;
+      end
+      MODE_LOOSE_RESET, MODE_LOOSE_CORRUPT: begin
+        strict_report = 1'b1;
+        loose_beat(b, de, hsync, vsync);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // After a link or pixel reset vid_valid stays 0 until a header pair; a
+  // link reset may first let the two beats of the skid buffer go.
+  bit     quiet        = 1'b0;
+  real    quiet_from   = 0.0;
+  int     quiet_beats  = 0;
+  int     quiet_disr   = -1;
+
+  function automatic void quiet_start(int kind, int index);
+    quiet       = 1'b1;
+    quiet_disr  = index;
+    quiet_from  = $realtime + ((kind == D_LINK) ? 4.0 * pix_period : 0.0);
+    quiet_beats = (kind == D_LINK) ? 2 : 0;
+  endfunction
+
+  // A frame start after the last release has gone by at the port
+  function automatic bit quiet_over();
+    longint release_cycle;
+    if (quiet_disr < 0 || disruptions[quiet_disr].b == NEVER) begin
+      return 1'b0;
+    end
+    release_cycle = disruptions[quiet_disr].b;
+    for (int i = frames.size() - 1; i >= 0; i--) begin
+      longint fs;
+      if (frames[i].col_start < 0) begin
+        continue;
+      end
+      fs = col_cycle(frames[i].col_start);
+      if (fs < release_cycle) begin
+        break;
+      end
+      if (fs < now_cycle() && frame_status(frames[i]) != ST_NO) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Disruption seen by the checker
+  function automatic void checker_disrupt(int kind, int index);
+    if (kind == D_LINK || kind == D_PIX) begin
+      quiet_start(kind, index);
+    end
+    if (mode == MODE_OFF) begin
+      return;
+    end
+    if (kind == D_PIX) begin
+      mode = MODE_LOOSE_RESET;
+    end else if (kind == D_CORRUPT) begin
+      if (mode == MODE_STRICT) begin
+        mode = MODE_TAIL_CORRUPT;
+      end
+    end else begin
+      if (mode == MODE_STRICT || mode == MODE_TAIL_CORRUPT) begin
+        mode = MODE_TAIL_RESET;
+      end else if (mode == MODE_LOOSE_CORRUPT) begin
+        mode = MODE_LOOSE_RESET;
+      end
+    end
+  endfunction
+
+  // Every output in every cycle. Inputs change half a nanosecond after the
+  // rising edge and outputs are taken at the falling edge, so the design's
+  // gated clocks cannot race the bench.
+  bit           pix_acted      = 1'b0;
+  bit           pix_rst_last   = 1'b1;
+  bit           held           = 1'b0;
+  logic [143:0] held_data;
+  logic [3:0]   held_valid;
+  logic [3:0]   held_flags;
+
+  // A wake-up 0.1 ns after each reset falls makes Verilator settle the
+  // design's asynchronous resets before the next clock edge is sampled;
+  // without it a build showed vid_valid high just after pix_rst_n fell.
+  int reset_edges = 0;
+
+  always @(negedge link_rst_n or negedge pix_rst_n or negedge presetn) begin
+    #0.1;
+    reset_edges = reset_edges + 1;
+  end
+
+  // Outputs are taken at the falling edge, half a cycle clear of every flop
+  always @(negedge pix_clk) begin
+    beat_t b;
+    if (!pix_rst_n) begin
+      if (!pix_acted && mode == MODE_OFF) begin
+        mode = MODE_LOOSE_RESET;
+      end
+      pix_acted = 1'b1;
+    end
+    if (pix_acted) begin
+      if (!pix_rst_n && vid_valid) begin
+        fail("vid_valid high while pix_rst_n is low");
+      end
+      if (!vid_valid && (vid_data != '0 || vid_pixel_valid != '0 || vid_de || vid_hsync || vid_vsync ||
+                         vid_lower_line)) begin
+        fail_class("outputs while vid_valid is 0", $sformatf("outputs not 0 while vid_valid is 0: data=%036h valid=%b de=%b hs=%b vs=%b lower=%b",
+                       vid_data, vid_pixel_valid, vid_de, vid_hsync, vid_vsync, vid_lower_line));
+      end
+      if (held && pix_rst_n && pix_rst_last) begin
+        if (!vid_valid || vid_data != held_data || vid_pixel_valid != held_valid ||
+            {vid_de, vid_hsync, vid_vsync, vid_lower_line} != held_flags) begin
+          fail("beat changed or withdrawn while vid_ready was low");
+        end
+      end
+      if (quiet && vid_valid && $realtime > quiet_from) begin
+        if (quiet_over()) begin
+          quiet = 1'b0;
+        end else if (quiet_beats > 0) begin
+          if (vid_ready) begin
+            quiet_beats = quiet_beats - 1;
+          end
+        end else begin
+          fail("vid_valid set after a reset before any frame start reached the port");
+          quiet = 1'b0;
+        end
+      end
+      if (trace && (vid_valid || vid_hsync || vid_de)) begin
+        $display("TRACE %0.1f valid=%b ready=%b de=%b hs=%b vs=%b low=%b pv=%b data=%036h mode=%0d seg=%0d line=%0d",
+                 $realtime, vid_valid, vid_ready, vid_de, vid_hsync, vid_vsync, vid_lower_line, vid_pixel_valid, vid_data, mode,
+                 seg, line_index);
+      end
+      if (vid_valid && vid_ready && pix_rst_n) begin
+        b.data  = vid_data;
+        b.valid = vid_pixel_valid;
+        b.lower = vid_lower_line;
+        process_beat(b, vid_de, vid_hsync, vid_vsync);
+      end
+    end
+    held         = vid_valid && !vid_ready && pix_rst_n;
+    held_data    = vid_data;
+    held_valid   = vid_pixel_valid;
+    held_flags   = {vid_de, vid_hsync, vid_vsync, vid_lower_line};
+    pix_rst_last = pix_rst_n;
+  end
+
+  // ==========================================================================
+  // APB
+  // ==========================================================================
+
+  localparam bit [11:0] A_ID        = 12'h000;
+  localparam bit [11:0] A_CTRL      = 12'h004;
+  localparam bit [11:0] A_STATUS    = 12'h008;
+  localparam bit [11:0] A_ERR_CLEAR = 12'h00C;
+  localparam bit [11:0] A_MVID      = 12'h010;
+  localparam bit [11:0] A_NVID      = 12'h014;
+  localparam bit [11:0] A_TOTAL     = 12'h018;
+  localparam bit [11:0] A_START     = 12'h01C;
+  localparam bit [11:0] A_SYNC      = 12'h020;
+  localparam bit [11:0] A_SIZE      = 12'h024;
+  localparam bit [11:0] A_MISC      = 12'h028;
+  localparam bit [11:0] A_COUNT     = 12'h040;
+
+  localparam bit [31:0] ID_VALUE    = 32'h4544_5055;
+  localparam bit [31:0] CTRL_RESET  = 32'h0000_0005;
+  localparam bit [31:0] CTRL_MASK   = 32'h0000_7317;
+
+  bit [31:0] ctrl_code = CTRL_RESET;
+
+  bit apb_acted       = 1'b0;
+  bit apb_rst_last    = 1'b1;
+  int apb_out_of_reset = 0;
+
+  always @(negedge pclk) begin
+    bit access;
+    if (!presetn) begin
+      apb_acted = 1'b1;
+    end
+    access = apb_psel && apb_penable;
+    if (apb_acted) begin
+      if (!presetn && apb_pready) begin
+        fail("apb_pready high while presetn is low");
+      end
+      if (!(access && !apb_pwrite) && apb_prdata != '0) begin
+        fail($sformatf("apb_prdata %08h outside a read access phase", apb_prdata));
+      end
+      if (!access && apb_pslverr) begin
+        fail("apb_pslverr outside an access phase");
+      end
+      if (apb_out_of_reset >= 4 && apb_pready != access) begin
+        fail($sformatf("apb_pready %b while psel & penable is %b", apb_pready, access));
+      end
+    end
+    apb_out_of_reset = presetn ? apb_out_of_reset + 1 : 0;
+    apb_rst_last     = presetn;
+  end
+
+  // Inputs change half a nanosecond after the edge and the response is
+  // taken at the falling edge, so no process races the design's flops.
+  task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] wdata, bit [3:0] strobe, bit [2:0] prot,
+                              output bit [31:0] rdata, output bit error);
+    int waits;
+    @(posedge pclk);
+    #0.5;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr   = address;
+    apb_pwrite  = write;
+    apb_pwdata  = write ? wdata : 32'h0;
+    apb_pstrb   = write ? strobe : 4'h0;
+    apb_pprot   = prot;
+    @(posedge pclk);
+    #0.5;
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(negedge pclk);
+      waits = waits + 1;
+    end while (!apb_pready && waits < 400);
+    if (!apb_pready) begin
+      fail($sformatf("APB access to %03h never completed", address));
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(posedge pclk);
+    #0.5;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_pwdata  = 32'h0;
+    apb_pstrb   = 4'h0;
+    apb_paddr   = 12'h0;
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] value);
+    bit error;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, 3'b001, value, error);
+    if (error) begin
+      fail($sformatf("read of %03h gave pslverr", address));
+    end
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] rdata;
+    bit        error;
+    apb_transfer(1'b1, address, value, 4'hF, 3'b001, rdata, error);
+    if (error) begin
+      fail($sformatf("write of %08h to %03h gave pslverr", value, address));
+    end
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask, string what);
+    bit [31:0] seen;
+    apb_read(address, seen);
+    if ((seen & mask) != (value & mask)) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, seen, value, mask));
+    end
+  endtask
+
+  task automatic apb_expect_error(bit write, bit [11:0] address, bit [31:0] value, bit [2:0] prot, string what);
+    bit [31:0] rdata;
+    bit        error;
+    apb_transfer(write, address, value, 4'hF, prot, rdata, error);
+    if (!error) begin
+      fail($sformatf("%s: %s of %03h gave no pslverr", what, write ? "write" : "read", address));
+    end
+    if (rdata != 32'h0) begin
+      fail($sformatf("%s: failed access of %03h returned %08h", what, address, rdata));
+    end
+  endtask
+
+  // CTRL writes, remembered for the frame rules
+  function automatic bit [31:0] ctrl_value(int lanes, bit enable, bit override_en, int override_fmt,
+                                           int override_bpc);
+    return {17'd0, 3'(override_bpc), 2'b00, 2'(override_fmt), 3'b000, override_en, 1'b0, 2'(lanes_code(lanes)),
+            enable};
+  endfunction
+
+  function automatic void ctrl_event(bit [31:0] value);
+    ctrl_event_t e;
+    ctrl_event_t last;
+    last           = ctrl_at(NEVER);
+    e.cycle        = now_cycle();
+    e.lanes        = (value[2:1] == 2'd0) ? 1 : (value[2:1] == 2'd1) ? 2 : 4;
+    e.enable       = value[0];
+    e.override_en  = value[4];
+    e.override_fmt = int'(value[9:8]);
+    e.override_bpc = int'(value[14:12]);
+    ctrl_events.push_back(e);
+    // lane code 3 acts as four: a change between them may or may not resync
+    if (last.lanes != e.lanes || last.enable != e.enable) begin
+      checker_disrupt(D_RESYNC, add_disruption(D_RESYNC, e.cycle, e.cycle + HANDSHAKE));
+    end else if (value[2:1] != ctrl_code[2:1]) begin
+      checker_disrupt(D_RECODE, add_disruption(D_RECODE, e.cycle, e.cycle + HANDSHAKE));
+    end
+    ctrl_code = value & CTRL_MASK;
+  endfunction
+
+  task automatic ctrl_write_raw(bit [31:0] value);
+    apb_write(A_CTRL, value);
+    ctrl_event(value);
+  endtask
+
+  task automatic ctrl_write(int lanes, bit enable, bit override_en, int override_fmt, int override_bpc);
+    ctrl_write_raw(ctrl_value(lanes, enable, override_en, override_fmt, override_bpc));
+  endtask
+
+  // ==========================================================================
+  // Error counters
+  // ==========================================================================
+
+  localparam int ANY      = -1;
+  localparam int SOME     = -2;
+  localparam int COUNTERS = 9;
+
+  string counter_names[COUNTERS] = '{"ctrl symbol", "fill framing", "lane align", "queue overflow",
+                                     "unsupported format", "line length", "fifo overflow", "fifo underflow",
+                                     "line start"};
+
+  task automatic check_counters(string what, int expected[COUNTERS]);
+    bit [31:0] value;
+    #2000;
+    for (int n = 0; n < COUNTERS; n++) begin
+      apb_read(A_COUNT + 12'(4 * n), value);
+      if (value[31:16] != 16'h0) begin
+        fail($sformatf("%s: counter %0d reads %08h, upper half not 0", what, n, value));
+      end
+      if (expected[n] == SOME) begin
+        if (value[15:0] == 16'h0) begin
+          fail($sformatf("%s: %s counter is 0, expected events", what, counter_names[n]));
+        end
+      end else if (expected[n] != ANY && value[15:0] != 16'(expected[n])) begin
+        fail($sformatf("%s: %s counter is %0d, expected %0d", what, counter_names[n], value[15:0],
+                       expected[n]));
+      end
+    end
+  endtask
+
+  task automatic clear_counters(bit [8:0] which);
+    bit [31:0] value;
+    apb_write(A_ERR_CLEAR, {23'd0, which});
+    #2000;
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (which[n]) begin
+        apb_read(A_COUNT + 12'(4 * n), value);
+        if (value != 32'h0) begin
+          fail($sformatf("%s counter reads %0d after its clear", counter_names[n], value));
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_clean(string what);
+    int zero[COUNTERS] = '{default: 0};
+    check_counters(what, zero);
+  endtask
+
+  task automatic counters_then_clear(string what, int expected[COUNTERS]);
+    check_counters(what, expected);
+    clear_counters(9'h1FF);
+  endtask
+
+  // ==========================================================================
+  // Attribute registers
+  // ==========================================================================
+
+  task automatic check_attributes(frame_rec f, string what);
+    stream_cfg_t c;
+    bit [31:0]   misc;
+    c = f.cfg;
+    apb_expect(A_MVID, 32'(c.mvid), 32'h00FF_FFFF, what);
+    apb_expect(A_NVID, 32'(c.nvid), 32'h00FF_FFFF, what);
+    apb_expect(A_TOTAL, {16'(c.vtotal), 16'(c.htotal)}, 32'hFFFF_FFFF, what);
+    apb_expect(A_START, {16'(c.vstart), 16'(c.hstart)}, 32'hFFFF_FFFF, what);
+    apb_expect(A_SYNC, {1'(c.vsp), 15'(c.vsw), 1'(c.hsp), 15'(c.hsw)}, 32'hFFFF_FFFF, what);
+    apb_expect(A_SIZE, {16'(c.vheight), 16'(c.hwidth)}, 32'hFFFF_FFFF, what);
+    apb_read(A_MISC, misc);
+    if (misc[15:0] != {misc1_of(c), misc0_of(c)}) begin
+      fail($sformatf("%s: MSA_MISC reads %08h, expected MISC %04h", what, misc, {misc1_of(c), misc0_of(c)}));
+    end
+    if (misc[23:17] != 7'h08 || misc[31:24] != 8'h00) begin
+      fail($sformatf("%s: MSA_MISC VB-ID field %02h is not a VB-ID the source sent", what, misc[23:16]));
+    end
+  endtask
+
+  task automatic check_attributes_zero(string what);
+    bit [11:0] regs[7] = '{A_MVID, A_NVID, A_TOTAL, A_START, A_SYNC, A_SIZE, A_MISC};
+    foreach (regs[i]) begin
+      apb_expect(regs[i], 32'h0, 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  // ==========================================================================
+  // Scenario helpers
+  // ==========================================================================
+
+  task automatic start_source(stream_cfg_t c);
+    src     = new(64'(seed) * 64'h1000_0001 + 64'd7);
+    src.cfg = c;
+    src.cfg.record_units = trace;
+  endtask
+
+  bit dump_expected = 1'b0;
+  bit dumped[int];
+
+  initial begin
+    dump_expected = $test$plusargs("dump_expected");
+  end
+
+  // Frames are added to the candidate list as the source creates them
+  always @(posedge link_clk) begin
+    if (src != null && !directed_mode) begin
+      while (frames.size() < src.frames.size()) begin
+        frames.push_back(src.frames[frames.size()]);
+      end
+      if (dump_expected) begin
+        foreach (frames[i]) begin
+          if (frames[i].complete && !dumped.exists(i)) begin
+            dumped[i] = 1'b1;
+            foreach (frames[i].lines[n]) begin
+              foreach (frames[i].lines[n].beats[k]) begin
+                $display("EXPECT frame %0d line %0d beat %0d %s", i, n, k, beat_text(frames[i].lines[n].beats[k]));
+              end
+            end
+          end
+        end
+      end
+      if (src.budget_errors > 0) begin
+        fail("source line budget too short for its blanking (bench configuration)");
+        src.budget_errors = 0;
+      end
+    end
+  end
+
+  function automatic void src_resync();
+    if (src != null) begin
+      src.resync_soon();
+    end
+  endfunction
+
+  task automatic reset_all(real length);
+    int d;
+    link_rst_n = 1'b0;
+    pix_rst_n  = 1'b0;
+    presetn    = 1'b0;
+    d = add_disruption(D_LINK, now_cycle(), NEVER);
+    void'(add_disruption(D_PIX, now_cycle(), NEVER));
+    checker_disrupt(D_PIX, d + 1);
+    #(length);
+    link_rst_n = 1'b1;
+    pix_rst_n  = 1'b1;
+    presetn    = 1'b1;
+    src_resync();
+    disruptions[d].b     = now_cycle();
+    disruptions[d + 1].b = now_cycle();
+  endtask
+
+  // One or more resets for a given time, asserted now
+  task automatic pulse_reset(bit link, bit pix, bit apb, real length);
+    int dl;
+    int dp;
+    dl = -1;
+    dp = -1;
+    if (link) begin
+      link_rst_n = 1'b0;
+      dl = add_disruption(D_LINK, now_cycle(), NEVER);
+      checker_disrupt(D_LINK, dl);
+    end
+    if (pix) begin
+      pix_rst_n = 1'b0;
+      dp = add_disruption(D_PIX, now_cycle(), NEVER);
+      checker_disrupt(D_PIX, dp);
+    end
+    if (apb) begin
+      presetn = 1'b0;
+    end
+    if (trace) begin
+      $display("TRACE reset link=%b pix=%b apb=%b asserted at %0.3f for %0.1f ns", link, pix, apb, $realtime, length);
+    end
+    #(length);
+    if (link) begin
+      link_rst_n = 1'b1;
+      src_resync();
+      disruptions[dl].b = now_cycle();
+    end
+    if (pix) begin
+      pix_rst_n = 1'b1;
+      disruptions[dp].b = now_cycle();
+    end
+    if (apb) begin
+      presetn = 1'b1;
+      ctrl_reset_event();
+    end
+  endtask
+
+  // After presetn the APB side sends CTRL with its reset value
+  function automatic void ctrl_reset_event();
+    ctrl_event(CTRL_RESET);
+  endfunction
+
+  task automatic wait_frames(int count, real timeout_us, string what);
+    int  target;
+    real limit;
+    target = frames_done + count;
+    limit  = $realtime + timeout_us * 1000.0;
+    while (frames_done < target && $realtime < limit) begin
+      @(posedge pix_clk);
+    end
+    if (frames_done < target) begin
+      fail($sformatf("%s: %0d frames expected within %0.0f us, %0d seen (checker mode %0d)", what, count,
+                     timeout_us, count - (target - frames_done), mode));
+    end
+  endtask
+
+  // Wait for a clean frame that the source started after now
+  task automatic wait_fresh_frame(real timeout_us, string what);
+    int  first;
+    real limit;
+    first = src.frames.size();
+    limit = $realtime + timeout_us * 1000.0;
+    while ((last_done_id < first || mode != MODE_STRICT) && $realtime < limit) begin
+      @(posedge pix_clk);
+    end
+    if (last_done_id < first || mode != MODE_STRICT) begin
+      fail($sformatf("%s: no frame after %0d shown within %0.0f us (checker mode %0d, last frame %0d)", what,
+                     first - 1, timeout_us, mode, last_done_id));
+    end
+  endtask
+
+  // Source position: the next frame's record once its first line is queued
+  task automatic wait_next_frame(output frame_rec f);
+    int n;
+    n = src.frames.size();
+    while (src.frames.size() <= n) begin
+      @(posedge link_clk);
+    end
+    f = src.frames[n];
+  endtask
+
+  task automatic wait_frame_start(frame_rec f, int offset_cycles);
+    while (f.col_start < 0) begin
+      @(posedge link_clk);
+    end
+    wait_col(f.col_start + 4 * longint'(offset_cycles));
+  endtask
+
+  task automatic wait_line(frame_rec f, int line, int offset_cycles);
+    while (f.lines.size() <= line) begin
+      @(posedge link_clk);
+    end
+    wait_col(f.lines[line].col_bs + 4 * longint'(offset_cycles));
+  endtask
+
+  function automatic stream_cfg_t small_cfg();
+    stream_cfg_t c;
+    c          = default_cfg();
+    c.sr_every = 1;
+    return c;
+  endfunction
+
+  task automatic begin_run(stream_cfg_t c, bit random_start);
+    start_source(c);
+    if (random_start) begin
+      #200;
+    end
+    reset_all(random_start ? reset_min : 400.0);
+    lag_cycles = 2 * longint'(c.htotal) * c.nvid / c.mvid / 4 + 600;
+  endtask
+
+  task automatic end_run();
+    if (src != null && src.budget_errors > 0) begin
+      fail("source line budget too short for its blanking (bench configuration)");
+    end
+    $display("RUN %s: %0d link cycles, %0.1f us, %0d frames checked, %0d beats, %0d pixel beats", test,
+             link_edges, $realtime / 1000.0, frames_done, beats_seen, pixel_beats);
+    if (line_opens > 0) begin
+      $display("RUN %s: line open %0.1f to %0.1f pixel cycles after BE over %0d lines", test, open_min, open_max,
+               line_opens);
+    end
+    foreach (class_count[name]) begin
+      if (class_count[name] > 3) begin
+        $display("RUN %s: '%s' failed %0d times", test, name, class_count[name]);
+        errors = errors + class_count[name] - 3;
+      end
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  function automatic stream_cfg_t format_cfg(int fmt, int bpc);
+    stream_cfg_t c;
+    c     = default_cfg();
+    c.fmt = fmt;
+    c.bpc = bpc;
+    c.msa_line = 1;
+    return c;
+  endfunction
+
+  task automatic wait_shown(frame_rec f, real timeout_us, string what);
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (last_done_id < f.id && $realtime < limit) begin
+      @(posedge pix_clk);
+    end
+    if (last_done_id < f.id) begin
+      fail($sformatf("%s: frame %0d (%s) not shown within %0.0f us (checker mode %0d, last frame %0d)", what,
+                     f.id, format_name(f.cfg.fmt, f.cfg.bpc), timeout_us, mode, last_done_id));
+    end
+  endtask
+
+  task automatic check_status(frame_rec f, int fmt, int bpc, string what);
+    bit [31:0] value;
+    apb_read(A_STATUS, value);
+    if (value[3:0] != 4'b1100 || value[5:4] != 2'(fmt) || value[10:8] != 3'(bpc) || value[7:6] != 2'b00 ||
+        value[31:11] != '0) begin
+      fail($sformatf("%s: STATUS reads %08h during frame %0d, expected packing, frame, fmt %0d, bpc %0d", what,
+                     value, f.id, fmt, bpc));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Every format and depth on four lanes
+  // --------------------------------------------------------------------------
+
+  task automatic run_formats();
+    stream_cfg_t c;
+    int          list[15][2] = '{'{0, 0}, '{0, 1}, '{0, 2}, '{0, 3}, '{0, 4}, '{1, 1}, '{1, 2}, '{1, 3}, '{1, 4},
+                                 '{2, 1}, '{2, 2}, '{2, 3}, '{2, 4}, '{3, 1}, '{3, 2}};
+    frame_rec    shown[$];
+    c = format_cfg(FMT_RGB, 1);
+    c.sr_every      = 3;
+    c.other_packets = 40;
+    c.rotate_bs     = 1'b1;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    foreach (list[i]) begin
+      stream_cfg_t f;
+      f = c;
+      f.fmt = list[i][0];
+      f.bpc = list[i][1];
+      f.tu  = 32 + (i * 7) % 33;
+      // widths that leave lanes a unit short need the source's zero padding
+      f.hwidth = 64 - 2 * (i % 3);
+      src.cfg_queue.push_back(f);
+      // the same format again, once with no MSA and once behind a broken MSA packet
+      if (i == 3) begin
+        f.send_msa = 1'b0;
+        src.cfg_queue.push_back(f);
+      end
+    end
+    for (int i = 0; i < 17; i++) begin
+      frame_rec f;
+      wait_next_frame(f);
+      if (i == 6) begin
+        src.fault_kind  = INJ_BAD_MSA;
+        src.fault_place = PLACE_VBLANK;
+        src.fault_line  = 0;
+      end
+      wait_line(f, 2, 4);
+      if (i > 0) begin
+        check_status(f, f.cfg.fmt, f.cfg.bpc, "formats");
+        check_attributes(f, "formats");
+      end
+      shown.push_back(f);
+    end
+    foreach (shown[i]) begin
+      if (i > 0) begin
+        wait_shown(shown[i], 30.0, "formats");
+        note_cover($sformatf("format %s, TU %0d, frame %0d%s", format_name(shown[i].cfg.fmt, shown[i].cfg.bpc),
+                        shown[i].cfg.tu, shown[i].id, shown[i].cfg.send_msa ? "" : " without MSA"));
+      end
+    end
+    expect_clean("formats");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One, two and four lanes at their highest RGB 8-bit rate
+  // --------------------------------------------------------------------------
+
+  task automatic run_lanes();
+    stream_cfg_t c;
+    frame_rec    f;
+    int          widths[3] = '{253, 254, 255};
+    c = format_cfg(FMT_RGB, 1);
+    c.lanes    = 1;
+    c.mvid     = 12288;
+    c.nvid     = 36864;
+    c.htotal   = 288;
+    c.hsw      = 8;
+    c.hwidth   = widths[0];
+    c.hstart   = 288 - widths[0] - 8;
+    c.vheight  = 2;
+    c.vtotal   = 5;
+    c.vstart   = 2;
+    c.sr_every = 2;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    ctrl_write(1, 1'b1, 1'b0, 0, 0);
+    foreach (widths[i]) begin
+      c.hwidth = widths[i];
+      c.hstart = 288 - widths[i] - 8;
+      src.cfg_queue.push_back(c);
+      src.cfg_queue.push_back(c);
+    end
+    for (int i = 0; i < 6; i++) begin
+      wait_next_frame(f);
+    end
+    wait_shown(f, 40.0, "one lane");
+    note_cover("1 lane, RGB 8 bits at 180 Mpix/s with no fill, widths 253, 254, 255");
+
+    // two lanes, 360 Mpix/s
+    c.lanes  = 2;
+    c.mvid   = 24576;
+    c.hwidth = 250;
+    c.hstart = 30;
+    src.cfg_queue.push_back(c);
+    src.cfg_queue.push_back(c);
+    src.cfg_queue.push_back(c);
+    wait_next_frame(f);
+    ctrl_write(2, 1'b1, 1'b0, 0, 0);
+    wait_next_frame(f);
+    wait_next_frame(f);
+    wait_shown(f, 30.0, "two lanes");
+    note_cover("2 lanes, RGB 8 bits at 360 Mpix/s with no fill, width 250");
+
+    // four lanes, 480 Mpix/s
+    c.lanes  = 4;
+    c.mvid   = 32768;
+    c.hwidth = 252;
+    c.hstart = 28;
+    src.cfg_queue.push_back(c);
+    src.cfg_queue.push_back(c);
+    src.cfg_queue.push_back(c);
+    wait_next_frame(f);
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+    wait_next_frame(f);
+    wait_next_frame(f);
+    wait_shown(f, 30.0, "four lanes");
+    note_cover("4 lanes, RGB 8 bits at 480 Mpix/s, TU 64, width 252");
+    counters_then_clear("lanes", '{ANY, ANY, ANY, 0, 0, ANY, 0, ANY, ANY});
+    wait_frames(1, 20.0, "lanes");
+    expect_clean("lanes");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Latency corners: no FIFO underflow at the fixed line delay
+  // --------------------------------------------------------------------------
+
+  task automatic run_latency();
+    stream_cfg_t c;
+    stream_cfg_t list[$];
+    frame_rec    f;
+    int          corners[3][2] = '{'{FMT_RGB, 0}, '{FMT_422, 2}, '{FMT_RGB, 1}};
+    foreach (corners[i]) begin
+      c = format_cfg(corners[i][0], corners[i][1]);
+      c.mvid    = 32768;
+      c.hwidth  = 960;
+      c.htotal  = 1024;
+      c.hstart  = 48;
+      c.vheight = 2;
+      c.vtotal  = 5;
+      c.vstart  = 2;
+      c.tu      = 64;
+      c.sr_every = 4;
+      list.push_back(c);
+    end
+    for (int bpc = 1; bpc <= 2; bpc++) begin
+      c = format_cfg(FMT_420, bpc);
+      c.hwidth  = 3840;
+      c.htotal  = 3904;
+      c.hstart  = 48;
+      c.vheight = 2;
+      c.vtotal  = 4;
+      c.vstart  = 2;
+      c.tu      = 64;
+      list.push_back(c);
+    end
+    begin_run(list[0], 1'b0);
+    lag_cycles    = 6000;
+    timing_checks = 1'b1;
+    for (int i = 1; i < list.size(); i++) begin
+      src.cfg_queue.push_back(list[i]);
+    end
+    for (int i = 0; i < list.size(); i++) begin
+      wait_next_frame(f);
+      wait_shown(f, 120.0, "latency");
+      note_cover($sformatf("latency corner %s, width %0d, %0d Mpix/s, TU %0d", format_name(f.cfg.fmt, f.cfg.bpc),
+                      f.cfg.hwidth, 540 * f.cfg.mvid / f.cfg.nvid, f.cfg.tu));
+    end
+    expect_clean("latency corners");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Workload: YCbCr 4:2:2 16 bits, four lanes, no fill
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    stream_cfg_t c;
+    frame_rec    f;
+    frame_rec    shown[$];
+    longint      pixels;
+    longint      cycles;
+    longint      worst;
+    c = format_cfg(FMT_422, 4);
+    c.mvid      = 32768;
+    c.hwidth    = 3840;
+    c.htotal    = 4352;
+    c.hstart    = 64;
+    c.hsw       = 32;
+    c.vheight   = 4;
+    c.vtotal    = 7;
+    c.vstart    = 2;
+    c.tu        = 64;
+    c.fill_none = 1'b1;
+    c.align_be  = 1'b1;
+    c.sr_every  = 512;
+    begin_run(c, 1'b0);
+    lag_cycles    = 4000;
+    timing_checks = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      wait_next_frame(f);
+      shown.push_back(f);
+    end
+    foreach (shown[i]) begin
+      wait_shown(shown[i], 200.0, "workload");
+    end
+    expect_clean("workload");
+    pixels = 0;
+    cycles = 0;
+    worst  = 1 << 30;
+    foreach (shown[i]) begin
+      foreach (shown[i].lines[n]) begin
+        longint span;
+        longint figure;
+        span   = col_cycle(shown[i].lines[n].col_last) - col_cycle(shown[i].lines[n].col_first) + 1;
+        figure = longint'(shown[i].lines[n].pixels) * 1000 / span;
+        pixels = pixels + shown[i].lines[n].pixels;
+        cycles = cycles + span;
+        if (figure < worst) begin
+          worst = figure;
+        end
+      end
+    end
+    note_cover($sformatf("workload YCbCr422/16, 4 lanes, no fill, %0d lines of 3840 pixels, %0d pixels in %0d cycles",
+                    2 * c.vheight, pixels, cycles));
+    if (errors == 0) begin
+      $display("FIGURE pixels_per_kcycle %0d", worst);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed cases from the Python model
+  // --------------------------------------------------------------------------
+
+  logic [159:0] expect_mem [0:65535];
+
+  task automatic run_directed();
+    logic [159:0] index_mem [0:15];
+    int           cases;
+    directed_mode = 1'b1;
+    $readmemh("tests/cases/directed_index.hex", index_mem);
+    cases = int'(index_mem[0][7:0]);
+    if (cases == 0 || cases > 15) begin
+      fail("tests/cases/directed_index.hex holds no cases");
+      return;
+    end
+    reset_all(400.0);
+    timing_checks = 1'b0;
+    for (int n = 0; n < cases; n++) begin
+      int     lanes;
+      int     entries;
+      int     first_frame;
+      longint base;
+      string  name;
+      lanes = int'(index_mem[n + 1][7:0]);
+      name  = $sformatf("tests/cases/directed_%0d", n);
+      for (int i = 0; i < 65536; i++) begin
+        stream_mem[i] = '0;
+        expect_mem[i] = '0;
+      end
+      $readmemh({name, "_stream.hex"}, stream_mem);
+      $readmemh({name, "_expect.hex"}, expect_mem);
+      stream_length = int'(stream_mem[0][31:0]);
+      if (stream_length == 0) begin
+        fail({name, ": empty stream"});
+        return;
+      end
+      ctrl_write(lanes, 1'b1, 1'b0, 0, 0);
+      #3000;
+      @(posedge link_clk);
+      base        = now_cycle() + 1;
+      first_frame = frames.size();
+      load_expected(name, base);
+      stream_index = 1;
+      stream_busy  = 1'b1;
+      stream_length = stream_length + 1;
+      while (stream_busy) begin
+        @(posedge link_clk);
+      end
+      #4000;
+      for (int i = first_frame; i < frames.size(); i++) begin
+        if (last_done_id < frames[i].id) begin
+          fail($sformatf("%s: frame %0d not shown", name, i - first_frame));
+        end
+      end
+      note_cover($sformatf("directed case %0d: %0d lanes, %0d frames, %0d cycles", n, lanes, frames.size() - first_frame,
+                      stream_length - 1));
+    end
+    expect_clean("directed");
+  endtask
+
+  // Expected file: kind 1 frame, 2 line, 3 beat
+  task automatic load_expected(string name, longint base);
+    frame_rec f;
+    line_rec  l;
+    int       i;
+    f = null;
+    l = null;
+    i = 1;
+    while (expect_mem[i][159:156] != 4'h0 && i < 65536) begin
+      logic [159:0] e;
+      e = expect_mem[i];
+      case (e[159:156])
+        4'h1: begin
+          f = new();
+          f.id              = frames.size();
+          f.cfg             = default_cfg();
+          f.cfg.hwidth      = int'(e[15:0]);
+          f.cfg.vheight     = int'(e[31:16]);
+          f.cfg.htotal      = int'(e[47:32]);
+          f.cfg.hstart      = int'(e[63:48]);
+          f.cfg.hsw         = int'(e[79:64]);
+          f.cfg.vtotal      = int'(e[95:80]);
+          f.cfg.vstart      = int'(e[111:96]);
+          f.cfg.vsw         = int'(e[127:112]);
+          f.cfg.fmt         = int'(e[129:128]);
+          f.cfg.bpc         = int'(e[132:130]);
+          f.cfg.lanes       = int'(e[135:133]);
+          f.cfg.mvid        = 16384;
+          f.cfg.nvid        = 36864;
+          f.col_msa_ss      = 4 * base + longint'(e[155:136]);
+          f.col_msa_se      = f.col_msa_ss;
+          f.col_start       = f.col_msa_ss;
+          f.col_end         = -1;
+          f.complete        = 1'b0;
+          frames.push_back(f);
+        end
+        4'h2: begin
+          l = new();
+          l.number    = int'(e[15:0]);
+          l.col_be    = -1;
+          l.col_first = -1;
+          l.col_last  = -1;
+          l.pixels    = f.cfg.hwidth;
+          f.lines.push_back(l);
+          if (l.number == f.cfg.vheight - 1) begin
+            f.complete = 1'b1;
+            f.col_end  = f.col_msa_ss;
+          end
+        end
+        default: begin
+          beat_t b;
+          b.data  = e[143:0];
+          b.valid = e[147:144];
+          b.lower = e[148];
+          l.beats.push_back(b);
+        end
+      endcase
+      i = i + 1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Control and attribute handoff cases
+  // --------------------------------------------------------------------------
+
+  task automatic run_control();
+    stream_cfg_t c;
+    stream_cfg_t two;
+    frame_rec    f;
+    bit [31:0]   value;
+    int          offsets[7] = '{-40, -15, -5, 0, 5, 15, 40};
+    c = format_cfg(FMT_RGB, 1);
+    c.sr_every = 1;
+    c.alt_fmt  = FMT_444;
+    c.alt_bpc  = 1;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    wait_frames(2, 30.0, "control start");
+
+    // pixel reset alone after the frame's headers went into the FIFO
+    wait_next_frame(f);
+    wait_frame_start(f, 12);
+    pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+    wait_fresh_frame(30.0, "pix_rst_n after the attribute handoff");
+    note_cover("pix_rst_n alone just after a frame's headers were written: that frame dropped, the next one shown");
+    counters_then_clear("pixel reset after handoff", '{0, 0, 0, 0, 0, 0, 0, 0, 0});
+
+    // both resets released after the frame's MSA went by
+    wait_next_frame(f);
+    while (!f.msa_here) begin
+      @(posedge link_clk);
+    end
+    wait_col(f.col_msa_ss - 4 * 30);
+    fork
+      pulse_reset(1'b1, 1'b1, 1'b0, 30.0 * link_period + 20.0 * link_period + 100.0);
+      begin
+        #150;
+        apb_read(A_STATUS, value);
+        if (value[1:0] != 2'b11 || value[3:2] != 2'b00) begin
+          fail($sformatf("STATUS reads %08h during link and pixel reset", value));
+        end
+        check_attributes_zero("attributes during link reset");
+      end
+    join
+    if (f.col_start >= 0 && now_cycle() >= col_cycle(f.col_start)) begin
+      fail("bench timing: resets outlasted the frame start");
+    end
+    wait_fresh_frame(30.0, "resets released after the MSA");
+    note_cover("link_rst_n and pix_rst_n released after the MSA and before the frame start: that frame dropped");
+    counters_then_clear("resets after MSA", '{ANY, ANY, 0, 0, 0, ANY, 0, 0, 0});
+
+    // lane count 2, then a link reset: the APB side must send it again
+    two = c;
+    two.lanes         = 2;
+    two.unused_random = 1'b0;
+    src.cfg_queue.push_back(two);
+    wait_next_frame(f);
+    ctrl_write(2, 1'b1, 1'b0, 0, 0);
+    src.cfg = two;
+    wait_fresh_frame(30.0, "two lanes");
+    wait_next_frame(f);
+    wait_line(f, 1, 30);
+    pulse_reset(1'b1, 1'b0, 1'b0, reset_min);
+    wait_fresh_frame(40.0, "two lanes after link reset");
+    apb_expect(A_CTRL, ctrl_value(2, 1'b1, 1'b0, 0, 0), 32'hFFFF_FFFF, "CTRL after link reset");
+    note_cover("link_rst_n after an APB write of lane count 2: CTRL reads 2 lanes and the link decodes 2 lanes");
+    src.cfg_queue.push_back(c);
+    wait_next_frame(f);
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+    src.cfg = c;
+    wait_fresh_frame(30.0, "four lanes again");
+    counters_then_clear("lane changes", '{ANY, ANY, ANY, 0, 0, ANY, 0, ANY, ANY});
+
+    // override written around a frame start
+    foreach (offsets[k]) begin
+      bit on;
+      on = (k % 2 == 0);
+      wait_next_frame(f);
+      wait_frame_start(f, offsets[k] - 9);
+      ctrl_write(4, 1'b1, on, FMT_444, 1);
+      wait_next_frame(f);
+      wait_shown(f, 30.0, "override near frame start");
+      if (f.shown_alt != on) begin
+        fail($sformatf("frame %0d after an override write shown with override %b", f.id, f.shown_alt));
+      end
+      if (on) begin
+        wait_next_frame(f);
+        wait_line(f, 2, 0);
+        check_status(f, FMT_444, 1, "override");
+      end
+      note_cover($sformatf("override %s written %0d cycles from a frame start", on ? "on" : "off", offsets[k]));
+    end
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+    wait_fresh_frame(30.0, "override off");
+
+    // enable off and on again
+    ctrl_write(4, 1'b0, 1'b0, 0, 0);
+    #9000;
+    apb_read(A_STATUS, value);
+    if (value[2]) begin
+      fail($sformatf("STATUS reads %08h with the unpacker disabled", value));
+    end
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+    wait_fresh_frame(30.0, "enable again");
+    note_cover("enable cleared: no frame shown; set: frames resume");
+    expect_clean("control");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets alone, together, at minimum length, from a random state
+  // --------------------------------------------------------------------------
+
+  task automatic run_resets();
+    stream_cfg_t c;
+    frame_rec    f;
+    bit [31:0]   value;
+    c = format_cfg(FMT_RGB, 1);
+    c.sr_every = 1;
+    c.alt_fmt  = FMT_444;
+    c.alt_bpc  = 1;
+    begin_run(c, 1'b1);
+    timing_checks = 1'b1;
+    wait_frames(2, 30.0, "after reset from a random state");
+    note_cover("all three resets together at 320 ns from a random start state");
+
+    // link reset alone, access in the first cycle after it
+    wait_next_frame(f);
+    wait_line(f, 1, 30);
+    fork
+      pulse_reset(1'b1, 1'b0, 1'b0, reset_min);
+      begin
+        @(posedge link_rst_n);
+        apb_read(A_SIZE, value);
+        if (value != 32'h0) begin
+          fail($sformatf("MSA_SIZE reads %08h right after a link reset", value));
+        end
+      end
+    join
+    wait_fresh_frame(30.0, "link reset alone");
+    counters_then_clear("link reset alone", '{ANY, ANY, 0, 0, 0, ANY, 0, ANY, ANY});
+    note_cover("link_rst_n alone mid-line at 320 ns, APB read in the first cycle after it");
+
+    // pixel reset alone
+    wait_next_frame(f);
+    wait_line(f, 1, 30);
+    fork
+      pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+      begin
+        @(posedge pix_rst_n);
+        apb_read(A_STATUS, value);
+        if (value[3] || value[0]) begin
+          fail($sformatf("STATUS reads %08h right after a pixel reset", value));
+        end
+        apb_expect(A_COUNT + 12'd28, 32'h0, 32'hFFFF_FFFF, "underflow counter after a pixel reset");
+      end
+    join
+    wait_fresh_frame(30.0, "pixel reset alone");
+    counters_then_clear("pixel reset alone", '{0, 0, 0, 0, 0, 0, 0, 0, 0});
+    note_cover("pix_rst_n alone mid-line at 320 ns, APB read in the first cycle after it");
+
+    // APB reset alone: video goes on untouched
+    wait_next_frame(f);
+    wait_line(f, 1, 30);
+    fork
+      pulse_reset(1'b0, 1'b0, 1'b1, reset_min);
+      begin
+        #40;
+        apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "access started in presetn and held over it");
+      end
+    join
+    apb_expect(A_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL right after presetn");
+    wait_frames(2, 30.0, "video across presetn");
+    check_attributes(frames[last_done_id], "attributes after presetn");
+    expect_clean("presetn alone");
+    note_cover("presetn alone mid-line at 320 ns: access started in reset waits, video unaffected");
+
+    // link and pixel together, then all three
+    wait_next_frame(f);
+    wait_line(f, 2, 10);
+    pulse_reset(1'b1, 1'b1, 1'b0, reset_min);
+    wait_fresh_frame(30.0, "link and pixel resets together");
+    counters_then_clear("link and pixel together", '{ANY, ANY, 0, 0, 0, ANY, 0, ANY, ANY});
+    wait_next_frame(f);
+    wait_line(f, 1, 50);
+    fork
+      pulse_reset(1'b1, 1'b1, 1'b1, reset_min);
+      begin
+        @(posedge presetn);
+        apb_read(A_STATUS, value);
+        if (value[3:2] != 2'b00) begin
+          fail($sformatf("STATUS reads %08h right after all resets", value));
+        end
+      end
+    join
+    wait_fresh_frame(30.0, "all resets together");
+    counters_then_clear("all together", '{ANY, ANY, 0, 0, 0, ANY, 0, ANY, ANY});
+    note_cover("link_rst_n and pix_rst_n together, then all three, mid-line at 320 ns");
+
+    // presetn in each cycle of a CTRL transfer
+    for (int k = 0; k < 6; k++) begin
+      wait_next_frame(f);
+      wait_line(f, 1, 0);
+      ctrl_write(4, 1'b1, 1'b1, FMT_444, 1);
+      repeat (k) @(posedge pclk);
+      #1;
+      pulse_reset(1'b0, 1'b0, 1'b1, reset_min);
+      wait_fresh_frame(30.0, "presetn during a CTRL transfer");
+      if (frames[last_done_id].shown_alt) begin
+        fail($sformatf("presetn %0d cycles into a CTRL transfer: the link kept the override", k));
+      end
+    end
+    wait_frames(1, 30.0, "presetn during CTRL transfers");
+    expect_clean("presetn sweep");
+    note_cover("presetn asserted in each of 6 pclk cycles of a CTRL transfer: CTRL sent again with its reset value");
+
+    // link reset in each cycle of a CTRL transfer: the value must arrive
+    for (int k = 0; k < 8; k++) begin
+      bit on;
+      on = (k % 2 == 0);
+      wait_next_frame(f);
+      wait_line(f, 1, 0);
+      ctrl_write(4, 1'b1, on, FMT_444, 1);
+      repeat (k) @(posedge link_clk);
+      #1;
+      pulse_reset(1'b1, 1'b0, 1'b0, reset_min);
+      wait_fresh_frame(30.0, "link reset during CTRL transfer");
+      if (frames[last_done_id].shown_alt != on) begin
+        fail($sformatf("override %b written %0d cycles before a link reset, frame shown with %b", on, k,
+                       frames[last_done_id].shown_alt));
+      end
+    end
+    note_cover("link_rst_n asserted in each of 8 link cycles after a CTRL write: the value is sent again");
+    counters_then_clear("link sweep", '{ANY, ANY, 0, 0, 0, ANY, 0, ANY, ANY});
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+    wait_fresh_frame(30.0, "resets end");
+    expect_clean("resets end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Each reset alone in every cycle of a pointer transfer
+  // --------------------------------------------------------------------------
+
+  task automatic run_pointer_sweep(bit link);
+    stream_cfg_t c;
+    frame_rec    f;
+    c = format_cfg(FMT_RGB, 1);
+    c.sr_every = 1;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    wait_frames(2, 30.0, "sweep start");
+    for (int k = 0; k < 8; k++) begin
+      wait_next_frame(f);
+      wait_line(f, 1, 24);
+      if (link) begin
+        repeat (k) @(posedge link_clk);
+        #1;
+        pulse_reset(1'b1, 1'b0, 1'b0, reset_min);
+      end else begin
+        @(posedge pix_clk);
+        repeat (k) @(posedge pix_clk);
+        #1;
+        pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+      end
+      wait_fresh_frame(30.0, "pointer sweep");
+      if (link) begin
+        counters_then_clear($sformatf("link reset at offset %0d", k), '{ANY, ANY, 0, 0, 0, ANY, 0, ANY, ANY});
+      end else begin
+        counters_then_clear($sformatf("pixel reset at offset %0d", k), '{0, 0, 0, 0, 0, 0, 0, 0, 0});
+      end
+    end
+    note_cover($sformatf("%s alone asserted in 8 consecutive cycles of FIFO pointer traffic, no stale or repeated beat",
+                    link ? "link_rst_n" : "pix_rst_n"));
+    expect_clean("pointer sweep");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Error injection for every counter
+  // --------------------------------------------------------------------------
+
+  task automatic inject(int kind, int place, int line);
+    frame_rec f;
+    src.fault_kind  = kind;
+    src.fault_place = place;
+    src.fault_line  = line;
+    wait_next_frame(f);
+    if (f.fault_kind != kind) begin
+      fail("bench: fault request not taken by the next frame");
+    end
+    while (!f.complete) begin
+      @(posedge link_clk);
+    end
+    wait_col(f.col_end + 4 * 80);
+  endtask
+
+  task automatic run_errors();
+    stream_cfg_t c;
+    stream_cfg_t u;
+    frame_rec    f;
+    c = format_cfg(FMT_RGB, 1);
+    c.sr_every = 1;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    wait_frames(2, 30.0, "errors start");
+
+    // control symbols in blanking, counted one per cycle
+    src.bad_k_lane = 2;
+    inject(INJ_BAD_K, PLACE_HBLANK, 1);
+    inject(INJ_BAD_K_ALL, PLACE_HBLANK, 2);
+    inject(INJ_LONE_SE, PLACE_VBLANK, 2);
+    inject(INJ_FE_BLANK, PLACE_VBLANK, 3);
+    wait_frames(1, 20.0, "blanking faults");
+    check_counters("blanking faults", '{3, 1, 0, 0, 0, 0, 0, 0, 0});
+    clear_counters(9'h001);
+    check_counters("ctrl counter cleared alone", '{0, 1, 0, 0, 0, 0, 0, 0, 0});
+    clear_counters(9'h002);
+    note_cover("unknown K in one lane and in all lanes, lone SE, FE outside fill; counters cleared one at a time");
+
+    // framing faults inside active lines
+    inject(INJ_FS_IN_FILL, PLACE_ACTIVE, 1);
+    wait_fresh_frame(30.0, "FS inside fill");
+    counters_then_clear("FS inside fill", '{ANY, 1, ANY, 0, 0, ANY, 0, ANY, ANY});
+    inject(INJ_BE_IN_FILL, PLACE_ACTIVE, 2);
+    wait_fresh_frame(30.0, "BE inside fill");
+    counters_then_clear("BE inside fill", '{ANY, 1, ANY, 0, 0, ANY, 0, ANY, ANY});
+    inject(INJ_SS_ACTIVE, PLACE_ACTIVE, 1);
+    wait_fresh_frame(30.0, "SS inside active data");
+    counters_then_clear("SS inside active data", '{SOME, ANY, ANY, 0, 0, ANY, 0, ANY, ANY});
+    note_cover("FS and BE inside fill, SS inside active data");
+
+    // lane misalignment
+    inject(INJ_LANE_SKEW, PLACE_ACTIVE, 1);
+    wait_fresh_frame(30.0, "lane skew");
+    counters_then_clear("lane skew", '{0, 0, SOME, 0, 0, ANY, 0, ANY, ANY});
+    note_cover("one lane's BE a symbol early: lane align errors");
+
+    // wrong line lengths
+    inject(INJ_LONG_LINE, PLACE_ACTIVE, 1);
+    wait_fresh_frame(30.0, "long line");
+    counters_then_clear("long line", '{0, 0, 0, 0, 0, 1, 0, ANY, ANY});
+    inject(INJ_SHORT_LINE, PLACE_ACTIVE, 2);
+    wait_fresh_frame(30.0, "short line");
+    counters_then_clear("short line", '{0, 0, 0, 0, 0, 1, 0, ANY, ANY});
+    note_cover("line one pixel a lane long, and one short");
+
+    // unsupported formats by MSA and by override
+    u = c;
+    u.fmt = FMT_444;
+    u.bpc = 0;
+    src.cfg_queue.push_back(u);
+    u.fmt = FMT_422;
+    src.cfg_queue.push_back(u);
+    u.fmt = FMT_420;
+    u.bpc = 3;
+    src.cfg_queue.push_back(u);
+    u = c;
+    u.misc0_force = 8'h27;
+    src.cfg_queue.push_back(u);
+    u.misc0_force = 8'hA1;
+    src.cfg_queue.push_back(u);
+    src.cfg_queue.push_back(c);
+    for (int i = 0; i < 6; i++) begin
+      wait_next_frame(f);
+    end
+    wait_shown(f, 40.0, "after unsupported formats");
+    counters_then_clear("unsupported by MSA", '{0, 0, 0, 0, 5, 0, 0, 0, 0});
+    ctrl_write(4, 1'b1, 1'b1, FMT_420, 3);
+    #10000;
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+    wait_fresh_frame(30.0, "after unsupported override");
+    counters_then_clear("unsupported by override", '{0, 0, 0, 0, SOME, 0, 0, 0, 0});
+    note_cover("unsupported YCbCr444/6, YCbCr422/6, YCbCr420/12, MISC0 format 11, bpc 5, and override 4:2:0/12");
+
+    // FIFO underflow: fill sized for half the stated rate
+    u = c;
+    u.hwidth    = 32;
+    u.hstart    = 32;
+    u.fill_mvid = c.mvid / 2;
+    u.fill_nvid = c.nvid;
+    src.cfg_queue.push_back(u);
+    src.cfg_queue.push_back(c);
+    wait_next_frame(f);
+    wait_next_frame(f);
+    wait_shown(f, 30.0, "after underflow");
+    counters_then_clear("underflow", '{0, 0, 0, 0, 0, 0, 0, SOME, ANY});
+    note_cover("stream slower than its Mvid/Nvid: FIFO underflow");
+
+    // FIFO overflow: vid_ready held low, with lines long enough that the
+    // FIFO holds fewer than 32 of them. The stream must realign within a
+    // frame; if it stays a FIFO depth late, a pixel reset realigns it.
+    begin
+      int          d;
+      stream_cfg_t wide;
+      wide = c;
+      wide.hwidth = 128;
+      wide.htotal = 192;
+      src.cfg_queue.push_back(wide);
+      src.cfg = wide;
+      wait_next_frame(f);
+      wait_shown(f, 30.0, "wide lines before overflow");
+      d = add_disruption(D_CORRUPT, now_cycle(), NEVER);
+      checker_disrupt(D_CORRUPT, d);
+      stall_hold = 1'b1;
+      #35000;
+      stall_hold = 1'b0;
+      #20000;
+      check_counters("overflow", '{0, 0, 0, 0, 0, 0, SOME, ANY, SOME});
+      if (last_open > 50.0) begin
+        $display("NOTE errors: 20 us after the overflow the stream is %0.0f pixel cycles behind its BE; a pixel reset realigns it",
+                 last_open);
+        pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+      end else begin
+        note_cover("stream realigned within a frame after the FIFO overflow");
+      end
+      disruptions[d].b = now_cycle();
+      wait_fresh_frame(30.0, "after overflow");
+      timing_checks = 1'b1;
+      src.cfg_queue.push_back(c);
+      src.cfg = c;
+    end
+    wait_fresh_frame(30.0, "after overflow and pixel reset");
+    clear_counters(9'h1FF);
+    note_cover("vid_ready low for 35 us: FIFO overflow, then recovery");
+    wait_frames(1, 20.0, "errors end");
+    expect_clean("errors end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  task automatic run_apb();
+    stream_cfg_t c;
+    frame_rec    f;
+    bit [31:0]   value;
+    bit [11:0]   unmapped[8]  = '{12'h02C, 12'h030, 12'h03C, 12'h064, 12'h080, 12'h100, 12'h800, 12'hFFC};
+    bit [11:0]   misaligned[5] = '{12'h001, 12'h005, 12'h006, 12'h00B, 12'h042};
+    bit [11:0]   read_only[11] = '{A_ID, A_STATUS, A_MVID, A_NVID, A_TOTAL, A_START, A_SYNC, A_SIZE, A_MISC,
+                                   A_COUNT, A_COUNT + 12'd32};
+    c = format_cfg(FMT_RGB, 1);
+    c.sr_every = 1;
+    c.alt_fmt  = FMT_444;
+    c.alt_bpc  = 1;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    wait_frames(2, 30.0, "apb start");
+
+    // read-back of every register
+    apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(A_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL reset value");
+    apb_expect(A_ERR_CLEAR, 32'h0, 32'hFFFF_FFFF, "ERR_CLEAR");
+    wait_next_frame(f);
+    wait_line(f, 2, 0);
+    check_status(f, FMT_RGB, 1, "STATUS");
+    check_attributes(f, "attributes");
+    begin
+      bit [2:0] prot_read;
+      bit       error;
+      apb_transfer(1'b0, A_ID, 32'h0, 4'h0, 3'b000, value, error);
+      if (error || value != ID_VALUE) begin
+        fail("unprivileged read of ID failed");
+      end
+    end
+    note_cover("read-back of ID, CTRL, STATUS, ERR_CLEAR, MSA_MVID to MSA_MISC, unprivileged read");
+
+    // slave errors
+    foreach (unmapped[i]) begin
+      apb_expect_error(1'b0, unmapped[i], 32'h0, 3'b001, "unmapped read");
+      apb_expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF, 3'b001, "unmapped write");
+    end
+    foreach (misaligned[i]) begin
+      apb_expect_error(1'b0, misaligned[i], 32'h0, 3'b001, "misaligned read");
+      apb_expect_error(1'b1, misaligned[i], 32'h0000_0000, 3'b001, "misaligned write");
+    end
+    foreach (read_only[i]) begin
+      apb_expect_error(1'b1, read_only[i], 32'h0000_0000, 3'b001, "write to read-only");
+    end
+    apb_expect_error(1'b1, A_CTRL, 32'h0000_0000, 3'b000, "unprivileged CTRL write");
+    apb_expect_error(1'b1, A_CTRL, 32'h0000_0000, 3'b110, "unprivileged CTRL write");
+    apb_expect(A_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after refused writes");
+    apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after refused write");
+    note_cover("pslverr: 8 unmapped, 5 misaligned, 11 read-only, unprivileged CTRL writes");
+
+    // unprivileged clear leaves the counter
+    src.bad_k_lane = 0;
+    inject(INJ_BAD_K, PLACE_HBLANK, 1);
+    check_counters("bad K", '{1, 0, 0, 0, 0, 0, 0, 0, 0});
+    apb_expect_error(1'b1, A_ERR_CLEAR, 32'h0000_01FF, 3'b010, "unprivileged ERR_CLEAR write");
+    check_counters("after refused clear", '{1, 0, 0, 0, 0, 0, 0, 0, 0});
+    begin
+      bit error;
+      apb_transfer(1'b1, A_ERR_CLEAR, 32'h0000_0001, 4'hF, 3'b111, value, error);
+      if (error) begin
+        fail("privileged ERR_CLEAR write with pprot 111 gave pslverr");
+      end
+    end
+    check_counters("after clear", '{0, 0, 0, 0, 0, 0, 0, 0, 0});
+    note_cover("ERR_CLEAR refused with pprot[0] = 0, accepted with pprot = 111");
+
+    // byte strobes on CTRL
+    begin
+      bit [31:0] rdata;
+      bit        error;
+      apb_transfer(1'b1, A_CTRL, 32'hFFFF_FFFF, 4'h0, 3'b001, rdata, error);
+      apb_expect(A_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after a write with no strobes");
+      apb_transfer(1'b1, A_CTRL, 32'hFFFF_1100, 4'b0010, 3'b001, rdata, error);
+      apb_expect(A_CTRL, 32'h0000_1105, 32'hFFFF_FFFF, "CTRL byte 1 alone");
+      apb_transfer(1'b1, A_CTRL, 32'hFFFF_0015, 4'b1101, 3'b101, rdata, error);
+      ctrl_event(32'h0000_1115);
+      apb_expect(A_CTRL, 32'h0000_1115, 32'hFFFF_FFFF, "CTRL bytes 0, 2, 3");
+    end
+    wait_fresh_frame(30.0, "override by strobed write");
+    if (!frames[last_done_id].shown_alt) begin
+      fail("override written with byte strobes not applied");
+    end
+    ctrl_write_raw(32'h0000_0007);
+    apb_expect(A_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL lane code 3");
+    wait_fresh_frame(30.0, "lane code 3 acts as four");
+    ctrl_write_raw(32'hFFFF_FFFF);
+    apb_expect(A_CTRL, CTRL_MASK, 32'hFFFF_FFFF, "CTRL reserved bits");
+    ctrl_write_raw(CTRL_RESET);
+    wait_fresh_frame(30.0, "CTRL back to reset value");
+    counters_then_clear("CTRL writes", '{0, 0, 0, 0, ANY, 0, 0, 0, 0});
+    note_cover("CTRL byte strobes, lane code 3, reserved bits read 0");
+
+    // accesses while another domain is in reset
+    wait_next_frame(f);
+    wait_line(f, 1, 20);
+    fork
+      pulse_reset(1'b1, 1'b0, 1'b0, 1000.0);
+      begin
+        #250;
+        apb_read(A_STATUS, value);
+        if (!value[0] || value[2] || value[5:4] != 2'b00 || value[10:8] != 3'b000) begin
+          fail($sformatf("STATUS reads %08h during a link reset", value));
+        end
+        check_attributes_zero("attributes during a link reset");
+        ctrl_write(4, 1'b1, 1'b1, FMT_444, 1);
+      end
+    join
+    wait_fresh_frame(30.0, "CTRL written during a link reset");
+    if (!frames[last_done_id].shown_alt) begin
+      fail("CTRL written during a link reset was not applied after it");
+    end
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+    wait_next_frame(f);
+    wait_line(f, 1, 20);
+    fork
+      pulse_reset(1'b0, 1'b1, 1'b0, 1000.0);
+      begin
+        #250;
+        apb_read(A_STATUS, value);
+        if (!value[1] || value[3] || value[0]) begin
+          fail($sformatf("STATUS reads %08h during a pixel reset", value));
+        end
+        apb_expect(A_COUNT + 12'd28, 32'h0, 32'hFFFF_FFFF, "underflow counter during a pixel reset");
+        apb_expect(A_COUNT + 12'd32, 32'h0, 32'hFFFF_FFFF, "line start counter during a pixel reset");
+      end
+    join
+    wait_fresh_frame(30.0, "after pixel reset");
+    counters_then_clear("resets", '{ANY, ANY, 0, 0, 0, ANY, 0, 0, 0});
+    note_cover("reads and a CTRL write during a link reset, reads during a pixel reset");
+    expect_clean("apb end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ready stalls with a slow pixel clock
+  // --------------------------------------------------------------------------
+
+  task automatic run_stalls();
+    stream_cfg_t c;
+    stream_cfg_t list[$];
+    frame_rec    f;
+    c = format_cfg(FMT_RGB, 1);
+    c.hwidth  = 128;
+    c.htotal  = 192;
+    c.hstart  = 32;
+    c.vheight = 4;
+    c.vtotal  = 9;
+    c.vstart  = 4;
+    c.vsw     = 2;
+    list.push_back(c);
+    c.fmt = FMT_422;
+    list.push_back(c);
+    c.fmt  = FMT_420;
+    c.mvid = 8192;
+    list.push_back(c);
+    c.fmt  = FMT_RGB;
+    c.mvid = 16384;
+    list.push_back(c);
+    begin_run(list[0], 1'b0);
+    lag_cycles    = 3000;
+    timing_checks = 1'b0;
+    stall_percent = 30;
+    foreach (list[i]) begin
+      src.cfg_queue.push_back(list[i]);
+      src.cfg_queue.push_back(list[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_next_frame(f);
+      if (i == 6) begin
+        stall_percent = 0;
+        fork
+          begin
+            for (int n = 0; n < 40; n++) begin
+              repeat (60) @(posedge pix_clk);
+              stall_hold = 1'b1;
+              repeat (20) @(posedge pix_clk);
+              stall_hold = 1'b0;
+            end
+          end
+        join_none
+      end
+    end
+    wait_shown(f, 60.0, "stalls");
+    note_cover("vid_ready low 30% at random, then 20 of every 80 cycles, pix_clk 0.3% slow: RGB, 4:2:2, 4:2:0");
+    expect_clean("stalls");
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "formats":   run_formats();
+      "lanes":     run_lanes();
+      "latency":   run_latency();
+      "workload":  run_workload();
+      "directed":  run_directed();
+      "attributes": run_control();
+      "resets":    run_resets();
+      "reset_sweep_link": run_pointer_sweep(1'b1);
+      "reset_sweep_pix":  run_pointer_sweep(1'b0);
+      "errors":    run_errors();
+      "registers":    run_apb();
+      "backpressure": run_stalls();
+      default:     fail({"unknown test ", test});
+    endcase
+  endtask
+
+  initial begin
+    stall_rnd = new(64'(seed) + 64'd99);
+    run_test();
+    end_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(2.0e6);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
