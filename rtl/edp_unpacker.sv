@@ -83,6 +83,8 @@ module edp_unpacker #(
   logic [15:0]  ctrl;
   logic [2:0]   lanes;
   logic [5:0]   unit_bits;
+  logic [5:0]   unit_bits_next;
+  logic         unit_bits_load;
 
   logic [127:0] lane_msa_data;
   logic [11:0]  lane_msa_count;
@@ -161,19 +163,20 @@ module edp_unpacker #(
     );
 
     lane_gearbox #(.GEARBOX_BITS(GEARBOX_BITS)) u_gearbox (
-      .clk        (link_clk),
-      .rst_n      (link_reset_n),
-      .scan_en    (scan_en),
-      .unit_bits  (unit_bits),
-      .data       (queue_data),
-      .count      (queue_count),
-      .line_start (queue_line_start),
-      .line_end   (queue_line_end),
-      .unit0      (lane_unit0[48*l +: 48]),
-      .unit1      (lane_unit1[48*l +: 48]),
-      .unit_count (lane_unit_count[2*l +: 2]),
-      .sol        (lane_sol[l]),
-      .eol        (lane_eol[l])
+      .clk            (link_clk),
+      .rst_n          (link_reset_n),
+      .scan_en        (scan_en),
+      .unit_bits_next (unit_bits_next),
+      .unit_bits_load (unit_bits_load),
+      .data           (queue_data),
+      .count          (queue_count),
+      .line_start     (queue_line_start),
+      .line_end       (queue_line_end),
+      .unit0          (lane_unit0[48*l +: 48]),
+      .unit1          (lane_unit1[48*l +: 48]),
+      .unit_count     (lane_unit_count[2*l +: 2]),
+      .sol            (lane_sol[l]),
+      .eol            (lane_eol[l])
     );
   end
 
@@ -256,6 +259,8 @@ module edp_unpacker #(
     .header0             (header0),
     .header1             (header1),
     .unit_bits           (unit_bits),
+    .unit_bits_next      (unit_bits_next),
+    .unit_bits_load      (unit_bits_load),
     .units_per_word      (),
     .fmt                 (frame_fmt),
     .bpc                 (frame_bpc),

@@ -56,23 +56,35 @@ module fifo_read (
   logic       read_pending;
   logic [1:0] buffer_count;
   logic       pop;
-  logic [1:0] in_flight;
   logic       issue;
 
-  assign pop       = word_valid & word_ready;
-  assign in_flight = buffer_count + {1'b0, read_pending} - {1'b0, pop};
-  assign issue     = !empty_reg & !peer_in_reset & (in_flight < 2'd2);
+  // Both outcomes of the pop are prepared, since word_ready comes late
+  logic [1:0] held;
+  logic       issue_kept;
+  logic       issue_popped;
+
+  assign pop          = word_valid & word_ready;
+  assign held         = buffer_count + {1'b0, read_pending};
+  assign issue_kept   = !empty_reg & !peer_in_reset & (held < 2'd2);
+  assign issue_popped = !empty_reg & !peer_in_reset & (held < 2'd3);
+  assign issue        = pop ? issue_popped : issue_kept;
 
   // ==========================================================================
   // Read pointer and empty flag
   // ==========================================================================
 
+  // The pointer after a read and both empty compares are prepared from
+  // registers, so the late read decision only selects between them.
   logic [8:0] read_binary;
-  logic [8:0] read_binary_next;
-  logic [8:0] read_gray_next;
+  logic [8:0] read_binary_plus;
+  logic [8:0] read_gray_plus;
+  logic       empty_now;
+  logic       empty_plus;
 
-  assign read_binary_next = read_binary + {8'd0, issue};
-  assign read_gray_next   = read_binary_next ^ (read_binary_next >> 1);
+  assign read_binary_plus = read_binary + 9'd1;
+  assign read_gray_plus   = read_binary_plus ^ (read_binary_plus >> 1);
+  assign empty_now        = read_pointer_gray == write_gray_sync;
+  assign empty_plus       = read_gray_plus == write_gray_sync;
 
   // The incoming pointer is ignored while the writer is in reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,9 +99,9 @@ module fifo_read (
       empty_reg         <= 1'b1;
       read_pending      <= 1'b0;
     end else begin
-      read_binary       <= read_binary_next;
-      read_pointer_gray <= read_gray_next;
-      empty_reg         <= read_gray_next == write_gray_sync;
+      read_binary       <= issue ? read_binary_plus : read_binary;
+      read_pointer_gray <= issue ? read_gray_plus : read_pointer_gray;
+      empty_reg         <= issue ? empty_plus : empty_now;
       read_pending      <= issue;
     end
   end
@@ -150,11 +162,30 @@ module fifo_read (
   // Word output
   // ==========================================================================
 
-  logic [159:0] head;
+  logic [143:0] head;
 
-  assign head       = drain_select ? buffer[1].value : buffer[0].value;
+  assign head       = drain_select ? buffer[1].value[143:0] : buffer[0].value[143:0];
   assign word_valid = buffer_count != 2'd0;
-  assign word_data  = head[143:0];
-  assign word_side  = head[159:144];
+  assign word_data  = head;
+
+  // The head word's sideband is also held in a register of its own, so that
+  // the reader's decisions on it start from a flop and not from the wide
+  // entry select. It takes the macro outputs when the arriving word
+  // becomes the head.
+  logic [15:0] side_kept;
+  logic [15:0] side_popped;
+
+  assign side_kept   = (read_pending & (fill_select == drain_select)) ? mem_data[159:144]
+                     : (drain_select ? buffer[1].value[159:144] : buffer[0].value[159:144]);
+  assign side_popped = (read_pending & (fill_select != drain_select)) ? mem_data[159:144]
+                     : (drain_select ? buffer[0].value[159:144] : buffer[1].value[159:144]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_side <= '0;
+    end else begin
+      word_side <= pop ? side_popped : side_kept;
+    end
+  end
 
 endmodule

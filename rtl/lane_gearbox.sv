@@ -8,7 +8,8 @@ module lane_gearbox #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [5:0]  unit_bits,
+  input  logic [5:0]  unit_bits_next,
+  input  logic        unit_bits_load,
   input  logic [31:0] data,
   input  logic [2:0]  count,
   input  logic        line_start,
@@ -34,16 +35,41 @@ module lane_gearbox #(
 
   // Only sizes up to 30 bits can yield two units in one cycle, because fewer
   // than P bits are held and at most 32 arrive.
+  //
+  // P is loaded here from msa_capture's next value with the same enable as
+  // its own register, so every lane holds a local copy and the window loop
+  // starts from flops placed beside it.
+  logic [5:0]       unit_bits;
+  logic [SIZES-1:0] size_next;
   logic [SIZES-1:0] size_hot;
   logic             size_valid;
 
   always_comb begin
     for (int i = 0; i < SIZES; i++) begin
-      size_hot[i] = unit_bits == 6'(UNIT_SIZE[i]);
+      size_next[i] = unit_bits_next == 6'(UNIT_SIZE[i]);
     end
   end
 
-  assign size_valid = |size_hot;
+  logic size_clk;
+
+  clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      (unit_bits_load),
+    .test_enable (scan_en),
+    .gated_clk   (size_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_bits  <= '0;
+      size_hot   <= '0;
+      size_valid <= 1'b0;
+    end else begin
+      unit_bits  <= unit_bits_next;
+      size_hot   <= size_next;
+      size_valid <= |size_next;
+    end
+  end
 
   // ==========================================================================
   // Window state

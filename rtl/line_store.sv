@@ -98,11 +98,13 @@ module line_store (
   logic [1:0]  stage2_bank;
   logic [1:0]  outstanding;
   logic        upper_sent;
+  logic [9:0]  read_word_plus;
 
-  assign restart     = peer_in_reset | store | consume_last
-                     | (lower_head & mapped_sol & !fresh);
-  assign outstanding = queue_count + {1'b0, stage1_valid} + {1'b0, stage2_valid};
-  assign issue       = lower_head & !restart & ((outstanding - {1'b0, consume}) < 2'd2);
+  assign read_word_plus = read_word + 10'd1;
+  assign restart        = peer_in_reset | store | consume_last
+                        | (lower_head & mapped_sol & !fresh);
+  assign outstanding    = queue_count + {1'b0, stage1_valid} + {1'b0, stage2_valid};
+  assign issue          = lower_head & !restart & ((outstanding - {1'b0, consume}) < 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,7 +122,7 @@ module line_store (
       stage2_valid <= 1'b0;
       stage2_bank  <= '0;
     end else begin
-      read_word    <= read_word + {9'd0, issue};
+      read_word    <= issue ? read_word_plus : read_word;
       fresh        <= fresh & !consume;
       stage1_valid <= issue;
       stage1_bank  <= read_word[9:8];
@@ -287,6 +289,8 @@ module line_store (
   // Output register
   // ==========================================================================
 
+  // The data select leaves out_free, which only enables the clock, so the
+  // ready chain from the timing generator ends at the clock gate.
   logic load;
   logic line_clk;
 
@@ -308,11 +312,11 @@ module line_store (
       line_eof    <= 1'b0;
       line_number <= '0;
     end else begin
-      line_data   <= send_upper ? upper_joined : (send_lower ? lower_joined : mapped_data);
+      line_data   <= join_ready ? (upper_sent ? lower_joined : upper_joined) : mapped_data;
       line_pixels <= mapped_pixels;
-      line_sol    <= mapped_sol & !send_lower;
-      line_eol    <= mapped_eol & !send_upper;
-      line_eof    <= mapped_eof & !send_upper;
+      line_sol    <= mapped_sol & !(join_ready & upper_sent);
+      line_eol    <= mapped_eol & !(join_ready & !upper_sent);
+      line_eof    <= mapped_eof & !(join_ready & !upper_sent);
       line_number <= mapped_line;
     end
   end

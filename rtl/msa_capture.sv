@@ -26,6 +26,8 @@ module msa_capture (
   output logic [143:0] header0,
   output logic [143:0] header1,
   output logic [5:0]   unit_bits,
+  output logic [5:0]   unit_bits_next,
+  output logic         unit_bits_load,
   output logic [3:0]   units_per_word,
   output logic [1:0]   fmt,
   output logic [2:0]   bpc,
@@ -59,6 +61,7 @@ module msa_capture (
   logic [1:0] override_fmt;
   logic [2:0] override_bpc;
   logic [2:0] config_count;
+  logic [3:0] lane_unused;
   logic       resync;
   logic       hold;
   logic       config_clk;
@@ -80,12 +83,16 @@ module msa_capture (
     if (!rst_n) begin
       enable       <= 1'b1;
       lanes        <= 3'd4;
+      lane_unused  <= 4'b0000;
       override_en  <= 1'b0;
       override_fmt <= '0;
       override_bpc <= '0;
     end else begin
       enable       <= config_enable;
       lanes        <= config_count;
+      for (int l = 0; l < 4; l++) begin
+        lane_unused[l] <= 3'(l) >= config_count;
+      end
       override_en  <= config_override_en;
       override_fmt <= config_override_fmt;
       override_bpc <= config_override_bpc;
@@ -101,6 +108,8 @@ module msa_capture (
   logic [4:0] byte_base [4];
   logic [4:0] byte_total [4];
   logic [2:0] lane_count [4];
+  logic [2:0] byte_missing [4];
+  logic [3:0] missing_few;
   logic [3:0] packet_open;
   logic [3:0] lane_complete;
   logic       capture;
@@ -108,7 +117,9 @@ module msa_capture (
   assign share = (lanes == 3'd1) ? 5'd24 :
                  (lanes == 3'd2) ? 5'd12 : 5'd6;
 
-  // Counts saturate at 31, above every share
+  // Counts saturate at 31, above every share. The bytes a lane still misses
+  // to its share are registered when they are 4 or fewer, so that a closing
+  // packet is judged by one compare instead of through the adder.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       logic [5:0] sum;
@@ -116,8 +127,9 @@ module msa_capture (
       byte_base[l]     = msa_open[l] ? 5'd0 : byte_count[l];
       sum              = 6'(byte_base[l]) + 6'(lane_count[l]);
       byte_total[l]    = sum[5] ? 5'd31 : sum[4:0];
-      lane_complete[l] = (l >= lanes) ||
-                         (packet_open[l] && msa_close[l] && !msa_open[l] && byte_total[l] == share);
+      lane_complete[l] = lane_unused[l] ||
+                         (packet_open[l] && msa_close[l] && !msa_open[l] && missing_few[l] &&
+                          lane_count[l] == byte_missing[l]);
     end
   end
 
@@ -126,12 +138,18 @@ module msa_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 4; l++) begin
-        byte_count[l] <= '0;
+        byte_count[l]   <= '0;
+        byte_missing[l] <= '0;
       end
+      missing_few <= '0;
       packet_open <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        byte_count[l] <= byte_total[l];
+        logic [4:0] missing;
+        missing         = share - byte_total[l];
+        byte_count[l]   <= byte_total[l];
+        byte_missing[l] <= missing[2:0];
+        missing_few[l]  <= byte_total[l] <= share && missing <= 5'd4;
         if (resync) begin
           packet_open[l] <= 1'b0;
         end else if (msa_open[l]) begin
@@ -382,6 +400,10 @@ module msa_capture (
       line_event    <= line_start && packing_next;
     end
   end
+
+  // The gearboxes keep their own copies of P, loaded with these
+  assign unit_bits_next = frame_unit_bits;
+  assign unit_bits_load = accept;
 
   clock_gate u_format_gate (
     .clk         (clk),

@@ -66,7 +66,6 @@ module timing_generator (
   logic [12:0] sync_beats;
   logic [13:0] back_beats;
   logic [15:0] vfront_lines;
-  logic [30:0] step_less [4];
 
   logic [16:0] front_pixels;
   logic [16:0] vfront_count;
@@ -74,8 +73,29 @@ module timing_generator (
 
   assign front_pixels = 17'(htotal) - 17'(hstart) - 17'(hwidth);
   assign vfront_count = 17'(vtotal) - 17'(vstart) - 17'(vheight);
-  assign back_signed  = {2'd0, htotal[15:2]} - {2'd0, active_beats} - {2'd0, front_beats}
-                      - {3'd0, sync_beats};
+  // The back porch difference is summed in carry-save form first, with the
+  // ones of the three negations in the carries' free low bits and the
+  // final carry in.
+  logic [15:0] line_beats;
+  logic [15:0] back_sum;
+  logic [15:0] back_carry;
+  logic [15:0] back_total;
+  logic [15:0] back_carries;
+  logic [15:0] active_less;
+  logic [15:0] front_less;
+  logic [15:0] sync_less;
+
+  assign active_less  = ~{2'd0, active_beats};
+  assign front_less   = ~{2'd0, front_beats};
+  assign sync_less    = ~{3'd0, sync_beats};
+  assign line_beats   = {2'd0, htotal[15:2]};
+  assign back_sum     = line_beats ^ active_less ^ front_less;
+  assign back_carry   = {(line_beats[14:0] & active_less[14:0]) | (line_beats[14:0] & front_less[14:0])
+                        | (active_less[14:0] & front_less[14:0]), 1'b1};
+  assign back_total   = back_sum ^ back_carry ^ sync_less;
+  assign back_carries = {(back_sum[14:0] & back_carry[14:0]) | (back_sum[14:0] & sync_less[14:0])
+                        | (back_carry[14:0] & sync_less[14:0]), 1'b1};
+  assign back_signed  = back_total + back_carries + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,18 +104,12 @@ module timing_generator (
       sync_beats   <= '0;
       back_beats   <= '0;
       vfront_lines <= '0;
-      for (int k = 0; k < 4; k++) begin
-        step_less[k] <= '0;
-      end
     end else begin
       active_beats <= 14'((17'(hwidth) + 17'd3) >> 2);
       front_beats  <= front_pixels[16] ? 14'd0 : front_pixels[15:2];
       sync_beats   <= hsync_width[14:2];
       back_beats   <= back_signed[15] ? 14'd0 : back_signed[13:0];
       vfront_lines <= vfront_count[16] ? 16'd0 : vfront_count[15:0];
-      for (int k = 0; k < 4; k++) begin
-        step_less[k] <= {4'd0, mvid, 3'd0} + {7'd0, mvid} - 31'(k) * {5'd0, nvid, 2'd0};
-      end
     end
   end
 
@@ -139,7 +153,8 @@ module timing_generator (
   logic        line_420;
   logic        line_lower;
   logic        half_rate;
-  logic [28:0] credit;
+  logic [29:0] credit_sum;
+  logic [29:0] credit_carry;
   logic [3:0]  tokens;
   logic        accept;
   logic        hold;
@@ -150,61 +165,141 @@ module timing_generator (
   assign accept      = video_valid & video_ready;
 
   // Credit is kept as half-beat tokens (4*Nvid each) and a remainder below
-  // one token. Each cycle adds 9*Mvid and converts up to three tokens, one
-  // more than the output spends, so that a stream above the output rate
-  // fills the tokens instead of growing the remainder. Each sum is split
-  // into carry-select segments to fit the period.
-  logic [30:0] credit_sum [4];
-  logic [1:0]  gained;
-  logic [4:0]  tokens_sum;
+  // one token. Each cycle adds 9*Mvid and converts the tokens it completes,
+  // so that a stream above the output rate fills the tokens instead of
+  // growing the remainder. The whole tokens in 9*Mvid are counted from the
+  // frame registers, so each cycle resolves a single trial sum for the one
+  // extra token. Other sums stay in carry-save form, with the ones of the
+  // negations in the free low bits of the carries. All values wrap modulo
+  // 2^30, which none of them reaches.
+  function automatic logic [59:0] add_row(input logic [29:0] a, input logic [29:0] b,
+                                          input logic [29:0] c, input logic one);
+    logic [29:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[28:0], one, a ^ b ^ c};
+  endfunction
 
-  for (genvar k = 0; k < 4; k++) begin : convert
-    logic [30:0] extended;
-    logic [10:0] low;
-    logic [10:0] middle_zero;
-    logic [10:0] middle_one;
-    logic [10:0] high_zero;
-    logic [10:0] high_one;
-    logic        middle_carry;
+  logic [29:0] mvid_eight;
+  logic [29:0] mvid_one;
+  logic [29:0] four_less;
+  logic [29:0] eight_less;
 
-    assign extended    = 31'(credit);
-    assign low         = 11'(extended[9:0]) + 11'(step_less[k][9:0]);
-    assign middle_zero = 11'(extended[19:10]) + 11'(step_less[k][19:10]);
-    assign middle_one  = 11'(extended[19:10]) + 11'(step_less[k][19:10]) + 11'd1;
-    assign high_zero   = extended[30:20] + step_less[k][30:20];
-    assign high_one    = extended[30:20] + step_less[k][30:20] + 11'd1;
+  assign mvid_eight = {3'd0, mvid, 3'd0};
+  assign mvid_one   = {6'd0, mvid};
+  assign four_less  = ~{4'd0, nvid, 2'd0};
+  assign eight_less = ~{3'd0, nvid, 3'd0};
 
-    assign middle_carry  = low[10] ? middle_one[10] : middle_zero[10];
-    assign credit_sum[k] = {middle_carry ? high_one : high_zero,
-                            low[10] ? middle_one[9:0] : middle_zero[9:0],
-                            low[9:0]};
-  end
+  // Whole tokens from the signs of 9*Mvid less 4, 8 and 12 times Nvid
+  logic [59:0] less_four;
+  logic [59:0] less_eight;
+  logic [59:0] less_twelve;
+  logic [29:0] total_four;
+  logic [29:0] total_eight;
+  logic [29:0] total_twelve;
+  logic [1:0]  whole_next;
+
+  assign less_four    = add_row(mvid_eight, mvid_one, four_less, 1'b1);
+  assign less_eight   = add_row(mvid_eight, mvid_one, eight_less, 1'b1);
+  assign less_twelve  = add_row(less_eight[29:0], less_eight[59:30], four_less, 1'b1);
+  assign total_four   = less_four[29:0] + less_four[59:30];
+  assign total_eight  = less_eight[29:0] + less_eight[59:30];
+  assign total_twelve = less_twelve[29:0] + less_twelve[59:30];
 
   always_comb begin
-    gained = 2'd0;
-    for (int k = 1; k < 4; k++) begin
-      if (!credit_sum[k][30]) begin
-        gained = 2'(k);
+    if (!total_twelve[29]) begin
+      whole_next = 2'd3;
+    end else if (!total_eight[29]) begin
+      whole_next = 2'd2;
+    end else if (!total_four[29]) begin
+      whole_next = 2'd1;
+    end else begin
+      whole_next = 2'd0;
+    end
+  end
+
+  // 9*Mvid is summed as a parallel prefix, which the mapper keeps shorter
+  // than the ripple it makes of a plain sum.
+  logic [27:0] nine_generate [6];
+  logic [27:0] nine_propagate [6];
+  logic [27:0] nine_mvid;
+
+  assign nine_generate[0]  = mvid_eight[27:0] & mvid_one[27:0];
+  assign nine_propagate[0] = mvid_eight[27:0] ^ mvid_one[27:0];
+
+  for (genvar l = 0; l < 5; l++) begin : prefix
+    for (genvar i = 0; i < 28; i++) begin : position
+      if (i >= (1 << l)) begin : merged
+        assign nine_generate[l+1][i]  = nine_generate[l][i]
+                                      | (nine_propagate[l][i] & nine_generate[l][i - (1 << l)]);
+        assign nine_propagate[l+1][i] = nine_propagate[l][i] & nine_propagate[l][i - (1 << l)];
+      end else begin : kept
+        assign nine_generate[l+1][i]  = nine_generate[l][i];
+        assign nine_propagate[l+1][i] = nine_propagate[l][i];
       end
     end
   end
 
-  assign tokens_sum = 5'(tokens) + 5'(gained)
-                    - (accept ? (half_rate ? 5'd1 : 5'd2) : 5'd0);
+  logic [1:0] whole;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nine_mvid <= '0;
+      whole     <= '0;
+    end else begin
+      nine_mvid <= nine_propagate[0] ^ {nine_generate[5][26:0], 1'b0};
+      whole     <= whole_next;
+    end
+  end
+
+  // Remainder plus the rest of 9*Mvid, and the same with one more token
+  // taken. Both rests are summed from registers beside the remainder.
+  logic [59:0] rest_row;
+  logic [59:0] rest_less;
+  logic [59:0] kept_row;
+  logic [59:0] kept;
+  logic [59:0] taken_row;
+  logic [59:0] taken;
+  logic [29:0] trial;
+  logic        extra;
+
+  assign rest_row  = add_row({2'd0, nine_mvid}, whole[0] ? four_less : 30'd0,
+                             whole[1] ? eight_less : 30'd0, whole[0]);
+  assign rest_less = add_row(rest_row[29:0], rest_row[59:30], four_less, 1'b1);
+  assign kept_row  = add_row(credit_sum, credit_carry, rest_row[29:0], whole[1]);
+  assign kept      = add_row(kept_row[29:0], kept_row[59:30], rest_row[59:30], 1'b0);
+  assign taken_row = add_row(credit_sum, credit_carry, rest_less[29:0], whole[1]);
+  assign taken     = add_row(taken_row[29:0], taken_row[59:30], rest_less[59:30], 1'b0);
+  assign trial     = taken[29:0] + taken[59:30];
+  assign extra     = !trial[29];
+
+  // Token counts for both outcomes of the trial, so that it only selects
+  logic [4:0] spent;
+  logic [4:0] tokens_kept;
+  logic [4:0] tokens_taken;
+  logic [3:0] tokens_next;
+
+  assign spent        = accept ? (half_rate ? 5'd1 : 5'd2) : 5'd0;
+  assign tokens_kept  = 5'(tokens) + 5'(whole) - spent;
+  assign tokens_taken = 5'(tokens) + 5'(whole) + 5'd1 - spent;
+  assign tokens_next  = extra ? ((tokens_taken >= 5'd8) ? 4'd8 : tokens_taken[3:0])
+                              : ((tokens_kept >= 5'd8) ? 4'd8 : tokens_kept[3:0]);
 
   // Tokens stop at eight (four beats), and a full count clears the
   // remainder a cycle later. A line open clears both, so that the first
   // active beat of a slow stream waits until its pixels have arrived.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= '0;
-      tokens <= '0;
+      credit_sum   <= '0;
+      credit_carry <= '0;
+      tokens       <= '0;
     end else if (!running | peer_in_reset | open) begin
-      credit <= '0;
-      tokens <= '0;
+      credit_sum   <= '0;
+      credit_carry <= '0;
+      tokens       <= '0;
     end else begin
-      credit <= (tokens == 4'd8) ? 29'd0 : credit_sum[gained][28:0];
-      tokens <= (tokens_sum >= 5'd8) ? 4'd8 : tokens_sum[3:0];
+      credit_sum   <= (tokens == 4'd8) ? 30'd0 : (extra ? taken[29:0] : kept[29:0]);
+      credit_carry <= (tokens == 4'd8) ? 30'd0 : (extra ? taken[59:30] : kept[59:30]);
+      tokens       <= tokens_next;
     end
   end
 

@@ -27,13 +27,14 @@ module unit_packer (
   output logic         error_line_length
 );
 
-  localparam int SIZES    = 8;
-  localparam int SLOTS    = 9;
-  localparam int INPUTS   = 8;
-  localparam int ENTRIES  = 16;
-  localparam int UNIT_SIZE  [SIZES] = '{16, 18, 20, 24, 30, 32, 36, 48};
-  localparam int WORD_UNITS [SIZES] = '{9, 8, 7, 6, 4, 4, 4, 3};
-  localparam int SLOT_BITS  [SLOTS] = '{48, 48, 48, 36, 24, 24, 20, 18, 16};
+  localparam int SIZES     = 8;
+  localparam int SLOTS     = 9;
+  localparam int INPUTS    = 8;
+  localparam int ENTRIES   = 16;
+  localparam int AGE_LIMIT = 5;
+  localparam int UNIT_SIZE  [SIZES]  = '{16, 18, 20, 24, 30, 32, 36, 48};
+  localparam int WORD_UNITS [SIZES]  = '{9, 8, 7, 6, 4, 4, 4, 3};
+  localparam int SLOT_BITS  [SLOTS]  = '{48, 48, 48, 36, 24, 24, 20, 18, 16};
   localparam int INPUT_BITS [INPUTS] = '{48, 48, 48, 48, 30, 30, 30, 30};
 
   localparam logic [1:0] KIND_UNITS   = 2'd0;
@@ -45,23 +46,36 @@ module unit_packer (
   // Frame format
   // ==========================================================================
 
+  // Per-format constants are registered from P, so that the word decision
+  // sees them as flops: the slots a word may use and the slot that fills it.
   logic [SIZES-1:0] size_hot;
-  logic [3:0]       word_units;
+  logic [SLOTS-1:0] slot_allowed;
+  logic [SLOTS-1:0] slot_fills;
+  logic             lower_format;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      size_hot <= '0;
+      size_hot     <= '0;
+      slot_allowed <= '0;
+      slot_fills   <= '0;
+      lower_format <= 1'b0;
     end else begin
       for (int i = 0; i < SIZES; i++) begin
         size_hot[i] <= unit_bits == 6'(UNIT_SIZE[i]);
       end
-    end
-  end
-
-  always_comb begin
-    word_units = 4'd0;
-    for (int i = 0; i < SIZES; i++) begin
-      word_units = word_units | ({4{size_hot[i]}} & 4'(WORD_UNITS[i]));
+      for (int j = 0; j < SLOTS; j++) begin
+        slot_allowed[j] <= 1'b0;
+        slot_fills[j]   <= 1'b0;
+        for (int i = 0; i < SIZES; i++) begin
+          if (j < WORD_UNITS[i] && unit_bits == 6'(UNIT_SIZE[i])) begin
+            slot_allowed[j] <= 1'b1;
+          end
+          if (j == WORD_UNITS[i] - 1 && unit_bits == 6'(UNIT_SIZE[i])) begin
+            slot_fills[j] <= 1'b1;
+          end
+        end
+      end
+      lower_format <= fmt == FMT_YCC420;
     end
   end
 
@@ -69,8 +83,9 @@ module unit_packer (
   // Line tracking
   // ==========================================================================
 
-  // Remaining units are also kept saturated at 15 in four bits, which is all
-  // that a beat of at most 8 units needs.
+  // The units left in an open line are also held as a thermometer and as a
+  // one-hot code up to 8, both cleared while no line is open. They give the
+  // accepted units and the line's last unit of a beat in two gate levels.
   logic        first_line_due;
   logic        line_open;
   logic [2:0]  line_excess;
@@ -78,6 +93,10 @@ module unit_packer (
   logic [15:0] line_remaining;
   logic [3:0]  remaining_short;
   logic [3:0]  units_short;
+  logic [8:0]  remaining_above;
+  logic [8:0]  remaining_is;
+  logic [8:0]  units_above;
+  logic [8:0]  units_is;
   logic        line_final;
   logic        next_final;
   logic        first_final;
@@ -85,47 +104,65 @@ module unit_packer (
   logic        beat_open;
   logic        beat_end;
   logic        line_lost;
-  logic [15:0] beat_remaining;
   logic [3:0]  beat_short;
+  logic [8:0]  short_above;
+  logic [8:0]  short_is;
+  logic [INPUTS-1:0] count_above;
   logic        beat_room;
   logic [4:0]  beat_tag;
   logic [3:0]  accepted;
-  logic        count_end;
-  logic [3:0]  count_end_index;
   logic        final_line;
 
-  assign beat_open       = packing && (sol || line_open);
-  assign beat_end        = beat_open && eol;
-  assign line_lost       = beat_open && sol && line_open;
-  assign beat_remaining  = sol ? line_units : line_remaining;
-  assign beat_short      = sol ? units_short : remaining_short;
-  assign beat_room       = beat_short >= unit_count;
-  assign beat_tag        = !sol ? line_number[4:0] : first_line_due ? 5'd0 : line_number[4:0] + 5'd1;
-  assign final_line      = !sol ? line_final : first_line_due ? first_final : next_final;
+  assign beat_open      = packing && (sol || line_open);
+  assign beat_end       = beat_open && eol;
+  assign line_lost      = beat_open && sol && line_open;
+  assign beat_short     = sol ? units_short : remaining_short;
+  assign short_above    = {9{packing}} & (sol ? units_above : remaining_above);
+  assign short_is       = {9{packing}} & (sol ? units_is : remaining_is);
+  assign beat_room      = beat_short >= unit_count;
+  assign beat_tag       = !sol ? line_number[4:0] : first_line_due ? 5'd0 : line_number[4:0] + 5'd1;
+  assign final_line     = !sol ? line_final : first_line_due ? first_final : next_final;
+
+  always_comb begin
+    for (int n = 0; n < INPUTS; n++) begin
+      count_above[n] = unit_count > 4'(n);
+    end
+  end
 
   // Units past the line length are dropped, so every stored line ends on its
   // last unit and no word mixes two lines.
-  assign accepted        = !beat_open ? 4'd0 : beat_room ? unit_count : beat_short;
-  assign count_end       = beat_open && beat_short != 4'd0 && beat_short <= unit_count;
-  assign count_end_index = beat_short - 4'd1;
+  assign accepted = !beat_open ? 4'd0 : beat_room ? unit_count : beat_short;
 
+  // A beat that does not fit takes the rest of the line, so the remainder
+  // is either zero or the beat's full count less, computed for both cases of
+  // sol ahead of the selection.
   logic [15:0] line_number_next;
+  logic [15:0] remaining_first;
+  logic [15:0] remaining_later;
   logic [15:0] remaining_next;
   logic [15:0] last_line;
 
   assign line_number_next = !beat_open || !sol ? line_number : first_line_due ? 16'd0 : line_number + 16'd1;
-  assign remaining_next   = beat_remaining - {12'd0, accepted};
+  assign remaining_first  = line_units - {12'd0, unit_count};
+  assign remaining_later  = line_remaining - {12'd0, unit_count};
+  assign remaining_next   = !beat_room ? 16'd0 : sol ? remaining_first : remaining_later;
   assign last_line        = frame_lines - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       units_short <= '0;
+      units_above <= '0;
+      units_is    <= '0;
       first_final <= 1'b0;
       line_final  <= 1'b0;
       next_final  <= 1'b0;
       line_number <= '0;
     end else begin
       units_short <= line_units > 16'd15 ? 4'd15 : line_units[3:0];
+      for (int n = 0; n <= INPUTS; n++) begin
+        units_above[n] <= line_units > 16'(n);
+        units_is[n]    <= line_units == 16'(n);
+      end
       first_final <= frame_lines == 16'd1;
       line_final  <= line_number_next == last_line;
       next_final  <= line_number_next + 16'd1 == last_line;
@@ -167,10 +204,14 @@ module unit_packer (
       line_excess     <= '0;
       line_remaining  <= '0;
       remaining_short <= '0;
+      remaining_above <= '0;
+      remaining_is    <= '0;
     end else if (!packing) begin
-      first_line_due <= frame_start && frame_accept;
-      line_open      <= 1'b0;
-      line_excess    <= '0;
+      first_line_due  <= frame_start && frame_accept;
+      line_open       <= 1'b0;
+      line_excess     <= '0;
+      remaining_above <= '0;
+      remaining_is    <= '0;
     end else begin
       if (frame_start) begin
         first_line_due <= frame_accept;
@@ -182,6 +223,10 @@ module unit_packer (
         line_excess     <= beat_excess;
         line_remaining  <= remaining_next;
         remaining_short <= remaining_next > 16'd15 ? 4'd15 : remaining_next[3:0];
+        for (int n = 0; n <= INPUTS; n++) begin
+          remaining_above[n] <= !eol && remaining_next > 16'(n);
+          remaining_is[n]    <= !eol && remaining_next == 16'(n);
+        end
       end
     end
   end
@@ -190,19 +235,21 @@ module unit_packer (
   // Incoming units
   // ==========================================================================
 
-  logic [47:0] in_data  [INPUTS];
-  logic        in_first [INPUTS];
-  logic        in_last  [INPUTS];
-  logic        in_sof   [INPUTS];
-  logic        in_eof   [INPUTS];
+  logic [47:0]       in_data  [INPUTS];
+  logic [INPUTS-1:0] in_accept;
+  logic [INPUTS-1:0] in_first;
+  logic [INPUTS-1:0] in_last;
+  logic [INPUTS-1:0] in_sof;
+  logic [INPUTS-1:0] in_eof;
 
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
-      in_data[i]  = units[48*i +: 48] & (48'hFFFF_FFFF_FFFF >> (48 - INPUT_BITS[i]));
-      in_first[i] = i == 0 && sol;
-      in_last[i]  = count_end && count_end_index == 4'(i);
-      in_sof[i]   = in_first[i] && first_line_due;
-      in_eof[i]   = in_last[i] && final_line;
+      in_data[i]   = units[48*i +: 48] & (48'hFFFF_FFFF_FFFF >> (48 - INPUT_BITS[i]));
+      in_accept[i] = count_above[i] && short_above[i];
+      in_first[i]  = i == 0 && sol;
+      in_last[i]   = count_above[i] && short_is[i+1];
+      in_sof[i]    = in_first[i] && first_line_due;
+      in_eof[i]    = in_last[i] && final_line;
     end
   end
 
@@ -210,21 +257,60 @@ module unit_packer (
   // Residue state
   // ==========================================================================
 
-  // The residue is a ring of 16 entries from head to tail, with both ends
-  // held one-hot. The count is also held decoded, because it steers the word
-  // slots and the keep decision early in the cycle.
+  // The residue is a ring of 16 entries from head to tail, both ends held
+  // one-hot. Its count and line end flags are held in slot order from the
+  // head, so that the word decision never reads the ring. The registers hold
+  // the previous cycle's sequence and word count, and that word is taken off
+  // at the start of this cycle, in parallel with the beat's acceptance.
   logic [47:0]        entry_data  [ENTRIES];
   logic               entry_first [ENTRIES];
   logic               entry_sof   [ENTRIES];
   logic [4:0]         entry_tag   [ENTRIES];
-  logic [ENTRIES-1:0] entry_last;
-  logic [ENTRIES-1:0] entry_eof;
-  logic [ENTRIES-1:0] head_hot;
+  logic [ENTRIES-1:0] entry_old;
   logic [ENTRIES-1:0] tail_hot;
-  logic [4:0]         residue;
+  logic [ENTRIES-1:0] sequence_head;
+  logic [ENTRIES:0]   sequence_is;
+  logic [ENTRIES-1:0] sequence_above;
+  logic [ENTRIES-1:0] sequence_last;
+  logic [ENTRIES-1:0] sequence_eof;
+  logic [SLOTS:0]     taken_is;
+  logic [ENTRIES-1:0] head_hot;
   logic [ENTRIES:0]   residue_is;
   logic [ENTRIES-1:0] residue_above;
+  logic [ENTRIES-1:0] residue_last;
+  logic [ENTRIES-1:0] residue_eof;
   logic               head_aged;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_hot[e] = 1'b0;
+      for (int n = 0; n <= SLOTS; n++) begin
+        head_hot[e] = head_hot[e] | (sequence_head[(e-n) & (ENTRIES-1)] & taken_is[n]);
+      end
+    end
+    for (int m = 0; m <= ENTRIES; m++) begin
+      residue_is[m] = 1'b0;
+      for (int n = 0; n <= SLOTS; n++) begin
+        if (m + n <= ENTRIES) begin
+          residue_is[m] = residue_is[m] | (taken_is[n] & sequence_is[m+n]);
+        end
+      end
+    end
+    for (int m = 0; m < ENTRIES; m++) begin
+      residue_above[m] = 1'b0;
+      residue_last[m]  = 1'b0;
+      residue_eof[m]   = 1'b0;
+      for (int n = 0; n <= SLOTS; n++) begin
+        if (m + n < ENTRIES) begin
+          residue_above[m] = residue_above[m] | (taken_is[n] & sequence_above[m+n]);
+          residue_last[m]  = residue_last[m] | (taken_is[n] & sequence_last[m+n]);
+          residue_eof[m]   = residue_eof[m] | (taken_is[n] & sequence_eof[m+n]);
+        end
+      end
+    end
+  end
+
+  assign head_aged = residue_above[0] && |(head_hot & entry_old);
 
   // ==========================================================================
   // Keep decision
@@ -233,89 +319,70 @@ module unit_packer (
   // Residue and beat together hold at most 16 units, and the newest units of
   // a beat beyond that are dropped. The rule does not depend on this cycle's
   // word, which keeps the entry clock enables early.
-  logic [SLOTS:0]     accepted_above;
-  logic [INPUTS-1:0]  in_keep;
-  logic [INPUTS:0]    keep_run;
-  logic [INPUTS:0]    kept_is;
-  logic [3:0]         kept;
-  logic [4:0]         held;
-  logic               overflow;
+  logic [INPUTS-1:0] in_keep;
+  logic [INPUTS:0]   keep_run;
+  logic [INPUTS:0]   kept_is;
+  logic              overflow;
 
   always_comb begin
-    for (int n = 0; n <= SLOTS; n++) begin
-      accepted_above[n] = accepted > 4'(n);
-    end
     for (int i = 0; i < INPUTS; i++) begin
-      in_keep[i] = accepted_above[i] && !residue_above[ENTRIES-1-i];
+      in_keep[i] = in_accept[i] && !residue_above[ENTRIES-1-i];
     end
-    keep_run = {1'b0, in_keep};
+    keep_run   = {1'b0, in_keep};
     kept_is[0] = !keep_run[0];
     for (int n = 1; n <= INPUTS; n++) begin
       kept_is[n] = keep_run[n-1] && !keep_run[n];
     end
   end
 
-  always_comb begin
-    kept = 4'd0;
-    for (int n = 1; n <= INPUTS; n++) begin
-      kept = kept | ({4{kept_is[n]}} & 4'(n));
-    end
-  end
-
-  assign held     = residue + {1'b0, kept};
-  assign overflow = packing && kept != accepted;
+  assign overflow = packing && |(in_accept & ~in_keep);
 
   // ==========================================================================
   // Combined sequence, residue first
   // ==========================================================================
 
-  logic [47:0]      slot_mask;
-  logic [SLOTS:0]   slot_valid;
-  logic [47:0]      slot_data  [SLOTS];
-  logic [SLOTS-1:0] slot_last;
-  logic [SLOTS-1:0] slot_eof;
-  logic             head_first;
-  logic             head_sof;
-  logic [4:0]       head_tag;
+  // Slot m of the sequence is residue slot m below the residue count and
+  // beat unit m - count above it. Only slots up to 15 can hold a unit.
+  logic [ENTRIES-1:0] held_above;
+  logic [ENTRIES:0]   held_is;
+  logic [ENTRIES-1:0] held_last;
+  logic [ENTRIES-1:0] held_eof;
+  logic [ENTRIES-1:0] line_flag;
+  logic               head_first;
+  logic               head_sof;
+  logic [4:0]         head_tag;
 
   always_comb begin
-    for (int j = 0; j <= SLOTS; j++) begin
-      slot_valid[j] = residue_above[j];
-      for (int m = 0; m <= j; m++) begin
-        slot_valid[j] = slot_valid[j] | (residue_is[m] & accepted_above[j-m]);
+    for (int m = 0; m < ENTRIES; m++) begin
+      held_above[m] = residue_above[m];
+      held_last[m]  = residue_last[m];
+      held_eof[m]   = residue_eof[m];
+      for (int i = 0; i < INPUTS; i++) begin
+        if (i <= m) begin
+          held_above[m] = held_above[m] | (residue_is[m-i] & in_keep[i]);
+          held_last[m]  = held_last[m] | (residue_is[m-i] & in_last[i]);
+          held_eof[m]   = held_eof[m] | (residue_is[m-i] & in_eof[i]);
+        end
       end
     end
-  end
+    held_is[0] = !held_above[0];
+    for (int m = 1; m < ENTRIES; m++) begin
+      held_is[m] = held_above[m-1] && !held_above[m];
+    end
+    held_is[ENTRIES] = held_above[ENTRIES-1];
 
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      slot_mask    = 48'hFFFF_FFFF_FFFF >> (48 - SLOT_BITS[j]);
-      slot_data[j] = '0;
-      slot_last[j] = 1'b0;
-      slot_eof[j]  = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (residue_above[j] && head_hot[(e-j) & (ENTRIES-1)]) begin
-          slot_data[j] = slot_data[j] | (entry_data[e] & slot_mask);
-          slot_last[j] = slot_last[j] | entry_last[e];
-          slot_eof[j]  = slot_eof[j] | entry_eof[e];
-        end
+    // A line start in an open line (its eol beat was dropped) closes the
+    // held units. The line end of an eol beat lands on the newest unit.
+    for (int m = 0; m < ENTRIES; m++) begin
+      if (line_lost && residue_is[m+1]) begin
+        held_last[m] = 1'b1;
       end
-      for (int i = 0; i < INPUTS; i++) begin
-        if (i <= j && residue_is[j-i]) begin
-          slot_data[j] = slot_data[j] | (in_data[i] & slot_mask);
-          slot_last[j] = slot_last[j] | in_last[i];
-          slot_eof[j]  = slot_eof[j] | in_eof[i];
-        end
-      end
-
-      // The line end of an eol beat lands on the newest unit. A line start
-      // in an open line (its eol beat was dropped) closes the held units.
-      if (beat_end && slot_valid[j] && !slot_valid[j+1]) begin
-        slot_last[j] = 1'b1;
-        slot_eof[j]  = final_line;
-      end
-      if (line_lost && residue_is[j+1]) begin
-        slot_last[j] = 1'b1;
+    end
+    line_flag = held_last;
+    for (int m = 0; m < ENTRIES; m++) begin
+      if (beat_end && held_is[m+1]) begin
+        held_last[m] = 1'b1;
+        held_eof[m]  = final_line;
       end
     end
   end
@@ -326,7 +393,7 @@ module unit_packer (
     head_sof   = 1'b0;
     head_tag   = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (residue_above[0] && head_hot[e]) begin
+      if (head_hot[e]) begin
         head_first = head_first | entry_first[e];
         head_sof   = head_sof | entry_sof[e];
         head_tag   = head_tag | entry_tag[e];
@@ -343,12 +410,11 @@ module unit_packer (
   // Word decision
   // ==========================================================================
 
-  // The word is decided as a thermometer of used slots, since every later
-  // step takes the count in that form.
+  // The word is decided as a thermometer of used slots and a one-hot count.
+  // Its data is assembled in the next cycle from the ring.
   logic             header0_now;
   logic             header1_now;
   logic             header1_due;
-  logic [SLOTS-1:0] slot_allowed;
   logic             word_full;
   logic [SLOTS-1:0] word_end;
   logic [SLOTS-1:0] end_before;
@@ -361,36 +427,40 @@ module unit_packer (
 
   assign header0_now = frame_start && frame_accept;
   assign header1_now = header1_due && !header0_now;
+  assign word_full   = |(slot_fills & held_above[SLOTS-1:0]);
 
-  always_comb begin
-    word_full = 1'b0;
-    for (int i = 0; i < SIZES; i++) begin
-      word_full = word_full | (size_hot[i] & slot_valid[WORD_UNITS[i]-1]);
-    end
-    for (int j = 0; j < SLOTS; j++) begin
-      slot_allowed[j] = 4'(j) < word_units;
-    end
-  end
+  // A word closes after the last unit of a line. The mark of an eol beat
+  // sits on the newest unit and never cuts the word short, so it is taken
+  // from the held count instead of the flags, which keeps it off the
+  // decision path.
+  logic end_marked;
+  logic mark_fits;
 
-  // A word closes after the last unit of a line
   always_comb begin
     for (int x = 0; x < SLOTS; x++) begin
-      word_end[x] = slot_valid[x] && slot_allowed[x] && slot_last[x];
+      word_end[x] = held_above[x] && slot_allowed[x] && line_flag[x];
     end
     end_seen = 1'b0;
     for (int x = 0; x < SLOTS; x++) begin
       end_before[x] = end_seen;
       end_seen      = end_seen | word_end[x];
     end
+    mark_fits = 1'b1;
+    for (int x = 0; x < SLOTS; x++) begin
+      mark_fits = mark_fits & !(slot_fills[x] && held_above[x+1]);
+    end
+    end_marked = beat_end && held_above[0] && mark_fits;
   end
 
-  assign word_due = packing && !header0_now && !header1_now && (word_full || head_aged || end_seen);
+  assign word_due = packing && !header0_now && !header1_now && (word_full || head_aged || end_seen || end_marked);
 
+  // The slots a word would take do not wait for the decision itself, since
+  // the word register loads only when a word is due.
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      slot_used[j] = word_due && slot_valid[j] && slot_allowed[j] && !end_before[j];
+      slot_used[j] = !header0_now && !header1_now && held_above[j] && slot_allowed[j] && !end_before[j];
     end
-    used_run = {1'b0, slot_used};
+    used_run    = {1'b0, slot_used};
     count_is[0] = !used_run[0];
     for (int n = 1; n <= SLOTS; n++) begin
       count_is[n] = used_run[n-1] && !used_run[n];
@@ -416,25 +486,17 @@ module unit_packer (
   // Residue update
   // ==========================================================================
 
+  // Every kept unit is written into the ring, also when this cycle's word
+  // takes it, because the word is assembled from the ring one cycle later.
   logic [ENTRIES-1:0] entry_write;
-  logic [ENTRIES-1:0] newest_hot;
-  logic [ENTRIES-1:0] head_next_hot;
   logic [ENTRIES-1:0] tail_next_hot;
-  logic [4:0]         residue_next;
-  logic               newest_mark;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_write[e]   = 1'b0;
-      newest_hot[e]    = kept_is[0] & tail_hot[(e+1) & (ENTRIES-1)];
-      head_next_hot[e] = 1'b0;
       tail_next_hot[e] = 1'b0;
       for (int i = 0; i < INPUTS; i++) begin
         entry_write[e] = entry_write[e] | (tail_hot[(e-i) & (ENTRIES-1)] & in_keep[i]);
-        newest_hot[e]  = newest_hot[e] | (tail_hot[(e-i) & (ENTRIES-1)] & kept_is[i+1]);
-      end
-      for (int n = 0; n <= SLOTS; n++) begin
-        head_next_hot[e] = head_next_hot[e] | (head_hot[(e-n) & (ENTRIES-1)] & count_is[n]);
       end
       for (int n = 0; n <= INPUTS; n++) begin
         tail_next_hot[e] = tail_next_hot[e] | (tail_hot[(e-n) & (ENTRIES-1)] & kept_is[n]);
@@ -442,35 +504,31 @@ module unit_packer (
     end
   end
 
-  assign residue_next = held - {1'b0, word_count};
-  assign newest_mark  = beat_end && held != 5'd0;
-
-  // The next head has waited two cycles when it is a unit already held now
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_hot      <= 16'd1;
-      tail_hot      <= 16'd1;
-      residue       <= '0;
-      residue_is    <= 17'd1;
-      residue_above <= '0;
-      head_aged     <= 1'b0;
+      tail_hot       <= 16'd1;
+      sequence_head  <= 16'd1;
+      sequence_is    <= 17'd1;
+      sequence_above <= '0;
+      sequence_last  <= '0;
+      sequence_eof   <= '0;
+      taken_is       <= 10'd1;
     end else if (!packing) begin
-      tail_hot      <= head_hot;
-      residue       <= '0;
-      residue_is    <= 17'd1;
-      residue_above <= '0;
-      head_aged     <= 1'b0;
+      tail_hot       <= head_hot;
+      sequence_head  <= head_hot;
+      sequence_is    <= 17'd1;
+      sequence_above <= '0;
+      sequence_last  <= '0;
+      sequence_eof   <= '0;
+      taken_is       <= 10'd1;
     end else begin
-      head_hot  <= head_next_hot;
-      tail_hot  <= tail_next_hot;
-      residue   <= residue_next;
-      head_aged <= residue_next != 5'd0 && |(count_is[SLOTS-1:0] & residue_above[SLOTS-1:0]);
-      for (int m = 0; m <= ENTRIES; m++) begin
-        residue_is[m] <= residue_next == 5'(m);
-      end
-      for (int m = 0; m < ENTRIES; m++) begin
-        residue_above[m] <= residue_next > 5'(m);
-      end
+      tail_hot       <= tail_next_hot;
+      sequence_head  <= head_hot;
+      sequence_is    <= held_is;
+      sequence_above <= held_above;
+      sequence_last  <= held_above & held_last;
+      sequence_eof   <= held_above & held_eof;
+      taken_is       <= word_due ? count_is : 10'd1;
     end
   end
 
@@ -482,27 +540,22 @@ module unit_packer (
     logic [47:0] write_data;
     logic        write_first;
     logic        write_sof;
-    logic        write_last;
-    logic        write_eof;
     logic        entry_clk;
     logic [47:0] data_reg;
     logic        first_reg;
     logic        sof_reg;
     logic [4:0]  tag_reg;
+    logic [2:0]  age;
 
     always_comb begin
       write_data  = '0;
       write_first = 1'b0;
       write_sof   = 1'b0;
-      write_last  = 1'b0;
-      write_eof   = 1'b0;
       for (int i = 0; i < INPUTS; i++) begin
         if (tail_hot[(e-i) & (ENTRIES-1)]) begin
           write_data  = write_data | in_data[i];
           write_first = write_first | in_first[i];
           write_sof   = write_sof | in_sof[i];
-          write_last  = write_last | in_last[i];
-          write_eof   = write_eof | in_eof[i];
         end
       end
     end
@@ -533,74 +586,53 @@ module unit_packer (
     assign entry_sof[e]   = sof_reg;
     assign entry_tag[e]   = tag_reg;
 
-    // An eol beat marks the newest unit, which may already be in the residue
+    // Cycles since the unit arrived, saturating at the age limit
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_last[e] <= 1'b0;
-        entry_eof[e]  <= 1'b0;
-      end else if (line_lost && residue != 5'd0 && tail_hot[(e+1) & (ENTRIES-1)]) begin
-        entry_last[e] <= 1'b1;
-      end else if (newest_mark && newest_hot[e]) begin
-        entry_last[e] <= 1'b1;
-        entry_eof[e]  <= final_line;
+        age <= '0;
       end else if (entry_write[e]) begin
-        entry_last[e] <= write_last;
-        entry_eof[e]  <= write_eof;
+        age <= 3'd1;
+      end else if (age != 3'(AGE_LIMIT)) begin
+        age <= age + 3'd1;
       end
     end
-  end
 
-  // ==========================================================================
-  // Word assembly
-  // ==========================================================================
-
-  // Slot j of a word takes bits [j*P +: P]. Slots past the count are cleared
-  // in the map itself, because the count is the latest signal here.
-  logic [143:0] unit_word;
-  logic         last_eol;
-  logic         last_eof;
-
-  always_comb begin
-    unit_word = '0;
-    for (int b = 0; b < 144; b++) begin
-      for (int i = 0; i < SIZES; i++) begin
-        if (b < WORD_UNITS[i] * UNIT_SIZE[i]) begin
-          unit_word[b] = unit_word[b] | (size_hot[i] & slot_used[b / UNIT_SIZE[i]] & slot_data[b / UNIT_SIZE[i]][b % UNIT_SIZE[i]]);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    last_eol = 1'b0;
-    last_eof = 1'b0;
-    for (int x = 0; x < SLOTS; x++) begin
-      last_eol = last_eol | (count_is[x+1] & slot_last[x]);
-      last_eof = last_eof | (count_is[x+1] & slot_eof[x]);
-    end
+    assign entry_old[e] = age == 3'(AGE_LIMIT);
   end
 
   // ==========================================================================
   // Word register
   // ==========================================================================
 
-  logic         word_load;
-  logic         word_clk;
-  logic [143:0] word_data_next;
-  logic [15:0]  word_side_next;
+  // The register holds the word's side fields and its selection: the head
+  // entry and the slots used, per unit size.
+  logic                   word_load;
+  logic                   word_clk;
+  logic [1:0]             word_kind;
+  logic [ENTRIES-1:0]     word_head;
+  logic [SLOTS-1:0]       word_select [SIZES];
+  logic                   last_eol;
+  logic                   last_eof;
+  logic [15:0]            word_side_next;
 
-  assign word_load = header0_now || header1_now || word_count != 4'd0;
+  assign word_load = header0_now || header1_now || word_due;
+
+  always_comb begin
+    last_eol = 1'b0;
+    last_eof = 1'b0;
+    for (int x = 0; x < SLOTS; x++) begin
+      last_eol = last_eol | (count_is[x+1] & held_last[x]);
+      last_eof = last_eof | (count_is[x+1] & held_eof[x]);
+    end
+  end
 
   always_comb begin
     if (header0_now) begin
-      word_data_next = header0;
       word_side_next = {KIND_HEADER0, 14'd0};
     end else if (header1_now) begin
-      word_data_next = header1;
       word_side_next = {KIND_HEADER1, 14'd0};
     end else begin
-      word_data_next = unit_word;
-      word_side_next = {KIND_UNITS, word_count, head_first, last_eol, head_sof, last_eof, fmt == FMT_YCC420 && head_tag[0], head_tag};
+      word_side_next = {KIND_UNITS, word_count, head_first, last_eol, head_sof, last_eof, lower_format && head_tag[0], head_tag};
     end
   end
 
@@ -613,11 +645,19 @@ module unit_packer (
 
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_data <= '0;
       word_side <= '0;
+      word_kind <= KIND_UNITS;
+      word_head <= '0;
+      for (int i = 0; i < SIZES; i++) begin
+        word_select[i] <= '0;
+      end
     end else begin
-      word_data <= word_data_next;
       word_side <= word_side_next;
+      word_kind <= word_side_next[15:14];
+      word_head <= head_hot;
+      for (int i = 0; i < SIZES; i++) begin
+        word_select[i] <= slot_used & {SLOTS{size_hot[i]}};
+      end
     end
   end
 
@@ -632,5 +672,40 @@ module unit_packer (
       error_line_length    <= line_length_wrong;
     end
   end
+
+  // ==========================================================================
+  // Word assembly
+  // ==========================================================================
+
+  // The word's units are read from the ring in the cycle after the decision,
+  // before any later unit can overwrite them, and go to fifo_write's macro
+  // pin register without a register here. Slot j of a word takes bits
+  // [j*P +: P].
+  logic [47:0]  slot_data [SLOTS];
+  logic [143:0] unit_word;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_data[j] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (word_head[(e-j) & (ENTRIES-1)]) begin
+          slot_data[j] = slot_data[j] | (entry_data[e] & (48'hFFFF_FFFF_FFFF >> (48 - SLOT_BITS[j])));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    unit_word = '0;
+    for (int b = 0; b < 144; b++) begin
+      for (int i = 0; i < SIZES; i++) begin
+        if (b < WORD_UNITS[i] * UNIT_SIZE[i]) begin
+          unit_word[b] = unit_word[b] | (word_select[i][b / UNIT_SIZE[i]] & slot_data[b / UNIT_SIZE[i]][b % UNIT_SIZE[i]]);
+        end
+      end
+    end
+  end
+
+  assign word_data = unit_word | ({144{word_kind == KIND_HEADER0}} & header0) | ({144{word_kind == KIND_HEADER1}} & header1);
 
 endmodule

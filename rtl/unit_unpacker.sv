@@ -40,7 +40,14 @@ module unit_unpacker (
   output logic [2:0]   beat_bpc
 );
 
-  localparam int BUFFER_BITS = 288;
+  // The ring holds 384 bits in bit pairs (every unit width is even). A word
+  // is written into a 144-bit window at the write pointer, so 240 bits of
+  // units may wait when a word is taken.
+  localparam int RING_PAIRS = 192;
+  localparam int WORD_PAIRS = 72;
+  localparam int RING_BITS  = 2 * RING_PAIRS;
+
+  localparam int UNIT_WIDTHS [8] = '{16, 18, 20, 24, 30, 32, 36, 48};
 
   // ==========================================================================
   // Word fields
@@ -72,43 +79,43 @@ module unit_unpacker (
   // Frame registers
   // ==========================================================================
 
-  // Unit width is kept one-hot (16, 18, 20, 24, 30, 32, 36 bits, none set
-  // for 48) so that every shift below is a select between constant shifts.
-  logic [6:0] unit_width;
+  // The unit width is held one-hot, so that every frame constant below is
+  // a select between constants.
   logic [2:0] bpc;
-  logic       pairs;
+  logic [7:0] unit_width;
   logic [4:0] capacity;
-  logic [6:0] header_width;
+  logic [4:0] unit_pairs;
+  logic       pairs;
+  logic [2:0] beat_units;
+  logic [6:0] beat_pairs;
   logic [5:0] header_bits;
+  logic [7:0] header_width;
   logic [4:0] header_capacity;
 
-  logic       buffer_empty;
+  logic       ring_empty;
   logic       take_header0;
   logic       take_header1;
 
-  assign take_header0 = word_valid & header0_word & buffer_empty & !peer_in_reset;
-  assign take_header1 = word_valid & header1_word & buffer_empty & !peer_in_reset;
+  assign take_header0 = word_valid & header0_word & ring_empty & !peer_in_reset;
+  assign take_header1 = word_valid & header1_word & ring_empty & !peer_in_reset;
 
-  assign header_bits     = word_data[58:53];
-  assign header_width[0] = header_bits == 6'd16;
-  assign header_width[1] = header_bits == 6'd18;
-  assign header_width[2] = header_bits == 6'd20;
-  assign header_width[3] = header_bits == 6'd24;
-  assign header_width[4] = header_bits == 6'd30;
-  assign header_width[5] = header_bits == 6'd32;
-  assign header_width[6] = header_bits == 6'd36;
+  assign header_bits = word_data[58:53];
 
-  // Units of the frame's width that fit the 288-bit buffer
+  for (genvar w = 0; w < 8; w++) begin : width_code
+    assign header_width[w] = header_bits == 6'(UNIT_WIDTHS[w]);
+  end
+
+  // Units that may wait in the ring when a word is taken (240 bits)
   always_comb begin
-    unique case (1'b1)
-      header_width[0]: header_capacity = 5'd18;
-      header_width[1]: header_capacity = 5'd16;
-      header_width[2]: header_capacity = 5'd14;
-      header_width[3]: header_capacity = 5'd12;
-      header_width[4]: header_capacity = 5'd9;
-      header_width[5]: header_capacity = 5'd9;
-      header_width[6]: header_capacity = 5'd8;
-      default:         header_capacity = 5'd6;
+    unique case (header_bits)
+      6'd16:   header_capacity = 5'd15;
+      6'd18:   header_capacity = 5'd13;
+      6'd20:   header_capacity = 5'd12;
+      6'd24:   header_capacity = 5'd10;
+      6'd30:   header_capacity = 5'd8;
+      6'd32:   header_capacity = 5'd7;
+      6'd36:   header_capacity = 5'd6;
+      default: header_capacity = 5'd5;
     endcase
   end
 
@@ -169,6 +176,17 @@ module unit_unpacker (
     end
   end
 
+  always_comb begin
+    unit_pairs = '0;
+    for (int w = 0; w < 8; w++) begin
+      unit_pairs = unit_pairs | (unit_width[w] ? 5'(UNIT_WIDTHS[w] / 2) : 5'd0);
+    end
+  end
+
+  assign pairs      = fmt == 2'd3;
+  assign beat_units = pairs ? 3'd2 : 3'd4;
+  assign beat_pairs = pairs ? {1'b0, unit_pairs, 1'b0} : {unit_pairs, 2'b0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= 1'b0;
@@ -179,181 +197,280 @@ module unit_unpacker (
     end
   end
 
-  assign pairs = fmt == 2'd3;
-
   // ==========================================================================
   // Word admission
   // ==========================================================================
 
-  // The buffer holds units of one line at a time. A sol word or a header
-  // waits until the buffer is empty, and a line end blocks further words
+  // The ring holds units of one line at a time. A sol word or a header
+  // waits until the ring is empty, and a line end blocks further words
   // until it has left, so a beat never mixes two lines or two frames. Any
   // other word is taken as soon as it fits, so that the units buffered
   // ahead cover the cycles in which a short word arrives.
   logic [4:0] fill_units;
-  logic [7:0] fill_pairs;
-  logic [8:0] fill_bits;
   logic       line_closed;
   logic       sol_pending;
   logic [4:0] line_held;
   logic       lower_held;
   logic       eof_held;
-  logic [2:0] beat_units;
 
-  logic [7:0] word_bits;
-  logic [5:0] units_after;
   logic       room;
   logic       push;
   logic       drop;
 
-  always_comb begin
-    unique case (1'b1)
-      unit_width[0]: word_bits = 8'(word_units) * 8'd16;
-      unit_width[1]: word_bits = 8'(word_units) * 8'd18;
-      unit_width[2]: word_bits = 8'(word_units) * 8'd20;
-      unit_width[3]: word_bits = 8'(word_units) * 8'd24;
-      unit_width[4]: word_bits = 8'(word_units) * 8'd30;
-      unit_width[5]: word_bits = 8'(word_units) * 8'd32;
-      unit_width[6]: word_bits = 8'(word_units) * 8'd36;
-      default:       word_bits = 8'(word_units) * 8'd48;
-    endcase
-  end
-
-  // Every unit width is even, so the fill is held in bit pairs and the
-  // insertion shifter has no one-bit stage.
-  assign beat_units   = pairs ? 3'd2 : 3'd4;
-  assign fill_bits    = {fill_pairs, 1'b0};
-  assign buffer_empty = fill_units == 5'd0;
-  assign units_after  = 6'(fill_units) + 6'(word_units);
-  assign room         = units_after <= 6'(capacity);
+  assign ring_empty = fill_units == 5'd0;
+  assign room         = fill_units <= capacity;
   assign push         = word_valid & pixel_word & frame_valid & !peer_in_reset
-                      & room & !line_closed & !(word_sol & !buffer_empty);
+                      & room & !line_closed & !(word_sol & !ring_empty);
   assign drop         = word_valid & (peer_in_reset | (word_kind == 2'd3)
                       | (pixel_word & !frame_valid));
   assign word_ready   = push | drop | take_header0 | take_header1;
 
   // ==========================================================================
-  // Insertion
+  // Ring pointers
   // ==========================================================================
 
-  // The buffer is joined by OR, so it stays zero above its fill level.
-  // This relies on pixel words carrying zeros above their last unit, as
-  // the packer writes them.
-  logic [BUFFER_BITS-1:0] word_placed;
-  logic [BUFFER_BITS-1:0] buffer;
-  logic [BUFFER_BITS-1:0] combined;
+  // Pointers count bit pairs modulo the ring. The write pointer after a
+  // word of each possible unit count is prepared from registers, and the
+  // word's count only selects one. Each sum is formed with and without the
+  // wrap, and the sign of the wrapped one picks the result.
+  logic [7:0] write_pair;
+  logic [7:0] read_pair;
+  logic [7:0] write_after [1:9];
+  logic [7:0] write_next;
+  logic [7:0] read_after;
+
+  for (genvar j = 1; j <= 9; j++) begin : advance
+    logic [8:0] step;
+    logic [8:0] sum;
+    logic [8:0] wrapped;
+
+    always_comb begin
+      step = '0;
+      for (int w = 0; w < 8; w++) begin
+        step = step | (unit_width[w] ? 9'(j * UNIT_WIDTHS[w] / 2) : 9'd0);
+      end
+    end
+
+    assign sum            = 9'(write_pair) + step;
+    assign wrapped        = 9'(write_pair) + step - 9'(RING_PAIRS);
+    assign write_after[j] = wrapped[8] ? sum[7:0] : wrapped[7:0];
+  end
 
   always_comb begin
-    if (push) begin
-      assert ((word_data >> word_bits) == 144'd0);
+    write_next = write_pair;
+    for (int j = 1; j <= 9; j++) begin
+      if (word_units == 4'(j)) begin
+        write_next = write_after[j];
+      end
     end
   end
 
-  assign word_placed = push ? ({144'd0, word_data} << fill_bits) : '0;
-  assign combined    = buffer | word_placed;
+  // Once the ring has emptied, the read position follows the write pointer
+  // without a copy, so no late write pointer reaches the read register.
+  logic       read_at_write;
+  logic [7:0] read_from;
+  logic [8:0] read_sum;
+  logic [8:0] read_wrapped;
+
+  assign read_from    = read_at_write ? write_pair : read_pair;
+  assign read_sum     = 9'(read_from) + 9'(beat_pairs);
+  assign read_wrapped = 9'(read_from) + 9'(beat_pairs) - 9'(RING_PAIRS);
+  assign read_after   = read_wrapped[8] ? read_sum[7:0] : read_wrapped[7:0];
+
+  // ==========================================================================
+  // Ring write
+  // ==========================================================================
+
+  // The whole 144-bit window is written, so bits above the word's last
+  // unit land in free space and are overwritten by the next word. The word
+  // is rotated in stages of 2^k pairs, smallest first.
+  logic [RING_BITS-1:0]  write_stage [9];
+  logic [RING_PAIRS-1:0] window;
+  logic [RING_BITS-1:0]  ring;
+  logic [RING_BITS-1:0]  ring_next;
+
+  assign write_stage[0] = RING_BITS'(word_data);
+
+  for (genvar k = 0; k < 8; k++) begin : write_rotate
+    localparam int STEP = 2 << k;
+
+    assign write_stage[k+1] = write_pair[k]
+                            ? {write_stage[k][RING_BITS-STEP-1:0], write_stage[k][RING_BITS-1 -: STEP]}
+                            : write_stage[k];
+  end
+
+  for (genvar q = 0; q < RING_PAIRS; q++) begin : slot
+    localparam int LOW = q - WORD_PAIRS + 1;
+
+    if (LOW > 0) begin : plain
+      assign window[q] = (write_pair >= 8'(LOW)) & (write_pair <= 8'(q));
+    end else if (LOW == 0) begin : first
+      assign window[q] = write_pair <= 8'(q);
+    end else begin : wrap
+      assign window[q] = (write_pair <= 8'(q)) | (write_pair >= 8'(LOW + RING_PAIRS));
+    end
+
+    assign ring_next[2*q +: 2] = window[q] ? write_stage[8][2*q +: 2] : ring[2*q +: 2];
+  end
+
+  logic ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring <= '0;
+    end else begin
+      ring <= ring_next;
+    end
+  end
 
   // ==========================================================================
   // Beat extraction
   // ==========================================================================
 
-  logic [4:0] total_units;
-  logic [8:0] total_bits;
-  logic [8:0] beat_bits;
-  logic       line_end;
+  // A ring with a whole beat gives it from its registers alone. With fewer
+  // units left, the beat joins them with the first units of the word taken
+  // in the same cycle, and the join position is one of a few constant
+  // offsets chosen by registers. Bits above a beat's last unit are not
+  // cleared, as every later stage ignores them.
+  logic       short;
+  logic [4:0] word_total;
+  logic       word_fits;
+  logic       word_fills;
+  logic       short_last;
   logic       boundary;
   logic       beat_free;
   logic       pop;
-  logic       drain;
-  logic       last_beat;
-
-  assign total_units = fill_units + (push ? 5'(word_units) : 5'd0);
-  assign total_bits  = fill_bits + (push ? 9'(word_bits) : 9'd0);
-  assign line_end    = line_closed | (push & word_eol);
-  assign last_beat   = total_units <= 5'(beat_units);
-
-  always_comb begin
-    unique case (1'b1)
-      unit_width[0]: beat_bits = 9'd64;
-      unit_width[1]: beat_bits = 9'd72;
-      unit_width[2]: beat_bits = 9'd80;
-      unit_width[3]: beat_bits = pairs ? 9'd48 : 9'd96;
-      unit_width[4]: beat_bits = pairs ? 9'd60 : 9'd120;
-      unit_width[5]: beat_bits = 9'd128;
-      unit_width[6]: beat_bits = 9'd144;
-      default:       beat_bits = 9'd192;
-    endcase
-  end
+  logic       emptied;
 
   // A waiting sol word or header closes a line that lost its end
-  assign boundary = word_valid & !buffer_empty & !push
-                  & (header0_word | header1_word | (pixel_word & word_sol));
-
-  assign beat_free = !beat_valid | beat_ready;
-  assign pop       = beat_free & !peer_in_reset & (total_units != 5'd0)
-                   & (!last_beat | (total_units == 5'(beat_units)) | line_end | boundary);
-  assign drain     = pop | (peer_in_reset & !buffer_empty);
-
-  logic [BUFFER_BITS-1:0] remainder;
+  assign boundary   = word_valid & !ring_empty
+                    & (header0_word | header1_word | (pixel_word & word_sol));
+  assign short      = fill_units < 5'(beat_units);
+  assign word_total = fill_units + 5'(word_units);
+  assign word_fits  = word_total <= 5'(beat_units);
+  assign word_fills = !word_fits | (word_total == 5'(beat_units)) | word_eol;
+  assign short_last = !push | word_fits;
+  assign beat_free  = !beat_valid | beat_ready;
 
   always_comb begin
-    unique case (beat_bits)
-      9'd48:   remainder = combined >> 48;
-      9'd60:   remainder = combined >> 60;
-      9'd64:   remainder = combined >> 64;
-      9'd72:   remainder = combined >> 72;
-      9'd80:   remainder = combined >> 80;
-      9'd96:   remainder = combined >> 96;
-      9'd120:  remainder = combined >> 120;
-      9'd128:  remainder = combined >> 128;
-      9'd144:  remainder = combined >> 144;
-      default: remainder = combined >> 192;
-    endcase
+    if (!beat_free | peer_in_reset) begin
+      pop = 1'b0;
+    end else if (!short) begin
+      pop = !ring_empty;
+    end else if (push) begin
+      pop = word_fills;
+    end else begin
+      pop = !ring_empty & (line_closed | boundary);
+    end
+  end
+
+  assign emptied = pop & (short ? short_last : ((fill_units == 5'(beat_units)) & !push));
+
+  // The ring is rotated in stages of 2^k pairs, largest first, so each
+  // later stage only carries the pairs that reach the beat.
+  logic [RING_BITS-1:0] read_stage [9];
+
+  assign read_stage[8] = ring;
+
+  for (genvar k = 7; k >= 0; k--) begin : read_rotate
+    localparam int STEP = 2 << k;
+
+    assign read_stage[k] = read_from[k]
+                         ? {read_stage[k+1][STEP-1:0], read_stage[k+1][RING_BITS-1:STEP]}
+                         : read_stage[k+1];
   end
 
   // ==========================================================================
-  // Buffer registers
+  // Join of a short ring with the word
   // ==========================================================================
 
-  logic buffer_clk;
+  // Offsets of the word in a beat: f units of the frame's width, f below
+  // the beat's unit count
+  localparam int OFFSETS = 18;
+  localparam int OFFSET_BITS [OFFSETS] = '{0, 16, 18, 20, 24, 30, 32, 36, 40, 48,
+                                           54, 60, 64, 72, 90, 96, 108, 144};
 
-  clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (push | drain),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
+  logic [OFFSETS-1:0] offset;
+  logic [7:0]         join_bits;
+  logic [191:0]       word_joined;
+  logic [191:0]       from_word;
 
-  always_ff @(posedge buffer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer <= '0;
-    end else if (drain) begin
-      buffer <= remainder;
+  assign join_bits = (fill_units[0] ? 8'({unit_pairs, 1'b0}) : 8'd0)
+                   + (fill_units[1] ? 8'({unit_pairs, 2'b0}) : 8'd0);
+
+  always_comb begin
+    offset = '0;
+    for (int o = 0; o < OFFSETS; o++) begin
+      for (int f = 0; f < 4; f++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (f * UNIT_WIDTHS[w] == OFFSET_BITS[o]) begin
+            offset[o] = offset[o] | ((fill_units == 5'(f)) & unit_width[w]);
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 192; i++) begin : join_bit
+    logic [OFFSETS-1:0] candidate;
+
+    for (genvar o = 0; o < OFFSETS; o++) begin : at_offset
+      if (OFFSET_BITS[o] <= i && i - OFFSET_BITS[o] < 144) begin : used
+        assign candidate[o] = offset[o] & word_data[i - OFFSET_BITS[o]];
+      end else begin : unused
+        assign candidate[o] = 1'b0;
+      end
+    end
+
+    assign from_word[i]   = join_bits <= 8'(i);
+    assign word_joined[i] = |candidate;
+  end
+
+  // ==========================================================================
+  // Fill and line state
+  // ==========================================================================
+
+  logic [4:0] fill_next;
+
+  always_comb begin
+    if (emptied) begin
+      fill_next = 5'd0;
+    end else if (pop) begin
+      fill_next = (push ? word_total : fill_units) - 5'(beat_units);
     end else begin
-      buffer <= combined;
+      fill_next = push ? word_total : fill_units;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_units  <= '0;
-      fill_pairs  <= '0;
-      line_closed <= 1'b0;
-      sol_pending <= 1'b0;
-    end else if (drain & last_beat) begin
-      fill_units  <= '0;
-      fill_pairs  <= '0;
-      line_closed <= 1'b0;
-      sol_pending <= 1'b0;
-    end else if (drain) begin
-      fill_units  <= total_units - 5'(beat_units);
-      fill_pairs  <= 8'((total_bits - beat_bits) >> 1);
-      line_closed <= line_end;
-      sol_pending <= 1'b0;
+      write_pair    <= '0;
+      read_pair     <= '0;
+      read_at_write <= 1'b0;
+      fill_units    <= '0;
+      line_closed   <= 1'b0;
+      sol_pending   <= 1'b0;
+    end else if (peer_in_reset) begin
+      write_pair    <= '0;
+      read_pair     <= '0;
+      read_at_write <= 1'b0;
+      fill_units    <= '0;
+      line_closed   <= 1'b0;
+      sol_pending   <= 1'b0;
     end else begin
-      fill_units  <= total_units;
-      fill_pairs  <= total_bits[8:1];
-      line_closed <= line_end;
-      sol_pending <= sol_pending | (push & word_sol);
+      write_pair    <= push ? write_next : write_pair;
+      read_pair     <= (pop & !emptied) ? read_after : read_from;
+      read_at_write <= emptied;
+      fill_units    <= fill_next;
+      line_closed   <= (line_closed | (push & word_eol)) & !emptied;
+      sol_pending   <= (sol_pending | (push & word_sol)) & !pop;
     end
   end
 
@@ -393,14 +510,24 @@ module unit_unpacker (
       beat_lower <= 1'b0;
       beat_fmt   <= '0;
       beat_bpc   <= '0;
-    end else begin
-      beat_data  <= combined[191:0];
-      beat_count <= last_beat ? total_units[2:0] : beat_units;
+    end else if (short) begin
+      beat_data  <= (read_stage[0][191:0] & ~from_word) | (word_joined & from_word);
+      beat_count <= short_last ? (push ? word_total[2:0] : fill_units[2:0]) : beat_units;
       beat_sol   <= sol_pending | (push & word_sol);
-      beat_eol   <= line_end & last_beat;
-      beat_eof   <= line_end & last_beat & (push ? word_eof : eof_held);
+      beat_eol   <= (line_closed | (push & word_eol)) & short_last;
+      beat_eof   <= (line_closed | (push & word_eol)) & short_last & (push ? word_eof : eof_held);
       beat_line  <= push ? word_line : line_held;
       beat_lower <= push ? word_lower : lower_held;
+      beat_fmt   <= fmt;
+      beat_bpc   <= bpc;
+    end else begin
+      beat_data  <= read_stage[0][191:0];
+      beat_count <= beat_units;
+      beat_sol   <= sol_pending;
+      beat_eol   <= line_closed & (fill_units == 5'(beat_units));
+      beat_eof   <= line_closed & (fill_units == 5'(beat_units)) & eof_held;
+      beat_line  <= line_held;
+      beat_lower <= lower_held;
       beat_fmt   <= fmt;
       beat_bpc   <= bpc;
     end

@@ -42,3 +42,56 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# The functional ports keep their budgets in shift, where they are not used
+[[timing.port]]
+name     = "phy_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name      = "vid_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# Clock, reset and test ports carry no interface budget, only the driver
+[[timing.port]]
+name   = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "*rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_4"

@@ -38,6 +38,7 @@ package dp_source_pkg;
   localparam int INJ_SHORT_LINE  = 9;
   localparam int INJ_SS_ACTIVE   = 10;
   localparam int INJ_BAD_MSA     = 11;
+  localparam int INJ_EXTRA_UNITS = 12;
 
   localparam int PLACE_ACTIVE = 0;
   localparam int PLACE_HBLANK = 1;
@@ -190,6 +191,9 @@ package dp_source_pkg;
     int misc1_force;
     int alt_fmt;
     int alt_bpc;
+    int msa_pattern;
+    int msa_align;
+    bit msa_gaps;
     bit record_units;
   } stream_cfg_t;
 
@@ -226,6 +230,9 @@ package dp_source_pkg;
     c.misc1_force   = -1;
     c.alt_fmt       = -1;
     c.alt_bpc       = 0;
+    c.msa_pattern   = -1;
+    c.msa_align     = -1;
+    c.msa_gaps      = 1'b0;
     c.record_units  = 1'b0;
     return c;
   endfunction
@@ -249,6 +256,12 @@ package dp_source_pkg;
       return 8'(c.misc1_force);
     end
     return (c.fmt == FMT_420) ? 8'h40 : 8'h00;
+  endfunction
+
+  // MSA byte i of a test pattern: 24 distinct values, and two patterns
+  // differ in every byte
+  function automatic bit [7:0] pattern_byte(int pattern, int i);
+    return 8'(pattern + 37 * i);
   endfunction
 
   // Format as the MSA states it
@@ -635,6 +648,9 @@ package dp_source_pkg;
       c     = current.cfg;
       misc0 = misc0_of(c);
       misc1 = misc1_of(c);
+      if (c.msa_pattern >= 0) begin
+        return pattern_byte(c.msa_pattern, i);
+      end
       case (i)
         0:       return 8'(c.mvid >> 16);
         1:       return 8'(c.mvid >> 8);
@@ -699,6 +715,11 @@ package dp_source_pkg;
           d[8*l +: 8] = msa_byte(i * lanes + l);
         end
         emit(4'h0, d);
+        if (current.cfg.msa_gaps) begin
+          for (int g = 0; g < 3; g++) begin
+            emit_ctrl(SYM_BAD);
+          end
+        end
       end
       emit_ctrl(SYM_SE);
       last_msa_se = col_count - 1;
@@ -791,8 +812,12 @@ package dp_source_pkg;
         fault = INJ_NONE;
       end
       if (msa_here) begin
+        while (current.cfg.msa_align >= 0 && col_count % 4 != current.cfg.msa_align) begin
+          emit_dummy();
+          used = used + 1;
+        end
         emit_msa();
-        used = used + 3 + 24 / current.cfg.lanes;
+        used = used + 3 + (current.cfg.msa_gaps ? 96 : 24) / current.cfg.lanes;
       end
       if (current.cfg.other_packets > 0 && rnd.chance(current.cfg.other_packets)) begin
         longint start_col;
@@ -867,6 +892,8 @@ package dp_source_pkg;
       units_count = current.line_units;
       if (fault == INJ_LONG_LINE) begin
         units_count = units_count + lanes;
+      end else if (fault == INJ_EXTRA_UNITS) begin
+        units_count = units_count + 4;
       end else if (fault == INJ_SHORT_LINE) begin
         units_count = units_count - lanes;
       end

@@ -169,13 +169,70 @@ module tb_edp_unpacker;
   int           stream_index  = 0;
   bit           stream_busy   = 1'b0;
 
+  // Short lines for the error counters: SR, the three blanking data symbols
+  // and BE, then the next line's SR. Each BE is four symbols behind its SR,
+  // so it never shares a cycle with it. An empty queue sends blanking data.
+  bit        flood_mode  = 1'b0;
+  column_t   flood_cols[$];
+  int        flood_lines = 0;
+  bit [15:0] flood_lfsr[4];
+
+  function automatic void flood_column(bit [3:0] k, bit [31:0] d);
+    column_t c;
+    c.k             = k;
+    c.d             = d;
+    c.lanes         = 4;
+    c.unused_random = 1'b0;
+    flood_cols.push_back(c);
+  endfunction
+
+  function automatic void flood_blank_start(bit vblank);
+    flood_column(4'hF, {4{SYM_SR}});
+    flood_column(4'h0, {4{8'h10 | 8'(vblank)}});
+    flood_column(4'h0, 32'h0);
+    flood_column(4'h0, {4{8'h5A}});
+  endfunction
+
+  function automatic void flood_cycle(output bit [127:0] symbol, output bit [15:0] ctrl);
+    while (flood_cols.size() < 4 && flood_lines > 0) begin
+      flood_blank_start(1'b0);
+      flood_column(4'hF, {4{SYM_BE}});
+      flood_lines = flood_lines - 1;
+      if (flood_lines == 0) begin
+        flood_blank_start(1'b0);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      column_t c;
+      bit      reset_key;
+      if (flood_cols.size() > 0) begin
+        c = flood_cols.pop_front();
+      end else begin
+        c.k = 4'h0;
+        c.d = 32'h0;
+      end
+      reset_key = c.k[0] && c.d[7:0] == SYM_SR;
+      for (int l = 0; l < 4; l++) begin
+        bit [7:0] key;
+        key = scramble_key(flood_lfsr[l]);
+        if (reset_key) begin
+          flood_lfsr[l] = 16'hFFFF;
+        end
+        symbol[32*l + 8*s +: 8] = c.k[l] ? c.d[8*l +: 8] : (c.d[8*l +: 8] ^ key);
+        ctrl[4*l + s]           = c.k[l];
+      end
+    end
+  endfunction
+
   always @(posedge link_clk) begin
     bit [127:0] symbol;
     bit [15:0]  ctrl;
     if (link_edges == 0) begin
       link_edge0 = $realtime;
     end
-    if (directed_mode) begin
+    if (flood_mode) begin
+      flood_cycle(symbol, ctrl);
+    end else if (directed_mode) begin
       if (stream_busy && stream_index < stream_length) begin
         symbol       = stream_mem[stream_index][127:0];
         ctrl         = stream_mem[stream_index][143:128];
@@ -1358,6 +1415,26 @@ module tb_edp_unpacker;
     end
   endtask
 
+  // Attributes of a pattern MSA, every byte in its own place
+  task automatic check_msa_pattern(int pattern, string what);
+    bit [7:0]  b[24];
+    bit [31:0] misc;
+    for (int i = 0; i < 24; i++) begin
+      b[i] = pattern_byte(pattern, i);
+    end
+    apb_expect(A_MVID, {8'h00, b[0], b[1], b[2]}, 32'hFFFF_FFFF, what);
+    apb_expect(A_NVID, {8'h00, b[19], b[20], b[21]}, 32'hFFFF_FFFF, what);
+    apb_expect(A_TOTAL, {b[5], b[6], b[3], b[4]}, 32'hFFFF_FFFF, what);
+    apb_expect(A_START, {b[11], b[12], b[9], b[10]}, 32'hFFFF_FFFF, what);
+    apb_expect(A_SYNC, {b[13], b[14], b[7], b[8]}, 32'hFFFF_FFFF, what);
+    apb_expect(A_SIZE, {b[17], b[18], b[15], b[16]}, 32'hFFFF_FFFF, what);
+    apb_read(A_MISC, misc);
+    if (misc[15:0] != {b[23], b[22]} || misc[23:17] != 7'h08 || misc[31:24] != 8'h00) begin
+      fail($sformatf("%s: MSA_MISC reads %08h, expected MISC %02h%02h and a VB-ID the source sent", what, misc,
+                     b[23], b[22]));
+    end
+  endtask
+
   task automatic check_attributes_zero(string what);
     bit [11:0] regs[7] = '{A_MVID, A_NVID, A_TOTAL, A_START, A_SYNC, A_SIZE, A_MISC};
     foreach (regs[i]) begin
@@ -1668,6 +1745,7 @@ module tb_edp_unpacker;
     stream_cfg_t c;
     frame_rec    f;
     int          widths[3] = '{253, 254, 255};
+    stream_cfg_t one;
     c = format_cfg(FMT_RGB, 1);
     c.lanes    = 1;
     c.mvid     = 12288;
@@ -1680,6 +1758,7 @@ module tb_edp_unpacker;
     c.vtotal   = 5;
     c.vstart   = 2;
     c.sr_every = 2;
+    one = c;
     begin_run(c, 1'b0);
     timing_checks = 1'b1;
     ctrl_write(1, 1'b1, 1'b0, 0, 0);
@@ -1727,6 +1806,79 @@ module tb_edp_unpacker;
     counters_then_clear("lanes", '{ANY, ANY, ANY, 0, 0, ANY, 0, ANY, ANY});
     wait_frames(1, 20.0, "lanes");
     expect_clean("lanes");
+
+    // MSA bytes on one, two and four lanes, packing off. Every frame brings
+    // a new pattern, with its SS at each of the four symbol positions, and
+    // once with unexpected control symbols after every data symbol, which
+    // leave the packet open and bring one MSA byte a lane per cycle.
+    for (int lanes = 1; lanes <= 4; lanes = 2 * lanes) begin
+      stream_cfg_t pattern;
+      bit [3:0]    seen;
+      int          first_id;
+      ctrl_write(lanes, 1'b0, 1'b0, 0, 0);
+      pattern             = one;
+      pattern.lanes       = lanes;
+      pattern.hwidth      = 64;
+      pattern.htotal      = 128;
+      pattern.hstart      = 32;
+      pattern.hsw         = 16;
+      pattern.vheight     = 1;
+      pattern.vtotal      = 3;
+      pattern.vstart      = 1;
+      pattern.msa_line    = 0;
+      pattern.sr_every    = 1;
+      first_id            = src.frames.size();
+      for (int k = 0; k < 5; k++) begin
+        pattern.msa_pattern = 16 * lanes + 47 * k;
+        pattern.msa_align   = k % 4;
+        pattern.msa_gaps    = k == 4;
+        src.cfg_queue.push_back(pattern);
+      end
+      seen = 4'h0;
+      for (int k = 0; k < 5; k++) begin
+        while (src.frames.size() <= first_id + k) begin
+          @(posedge link_clk);
+        end
+        f = src.frames[first_id + k];
+        while (!f.msa_here) begin
+          @(posedge link_clk);
+        end
+        wait_col(f.col_msa_se + 4 * 40);
+        #250;
+        check_msa_pattern(f.cfg.msa_pattern, $sformatf("MSA pattern %0d on %0d lanes, SS at symbol %0d",
+                                                       f.cfg.msa_pattern, lanes, f.col_msa_ss % 4));
+        seen[f.col_msa_ss % 4] = 1'b1;
+      end
+      if (seen != 4'hF) begin
+        fail($sformatf("bench: MSA packets on %0d lanes started at symbols %b only", lanes, seen));
+      end
+    end
+    note_cover("MSA capture on 1, 2 and 4 lanes with the packet at each symbol position and spread out: every attribute byte checked");
+
+    // four units beyond the line's end on one lane, the first alone in its
+    // cycle: dropped, counted once as a line length error, the line shown
+    // whole
+    begin
+      stream_cfg_t extra;
+      int          first;
+      src.cfg_queue.push_back(one);
+      wait_next_frame(f);
+      ctrl_write(1, 1'b1, 1'b0, 0, 0);
+      wait_fresh_frame(40.0, "one lane again");
+      clear_counters(9'h1FF);
+      extra          = one;
+      extra.hwidth   = 252;
+      extra.hstart   = 288 - 252 - 8;
+      extra.align_be = 1'b1;
+      first = src.frames.size();
+      src.cfg_queue.push_back(extra);
+      inject(INJ_EXTRA_UNITS, PLACE_ACTIVE, 1);
+      wait_shown(src.frames[first], 40.0, "units beyond the line");
+      check_counters("units beyond the line", '{0, 0, 0, 0, 0, 1, 0, 0, 0});
+      clear_counters(9'h1FF);
+    end
+    note_cover("1 lane, width 252: four units past the line's end dropped, one line length error");
+    expect_clean("lanes end");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1894,6 +2046,86 @@ module tb_edp_unpacker;
                       stream_length - 1));
     end
     expect_clean("directed");
+    run_flood();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Line length counter past 256 and into saturation
+  // --------------------------------------------------------------------------
+
+  // A frame's first line with blanking ahead of its BE and three data symbols
+  function automatic void flood_first_line();
+    flood_blank_start(1'b0);
+    for (int i = 0; i < 8; i++) begin
+      flood_column(4'h0, 32'h0);
+    end
+    flood_column(4'hF, {4{SYM_BE}});
+    for (int i = 0; i < 3; i++) begin
+      flood_column(4'h0, {4{8'h3C + 8'(i)}});
+    end
+  endfunction
+
+  task automatic flood_wait();
+    while (flood_cols.size() > 0 || flood_lines > 0) begin
+      @(posedge link_clk);
+    end
+    repeat (40) @(posedge link_clk);
+  endtask
+
+  task automatic run_flood();
+    bit [7:0] msa[24] = '{8'h00, 8'h40, 8'h00, 8'h00, 8'h80, 8'hFF, 8'hFF, 8'h00, 8'h10, 8'h00, 8'h20,
+                          8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h40, 8'hFF, 8'hFF, 8'h00, 8'h90, 8'h00,
+                          8'h21, 8'h00};
+    directed_mode = 1'b0;
+    reset_all(400.0);
+    mode       = MODE_OFF;
+    quiet      = 1'b0;
+    stall_hold = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      flood_lfsr[l] = 16'hFFFF;
+    end
+    flood_mode = 1'b1;
+    ctrl_write(1, 1'b1, 1'b0, 0, 0);
+    #2000;
+
+    // RGB 8 bits on one lane, 64 pixels a line and 65,535 lines. Every line
+    // is a line length error: a frame's first line holds one unit, the
+    // others none.
+    flood_blank_start(1'b1);
+    flood_column(4'hF, {4{SYM_SS}});
+    flood_column(4'hF, {4{SYM_SS}});
+    for (int i = 0; i < 24; i++) begin
+      flood_column(4'h0, {4{msa[i]}});
+    end
+    flood_column(4'hF, {4{SYM_SE}});
+    for (int i = 0; i < 3; i++) begin
+      flood_column(4'h0, 32'h0);
+    end
+    flood_blank_start(1'b1);
+    for (int i = 0; i < 12; i++) begin
+      flood_column(4'h0, 32'h0);
+    end
+    flood_first_line();
+    flood_lines = 299;
+    flood_wait();
+    check_counters("300 short lines", '{0, 0, 0, 0, 0, 300, ANY, ANY, ANY});
+    flood_lines = 65535 - 300;
+    flood_wait();
+    check_counters("65,535 short lines", '{0, 0, 0, 0, 0, 16'hFFFF, ANY, ANY, ANY});
+
+    // a new frame: the counter holds its saturated value
+    flood_blank_start(1'b1);
+    for (int i = 0; i < 12; i++) begin
+      flood_column(4'h0, 32'h0);
+    end
+    flood_first_line();
+    flood_lines = 7;
+    flood_wait();
+    check_counters("saturated line length counter", '{0, 0, 0, 0, 0, 16'hFFFF, ANY, ANY, ANY});
+    clear_counters(9'h020);
+    stall_hold = 1'b0;
+    note_cover("65,543 line length errors: 300 counted exactly, then held at 0xFFFF over a frame start, then cleared");
+    flood_mode = 1'b0;
   endtask
 
   // Expected file: kind 1 frame, 2 line, 3 beat
@@ -2572,6 +2804,105 @@ module tb_edp_unpacker;
     wait_shown(f, 60.0, "stalls");
     note_cover("vid_ready low 30% at random, then 20 of every 80 cycles, pix_clk 0.3% slow: RGB, 4:2:2, 4:2:0");
     expect_clean("stalls");
+    run_fifo_full();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // FIFO filled to overflow from each read pointer position modulo 4
+  // --------------------------------------------------------------------------
+
+  // After a pixel reset both pointers start at 0. Frame A writes its two
+  // headers and 96 + i words and is shown, then vid_ready is held low while
+  // frame B writes 2 + 3 * 96 words. The words kept (written less dropped)
+  // must not depend on where the read pointer stands.
+  task automatic run_fifo_full();
+    stream_cfg_t base;
+    stream_cfg_t first;
+    stream_cfg_t burst;
+    frame_rec    f;
+    frame_rec    b;
+    bit [31:0]   value;
+    int          kept[4];
+    int          first_id;
+    int          dropped;
+    base = format_cfg(FMT_422, 4);
+    base.mvid    = 32768;
+    base.hwidth  = 384;
+    base.htotal  = 448;
+    base.hstart  = 32;
+    base.hsw     = 16;
+    base.vsw     = 1;
+    base.vstart  = 3;
+    first          = base;
+    first.vheight  = 1;
+    first.vtotal   = 5;
+    first.vstart   = 4;
+    first.msa_line = 3;
+    burst          = base;
+    burst.vheight  = 3;
+    burst.vtotal   = 6;
+    burst.msa_line = 1;
+    // the output may trail its line events after the stalls: start afresh
+    pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+    timing_checks = 1'b0;
+    dropped       = 0;
+    first_id      = src.frames.size();
+    for (int i = 0; i < 4; i++) begin
+      first.hwidth = 384 + 4 * i;
+      src.cfg_queue.push_back(first);
+      src.cfg_queue.push_back(burst);
+    end
+    src.cfg_queue.push_back(base);
+    for (int i = 0; i < 4; i++) begin
+      int d;
+      while (src.frames.size() <= first_id + 2 * i) begin
+        @(posedge link_clk);
+      end
+      f = src.frames[first_id + 2 * i];
+      pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+      stall_hold = 1'b0;
+      while (!f.msa_here) begin
+        @(posedge link_clk);
+      end
+      if (now_cycle() + 20 > col_cycle(f.col_msa_ss)) begin
+        fail($sformatf("bench timing: FIFO burst %0d, pixel reset released after the MSA", i));
+      end
+      wait_shown(f, 30.0, "frame ahead of the FIFO burst");
+      d = add_disruption(D_CORRUPT, now_cycle(), NEVER);
+      checker_disrupt(D_CORRUPT, d);
+      stall_hold = 1'b1;
+      while (src.frames.size() <= f.id + 1) begin
+        @(posedge link_clk);
+      end
+      b = src.frames[f.id + 1];
+      while (!b.complete) begin
+        @(posedge link_clk);
+      end
+      wait_col(b.col_end + 4 * 100);
+      #300;
+      apb_read(A_COUNT + 12'd24, value);
+      kept[i]  = 2 + 3 * 96 - (int'(value[15:0]) - dropped);
+      dropped  = int'(value[15:0]);
+      note_cover($sformatf("FIFO burst %0d: read pointer %0d words past the reset, %0d words kept of %0d", i,
+                           98 + i, kept[i], 2 + 3 * 96));
+      if (kept[i] >= 2 + 3 * 96) begin
+        fail($sformatf("bench: FIFO burst %0d overflowed no word", i));
+      end
+      if (kept[i] < 256) begin
+        fail($sformatf("FIFO burst %0d: %0d words kept, the FIFO holds 256", i, kept[i]));
+      end
+      if (i > 0 && kept[i] != kept[0]) begin
+        fail($sformatf("FIFO burst %0d: %0d words kept, %0d in burst 0: the FIFO size depends on its pointers", i,
+                       kept[i], kept[0]));
+      end
+      disruptions[d].b = now_cycle();
+    end
+    pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+    stall_hold = 1'b0;
+    wait_fresh_frame(40.0, "after the FIFO bursts");
+    clear_counters(9'h1FF);
+    wait_frames(1, 20.0, "FIFO bursts end");
+    expect_clean("FIFO bursts end");
   endtask
 
   task automatic run_test();
