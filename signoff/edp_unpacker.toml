@@ -95,3 +95,19 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name   = "test_mode"
 driver = "sg13g2_buf_4"
+
+# Scan ports stay timed in func against the clock of their chain, at the shift
+# budget's 30% of that clock's period
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_pct = [0.0, 30.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0.0, 30.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20

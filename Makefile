@@ -1,0 +1,149 @@
+# ------------------------------------------------------------------------------
+# Makefile  Build targets of edp_unpacker
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------------------
+
+THREADS       ?= 4
+TIMING_DRIVEN ?= 1
+export THREADS TIMING_DRIVEN
+
+FLOW     := build/flow
+LOGS     := $(FLOW)/logs
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+KLAYOUT  ?= klayout
+
+RTL_FILES ?= $(shell if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else ls rtl/*.sv; fi)
+export RTL_FILES
+
+CONSTRAINTS := constraints/func.sdc constraints/grade.tcl constraints/scan_ports.tcl
+
+SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS := $(FLOW)/1_synth.v flow/floorplan.tcl flow/common.tcl $(CONSTRAINTS)
+PDN_INPUTS       := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/common.tcl
+PLACE_INPUTS     := $(FLOW)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/common.tcl \
+                    flow/layout_image.py $(CONSTRAINTS)
+REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/common.tcl $(CONSTRAINTS)
+
+.PHONY: synth floorplan pdn place repair check-floorplan ci-flow clean FORCE
+
+synth:     $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_floorplan.odb
+pdn:       $(FLOW)/3_pdn.odb
+place:     $(FLOW)/4_place.odb
+repair:    $(FLOW)/4_repair.odb
+
+# CI places without timing-driven mode, which takes over ten minutes longer;
+# its checks do not depend on slack.
+ci-flow:
+	$(MAKE) place check-floorplan TIMING_DRIVEN=0
+
+# A stage reruns when the checksum of its inputs changes, not their dates. The
+# checksum file is rewritten only when its content differs.
+define checksum
+	@mkdir -p $(@D) $(LOGS) $(FLOW)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(1)" >> $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW)/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call checksum)
+
+$(FLOW)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(call checksum)
+
+$(FLOW)/pdn.sum: $(PDN_INPUTS) FORCE
+	$(call checksum)
+
+$(FLOW)/place.sum: $(PLACE_INPUTS) FORCE
+	$(call checksum,TIMING_DRIVEN=$(TIMING_DRIVEN))
+
+$(FLOW)/repair.sum: $(REPAIR_INPUTS) FORCE
+	$(call checksum)
+
+# Each stage logs to build/flow/logs, shows the log's end when it fails and adds
+# its run time to the reports
+define stage
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/reports/runtime.txt
+endef
+
+$(FLOW)/1_synth.v: $(FLOW)/synth.sum
+	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.sum
+	$(call stage,2_floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+$(FLOW)/3_pdn.odb: $(FLOW)/pdn.sum
+	$(call stage,3_pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
+
+$(FLOW)/4_place.odb: $(FLOW)/place.sum
+	$(call stage,4_place,$(OPENROAD) -no_init -exit flow/place.tcl)
+	$(call stage,4_place_image,$(KLAYOUT) -zz -r flow/layout_image.py \
+	  -rd design_def=$(FLOW)/4_place.def -rd image=$(FLOW)/reports/place.png)
+
+$(FLOW)/4_repair.odb: $(FLOW)/repair.sum
+	$(call stage,4_repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
+
+check-floorplan: $(FLOW)/4_place.odb
+	$(call stage,check_floorplan,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
+
+clean:
+	rm -rf $(FLOW)
+
+# ------------------------------------------------------------------------------
+# Project targets
+# ------------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/edp_unpacker.toml
+
+.PHONY: bench latency four-state early ci ci-checks signoff
+
+# Sign-off's own checks of the lock, design.json and the testbench on the RTL
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The project's latency testbench: twelve-cycle bound at the FIFO write
+latency:
+	tests/run_latency.sh
+
+# No control output unknown after reset, synthesized netlist in Icarus
+four-state: $(FLOW)/1_synth.v
+	scripts/four_state.sh $(FLOW)/1_synth.v
+
+# Constraints and placement judged before routing
+early: $(FLOW)/4_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out build/signoff/early
+
+# The test command of continuous integration: every step runs, and the last
+# line counts them
+CI_STEPS := ci-checks latency ci-flow four-state early
+
+ci-checks:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every level from a clean checkout, then the whole sign-off run
+signoff: repair
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/edp_unpacker
