@@ -249,8 +249,9 @@ Stage  Unit                                 Register at the end of the stage
 3      ``lane_queue``                       the same fields again, for timing slack
 4      ``lane_gearbox``                     window register and up to two unit registers
 5      ``pixel_crossbar``                   eight unit slots in pixel order
-6      ``unit_packer``                      144-bit word and sideband, residue
-7      ``fifo_write``                       word, sideband and address at the macros' A port
+6      ``unit_packer``                      word decision (slots taken), sideband, residue
+7      ``fifo_write``                       word read from the residue, sideband and
+                                            address at the macros' A port
 =====  ===================================  ================================================
 
 Each stage adds one cycle. A unit whose last symbol is at phy_symbol in cycle c is at the
@@ -385,14 +386,24 @@ The current values are given in the following table.
 Item                                                Symbol  Value
 ==================================================  ======  =====
 pipeline stages, input register to FIFO write       S       7
-residue age limit, in cycles after a unit arrives   A       2
-worst case, S + A                                           9
-worst case measured by the latency testbench                9
+residue age limit, in cycles after a unit arrives   A       5
+worst case, S + A                                           12
+worst case measured by the latency testbench                12
 bound                                                       12
 ==================================================  ======  =====
 
 5.3 Partial words in fill
 -------------------------
+
+The age limit is as large as the bound allows, because a partial word costs the pixel
+side a read cycle for fewer than k units. The pixel side reads one word per pix_clk
+cycle, which allows 0.222 * T reads in a transfer unit of T symbols (7.11 at 32, 14.22
+at 64). On 4 lanes every beat carries 4 or 8 units, so units of 30 to 36 bits (4 a
+word) never leave a partial word before line end. Units of 48 bits (3 a word) do: with
+an age limit of 2 cycles partial words appear below 353 Mpix/s (T = 64) with as little
+as 0.24 reads of headroom a transfer unit, while with 5 cycles there are none at T = 32,
+and at T = 64 they start below 279 Mpix/s with at least 3.1 reads of headroom. On 2
+lanes the top rates load the read side to at most 60%.
 
 The age rule is needed for fill periods. With RGB 6 bits on 4 lanes at 480 Mpix/s and
 64-symbol transfer units, the data rate is half the link's, so each transfer unit
@@ -958,7 +969,4 @@ The following points are open in this design.
 * After a FIFO overflow the output realigns at the next line start only under the line
   length condition of section 7.9. With shorter lines, older lines of matching number can
   stay in the FIFO, and the output then stays behind its line events until a reset.
-* A format with 30- to 36-bit or 48-bit units near its top rate can lose read cycles to
-  the partial words written in every fill gap, since such a word costs a read cycle for
-  fewer than k units. The pixel side may then fall behind the stream. This is under
-  study, and the planned fix is a change of the residue age limit A (section 5).
+* The twelve-cycle bound is met with no margin: the worst case, S + A, equals it.

@@ -1,0 +1,18 @@
+=========
+Run table
+=========
+
+Every run that decided something is listed in the following table. Slack is the
+worst setup slack at the slow corner with the grade derates, clocks ideal, parasitics
+estimated from placement. Overflow is the global-route estimate after placement.
+No run has reached the clock tree, so hold and DRC have not been measured.
+
+=====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
+Run    Date        RTL              Stage      link WNS  pix WNS   TNS (ns)  Hold      Overflow  Cell area    Record
+=====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
+s1     2026-12-25  2464362 + pixel  synthesis                                                    878k um2     synthesis_first
+p1     2026-12-25  2464362 + pixel  placement  -8.022    -13.148   -9892     not run   53,503    864k um2     placement_first
+p2     2026-12-25  morning, TD      placement  -2.844    -2.808    -1192     not run   33,574    992k um2     placement_first
+p3     2026-12-25  pixel retimed    placement  -0.562     0.000     -40      not run   not read  not read     placement_retime
+p4     2026-12-25  728159d          placement  -0.369    -0.373     -16.2    not run   not read  1,008k um2   placement_retime
+=====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
