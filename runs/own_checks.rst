@@ -37,5 +37,9 @@ passed on that database.
 Latency testbench
 =================
 
-The latency testbench asserts the twelve-cycle bound on every unit. It has not been
-run on a design with a deliberately longer pipeline.
+``tests/run_latency.sh`` was run on a copy of the RTL with the packer's residue age
+limit raised from 5 to 7 cycles. It stopped with exit status 1 after:
+
+::
+
+   ERROR 50085.8 ns: frame 10 line 0 unit 27 (YCbCr422/8, 4 lanes, TU 32): latency 13 cycles
