@@ -19,10 +19,10 @@ R1   1 lane, RGB 8, 148.5 Mpix/s needs   high    The gearbox cuts up to two unit
 R2   4 lanes, 480 Mpix/s, 64-symbol      high    Units packed at their own width,    +test=latency, latency
      TUs: 18-bit units behind one FIFO           k to a word, so the FIFO takes a    testbench on every pixel
      beat a cycle take 14 to 15 cycles           burst at the lanes' rate
-R3   4:2:0 8 bits at 240 Mpix/s: a       high    4:2:0 pairs cross the FIFO as       +test=yuv420 with the latency
-     lower line needs 14 writes for 28           units, and the join moves to the    assertion
+R3   4:2:0 8 bits at 240 Mpix/s: a       high    4:2:0 pairs cross the FIFO as       +test=latency (its 4:2:0 part)
+     lower line needs 14 writes for 28           units, and the join moves to the    with the latency assertion
      pixels, 18 to 21 cycles                     pixel side
-R4   4:2:0 paced like other formats:     high    de low in the upper line, lower     +test=yuv420, 3,840-pixel
+R4   4:2:0 paced like other formats:     high    de low in the upper line, lower     +test=latency, 3,840-pixel
      the upper line underflows, the              line at twice the rate with upper   pairs, no FIFO over- or
      lower overflows near pixel 1,000            and lower beats alternating         underflow
 R5   4:2:2 8 bits (16-bit units) was     high    The gearbox accepts 16-bit units    +test=formats
@@ -32,7 +32,7 @@ R6   Workload of 540 Mpix/s with no      medium  Long line period, FIFO peak of 
 R7   Format and attributes not tied to   medium  Two header words ahead of every     +test=attributes,
      frames, and a single-domain reset           frame, CTRL resent after a reset,   +test=resets
      loses them                                  resume at a frame start after MSA
-R8   A link reset with both pointers at  medium  Replaced by the peer-reset scheme   +test=reset_sweep
+R8   A link reset with both pointers at  medium  Replaced by the peer-reset scheme   +test=reset_sweep_link
      137 jumps five Gray bits, and a             of C2
      stale entry leaves with vid_valid
 R9   5,200, 1,600 and 800 flops need     medium  N = sum over domains of             project scan check, shift
@@ -48,15 +48,15 @@ C1   RGB 6, 4 lanes, 480 Mpix/s,         high    Partial word when the oldest   
      64-symbol TUs: after five TUs four          residue unit reaches the age        testbench on every pixel
      pixels wait through the fill, 16            limit, and at line end
      cycles
-C2   A reset of one domain clears FIFO   high    Peer flag one stage shorter than    +test=reset_sweep,
+C2   A reset of one domain clears FIFO   high    Peer flag one stage shorter than    +test=reset_sweep_*,
      pointers asynchronously while the           the pointer synchronizer, clear     +test=resets
      other domain reads them                     in the running domain, resume
                                                  when both are out of reset
 C3   1 lane, RGB 10, 140 Mpix/s: one     high    Two units cut whenever 2P bits      +test=lanes, latency
      cut a cycle loses pixels, 2 bits            are present, every format at link   testbench
      gained a cycle                              rate with W >= P + 31
-C4   Blanking beats and the fixed line   medium  The blanking-end event sets the     +test=clock_offset,
-     start conflict when the output              line start, and the back porch      +test=backpressure
+C4   Blanking beats and the fixed line   medium  The blanking-end event sets the     +test=backpressure
+     start conflict when the output              line start, and the back porch      (pix_clk 0.3% slow, stalls)
      has no spare cycles                         absorbs the difference
 ===  ==================================  ======  ==================================  ==============================
 

@@ -934,25 +934,32 @@ contains a DisplayPort source model following section 3 exactly and checks every
 bit in every cycle against the model. Its runs are selected by +test=NAME and are given
 in the following table.
 
-=============  ========================================================================
-Run            Content
-=============  ========================================================================
-workload       4:2:2 16 bits on 4 lanes, 3,840-pixel lines with no fill, FIFO occupancy
-               check, prints ``FIGURE pixels_per_kcycle N``, activity for power
-formats        every format and depth of section 2.1, unsupported ones included
-lanes          1, 2 and 4 lanes at the highest rate of each unit width, lane changes
-latency        highest rates with 64-symbol transfer units, RGB 6, 4:2:2 10, RGB 8
-yuv420         4:2:0 with 3,840-pixel line pairs at 240 Mpix/s
-attributes     MSA changes, overrides around frame starts, format changes
-resets         each reset alone in mid-traffic, an access in the first cycle after each
-               reset ends
-reset_sweep    resets of 320 ns, alone and together, from random states and in every
-               cycle of each crossing transfer
-errors         every error counter's event, saturation
-registers      every register, pslverr cases, strobes, clears against increments
-backpressure   vid_ready stalls of random length
-clock_offset   pix_clk 0.1% fast and slow with ready stalls
-=============  ========================================================================
+=================  ====================================================================
+Run                Content
+=================  ====================================================================
+workload           4:2:2 16 bits on 4 lanes, 3,840-pixel lines with no fill, FIFO
+                   occupancy check, prints ``FIGURE pixels_per_kcycle N``, activity
+                   for power
+formats            every format and depth of section 2.1, unsupported ones included,
+                   lane padding, STATUS and MSA registers
+lanes              1, 2 and 4 lanes at the top RGB 8-bit rate, MSA bytes on every lane
+                   count, a line with units past its end
+latency            highest rates with 64-symbol transfer units (RGB 6, 4:2:2 10,
+                   RGB 8), and 4:2:0 8 and 10 bits with 3,840-pixel line pairs at
+                   240 Mpix/s, every counter 0
+directed           the generated cases of tests/cases, the line length counter past
+                   256 and to saturation, then cleared
+attributes         the review's four attribute and control cases, overrides around
+                   frame starts
+resets             random start, resets of 320 ns alone and together, each reset alone
+                   in mid-traffic with an access in the first cycle after it
+reset_sweep_link   link reset in consecutive cycles of pointer traffic
+reset_sweep_pix    pixel reset in consecutive cycles of pointer traffic
+errors             every error counter's event and clears
+registers          every register, pslverr cases, strobes, accesses during resets
+backpressure       random and burst vid_ready stalls, pix_clk 0.3% slow, FIFO filled
+                   to full at every pointer phase
+=================  ====================================================================
 
 The workload run measures the throughput at the PHY input: for each line, the line's
 pixels over the link cycles from the cycle holding its first pixel symbol to the cycle
