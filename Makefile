@@ -129,7 +129,8 @@ early: $(FLOW)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out build/signoff/early
 
 # The test command of continuous integration: every step runs, and the last
-# line counts them
+# line counts them. Placement is not timing driven here, in every step alike, so
+# that the early check reads the database that ci-flow placed.
 CI_STEPS := ci-checks latency ci-flow four-state early
 
 ci-checks:
@@ -138,7 +139,7 @@ ci-checks:
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step TIMING_DRIVEN=0; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

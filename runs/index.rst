@@ -14,5 +14,8 @@ s1     2026-12-25  2464362 + pixel  synthesis                                   
 p1     2026-12-25  2464362 + pixel  placement  -8.022    -13.148   -9892     not run   53,503    864k um2     placement_first
 p2     2026-12-25  morning, TD      placement  -2.844    -2.808    -1192     not run   33,574    992k um2     placement_first
 p3     2026-12-25  pixel retimed    placement  -0.562     0.000     -40      not run   not read  not read     placement_retime
-p4     2026-12-25  728159d          placement  -0.369    -0.373     -16.2    not run   not read  1,008k um2   placement_retime
+p4     2026-12-25  intermediate     placement  -0.369    -0.373     -16.2    not run   not read  1,008k um2   placement_retime
+p4     2026-12-25  intermediate     repair     -0.051     0.000     -0.1     not run   not read  not read     placement_retime
+p5     2026-12-25  728159d          placement  -5.213    -4.874    -3198     not run   28,202    not read     placement_retime
+p5     2026-12-25  728159d          repair     -0.270    -1.074     -5.9     not run   not read  not read     placement_retime
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================

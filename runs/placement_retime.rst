@@ -29,29 +29,41 @@ Causes and fixes
 Results
 =======
 
-The runs are compared in the following table. p4 ran on RTL equal to commit 728159d
-with the flow scripts of that morning.
+The runs are compared in the following table. Placement is the figure after
+repair_design and legalization; repair adds the flow's repair_timing stage. p4 ran
+on an intermediate RTL (the link side's first changes with the pixel side of that
+time) and the morning's place.tcl, which kept the global placer's timing-driven
+buffers. p5 is the committed state: RTL of commit 728159d with the committed flow
+scripts, which no longer keep those buffers. The official build of that state gave
+exactly p5's placement figures, so the flow repeats at a fixed thread count.
 
-=====  ==========================  ========  ========  =========  ==========
-Run    RTL                         link_clk  pix_clk   TNS (ns)   failing
-=====  ==========================  ========  ========  =========  ==========
-p2     before retiming             -2.844    -2.808    -1192.0    803
-p3     pixel side retimed only     -0.562     0.000     -40.0     192
-p4     both sides (728159d)        -0.369    -0.373     -16.2     121
-=====  ==========================  ========  ========  =========  ==========
+=====  ============================  ===========  ==================  ==================
+Run    RTL and scripts               Stage        link_clk WNS (ns)   pix_clk WNS (ns)
+=====  ============================  ===========  ==================  ==================
+p2     before retiming               repair       -2.844              -2.808
+p3     pixel side retimed only       placement    -0.562               0.000
+p4     intermediate, older place     placement    -0.369              -0.373
+p4     intermediate, older place     repair       -0.051               0.000
+p5     728159d, committed scripts    placement    -5.213              -4.874
+p5     728159d, committed scripts    repair       -0.270              -1.074
+=====  ============================  ===========  ==================  ==================
 
 The plan's bar for this stage is 5% of each period: -0.37 ns on link_clk and -0.42 ns
-on pix_clk. Run p4 is within it on both clocks. Its cell area is 1,007,631 um2 in
-65,726 standard cells at 54.35% row utilization after repair_design.
+on pix_clk. p4 met it at placement and nearly closed at repair. The committed state
+meets it on link_clk after repair but misses it on pix_clk by 0.65 ns. p5's placement
+has 63,567 to 65,726 standard cells and a global route estimate overflow of 28,202.
 
 What failed or was not checked
 ==============================
 
-- A repair_timing stage after p4 took pix_clk to -1.07 ns: it strung 30 and more
-  rebuffer cells in a row on a side path of the timing generator's line count, which
-  the kit's notes describe as a known behaviour of the tool. The repair stage needs
-  the chains removed before it can be used to judge timing.
-- The same flow run at 8 threads on the final scripts stopped without a message in
-  repair_design after 18 minutes of global placement; it was restarted at 4 threads.
-- Global routing of the placed design overflowed (33,574 in run p2, mostly Metal4),
-  so routing has not been tried. Hold was not checked, and clocks were ideal.
+- In p5 the repair stage strung over 30 rebuffer cells in a row on a side path of the
+  timing generator's line count, and the pix_clk miss after repair comes from that
+  chain, which the kit's notes describe as a known behaviour of the tool. Removing
+  such chains and repairing again is the next step.
+- Not keeping the placer's timing-driven buffers cost about 5 ns before repair
+  (p4 against p5 at placement). The flow keeps them out because one run that kept
+  them demanded 103% of the global routing resources.
+- A flow run at 8 threads stopped without a message in repair_design; the official
+  build was restarted at 4 threads.
+- Global routing of the placed design overflows (28,202 in p5, mostly Metal4), so
+  routing has not been tried. Hold was not checked, and clocks were ideal.

@@ -19,8 +19,8 @@ has been made. RTL freeze is not declared.
 
 ## Targets
 
-The figures come from the RTL of commit 728159d (run names refer to `runs/`); a row
-that names another state says so.
+The figures come from the RTL of commit 728159d with the flow of this commit (run names
+refer to `runs/`); a row that names another state says so.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -29,10 +29,10 @@ that names another state says so.
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% | passed | sign-off coverage check on the RTL before retiming; not rerun since |
-| Setup, slow corner, placement | within 5% of each period (-0.37, -0.42 ns) | -0.369 ns link_clk, -0.373 ns pix_clk, pclk met | run p4 |
+| Setup, slow corner, placement and repair | within 5% of each period (-0.37, -0.42 ns) | -0.270 ns link_clk, -1.074 ns pix_clk, pclk met | run p5 (the committed state); an intermediate state reached -0.051 ns and met (run p4) |
 | Setup and hold after routing, both corners | slack at least 0 | not built | |
-| Starting utilization, 2:1 outline | 46% | 45.9% to 46.2%, core about 2480 x 1240 um | floorplan report of runs p1 to p4 |
-| Cell count | about 31,000 planned | about 38,000 after synthesis (plain mapping); 65,726 placed with repair buffers and ties | runs s1, p4 |
+| Starting utilization, 2:1 outline | 46% | 45.92%, core 2525.28 x 1262.52 um, die 2545.44 x 1285.20 um | floorplan report of run p5 |
+| Cell count | about 31,000 planned | about 38,000 after synthesis (plain mapping); 70,438 placed with repair buffers and ties | runs s1, p5 |
 | Constraints judged before routing | sdc, constrained, exceptions pass | pass | `signoff run --early` on the run p4 database |
 | No control output unknown after reset | none | none | `make four-state` on the synthesized netlist of 728159d |
 | Transition 0.6 ns data, 0.3 ns clock | no violation | not measured (no clock tree) | |
@@ -58,9 +58,9 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- Placed setup slack is within 5% of each period but negative (-0.369 ns and
-  -0.373 ns, run p4). The repair stage strings long rebuffer chains and is not yet
-  usable to judge timing.
+- Placed setup slack after repair is -0.270 ns on link_clk, within 5% of its period,
+  and -1.074 ns on pix_clk, outside it (run p5). The pix_clk miss comes from a chain of
+  rebuffer cells that repair_timing strings on one path.
 - Global routing overflows after placement (mostly Metal4), so routing has not been
   tried. Clock trunks and trees, routing, GDS, the hand-off views and the whole
   `signoff run` are not built. `make signoff` therefore fails today.
