@@ -27,6 +27,29 @@ set_case_analysis 0 $test_controls
 set stage_start [clock seconds]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 puts "setup repair: [expr {[clock seconds] - $stage_start}] s"
+report_worst_slack -max
+
+# repair_timing strings rebuffer cells one after another on some side paths and
+# then stops on them. Such chains are removed and the design repaired again
+# without new buffers.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+    lappend chained [$inst getName]
+  }
+}
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 \
+  -sequence "unbuffer,sizeup,swap,clone"
+puts "second setup repair: [expr {[clock seconds] - $stage_start}] s"
 
 # ------------------------------------------------------------------------------
 # Legalization and checks

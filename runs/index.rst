@@ -18,4 +18,5 @@ p4     2026-12-25  intermediate     placement  -0.369    -0.373     -16.2    not
 p4     2026-12-25  intermediate     repair     -0.051     0.000     -0.1     not run   not read  not read     placement_retime
 p5     2026-12-25  728159d          placement  -5.213    -4.874    -3198     not run   28,202    not read     placement_retime
 p5     2026-12-25  728159d          repair     -0.270    -1.074     -5.9     not run   not read  not read     placement_retime
+p6     2026-12-25  728159d          repair     -0.009    -0.082     -0.3     not run   not read  1,053k um2   placement_retime
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================

@@ -46,20 +46,43 @@ p4     intermediate, older place     placement    -0.369              -0.373
 p4     intermediate, older place     repair       -0.051               0.000
 p5     728159d, committed scripts    placement    -5.213              -4.874
 p5     728159d, committed scripts    repair       -0.270              -1.074
+p6     728159d, chains removed       repair       -0.009              -0.082
 =====  ============================  ===========  ==================  ==================
 
 The plan's bar for this stage is 5% of each period: -0.37 ns on link_clk and -0.42 ns
-on pix_clk. p4 met it at placement and nearly closed at repair. The committed state
-meets it on link_clk after repair but misses it on pix_clk by 0.65 ns. p5's placement
-has 63,567 to 65,726 standard cells and a global route estimate overflow of 28,202.
+on pix_clk. p5 met it on link_clk after repair but missed it on pix_clk by 0.65 ns,
+because repair_timing had strung rebuffer cells one after another on a side path of
+the timing generator's line count:
+
+::
+
+   rebuffer66413/X (sg13g2_buf_1)  2.314
+   rebuffer66412/X (sg13g2_buf_1)  2.454
+   ...
+   rebuffer66393/X (sg13g2_buf_1)  4.850
+
+The repair stage now removes every rebuffer cell driven by another rebuffer cell (86
+in p6) and repairs again without inserting buffers. Run p6, the repair stage of the
+official build at 6 threads on p5's placement, gave:
+
+::
+
+   setup repair: 320 s
+   worst slack max -0.26
+   rebuffer cells in chains: 86
+   second setup repair: 339 s
+   link_clk  -0.009  -0.028   5 failing of 9147
+   pix_clk   -0.082  -0.272  11 failing of 5884
+   pclk       0.000   0.000
+
+Both clocks are within the bar, and nearly met. The placed design has 70,495 standard
+cells, 1,052,519 um2 of cell area at 52.98% row utilization, and 15 pins over the
+0.6 ns transition limit (worst 0.75 ns) after repair.
 
 What failed or was not checked
 ==============================
 
-- In p5 the repair stage strung over 30 rebuffer cells in a row on a side path of the
-  timing generator's line count, and the pix_clk miss after repair comes from that
-  chain, which the kit's notes describe as a known behaviour of the tool. Removing
-  such chains and repairing again is the next step.
+- The 15 transition violations after repair were not repaired again.
 - Not keeping the placer's timing-driven buffers cost about 5 ns before repair
   (p4 against p5 at placement). The flow keeps them out because one run that kept
   them demanded 103% of the global routing resources.

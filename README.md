@@ -29,13 +29,13 @@ refer to `runs/`); a row that names another state says so.
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% | passed | sign-off coverage check on the RTL before retiming; not rerun since |
-| Setup, slow corner, placement and repair | within 5% of each period (-0.37, -0.42 ns) | -0.270 ns link_clk, -1.074 ns pix_clk, pclk met | run p5 (the committed state); an intermediate state reached -0.051 ns and met (run p4) |
+| Setup, slow corner, placement and repair | within 5% of each period (-0.37, -0.42 ns) | -0.009 ns link_clk, -0.082 ns pix_clk, pclk met | run p6 |
 | Setup and hold after routing, both corners | slack at least 0 | not built | |
 | Starting utilization, 2:1 outline | 46% | 45.92%, core 2525.28 x 1262.52 um, die 2545.44 x 1285.20 um | floorplan report of run p5 |
-| Cell count | about 31,000 planned | about 38,000 after synthesis (plain mapping); 70,438 placed with repair buffers and ties | runs s1, p5 |
+| Cell count | about 31,000 planned | about 38,000 after synthesis (plain mapping); 70,495 placed with repair buffers and ties | runs s1, p6 |
 | Constraints judged before routing | sdc, constrained, exceptions pass | pass | `signoff run --early` on the run p4 database |
 | No control output unknown after reset | none | none | `make four-state` on the synthesized netlist of 728159d |
-| Transition 0.6 ns data, 0.3 ns clock | no violation | not measured (no clock tree) | |
+| Transition 0.6 ns data, 0.3 ns clock | no violation | 15 data pins over 0.6 ns (worst 0.75 ns) after repair; clock not built | run p6 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not built | |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | not built | |
 | Static IR drop | at most 3% per rail | not measured | |
@@ -58,9 +58,9 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- Placed setup slack after repair is -0.270 ns on link_clk, within 5% of its period,
-  and -1.074 ns on pix_clk, outside it (run p5). The pix_clk miss comes from a chain of
-  rebuffer cells that repair_timing strings on one path.
+- Placed setup slack after repair is -0.009 ns on link_clk and -0.082 ns on pix_clk
+  (run p6): within 5% of each period, not yet met. 15 pins are over the 0.6 ns
+  transition limit after repair.
 - Global routing overflows after placement (mostly Metal4), so routing has not been
   tried. Clock trunks and trees, routing, GDS, the hand-off views and the whole
   `signoff run` are not built. `make signoff` therefore fails today.
