@@ -49,8 +49,9 @@ proc utilization {} {
 # ------------------------------------------------------------------------------
 
 # Target density a little above the 46% start spreads the crossbar evenly.
-# Timing-driven mode took 14 minutes against 1 at 50,000 cells and cut the
-# worst slack from -13 to -3 ns, so TIMING_DRIVEN chooses it.
+# Timing-driven mode (TIMING_DRIVEN) adds 15 to 25 minutes at 50,000 cells.
+# Its own buffering is not kept: kept, it left the placement at 103% of the
+# global routing resources, against 44% without.
 set density [format %.2f [expr {[utilization] + 0.12}]]
 set timing_driven $::env(TIMING_DRIVEN)
 set stage_start [clock seconds]
