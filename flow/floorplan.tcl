@@ -139,12 +139,16 @@ foreach inst $macros {
 
 # Channels between macro edges. A face-to-face pair shares one channel for
 # both macros' pins and their registers; back-to-back macros are two halos apart.
+# The line store stack blocks Metal2 and Metal4, so every net between its two
+# channels, and between them and the unpacker, detours north to south through
+# the gap west of the stack or the strip east of it. Both are sized for those
+# detours, at the cost of the west band.
 set fifo_channel  70.0
 set store_channel 110.0
 set back_gap      [expr {2 * $halo}]
 set south_channel 50.0
-set pixel_gap     120.0
-set east_strip    80.0
+set pixel_gap     260.0
+set east_strip    140.0
 set west_minimum  250.0
 set north_minimum 60.0
 

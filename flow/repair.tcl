@@ -13,6 +13,16 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set_routing_layers -signal [join $signal_layers -]
 
 # ------------------------------------------------------------------------------
+# Nets across the macro stacks
+# ------------------------------------------------------------------------------
+
+source flow/bypass.tcl
+if {[catch {detailed_placement -max_displacement {500 400}} message]} {
+  write_checkpoint 4_repair_failed
+  error "detailed placement of the bypass buffers: $message"
+}
+
+# ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
 

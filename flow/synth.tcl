@@ -53,14 +53,15 @@ foreach cell {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold} {
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 
-# ABC's area script maps for delay and gave the faster logic on this kit
+# The mapping script maps for delay and sizes the gates, but inserts no
+# buffers: the floorplan removed them anyway, and they doubled the cell count
+# of the synthesized netlist.
 set constraints $out_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 0.006"
 close $handle
-abc -liberty $cell_lib {*}$dont_use -constr $constraints \
-  -script $::env(FLOW_HOME)/scripts/abc_area.script
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -script flow/abc.script
 
 setundef -zero
 splitnets
