@@ -27,20 +27,29 @@ export RTL_FILES
 
 CONSTRAINTS := constraints/func.sdc constraints/grade.tcl constraints/scan_ports.tcl
 
-SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl
+SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl flow/abc.script
 FLOORPLAN_INPUTS := $(FLOW)/1_synth.v flow/floorplan.tcl flow/common.tcl $(CONSTRAINTS)
 PDN_INPUTS       := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/common.tcl
 PLACE_INPUTS     := $(FLOW)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/common.tcl \
                     flow/layout_image.py $(CONSTRAINTS)
-REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/common.tcl $(CONSTRAINTS)
+REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/bypass.tcl flow/common.tcl $(CONSTRAINTS)
+CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS)
+GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
+ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAINTS)
+FINAL_INPUTS     := $(FLOW)/5_route.odb flow/final.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place repair check-floorplan ci-flow clean FORCE
+.PHONY: synth floorplan pdn place repair cts grt route final gds check-floorplan ci-flow clean FORCE
 
 synth:     $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn:       $(FLOW)/3_pdn.odb
 place:     $(FLOW)/4_place.odb
 repair:    $(FLOW)/4_repair.odb
+cts:       $(FLOW)/5_cts.odb
+grt:       $(FLOW)/5_grt.odb
+route:     $(FLOW)/5_route.odb
+final:     $(FLOW)/6_final.odb
+gds:       $(FLOW)/6_final.gds
 
 # CI places without timing-driven mode, which takes over ten minutes longer;
 # its checks do not depend on slack.
@@ -71,6 +80,18 @@ $(FLOW)/place.sum: $(PLACE_INPUTS) FORCE
 $(FLOW)/repair.sum: $(REPAIR_INPUTS) FORCE
 	$(call checksum)
 
+$(FLOW)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call checksum)
+
+$(FLOW)/grt.sum: $(GRT_INPUTS) FORCE
+	$(call checksum)
+
+$(FLOW)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call checksum)
+
+$(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
+	$(call checksum)
+
 # Each stage logs to build/flow/logs, shows the log's end when it fails and adds
 # its run time to the reports
 define stage
@@ -97,6 +118,64 @@ $(FLOW)/4_place.odb: $(FLOW)/place.sum
 $(FLOW)/4_repair.odb: $(FLOW)/repair.sum
 	$(call stage,4_repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
+$(FLOW)/5_cts.odb: $(FLOW)/cts.sum
+	$(call stage,5_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+$(FLOW)/5_grt.odb: $(FLOW)/grt.sum
+	$(call stage,5_grt,$(OPENROAD) -no_init -exit flow/grt.tcl)
+
+$(FLOW)/5_route.odb: $(FLOW)/route.sum
+	$(call stage,5_route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(FLOW)/6_final.odb: $(FLOW)/final.sum
+	$(call stage,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)
+
+$(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
+	$(call stage,6_gds,$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$< -rd design_gds=$@)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := build/views
+
+VIEW_INPUTS        := $(FLOW)/6_final.odb flow/views.tcl flow/common.tcl
+TIMING_VIEW_INPUTS := $(VIEWS)/edp_unpacker.spef flow/timing_views.tcl flow/common.tcl \
+                      $(CONSTRAINTS) constraints/shift.sdc
+VIEW_FILES         := $(addprefix $(VIEWS)/edp_unpacker,.lef .spef .v _func.sdc _shift.sdc \
+                      _slow.lib _typ.lib _fast.lib)
+
+.PHONY: views check-targets test-views
+
+views: $(FLOW)/6_final.gds $(VIEW_FILES)
+
+$(VIEWS)/edp_unpacker.spef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)
+	$(call stage,6_views,$(OPENROAD) -no_init -exit flow/views.tcl)
+
+$(VIEWS)/edp_unpacker.lef $(VIEWS)/edp_unpacker.v: $(VIEWS)/edp_unpacker.spef ;
+
+# Each timing view is written in a session of its own, one mode or corner each
+$(VIEWS)/edp_unpacker_%.sdc: $(TIMING_VIEW_INPUTS)
+	$(call stage,6_sdc_$*,VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow \
+	  $(OPENROAD) -no_init -exit flow/timing_views.tcl)
+
+$(VIEWS)/edp_unpacker_%.lib: $(TIMING_VIEW_INPUTS)
+	$(call stage,6_lib_$*,VIEW_KIND=liberty VIEW_MODE=func VIEW_CORNER=$* \
+	  $(OPENROAD) -no_init -exit flow/timing_views.tcl)
+
+# Targets that sign-off does not measure
+check-targets: $(FLOW)/3_pdn.odb $(FLOW)/6_final.gds $(VIEW_FILES) scripts/check_targets.tcl
+	$(call stage,check_targets,$(OPENROAD) -no_init -exit scripts/check_targets.tcl)
+	@grep -E ' (PASS|FAIL|INFO)$$|^TARGETS ' $(LOGS)/check_targets.log
+
+# The views' and targets' own checks refuse bad inputs
+test-views: $(FLOW)/6_final.gds $(VIEW_FILES)
+	tests/views/bad_input.sh
+	tests/targets/bad_input.sh
+
 check-floorplan: $(FLOW)/4_place.odb
 	$(call stage,check_floorplan,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
 
@@ -110,7 +189,7 @@ clean:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: bench latency four-state early ci ci-checks signoff
+.PHONY: bench latency four-state scan-shift scan-shift-fault early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -123,6 +202,14 @@ latency:
 # No control output unknown after reset, synthesized netlist in Icarus
 four-state: $(FLOW)/1_synth.v
 	scripts/four_state.sh $(FLOW)/1_synth.v
+
+# Pseudo-random shift through every scan chain of the final netlist
+scan-shift: $(FLOW)/6_final.v
+	scripts/scan_shift.sh $(FLOW)/6_final.v
+
+# The scan shift check must fail on a cut chain and on a flop held out of shift
+scan-shift-fault: $(FLOW)/6_final.v
+	tests/scan_shift/fault_run.sh $(FLOW)/6_final.v
 
 # Constraints and placement judged before routing
 early: $(FLOW)/4_place.odb

@@ -29,9 +29,25 @@ foreach master $sram_masters {
 set signal_layers {Metal2 Metal5}
 set supply_top    TopMetal1
 
+set fast_libs [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
 proc read_slow_libs {} {
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+# Setup is repaired at the slow corner and hold at both
+proc read_corner_libs {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
   }
 }
 

@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------------------
+# grt.tcl  Global routing, timing repair, antennas and filler
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $out_dir/5_cts.odb
+read_corner_libs
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# The global router gives the top layer of its range no capacity over a
+# macro, although the SRAMs obstruct only Metal1 to Metal4. TopMetal1 is put in
+# its range with no capacity at all, so that Metal5 counts over the macros;
+# detailed routing stops at Metal5. Trunk nets keep Metal4 and Metal5.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+set_global_routing_layer_adjustment TopMetal1 1.0
+set_global_routing_layer_adjustment Metal2    0.40
+set_global_routing_layer_adjustment Metal3    0.30
+set_global_routing_layer_adjustment Metal4    0.10
+set_global_routing_layer_adjustment Metal5    0.10
+
+# Overflow summed from the congestion report, which lists every overflowing
+# edge. The router writes the report only when overflow remains.
+proc route_overflow {file} {
+  set total 0
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {overflow:(\d+)} $line -> overflow]} {
+      incr total $overflow
+    }
+  }
+  close $stream
+  return $total
+}
+
+file delete -force $report_dir/grt_congestion.rpt $report_dir/grt_repair_congestion.rpt
+set stage_start [clock seconds]
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+puts "global route: [expr {[clock seconds] - $stage_start}] s"
+
+# Overflow does not stop the stage: detailed routing shows what it leaves, and
+# sign-off's routing check judges the result.
+set overflow [route_overflow $report_dir/grt_congestion.rpt]
+puts "global route overflow: $overflow"
+
+# ------------------------------------------------------------------------------
+# Timing repair on routed estimates
+# ------------------------------------------------------------------------------
+
+# Hold is repaired at both corners with a margin, since the detailed routes
+# move arrivals by some tens of picoseconds.
+estimate_parasitics -global_routing
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design
+set_case_analysis 0 $test_controls
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set stage_start [clock seconds]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 \
+  -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.08 -max_utilization 70
+puts "timing repair: [expr {[clock seconds] - $stage_start}] s"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+
+set overflow [route_overflow $report_dir/grt_repair_congestion.rpt]
+puts "global route overflow after repair: $overflow"
+set handle [open $report_dir/grt_overflow.txt w]
+puts $handle "Global route overflow after repair: $overflow"
+close $handle
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose -report_file_name $report_dir/grt_check.rpt
+
+# ------------------------------------------------------------------------------
+# Filler
+# ------------------------------------------------------------------------------
+
+# Decap cells break Metal1 spacing next to some cells once routed, so only
+# plain fillers are placed. They go in before detailed routing.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+check_constrained
+
+write_checkpoint 5_grt
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/grt_timing.txt \
+  "Global route, slow corner (slow_1p08V_125C), global-route parasitics, grade derates"
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins nets fanout} -digits 3 > $report_dir/grt_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap input_pins nets fanout} -digits 3 > $report_dir/grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.txt
+write_area_summary $report_dir/grt_area.txt

@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# route.tcl  Detailed routing of the globally routed design
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $out_dir/5_grt.odb
+read_corner_libs
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+set stage_start [clock seconds]
+detailed_route -output_drc $report_dir/route_drc.rpt \
+  -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
+  -droute_end_iter 24 -drc_report_iter_step 8 -verbose 1
+puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Each repair round reroutes the touched nets
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} break
+  detailed_route -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
+    -droute_end_iter 24 -verbose 1
+}
+check_antennas -report_file $report_dir/route_antennas.rpt
+
+global_connect
+check_supplies
+write_checkpoint 5_route
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set drc_count [llength [lsearch -all [split [read [open $report_dir/route_drc.rpt]] \n] "violation type:*"]]
+puts "detailed route violations: $drc_count"
+estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_timing_summary $report_dir/route_timing.txt \
+  "Detailed route, slow corner (slow_1p08V_125C), extracted parasitics, grade derates"
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins nets fanout} -digits 3 > $report_dir/route_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.txt
+write_area_summary $report_dir/route_area.txt
