@@ -189,7 +189,7 @@ clean:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: bench latency four-state scan-shift scan-shift-fault early ci ci-checks signoff
+.PHONY: bench latency four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -221,7 +221,7 @@ early: $(FLOW)/4_place.odb
 CI_STEPS := ci-checks latency ci-flow four-state early
 
 ci-checks:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci:
 	@passed=0; failed=0; \
@@ -232,6 +232,32 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every level from a clean checkout, then the whole sign-off run
-signoff: repair
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/edp_unpacker
+# Clock insertion, skew and slew at each corner and mode, and the trunk report,
+# on the final database with its extracted parasitics
+CLOCK_CHECK_ENV := ODB=$(FLOW)/6_final.odb SPEF_SLOW=$(VIEWS)/edp_unpacker.spef \
+                   SPEF_FAST=$(VIEWS)/edp_unpacker.spef
+
+clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker.spef
+	@failed=0; \
+	for check in clock_latency clock_slew clock_trunk_report; do \
+	  $(CLOCK_CHECK_ENV) REPORT=$(FLOW)/reports/$$check.txt \
+	    $(OPENROAD) -no_init -exit scripts/$$check.tcl > $(LOGS)/$$check.log 2>&1 || \
+	    { failed=$$((failed + 1)); echo "$$check failed"; }; \
+	  grep -E '^(FAIL|PASS)' $(FLOW)/reports/$$check.txt | tail -5 || true; \
+	done; \
+	test $$failed -eq 0
+
+# Every level from a clean checkout to GDS, the whole sign-off run and the
+# project's own scripts. Every part runs, and the last line counts them.
+OWN_CHECKS := latency four-state scan-shift scan-shift-fault clock-checks check-targets
+
+signoff: $(FLOW)/6_final.gds views
+	@passed=0; failed=0; \
+	if $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/edp_unpacker; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "sign-off failed"; fi; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own check failed: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

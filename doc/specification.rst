@@ -860,6 +860,16 @@ and 70 um for a FIFO pair. Halos are at least 20 um. The stacks then fit the hei
 five FIFO macros of 137 um, two 70 um channels and two 40 um gaps take about 905 um, and
 four line-store macros, two 110 um channels and a 40 um gap about 735 um, of 1,150 um.
 
+A net between two channels of one stack, or between a channel and a unit north or
+south of the stack, must turn north or south beside the stack. The gap between the FIFO
+and line-store stacks is therefore 260 um and the strip east of the line store 140 um,
+both measured between macro edges, and the west band keeps the rest of the width. Every
+net with loads in more than one channel of a stack is led there by buffers: one beside
+each channel of loads that the driver's own channel does not hold, and one beside the
+driver's channel when the driver lies within the stack. The frozen outline has a core of
+2,517.60 x 1,258.74 um and a die of 2,537.76 x 1,281.42 um at 46.15% starting
+utilization.
+
 Pins use Metal3 on the west and east edges and Metal2 or Metal4 on the north and south
 edges. link_clk is the southmost west pin and pix_clk the middle east pin, both on
 Metal5. The test ports are on the south edge.

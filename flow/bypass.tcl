@@ -77,20 +77,17 @@ proc bypass_buffer {net iterms x y} {
   [$buffer findITerm X] connect $output
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  lappend ::bypass_insts $buffer
   return $buffer
 }
 
 set split_nets 0
 set bypass_buffers 0
-set bypass_insts {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   if {[$net getITermCount] > 64 || [$net getITermCount] < 2} continue
   if {[is_clock_net $net]} continue
-  if {[[$driver getInst] isDoNotTouch]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
 
   dict for {range middles} $stacks {
@@ -167,9 +164,5 @@ foreach net [$block getNets] {
       }
     }
   }
-}
-# Timing repair must not take them out again
-foreach buffer $bypass_insts {
-  $buffer setDoNotTouch 1
 }
 puts "nets led around the macro stacks: $split_nets, bypass buffers: $bypass_buffers"

@@ -73,7 +73,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 set stage_start [clock seconds]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 \
-  -sequence "unbuffer,sizeup,swap,buffer"
+  -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.08 -max_utilization 70
 puts "timing repair: [expr {[clock seconds] - $stage_start}] s"
 global_route -start_incremental

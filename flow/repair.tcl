@@ -41,7 +41,7 @@ report_worst_slack -max
 
 # repair_timing strings rebuffer cells one after another on some side paths and
 # then stops on them. Such chains are removed and the design repaired again
-# without new buffers.
+# without new buffers, and without removing any, so that the bypass buffers stay.
 set chained {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match rebuffer* [$inst getName]]} continue
@@ -58,7 +58,7 @@ if {[llength $chained] > 0} {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 \
-  -sequence "unbuffer,sizeup,swap,clone"
+  -sequence "sizeup,swap,clone"
 puts "second setup repair: [expr {[clock seconds] - $stage_start}] s"
 
 # ------------------------------------------------------------------------------

@@ -4,8 +4,10 @@ Run table
 
 Every run that decided something is listed in the following table. Slack is the
 worst setup slack at the slow corner with the grade derates, clocks ideal, parasitics
-estimated from placement. Overflow is the global-route estimate after placement.
-No run has reached the clock tree, so hold and DRC have not been measured.
+estimated from placement. Overflow is the global-route estimate after placement of three
+congestion iterations, except for g1, a full global route of p6. p7 to p9 were placed
+without timing-driven mode. Runs from p10 on use the RTL of commit 728159d with the
+flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
 Run    Date        RTL              Stage      link WNS  pix WNS   TNS (ns)  Hold      Overflow  Cell area    Record
@@ -19,4 +21,10 @@ p4     2026-12-25  intermediate     repair     -0.051     0.000     -0.1     not
 p5     2026-12-25  728159d          placement  -5.213    -4.874    -3198     not run   28,202    not read     placement_retime
 p5     2026-12-25  728159d          repair     -0.270    -1.074     -5.9     not run   not read  not read     placement_retime
 p6     2026-12-25  728159d          repair     -0.009    -0.082     -0.3     not run   not read  1,053k um2   placement_retime
+g1     2026-12-25  728159d          groute                                         35,095                routability
+p7     2026-12-25  728159d          placement  -5.870    -7.185     -4242    not run   61,653    not read     routability
+p8     2026-12-25  728159d          placement  -9.293    -6.288     -6510    not run   76,304    not read     routability
+p9     2026-12-25  728159d          placement  -6.979    -5.030     -3143    not run   10,404    not read     routability
+p10    2026-12-25  728159d          placement  -5.310    -4.246     -2529    not run   9,996     1,050k um2   routability
+p10    2026-12-25  728159d          repair     -0.026    -0.012     -0.05    not run   not read  1,084k um2   routability
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
