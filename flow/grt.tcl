@@ -19,13 +19,27 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # The global router gives the top layer of its range no capacity over a
 # macro, although the SRAMs obstruct only Metal1 to Metal4. TopMetal1 is put in
 # its range with no capacity at all, so that Metal5 counts over the macros;
-# detailed routing stops at Metal5. Trunk nets keep Metal4 and Metal5.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+# detailed routing stops at Metal5. The router applies the clock range to every
+# clock net, leaves too, so the clock nets get the signal layers; held to
+# Metal4 and Metal5, they alone overflowed through 30 iterations.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment Metal2    0.40
 set_global_routing_layer_adjustment Metal3    0.30
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.10
+
+# The router drops a congested net's non-default rule one net at a time and
+# routes the whole design again each time (GRT-0273), which took a round of
+# iterations per trunk net. The trunk nets lose their double-width rule here.
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr trunk_nets
+  }
+}
+puts "non-default rules taken off $trunk_nets nets"
 
 # Overflow summed from the congestion report, which lists every overflowing
 # edge. The router writes the report only when overflow remains.
@@ -46,7 +60,7 @@ proc route_overflow {file} {
 
 file delete -force $report_dir/grt_congestion.rpt $report_dir/grt_repair_congestion.rpt
 set stage_start [clock seconds]
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 15 \
   -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 puts "global route: [expr {[clock seconds] - $stage_start}] s"
 

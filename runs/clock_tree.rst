@@ -1,0 +1,58 @@
+===================================
+Clock trees and global route of p10
+===================================
+
+Run p10 continued from its repaired placement (link_clk -0.026 ns, pix_clk -0.012 ns,
+72,854 cells, 55.10% of the rows) through the clock tree stage at 8 threads. The stage
+builds the link_clk and pix_clk trunks from their entry pins, copies each clock gate
+for every tap region it feeds (at most 64 registers a copy), builds the leaf trees
+below the taps, balances the gated branches with delay buffers, and repairs setup and
+hold at both corners. It took 1,184 s.
+
+Results
+=======
+
+Insertion and skew are the late arrivals at register and macro clock pins with
+placement parasitics and the grade derates, as given in the following table.
+
+======  ========  ======  ==============  ==============  ==========
+Corner  Clock     Sinks   Insertion (ns)  Earliest (ns)   Skew (ns)
+======  ========  ======  ==============  ==============  ==========
+slow    link_clk  4,449   2.505           2.204           0.301
+slow    pix_clk   2,702   2.020           1.817           0.203
+slow    pclk      461     1.400           1.195           0.205
+fast    link_clk  4,449   1.397           1.091           0.305
+fast    pix_clk   2,702   1.061           0.885           0.176
+fast    pclk      461     0.626           0.532           0.094
+======  ========  ======  ==============  ==============  ==========
+
+Slack after the stage, per corner and clock:
+
+::
+
+   corner clock       setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+   slow   link_clk       -0.365     -1.288        5      0.016      0.000        0
+   slow   pix_clk         0.279      0.000        0      0.057      0.000        0
+   slow   pclk            4.673      0.000        0      0.225      0.000        0
+   fast   link_clk        3.426      0.000        0      0.043      0.000        0
+   fast   pix_clk         2.661      0.000        0      0.048      0.000        0
+   fast   pclk            8.079      0.000        0       0.05      0.000        0
+
+The design has 78,116 standard cells, 1,190,005 um2 at 60.48% of the rows. The first
+attempt of this stage stopped after 23 minutes on a broken line of the stage script
+(STA-0562), which was mended before the run above.
+
+Global route
+============
+
+Run g2 routed p10's clock tree stage with the clock nets held to Metal4 and Metal5, so
+that the trunks would keep their layers. The router routes the 4,049 clock nets first,
+and these alone kept overflow through 30 congestion iterations; it then dropped the
+double-width rule of two pix_clk trunk nets to relieve congestion (GRT-0273) and went
+on. The run was stopped after 42 minutes.
+
+Run g3 gave the clock nets the signal layers and 15 iterations. The clock pass again
+ended with overflow, the signal pass dropped the rule of pix_clk_trunk_root and a third
+pass began, so the router routes the whole design again for every trunk net whose rule
+it drops. It was stopped after 17 minutes. Run g4 takes the rule off every net before
+global routing. The trunk layers and widths stand as an open item.

@@ -11,16 +11,17 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Placed layout](runs/place.png)
+![Placed layout, run p10](runs/place.png)
 
-**Status: not signed off.** The design is placed at full size on its floorplan. Clock
-trees, routing, GDS and the hand-off views are not built yet, so no whole `signoff run`
-has been made. RTL freeze is not declared.
+**Status: not signed off.** The design is placed, its clock trees are built, and it is
+routed globally with overflow left over the line store (see Closed and open). No whole
+`signoff run` has passed. RTL freeze is declared at commit 728159d: the RTL has not
+changed since, and the outline below is fixed with it.
 
 ## Targets
 
-The figures come from the RTL of commit 728159d with the flow of this commit (run names
-refer to `runs/`); a row that names another state says so.
+The figures come from the RTL of commit 728159d with the flow of commit 284b160 or later
+(run names refer to `runs/`); a row that names another state says so.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -28,16 +29,18 @@ refer to `runs/`); a row that names another state says so.
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check |
-| Coverage, lines and branches | 90% | passed | sign-off coverage check on the RTL before retiming; not rerun since |
-| Setup, slow corner, placement and repair | within 5% of each period (-0.37, -0.42 ns) | -0.009 ns link_clk, -0.082 ns pix_clk, pclk met | run p6 |
-| Setup and hold after routing, both corners | slack at least 0 | not built | |
-| Starting utilization, 2:1 outline | 46% | 45.92%, core 2525.28 x 1262.52 um, die 2545.44 x 1285.20 um | floorplan report of run p5 |
-| Cell count | about 31,000 planned | about 38,000 after synthesis (plain mapping); 70,495 placed with repair buffers and ties | runs s1, p6 |
-| Constraints judged before routing | sdc, constrained, exceptions pass | pass | `signoff run --early` on the run p4 database |
+| Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 728159d |
+| Setup, slow corner, after the clock tree | slack at least 0 | -0.365 ns on 5 link_clk endpoints, pix_clk +0.279 ns, pclk met | run p10, placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.016 ns, slow link_clk) | run p10, placement parasitics |
+| Setup and hold after routing | slack at least 0 | not routed in detail | |
+| Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
+| Cell count | about 31,000 planned | 53,517 after synthesis; 78,116 with scan, repair, bypass and clock buffers | runs p10 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | 2.505 / 0.301 ns link_clk, 2.020 / 0.203 ns pix_clk, slow corner | run p10, placement parasitics |
+| Clock slew at most 0.3 ns | every clock-tree pin | not measured on the routed layout | `make clock-checks` |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not routed in detail | `make clock-checks` |
+| Global routing | no overflow | overflow left, see runs/routability | run p10 |
 | No control output unknown after reset | none | none | `make four-state` on the synthesized netlist of 728159d |
-| Transition 0.6 ns data, 0.3 ns clock | no violation | 15 data pins over 0.6 ns (worst 0.75 ns) after repair; clock not built | run p6 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not built | |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not built | |
+| Scan shift through every chain | every chain | 18 chains, 7,598 flops pass on the placed netlist | `scripts/scan_shift.sh`; the final netlist is not built |
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC and LVS | clean | not run | |
 
@@ -48,29 +51,30 @@ Closed:
 - The specification, interface, review table (R1 to R11 and the second review's C1 to
   C4) and integration notes in `doc/`.
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
-  chains, clock gates and synchronizers behind wrappers.
+  chains, clock gates and synchronizers behind wrappers. RTL freeze at 728159d.
 - The sign-off testbench (12 runs, all pass), reference model, latency testbench and
   the four-state netlist check. Sign-off's lock, design, bench, coverage and mutant
-  checks pass.
+  checks pass; coverage runs in CI from the freeze on.
 - Constraints for `func` and `shift` with the grade script, and the flow through
-  synthesis, floorplan, scan replacement and stitching, power grid and placement.
-  `signoff run --early` passes on the placed database.
+  synthesis, floorplan, scan replacement and stitching, power grid, placement, bypass
+  buffers, repair and clock trees. `signoff run --early` passes on the placed database.
+- The project's own checks are written and each is seen to fail on a bad input: scan
+  shift, clock insertion and skew, clock slew, trunk report, and the targets that
+  sign-off does not measure (aging derate, transition limits, TopMetal2 unused,
+  utilization).
 
 Open (also in `signoff/pending`):
 
-- Placed setup slack after repair is -0.009 ns on link_clk and -0.082 ns on pix_clk
-  (run p6): within 5% of each period, not yet met. 15 pins are over the 0.6 ns
-  transition limit after repair.
-- Global routing overflows after placement (mostly Metal4), so routing has not been
-  tried. Clock trunks and trees, routing, GDS, the hand-off views and the whole
-  `signoff run` are not built. `make signoff` therefore fails today.
-- The scan shift simulation, clock insertion and slew scripts and the trunk report are
-  not written.
+- Global routing leaves overflow beside and over the line store column. The macros
+  block Metal2 and Metal4, so every north-south net in the east half must pass through
+  the gap between the stacks or the east strip (run record `routability`).
+- Detailed routing, GDS, the hand-off views and the whole `signoff run` are not built,
+  so `make signoff` fails today.
+- Setup after the clock tree misses by 0.365 ns on five link_clk endpoints.
 - After a FIFO overflow the output may stay behind its line events until a pixel
   reset (specification, known limitations).
 - The twelve-cycle latency bound is met with no margin.
 - The block is above its planned cell count at the smallest supported window.
-- RTL freeze is not declared.
 
 ## Use
 
@@ -81,9 +85,11 @@ is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, testbench and mutant checks, the latency testbench, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
+| `make place`, `make cts`, `make route` | the flow into `build/flow`, stage by stage |
+| `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make latency` | the twelve-cycle latency testbench |
 
 `build/` is a plain folder in a fresh checkout; every result is rebuilt from the
@@ -96,9 +102,9 @@ committed files.
 | `rtl/` | SystemVerilog, one module per file; top `edp_unpacker` |
 | `tb/` | sign-off testbench and DisplayPort source model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | directed cases, latency testbench, four-state netlist testbench |
+| `tests/` | directed cases, latency testbench, four-state, scan shift, clock and view tests |
 | `constraints/` | SDC for the modes `func` and `shift`, and the grade script |
-| `flow/` | one Tcl script per stage |
+| `flow/` | one Tcl script per stage, with the GDS stream and the views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
