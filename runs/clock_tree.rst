@@ -56,3 +56,19 @@ ended with overflow, the signal pass dropped the rule of pix_clk_trunk_root and 
 pass began, so the router routes the whole design again for every trunk net whose rule
 it drops. It was stopped after 17 minutes. Run g4 takes the rule off every net before
 global routing. The trunk layers and widths stand as an open item.
+
+Run g4 (10 threads) routed the clock nets with overflow through 15 iterations and then
+every net, in 453 s:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          394535        216133           54.78%             0 /  3 / 23
+   Metal3          509451        305795           60.02%             5 /  1 / 220
+   Metal4          575611        170661           29.65%             1 /  7 / 1666
+   Metal5          827848        201864           24.38%             5 /  1 / 366
+   Total          2307445        894453           38.76%            11 / 12 / 2275
+   [INFO GRT-0018] Total wirelength: 8279244 um
+
+Against run g1's 35,095 the overflow fell to 2,275, most of it still vertical on
+Metal4 beside and over the line store.

@@ -5,7 +5,9 @@ Run table
 Every run that decided something is listed in the following table. Slack is the
 worst setup slack at the slow corner with the grade derates, clocks ideal, parasitics
 estimated from placement. Overflow is the global-route estimate after placement of three
-congestion iterations, except for g1, a full global route of p6. p7 to p9 were placed
+congestion iterations, except for g1, a full global route of p6, and g2 to g4, global
+routes of p10's clock tree stage. The cts row's slack comes with propagated clocks and
+hold is the worst of both corners. p7 to p9 were placed
 without timing-driven mode. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
@@ -27,4 +29,8 @@ p8     2026-12-25  728159d          placement  -9.293    -6.288     -6510    not
 p9     2026-12-25  728159d          placement  -6.979    -5.030     -3143    not run   10,404    not read     routability
 p10    2026-12-25  728159d          placement  -5.310    -4.246     -2529    not run   9,996     1,050k um2   routability
 p10    2026-12-25  728159d          repair     -0.026    -0.012     -0.05    not run   not read  1,084k um2   routability
+p10    2026-12-25  728159d          cts        -0.365    +0.279     -1.3     +0.016    not read  1,190k um2   clock_tree
+g2     2026-12-25  728159d          groute                                         stopped               clock_tree
+g3     2026-12-25  728159d          groute                                         stopped               clock_tree
+g4     2026-12-25  728159d          groute                                         2,275                 clock_tree
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
