@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# clock_trunk.tcl  Clock trunks, taps, gate copies and tree helpers
+# clock_trunk.tcl  Clock trunks, taps, gate copies and tree procedures
 # ------------------------------------------------------------------------------
 
 set block   [ord::get_db_block]
@@ -218,11 +218,28 @@ proc plan_branch {parent x y taps} {
   }
 }
 
-# Trunk nodes from a root buffer at the entry pin to the taps {name x y}
+# Trunk nodes from a root buffer at the entry pin to the taps {name x y}. A
+# buffer left with one load within 100 um of it is dropped and its load hangs
+# on the buffer's own driver: the router joined such neighbours on Metal2 and
+# Metal3 at single width.
 proc plan_trunk {root_x root_y taps} {
   set ::trunk_plan [list [list root port $root_x $root_y sg13g2_buf_16]]
   set ::trunk_nodes 0
   plan_branch root $root_x $root_y $taps
+  foreach node $::trunk_plan {
+    lassign $node name parent x y
+    set children [lsearch -all -inline -index 1 $::trunk_plan $name]
+    if {$name eq "root" || [llength $children] != 1} continue
+    lassign [lindex $children 0] child - child_x child_y
+    if {abs($child_x - $x) + abs($child_y - $y) > 100} continue
+    set ::trunk_plan [lmap item $::trunk_plan {
+      if {[lindex $item 0] eq $name} continue
+      if {[lindex $item 0] eq $child} {
+        lset item 1 $parent
+      }
+      set item
+    }]
+  }
   return $::trunk_plan
 }
 
@@ -379,7 +396,7 @@ proc attach_sinks {clock root taps} {
 }
 
 # ------------------------------------------------------------------------------
-# Leaf tree helpers
+# Leaf tree procedures
 # ------------------------------------------------------------------------------
 
 # Every net of the three clock trees, followed from the clock ports through

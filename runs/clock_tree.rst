@@ -42,6 +42,19 @@ The design has 78,116 standard cells, 1,190,005 um2 at 60.48% of the rows. The f
 attempt of this stage stopped after 23 minutes on a broken line of the stage script
 (STA-0562), which was mended before the run above.
 
+p10's tree came from an intermediate version of the stage scripts. Run c13 is the
+committed version on a copy of the same repaired database, at 4 threads in 25.5
+minutes: insertion and skew 2.491 and 0.264 ns on link_clk and 2.013 and 0.265 ns
+on pix_clk at the slow corner (1.297 / 0.209 and 1.050 / 0.180 ns fast), worst clock
+slew 0.262 ns, setup -0.272 ns on five link_clk endpoints (TNS -1.00 ns) and +0.226
+ns on pix_clk, hold at least +0.040 ns at both corners, 78,287 cells at 60.5% of the
+rows. It adds 382 clock-gate copies and about 1,350 balancing buffers. The five
+setup misses are clock-gating checks at the lanes' size gates, whose enable comes
+from the lane decode through about 6.6 ns of logic while the gate's clock pin
+arrives about 0.8 ns before the launching register's. The trunk nets alone, routed
+with every other net held as special, took 4,658 um of Metal4 and 5,484 um of Metal5
+with no violation.
+
 Global route
 ============
 

@@ -30,6 +30,7 @@ p9     2026-12-25  728159d          placement  -6.979    -5.030     -3143    not
 p10    2026-12-25  728159d          placement  -5.310    -4.246     -2529    not run   9,996     1,050k um2   routability
 p10    2026-12-25  728159d          repair     -0.026    -0.012     -0.05    not run   not read  1,084k um2   routability
 p10    2026-12-25  728159d          cts        -0.365    +0.279     -1.3     +0.016    not read  1,190k um2   clock_tree
+c13    2026-12-25  728159d          cts        -0.272    +0.226     -1.0     +0.040    not read  1,191k um2   clock_tree
 g2     2026-12-25  728159d          groute                                         stopped               clock_tree
 g3     2026-12-25  728159d          groute                                         stopped               clock_tree
 g4     2026-12-25  728159d          groute                                         2,275                 clock_tree
