@@ -14,13 +14,13 @@ own Yosys and OpenROAD scripts.
 ![Placed layout, run p10](runs/place.png)
 
 **Status: not signed off.** The design is placed, its clock trees are built, and it is
-routed globally with overflow left over the line store (see Closed and open). No whole
+routed globally with 2,275 overflow left beside the line store (see Closed and open). No whole
 `signoff run` has passed. RTL freeze is declared at commit 728159d: the RTL has not
 changed since, and the outline below is fixed with it.
 
 ## Targets
 
-The figures come from the RTL of commit 728159d with the flow of commit 284b160 or later
+The figures come from the RTL of commit 728159d with the flow of commit 79bd76b
 (run names refer to `runs/`); a row that names another state says so.
 
 | Target | Limit | Measured | Where from |
@@ -30,15 +30,15 @@ The figures come from the RTL of commit 728159d with the flow of commit 284b160 
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 728159d |
-| Setup, slow corner, after the clock tree | slack at least 0 | -0.365 ns on 5 link_clk endpoints, pix_clk +0.279 ns, pclk met | run p10, placement parasitics |
-| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.016 ns, slow link_clk) | run p10, placement parasitics |
+| Setup, slow corner, after the clock tree | slack at least 0 | -0.272 ns on 5 link_clk clock-gating checks, pix_clk +0.226 ns, pclk met | run c13 (p10's tree, older script: -0.365 ns), placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.040 ns) | run c13, placement parasitics |
 | Setup and hold after routing | slack at least 0 | not routed in detail | |
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
 | Cell count | about 31,000 planned | 53,517 after synthesis; 78,116 with scan, repair, bypass and clock buffers | runs p10 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | 2.505 / 0.301 ns link_clk, 2.020 / 0.203 ns pix_clk, slow corner | run p10, placement parasitics |
-| Clock slew at most 0.3 ns | every clock-tree pin | not measured on the routed layout | `make clock-checks` |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not routed in detail | `make clock-checks` |
-| Global routing | no overflow | overflow left, see runs/routability | run p10 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | 2.491 / 0.264 ns link_clk, 2.013 / 0.265 ns pix_clk, slow corner | run c13, placement parasitics |
+| Clock slew at most 0.3 ns | every clock-tree pin | 0.262 ns at worst, both corners and modes; not measured on the routed layout | run c13, `scripts/clock_slew.tcl` |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | met when routed alone (run c13); the full flow takes the rule off before global routing | `scripts/clock_trunk_report.tcl` |
+| Global routing | no overflow | 2,275 (35,095 before the bypass bands and buffers) | runs g4, g1 |
 | No control output unknown after reset | none | none | `make four-state` on the synthesized netlist of 728159d |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops pass on the placed netlist | `scripts/scan_shift.sh`; the final netlist is not built |
 | Static IR drop | at most 3% per rail | not measured | |
@@ -65,12 +65,16 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- Global routing leaves overflow beside and over the line store column. The macros
-  block Metal2 and Metal4, so every north-south net in the east half must pass through
-  the gap between the stacks or the east strip (run record `routability`).
+- Global routing leaves 2,275 overflow, most of it vertical on Metal4 beside and over
+  the line store column (run g4). The macros block Metal2 and Metal4, so every
+  north-south net in the east half must pass through the gap between the stacks or the
+  east strip (run records `routability` and `clock_tree`).
+- The trunk nets lose their double-width rule before global routing, because the
+  router dropped it net by net and routed the whole design again each time.
 - Detailed routing, GDS, the hand-off views and the whole `signoff run` are not built,
   so `make signoff` fails today.
-- Setup after the clock tree misses by 0.365 ns on five link_clk endpoints.
+- Setup after the clock tree misses by 0.272 ns on five clock-gating checks of the
+  lanes' size gates (run c13).
 - After a FIFO overflow the output may stay behind its line events until a pixel
   reset (specification, known limitations).
 - The twelve-cycle latency bound is met with no margin.
