@@ -69,35 +69,11 @@ puts "global route: [expr {[clock seconds] - $stage_start}] s"
 set overflow [route_overflow $report_dir/grt_congestion.rpt]
 puts "global route overflow: $overflow"
 
-# ------------------------------------------------------------------------------
-# Timing repair on routed estimates
-# ------------------------------------------------------------------------------
-
-# Hold is repaired at both corners with a margin, since the detailed routes
-# move arrivals by some tens of picoseconds.
-estimate_parasitics -global_routing
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
-repair_design
-set_case_analysis 0 $test_controls
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-set stage_start [clock seconds]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 \
-  -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.08 -max_utilization 70
-puts "timing repair: [expr {[clock seconds] - $stage_start}] s"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
-
-set overflow [route_overflow $report_dir/grt_repair_congestion.rpt]
-puts "global route overflow after repair: $overflow"
+# Timing is not repaired here. The clock tree stage repairs it with margin, and
+# repair at this stage cost an incremental route of over 40 minutes with
+# overflow left (run g4).
 set handle [open $report_dir/grt_overflow.txt w]
-puts $handle "Global route overflow after repair: $overflow"
+puts $handle "Global route overflow: $overflow"
 close $handle
 
 # ------------------------------------------------------------------------------

@@ -84,4 +84,7 @@ every net, in 453 s:
    [INFO GRT-0018] Total wirelength: 8279244 um
 
 Against run g1's 35,095 the overflow fell to 2,275, most of it still vertical on
-Metal4 beside and over the line store.
+Metal4 beside and over the line store. The stage then ran repair_design (311 buffers
+in 222 nets), legalized, and stayed in the incremental global route that follows for
+over 40 minutes without a line of output, so it was stopped. The stage no longer
+repairs timing; the clock tree stage does so with margin.
