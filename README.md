@@ -20,8 +20,8 @@ changed since, and the outline below is fixed with it.
 
 ## Targets
 
-The figures come from the RTL of commit 728159d with the flow of commit 79bd76b
-(run names refer to `runs/`); a row that names another state says so.
+The figures come from the RTL of commit 728159d. Each row names its run, and the run
+table in `runs/index.rst` gives the flow state of each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -39,8 +39,8 @@ The figures come from the RTL of commit 728159d with the flow of commit 79bd76b
 | Clock slew at most 0.3 ns | every clock-tree pin | 0.262 ns at worst, both corners and modes; not measured on the routed layout | run c13, `scripts/clock_slew.tcl` |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | met when routed alone (run c13); the full flow takes the rule off before global routing | `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 2,275 (35,095 before the bypass bands and buffers) | runs g4, g1 |
-| No control output unknown after reset | none | none | `make four-state` on the synthesized netlist of 728159d |
-| Scan shift through every chain | every chain | 18 chains, 7,598 flops pass on the placed netlist | `scripts/scan_shift.sh`; the final netlist is not built |
+| No control output unknown after reset | none | none | `make four-state` on the synthesized netlist, CI run of commit dcc09b4 |
+| Scan shift through every chain | every chain | 18 chains, 7,598 flops pass on the repaired netlist of run p6 | `scripts/scan_shift.sh`; the final netlist is not built |
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC and LVS | clean | not run | |
 
@@ -58,6 +58,8 @@ Closed:
 - Constraints for `func` and `shift` with the grade script, and the flow through
   synthesis, floorplan, scan replacement and stitching, power grid, placement, bypass
   buffers, repair and clock trees. `signoff run --early` passes on the placed database.
+- `make ci` passes in a fresh clone of commit dcc09b4 with an empty HOME: 5 passed,
+  0 failed, in about 27 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, and the targets that
   sign-off does not measure (aging derate, transition limits, TopMetal2 unused,
