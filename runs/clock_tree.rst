@@ -88,3 +88,9 @@ Metal4 beside and over the line store. The stage then ran repair_design (311 buf
 in 222 nets), legalized, and stayed in the incremental global route that follows for
 over 40 minutes without a line of output, so it was stopped. The stage no longer
 repairs timing; the clock tree stage does so with margin.
+
+Run g5 is the stage without timing repair on the same database. Its global route gave
+the same 2,275 overflow in 511 s. Antenna repair then found 277 violations on the
+global routes, and 191 after its first round of diodes; each round routes the touched
+nets again with the overflow in place, and the stage had not ended when the work
+stopped, so no database was written.

@@ -34,4 +34,5 @@ c13    2026-12-25  728159d          cts        -0.272    +0.226     -1.0     +0.
 g2     2026-12-25  728159d          groute                                         stopped               clock_tree
 g3     2026-12-25  728159d          groute                                         stopped               clock_tree
 g4     2026-12-25  728159d          groute                                         2,275                 clock_tree
+g5     2026-12-25  728159d          groute                                         2,275                 clock_tree
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
