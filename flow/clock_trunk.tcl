@@ -114,7 +114,8 @@ set store_top    [tcl::mathfunc::max {*}[lmap item $store_macros {lindex $item 4
 
 # A node is {name parent x y master}. The root's parent is the clock port, and
 # nodes that no other node names as parent are the taps. Each node is a
-# buffer placed at its point and driving a net of its own name.
+# buffer placed at its point and driving a net of its name with _net added:
+# a net and a cell of one name make the written netlist unreadable.
 proc build_trunk {clock nodes} {
   set parents [lmap node $nodes {lindex $node 1}]
   set taps {}
@@ -125,7 +126,7 @@ proc build_trunk {clock nodes} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $inst_name]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $inst_name]
+    set net [odb::dbNet_create $::block ${inst_name}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     set input_net($name) $net
@@ -500,7 +501,7 @@ proc balance_latency {clocks stage_delay} {
         set location [list [expr {$start_x + ($end_x - $start_x) * $share}] \
                            [expr {$start_y + ($end_y - $start_y) * $share}]]
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] \
-          -location $location -buffer_name clock_delay -net_name clock_delay
+          -location $location -buffer_name clock_delay -net_name clock_delay_net
         incr inserted
       }
     }

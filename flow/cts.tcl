@@ -79,7 +79,7 @@ foreach net [clock_nets] {
     }
     set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-      -buffer_name clock_split -net_name clock_split
+      -buffer_name clock_split -net_name clock_split_net
     incr split
   }
 }

@@ -80,7 +80,7 @@ close $handle
 # Antennas
 # ------------------------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
 check_placement -verbose -report_file_name $report_dir/grt_check.rpt
 
 # ------------------------------------------------------------------------------

@@ -25,7 +25,10 @@ puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
 # Antennas
 # ------------------------------------------------------------------------------
 
-# Each repair round reroutes the touched nets
+# The global routing stage placed the fillers, so they come out here to leave
+# the diodes room, and go in again after the last round. Each repair round
+# reroutes the touched nets.
+remove_fillers
 for {set round 0} {$round < 1} {incr round} {
   if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} break
   detailed_route -output_drc $report_dir/route_drc.rpt \
@@ -33,6 +36,8 @@ for {set round 0} {$round < 1} {incr round} {
     -droute_end_iter 10 -verbose 1
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
 
 global_connect
 check_supplies
