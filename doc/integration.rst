@@ -105,3 +105,37 @@ the drop to the TopMetal1 pins separately.
 The block has full scan with 18 chains of at most 500 flops, each within one clock
 domain (10 on link_clk, 6 on pix_clk, 2 on pclk), so no lockup latch is needed. The
 SRAM BIST pins are tied inactive inside the block.
+
+8. Clock-domain crossings
+=========================
+
+Every port except the resets and the test controls is timed to one clock (section 4),
+so no crossing leaves the block. The resets are asynchronous inputs, and ``scan_en`` and
+``test_mode`` are constant in each mode. A chip-level crossing check can take the block
+on these terms. Inside, signals pass between the three clocks only at the points in the
+following table.
+
+==========================  ======================  ==========================================
+Signal                      Clocks                  Structure
+==========================  ======================  ==========================================
+reset ports                 asynchronous to each    two-flop reset synchronizer
+                            domain
+domain reset state          each to the other two   two-stage synchronizer
+FIFO write pointer          link_clk to pix_clk     Gray code, three-stage synchronizer
+FIFO read pointer           pix_clk to link_clk     Gray code, three-stage synchronizer
+FIFO words                  link_clk to pix_clk     two-port SRAM, read behind the pointers
+line event                  link_clk to pix_clk     toggle, two-stage synchronizer
+CTRL and ERR_CLEAR          pclk to link_clk and    four-phase handshake with a held word
+                            pix_clk
+attribute and counter       link_clk and pix_clk    four-phase handshake with a held word
+copies                      to pclk
+==========================  ======================  ==========================================
+
+A handshake word stays in its source register until the destination acknowledges it,
+and the destination register is loaded through a clock gate that opens on the
+synchronized request. Every path between two clocks is bounded by a maximum delay of
+7.4 ns, with no hold check. The crossings are listed in ``signoff/edp_unpacker.toml``
+for the sign-off crossing check.
+
+In the ``func`` mode each ``scan_out`` port follows the last flop of its chain, so the
+chip must not use these ports outside scan shift.

@@ -83,12 +83,30 @@ proc feeds_only_flops {inst clock} {
   expr {$loads > 0}
 }
 
+# A reset synchronizer's first stage has its D input tied high and takes the
+# raw reset, so a tied D counts as a foreign source too.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] &&
+        [string match sg13g2_tie* [[[$candidate getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set first_stage [dict create]
 dict for {name clock} $domain_of {
   set inst   [$block findInst $name]
-  set source [driving_flop [$inst findITerm D]]
-  if {$source ne "" && [dict exists $domain_of [$source getName]] &&
-      [dict get $domain_of [$source getName]] ne $clock && [feeds_only_flops $inst $clock]} {
+  set data   [$inst findITerm D]
+  set source [driving_flop $data]
+  set foreign [expr {$source ne "" && [dict exists $domain_of [$source getName]] &&
+                     [dict get $domain_of [$source getName]] ne $clock}]
+  if {($foreign || [tied $data]) && [feeds_only_flops $inst $clock]} {
     dict set first_stage $name 1
   }
 }

@@ -292,6 +292,45 @@ proc driver_flop {iterm} {
   return ""
 }
 
+# Buffers on a chain's way out count as scan path, not as a load
+proc scan_only {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      if {![scan_only [[$inst findITerm X] getNet]]} {
+        return 0
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A reset synchronizer's first stage has D tied high
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] &&
+        [string match sg13g2_tie* [[[$candidate getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A synchronizer's first stage takes D from another domain and feeds only
 # the D pins of the next stage's flops
 proc feeds_only_flops {inst clock} {
@@ -300,6 +339,7 @@ proc feeds_only_flops {inst clock} {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
     set load [$iterm getInst]
     if {[is_buffer $load]} {
+      if {[scan_only [[$load findITerm X] getNet]]} continue
       return 0
     }
     if {[[$iterm getMTerm] getName] ne "D" || ![dict exists $::domain_of [$load getName]] ||
@@ -343,10 +383,11 @@ foreach port $ports {
   if {[llength $domains] != 1 || $domains eq "none"} {
     lappend faults "$port spans [join $domains {, }]"
   }
-  set last   [lindex $chain end]
-  set source [driver_flop [$last findITerm D]]
-  if {$source ne "" && [dict exists $domain_of [$source getName]] &&
-      [dict get $domain_of [$source getName]] ne $domains && [feeds_only_flops $last $domains]} {
+  set last    [lindex $chain end]
+  set source  [driver_flop [$last findITerm D]]
+  set foreign [expr {$source ne "" && [dict exists $domain_of [$source getName]] &&
+                     [dict get $domain_of [$source getName]] ne $domains}]
+  if {($foreign || [tied [$last findITerm D]]) && [feeds_only_flops $last $domains]} {
     lappend faults "$port ends on the synchronizer stage [$last getName]"
   }
 }

@@ -111,3 +111,60 @@ modes      = ["func"]
 output_pct = [0.0, 30.0]
 driver     = "sg13g2_buf_4"
 load_ff    = 20
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot[1]", "apb_pprot[2]",
+          "apb_pstrb[2]", "apb_pstrb[3]",
+          "apb_pwdata[10]", "apb_pwdata[11]",
+          "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+          "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+          "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+          "apb_pwdata[31]"]
+reason = "The register map uses only pprot[0], the strobes of the two CTRL bytes and write data bits 0 to 9 and 12 to 14"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n", "pix_rst_n", "presetn"]
+to     = ["u_link_reset.stage", "u_pix_reset.stage", "u_apb_reset.stage"]
+reason = "Reset ports are asserted asynchronously and released through the two-flop reset synchronizer of their domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_reset.stage[1]", "u_pix_reset.stage[1]", "u_apb_reset.stage[1]"]
+reason = "A released domain reset is sampled by the other domains as their in-reset flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_read.u_pointer_sync.d", "read_pointer_gray"]
+stages = 3
+reason = "FIFO pointers are registered Gray code, so one bit changes for each word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl_handshake.request", "u_ctrl_handshake.acknowledge",
+          "u_link_clear_handshake.request", "u_link_clear_handshake.acknowledge",
+          "u_pix_clear_handshake.request", "u_pix_clear_handshake.acknowledge",
+          "u_link_copy_handshake.request", "u_link_copy_handshake.acknowledge",
+          "u_pix_copy_handshake.request", "u_pix_copy_handshake.acknowledge"]
+reason = "Four-phase handshake levels, each held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["line_toggle"]
+reason = "Blanking-end events cross as a level that toggles once for each line"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_handshake.hold", "u_link_clear_handshake.hold", "u_pix_clear_handshake.hold",
+          "u_link_copy_handshake.hold", "u_pix_copy_handshake.hold"]
+reason = "Handshake words stay in the hold register until acknowledged, and the destination clock gate opens on the synchronized request"
