@@ -207,6 +207,31 @@ if {[llength $chained] > 0} {
     -sequence "unbuffer,sizeup,swap,clone"
 }
 
+# A clock gate sees the clock ahead of its registers, so its enable has less
+# time than their D inputs. Where a gating check still fails, buffers ahead of
+# the gate's clock pin delay the gate and its registers, whose own paths have
+# margin (run c14: at least 0.79 ns of setup slack out of the five gates'
+# registers, 0.48 ns of hold slack into them).
+set dbu [$block getDbUnitsPerMicron]
+set skew_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set paths [find_timing_paths -to [get_pins "[$inst getName]/GATE"] -path_delay max -scenes slow]
+  if {![llength $paths]} continue
+  set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+  if {$slack >= 0} continue
+  set stages [expr {int(ceil((0.1 - $slack) / 0.08))}]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "[$inst getName]/CLK"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_skew -net_name clock_skew_net
+    incr skew_buffers
+  }
+  puts [format "clock gate %s: slack %.3f ns, %d skew buffers" [$inst getName] $slack $stages]
+}
+estimate_parasitics -placement
+
 set stage_start [clock seconds]
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 puts "hold repair: [expr {[clock seconds] - $stage_start}] s"

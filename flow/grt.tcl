@@ -76,11 +76,9 @@ set handle [open $report_dir/grt_overflow.txt w]
 puts $handle "Global route overflow: $overflow"
 close $handle
 
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+# Antennas are repaired after detailed routing, on the real wires. Repaired
+# here, each round rerouted about 19,000 nets for over ten minutes in the
+# overflow that remains (runs g5, g6).
 check_placement -verbose -report_file_name $report_dir/grt_check.rpt
 
 # ------------------------------------------------------------------------------
