@@ -17,7 +17,6 @@ set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
 
 set stage_start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt \
-  -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
   -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
 
@@ -32,7 +31,6 @@ remove_fillers
 for {set round 0} {$round < 1} {incr round} {
   if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} break
   detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
     -droute_end_iter 10 -verbose 1
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
