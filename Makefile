@@ -36,9 +36,16 @@ REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/bypass.tcl flow/com
 CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAINTS)
-FINAL_INPUTS     := $(FLOW)/5_route.odb flow/final.tcl flow/common.tcl
+ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan pdn place repair cts grt route final gds check-floorplan ci-flow clean FORCE
+# The final database comes from the routed one, or with ECO=1 from the ECO
+# stage's repair of it
+ECO        ?= 0
+FINAL_FROM := $(if $(filter 1,$(ECO)),5_eco,5_route)
+export FINAL_FROM
+FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
+
+.PHONY: synth floorplan pdn place repair cts grt route eco final gds check-floorplan ci-flow clean FORCE
 
 synth:     $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -48,6 +55,7 @@ repair:    $(FLOW)/4_repair.odb
 cts:       $(FLOW)/5_cts.odb
 grt:       $(FLOW)/5_grt.odb
 route:     $(FLOW)/5_route.odb
+eco:       $(FLOW)/5_eco.odb
 final:     $(FLOW)/6_final.odb
 gds:       $(FLOW)/6_final.gds
 
@@ -89,8 +97,11 @@ $(FLOW)/grt.sum: $(GRT_INPUTS) FORCE
 $(FLOW)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(call checksum)
 
-$(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
+$(FLOW)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call checksum)
+
+$(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
+	$(call checksum,FINAL_FROM=$(FINAL_FROM))
 
 # Each stage logs to build/flow/logs, shows the log's end when it fails and adds
 # its run time to the reports
@@ -126,6 +137,9 @@ $(FLOW)/5_grt.odb: $(FLOW)/grt.sum
 
 $(FLOW)/5_route.odb: $(FLOW)/route.sum
 	$(call stage,5_route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(FLOW)/5_eco.odb: $(FLOW)/eco.sum
+	$(call stage,5_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(FLOW)/6_final.odb: $(FLOW)/final.sum
 	$(call stage,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)

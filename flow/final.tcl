@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_db $out_dir/5_route.odb
+read_db $out_dir/$::env(FINAL_FROM).odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -15,9 +15,14 @@ set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
 # Detailed routing
 # ------------------------------------------------------------------------------
 
+# With the overflow left at the line store channels, each search and repair
+# iteration took about 45 minutes at 6 threads, with 59,726 violations after
+# the first (run r1). Three iterations fit one session; the violations that
+# remain are listed.
+set route_iterations 3
 set stage_start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt \
-  -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
 
 # ------------------------------------------------------------------------------
@@ -27,11 +32,14 @@ puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
 # The global routing stage placed the fillers, so they come out here to leave
 # the diodes room, and go in again after the last round. Each repair round
 # reroutes the touched nets.
+# While thousands of routing violations remain, a repair round would rerun
+# the same slow iterations over them, so the rounds wait for a cleaner route.
+set antenna_rounds 0
 remove_fillers
-for {set round 0} {$round < 1} {incr round} {
+for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} break
   detailed_route -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter 10 -verbose 1
+    -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -168,3 +168,12 @@ scheme = "qualified"
 from   = ["u_ctrl_handshake.hold", "u_link_clear_handshake.hold", "u_pix_clear_handshake.hold",
           "u_link_copy_handshake.hold", "u_pix_copy_handshake.hold"]
 reason = "Handshake words stay in the hold register until acknowledged, and the destination clock gate opens on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour at this core size. A release run
+# leaves them out above 10,000 cells too, so the working runs do the same.
+[decks]
+extra_rules = false

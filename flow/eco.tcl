@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------------------
+# eco.tcl  Timing and electrical repair on the routed database
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $out_dir/5_route.odb
+read_corner_libs
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+# The global router needs TopMetal1 in its range to count Metal5 over the
+# macros (see the global routing stage), detailed routing stops at Metal5.
+set_global_routing_layer_adjustment TopMetal1 1.0
+set_global_routing_layer_adjustment Metal2    0.40
+set_global_routing_layer_adjustment Metal3    0.30
+set_global_routing_layer_adjustment Metal4    0.10
+set_global_routing_layer_adjustment Metal5    0.10
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# ------------------------------------------------------------------------------
+# Timing before
+# ------------------------------------------------------------------------------
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+}
+
+proc violations {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      foreach path [find_timing_paths -path_delay $side -scenes $corner \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        incr count
+      }
+    }
+  }
+  set electrical [sta::max_slew_violation_count]
+  incr electrical [sta::max_capacitance_violation_count]
+  list $count $electrical
+}
+
+extract
+write_timing_summary $report_dir/eco_timing_before.txt \
+  "Routed, before the ECO, slow corner (slow_1p08V_125C), extracted parasitics, grade derates"
+lassign [violations] timing_count electrical_count
+puts "before the ECO: $timing_count failing endpoints, $electrical_count slew and capacitance violations"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Cells that exist before the repair stay where they are. Only new and resized
+# cells move in legalization.
+set rounds 0
+while {($timing_count > 0 || $electrical_count > 0) && $rounds < 2} {
+  incr rounds
+  set stage_start [clock seconds]
+  remove_fillers
+  set kept [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set kept $inst [[$inst getMaster] getName]
+    }
+  }
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+  global_route -start_incremental
+  set test_controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_controls
+  repair_design -slew_margin 10
+  set_case_analysis 0 $test_controls
+  repair_timing -setup -setup_margin 0.05 -max_utilization 75 -sequence "sizeup,buffer"
+  repair_timing -hold -hold_margin 0.03 -max_utilization 75
+
+  # Resized cells may move in legalization, the others stay locked
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    if {![dict exists $kept $inst] || [dict get $kept $inst] ne [[$inst getMaster] getName]} {
+      dict set changed $inst 1
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst master} $kept {
+    if {![dict exists $changed $inst] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "ECO round $rounds: [dict size $changed] new or resized cells"
+
+  # Nets of new and resized cells lose their wires and are routed again
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [$iterm getInst]]} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+        break
+      }
+    }
+  }
+  puts "ECO round $rounds: $rerouted nets rerouted"
+  global_route -end_incremental
+  set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter 10 -verbose 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+
+  extract
+  lassign [violations] timing_count electrical_count
+  puts "ECO round $rounds: $timing_count failing endpoints, $electrical_count slew and\
+    capacitance violations, [expr {[clock seconds] - $stage_start}] s"
+}
+
+check_antennas -report_file $report_dir/eco_antennas.rpt
+check_placement -verbose
+check_supplies
+write_checkpoint 5_eco
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+write_timing_summary $report_dir/eco_timing.txt \
+  "Routed after the ECO, slow corner (slow_1p08V_125C), extracted parasitics, grade derates"
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins nets fanout} -digits 3 > $report_dir/eco_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap input_pins nets fanout} -digits 3 > $report_dir/eco_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+write_area_summary $report_dir/eco_area.txt
