@@ -143,6 +143,8 @@ $(FLOW)/5_eco.odb: $(FLOW)/eco.sum
 
 $(FLOW)/6_final.odb: $(FLOW)/final.sum
 	$(call stage,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)
+	$(call stage,6_final_image,$(KLAYOUT) -zz -r flow/layout_image.py \
+	  -rd design_def=$(FLOW)/6_final.def -rd image=$(FLOW)/reports/final.png)
 
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
 

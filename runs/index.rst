@@ -7,7 +7,8 @@ worst setup slack at the slow corner with the grade derates, clocks ideal, paras
 estimated from placement. Overflow is the global-route estimate after placement of three
 congestion iterations, except for g1, a full global route of p6, and g2 to g4, global
 routes of p10's clock tree stage. The cts row's slack comes with propagated clocks and
-hold is the worst of both corners. p7 to p9 were placed
+hold is the worst of both corners. The groute rows of p11 have the full global route's
+overflow and slack with its parasitics. p7 to p9 were placed
 without timing-driven mode. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
@@ -35,4 +36,11 @@ g2     2026-12-25  728159d          groute                                      
 g3     2026-12-25  728159d          groute                                         stopped               clock_tree
 g4     2026-12-25  728159d          groute                                         2,275                 clock_tree
 g5     2026-12-25  728159d          groute                                         2,275                 clock_tree
+c14    2026-12-25  728159d          cts        -0.272    +0.226     -1.0     +0.040    not read  1,191k um2   routing_pass
+g6     2026-12-25  728159d          groute                                         2,304                 routing_pass
+p11    2026-12-25  728159d          placement  -5.310    -4.246     -2529    not run   10,030    1,050k um2   routing_pass
+p11    2026-12-25  728159d          repair     -0.026    -0.012     -0.05    not run   not read  1,084k um2   routing_pass
+p11    2026-12-25  728159d          cts        +0.084    +0.225     0.0      +0.040    not read  1,191k um2   routing_pass
+p11    2026-12-25  728159d          groute     -1.297    -8.042     -1734    not run   2,294     1,191k um2   routing_pass
+r1     2026-12-25  728159d          droute                                         stopped               routing_pass
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================

@@ -104,3 +104,62 @@ Two trials were routed with 15 iterations.
 
 The overflow is 0.1% of the routing resources and lies at the channel mouths. The
 official build goes on to detailed routing with it, which judges it.
+
+Official build p11
+==================
+
+Run p11 rebuilt the flow from placement with commit 488ff6a at 8 threads. Placement
+(1,647 s, slower beside the other runs) and repair gave p10's figures to the last
+digit, and chains 0 and 8 now end on the second stage of their reset synchronizers.
+The floorplan check passes all seven checks on p11's placed database.
+
+The clock stage (1,077 s) put 18 skew buffers ahead of the five size gates, whose
+slack after setup repair was -0.067 to -0.214 ns. Setup is then met at both corners
+(link_clk +0.084 ns, pix_clk +0.225 ns) and hold is at least +0.040 ns. The delay
+also reaches the gates' registers, which are the latest of link_clk: insertion and
+skew at the slow corner rose from 2.491 and 0.264 ns to 2.853 and 0.626 ns, over the
+2.7 and 0.6 ns limits. pix_clk and pclk are unchanged. The limits can only be met
+together with the gating checks once the enable path is shorter, which is an RTL
+change (the enable comes through about 6.6 ns of logic from the lane decode).
+
+Global route and detours
+========================
+
+Global routing of p11 (628 s with the reports) ended at 2,294 overflow (Metal4 1,671,
+Metal5 404, Metal3 198, Metal2 21). With global-route parasitics the slack is -1.297
+ns on link_clk and -8.042 ns on pix_clk, and 801 pins break the 0.6 ns slew limit.
+The worst nets have their pins within 250 um of each other at the west mouth of
+the channel between the first two line store macros, but guides of 6 to 8 mm. Net
+_23714_, for instance, has two pins at x 1,480 to 1,728 um and y 457 to 461 um and
+241 guides. The router's extra iterations move overflow out of the mouth by long
+detours, so timing after routing cannot close on this floorplan.
+
+Detailed routing r1
+===================
+
+Run r1 routed c14's global route (the flow before the scan fix) at 6 threads as a
+rehearsal. Pin access took about 7 minutes and the first iteration 42.6 minutes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 59726.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  10190      0    197      0    674      0    410
+   Short                0     92  19459    135   5584      8   3073    146   4686
+   Total wire length = 6603921 um.
+
+The second iteration was at half way after 25 minutes, so ten iterations would
+take about seven hours. r1 was stopped, and the routing stage now runs three
+iterations (commit 3b4fdb6).
+
+On a copy of p11's clock tree database, sign-off's structure (7 of 7 items) and
+crossings (8 of 8 items) checks pass.
+
+Detailed routing r2 and r3
+==========================
+
+Run r2 was the routing stage with ten iterations on p11's global route at 8
+threads, beside r1. It was stopped in its first iteration when r1 showed the time
+an iteration takes. Run r3 is the committed three-iteration stage at 14 threads:
+pin access took about 7 minutes and the first iteration 24 minutes, ending at
+59,319 violations.
