@@ -13,15 +13,18 @@ own Yosys and OpenROAD scripts.
 
 ![Placed layout, run p10](runs/place.png)
 
-**Status: not signed off.** The design is placed, its clock trees are built, and it is
-routed globally with 2,275 overflow left beside the line store (see Closed and open). No whole
-`signoff run` has passed. RTL freeze is declared at commit 728159d: the RTL has not
-changed since, and the outline below is fixed with it.
+**Status: not signed off.** The design is placed, scan-stitched, clock-tree built and
+routed globally (run p11, 2,294 overflow at the line store channels). Detailed routing
+of p11 (run r3, three iterations) had 59,319 violations after its first iteration, and
+no whole `signoff run` has been made on a routed database yet. RTL freeze is declared
+at commit 728159d: the RTL has not changed since, and the outline below is fixed with
+it. The flow figures below come from commit 488ff6a (run p11) unless a row names another
+run.
 
 ## Targets
 
-The figures come from the RTL of commit 728159d. Each row names its run, and the run
-table in `runs/index.rst` gives the flow state of each run.
+Each row names its run, and the run table in `runs/index.rst` gives the flow state of
+each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -30,15 +33,18 @@ table in `runs/index.rst` gives the flow state of each run.
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 728159d |
-| Setup, slow corner, after the clock tree | slack at least 0 | -0.272 ns on 5 link_clk clock-gating checks, pix_clk +0.226 ns, pclk met | run c13 (p10's tree, older script: -0.365 ns), placement parasitics |
-| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.040 ns) | run c13, placement parasitics |
-| Setup and hold after routing | slack at least 0 | not routed in detail | |
+| Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.084 ns, pix_clk +0.225 ns, pclk +4.684 ns | run p11, placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.040 ns) | run p11, placement parasitics |
+| Setup after global routing | slack at least 0 | link_clk -1.297 ns, pix_clk -8.042 ns; 801 pins over the 0.6 ns slew limit from detoured nets | run p11, global-route parasitics |
+| Setup and hold after detailed routing | slack at least 0 | not yet routed in detail | run r3 in progress |
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
-| Cell count | about 31,000 planned | 53,517 after synthesis; 78,116 with scan, repair, bypass and clock buffers | runs p10 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | 2.491 / 0.264 ns link_clk, 2.013 / 0.265 ns pix_clk, slow corner | run c13, placement parasitics |
-| Clock slew at most 0.3 ns | every clock-tree pin | 0.262 ns at worst, both corners and modes; not measured on the routed layout | run c13, `scripts/clock_slew.tcl` |
+| Cell count | about 31,000 planned | 53,517 after synthesis; 78,323 with scan, repair, bypass and clock buffers | run p11 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | link_clk 2.853 / 0.626 ns (over, from the gate skew buffers), pix_clk 2.013 / 0.265 ns, slow corner | run p11, placement parasitics |
+| Clock slew at most 0.3 ns | every clock-tree pin | 0.262 ns at worst in run c13; not measured on the routed layout | `scripts/clock_slew.tcl` |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | met when routed alone (run c13); the full flow takes the rule off before global routing | `scripts/clock_trunk_report.tcl` |
-| Global routing | no overflow | 2,275 (35,095 before the bypass bands and buffers) | runs g4, g1 |
+| Global routing | no overflow | 2,294 (35,095 before the bypass bands and buffers) | runs p11, g1 |
+| Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
 | No control output unknown after reset | none | none | `make four-state` on the synthesized netlist, CI run of commit dcc09b4 |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops pass on the repaired netlist of run p6 | `scripts/scan_shift.sh`; the final netlist is not built |
 | Static IR drop | at most 3% per rail | not measured | |
@@ -49,7 +55,7 @@ table in `runs/index.rst` gives the flow state of each run.
 Closed:
 
 - The specification, interface, review table (R1 to R11 and the second review's C1 to
-  C4) and integration notes in `doc/`.
+  C4) and integration notes in `doc/`, with the block's clock-domain crossings.
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
   chains, clock gates and synchronizers behind wrappers. RTL freeze at 728159d.
 - The sign-off testbench (12 runs, all pass), reference model, latency testbench and
@@ -57,26 +63,33 @@ Closed:
   checks pass; coverage runs in CI from the freeze on.
 - Constraints for `func` and `shift` with the grade script, and the flow through
   synthesis, floorplan, scan replacement and stitching, power grid, placement, bypass
-  buffers, repair and clock trees. `signoff run --early` passes on the placed database.
+  buffers, repair, clock trees and global routing. `signoff run --early` passes on the
+  placed database, and sign-off's structure, crossings, equiv and rtl checks pass on
+  the clock tree database (equiv and rtl on run c14's, structure and crossings on
+  p11's).
 - `make ci` passes in a fresh clone of commit dcc09b4 with an empty HOME: 5 passed,
   0 failed, in about 27 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
-  shift, clock insertion and skew, clock slew, trunk report, and the targets that
-  sign-off does not measure (aging derate, transition limits, TopMetal2 unused,
-  utilization).
+  shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
+  check, and the targets that sign-off does not measure (aging derate, transition
+  limits, TopMetal2 unused, utilization).
 
 Open (also in `signoff/pending`):
 
-- Global routing leaves 2,275 overflow, most of it vertical on Metal4 beside and over
-  the line store column (run g4). The macros block Metal2 and Metal4, so every
+- Global routing leaves 2,294 overflow at the mouths of the line store channels. The
+  router moves it out by detours of 6 to 8 mm, which break slew and setup at global
+  route (run record `routing_pass`). The macros block Metal2 and Metal4, so every
   north-south net in the east half must pass through the gap between the stacks or the
-  east strip (run records `routability` and `clock_tree`).
+  east strip. The floorplan has to change for the design to close.
+- Detailed routing needs about half an hour an iteration at this congestion, so the
+  stage runs three iterations and leaves the antenna rounds out; the violations that
+  remain are not repaired.
+- The ECO stage (`flow/eco.tcl`, `make final ECO=1`) is written and has not run.
 - The trunk nets lose their double-width rule before global routing, because the
   router dropped it net by net and routed the whole design again each time.
-- Detailed routing, GDS, the hand-off views and the whole `signoff run` are not built,
-  so `make signoff` fails today.
-- Setup after the clock tree misses by 0.272 ns on five clock-gating checks of the
-  lanes' size gates (run c13).
+- link_clk insertion and skew are over their limits after the skew buffers that close
+  the lanes' size-gate checks. Meeting both needs a shorter enable path, an RTL
+  change.
 - After a FIFO overflow the output may stay behind its line events until a pixel
   reset (specification, known limitations).
 - The twelve-cycle latency bound is met with no margin.
@@ -93,7 +106,7 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make route` | the flow into `build/flow`, stage by stage |
+| `make place`, `make cts`, `make grt`, `make route` | the flow into `build/flow`, stage by stage; `make final ECO=1` takes the ECO stage's repair |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make latency` | the twelve-cycle latency testbench |
