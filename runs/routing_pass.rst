@@ -160,6 +160,31 @@ Detailed routing r2 and r3
 
 Run r2 was the routing stage with ten iterations on p11's global route at 8
 threads, beside r1. It was stopped in its first iteration when r1 showed the time
-an iteration takes. Run r3 is the committed three-iteration stage at 14 threads:
-pin access took about 7 minutes and the first iteration 24 minutes, ending at
-59,319 violations.
+an iteration takes. Run r3 is the committed stage at 14 threads on p11's global route. Its
+-droute_end_iter of 3 runs iterations 0 to 3, four in all, not three as the stage's
+comment says. Pin access took about 7 minutes. The iterations took 24, 26, 25 and
+34 minutes (6,578 s for detailed routing, 6,813 s for the stage), and the
+violations fell from 59,319 to 34,898, 32,680 and 10,936:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 10936.
+   Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5
+   Cut Spacing          0      1      0      0     32      0
+   Metal Spacing     1672      0     73    278      0     80
+   Recheck              6      0      0      0      0      0
+   Short             3320      1    846   1409      0   3218
+   Total wire length = 6547347 um.
+   [INFO ANT-0002] Found 236 net violations.
+   [INFO ANT-0001] Found 257 pin violations.
+
+With the parasitics extracted from the routed layout (the flow's own extraction,
+one nominal rule set), setup is met on every clock at the slow corner and hold is
+at least +0.040 ns at both corners. Five pins are at or over the 0.6 ns slew limit
+(0.66 ns at fifo_bank[4] A_DIN[17] at worst) and one macro output over its
+capacitance limit by less than 0.01 pF. The global route's detours (section above)
+did not carry over: the detailed router's wires stayed short, and the slack read
+at global route was the guides' length, not the wires'.
+
+All 78,924 signal nets have wires. The final database holds 78,323 logic cells,
+89,734 fillers and no antenna diodes, at 60.53% logic utilization of the rows.

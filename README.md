@@ -11,15 +11,14 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Placed layout, run p10](runs/place.png)
+![Routed layout, run r3](runs/route.png)
 
 **Status: not signed off.** The design is placed, scan-stitched, clock-tree built and
-routed globally (run p11, 2,294 overflow at the line store channels). Detailed routing
-of p11 (run r3, three iterations) had 59,319 violations after its first iteration, and
-no whole `signoff run` has been made on a routed database yet. RTL freeze is declared
-at commit 728159d: the RTL has not changed since, and the outline below is fixed with
-it. The flow figures below come from commit 488ff6a (run p11) unless a row names another
-run.
+routed (run p11 to the global route, run r3 in detail), streamed to GDS and judged by a
+whole `signoff run` (see Closed and open). Detailed routing left 10,936 violations and
+236 nets over the antenna ratio after four iterations. RTL freeze is declared at commit
+728159d: the RTL has not changed since, and the outline below is fixed with it. The flow
+figures below come from commit 3b4fdb6 (runs p11 and r3) unless a row names another run.
 
 ## Targets
 
@@ -36,7 +35,8 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.084 ns, pix_clk +0.225 ns, pclk +4.684 ns | run p11, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.040 ns) | run p11, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -1.297 ns, pix_clk -8.042 ns; 801 pins over the 0.6 ns slew limit from detoured nets | run p11, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | not yet routed in detail | run r3 in progress |
+| Setup and hold after detailed routing | slack at least 0 | met: no failing endpoint at the slow corner, hold at least +0.040 ns at both corners | run r3, the flow's own extraction |
+| Detailed routing | no violation | 10,936 (Metal2 and Metal5 shorts most), 236 antenna nets | run r3 |
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
 | Cell count | about 31,000 planned | 53,517 after synthesis; 78,323 with scan, repair, bypass and clock buffers | run p11 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | link_clk 2.853 / 0.626 ns (over, from the gate skew buffers), pix_clk 2.013 / 0.265 ns, slow corner | run p11, placement parasitics |
@@ -46,7 +46,7 @@ each run.
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
 | No control output unknown after reset | none | none | `make four-state` on the synthesized netlist, CI run of commit dcc09b4 |
-| Scan shift through every chain | every chain | 18 chains, 7,598 flops pass on the repaired netlist of run p6 | `scripts/scan_shift.sh`; the final netlist is not built |
+| Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist | run r3, `make scan-shift` |
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC and LVS | clean | not run | |
 
@@ -78,12 +78,13 @@ Open (also in `signoff/pending`):
 
 - Global routing leaves 2,294 overflow at the mouths of the line store channels. The
   router moves it out by detours of 6 to 8 mm, which break slew and setup at global
-  route (run record `routing_pass`). The macros block Metal2 and Metal4, so every
+  route (run record `routing_pass`); detailed routing kept the wires short but left
+  most of its violations there. The macros block Metal2 and Metal4, so every
   north-south net in the east half must pass through the gap between the stacks or the
   east strip. The floorplan has to change for the design to close.
 - Detailed routing needs about half an hour an iteration at this congestion, so the
-  stage runs three iterations and leaves the antenna rounds out; the violations that
-  remain are not repaired.
+  stage runs iterations 0 to 3 and leaves the antenna rounds out: 10,936 violations
+  and 236 antenna nets remain (run r3).
 - The ECO stage (`flow/eco.tcl`, `make final ECO=1`) is written and has not run.
 - The trunk nets lose their double-width rule before global routing, because the
   router dropped it net by net and routed the whole design again each time.
