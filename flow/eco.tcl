@@ -25,8 +25,11 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # Timing before
 # ------------------------------------------------------------------------------
 
+# Timing reads the extracted parasitics only once they are read back
 proc extract {} {
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $::out_dir/5_eco.spef
+  read_spef $::out_dir/5_eco.spef
 }
 
 proc violations {} {

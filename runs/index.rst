@@ -8,9 +8,9 @@ estimated from placement. Overflow is the global-route estimate after placement 
 congestion iterations, except for g1, a full global route of p6, and g2 to g4, global
 routes of p10's clock tree stage. The cts row's slack comes with propagated clocks and
 hold is the worst of both corners. The groute rows of p11 have the full global route's
-overflow and slack with its parasitics; r3's row has the slack with the flow's extracted
-parasitics (no failing endpoint, so the worst is written as zero) and the detailed
-router's violation count in place of the overflow. p7 to p9 were placed
+overflow and slack with its parasitics; r3's row has sign-off's slack on the routed layout
+(slow corner for setup, fast for hold) and the detailed router's violation count in
+place of the overflow. p7 to p9 were placed
 without timing-driven mode. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
@@ -46,5 +46,5 @@ p11    2026-12-25  728159d          cts        +0.084    +0.225     0.0      +0.
 p11    2026-12-25  728159d          groute     -1.297    -8.042     -1734    not run   2,294     1,191k um2   routing_pass
 r1     2026-12-25  728159d          droute                                         stopped               routing_pass
 r2     2026-12-25  728159d          droute                                         stopped               routing_pass
-r3     2026-12-25  728159d          droute     +0.000    +0.000     0.0      +0.040    10,936 DRC  1,191k um2   routing_pass
+r3     2026-12-25  728159d          droute     -2.476    -8.643     -1968    -0.047    10,936 DRC  1,191k um2   routing_pass
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================

@@ -178,13 +178,16 @@ violations fell from 59,319 to 34,898, 32,680 and 10,936:
    [INFO ANT-0002] Found 236 net violations.
    [INFO ANT-0001] Found 257 pin violations.
 
-With the parasitics extracted from the routed layout (the flow's own extraction,
-one nominal rule set), setup is met on every clock at the slow corner and hold is
-at least +0.040 ns at both corners. Five pins are at or over the 0.6 ns slew limit
-(0.66 ns at fifo_bank[4] A_DIN[17] at worst) and one macro output over its
-capacitance limit by less than 0.01 pF. The global route's detours (section above)
-did not carry over: the detailed router's wires stayed short, and the slack read
-at global route was the guides' length, not the wires'.
+The routing stage's timing summary showed no failing setup endpoint, hold at
+least +0.040 ns and five pins at the slew limit, but these figures are wrong. The
+stage calls extract_parasitics after estimate_parasitics -placement and reports
+without reading the extracted parasitics back (write_spef and read_spef), so its
+timing used the placement estimate. sign-off's extraction of the same layout shows
+the global route's detours in the wires: setup -8.643 ns at the slow corner (1,070
+endpoints, u_fifo_read.drain_select to beat_data[56]), 3,807 pins over the slew
+limit (6.96 ns at worst) and 60 over the capacitance limit (see the sign-off
+record). The report is mended in the ECO stage and will be in the routing stage
+with its next run, since a change of the stage script makes it route again.
 
 All 78,924 signal nets have wires. The final database holds 78,323 logic cells,
 89,734 fillers and no antenna diodes, at 60.53% logic utilization of the rows.

@@ -35,7 +35,8 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.084 ns, pix_clk +0.225 ns, pclk +4.684 ns | run p11, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.040 ns) | run p11, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -1.297 ns, pix_clk -8.042 ns; 801 pins over the 0.6 ns slew limit from detoured nets | run p11, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | met: no failing endpoint at the slow corner, hold at least +0.040 ns at both corners | run r3, the flow's own extraction |
+| Setup and hold after detailed routing | slack at least 0 | setup -2.476 ns link_clk, -8.643 ns pix_clk at the slow corner (1,070 endpoints); hold -0.047 ns at the fast corner (13 endpoints); recovery -0.684 ns | run r3, sign-off's timing check |
+| Slew and capacitance after routing | Liberty and SDC limits | 3,807 pins over the slew limit (6.96 ns at worst), 60 over the capacitance limit, slow corner | run r3, sign-off's electrical check |
 | Detailed routing | no violation | 10,936 (Metal2 and Metal5 shorts most), 236 antenna nets | run r3 |
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
 | Cell count | about 31,000 planned | 53,517 after synthesis; 78,323 with scan, repair, bypass and clock buffers | run p11 |
