@@ -15,8 +15,9 @@ own Yosys and OpenROAD scripts.
 
 **Status: not signed off.** The design is placed, scan-stitched, clock-tree built and
 routed (run p11 to the global route, run r3 in detail), streamed to GDS and judged by a
-whole `signoff run` (see Closed and open). Detailed routing left 10,936 violations and
-236 nets over the antenna ratio after four iterations. RTL freeze is declared at commit
+whole `signoff run`, which fails on routing, antenna, DRC, LVS, slack, clocks and
+electrical (see Closed and open). Detailed routing left 10,936 violations and 236 nets
+over the antenna ratio after four iterations. RTL freeze is declared at commit
 728159d: the RTL has not changed since, and the outline below is fixed with it. The flow
 figures below come from commit 3b4fdb6 (runs p11 and r3) unless a row names another run.
 
@@ -40,7 +41,7 @@ each run.
 | Detailed routing | no violation | 10,936 (Metal2 and Metal5 shorts most), 236 antenna nets | run r3 |
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
 | Cell count | about 31,000 planned | 53,517 after synthesis; 78,323 with scan, repair, bypass and clock buffers | run p11 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | link_clk 2.853 / 0.626 ns (over, from the gate skew buffers), pix_clk 2.013 / 0.265 ns, slow corner | run p11, placement parasitics |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | link_clk 2.793 / 0.665 ns on the routed layout (over, from the gate skew buffers; 2.853 / 0.626 ns at the tree), pix_clk met | run r3, `make clock-checks` with the flow's SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | 0.262 ns at worst in run c13; not measured on the routed layout | `scripts/clock_slew.tcl` |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | met when routed alone (run c13); the full flow takes the rule off before global routing | `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 2,294 (35,095 before the bypass bands and buffers) | runs p11, g1 |
@@ -48,8 +49,10 @@ each run.
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
 | No control output unknown after reset | none | none | `make four-state` on the synthesized netlist, CI run of commit dcc09b4 |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist | run r3, `make scan-shift` |
-| Static IR drop | at most 3% per rail | not measured | |
-| DRC and LVS | clean | not run | |
+| Static IR drop | at most 3% per rail | 0.55% (6.6 mV) at worst | run r3, sign-off's ir check |
+| Power on the workload | reported | 71.5 mW (clock 23.9 mW, macros 10.0 mW) | run r3, sign-off's power check |
+| DRC and LVS | clean | 1,281 DRC markers of the kit's deck (extra rules left out); LVS 151 shorts, opens, ports and devices clean | run r3, sign-off's drc and lvs checks |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical fail | run r3, record `signoff_first` |
 
 ## Closed and open
 
@@ -83,10 +86,18 @@ Open (also in `signoff/pending`):
   most of its violations there. The macros block Metal2 and Metal4, so every
   north-south net in the east half must pass through the gap between the stacks or the
   east strip. The floorplan has to change for the design to close.
+- The whole `signoff run` on run r3 fails routing, antenna, drc, lvs, slack, clocks
+  and electrical, each with its figure in `signoff/pending` (record `signoff_first`).
+  22 checks pass, among them bench, gate simulation, equivalence, rtl, crossings,
+  structure, power and IR drop.
 - Detailed routing needs about half an hour an iteration at this congestion, so the
   stage runs iterations 0 to 3 and leaves the antenna rounds out: 10,936 violations
   and 236 antenna nets remain (run r3).
-- The ECO stage (`flow/eco.tcl`, `make final ECO=1`) is written and has not run.
+- The ECO stage (`flow/eco.tcl`, `make final ECO=1`) is written and has not run. The
+  routing stage's own timing summary reads placement parasitics, so only sign-off's
+  timing is valid for a routed layout.
+- The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
+  false`), as a release run leaves them out above 10,000 cells.
 - The trunk nets lose their double-width rule before global routing, because the
   router dropped it net by net and routed the whole design again each time.
 - link_clk insertion and skew are over their limits after the skew buffers that close
