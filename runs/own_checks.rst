@@ -43,3 +43,26 @@ limit raised from 5 to 7 cycles. It stopped with exit status 1 after:
 ::
 
    ERROR 50085.8 ns: frame 10 line 0 unit 27 (YCbCr422/8, 4 lanes, TU 32): latency 13 cycles
+
+On the routed layout
+====================
+
+The project's own checks were run on the final database of run r3 (commit 3b4fdb6),
+the clock scripts with the flow's one nominal SPEF at both corners. Their results
+are given in the following table.
+
+=====================  ======  ================================================================
+Check                  Result  Figures
+=====================  ======  ================================================================
+scan shift             pass    18 chains, 7,598 flops, 513 shift cycles
+scan shift, faults     fails   as it must: a cut chain and a flop held out of shift are found
+four-state             pass    2,406 pixel cycles, no unknown control output
+latency                pass    12 link cycles at worst over 96,000 units
+clock insertion, skew  fail    link_clk 2.793 ns and 0.665 ns at the slow corner, both modes, at lane[0].u_gearbox.size_hot[6]
+clock slew             fail    pix_clk 0.522 ns slow, 0.476 ns fast at pix_clk_trunk_n3/A; 0.305 ns fast at pix_clk_tap_south/A
+trunk report           fail    291 trunk segments or nets at single width (the rule is taken off before global routing)
+targets                fail    data slew 6.223 ns at the slow corner at _70865_/A2; aging derate, transition limits, TopMetal2 unused, utilization and outline pass
+=====================  ======  ================================================================
+
+The pix_clk trunk's slew follows from its single-width wire, whose rule the flow
+takes off before global routing, and the data slew from the global route's detours.

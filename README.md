@@ -42,12 +42,13 @@ each run.
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
 | Cell count | about 31,000 planned | 53,517 after synthesis; 78,323 with scan, repair, bypass and clock buffers | run p11 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | link_clk 2.793 / 0.665 ns on the routed layout (over, from the gate skew buffers; 2.853 / 0.626 ns at the tree), pix_clk met | run r3, `make clock-checks` with the flow's SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | 0.262 ns at worst in run c13; not measured on the routed layout | `scripts/clock_slew.tcl` |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | met when routed alone (run c13); the full flow takes the rule off before global routing | `scripts/clock_trunk_report.tcl` |
+| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 0.260 ns, pclk 0.131 ns; pix_clk 0.522 ns at its trunk (over) | run r3, `scripts/clock_slew.tcl` with the flow's SPEF |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 291 segments or nets at single width: the flow takes the rule off before global routing (met when routed alone, run c13) | run r3, `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 2,294 (35,095 before the bypass bands and buffers) | runs p11, g1 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
-| No control output unknown after reset | none | none | `make four-state` on the synthesized netlist, CI run of commit dcc09b4 |
+| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist, run r3 session |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (6.223 ns at the slow corner) | run r3, `make check-targets` |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist | run r3, `make scan-shift` |
 | Static IR drop | at most 3% per rail | 0.55% (6.6 mV) at worst | run r3, sign-off's ir check |
 | Power on the workload | reported | 71.5 mW (clock 23.9 mW, macros 10.0 mW) | run r3, sign-off's power check |
