@@ -72,8 +72,8 @@ Closed:
   placed database, and sign-off's structure, crossings, equiv and rtl checks pass on
   the clock tree database (equiv and rtl on run c14's, structure and crossings on
   p11's).
-- `make ci` passes in a fresh clone of commit dcc09b4 with an empty HOME: 5 passed,
-  0 failed, in about 27 minutes.
+- `make ci` passes in a fresh clone of commit bf89c46 with an empty HOME: 5 passed,
+  0 failed, in about 21 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, and the targets that sign-off does not measure (aging derate, transition
