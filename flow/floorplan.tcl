@@ -143,8 +143,17 @@ foreach inst $macros {
 # channels, and between them and the unpacker, detours north to south through
 # the gap west of the stack or the strip east of it. Both are sized for those
 # detours, at the cost of the west band.
+#
+# The line store channels take the height that the stack leaves, less a band
+# of store_margin at the north and south core edges. With 110 um channels and
+# 261 um bands, global routing overflowed by about 2,300 at the west mouth of
+# the southern channel (runs p11, g4 to g6): some 690 nets passed there, against
+# about 420 horizontal tracks of Metal3 and Metal5 in 110 um. The bands only
+# carry cells; the channels carry both banks' pins and every net that leaves
+# them, so the height goes to the channels.
 set fifo_channel  70.0
-set store_channel 110.0
+set store_margin  70.0
+set store_channel_minimum 110.0
 set back_gap      [expr {2 * $halo}]
 set south_channel 50.0
 set pixel_gap     260.0
@@ -192,11 +201,16 @@ proc place_macros {} {
     error "outline too low: [format %.1f [expr {$core_y1 - $fifo_top}]] um north of the FIFO"
   }
 
-  set stack [expr {4 * $::store_height + 2 * $::store_channel + $::back_gap}]
-  set y [expr {$core_y0 + ($core_y1 - $core_y0 - $stack) / 2}]
+  set store_channel [expr {($core_y1 - $core_y0 - 2 * $::store_margin \
+    - 4 * $::store_height - $::back_gap) / 2}]
+  if {$store_channel < $::store_channel_minimum} {
+    error "outline too low: line store channels of [format %.1f $store_channel] um"
+  }
+  set ::store_channel $store_channel
+  set y [expr {$core_y0 + $::store_margin}]
   foreach {low high} $::store_macros {
     put_macro $low $store_x $y MX
-    set y [expr {$y + $::store_height + $::store_channel}]
+    set y [expr {$y + $::store_height + $store_channel}]
     put_macro $high $store_x $y R0
     set y [expr {$y + $::store_height + $::back_gap}]
   }
@@ -265,6 +279,7 @@ note [format "Placeable rows                    %10.0f um2" $rows]
 note [format "Core                              %10.2f x %.2f um" $core_width $core_height]
 note [format "Die                               %10.2f x %.2f um" $die_x1 $die_y1]
 note [format "Starting utilization              %10.2f %%" [expr {100 * $achieved}]]
+note [format "Line store channels               %10.2f um, bands of %.0f um" $store_channel $store_margin]
 
 check_macros
 

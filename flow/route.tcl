@@ -15,11 +15,12 @@ set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-# With the overflow left at the line store channels, each search and repair
-# iteration took about 45 minutes at 6 threads, with 59,726 violations after
-# the first (run r1). Three iterations fit one session; the violations that
-# remain are listed.
-set route_iterations 3
+# With the overflow that the first floorplan left at the line store channels,
+# each search and repair iteration took 25 to 45 minutes and four left 10,936
+# violations (runs r1, r3). From a global route without overflow the router
+# runs until no violation is left or route_iterations is reached (the last
+# iteration is numbered route_iterations, so route_iterations + 1 are run).
+set route_iterations 24
 set stage_start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1
@@ -32,12 +33,16 @@ puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
 # The global routing stage placed the fillers, so they come out here to leave
 # the diodes room, and go in again after the last round. Each repair round
 # reroutes the touched nets.
-# While thousands of routing violations remain, a repair round would rerun
-# the same slow iterations over them, so the rounds wait for a cleaner route.
-set antenna_rounds 0
+#
+# Each round reruns the router's first passes over the touched nets; a round
+# is run only while check_antennas finds a violation.
+set antenna_rounds 3
 remove_fillers
 for {set round 0} {$round < $antenna_rounds} {incr round} {
-  if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} break
+  set antenna_nets [check_antennas]
+  puts "antenna round $round: $antenna_nets nets over the ratio"
+  if {$antenna_nets == 0} break
+  repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
 }
@@ -55,8 +60,11 @@ write_checkpoint 5_route
 
 set drc_count [llength [lsearch -all [split [read [open $report_dir/route_drc.rpt]] \n] "violation type:*"]]
 puts "detailed route violations: $drc_count"
-estimate_parasitics -placement
+# Timing reads extracted parasitics only once they are read back; the
+# summary of run r3 read placement estimates.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out_dir/5_route.spef
+read_spef $out_dir/5_route.spef
 write_timing_summary $report_dir/route_timing.txt \
   "Detailed route, slow corner (slow_1p08V_125C), extracted parasitics, grade derates"
 foreach corner {slow fast} {
