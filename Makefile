@@ -11,7 +11,11 @@ SHELL       := /bin/bash
 # ------------------------------------------------------------------------------
 
 THREADS       ?= 4
-TIMING_DRIVEN ?= 1
+
+# Timing-driven placement pulled the packer into the northern FIFO channel,
+# and global routing overflowed by 2,365 at its west mouth (run p12). Placed
+# without it, repair reached the same slack (run b3).
+TIMING_DRIVEN ?= 0
 export THREADS TIMING_DRIVEN
 
 FLOW     := build/flow

@@ -41,10 +41,12 @@ R9   5,200, 1,600 and 800 flops need     medium  N = sum over domains of        
 R10  Outline without halos: rows at      high    46% over the core less macros,      project floorplan check in CI,
      62% at synthesis, about 80% after           halos and keep-outs, about          global route of the routed
      scan and repair                             2.6 mm2                             runs in runs/
-R11  A line-store pair puts about 266    high    Channels of about 110 um (line      global route of the first
-     nets through 40 um with no rows             store) and 70 um (FIFO) with a      placement (run g1) and the
-     for pin registers                           band of rows; bypass bands and      trials p7 to p10, run record
-                                                 buffers beside the stacks           routability
+R11  A line-store pair puts about 266    high    Channels with a band of rows, 70    global route of the first
+     nets through 40 um with no rows             um (FIFO) and the stack's height    placement (run g1), trials p7
+     for pin registers                           less 70 um bands (line store,       to p10 (record routability),
+                                                 301.8 um, after 110 um overflowed   runs p11, b3 and p12 (record
+                                                 at the mouths); bypass buffers      floorplan_channels)
+                                                 beside the stacks
 C1   RGB 6, 4 lanes, 480 Mpix/s,         high    Partial word when the oldest        +test=latency, latency
      64-symbol TUs: after five TUs four          residue unit reaches the age        testbench on every pixel
      pixels wait through the fill, 16            limit, and at line end

@@ -854,11 +854,15 @@ north centre    ``apb_regs`` and the APB pins
 
 All macro pins lie on one long edge in Metal2, with data bits spread over 700 to 785 um.
 The macros obstruct Metal1 to Metal4, so nothing crosses them north to south below
-TopMetal1 and only Metal5 crosses them east to west. Channels are sized from the nets
-they carry plus a band of rows for the pin registers: about 110 um for a line-store pair
-and 70 um for a FIFO pair. Halos are at least 20 um. The stacks then fit the height:
-five FIFO macros of 137 um, two 70 um channels and two 40 um gaps take about 905 um, and
-four line-store macros, two 110 um channels and a 40 um gap about 735 um, of 1,150 um.
+TopMetal1 and only Metal5 crosses them east to west. A FIFO pair's channel is sized
+from the nets it carries plus a band of rows for the pin registers, 70 um. The
+line-store channels also carry every net that leaves the banks towards the unpacker and
+the timing generator, through their west mouths. At 110 um a mouth has about 420
+horizontal tracks of Metal3 and Metal5 for about 690 nets, and global routing overflowed
+there. The line-store channels therefore take the height that the stack leaves, less a
+70 um band of rows at the north and south core edges: 301.8 um each. Halos are at least
+20 um. Five FIFO macros of 137 um, two 70 um channels and two 40 um gaps take about
+905 um of the 1,258.74 um core height.
 
 A net between two channels of one stack, or between a channel and a unit north or
 south of the stack, must turn north or south beside the stack. The gap between the FIFO

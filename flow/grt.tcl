@@ -29,17 +29,17 @@ set_global_routing_layer_adjustment Metal3    0.30
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.10
 
-# The router drops a congested net's non-default rule one net at a time and
-# routes the whole design again each time (GRT-0273), which took a round of
-# iterations per trunk net. The trunk nets lose their double-width rule here.
+# The trunk nets keep their double-width rule. On the first floorplan the
+# router dropped it net by net and routed the whole design again each time
+# (GRT-0273, runs g2 and g3). With the wider line store channels it kept the
+# rule on every trunk net, with 2,396 overflow against 2,365 without it (run n1).
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
     incr trunk_nets
   }
 }
-puts "non-default rules taken off $trunk_nets nets"
+puts "non-default rule on $trunk_nets nets"
 
 # Overflow summed from the congestion report, which lists every overflowing
 # edge. The router writes the report only when overflow remains.
