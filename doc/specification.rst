@@ -340,6 +340,11 @@ header 0 and header 1 into the FIFO in two consecutive cycles. This happens in b
 line, so the headers never compete with units. Every later frame start is accepted
 while the format is supported, with the latest MSA captured.
 
+The frame start is decided in the cycle in which lane 0's VB-ID leaves the decoder, and
+the gearboxes take the new P one cycle later. Since VB-ID, Mvid and Maud precede BE
+(section 3.3), the frame's first pixel byte reaches a gearbox two cycles after the
+decision at the earliest, when the new P is in place.
+
 Lines of a frame are numbered from 0 at the frame's first BE. The line's unit count is
 Hwidth in units (pixels, or pairs in 4:2:0). A line whose received units at line end,
 padding included, differ from that count rounded up to a multiple of L is counted as a

@@ -83,7 +83,6 @@ module edp_unpacker #(
   logic [15:0]  ctrl;
   logic [2:0]   lanes;
   logic [5:0]   unit_bits;
-  logic [5:0]   unit_bits_next;
   logic         unit_bits_load;
 
   logic [127:0] lane_msa_data;
@@ -166,7 +165,7 @@ module edp_unpacker #(
       .clk            (link_clk),
       .rst_n          (link_reset_n),
       .scan_en        (scan_en),
-      .unit_bits_next (unit_bits_next),
+      .unit_bits_next (unit_bits),
       .unit_bits_load (unit_bits_load),
       .data           (queue_data),
       .count          (queue_count),
@@ -259,7 +258,6 @@ module edp_unpacker #(
     .header0             (header0),
     .header1             (header1),
     .unit_bits           (unit_bits),
-    .unit_bits_next      (unit_bits_next),
     .unit_bits_load      (unit_bits_load),
     .units_per_word      (),
     .fmt                 (frame_fmt),

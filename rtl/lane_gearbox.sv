@@ -36,9 +36,9 @@ module lane_gearbox #(
   // Only sizes up to 30 bits can yield two units in one cycle, because fewer
   // than P bits are held and at most 32 arrive.
   //
-  // P is loaded here from msa_capture's next value with the same enable as
-  // its own register, so every lane holds a local copy and the window loop
-  // starts from flops placed beside it.
+  // P is copied here from msa_capture's register one cycle after the frame
+  // decision, so every lane holds a local copy and the window loop starts
+  // from flops placed beside it.
   logic [5:0]       unit_bits;
   logic [SIZES-1:0] size_next;
   logic [SIZES-1:0] size_hot;

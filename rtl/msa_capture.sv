@@ -26,7 +26,6 @@ module msa_capture (
   output logic [143:0] header0,
   output logic [143:0] header1,
   output logic [5:0]   unit_bits,
-  output logic [5:0]   unit_bits_next,
   output logic         unit_bits_load,
   output logic [3:0]   units_per_word,
   output logic [1:0]   fmt,
@@ -294,10 +293,12 @@ module msa_capture (
   // Frame format
   // ==========================================================================
 
-  // The format is judged in the cycle of the frame's VB-ID, because the
-  // gearbox needs P when the first line_start leaves lane_queue one cycle
-  // later. MISC0 and MISC1 of an MSA closed in this or the previous cycle
-  // are not yet in the attributes, so they are taken from the buffer.
+  // The format is judged in the cycle of the frame's VB-ID. The gearboxes
+  // copy P from unit_bits one cycle later. That is in time because VB-ID,
+  // Mvid and Maud precede BE, so a line_start can reach a gearbox in the
+  // next cycle only without bytes, and the first pixel byte a cycle after.
+  // MISC0 and MISC1 of an MSA closed in this or the previous cycle are not
+  // yet in the attributes, so they are taken from the buffer.
   logic [1:0] format_now;
   logic [2:0] depth_now;
   logic       ycbcr420_now;
@@ -401,10 +402,6 @@ module msa_capture (
     end
   end
 
-  // The gearboxes keep their own copies of P, loaded with these
-  assign unit_bits_next = frame_unit_bits;
-  assign unit_bits_load = accept;
-
   clock_gate u_format_gate (
     .clk         (clk),
     .enable      (accept),
@@ -448,6 +445,11 @@ module msa_capture (
   logic reject_now;
   logic header_clk;
   logic [47:0] header_video;
+
+  // The lanes' size gates take their enable from this register, not from
+  // accept, so that the wires to the lanes are not added to the decision
+  // logic's path.
+  assign unit_bits_load = accept_pending;
 
   assign found_now  = (found_pending && !copy_pending) || found_late;
   assign accept_now = ((accept_pending && !copy_pending) || accept_late) && !hold;
