@@ -12,10 +12,7 @@ SHELL       := /bin/bash
 
 THREADS       ?= 4
 
-# Timing-driven placement pulled the packer into the northern FIFO channel,
-# and global routing overflowed by 2,365 at its west mouth (run p12). Placed
-# without it, repair reached the same slack (run b3).
-TIMING_DRIVEN ?= 0
+TIMING_DRIVEN ?= 1
 export THREADS TIMING_DRIVEN
 
 FLOW     := build/flow
