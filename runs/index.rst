@@ -10,8 +10,11 @@ routes of p10's clock tree stage. The cts row's slack comes with propagated cloc
 hold is the worst of both corners. The groute rows of p11 have the full global route's
 overflow and slack with its parasitics; r3's row has sign-off's slack on the routed layout
 (slow corner for setup, fast for hold) and the detailed router's violation count in
-place of the overflow. p7 to p9 were placed
-without timing-driven mode. Runs from p10 on use the RTL of commit 728159d with the
+place of the overflow. p7 to p9, b3, p14 and b4 were placed
+without timing-driven mode. b3 was routed globally without a clock tree, with
+ideal clocks, and its groute slack is the worst of both clocks. Runs from p12 on use the wider line store channels, b4 also 90 um
+FIFO channels; p13 uses the RTL of the size gate change (427e3ca), and its groute row
+is the official build's global route with the trunk rule (commit 4e9aee0). Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
@@ -47,4 +50,19 @@ p11    2026-12-25  728159d          groute     -1.297    -8.042     -1734    not
 r1     2026-12-25  728159d          droute                                         stopped               routing_pass
 r2     2026-12-25  728159d          droute                                         stopped               routing_pass
 r3     2026-12-25  728159d          droute     -2.476    -8.643     -1968    -0.047    10,936 DRC  1,191k um2   routing_pass
+b3     2026-12-26  728159d          placement  -6.642    -4.003    -3294     not run   not read  not read     floorplan_channels
+b3     2026-12-26  728159d          repair     -0.076    -0.061    -0.4      not run   not read  not read     floorplan_channels
+b3     2026-12-26  728159d          groute     -1.562              -370      not run   132                    floorplan_channels
+p12    2026-12-26  728159d          placement  -5.764    -4.881    -3230     not run   not read  not read     floorplan_channels
+p12    2026-12-26  728159d          repair     -0.064    0.000     -0.1      not run   not read  not read     floorplan_channels
+p12    2026-12-26  728159d          cts        +0.130    +0.235    0.0       +0.005    not read  1,175k um2   floorplan_channels
+p12    2026-12-26  728159d          groute     -0.928    -1.880    -202      not run   2,365     1,175k um2   floorplan_channels
+n1     2026-12-26  728159d          groute                                             2,396                  floorplan_channels
+p14    2026-12-26  728159d          cts        -0.234    +0.287    -0.8      -0.006    not read  1,177k um2   floorplan_channels
+p14    2026-12-26  728159d          groute     -1.560    -3.969    -754      not run   2,915     1,177k um2   floorplan_channels
+b4     2026-12-26  728159d          groute     -2.566    -1.756    -299      not run   361       1,186k um2   floorplan_channels
+p13    2026-12-26  427e3ca          placement  -2.658    -4.169    -2359     not run   not read  not read     floorplan_channels
+p13    2026-12-26  427e3ca          repair     -0.039    -0.003    -0.1      not run   not read  not read     floorplan_channels
+p13    2026-12-26  427e3ca          cts        +0.232    +0.245    0.0       +0.002    not read  1,184k um2   floorplan_channels
+p13    2026-12-26  427e3ca          groute     -2.658    -2.328    -698      not run   261       1,184k um2   floorplan_channels
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
