@@ -77,7 +77,9 @@ while {($timing_count > 0 || $electrical_count > 0) && $rounds < 2} {
   repair_design -slew_margin 10
   set_case_analysis 0 $test_controls
   repair_timing -setup -setup_margin 0.05 -max_utilization 75 -sequence "sizeup,buffer"
-  repair_timing -hold -hold_margin 0.03 -max_utilization 75
+  # The margin covers the difference between this nominal extraction and
+  # sign-off's fast corner. 0.03 ns is known to leave nothing at sign-off.
+  repair_timing -hold -hold_margin 0.06 -max_utilization 75
 
   # Resized cells may move in legalization, the others stay locked
   set changed [dict create]
