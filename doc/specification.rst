@@ -996,3 +996,8 @@ The following points are open in this design.
   length condition of section 7.9. With shorter lines, older lines of matching number can
   stay in the FIFO, and the output then stays behind its line events until a reset.
 * The twelve-cycle bound is met with no margin: the worst case, S + A, equals it.
+* The gearboxes take a new unit size one cycle after the frame decision. A stream that
+  breaks the blanking rule of section 3.3, with fewer than three data symbols between
+  BS and the frame's first BE, can have its first bytes cut with the previous unit size.
+  The decoder rejects such a BE only when it shares a cycle with the BS, and no
+  testbench run sends this case.

@@ -13,13 +13,17 @@ own Yosys and OpenROAD scripts.
 
 ![Routed layout, run r3](runs/route.png)
 
-**Status: not signed off.** The design is placed, scan-stitched, clock-tree built and
-routed (run p11 to the global route, run r3 in detail), streamed to GDS and judged by a
-whole `signoff run`, which fails on routing, antenna, DRC, LVS, slack, clocks and
-electrical (see Closed and open). Detailed routing left 10,936 violations and 236 nets
-over the antenna ratio after four iterations. RTL freeze is declared at commit
-728159d: the RTL has not changed since, and the outline below is fixed with it. The flow
-figures below come from commit 3b4fdb6 (runs p11 and r3) unless a row names another run.
+**Status: not signed off.** Two changes followed the first whole `signoff run` (run r3,
+commit 3b4fdb6). The line store channels are now 301.8 um high in place of 110 um, and
+the lanes' size clock gates take their enable from a register (commit 427e3ca, the one
+RTL change after freeze, for the reason in runs p11 and r3). With both, the clock tree
+stage needs no skew buffer and meets the clock insertion and skew limits, and global
+routing ends at 261 overflow against 2,294 (run p13, record `floorplan_channels`).
+The routed layout shown, its whole `signoff run` and the own checks on it are still
+those of run r3 (first floorplan, RTL 728159d), which fail on routing, antenna, DRC,
+LVS, slack, clocks and electrical. RTL freeze is declared at commit 728159d, with the
+change of 427e3ca since; the outline is unchanged. Figures come from commit 4e9aee0
+(run p13) where a row names p13, and from commit 3b4fdb6 where it names p11 or r3.
 
 ## Targets
 
@@ -28,26 +32,26 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification | all pass | all pass | `make bench` (sign-off bench check) |
+| Testbench, 12 runs from the specification | all pass | all pass | `make bench` (sign-off bench check) on 427e3ca |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` |
-| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check |
-| Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 728159d |
-| Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.084 ns, pix_clk +0.225 ns, pclk +4.684 ns | run p11, placement parasitics |
-| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.040 ns) | run p11, placement parasitics |
-| Setup after global routing | slack at least 0 | link_clk -1.297 ns, pix_clk -8.042 ns; 801 pins over the 0.6 ns slew limit from detoured nets | run p11, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup -2.476 ns link_clk, -8.643 ns pix_clk at the slow corner (1,070 endpoints); hold -0.047 ns at the fast corner (13 endpoints); recovery -0.684 ns | run r3, sign-off's timing check |
+| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 427e3ca |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check on 427e3ca |
+| Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 427e3ca |
+| Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.232 ns, pix_clk +0.245 ns, pclk +4.395 ns | run p13, placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.002 ns, link_clk fast) | run p13, placement parasitics |
+| Setup after global routing | slack at least 0 | link_clk -2.658 ns, pix_clk -2.328 ns; 986 pins over the 0.6 ns slew limit | run p13, global-route parasitics |
+| Setup and hold after detailed routing | slack at least 0 | setup -2.476 ns link_clk, -8.643 ns pix_clk at the slow corner (1,070 endpoints); hold -0.047 ns at the fast corner (13 endpoints); recovery -0.684 ns | run r3 (first floorplan), sign-off's timing check |
 | Slew and capacitance after routing | Liberty and SDC limits | 3,807 pins over the slew limit (6.96 ns at worst), 60 over the capacitance limit, slow corner | run r3, sign-off's electrical check |
 | Detailed routing | no violation | 10,936 (Metal2 and Metal5 shorts most), 236 antenna nets | run r3 |
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
-| Cell count | about 31,000 planned | 53,517 after synthesis; 78,323 with scan, repair, bypass and clock buffers | run p11 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | link_clk 2.793 / 0.665 ns on the routed layout (over, from the gate skew buffers; 2.853 / 0.626 ns at the tree), pix_clk met | run r3, `make clock-checks` with the flow's SPEF |
+| Cell count | about 31,000 planned | 53,668 after synthesis; 77,860 with scan, repair, bypass and clock buffers after the clock tree | run p13 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | after the tree: link_clk 2.445 / 0.295 ns, pix_clk 2.090 / 0.214 ns (met, slow corner, placement parasitics); routed: link_clk 2.793 / 0.665 ns (over, run r3) | run p13 clock stage report; run r3 `make clock-checks` |
 | Clock slew at most 0.3 ns | every clock-tree pin | link_clk 0.260 ns, pclk 0.131 ns; pix_clk 0.522 ns at its trunk (over) | run r3, `scripts/clock_slew.tcl` with the flow's SPEF |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 291 segments or nets at single width: the flow takes the rule off before global routing (met when routed alone, run c13) | run r3, `scripts/clock_trunk_report.tcl` |
-| Global routing | no overflow | 2,294 (35,095 before the bypass bands and buffers) | runs p11, g1 |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 291 segments or nets at single width on run r3, whose flow took the rule off before global routing; the rule is now kept through global routing (20 nets, run p13), not yet routed | run r3, `scripts/clock_trunk_report.tcl` |
+| Global routing | no overflow | 261 (Metal4 231), against 2,294 on the first floorplan | runs p13, p11 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
-| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist, run r3 session |
+| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of 427e3ca |
 | Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (6.223 ns at the slow corner) | run r3, `make check-targets` |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist | run r3, `make scan-shift` |
 | Static IR drop | at most 3% per rail | 0.55% (6.6 mV) at worst | run r3, sign-off's ir check |
@@ -62,16 +66,16 @@ Closed:
 - The specification, interface, review table (R1 to R11 and the second review's C1 to
   C4) and integration notes in `doc/`, with the block's clock-domain crossings.
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
-  chains, clock gates and synchronizers behind wrappers. RTL freeze at 728159d.
+  chains, clock gates and synchronizers behind wrappers. RTL freeze at 728159d, with
+  one change since (427e3ca: the size gates' enable from a register).
 - The sign-off testbench (12 runs, all pass), reference model, latency testbench and
   the four-state netlist check. Sign-off's lock, design, bench, coverage and mutant
   checks pass; coverage runs in CI from the freeze on.
 - Constraints for `func` and `shift` with the grade script, and the flow through
   synthesis, floorplan, scan replacement and stitching, power grid, placement, bypass
-  buffers, repair, clock trees and global routing. `signoff run --early` passes on the
-  placed database, and sign-off's structure, crossings, equiv and rtl checks pass on
-  the clock tree database (equiv and rtl on run c14's, structure and crossings on
-  p11's).
+  buffers, repair, clock trees and global routing. On run p13 the clock tree stage
+  meets setup, hold and the clock insertion and skew limits with no skew buffer, and
+  global routing keeps the trunk rule.
 - `make ci` passes in a fresh clone of commit bf89c46 with an empty HOME: 5 passed,
   0 failed, in about 21 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
@@ -81,31 +85,20 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- Global routing leaves 2,294 overflow at the mouths of the line store channels. The
-  router moves it out by detours of 6 to 8 mm, which break slew and setup at global
-  route (run record `routing_pass`); detailed routing kept the wires short but left
-  most of its violations there. The macros block Metal2 and Metal4, so every
-  north-south net in the east half must pass through the gap between the stacks or the
-  east strip. The floorplan has to change for the design to close.
-- The whole `signoff run` on run r3 fails routing, antenna, drc, lvs, slack, clocks
-  and electrical, each with its figure in `signoff/pending` (record `signoff_first`).
-  22 checks pass, among them bench, gate simulation, equivalence, rtl, crossings,
-  structure, power and IR drop.
-- Detailed routing needs about half an hour an iteration at this congestion, so the
-  stage runs iterations 0 to 3 and leaves the antenna rounds out: 10,936 violations
-  and 236 antenna nets remain (run r3).
-- The ECO stage (`flow/eco.tcl`, `make final ECO=1`) is written and has not run. The
-  routing stage's own timing summary reads placement parasitics, so only sign-off's
-  timing is valid for a routed layout.
+- The current commit has not yet been routed in detail. Its global route leaves 261
+  overflow (the northern FIFO pair and beside the second line store bank), and setup
+  with global-route parasitics is -2.658 ns with 986 slew pins over the limit.
+- The whole `signoff run` on run r3 (first floorplan) fails routing, antenna, drc,
+  lvs, slack, clocks and electrical, each with its figure in `signoff/pending` (record
+  `signoff_first`).
+- The ECO stage (`flow/eco.tcl`, `make final ECO=1`) is written and has not run.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
-- The trunk nets lose their double-width rule before global routing, because the
-  router dropped it net by net and routed the whole design again each time.
-- link_clk insertion and skew are over their limits after the skew buffers that close
-  the lanes' size-gate checks. Meeting both needs a shorter enable path, an RTL
-  change.
 - After a FIFO overflow the output may stay behind its line events until a pixel
   reset (specification, known limitations).
+- Since 427e3ca a stream that breaks the blanking rule of the specification (fewer
+  than three data symbols between BS and BE) can have the first bytes of a frame cut
+  with the previous unit size. No testbench run reaches this case.
 - The twelve-cycle latency bound is met with no margin.
 - The block is above its planned cell count at the smallest supported window.
 
