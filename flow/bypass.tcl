@@ -166,3 +166,61 @@ foreach net [$block getNets] {
   }
 }
 puts "nets led around the macro stacks: $split_nets, bypass buffers: $bypass_buffers"
+
+# ------------------------------------------------------------------------------
+# Buffers spread over their channel's height
+# ------------------------------------------------------------------------------
+
+# Placed at the mean height of their loads, a channel's buffers stood in one
+# clump beside the macros' pin edge, and the detailed router left half of its
+# last violations there (run r4: 517 of 1,078 in 60 x 80 um west of the second
+# line store bank). Each channel end's buffers keep their order in height and
+# are spaced evenly between the halos.
+proc stack_macros {x_min x_max} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] == $x_min && [$box xMax] == $x_max} {
+      lappend boxes [list [$box yMin] [$box yMax]]
+    }
+  }
+  lsort -integer -index 0 $boxes
+}
+
+set ends [dict create]
+foreach inst [$block getInsts] {
+  if {![string match bypass_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  dict for {range middles} $stacks {
+    lassign $range x_min x_max
+    if {$x == $x_min - $halo_dbu - $offset_dbu || $x == $x_max + $halo_dbu + $offset_dbu} {
+      dict lappend ends [list $x_min $x_max $x [channel_of $middles $y]] [list $y $inst]
+    }
+  }
+}
+
+set spread 0
+dict for {end buffers} $ends {
+  lassign $end x_min x_max x channel
+  set boxes [stack_macros $x_min $x_max]
+  if {$channel == 0} {
+    set low [$core yMin]
+  } else {
+    set low [expr {[lindex $boxes [expr {$channel - 1}] 1] + $halo_dbu}]
+  }
+  if {$channel >= [llength $boxes]} {
+    set high [$core yMax]
+  } else {
+    set high [expr {[lindex $boxes $channel 0] - $halo_dbu}]
+  }
+  set pitch [expr {double($high - $low) / [llength $buffers]}]
+  set index 0
+  foreach item [lsort -integer -index 0 $buffers] {
+    set inst [lindex $item 1]
+    $inst setLocation $x [expr {round($low + ($index + 0.5) * $pitch)}]
+    incr index
+    incr spread
+  }
+}
+puts "bypass buffers spread over [dict size $ends] channel ends: $spread"
