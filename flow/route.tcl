@@ -17,14 +17,20 @@ set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
 
 # With the overflow that the first floorplan left at the line store channels,
 # each search and repair iteration took 25 to 45 minutes and four left 10,936
-# violations (runs r1, r3). From a global route without overflow the router
-# runs until no violation is left or route_iterations is reached (the last
-# iteration is numbered route_iterations, so route_iterations + 1 are run).
+# violations (runs r1, r3). From the global route of run p13 the router went
+# 54,632 -> 28,630 -> 27,615 -> 3,096 -> 1,369 -> 1,078 in iterations 0 to 5,
+# 9 to 21 minutes each at 14 threads (run r4). It runs until no violation is
+# left or route_iterations is reached (the last iteration is numbered
+# route_iterations, so route_iterations + 1 are run).
 set route_iterations 24
 set stage_start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
+
+# The routed database is kept before the antenna rounds, so that a stopped
+# stage still leaves it
+write_checkpoint 5_route_main
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -36,7 +42,8 @@ puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
 #
 # Each round reruns the router's first passes over the touched nets; a round
 # is run only while check_antennas finds a violation.
-set antenna_rounds 3
+set antenna_rounds     3
+set antenna_iterations 8
 remove_fillers
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   set antenna_nets [check_antennas]
@@ -44,7 +51,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {$antenna_nets == 0} break
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
+    -droute_end_iter $antenna_iterations -verbose 1
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

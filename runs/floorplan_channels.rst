@@ -129,3 +129,36 @@ pix_clk, and 986 pins break the slew limit. The worst link_clk path is a clock
 gating check in the packer, whose wires through the buffers wire55105 to
 wire55103 carry 0.35 pF with 1.4 ns of slew. The worst reset path (pix reset to
 the FIFO read pointers) passes eight buffers across the stacks.
+
+Detailed routing r4
+===================
+
+Run r4 routed the global route of p13 (commit 4e9aee0) at 14 threads. Iterations 0
+to 3 took 18 to 21 minutes each; iterations 4 and 5 took 9 and 10 minutes with
+about three cores busy, since the violations left lay in a few small areas:
+
+=========  ==========  =========
+Iteration  Violations  Minutes
+=========  ==========  =========
+0          54,632      21.3
+1          28,630      18.4
+2          27,615      20.4
+3          3,096       19.0
+4          1,369       9.0
+5          1,078       10.2
+=========  ==========  =========
+
+The run was stopped in iteration 6 (1,011 violations at 70%), since the stage
+could not end with its antenna rounds before the session had to land, and it keeps
+no database before its end. No routed database, GDS or sign-off run came from it.
+Of the 1,078 violations after iteration 5 (Metal5 shorts 315, Metal2 and Metal4
+shorts 218 each, Metal2 spacing 178), 517 lay in 60 x 80 um west of the second line
+store bank (x 1,500 to 1,580 um, y 480 to 560 um), and most others at the west end
+of the northern FIFO pair. Both are where the bypass buffers of a channel stood: each
+was placed at the mean height of its loads, which are the macros' pins, so a
+channel's buffers formed one clump at the pin edge.
+
+The bypass buffers are now spread evenly over their channel's height between the
+halos, in their order of height (commit 444343c, 1,433 buffers over 16 channel
+ends), and the routing stage writes its database before the antenna rounds and
+bounds each antenna round to 8 iterations.
