@@ -162,3 +162,41 @@ The bypass buffers are now spread evenly over their channel's height between the
 halos, in their order of height (commit 444343c, 1,433 buffers over 16 channel
 ends), and the routing stage writes its database before the antenna rounds and
 bounds each antenna round to 8 iterations.
+
+Layer adjustments, run n2
+=========================
+
+Run n2 routed p13's clock tree database globally with the adjustments 0.65, 0.50,
+0.15 and 0.15 on Metal2 to Metal5 in place of 0.40, 0.30, 0.10 and 0.10. It ended
+at 7,353 overflow (Metal4 6,590) after 1,312 s, against 261 after 332 s. The
+adjustments are unchanged.
+
+Spread bypass buffers, run p15
+==============================
+
+Run p15 is the official flow of commit 444343c from repair on, at 8 threads. The
+1,433 bypass buffers of 740 nets were spread over 16 channel ends. Repair gave
+-0.080 and -0.019 ns, and the clock stage met setup (link_clk +0.162 ns, pix_clk
++0.231 ns) with no skew buffer. One removal check missed by 0.037 ns at the slow
+corner, at the asynchronous reset of fifo_bank[4].u_sram.a_data[13] (link_clk).
+Global routing ended at 254 overflow (Metal4 227) in 340 s, with no cluster left at
+the second line store bank:
+
+=========================  ==============  ==============
+Figure                     p13 (clumps)    p15 (spread)
+=========================  ==============  ==============
+Overflow                   261             254
+Setup, global-route RC     -2.658 ns       -2.561 ns
+Setup TNS                  -698 ns         -542 ns
+Pins over the slew limit   986             821
+Detoured nets              529             493
+=========================  ==============  ==============
+
+A detoured net here is one whose route guides are longer than 1 mm and 2.5 times
+its half-perimeter, counted by a scratch script over the global-route database.
+On p13 the longest were 5 to 6 mm for 0.6 to 1.6 mm of half-perimeter, mostly
+nets that run north to south in the gap between the FIFO and line store stacks:
+the packer's clock gate enables, which reach gate copies on both sides of the
+FIFO, and bypass nets beside the stacks. The global router clears its last
+overflow by moving such nets round the stacks, so a floorplan is judged at global
+route by its detours as well as its overflow. p15 has not been routed in detail.

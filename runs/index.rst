@@ -14,7 +14,10 @@ place of the overflow. p7 to p9, b3, p14 and b4 were placed
 without timing-driven mode. b3 was routed globally without a clock tree, with
 ideal clocks, and its groute slack is the worst of both clocks. Runs from p12 on use the wider line store channels, b4 also 90 um
 FIFO channels; p13 uses the RTL of the size gate change (427e3ca), and its groute row
-is the official build's global route with the trunk rule (commit 4e9aee0). Runs from p10 on use the RTL of commit 728159d with the
+is the official build's global route with the trunk rule (commit 4e9aee0). n2 is
+p13's clock tree database routed globally with higher layer adjustments. p15 is the
+flow of commit 444343c (bypass buffers spread) from repair on; its hold after the
+tree is a removal check. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
@@ -65,4 +68,9 @@ p13    2026-12-26  427e3ca          placement  -2.658    -4.169    -2359     not
 p13    2026-12-26  427e3ca          repair     -0.039    -0.003    -0.1      not run   not read  not read     floorplan_channels
 p13    2026-12-26  427e3ca          cts        +0.232    +0.245    0.0       +0.002    not read  1,184k um2   floorplan_channels
 p13    2026-12-26  427e3ca          groute     -2.658    -2.328    -698      not run   261       1,184k um2   floorplan_channels
+r4     2026-12-26  427e3ca          droute                                             stopped                floorplan_channels
+n2     2026-12-26  427e3ca          groute                                             7,353                  floorplan_channels
+p15    2026-12-26  427e3ca          repair     -0.080    -0.019    -0.1      not run   not read  not read     floorplan_channels
+p15    2026-12-26  427e3ca          cts        +0.162    +0.231    0.0       -0.037    not read  1,184k um2   floorplan_channels
+p15    2026-12-26  427e3ca          groute     -2.202    -2.561    -542      not run   254       1,184k um2   floorplan_channels
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
