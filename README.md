@@ -18,12 +18,14 @@ commit 3b4fdb6). The line store channels are now 301.8 um high in place of 110 u
 the lanes' size clock gates take their enable from a register (commit 427e3ca, the one
 RTL change after freeze, for the reason in runs p11 and r3). With both, the clock tree
 stage needs no skew buffer and meets the clock insertion and skew limits, and global
-routing ends at 261 overflow against 2,294 (run p13, record `floorplan_channels`).
+routing ends at 254 overflow against 2,294 (runs p13 and p15, record `floorplan_channels`).
 The routed layout shown, its whole `signoff run` and the own checks on it are still
 those of run r3 (first floorplan, RTL 728159d), which fail on routing, antenna, DRC,
 LVS, slack, clocks and electrical. RTL freeze is declared at commit 728159d, with the
-change of 427e3ca since; the outline is unchanged. Figures come from commit 4e9aee0
-(run p13) where a row names p13, and from commit 3b4fdb6 where it names p11 or r3.
+change of 427e3ca since; the outline is unchanged. Figures come from commit 444343c
+(run p15), 4e9aee0 (run p13) or 3b4fdb6 (runs p11 and r3), as each row names. Run r4,
+the detailed routing of p13's global route, was stopped in its seventh iteration
+with about 1,000 violations, so that the session could end with its work landed.
 
 ## Targets
 
@@ -37,18 +39,18 @@ each run.
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 427e3ca |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check on 427e3ca |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 427e3ca |
-| Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.232 ns, pix_clk +0.245 ns, pclk +4.395 ns | run p13, placement parasitics |
-| Hold, both corners, after the clock tree | slack at least 0 | met (worst +0.002 ns, link_clk fast) | run p13, placement parasitics |
-| Setup after global routing | slack at least 0 | link_clk -2.658 ns, pix_clk -2.328 ns; 986 pins over the 0.6 ns slew limit | run p13, global-route parasitics |
+| Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.162 ns, pix_clk +0.231 ns, pclk +4.388 ns | run p15, placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | one removal check -0.037 ns (link_clk, slow corner, a FIFO write register's reset); hold +0.002 ns at worst | run p15, placement parasitics |
+| Setup after global routing | slack at least 0 | link_clk -2.202 ns, pix_clk -2.561 ns; 821 pins over the 0.6 ns slew limit, from 493 detoured nets | run p15, global-route parasitics |
 | Setup and hold after detailed routing | slack at least 0 | setup -2.476 ns link_clk, -8.643 ns pix_clk at the slow corner (1,070 endpoints); hold -0.047 ns at the fast corner (13 endpoints); recovery -0.684 ns | run r3 (first floorplan), sign-off's timing check |
 | Slew and capacitance after routing | Liberty and SDC limits | 3,807 pins over the slew limit (6.96 ns at worst), 60 over the capacitance limit, slow corner | run r3, sign-off's electrical check |
 | Detailed routing | no violation | 10,936 (Metal2 and Metal5 shorts most), 236 antenna nets | run r3 |
 | Starting utilization, 2:1 outline | 46% | 46.15%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run p10 |
-| Cell count | about 31,000 planned | 53,668 after synthesis; 77,860 with scan, repair, bypass and clock buffers after the clock tree | run p13 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | after the tree: link_clk 2.445 / 0.295 ns, pix_clk 2.090 / 0.214 ns (met, slow corner, placement parasitics); routed: link_clk 2.793 / 0.665 ns (over, run r3) | run p13 clock stage report; run r3 `make clock-checks` |
+| Cell count | about 31,000 planned | 53,668 after synthesis; 77,875 with scan, repair, bypass and clock buffers after the clock tree | run p15 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | after the tree: link_clk 2.445 / 0.295 ns, pix_clk 2.090 / 0.214 ns (met, slow corner, placement parasitics); routed: link_clk 2.793 / 0.665 ns (over, run r3) | runs p13 and p15 clock stage report; run r3 `make clock-checks` |
 | Clock slew at most 0.3 ns | every clock-tree pin | link_clk 0.260 ns, pclk 0.131 ns; pix_clk 0.522 ns at its trunk (over) | run r3, `scripts/clock_slew.tcl` with the flow's SPEF |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | 291 segments or nets at single width on run r3, whose flow took the rule off before global routing; the rule is now kept through global routing (20 nets, run p13), not yet routed | run r3, `scripts/clock_trunk_report.tcl` |
-| Global routing | no overflow | 261 (Metal4 231), against 2,294 on the first floorplan | runs p13, p11 |
+| Global routing | no overflow | 254 (Metal4 227), against 2,294 on the first floorplan | runs p15, p11 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of 427e3ca |
@@ -85,9 +87,12 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The current commit has not yet been routed in detail. Its global route leaves 261
-  overflow (the northern FIFO pair and beside the second line store bank), and setup
-  with global-route parasitics is -2.658 ns with 986 slew pins over the limit.
+- The current commit has not yet been routed in detail. Its global route leaves 254
+  overflow, mostly at the northern FIFO pair and the second line store bank, and
+  clears the rest by detours: 493 nets run over 2.5 times their half-perimeter,
+  most of them north to south in the gap between the stacks. Setup with
+  global-route parasitics is -2.561 ns, with 821 slew pins over the limit (run p15).
+- One removal check misses by 0.037 ns after the clock tree (run p15).
 - The whole `signoff run` on run r3 (first floorplan) fails routing, antenna, drc,
   lvs, slack, clocks and electrical, each with its figure in `signoff/pending` (record
   `signoff_first`).
