@@ -200,3 +200,15 @@ the packer's clock gate enables, which reach gate copies on both sides of the
 FIFO, and bypass nets beside the stacks. The global router clears its last
 overflow by moving such nets round the stacks, so a floorplan is judged at global
 route by its detours as well as its overflow. p15 has not been routed in detail.
+
+Wider gap between the stacks, run b5
+====================================
+
+Run b5 is a scratch copy of the flow of commit 444343c at 4 threads with the gap
+between the stacks widened from 260 to 340 um and the east strip narrowed from 140
+to 60 um, to give the north to south nets of the gap more tracks. Repair reached
+-0.009 ns with 586 bypass nets (740 on p15), and the clock stage met setup
+(+0.188 and +0.264 ns), hold (+0.014 ns) and the clock limits (link_clk 2.610 and
+0.432 ns). Global routing ended at 655 overflow (Metal4 551) in 656 s, most of it at
+the west mouth of the northern FIFO pair, against 254 on p15. Its detours were not
+counted. The floorplan is unchanged.

@@ -17,7 +17,8 @@ FIFO channels; p13 uses the RTL of the size gate change (427e3ca), and its grout
 is the official build's global route with the trunk rule (commit 4e9aee0). n2 is
 p13's clock tree database routed globally with higher layer adjustments. p15 is the
 flow of commit 444343c (bypass buffers spread) from repair on; its hold after the
-tree is a removal check. Runs from p10 on use the RTL of commit 728159d with the
+tree is a removal check. b5 is p15's flow with a 340 um gap between the stacks and
+a 60 um east strip. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
@@ -73,4 +74,6 @@ n2     2026-12-26  427e3ca          groute                                      
 p15    2026-12-26  427e3ca          repair     -0.080    -0.019    -0.1      not run   not read  not read     floorplan_channels
 p15    2026-12-26  427e3ca          cts        +0.162    +0.231    0.0       -0.037    not read  1,184k um2   floorplan_channels
 p15    2026-12-26  427e3ca          groute     -2.202    -2.561    -542      not run   254       1,184k um2   floorplan_channels
+b5     2026-12-26  427e3ca          cts        +0.188    +0.264    0.0       +0.014    not read  not read     floorplan_channels
+b5     2026-12-26  427e3ca          groute                                             655                    floorplan_channels
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
