@@ -974,7 +974,8 @@ resets             random start, resets of 320 ns alone and together, each reset
                    in mid-traffic with an access in the first cycle after it
 reset_sweep_link   link reset in consecutive cycles of pointer traffic
 reset_sweep_pix    pixel reset in consecutive cycles of pointer traffic
-errors             every error counter's event and clears
+errors             every error counter's event and clears, line start errors at most
+                   one a line after a slow frame and after a FIFO overflow
 registers          every register, pslverr cases, strobes, accesses during resets
 backpressure       random and burst vid_ready stalls, pix_clk 0.3% slow, FIFO filled
                    to full at every pointer phase

@@ -1368,8 +1368,39 @@ module tb_edp_unpacker;
     end
   endtask
 
+  // A line start error pulses once for a line, so the counter stays within
+  // the lines that began since its clear. The count reaches back 2 us before
+  // the clear and adds the 3 pending opens, for lines whose open came late.
+  longint line_start_cleared = 0;
+
+  task automatic check_line_start_once(string what);
+    bit [31:0] value;
+    int        lines;
+    longint    from;
+    from  = line_start_cleared - longint'(2000.0 / link_period);
+    lines = 3;
+    foreach (frames[i]) begin
+      foreach (frames[i].lines[n]) begin
+        longint be;
+        be = col_cycle(frames[i].lines[n].col_be);
+        if (frames[i].lines[n].col_be >= 0 && be >= from && be <= now_cycle()) begin
+          lines = lines + 1;
+        end
+      end
+    end
+    apb_read(A_COUNT + 12'd32, value);
+    if (int'(value[15:0]) > lines) begin
+      fail($sformatf("%s: %0d line start errors, more than the %0d lines opened since the clear", what, value[15:0],
+                     lines));
+    end
+    note_cover($sformatf("%s: %0d line start errors for at most %0d lines opened", what, value[15:0], lines));
+  endtask
+
   task automatic clear_counters(bit [8:0] which);
     bit [31:0] value;
+    if (which[8]) begin
+      line_start_cleared = now_cycle();
+    end
     apb_write(A_ERR_CLEAR, {23'd0, which});
     #2000;
     for (int n = 0; n < COUNTERS; n++) begin
@@ -2560,18 +2591,26 @@ module tb_edp_unpacker;
     counters_then_clear("unsupported by override", '{0, 0, 0, 0, SOME, 0, 0, 0, 0});
     note_cover("unsupported YCbCr444/6, YCbCr422/6, YCbCr420/12, MISC0 format 11, bpc 5, and override 4:2:0/12");
 
-    // FIFO underflow: fill sized for half the stated rate
+    // FIFO underflow: fill sized for half the stated rate. Each line leaves
+    // units behind for the next line's open, which counts one line start
+    // error however many units it discards.
     u = c;
-    u.hwidth    = 32;
-    u.hstart    = 32;
+    u.hwidth    = 48;
+    u.vheight   = 6;
+    u.vtotal    = 10;
     u.fill_mvid = c.mvid / 2;
     u.fill_nvid = c.nvid;
     src.cfg_queue.push_back(u);
     src.cfg_queue.push_back(c);
     wait_next_frame(f);
+    wait_line(f, 0, 0);
+    line_start_cleared = now_cycle();
+    apb_write(A_ERR_CLEAR, 32'h0000_0100);
     wait_next_frame(f);
     wait_shown(f, 30.0, "after underflow");
-    counters_then_clear("underflow", '{0, 0, 0, 0, 0, 0, 0, SOME, ANY});
+    check_counters("underflow", '{0, 0, 0, 0, 0, 0, 0, SOME, SOME});
+    check_line_start_once("underflow");
+    clear_counters(9'h1FF);
     note_cover("stream slower than its Mvid/Nvid: FIFO underflow");
 
     // FIFO overflow: vid_ready held low, with lines long enough that the
@@ -2594,6 +2633,7 @@ module tb_edp_unpacker;
       stall_hold = 1'b0;
       #20000;
       check_counters("overflow", '{0, 0, 0, 0, 0, 0, SOME, ANY, SOME});
+      check_line_start_once("overflow");
       if (last_open > 50.0) begin
         $display("NOTE errors: 20 us after the overflow the stream is %0.0f pixel cycles behind its BE; a pixel reset realigns it",
                  last_open);
