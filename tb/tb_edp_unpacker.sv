@@ -20,6 +20,7 @@ module tb_edp_unpacker;
   string test        = "workload";
   int    seed        = 1;
   bit    trace       = 1'b0;
+  int    late_line   = 0;
 
   logic link_clk   = 1'b0;
   logic pix_clk    = 1'b0;
@@ -33,6 +34,7 @@ module tb_edp_unpacker;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", link_period));
+    void'($value$plusargs("late_line=%d", late_line));
     if (test == "backpressure") begin
       pix_period = 8.333 * 1.003;
     end
@@ -697,6 +699,43 @@ module tb_edp_unpacker;
     return 1'b0;
   endfunction
 
+  // Late-line probe record
+  int late_after  = 1 << 30;
+  int late_most   = 0;
+  int late_vsync  = 0;
+  int late_lines[int];
+
+  // A line is late by the line events of later lines that came at least
+  // 24 cycles, the earliest open, before its first active beat. The last
+  // line of a frame that is one event late waits through vertical blanking.
+  function automatic void late_line_note(frame_rec f, int n);
+    real be_time;
+    int  events;
+    if (late_line == 0 || f.id <= late_after) begin
+      return;
+    end
+    be_time = col_time(f.lines[n].col_be);
+    events  = 0;
+    for (int i = f.id; i < frames.size() && i <= f.id + 1; i++) begin
+      foreach (frames[i].lines[k]) begin
+        real t;
+        if (frames[i].lines[k].col_be < 0) begin
+          continue;
+        end
+        t = col_time(frames[i].lines[k].col_be);
+        if (t > be_time && t + 24.0 * pix_period <= $realtime) begin
+          events = events + 1;
+        end
+      end
+    end
+    if (!late_lines.exists(f.id) || events > late_lines[f.id]) begin
+      late_lines[f.id] = events;
+    end
+    if (events > late_most) begin
+      late_most = events;
+    end
+  endfunction
+
   // Line start delay from the BE at the port
   function automatic void line_open_check(frame_rec f, int n);
     real be_time;
@@ -708,6 +747,7 @@ module tb_edp_unpacker;
     be_time = col_time(f.lines[n].col_be);
     delay   = ($realtime - be_time) / pix_period;
     last_open = delay;
+    late_line_note(f, n);
     if (!timing_checks) begin
       return;
     end
@@ -846,6 +886,10 @@ module tb_edp_unpacker;
     n = (t >= 0) ? t / lines : -1;
     q = (t >= 0) ? t % lines : 0;
     if (n < frame_now.vfront_lines() + frame_now.cfg.vsw) begin
+      if (late_line > 0 && f.id > late_after) begin
+        late_vsync = late_vsync + 1;
+        return;
+      end
       bad($sformatf("frame %0d opened %0d beats into the vertical blanking after frame %0d, before vsync ended", f.id,
                     vblank_count, frame_now.id));
       return;
@@ -2513,6 +2557,89 @@ module tb_edp_unpacker;
     wait_col(f.col_end + 4 * 80);
   endtask
 
+  // Frames after late_after up to the last one shown, with their line opens
+  function automatic void late_line_count(output int measured, output int late);
+    measured = 0;
+    late     = 0;
+    for (int i = late_after + 1; i <= last_done_id; i++) begin
+      if (!late_lines.exists(i)) begin
+        $display("NOTE late-line probe: frame %0d not followed strictly, no line open measured", i);
+        continue;
+      end
+      measured = measured + 1;
+      if (late_lines[i] > 0) begin
+        late = late + 1;
+      end
+      $display("NOTE late-line probe: frame %0d, line events late at most %0d", i, late_lines[i]);
+    end
+  endfunction
+
+  // Slow frame of 64-pixel lines in 256-pixel periods, fill sized for the
+  // stated rate over late_line. The run ends after the probed frames and a
+  // pixel reset.
+  task automatic probe_late_line(stream_cfg_t c, stream_cfg_t u);
+    localparam int PROBED = 6;
+    frame_rec  slow;
+    frame_rec  f;
+    bit [31:0] value;
+    int        events;
+    int        measured;
+    int        late;
+    u.hwidth    = 64;
+    u.htotal    = 256;
+    u.hstart    = 96;
+    u.fill_mvid = c.mvid / late_line;
+
+    // Line timing is measured from here on, not checked. At half rate the
+    // slow frame's own lines open late, and the probe must see every frame.
+    timing_checks = 1'b0;
+    src.cfg_queue.push_back(u);
+    src.cfg_queue.push_back(c);
+    wait_next_frame(slow);
+    late_after = slow.id;
+    wait_shown(slow, 40.0, "slow frame");
+    wait_next_frame(f);
+    wait_frame_start(f, 0);
+    clear_counters(9'h1FF);
+    wait_frames(PROBED, 40.0, "probed frames");
+
+    // counter events over the probed frames
+    events = 0;
+    for (int n = 0; n < COUNTERS; n++) begin
+      apb_read(A_COUNT + 12'(4 * n), value);
+      events = events + int'(value[15:0]);
+    end
+    late_line_count(measured, late);
+    $display("FIGURE late_line_frames %0d", late);
+    $display("FIGURE late_line_measured %0d", measured);
+    $display("FIGURE late_line_lines %0d", late_most);
+    $display("FIGURE late_line_vsync %0d", late_vsync);
+    $display("FIGURE late_line_events %0d", events);
+    if (measured == 0) begin
+      fail("late-line probe: no line open measured after the slow frame");
+    end else if (late > 0 || late_vsync > 0) begin
+      fail($sformatf("late-line probe: %0d of %0d frames after the slow frame late, line events late at most %0d, %0d opened before vsync ended, %0d counter events",
+                     late, measured, late_most, late_vsync, events));
+    end else begin
+      note_cover($sformatf("late-line probe: %0d frames after the slow frame on time", measured));
+    end
+
+    // pixel reset, then three frames
+    late_after = last_done_id;
+    late_vsync = 0;
+    late_lines.delete();
+    pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+    wait_fresh_frame(40.0, "after the pixel reset");
+    wait_frames(3, 40.0, "after the pixel reset");
+    late_line_count(measured, late);
+    $display("FIGURE late_line_reset_frames %0d", late);
+    $display("FIGURE late_line_reset_measured %0d", measured);
+    if (measured == 0 || late > 0 || late_vsync > 0) begin
+      fail($sformatf("late-line probe: after a pixel reset %0d of %0d frames late, %0d opened before vsync ended",
+                     late, measured, late_vsync));
+    end
+  endtask
+
   task automatic run_errors();
     stream_cfg_t c;
     stream_cfg_t u;
@@ -2600,6 +2727,10 @@ module tb_edp_unpacker;
     u.vtotal    = 10;
     u.fill_mvid = c.mvid / 2;
     u.fill_nvid = c.nvid;
+    if (late_line > 0) begin
+      probe_late_line(c, u);
+      return;
+    end
     src.cfg_queue.push_back(u);
     src.cfg_queue.push_back(c);
     wait_next_frame(f);
