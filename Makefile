@@ -206,7 +206,7 @@ clean:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: bench latency four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: bench latency recovery four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -215,6 +215,14 @@ bench:
 # The project's latency testbench: twelve-cycle bound at the FIFO write
 latency:
 	tests/run_latency.sh
+
+# The errors run's slow frame with 64-pixel lines in 256-pixel periods at its
+# stated rate over SLOW_FRAME_DIVISOR. At 2 the output stays late after that
+# frame and the check fails, so it is kept out of CI and the sign-off bench.
+SLOW_FRAME_DIVISOR ?= 2
+
+recovery:
+	tests/recovery/run.sh $(SLOW_FRAME_DIVISOR)
 
 # No control output unknown after reset, synthesized netlist in Icarus
 four-state: $(FLOW)/1_synth.v
@@ -266,7 +274,7 @@ clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker.spef
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the
 # project's own scripts. Every part runs, and the last line counts them.
-OWN_CHECKS := latency four-state scan-shift scan-shift-fault clock-checks check-targets
+OWN_CHECKS := latency recovery four-state scan-shift scan-shift-fault clock-checks check-targets
 
 signoff: $(FLOW)/6_final.gds views
 	@passed=0; failed=0; \
