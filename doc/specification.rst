@@ -981,6 +981,12 @@ backpressure       random and burst vid_ready stalls, pix_clk 0.3% slow, FIFO fi
                    to full at every pointer phase
 =================  ====================================================================
 
+With +late_line=D the errors run sends its slow frame with 64-pixel lines in 256-pixel
+line periods at 1/D of its stated rate, follows six more frames, resets the pixel domain
+and follows three more. It fails when a line of those frames opens one or more line
+events late, or a frame opens before vsync has ended (section 17). This variant is not
+one of the runs above.
+
 The workload run measures the throughput at the PHY input: for each line, the line's
 pixels over the link cycles from the cycle holding its first pixel symbol to the cycle
 holding its last, times 1,000, provided every pixel later leaves the port correct and
@@ -996,6 +1002,13 @@ The following points are open in this design.
 * After a FIFO overflow the output realigns at the next line start only under the line
   length condition of section 7.9. With shorter lines, older lines of matching number can
   stay in the FIFO, and the output then stays behind its line events until a reset.
+* A frame slower than its Mvid/Nvid can leave the output one line late without a FIFO
+  overflow. The known case is a frame of 64-pixel lines in 256-pixel line periods sent
+  at half its stated rate. Its leftover units keep the next frame's header pair behind
+  that frame's first line open, and the first line opened after the header pair is then
+  line 0 (section 7.3). Every later line leaves at the next line's event, the last line
+  of each frame after the vertical blanking, and each frame opens before its vsync lines
+  have ended. No error counter moves, and the output stays late until a reset.
 * The twelve-cycle bound is met with no margin: the worst case, S + A, equals it.
 * The gearboxes take a new unit size one cycle after the frame decision. A stream that
   breaks the blanking rule of section 3.3, with fewer than three data symbols between
