@@ -33,6 +33,11 @@ printed:
    ERROR 260133.2 ns: underflow: 28 line start errors, more than the 19 lines opened since the clear
    ERROR 330093.2 ns: overflow: 105 line start errors, more than the 51 lines opened since the clear
 
+The design, bench and mutants checks were run again on the testbench with the late-line
+probe (below), which is off unless +late_line is given. They passed with the same
+figures and the same four survivors, mutant 100 again caught by the errors run, the
+mutants check in 495 s on 3 cores.
+
 Survivors
 =========
 
