@@ -56,9 +56,10 @@ defines makes a port see the mutant.
 Mutant 12 adds a read of bank 3 in every idle cycle and a write into bank 3 with every
 store to banks 0 to 2. In the model a read changes only the output register, and bank
 3's pin registers load only in the cycle after a read issued to bank 3, which the
-unchanged design makes too. The write address only rises within an upper line, so a
-stray write at word w + 768 comes before the line's own store of that word, and a
-lower line of the same length reads only words that its upper line stored.
+unchanged design makes too. A store of word w writes stray data into word
+768 + (w mod 256), and since the write address only rises within an upper line, the
+line's own store of that word comes later. A lower line of the same length reads only
+words that its upper line stored.
 
 Mutant 18 lets lane 2's queued line start keep its value through a link reset. With
 link_clk running it loads the decoder's line start, which that reset holds at 0, in the
@@ -113,7 +114,7 @@ half rate     9         9     1                 9            0         0 of 5
 stated rate   7         0     0                 0            0         0 of 4
 ============  ========  ====  ================  ===========  ========  =====================
 
-Every line of those frames opens at the next line's event, the last line of each frame
+At half rate every line of those frames opens at the next line's event, the last line of each frame
 after the vertical blanking, and each frame opens before its vsync lines have ended.
 No error counter moves over the six frames after the counters' clear. A pixel reset
 realigns the output at once, and a link reset was not tried. The cause lies in the
