@@ -151,7 +151,13 @@ foreach inst $macros {
 # about 420 horizontal tracks of Metal3 and Metal5 in 110 um. The bands only
 # carry cells; the channels carry both banks' pins and every net that leaves
 # them, so the height goes to the channels.
-set fifo_channel  70.0
+#
+# The FIFO pairs' channels also carry the packer's write data and the bypass
+# nets across the stack. At 70 um the northern one held most of the detailed
+# router's last violations at its west end (run r5); at 110 um its global-route
+# overflow fell from 109 to 35 (run b6). The stack still ends 222 um below the
+# core's north edge.
+set fifo_channel  110.0
 set store_margin  70.0
 set store_channel_minimum 110.0
 set back_gap      [expr {2 * $halo}]

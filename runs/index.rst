@@ -18,7 +18,9 @@ is the official build's global route with the trunk rule (commit 4e9aee0). n2 is
 p13's clock tree database routed globally with higher layer adjustments. p15 is the
 flow of commit 444343c (bypass buffers spread) from repair on; its hold after the
 tree is a removal check. b5 is p15's flow with a 340 um gap between the stacks and
-a 60 um east strip. Runs from p10 on use the RTL of commit 728159d with the
+a 60 um east strip. r5 is the detailed routing of p15's global route, stopped in
+iteration 14 with 285 violations. b6 is the flow of commit 95f5713 with 110 um FIFO
+channels, and b7 is b6 with b5's gap and strip. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
@@ -76,4 +78,9 @@ p15    2026-12-26  427e3ca          cts        +0.162    +0.231    0.0       -0.
 p15    2026-12-26  427e3ca          groute     -2.202    -2.561    -542      not run   254       1,184k um2   floorplan_channels
 b5     2026-12-26  427e3ca          cts        +0.188    +0.264    0.0       +0.014    not read  not read     floorplan_channels
 b5     2026-12-26  427e3ca          groute                                             655                    floorplan_channels
+r5     2026-12-26  427e3ca          droute                                             stopped                routing_second
+b6     2026-12-26  427e3ca          cts        +0.214    +0.263    0.0       +0.030    not read  1,185k um2   routing_second
+b6     2026-12-26  427e3ca          groute     -1.762    -1.669    -553      not run   291       1,185k um2   routing_second
+b7     2026-12-26  427e3ca          cts        +0.264    +0.186    0.0       +0.005    not read  1,182k um2   routing_second
+b7     2026-12-26  427e3ca          groute     -3.528    -3.746    -2207     not run   411       1,182k um2   routing_second
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
