@@ -81,8 +81,8 @@ Closed:
   buffers, repair, clock trees and global routing. On run b6 the clock tree stage
   meets setup, hold and the clock insertion and skew limits with no skew buffer, and
   global routing keeps the trunk rule.
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit fcd7e90 with an
-  empty HOME: 5 passed, 0 failed, in about 21 minutes.
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 5039b63 with an
+  empty HOME: 5 passed, 0 failed, in 18 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, and the targets that sign-off does not measure (aging derate, transition
