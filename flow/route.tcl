@@ -22,7 +22,12 @@ set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
 # 9 to 21 minutes each at 14 threads (run r4). It runs until no violation is
 # left or route_iterations is reached (the last iteration is numbered
 # route_iterations, so route_iterations + 1 are run).
-set route_iterations 24
+#
+# Where a macro pin edge is congested the count stalls: run r5 reached 350
+# violations in iteration 10 after 2 h 13 min, then took 12 to 77 minutes an
+# iteration for a few dozen more. The bound keeps such a route to one session,
+# so that it still gets a database, a GDS and a whole sign-off run.
+set route_iterations 10
 set stage_start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1
@@ -41,9 +46,11 @@ write_checkpoint 5_route_main
 # reroutes the touched nets.
 #
 # Each round reruns the router's first passes over the touched nets; a round
-# is run only while check_antennas finds a violation.
+# is run only while check_antennas finds a violation. Its iterations also
+# revisit the violations that the main route left, so they are bounded more
+# tightly than the main route.
 set antenna_rounds     3
-set antenna_iterations 8
+set antenna_iterations 3
 remove_fillers
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   set antenna_nets [check_antennas]
