@@ -113,8 +113,11 @@ Outcome
 The FIFO channels are 110 um high from this session on (b6). The official build
 folder holds b6's databases up to global routing. The next step is the second line
 store bank's pin edge, judged at global route by its overflow and detours there,
-before the next detailed routing. The routing stage's iteration bound and antenna
-rounds are unchanged, and the ECO stage has still not run.
+before the next detailed routing. The routing stage now ends its main route after
+iteration 10 and each antenna round after iteration 3 (commit 89f076d), since r5
+gained a few dozen violations an iteration after iteration 10 at 12 to 77 minutes
+each. A route with such hot spots then still leaves a database, a GDS and a whole
+sign-off run within one session. The ECO stage has still not run.
 
 Neither trial was routed in detail, b6 and b7 ran at 6 threads, and the detour
 count of b7 was not taken.
