@@ -20,7 +20,7 @@ flow of commit 444343c (bypass buffers spread) from repair on; its hold after th
 tree is a removal check. b5 is p15's flow with a 340 um gap between the stacks and
 a 60 um east strip. r5 is the detailed routing of p15's global route, stopped in
 iteration 14 with 285 violations. b6 is the flow of commit 95f5713 with 110 um FIFO
-channels, and b7 is b6 with b5's gap and strip. Runs from p10 on use the RTL of commit 728159d with the
+channels, b7 is b6 with b5's gap and strip, and b8 is b6 with a placement blockage in the gap beside the middle line store banks. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
@@ -83,4 +83,6 @@ b6     2026-12-26  427e3ca          cts        +0.214    +0.263    0.0       +0.
 b6     2026-12-26  427e3ca          groute     -1.762    -1.669    -553      not run   291       1,185k um2   routing_second
 b7     2026-12-26  427e3ca          cts        +0.264    +0.186    0.0       +0.005    not read  1,182k um2   routing_second
 b7     2026-12-26  427e3ca          groute     -3.528    -3.746    -2207     not run   411       1,182k um2   routing_second
+b8     2026-12-26  427e3ca          cts        +0.145    +0.242    0.0       +0.044    not read  1,198k um2   routing_second
+b8     2026-12-26  427e3ca          groute     -2.987    -3.319    -958      not run   261       1,198k um2   routing_second
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================

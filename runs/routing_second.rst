@@ -3,7 +3,7 @@ Detailed routing of p15 and FIFO channels
 =========================================
 
 This record covers the runs of the fifth session: the detailed routing of run p15's
-global route (commit 444343c, RTL 427e3ca) and two floorplan trials that follow from
+global route (commit 444343c, RTL 427e3ca) and three floorplan trials that follow from
 where its violations stayed.
 
 Detailed routing r5
@@ -107,6 +107,35 @@ x 1,600 to 2,400 um, with setup at -3.528 and -3.746 ns with global-route parasi
 gap does not relieve the bank's pin edge, and the narrow east strip crowds the
 channel's east mouth too. The gap and strip are unchanged.
 
+Gap blockage, run b8
+====================
+
+Run b8 is b6 with a placement blockage 120 um wide in the gap beside the second and
+third line store banks (from the banks' halo west, over their height and halos),
+written with a maximum density of 30%. Placement left it empty, so 1,958 cells
+moved out of it and 1,667 out of the gap beside those banks. The clock stage met
+setup (+0.145 and +0.242 ns) and hold (+0.044 ns). Global routing ended at 261
+overflow (Metal4 224) in 882 s:
+
+===========================  ==============  ==============
+Figure                       b6              b8 (blockage)
+===========================  ==============  ==============
+Overflow                     291             261
+At the northern FIFO pair    35              56
+At the second store bank     186             36
+Elsewhere                    70              169
+Setup, global-route RC       -1.762 ns       -2.987 ns
+Setup, pix_clk               -1.669 ns       -3.319 ns
+Pins over the slew limit     865             1,071
+Detoured nets                381             551
+Cell area after the tree     1,185k um2      1,198k um2
+===========================  ==============  ==============
+
+The pin edge is clear without those cells, which confirms the cause, but their
+nets grow longer, and the overflow moves north of the second bank and along the
+stack. The blockage is not taken. A placement that keeps the bank read selection
+next to the channels it serves, rather than none in the gap, is still to be found.
+
 Outcome
 =======
 
@@ -119,5 +148,5 @@ gained a few dozen violations an iteration after iteration 10 at 12 to 77 minute
 each. A route with such hot spots then still leaves a database, a GDS and a whole
 sign-off run within one session. The ECO stage has still not run.
 
-Neither trial was routed in detail, b6 and b7 ran at 6 threads, and the detour
-count of b7 was not taken.
+No trial was routed in detail, b6 to b8 ran at 6 threads, and the detour count of
+b7 was not taken.
