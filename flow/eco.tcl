@@ -59,8 +59,16 @@ puts "before the ECO: $timing_count failing endpoints, $electrical_count slew an
 
 # Cells that exist before the repair stay where they are. Only new and resized
 # cells move in legalization.
+#
+# Each round reruns the detailed router over the whole block (its first pass
+# took 22 minutes at 14 threads in run r5) and then revisits every open
+# violation, which took 4 to 77 minutes an iteration at the macro pin edges
+# that run r5 left. So the stage makes one round, and its route is bounded
+# like the main route's antenna rounds.
+set eco_rounds           1
+set eco_route_iterations 3
 set rounds 0
-while {($timing_count > 0 || $electrical_count > 0) && $rounds < 2} {
+while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
   incr rounds
   set stage_start [clock seconds]
   remove_fillers
@@ -117,7 +125,7 @@ while {($timing_count > 0 || $electrical_count > 0) && $rounds < 2} {
   global_route -end_incremental
   set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
   detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 10 -verbose 1
+    -droute_end_iter $eco_route_iterations -verbose 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
