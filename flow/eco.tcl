@@ -79,6 +79,23 @@ while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
     }
   }
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+  # The incremental global route stopped with GRT-0183 (heap underflow) right
+  # after it had dropped the trunk rule of two trunk nets (GRT-0273, run e6).
+  # The repair leaves the trunk alone, and the rule is off during the
+  # incremental global route only: it is back before detailed routing.
+  set ruled [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set ruled $net $rule
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+      }
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO round $rounds: trunk rule off on [dict size $ruled] nets"
   global_route -start_incremental
   set test_controls [get_ports {scan_en test_mode}]
   unset_case_analysis $test_controls
@@ -123,6 +140,13 @@ while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
   }
   puts "ECO round $rounds: $rerouted nets rerouted"
   global_route -end_incremental
+  dict for {net rule} $ruled {
+    $net setNonDefaultRule $rule
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
   set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
   detailed_route -output_drc $report_dir/eco_drc.rpt \
     -droute_end_iter $eco_route_iterations -verbose 1
