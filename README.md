@@ -11,23 +11,25 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed layout, run r3](runs/route.png)
+![Routed layout, run r6](runs/route.png)
 
-**Status: not signed off.** No routed layout of the current RTL and floorplan exists.
-The routed layout shown, its whole `signoff run` and the own checks on it are those of
-run r3 (first floorplan, RTL 728159d, commit 3b4fdb6), which fail on routing, antenna,
-DRC, LVS, slack, clocks and electrical. Since then the line store channels are 301.8 um
-high, the lanes' size clock gates take their enable from a register (commit 427e3ca,
-the one RTL change after freeze, for the reason in runs p11 and r3) and the FIFO
-channels are 110 um high (commit 5039b63). The clock tree stage now needs no skew
-buffer and meets setup, hold and the clock insertion and skew limits, and global
-routing ends at 291 overflow against 2,294 on the first floorplan (run b6). Detailed
-routing of the previous floorplan (run r5, 70 um FIFO channels) came down to 285
-violations by its fourteenth iteration and was stopped without a database, so that
-the session could land (record `routing_second`). RTL freeze is declared at commit
-728159d, with the change of 427e3ca since; the outline is unchanged. Each row of the
-table names its run and commit: b6 is commit 5039b63's flow, p15 commit 444343c's,
-and r3 commit 3b4fdb6's. The testbench figures come from commit 0eb4560.
+**Status: not signed off.** The current RTL and floorplan are routed, streamed and
+judged by a whole `signoff run` in both modes (run r6, routing stage of commit a4bf79c
+on the global route of run b6, flow of commit 5039b63, RTL 427e3ca; sign-off run s6,
+record `routing_third`). Sign-off passes 22 checks and the antenna check (its only
+miss was a stale pending row, now removed); routing (645 rule violations), DRC (59
+markers), LVS (39 shorts), slack (setup -5.418 ns, hold -1.602 ns at the slow
+corner), clocks (link_clk port skew) and electrical (3,593 slew pins) stay open, each
+with its figure in `signoff/pending`. Most of the open routing lies at the second line
+store bank's pin edge, where global routing left 186 of its 291 overflow; the routing
+stage's antenna rounds raised the router's 420 violations after its main route to
+2,586. The ECO stage's first run (e6) stopped in its incremental global route
+(GRT-0183); the stage now keeps the trunk out of the repair, and its rerun is
+recorded in `routing_third`. RTL freeze is declared at commit 728159d, with the change
+of 427e3ca since (the lanes' size gates take their enable from a register, for the
+reason in runs p11 and r3); the outline is unchanged. Each row of the table names its
+run and commit: r6 and s6 are commit a4bf79c's flow, b6 commit 5039b63's, p15 commit
+444343c's, r3 commit 3b4fdb6's. The testbench figures come from commit 0eb4560.
 
 ## Targets
 
@@ -44,24 +46,24 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.214 ns, pix_clk +0.263 ns, pclk +4.947 ns | run b6, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.030 ns at worst (link_clk, fast corner); run p15 missed one removal check by 0.037 ns | run b6, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -1.762 ns, pix_clk -1.669 ns; 865 pins over the 0.6 ns slew limit, 381 detoured nets | run b6, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup -2.476 ns link_clk, -8.643 ns pix_clk at the slow corner (1,070 endpoints); hold -0.047 ns at the fast corner (13 endpoints); recovery -0.684 ns | run r3 (first floorplan), sign-off's timing check |
-| Slew and capacitance after routing | Liberty and SDC limits | 3,807 pins over the slew limit (6.96 ns at worst), 60 over the capacitance limit, slow corner | run r3, sign-off's electrical check |
-| Detailed routing | no violation | 10,936 (Metal2 and Metal5 shorts most), 236 antenna nets; run r5 (70 um FIFO channels) stopped at 285 in iteration 14 | runs r3, r5 |
+| Setup and hold after detailed routing | slack at least 0 | setup -5.418 ns at the slow corner (u_packer, 1,389 of 16,221 endpoints), -0.806 ns at the typical one; hold -1.602 ns slow, -0.628 ns fast (u_packer's scan inputs); removal -0.217 ns (3 endpoints) | run r6, sign-off's slack check (run s6) |
+| Slew and capacitance after routing | Liberty and SDC limits | 3,593 pins over the slew limit (3.174 ns at worst), 42 over the capacitance limit, slow corner | run r6, sign-off's electrical check (run s6) |
+| Detailed routing | no violation | sign-off's routing check: 645 rule violations (Metal5 and Metal4 shorts 412), 283 shorts; the router's count 420 after the main route, 2,586 after the antenna rounds; antenna rule met (0 nets) | run r6, sign-off's routing and antenna checks (run s6) |
 | Starting utilization, 2:1 outline | 46% | 46.19%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run b6 |
 | Cell count | about 31,000 planned | 53,668 after synthesis; 77,906 with scan, repair, bypass and clock buffers after the clock tree | run b6 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | after the tree: link_clk 2.480 / 0.336 ns, pix_clk 2.161 / 0.348 ns (met, slow corner, placement parasitics); routed: link_clk 2.793 / 0.665 ns (over, run r3) | run b6 clock stage report; run r3 `make clock-checks` |
-| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 0.260 ns, pclk 0.131 ns; pix_clk 0.522 ns at its trunk (over) | run r3, `scripts/clock_slew.tcl` with the flow's SPEF |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 291 segments or nets at single width on run r3, whose flow took the rule off before global routing; the rule is now kept through global routing (20 nets, run p13), not yet routed | run r3, `scripts/clock_trunk_report.tcl` |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | routed: link_clk 4.088 / 1.983 ns (over, latest at u_packer.g_entry[14]), pix_clk 2.295 / 0.515 ns (met), slow corner; after the tree: link_clk 2.480 / 0.336 ns, pix_clk 2.161 / 0.348 ns (run b6, placement parasitics) | run r6, `make clock-checks` with the flow's SPEF |
+| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 1.718 ns at a clock delay cell and about 0.6 ns at the crossbar tap's leaf buffers, pix_clk 0.427 ns, pclk 0.154 ns (slow corner; 45 lines over); sign-off's own clock slew limit passes (70.8 ps) | run r6, `scripts/clock_slew.tcl` with the flow's SPEF |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 474 trunk segments on Metal2 and Metal3: the 19 trunk nets keep their rule, but the routing stages give clock nets Metal2 to Metal5 | run r6, `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 291 (Metal4 260), 186 of it at the second line store bank's pin edge, against 2,294 on the first floorplan | runs b6, p11 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of 427e3ca |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (6.223 ns at the slow corner) | run r3, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist | run r3, `make scan-shift` |
-| Static IR drop | at most 3% per rail | 0.55% (6.6 mV) at worst | run r3, sign-off's ir check |
-| Power on the workload | reported | 71.5 mW (clock 23.9 mW, macros 10.0 mW) | run r3, sign-off's power check |
-| DRC and LVS | clean | 1,281 DRC markers of the kit's deck (extra rules left out); LVS 151 shorts, opens, ports and devices clean | run r3, sign-off's drc and lvs checks |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical fail | run r3, record `signoff_first` |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (2.841 ns at the slow corner); final utilization 60.34% | run r6, `make check-targets` |
+| Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r6, `make scan-shift scan-shift-fault` |
+| Static IR drop | at most 3% per rail | 0.59% (7.1 mV) on VDD, 0.57% on VSS | run r6, sign-off's ir check (run s6) |
+| Power on the workload | reported | 71.96 mW (typical corner, workload run) | run r6, sign-off's power check (run s6) |
+| DRC and LVS | clean | 59 DRC markers of the kit's deck (M2.b 32, M4.b 11; extra rules left out); LVS 39 shorts (one VDD to VSS), opens, ports and devices clean | run r6, sign-off's drc and lvs checks (run s6) |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; routing, drc, lvs, slack, clocks and electrical open; antenna failed only on its stale pending row (no net over the ratio), which is removed | run s6 on run r6, record `routing_third` |
 
 ## Closed and open
 
@@ -81,6 +83,11 @@ Closed:
   buffers, repair, clock trees and global routing. On run b6 the clock tree stage
   meets setup, hold and the clock insertion and skew limits with no skew buffer, and
   global routing keeps the trunk rule.
+- A routed, streamed layout of the current RTL and floorplan (run r6) with its final
+  database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC, judged by a whole
+  `signoff run` in both modes (run s6). On it the antenna rule, IR drop (0.59%),
+  structure, crossings, equivalence, gate-level simulation, macros, grid, placement,
+  constraints and power pass, and the scan shift passes through all 18 chains.
 - `make ci` (through `.ci/run`) passes in a fresh clone of commit 5039b63 with an
   empty HOME: 5 passed, 0 failed, in 18 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
@@ -90,18 +97,25 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The current commit has not yet been routed in detail. Its global route leaves 291
-  overflow, 186 of it at the second line store bank's pin edge, where nets from the
-  gap west of the bank cross it on Metal5 and drop through its pin edge. 381 nets
-  run over 2.5 times their half-perimeter, and setup with global-route parasitics
-  is -1.762 ns with 865 slew pins over the limit (run b6). Detailed routing of the
-  previous floorplan stalled near 300 violations at the northern FIFO pair and that
-  pin edge (run r5), so the pin edge is the next floorplan work, judged at global
+- The routed layout of run r6 misses routing (645 rule violations, 283 shorts),
+  DRC (59 markers), LVS (39 shorts, one of them VDD to VSS), slack (setup -5.418 ns,
+  hold -1.602 ns, removal -0.217 ns at the slow corner), clocks (link_clk port skew
+  1.877 ns) and electrical (3,593 slew pins), each in `signoff/pending` (record
+  `routing_third`). The routing misses lie mostly at the second line store bank's pin
+  edge, where nets from the gap west of the bank cross it on Metal5 and drop through
+  its pin edge (186 of b6's 291 global-route overflow), and at the west end of the
+  northern FIFO pair. That pin edge is the next floorplan work, judged at global
   route.
-- The whole `signoff run` on run r3 (first floorplan) fails routing, antenna, drc,
-  lvs, slack, clocks and electrical, each with its figure in `signoff/pending` (record
-  `signoff_first`).
-- The ECO stage (`flow/eco.tcl`, `make final ECO=1`) is written and has not run.
+- The routing stage repairs antennas after detailed routing; its three rounds raised
+  the router's count from 420 to 2,586. Antennas are to be repaired on the global
+  route, before detailed routing.
+- The trunk nets keep their double-width rule but were routed on Metal2 and Metal3
+  too (474 segments), since the routing stages give clock nets Metal2 to Metal5.
+  link_clk's insertion (4.088 ns) and skew (1.983 ns) are over their limits on the
+  routed layout, latest at u_packer.g_entry[14]'s registers, and the clock slew is
+  over 0.3 ns at 45 places (1.718 ns at worst).
+- The ECO stage stopped in its first run (e6) in the incremental global route
+  (GRT-0183); see `signoff/pending` row eco for its state.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
 - After a FIFO overflow the output may stay behind its line events until a pixel
