@@ -4,7 +4,7 @@ Detailed routing of b6, sign-off run and ECO stage
 
 This record covers the sixth session: the routing stage on run b6's global route
 (run r6), the final database, GDS and views built from it, the whole `signoff run`
-on that layout (run s6), and the first run of the ECO stage (run e6).
+on that layout (run s6), and the first runs of the ECO stage (runs e6 and e7).
 
 Detailed routing r6
 ===================
@@ -151,12 +151,52 @@ The trunk nets keep their rule in the database, but the routing stages give cloc
 nets Metal2 to Metal5 (the leaf nets need them), so the router also ran the trunks on
 Metal2 and Metal3. The trunk nets need their own layer range before the next route.
 
+ECO stage, runs e6 and e7
+=========================
+
+The ECO stage (flow/eco.tcl, one round, its detailed route bounded to iterations 0
+to 3 since commit e83a3db) read r6's routed database at 8 threads (e7) and 5 threads
+(e6). Its own measure before the repair, with the flow's nominal extraction: 1,283
+failing timing endpoints over both corners and both checks, and 2,185 slew and
+capacitance violations. Both runs repaired alike:
+
+- repair_design: 879 slew, 36 fanout and 30 capacitance violations found; 609 cells
+  resized and 215 buffers inserted in 624 nets.
+- repair_timing, setup: 921 endpoints; its estimate went from -2.825 to -0.808 ns
+  with 1,197 cells sized up and 63 pin swaps, 89 endpoints left (RSZ-0062). The nets
+  that repair_design changed had no extracted parasitics and were estimated with wire
+  load models (EST-0027), so these figures are the stage's estimates, not sign-off's
+  (which read -5.418 ns at the slow corner before the ECO).
+- repair_timing, hold: 225 endpoints, -1.416 to +0.060 ns with 150 hold buffers.
+- Legalization moved only the 1,980 new or resized cells (at most 173.6 um); 3,212
+  nets lost their wires for rerouting.
+
+Run e6 then stopped in the incremental global route with GRT-0183 (heap underflow on
+a signal net), right after GRT-0273 had dropped the trunk rule on two trunk nets.
+Commit 9baf8c0 holds the trunk nets and their cells out of the repair and takes
+their rule off for the incremental global route only, putting it back before
+detailed routing. Run e7 with that change passed the incremental global route
+without a warning from the global router. Its detailed route then logged DRT-1010
+(unsupported non-orthogonal wire) on 11 Metal2 and Metal3 nets next to the FIFO
+macros' pin edges in its first iteration, and had not ended its first iteration when
+the session had to land. The stage's database, and with it `make final
+ECO=1` and a sign-off run on the repaired layout, are still to come.
+
 Outcome and next
 ================
 
-The routing stage should repair antennas where rerouting is cheap: once in the
-global routing stage, on the guides, before detailed routing, so that the main route
-routes the diodes' nets in its own iterations; after detailed routing only a check,
-and a round only for the nets that remain, with the main route's bound. The second
-line store bank's pin edge remains the floorplan's open problem (record
-`routing_second`).
+Run r6 is the first routed, streamed layout of the current RTL and floorplan, and
+run s6 the first whole sign-off run on it. Against the first floorplan's r3 it cuts
+the routing violations from 10,708 to 645, the DRC markers from 1,281 to 59 and the
+LVS shorts from 151 to 39, and meets the antenna rule. What is next, in order:
+
+- Repair antennas once in the global routing stage, on the guides, before detailed
+  routing, so that the main route routes the diodes' nets in its own iterations;
+  after detailed routing only a check, and a round only for the nets that remain,
+  with the main route's bound.
+- Give the trunk nets their own layer range (Metal4 and Metal5) in global and
+  detailed routing.
+- The second line store bank's pin edge (record `routing_second`), judged at global
+  route.
+- The ECO stage to its end on the next routed database, then `make final ECO=1 gds
+  views` and a whole sign-off run on it.

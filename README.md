@@ -24,8 +24,9 @@ with its figure in `signoff/pending`. Most of the open routing lies at the secon
 store bank's pin edge, where global routing left 186 of its 291 overflow; the routing
 stage's antenna rounds raised the router's 420 violations after its main route to
 2,586. The ECO stage's first run (e6) stopped in its incremental global route
-(GRT-0183); the stage now keeps the trunk out of the repair, and its rerun is
-recorded in `routing_third`. RTL freeze is declared at commit 728159d, with the change
+(GRT-0183); with the trunk held out of the repair (commit 9baf8c0) its second run
+(e7) passed that step, and its detailed route had not ended when the session landed,
+so no repaired layout has been judged yet (record `routing_third`). RTL freeze is declared at commit 728159d, with the change
 of 427e3ca since (the lanes' size gates take their enable from a register, for the
 reason in runs p11 and r3); the outline is unchanged. Each row of the table names its
 run and commit: r6 and s6 are commit a4bf79c's flow, b6 commit 5039b63's, p15 commit
@@ -88,8 +89,8 @@ Closed:
   `signoff run` in both modes (run s6). On it the antenna rule, IR drop (0.59%),
   structure, crossings, equivalence, gate-level simulation, macros, grid, placement,
   constraints and power pass, and the scan shift passes through all 18 chains.
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 5039b63 with an
-  empty HOME: 5 passed, 0 failed, in 18 minutes.
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 57af8e9 with an
+  empty HOME: 5 passed, 0 failed, in 22 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, and the targets that sign-off does not measure (aging derate, transition
@@ -114,8 +115,10 @@ Open (also in `signoff/pending`):
   link_clk's insertion (4.088 ns) and skew (1.983 ns) are over their limits on the
   routed layout, latest at u_packer.g_entry[14]'s registers, and the clock slew is
   over 0.3 ns at 45 places (1.718 ns at worst).
-- The ECO stage stopped in its first run (e6) in the incremental global route
-  (GRT-0183); see `signoff/pending` row eco for its state.
+- The ECO stage has not yet given a database: run e6 stopped in the incremental
+  global route (GRT-0183), and run e7, with the trunk held out of the repair, was
+  still in its detailed route's first iteration when the session landed, with
+  DRT-1010 (non-orthogonal wire) logged on 11 nets beside the FIFO macros.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
 - After a FIFO overflow the output may stay behind its line events until a pixel
