@@ -182,6 +182,23 @@ macros' pin edges in its first iteration, and had not ended its first iteration 
 the session had to land. The stage's database, and with it `make final
 ECO=1` and a sign-off run on the repaired layout, are still to come.
 
+Trial g9: trunk layers and antennas on the global route
+========================================================
+
+Run g9 is b6's clock tree database routed globally at 6 threads by a trial copy of
+the global routing stage (not committed): every clock net without the trunk rule
+(4,528 nets) is routed as a signal net and made a clock net again afterwards, so
+that the clock layer range Metal4 to Metal5 holds only the 19 trunk nets; then the
+flow's antenna check and repair_antennas run on the guides. The global route took
+359 s and left 257 overflow (b6: 291). The trunk nets' guides lay on Metal4 (145)
+and Metal5 (51), and on Metal1 to Metal3 (51 each), which the trial did not sort
+into pin access and trunk runs. The antenna check found 258 nets over the ratio on
+the guides; repair_antennas' first iteration left 165, and its rerouting had not
+ended after 18 minutes when the session had to land, so the trial was stopped there.
+Timing was not read. It shows that the trunk range can be held by net type in the
+global route at no cost in overflow; whether antennas are cheaper on the guides is
+still open.
+
 Outcome and next
 ================
 
