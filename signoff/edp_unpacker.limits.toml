@@ -88,3 +88,9 @@ load_ff   = 20
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min    = 4000
+
+# outline fixed at RTL freeze: 2:1 core from 46% starting utilization,
+# die 2537.76 x 1281.42 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3252000
