@@ -206,7 +206,7 @@ clean:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: bench latency recovery four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: size-by-unit bench latency recovery four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -235,6 +235,13 @@ scan-shift: $(FLOW)/6_final.v
 # The scan shift check must fail on a cut chain and on a flop held out of shift
 scan-shift-fault: $(FLOW)/6_final.v
 	tests/scan_shift/fault_run.sh $(FLOW)/6_final.v
+
+# Synthesized cell count split by unit, hierarchy kept (the planned size)
+size-by-unit: $(SYNTH_INPUTS) scripts/size_by_unit.tcl
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	$(YOSYS) -c scripts/size_by_unit.tcl > $(LOGS)/size_by_unit.log 2>&1
+	@sed -n '/=== design hierarchy ===/,/cells$$/p' $(FLOW)/reports/size_by_unit.txt | \
+	  awk '$$3 == "edp_unpacker" || $$3 ~ /[$$]edp_unpacker[.](lane[[][0-9][]][.])?[a-z_]+$$/ {print $$1, $$3}'
 
 # Constraints and placement judged before routing
 early: $(FLOW)/4_place.odb

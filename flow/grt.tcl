@@ -19,27 +19,32 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # The global router gives the top layer of its range no capacity over a
 # macro, although the SRAMs obstruct only Metal1 to Metal4. TopMetal1 is put in
 # its range with no capacity at all, so that Metal5 counts over the macros;
-# detailed routing stops at Metal5. The router applies the clock range to every
-# clock net, leaves too, so the clock nets get the signal layers; held to
-# Metal4 and Metal5, they alone overflowed through 30 iterations.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+# detailed routing stops at Metal5.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment Metal2    0.40
 set_global_routing_layer_adjustment Metal3    0.30
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.10
 
-# The trunk nets keep their double-width rule. On the first floorplan the
-# router dropped it net by net and routed the whole design again each time
-# (GRT-0273, runs g2 and g3). With the wider line store channels it kept the
-# rule on every trunk net, with 2,396 overflow against 2,365 without it (run n1).
-set trunk_nets 0
+# Trunk nets and leaf clock nets
+# The router applies the clock range to every net of type CLOCK. The trunk
+# nets alone keep that type here, so that they route on Metal4 and Metal5 with
+# their double-width rule. The leaf nets route as signals and get their type
+# back afterwards: held to Metal4 and Metal5 too, they overflowed through 30
+# iterations, and routed on Metal2 to Metal5 they took the trunks along (run
+# r6, 474 trunk segments on Metal2 and Metal3).
+set trunk_nets {}
+set leaf_nets  {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    incr trunk_nets
+    lappend trunk_nets $net
+  } elseif {[$net getSigType] eq "CLOCK"} {
+    lappend leaf_nets $net
+    $net setSigType SIGNAL
   }
 }
-puts "non-default rule on $trunk_nets nets"
+puts "trunk nets: [llength $trunk_nets], leaf clock nets routed as signals: [llength $leaf_nets]"
 
 # Overflow summed from the congestion report, which lists every overflowing
 # edge. The router writes the report only when overflow remains.
@@ -76,9 +81,33 @@ set handle [open $report_dir/grt_overflow.txt w]
 puts $handle "Global route overflow: $overflow"
 close $handle
 
-# Antennas are repaired after detailed routing, on the real wires. Repaired
-# here, each round rerouted about 19,000 nets for over ten minutes in the
-# overflow that remains (runs g5, g6).
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Diodes go in on the guides, before detailed routing. Repaired after it, each
+# round reran the router's first passes and undid its main iterations (run r6,
+# 420 violations after the main route, 2,586 after three rounds).
+set stage_start [clock seconds]
+set antenna_nets [check_antennas]
+puts "antenna check on the guides: $antenna_nets nets over the ratio"
+if {$antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
+  set antenna_nets [check_antennas -report_file $report_dir/grt_antennas.rpt]
+}
+puts "antenna repair: [expr {[clock seconds] - $stage_start}] s, $antenna_nets nets left over the ratio"
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    incr diodes
+  }
+}
+puts "antenna diodes: $diodes"
+
+foreach net $leaf_nets {
+  $net setSigType CLOCK
+}
+
 check_placement -verbose -report_file_name $report_dir/grt_check.rpt
 
 # ------------------------------------------------------------------------------

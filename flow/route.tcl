@@ -33,35 +33,15 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $stage_start}] s"
 
-# The routed database is kept before the antenna rounds, so that a stopped
-# stage still leaves it
-write_checkpoint 5_route_main
-
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 
-# The global routing stage placed the fillers, so they come out here to leave
-# the diodes room, and go in again after the last round. Each repair round
-# reroutes the touched nets.
-#
-# Each round reruns the router's first passes over the touched nets; a round
-# is run only while check_antennas finds a violation. Its iterations also
-# revisit the violations that the main route left, so they are bounded more
-# tightly than the main route.
-set antenna_rounds     3
-set antenna_iterations 3
-remove_fillers
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-  set antenna_nets [check_antennas]
-  puts "antenna round $round: $antenna_nets nets over the ratio"
-  if {$antenna_nets == 0} break
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter $antenna_iterations -verbose 1
-}
+# Diodes went in on the global route. Repair rounds here reran the router's
+# first passes over the touched nets and raised its count from 420 to 2,586
+# (run r6), so the routed nets are only checked, and what is left goes to the
+# ECO stage.
 check_antennas -report_file $report_dir/route_antennas.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 global_connect
