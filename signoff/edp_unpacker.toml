@@ -34,6 +34,18 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# design.json holds twelve runs, the most a bench may have, so the FIFO
+# overflow run with a dropped header pair is the same bench again
+[[extra_bench]]
+top       = "tb_edp_unpacker"
+files     = ["tb/dp_source_pkg.sv", "tb/tb_edp_unpacker.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=header_drop"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
