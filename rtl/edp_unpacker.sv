@@ -219,6 +219,7 @@ module edp_unpacker #(
   logic [15:0]  line_units;
   logic [15:0]  frame_lines;
   logic         line_event;
+  logic [4:0]   frame_number;
   logic [23:0]  msa_mvid;
   logic [23:0]  msa_nvid;
   logic [15:0]  msa_htotal;
@@ -265,6 +266,7 @@ module edp_unpacker #(
     .line_units          (line_units),
     .frame_lines         (frame_lines),
     .line_event          (line_event),
+    .frame_number        (frame_number),
     .lanes               (lanes),
     .msa_mvid            (msa_mvid),
     .msa_nvid            (msa_nvid),
@@ -302,6 +304,7 @@ module edp_unpacker #(
     .packing              (packing),
     .header0              (header0),
     .header1              (header1),
+    .frame_number         (frame_number),
     .unit_bits            (unit_bits),
     .fmt                  (frame_fmt),
     .lanes                (lanes),
@@ -328,6 +331,7 @@ module edp_unpacker #(
   logic [7:0]   mem_read_address;
   logic [159:0] mem_read_data;
   logic         reader_sees_writer_reset;
+  logic         fifo_cut;
 
   fifo_write u_fifo_write (
     .clk                (link_clk),
@@ -337,6 +341,7 @@ module edp_unpacker #(
     .word_data          (word_data),
     .word_side          (word_side),
     .full               (),
+    .cut                (fifo_cut),
     .error_overflow     (error_fifo_overflow),
     .peer_rst_n         (pix_reset_n),
     .peer_in_reset      (writer_sees_reader_reset),
@@ -383,13 +388,14 @@ module edp_unpacker #(
   );
 
   // ==========================================================================
-  // Line event crossing
+  // Line event and frame number crossings
   // ==========================================================================
 
-  logic line_toggle;
-  logic line_toggle_sync;
-  logic line_toggle_seen;
-  logic pix_line_event;
+  logic       line_toggle;
+  logic       line_toggle_sync;
+  logic       line_toggle_seen;
+  logic       pix_line_event;
+  logic [4:0] pix_frame_number;
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
@@ -417,12 +423,37 @@ module edp_unpacker #(
   // A link reset clears the toggle, which looks like one more event
   assign pix_line_event = (line_toggle_sync ^ line_toggle_seen) & !reader_sees_writer_reset;
 
+  // The frame number is Gray coded and steps at most once a frame, and the
+  // timing generator reads it 20 cycles after the event it belongs to.
+  cdc_sync #(.WIDTH(5), .STAGES(2)) u_frame_number_sync (
+    .clk   (pix_clk),
+    .rst_n (pix_reset_n),
+    .d     (frame_number),
+    .q     (pix_frame_number)
+  );
+
+  // ==========================================================================
+  // Cut crossing
+  // ==========================================================================
+
+  // The level falls one link cycle before the write pointer that holds the
+  // marked header is published, and crosses in one stage fewer.
+  logic pix_cut;
+
+  cdc_sync #(.WIDTH(1), .STAGES(2)) u_cut_sync (
+    .clk   (pix_clk),
+    .rst_n (pix_reset_n),
+    .d     (fifo_cut),
+    .q     (pix_cut)
+  );
+
   // ==========================================================================
   // Pixel side
   // ==========================================================================
 
   logic         frame_valid;
   logic         frame_new;
+  logic [4:0]   frame_read;
   logic [15:0]  frame_htotal;
   logic [15:0]  frame_vtotal;
   logic [15:0]  frame_hstart;
@@ -447,17 +478,25 @@ module edp_unpacker #(
   logic [1:0]   beat_fmt;
   logic [2:0]   beat_bpc;
 
+  logic         draining;
+  logic         pixel_flush;
+
+  assign pixel_flush = reader_sees_writer_reset | draining;
+
   unit_unpacker u_unpacker (
     .clk           (pix_clk),
     .rst_n         (pix_reset_n),
     .scan_en       (scan_en),
     .peer_in_reset (reader_sees_writer_reset),
+    .cut           (pix_cut),
+    .draining      (draining),
     .word_valid    (fifo_word_valid),
     .word_data     (fifo_word_data),
     .word_side     (fifo_word_side),
     .word_ready    (fifo_word_ready),
     .frame_valid   (frame_valid),
     .frame_new     (frame_new),
+    .frame_read    (frame_read),
     .htotal        (frame_htotal),
     .vtotal        (frame_vtotal),
     .hstart        (frame_hstart),
@@ -497,7 +536,7 @@ module edp_unpacker #(
     .clk           (pix_clk),
     .rst_n         (pix_reset_n),
     .scan_en       (scan_en),
-    .peer_in_reset (reader_sees_writer_reset),
+    .peer_in_reset (pixel_flush),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_data     (beat_data),
@@ -534,7 +573,7 @@ module edp_unpacker #(
     .clk           (pix_clk),
     .rst_n         (pix_reset_n),
     .scan_en       (scan_en),
-    .peer_in_reset (reader_sees_writer_reset),
+    .peer_in_reset (pixel_flush),
     .mapped_valid  (mapped_valid),
     .mapped_ready  (mapped_ready),
     .mapped_data   (mapped_data),
@@ -570,8 +609,10 @@ module edp_unpacker #(
     .clk              (pix_clk),
     .rst_n            (pix_reset_n),
     .scan_en          (scan_en),
-    .peer_in_reset    (reader_sees_writer_reset),
+    .peer_in_reset    (pixel_flush),
     .line_event       (pix_line_event),
+    .link_frame       (pix_frame_number),
+    .frame_read       (frame_read),
     .frame_valid      (frame_valid),
     .frame_new        (frame_new),
     .htotal           (frame_htotal),

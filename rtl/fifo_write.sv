@@ -11,6 +11,7 @@ module fifo_write (
   input  logic [143:0] word_data,
   input  logic [15:0]  word_side,
   output logic         full,
+  output logic         cut,
   output logic         error_overflow,
 
   input  logic         peer_rst_n,
@@ -49,31 +50,50 @@ module fifo_write (
   assign peer_in_reset = !peer_running;
 
   // ==========================================================================
-  // Write pointer and full flag
+  // Write pointer, full and last-entry flags
   // ==========================================================================
 
   logic [8:0] write_binary;
   logic [8:0] write_binary_next;
   logic [8:0] write_gray_next;
+  logic [8:0] write_spare_next;
+  logic [8:0] write_spare_gray;
+  logic [8:0] read_gray_full;
   logic       full_reg;
+  logic       last_free_reg;
+  logic       header0_word;
+  logic       header_room;
   logic       accept;
+  logic       drop;
 
-  assign accept            = word_valid & !full_reg & !peer_in_reset;
+  // A header 0 is written only with room for both header words, and any
+  // other word only outside a cut, so that the pixel side never sees a
+  // frame without its pair. Header 1 follows header 0 in the next cycle.
+  assign header0_word      = word_side[15:14] == 2'd1;
+  assign header_room       = !full_reg & !last_free_reg;
+  assign accept            = word_valid & !peer_in_reset & (header0_word ? header_room : !full_reg & !cut);
+  assign drop              = word_valid & !peer_in_reset & !accept;
   assign write_binary_next = write_binary + {8'd0, accept};
   assign write_gray_next   = write_binary_next ^ (write_binary_next >> 1);
+  assign write_spare_next  = write_binary_next + 9'd1;
+  assign write_spare_gray  = write_spare_next ^ (write_spare_next >> 1);
+  assign read_gray_full    = {~read_gray_sync[8:7], read_gray_sync[6:0]};
 
   // The incoming pointer is ignored while the reader is in reset, because
   // its asynchronous jump to zero can be sampled bit by bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_binary <= '0;
-      full_reg     <= 1'b0;
+      write_binary  <= '0;
+      full_reg      <= 1'b0;
+      last_free_reg <= 1'b0;
     end else if (peer_in_reset) begin
-      write_binary <= '0;
-      full_reg     <= 1'b0;
+      write_binary  <= '0;
+      full_reg      <= 1'b0;
+      last_free_reg <= 1'b0;
     end else begin
-      write_binary <= write_binary_next;
-      full_reg     <= write_gray_next == {~read_gray_sync[8:7], read_gray_sync[6:0]};
+      write_binary  <= write_binary_next;
+      full_reg      <= write_gray_next == read_gray_full;
+      last_free_reg <= write_spare_gray == read_gray_full;
     end
   end
 
@@ -89,14 +109,23 @@ module fifo_write (
   end
 
   // ==========================================================================
-  // Overflow pulse
+  // Cut and overflow pulse
   // ==========================================================================
+
+  // The first word dropped at a full FIFO cuts the frame. Every word is then
+  // dropped until a header 0 finds room for the pair, and that header
+  // carries the cut mark (sideband bit 13) for the pixel side.
+  logic cut_mark;
+
+  assign cut_mark = cut & header0_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cut            <= 1'b0;
       error_overflow <= 1'b0;
     end else begin
-      error_overflow <= word_valid & full;
+      cut            <= !peer_in_reset & (cut | drop) & !(accept & header0_word);
+      error_overflow <= drop;
     end
   end
 
@@ -119,7 +148,7 @@ module fifo_write (
       mem_data    <= '0;
     end else begin
       mem_address <= write_binary[7:0];
-      mem_data    <= {word_side, word_data};
+      mem_data    <= {word_side[15:14], word_side[13] | cut_mark, word_side[12:0], word_data};
     end
   end
 

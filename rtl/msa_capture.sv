@@ -33,6 +33,7 @@ module msa_capture (
   output logic [15:0]  line_units,
   output logic [15:0]  frame_lines,
   output logic         line_event,
+  output logic [4:0]   frame_number,
   output logic [2:0]   lanes,
   output logic [23:0]  msa_mvid,
   output logic [23:0]  msa_nvid,
@@ -508,6 +509,25 @@ module msa_capture (
   end
 
   assign header1     = {80'd0, override_used, units_per_word, unit_bits, bpc, fmt, header_video};
+
+  // Frame number, a Gray count of accepted frame starts. It steps with
+  // frame_start, so header 0 carries the new value. The pixel side reads it
+  // at each line event to find a frame's first line.
+  logic [4:0] frame_count;
+  logic [4:0] frame_count_next;
+
+  assign frame_count_next = frame_count + 5'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count  <= '0;
+      frame_number <= '0;
+    end else if (accept_now) begin
+      frame_count  <= frame_count_next;
+      frame_number <= frame_count_next ^ (frame_count_next >> 1);
+    end
+  end
+
   assign frame_lines = header0[127:112];
 
 endmodule

@@ -8,6 +8,8 @@ module timing_generator (
   input  logic         scan_en,
   input  logic         peer_in_reset,
   input  logic         line_event,
+  input  logic [4:0]   link_frame,
+  input  logic [4:0]   frame_read,
 
   input  logic         frame_valid,
   input  logic         frame_new,
@@ -119,16 +121,29 @@ module timing_generator (
 
   logic [DELAY_STAGES-1:0] delay;
   logic [1:0]              pending;
+  logic                    first_pending;
+  logic [4:0]              frame_open;
   logic                    due;
+  logic                    due_first;
   logic                    open;
 
-  assign due = delay[DELAY_STAGES-1];
+  // An event due under a new frame number is that frame's first line
+  assign due       = delay[DELAY_STAGES-1];
+  assign due_first = due & (link_frame != frame_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay <= '0;
     end else begin
       delay <= {delay[DELAY_STAGES-2:0], line_event};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= '0;
+    end else if (due_first) begin
+      frame_open <= link_frame;
     end
   end
 
@@ -325,27 +340,48 @@ module timing_generator (
   assign sync_end    = accept & (phase == SYNC) & phase_last;
   assign cut_allowed = (region == FRAME) ? (phase == BACK) : (phase != SYNC);
   assign open        = running & !peer_in_reset & (pending != 2'd0) & (cut_allowed | sync_end);
-  assign open_line   = ((region != FRAME) | restart) ? 16'd0 : line_count + 16'd1;
+  assign open_line   = ((region != FRAME) | restart | first_pending) ? 16'd0 : line_count + 16'd1;
   assign open_lower  = (fmt == 2'd3) & open_line[0];
   assign start       = (region == IDLE) & frame_valid & !peer_in_reset;
 
+  // A frame's first line drops the opens still pending from the frame
+  // before, which the output has fallen behind on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending       <= '0;
+      first_pending <= 1'b0;
     end else if (!running | peer_in_reset) begin
-      pending <= '0;
-    end else if (due & !open & (pending != 2'd3)) begin
-      pending <= pending + 2'd1;
-    end else if (open & !due) begin
-      pending <= pending - 2'd1;
+      pending       <= '0;
+      first_pending <= 1'b0;
+    end else if (due_first) begin
+      pending       <= 2'd1;
+      first_pending <= 1'b1;
+    end else begin
+      if (due & !open & (pending != 2'd3)) begin
+        pending <= pending + 2'd1;
+      end else if (open & !due) begin
+        pending <= pending - 2'd1;
+      end
+      first_pending <= first_pending & !open;
     end
   end
 
+  // A first line opened before its frame's header 0 has been read seeks
+  // it, and the units and headers of older frames ahead of it are dropped.
+  // The header pair found that way belongs to the line already open, so it
+  // does not restart the count.
+  logic seek_frame;
+  logic frame_behind;
+
+  assign frame_behind = frame_read != frame_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart <= 1'b0;
+      restart    <= 1'b0;
+      seek_frame <= 1'b0;
     end else begin
-      restart <= !peer_in_reset & (frame_new | (restart & !open));
+      restart    <= !peer_in_reset & ((frame_new & !seek_frame & frame_behind) | (restart & !open));
+      seek_frame <= !peer_in_reset & frame_behind & (open ? first_pending : seek_frame);
     end
   end
 
@@ -491,18 +527,28 @@ module timing_generator (
 
   assign absorb      = line_420 & !line_lower;
   assign data_line   = (region == FRAME) & !absorb;
-  assign match       = line_valid & line_sol & (line_number == line_count[4:0]);
-  assign next_sol    = line_valid & line_sol & (line_number == line_count[4:0] + 5'd1);
+  assign match       = line_valid & line_sol & (line_number == line_count[4:0]) & !seek_frame;
+  assign next_sol    = line_valid & line_sol & (line_number == line_count[4:0] + 5'd1) & !seek_frame;
   assign locked      = (take_state == LOCKED) | ((take_state == SEEK) & match);
   assign mismatch    = (take_state == SEEK) & line_valid & !match;
   assign discard     = mismatch & !next_sol;
   assign active_beat = accept & data_line & (phase == ACTIVE);
   assign send_data   = data_line & (phase == ACTIVE) & locked & line_valid;
 
+  // Units still queued after the frame's last line are late units of that
+  // frame. They are dropped in vertical blanking up to the next header pair,
+  // which would otherwise wait behind them past the next frame's first line.
+  logic leftover;
+
+  assign leftover    = line_valid & !restart & !first_pending
+                     & ((region == VFRONT) | (region == VSYNC) | (region == VBACK));
+
   // Active beats wait while units ahead of the line are discarded, so a
   // short stale fragment costs a few cycles instead of the line's alignment.
-  assign hold        = discard & data_line & (phase == ACTIVE);
-  assign line_ready  = discard | (locked & line_valid & (absorb | active_beat));
+  // Older frames sought by a first line may be long, so their units are
+  // dropped while the beats go on.
+  assign hold        = discard & data_line & (phase == ACTIVE) & !seek_frame;
+  assign line_ready  = discard | leftover | (locked & line_valid & (absorb | active_beat));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -526,7 +572,7 @@ module timing_generator (
     end else begin
       if (line_ready & line_eol & locked) begin
         take_state <= DONE;
-      end else if ((discard & line_eof) | (mismatch & next_sol)) begin
+      end else if ((discard & line_eof & !seek_frame) | (mismatch & next_sol)) begin
         take_state <= DONE;
       end else if (locked) begin
         take_state <= LOCKED;

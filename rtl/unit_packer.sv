@@ -15,6 +15,7 @@ module unit_packer (
   input  logic         packing,
   input  logic [143:0] header0,
   input  logic [143:0] header1,
+  input  logic [4:0]   frame_number,
   input  logic [5:0]   unit_bits,
   input  logic [1:0]   fmt,
   input  logic [2:0]   lanes,
@@ -628,7 +629,7 @@ module unit_packer (
 
   always_comb begin
     if (header0_now) begin
-      word_side_next = {KIND_HEADER0, 14'd0};
+      word_side_next = {KIND_HEADER0, 9'd0, frame_number};
     end else if (header1_now) begin
       word_side_next = {KIND_HEADER1, 14'd0};
     end else begin

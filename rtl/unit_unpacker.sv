@@ -7,6 +7,8 @@ module unit_unpacker (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         peer_in_reset,
+  input  logic         cut,
+  output logic         draining,
 
   input  logic         word_valid,
   input  logic [143:0] word_data,
@@ -15,6 +17,7 @@ module unit_unpacker (
 
   output logic         frame_valid,
   output logic         frame_new,
+  output logic [4:0]   frame_read,
   output logic [15:0]  htotal,
   output logic [15:0]  vtotal,
   output logic [15:0]  hstart,
@@ -60,6 +63,7 @@ module unit_unpacker (
   logic       word_eof;
   logic       word_lower;
   logic [4:0] word_line;
+  logic       word_mark;
   logic       pixel_word;
   logic       header0_word;
   logic       header1_word;
@@ -71,6 +75,7 @@ module unit_unpacker (
   assign word_eof     = word_side[6];
   assign word_lower   = word_side[5];
   assign word_line    = word_side[4:0];
+  assign word_mark    = word_side[13];
   assign pixel_word   = word_kind == 2'd0;
   assign header0_word = word_kind == 2'd1;
   assign header1_word = word_kind == 2'd2;
@@ -95,9 +100,22 @@ module unit_unpacker (
   logic       ring_empty;
   logic       take_header0;
   logic       take_header1;
+  logic       flush;
 
-  assign take_header0 = word_valid & header0_word & ring_empty & !peer_in_reset;
-  assign take_header1 = word_valid & header1_word & ring_empty & !peer_in_reset;
+  // After a cut the words ahead of the marked header pair belong to the cut
+  // frame and are dropped, as after a link reset.
+  assign flush        = peer_in_reset | draining;
+  assign take_header0 = word_valid & header0_word & ring_empty & !peer_in_reset
+                      & (!draining | (word_mark & !cut));
+  assign take_header1 = word_valid & header1_word & ring_empty & !flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else begin
+      draining <= !peer_in_reset & (cut | (draining & !take_header0));
+    end
+  end
 
   assign header_bits = word_data[58:53];
 
@@ -138,6 +156,7 @@ module unit_unpacker (
 
   always_ff @(posedge header0_clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_read  <= '0;
       htotal      <= '0;
       vtotal      <= '0;
       hstart      <= '0;
@@ -147,6 +166,7 @@ module unit_unpacker (
       hwidth      <= '0;
       vheight     <= '0;
     end else begin
+      frame_read  <= word_side[4:0];
       htotal      <= word_data[15:0];
       vtotal      <= word_data[31:16];
       hstart      <= word_data[47:32];
@@ -192,7 +212,7 @@ module unit_unpacker (
       frame_valid <= 1'b0;
       frame_new   <= 1'b0;
     end else begin
-      frame_valid <= !peer_in_reset & (frame_valid | take_header1);
+      frame_valid <= !flush & (frame_valid | take_header1);
       frame_new   <= take_header1;
     end
   end
@@ -219,10 +239,10 @@ module unit_unpacker (
 
   assign ring_empty = fill_units == 5'd0;
   assign room         = fill_units <= capacity;
-  assign push         = word_valid & pixel_word & frame_valid & !peer_in_reset
+  assign push         = word_valid & pixel_word & frame_valid & !flush
                       & room & !line_closed & !(word_sol & !ring_empty);
-  assign drop         = word_valid & (peer_in_reset | (word_kind == 2'd3)
-                      | (pixel_word & !frame_valid));
+  assign drop         = word_valid & (peer_in_reset | (draining & !take_header0)
+                      | (word_kind == 2'd3) | (pixel_word & !frame_valid));
   assign word_ready   = push | drop | take_header0 | take_header1;
 
   // ==========================================================================
@@ -360,7 +380,7 @@ module unit_unpacker (
   assign beat_free  = !beat_valid | beat_ready;
 
   always_comb begin
-    if (!beat_free | peer_in_reset) begin
+    if (!beat_free | flush) begin
       pop = 1'b0;
     end else if (!short) begin
       pop = !ring_empty;
@@ -457,7 +477,7 @@ module unit_unpacker (
       fill_units    <= '0;
       line_closed   <= 1'b0;
       sol_pending   <= 1'b0;
-    end else if (peer_in_reset) begin
+    end else if (flush) begin
       write_pair    <= '0;
       read_pair     <= '0;
       read_at_write <= 1'b0;
@@ -537,7 +557,7 @@ module unit_unpacker (
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= !peer_in_reset & (pop | (beat_valid & !beat_ready));
+      beat_valid <= !flush & (pop | (beat_valid & !beat_ready));
     end
   end
 

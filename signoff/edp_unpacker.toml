@@ -176,6 +176,16 @@ from   = ["line_toggle"]
 reason = "Blanking-end events cross as a level that toggles once for each line"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_msa.frame_number"]
+reason = "The frame number is a Gray count that steps once for each accepted frame start"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_write.cut"]
+reason = "The cut is a level held from a dropped word to the next header pair that fits"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ctrl_handshake.hold", "u_link_clear_handshake.hold", "u_pix_clear_handshake.hold",
           "u_link_copy_handshake.hold", "u_pix_copy_handshake.hold"]
