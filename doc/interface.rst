@@ -120,7 +120,9 @@ vid_valid is 0 in the following cases:
 * while the pixel logic is in reset,
 * after a pixel reset, until both header words of a frame have been read,
 * after a link reset, once the beats already in the output buffer are accepted, until
-  the next header pair.
+  the next header pair,
+* after a FIFO overflow, once the beats already in the output buffer are accepted, until
+  the header pair that ends the cut (edp_unpacker specification, section 6.3).
 
 2.2 Outputs in every cycle
 --------------------------
@@ -292,7 +294,8 @@ n   Counter          Domain  Event
 4   unsupported      link    frame start in an unsupported format while enabled
 5   line length      link    a line's units, padding included, differ from Hwidth in
                              units rounded up to a multiple of the lane count
-6   fifo overflow    link    a word dropped because the FIFO is full
+6   fifo overflow    link    a word dropped because the FIFO is full, and each word
+                             dropped after it until a header pair fits
 7   fifo underflow   pixel   an active beat due with no units
 8   line start       pixel   the FIFO head is not the opening line's sol unit
 ==  ===============  ======  =============================================================
@@ -353,12 +356,14 @@ changed                  units until a frame start after a new complete MSA capt
                          the new frame's header pair and its first line. A write that
                          leaves enable and the decoded lane count unchanged does not
                          resync, and lane codes 2 and 3 both mean four lanes.
-FIFO full                The word is dropped and counter 6 counts. On the pixel side the
-                         next line whose head is missing counts a line start error
-                         (counter 8), units are discarded up to the next matching sol,
-                         and beats without units are underflow beats (counter 7). The
-                         output realigns at that line start only under the line length
-                         condition of the edp_unpacker specification, section 7.9.
+FIFO full                The word is dropped and cuts the frame: every later word is
+                         dropped until a header 0 finds room for both header words, and
+                         counter 6 counts each dropped word. The pixel side sends the
+                         beats already in the output buffer, drops the FIFO's content
+                         and keeps vid_valid at 0 until the header pair that ends the
+                         cut, whose frame then starts as after a link reset. The cut
+                         itself counts no underflow or line start error (edp_unpacker
+                         specification, section 6.3).
 APB access during        The access completes at once. A write of CTRL is held and sent
 another domain's reset   after the link domain leaves reset. A clear for a domain in
                          reset is sent after its release and clears what it counted
@@ -381,7 +386,9 @@ cycle after a reset      ends takes one wait state (section 3.1). After a link o
                          until a header pair.
 vid_ready held low       The pacing credit grows to at most 4 beats, which are sent back
                          to back when ready returns. A later line start shortens the back
-                         porch. If the FIFO fills, counter 6 counts.
+                         porch. If the FIFO fills, the frame is cut (FIFO full). Line
+                         events lost meanwhile are made good at the next frame's first
+                         line (edp_unpacker specification, section 7.3).
 line event before front  The line opens right after the hsync beats with no back porch,
 porch and hsync are      and no error is counted.
 complete

@@ -321,8 +321,7 @@ most one word a cycle, under the following rules.
 * The residue and the arriving beat together hold at most 16 units. The newest units
   beyond them are dropped and a queue overflow error pulses (counter 3).
 * Word bits above count * P are 0.
-* When the FIFO is full as a word must be written, the word is dropped and a FIFO
-  overflow error pulses (counter 6).
+* A word that finds the FIFO full is dropped and cuts the frame (section 6.3).
 * While the pixel domain is in reset, units are dropped without an error.
 
 4.6 Frame control
@@ -338,7 +337,9 @@ At each accepted frame start the link side latches the frame's format, from the 
 from the override as the override register stands at that frame start, and writes
 header 0 and header 1 into the FIFO in two consecutive cycles. This happens in blanking ahead of the frame's first
 line, so the headers never compete with units. Every later frame start is accepted
-while the format is supported, with the latest MSA captured.
+while the format is supported, with the latest MSA captured. Each accepted frame start
+also steps the frame number, a 5-bit Gray count that header 0 carries and that crosses
+to the pixel side through a 2-stage synchronizer (section 7.3).
 
 The frame start is decided in the cycle in which lane 0's VB-ID leaves the decoder, and
 the gearboxes take the new P one cycle later. Since VB-ID, Mvid and Maud precede BE
@@ -443,8 +444,9 @@ Bits     Field
 [4:0]    line number mod 32
 =======  =========================================================================
 
-In header words the sideband holds only the kind, and its other bits are 0. Header 0
-carries the frame's timing attributes in its data bits, as given in the
+In header 1 the sideband holds only the kind, and its other bits are 0. Header 0 also
+holds the frame number in [4:0] and the cut mark in [13] (section 6.3), with its other
+bits 0. Header 0 carries the frame's timing attributes in its data bits, as given in the
 following table.
 
 =========  =======================
@@ -485,6 +487,30 @@ the other domain through a 3-stage synchronizer. Each domain also receives the o
 reset state through a 2-stage synchronizer of its own, the peer-in-reset flag. Section 9
 gives the reset scheme that keeps the pointers consistent.
 
+6.3 Overflow and cut
+--------------------
+
+``fifo_write`` writes a header 0 only when the FIFO has room for both header words, and
+header 1 follows in the next cycle, so a header pair is always stored whole. A word that
+finds the FIFO full, or a header 0 that finds a single free entry, is dropped and cuts
+the frame. Every later word is then dropped until a header 0 finds room for the pair.
+That header pair is written with the cut mark set in header 0, and the cut ends. Each
+dropped word counts one FIFO overflow error (counter 6), except while the pixel domain
+is in reset. A frame whose header pair meets the cut is thus lost whole, and no unit is
+ever read with the format of another frame.
+
+The cut crosses to the pixel side as a level through a 2-stage synchronizer. It falls
+one link cycle before the write pointer that holds the marked header is published, and
+that pointer crosses in 3 stages, so the pixel side sees the cut end before it can read
+the marked header. From the cut until it reads the marked header 0, the pixel side drops
+every word of the FIFO, one a pix_clk cycle, and holds the unpacker, mapper, line store
+and timing generator as after a link reset. The output sends the beats already in its
+buffer and then keeps vid_valid at 0. The marked header pair starts the pixel side again
+as a header pair does after a link reset. A full FIFO is empty 256 pix_clk cycles
+(2.1 us) after the pixel side sees the cut, and the cut lasts at least until the next
+frame start, so the marked frame is shown whole when the vertical blanking ahead of it
+lasts at least that long.
+
 7. Pixel side
 =============
 
@@ -496,7 +522,8 @@ gives the reset scheme that keeps the pointers consistent.
 into beats of four pixels, pixels 4b to 4b+3 of the line in beat b, joining units across
 words where partial words require it. The last beat of a line is partial when Hwidth is
 not a multiple of 4. In 4:2:0 a beat of each line holds two pairs. A header pair that
-arrives before the frame in progress has ended closes that frame.
+arrives before the frame in progress has ended closes that frame. ``unit_unpacker`` keeps
+the frame number of the last header 0 it has read for the timing generator.
 ``component_mapper`` places the components (section 2.3) and pairs the 4:2:2 chroma.
 
 7.2 Line store
@@ -537,8 +564,17 @@ beats, upper and lower beats alternating, upper first, with vid_lower_line set o
 lower beats. Its active beats are paced at twice the stream's rate, so both lines leave
 in one line time. At 240 Mpix/s this uses the pixel side's full capacity.
 
-The first line opened after vertical blanking or after a new header pair is line 0,
-and every later one is the previous line plus one. After the frame's last line the
+The timing generator reads the frame number when each line event is due. An event due
+under a frame number other than the one of the frame it shows is the first line of a
+new frame. The opens still pending from the frame before are dropped, and the line it
+opens is line 0. A frame line in progress completes its active part, front porch and
+hsync first, so a frame that the output has fallen behind on ends there, without its
+vertical blanking. The first line opened after vertical blanking or after a new header
+pair is line 0 as well, and every later one is the previous line plus one. When the
+first line of a frame opens before the frame's header 0 has been read, the units and
+headers ahead of it belong to older frames and are dropped. Its active beats are not
+held back meanwhile but leave empty until the line's sol is found (section 7.9).
+After the frame's last line the
 generator paces blanking lines of floor(Htotal/4) beats on its own: the vertical front porch of Vtotal - Vstart - Vheight lines, then VSW lines
 with vid_vsync set on every beat, then blank lines until the next frame's first line
 opens. Blanking lines keep their hsync beats.
@@ -697,20 +733,30 @@ and its units are not there, a FIFO underflow error pulses (counter 7) and a bea
 de = 1, pixel_valid = 0 and data 0 is sent in its place. After the line's eol, or after
 a search that ended without a match, the remaining active beats are sent the same way
 without an error. The units of a 4:2:0 upper line are taken as they arrive and never
-underflow.
+underflow. While a first line seeks its frame's header pair (section 7.3), the eof and
+next sol stops do not apply, and the line's sol is matched only after that header 0 has
+been read.
 
-The check tells lines apart by their number mod 32 only, so it realigns the output only
-while the FIFO holds fewer than 32 lines. Lines must therefore be at least 8k units
-long, at least 8 of the 256 words each. That is 72 pixels at 16-bit units, 24 pixels at
-48-bit units and 96 pixels in 4:2:0 at 8 bits. Every video format meets this
-condition.
+Units still queued after a frame's last line are late units of that frame. In vertical
+blanking they are dropped without an error until the next header pair has been read or a
+first line is pending, so that they never hold the next frame's header pair back past
+its first line.
+
+The check tells lines apart by their number mod 32 only, so it realigns the output
+within a frame only while the FIFO holds fewer than 32 lines. Lines must therefore be at
+least 8k units long, at least 8 of the 256 words each. That is 72 pixels at 16-bit
+units, 24 pixels at 48-bit units and 96 pixels in 4:2:0 at 8 bits. Every video format
+meets this condition. Across frames the output realigns at each frame's first line, by
+the frame number.
 
 7.10 Stream output
 ------------------
 
 ``stream_output`` is a two-entry skid buffer, so vid_ready is taken straight into a
 register. The generator advances only on accepted beats. vid_valid is 0 while pix_rst_n
-is low and until both header words of a frame have been read.
+is low and until both header words of a frame have been read. After a cut (section 6.3)
+the beats already in the buffer leave, and vid_valid is then 0 until the marked header
+pair has been read.
 
 8. Clocks and modes
 ===================
@@ -979,13 +1025,25 @@ errors             every error counter's event and clears, line start errors at 
 registers          every register, pslverr cases, strobes, accesses during resets
 backpressure       random and burst vid_ready stalls, pix_clk 0.3% slow, FIFO filled
                    to full at every pointer phase
+header_drop        vid_ready low from line 6 of an RGB 8 frame to line 6 of the RGB 10
+                   frame behind it at 480 Mpix/s, so that the header pair meets the
+                   cut, with at most the 2 buffered beats before the next frame start,
+                   that frame and the next shown whole with line timing checked, and
+                   every counter but the FIFO overflow at 0. Then vid_ready low over
+                   five frames of 128-pixel lines, with the second frame to start
+                   after the stall shown whole.
 =================  ====================================================================
+
+A bench holds at most twelve runs in design.json, so sign-off runs header_drop as a
+second bench of the same top, named in its configuration. Both count for the coverage
+and mutant checks. Sign-off's bench check runs only the runs of design.json, so
+``make recovery`` runs header_drop as well.
 
 With +late_line=D the errors run sends its slow frame with 64-pixel lines in 256-pixel
 line periods at 1/D of its stated rate, follows six more frames, resets the pixel domain
 and follows three more. It fails when a line of those frames opens one or more line
-events late, or a frame opens before vsync has ended (section 17). This variant is not
-one of the runs above.
+events late, or a frame opens before vsync has ended. ``make recovery`` runs it at half
+the stated rate, and continuous integration runs that target.
 
 The workload run measures the throughput at the PHY input: for each line, the line's
 pixels over the link cycles from the cycle holding its first pixel symbol to the cycle
@@ -999,16 +1057,15 @@ the ports of ``u_fifo_write`` and asserts the 12-cycle bound on every pixel.
 
 The following points are open in this design.
 
-* After a FIFO overflow the output realigns at the next line start only under the line
-  length condition of section 7.9. With shorter lines, older lines of matching number can
-  stay in the FIFO, and the output then stays behind its line events until a reset.
-* A frame slower than its Mvid/Nvid can leave the output one line late without a FIFO
-  overflow. The known case is a frame of 64-pixel lines in 256-pixel line periods sent
-  at half its stated rate. Its leftover units keep the next frame's header pair behind
-  that frame's first line open, and the first line opened after the header pair is then
-  line 0 (section 7.3). Every later line leaves at the next line's event, the last line
-  of each frame after the vertical blanking, and each frame opens before its vsync lines
-  have ended. No error counter moves, and the output stays late until a reset.
+* A cut that ends at a frame start less than 2.1 us after it began can leave words of
+  the cut frame in the FIFO when the marked frame's first line event is due. That event
+  is then lost while the pixel side is held, and the marked frame is shown one line late
+  without its last line. The next frame's first line opens on its own event, without
+  vertical blanking ahead of it (section 7.3). No run reaches this case.
+* RGB 10 at exactly 480 Mpix/s leaves no spare beat in a line. In the header_drop run
+  two lines of the frames after the realigned ones opened with a back porch 3 beats
+  short, one beat beyond the bound of section 7.7. The run checks line timing on the
+  realigned frames only, and the cause has not been traced.
 * The twelve-cycle bound is met with no margin: the worst case, S + A, equals it.
 * The gearboxes take a new unit size one cycle after the frame decision. A stream that
   breaks the blanking rule of section 3.3, with fewer than three data symbols between
