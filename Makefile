@@ -217,8 +217,8 @@ latency:
 	tests/run_latency.sh
 
 # The errors run's slow frame with 64-pixel lines in 256-pixel periods at its
-# stated rate over SLOW_FRAME_DIVISOR. At 2 the output stays late after that
-# frame and the check fails, so it is kept out of CI and the sign-off bench.
+# stated rate over SLOW_FRAME_DIVISOR, then the header_drop run, which
+# sign-off's bench check leaves out because it is a second bench
 SLOW_FRAME_DIVISOR ?= 2
 
 recovery:
@@ -243,7 +243,7 @@ early: $(FLOW)/4_place.odb
 # The test command of continuous integration: every step runs, and the last
 # line counts them. Placement is not timing driven here, in every step alike, so
 # that the early check reads the database that ci-flow placed.
-CI_STEPS := ci-checks latency ci-flow four-state early
+CI_STEPS := ci-checks latency recovery ci-flow four-state early
 
 ci-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -1,10 +1,9 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# run.sh  Late-line probe of the output's recovery
+# run.sh  Output realignment after a slow frame and an overflow
 # ----------------------------------------------------------------------------
 # Usage: tests/recovery/run.sh [rate divisor] [build folder]   (from the root)
-# A divisor of 2 sends the slow frame at half its stated rate, which leaves
-# the output late; 1 sends it at its stated rate, which must pass.
+# The divisor sets the slow frame's rate as a fraction of its stated one.
 
 set -euo pipefail
 
@@ -62,12 +61,25 @@ if [ "$lines" -eq 1 ]; then
   unit="line event"
 fi
 summary="slow frame $rate; after it $late of $measured frames late by up to $lines $unit, $vsync opened before vsync ended, $events counter events; after a pixel reset ${reset_late:-?} of ${reset_measured:-?} frames late"
+failed=0
 if [ "$late" -gt 0 ] || [ "$vsync" -gt 0 ]; then
   echo "RECOVERY FAIL: $summary"
-  exit 1
-fi
-if ! grep -q "^BENCH PASS" "$log"; then
+  failed=1
+elif ! grep -q "^BENCH PASS" "$log"; then
   echo "RECOVERY FAIL: $summary, but the bench failed"
-  exit 1
+  failed=1
+else
+  echo "RECOVERY PASS: $summary"
 fi
-echo "RECOVERY PASS: $summary"
+
+# header_drop run: FIFO overflow that drops a frame's header pair
+log=$work/header_drop.log
+"$work/obj_dir/tb_edp_unpacker" +test=header_drop +period_ns=7.407 > "$log" 2>&1 || true
+grep -E "^(ERROR|COVER|RUN|BENCH)" "$log" || true
+if grep -q "^BENCH PASS" "$log" && ! grep -q "^BENCH FAIL" "$log"; then
+  echo "RECOVERY PASS: header_drop run"
+else
+  echo "RECOVERY FAIL: header_drop run"
+  failed=1
+fi
+exit $failed
