@@ -6,9 +6,11 @@ edp_unpacker design review
 ===========
 
 The plan was reviewed against the requirements before design work began, and the
-changed architecture was reviewed again. Each finding below was shown with a failing
-case and led to a change in the specification. The findings are given in the following
-table, R1 to R11 from the first review and C1 to C4 from the second.
+changed architecture was reviewed again. The first routed layout was reviewed as well.
+Each finding below was shown with a failing case and led to a change in the
+specification. The findings are given in the following table, R1 to R11 from the first
+review, C1 to C4 from the second, and I1 and I2, the functional findings of the review
+of the first routed layout.
 
 ===  ==================================  ======  ==================================  ==============================
 ID   Failing case                        Level   Fix                                 Covered by
@@ -61,10 +63,21 @@ C3   1 lane, RGB 10, 140 Mpix/s: one     high    Two units cut whenever 2P bits 
 C4   Blanking beats and the fixed line   medium  The blanking-end event sets the     +test=backpressure
      start conflict when the output              line start, and the back porch      (pix_clk 0.3% slow, stalls)
      has no spare cycles                         absorbs the difference
+I1   Case 5 of the second review: RGB 8  high    A dropped word cuts the frame       +test=header_drop, make
+     into RGB 10 at 480 Mpix/s with              until a header pair fits, which is  recovery
+     vid_ready low. The header pair              written whole and marked. The
+     meets the full FIFO, and the                pixel side drops the FIFO up to it
+     10-bit units are cut as 24-bit
+     units
+I2   A slow frame at half its rate       high    Late units dropped in vertical      make recovery (late-line
+     leaves every later line one event           blanking, and a frame number read   probe, header_drop)
+     late, and an overflow with short            at each line event opens every
+     lines a FIFO depth behind, until a          frame's first line as line 0
+     pixel reset
 ===  ==================================  ======  ==================================  ==============================
 
 The fixes are specified in the edp_unpacker specification: R1 and C3 in section 4.3,
 R2 and C1 in sections 4.5 and 5, R3, R4 and R6 in sections 7.2 to 7.8, R7 in section
-4.6, R8 and C2 in section 9, R9 in section 11, R10 and R11 in section 12, and C4 in
-section 7.7. Two points that remain open are listed in its section 17, Known
-limitations.
+4.6, R8 and C2 in section 9, R9 in section 11, R10 and R11 in section 12, C4 in section
+7.7, I1 in section 6.3, and I2 in sections 7.3 and 7.9. Four points that remain open are
+listed in its section 17, Known limitations.
