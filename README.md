@@ -26,11 +26,13 @@ stage's antenna rounds raised the router's 420 violations after its main route t
 2,586. The ECO stage's first run (e6) stopped in its incremental global route
 (GRT-0183); with the trunk held out of the repair (commit 9baf8c0) its second run
 (e7) passed that step, and its detailed route had not ended when the session landed,
-so no repaired layout has been judged yet (record `routing_third`). RTL freeze is declared at commit 728159d, with the change
-of 427e3ca since (the lanes' size gates take their enable from a register, for the
-reason in runs p11 and r3); the outline is unchanged. Each row of the table names its
-run and commit: r6 and s6 are commit a4bf79c's flow, b6 commit 5039b63's, p15 commit
-444343c's, r3 commit 3b4fdb6's. The testbench figures come from commit 0eb4560.
+so no repaired layout has been judged yet (record `routing_third`). RTL freeze is declared again at commit b2bfbf7, for
+the review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
+(realignment after an overflow or a slow frame without a reset), record `recovery`; it
+follows the freeze at 728159d and the change of 427e3ca, and the outline is unchanged.
+Each row of the table names its run and commit: r6 and s6 are commit a4bf79c's flow,
+b6 commit 5039b63's, p15 commit 444343c's, r3 commit 3b4fdb6's. The testbench figures
+come from RTL b2bfbf7 with the testbench of commit 4c8b954.
 
 ## Targets
 
@@ -39,11 +41,11 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification | all pass | all pass | `make bench` (sign-off bench check) on 427e3ca |
-| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` |
-| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 427e3ca |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 12, 18, 20 and 30 are argued unobservable in record `mutants`, not proved | sign-off mutants check, testbench of 0eb4560 |
-| Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 427e3ca |
+| Testbench, 12 runs from the specification and the header_drop run | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7 |
+| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
+| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 4, 13, 20 and 30, of which 13, 20 and 30 are survivors 12, 18 and 30 of record `mutants` (argued unobservable there, not proved) and 4 is new to the draw | sign-off mutants check on b2bfbf7, testbench of 4c8b954 |
+| Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
 | Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.214 ns, pix_clk +0.263 ns, pclk +4.947 ns | run b6, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.030 ns at worst (link_clk, fast corner); run p15 missed one removal check by 0.037 ns | run b6, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -1.762 ns, pix_clk -1.669 ns; 865 pins over the 0.6 ns slew limit, 381 detoured nets | run b6, global-route parasitics |
@@ -58,7 +60,7 @@ each run.
 | Global routing | no overflow | 291 (Metal4 260), 186 of it at the second line store bank's pin edge, against 2,294 on the first floorplan | runs b6, p11 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
-| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of 427e3ca |
+| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of b2bfbf7 |
 | Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (2.841 ns at the slow corner); final utilization 60.34% | run r6, `make check-targets` |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r6, `make scan-shift scan-shift-fault` |
 | Static IR drop | at most 3% per rail | 0.59% (7.1 mV) on VDD, 0.57% on VSS | run r6, sign-off's ir check (run s6) |
@@ -73,8 +75,8 @@ Closed:
 - The specification, interface, review table (R1 to R11 and the second review's C1 to
   C4) and integration notes in `doc/`, with the block's clock-domain crossings.
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
-  chains, clock gates and synchronizers behind wrappers. RTL freeze at 728159d, with
-  one change since (427e3ca: the size gates' enable from a register).
+  chains, clock gates and synchronizers behind wrappers. RTL freeze at b2bfbf7 for the
+  review findings I1 and I2, after the freeze at 728159d and the change of 427e3ca.
 - The sign-off testbench (12 runs, all pass), reference model, latency testbench and
   the four-state netlist check. Sign-off's lock, design, bench, coverage and mutant
   checks pass; coverage runs in CI from the freeze on. The errors run now bounds the
