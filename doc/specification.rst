@@ -38,6 +38,39 @@ with the plain ABC mapping, well above the planned 31,000, so the design uses 79
 smallest window it supports and the one that comes nearest the planned count. The window
 alone does not reach that count, and the design is neither padded nor cut to meet it.
 
+The planned size is taken from one synthesis of the whole design at RTL b2bfbf7. The
+flow's flat synthesis gives 53,859 cells, nine SRAM macros included and ABC's buffers
+left out. Synthesized with the hierarchy kept (``make size-by-unit``), the design comes
+to 58,482 cells, because logic is no longer merged across unit boundaries. The split
+by unit in the following table is taken from that run, so that each share is a
+fraction of 58,482. The size limit of sign-off is a ceiling set at twice the first
+estimate, not this planned size.
+
+============================  ======  =====
+Unit                          Cells   Share
+============================  ======  =====
+``unit_packer``               15,486  26.5%
+``unit_unpacker``             12,029  20.6%
+``lane_gearbox`` (x4)         9,486   16.2%
+``timing_generator``          3,750   6.4%
+``lane_symbol_decode`` (x4)   3,301   5.6%
+``msa_capture``               3,048   5.2%
+``component_mapper``          2,562   4.4%
+``line_store``                1,494   2.6%
+``lane_descrambler`` (x4)     1,344   2.3%
+``stream_output``             1,083   1.9%
+``apb_regs``                  943     1.6%
+``fifo_read``                 835     1.4%
+Handshakes, synchronizers     812     1.4%
+``error_counters`` (x2)       729     1.2%
+``pixel_crossbar``            658     1.1%
+``fifo_write``                371     0.6%
+``lane_queue`` (x4)           148     0.3%
+``phy_input``                 144     0.2%
+Reset synchronizers, top      259     0.4%
+Total                         58,482
+============================  ======  =====
+
 The resets are active low. Every port and register is specified in the document
 edp_unpacker interface, which also gives the outcome wherever two requests meet.
 
