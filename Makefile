@@ -159,29 +159,37 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
 VIEWS := build/views
 
 VIEW_INPUTS        := $(FLOW)/6_final.odb flow/views.tcl flow/common.tcl
-TIMING_VIEW_INPUTS := $(VIEWS)/edp_unpacker.spef flow/timing_views.tcl flow/common.tcl \
-                      $(CONSTRAINTS) constraints/shift.sdc
-VIEW_FILES         := $(addprefix $(VIEWS)/edp_unpacker,.lef .spef .v _func.sdc _shift.sdc \
-                      _slow.lib _typ.lib _fast.lib)
+TIMING_VIEW_INPUTS := $(addprefix $(VIEWS)/edp_unpacker_,nom.spef max.spef min.spef) \
+                      flow/timing_views.tcl flow/common.tcl $(CONSTRAINTS) constraints/shift.sdc
+VIEW_CORNERS       := slow typ fast
+VIEW_MODES         := func shift
+LIBERTY_VIEWS      := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+                      $(VIEWS)/edp_unpacker_$(corner)_$(mode).lib))
+VIEW_FILES         := $(addprefix $(VIEWS)/edp_unpacker,.lef _nom.spef _max.spef _min.spef .v \
+                      _func.sdc _shift.sdc) $(LIBERTY_VIEWS)
 
 .PHONY: views check-targets test-views
 
 views: $(FLOW)/6_final.gds $(VIEW_FILES)
 
-$(VIEWS)/edp_unpacker.spef: $(VIEW_INPUTS)
+# One extraction gives the nominal RC corner, and the maximum and minimum are
+# scaled from it
+$(VIEWS)/edp_unpacker_nom.spef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS)
 	$(call stage,6_views,$(OPENROAD) -no_init -exit flow/views.tcl)
 
-$(VIEWS)/edp_unpacker.lef $(VIEWS)/edp_unpacker.v: $(VIEWS)/edp_unpacker.spef ;
+$(VIEWS)/edp_unpacker.lef $(VIEWS)/edp_unpacker.v $(VIEWS)/edp_unpacker_max.spef \
+  $(VIEWS)/edp_unpacker_min.spef: $(VIEWS)/edp_unpacker_nom.spef ;
 
-# Each timing view is written in a session of its own, one mode or corner each
+# Each timing view is written in a session of its own, one mode and corner
+# each, since a session with several corners gives the fast model slow delays
 $(VIEWS)/edp_unpacker_%.sdc: $(TIMING_VIEW_INPUTS)
 	$(call stage,6_sdc_$*,VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow \
 	  $(OPENROAD) -no_init -exit flow/timing_views.tcl)
 
 $(VIEWS)/edp_unpacker_%.lib: $(TIMING_VIEW_INPUTS)
-	$(call stage,6_lib_$*,VIEW_KIND=liberty VIEW_MODE=func VIEW_CORNER=$* \
-	  $(OPENROAD) -no_init -exit flow/timing_views.tcl)
+	$(call stage,6_lib_$*,VIEW_KIND=liberty VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+	  VIEW_MODE=$(word 2,$(subst _, ,$*)) $(OPENROAD) -no_init -exit flow/timing_views.tcl)
 
 # Targets that sign-off does not measure
 check-targets: $(FLOW)/3_pdn.odb $(FLOW)/6_final.gds $(VIEW_FILES) scripts/check_targets.tcl
@@ -259,10 +267,10 @@ ci:
 
 # Clock insertion, skew and slew at each corner and mode, and the trunk report,
 # on the final database with its extracted parasitics
-CLOCK_CHECK_ENV := ODB=$(FLOW)/6_final.odb SPEF_SLOW=$(VIEWS)/edp_unpacker.spef \
-                   SPEF_FAST=$(VIEWS)/edp_unpacker.spef
+CLOCK_CHECK_ENV := ODB=$(FLOW)/6_final.odb SPEF_SLOW=$(VIEWS)/edp_unpacker_max.spef \
+                   SPEF_FAST=$(VIEWS)/edp_unpacker_min.spef
 
-clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker.spef
+clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker_max.spef $(VIEWS)/edp_unpacker_min.spef
 	@failed=0; \
 	for check in clock_latency clock_slew clock_trunk_report; do \
 	  $(CLOCK_CHECK_ENV) REPORT=$(FLOW)/reports/$$check.txt \

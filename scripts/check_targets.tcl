@@ -9,7 +9,7 @@ set inputs {
   final_db   build/flow/6_final.odb
   start_db   build/flow/3_pdn.odb
   gds        build/flow/6_final.gds
-  spef       build/views/edp_unpacker.spef
+  spef       build/views/edp_unpacker_max.spef
   func_sdc   build/views/edp_unpacker_func.sdc
   shift_sdc  build/views/edp_unpacker_shift.sdc
 }

@@ -26,7 +26,7 @@ set_max_transition -clock_path 0.5000 [get_clocks {pclk}]
 SDC
 
 # Parasitics with every resistance a thousand times too high
-sed 's/^\*R_UNIT .*/*R_UNIT 1000 KOHM/' build/views/edp_unpacker.spef > "$work/bad.spef"
+sed 's/^\*R_UNIT .*/*R_UNIT 1000 KOHM/' build/views/edp_unpacker_max.spef > "$work/bad.spef"
 if ! grep -q '^\*R_UNIT 1000 KOHM' "$work/bad.spef"; then
   echo "no R_UNIT line to change in the SPEF"
   exit 1

@@ -74,6 +74,6 @@ make_case supply 'foreach bpin [[$block findBTerm VDD] getBPins] { odb::dbBPin_d
 expect_error supply "abstract: no TopMetal1 shape on pin VDD" "$openroad" -no_init -exit flow/views.tcl
 
 make_case unrouted 'foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }'
-expect_error unrouted "parasitics: 0 nets extracted of 0 routed" "$openroad" -no_init -exit flow/views.tcl
+expect_error unrouted "parasitics nom: 0 nets extracted of 0 routed" "$openroad" -no_init -exit flow/views.tcl
 
 test "$failures" -eq 0 && echo "every check refused its bad input"
