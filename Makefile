@@ -208,6 +208,45 @@ clean:
 	rm -rf $(FLOW)
 
 # ------------------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------------------
+
+# RUN names the run that built the final layout, as in the runs table (for
+# example RUN=r6). The manifest gives it for every file, with the commit of the
+# checkout. It is asked for before any stage runs.
+RUN     ?=
+HANDOFF := build/handoff
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error handoff: name the run that built the layout, for example RUN=r6)
+endif
+endif
+
+.PHONY: handoff test-handoff
+
+# The set carries the trunk report whatever its verdict. A report without
+# its closing verdict line stops the target.
+$(VIEWS)/clock_trunk_report.txt: $(FLOW)/6_final.odb scripts/clock_trunk_report.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	ODB=$< REPORT=$@.new $(OPENROAD) -no_init -exit scripts/clock_trunk_report.tcl \
+	  > $(LOGS)/handoff_trunk.log 2>&1 || true
+	@tail -n 1 $@.new | grep -qE '^(PASS|FAIL): ' || \
+	  { echo "trunk report ended without a verdict"; tail -n 5 $(LOGS)/handoff_trunk.log; exit 1; }
+	@{ echo "layout sha256 $$(sha256sum $< | cut -d ' ' -f 1)"; cat $@.new; } > $@
+	@rm $@.new
+
+handoff: $(FLOW)/6_final.gds $(VIEW_FILES) $(VIEWS)/clock_trunk_report.txt flow/handoff.sh
+	RUN=$(RUN) flow/handoff.sh
+	$(call stage,handoff_check,HANDOFF=$(HANDOFF) $(OPENROAD) -no_init -exit scripts/check_handoff.tcl)
+	@grep -E '^(PASS|FAIL)' $(FLOW)/reports/handoff_check.txt | tail -n 1
+
+# The hand-off check must fail on a view of another layout, a missing pin and
+# a file changed after the manifest
+test-handoff:
+	tests/handoff/bad_input.sh
+
+# ------------------------------------------------------------------------------
 # Project targets
 # ------------------------------------------------------------------------------
 
