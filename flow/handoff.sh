@@ -68,6 +68,8 @@ The kit's extraction rules (IHP_rcx_patterns.rules) hold one nominal RC corner.
 The max and min SPEF files are that extraction with every capacitance scaled by
 1.12 and 0.88, the corners with which sign-off times the slow and fast corners.
 Resistance is not scaled. Each Liberty view was written from its corner's SPEF.
+The Liberty views carry no timing derate, so the chip's timing must source
+grade.tcl to derate them as the block's own cells are.
 
 The SDC files were written at the slow corner. Their port delays refer to the
 register whose clock arrival is the mean of the clock's registers there.
