@@ -5,115 +5,256 @@ edp_unpacker integration notes
 1. Block
 ========
 
-edp_unpacker is delivered as one hard macro for IHP SG13G2. It holds its own clock
-trees, power grid up to TopMetal1 and nine SRAM macros. Signals use Metal1 to Metal5,
-the supply pins are the TopMetal1 straps, and TopMetal2 is left free for the chip.
-The ports, registers and their behaviour are specified in the document edp_unpacker
-interface, and the function in the edp_unpacker specification.
+edp_unpacker is delivered to chip integration as one hard block for IHP SG13G2. It
+holds its own clock trees, its power grid up to TopMetal1 and nine SRAM macros. Its
+signals use Metal1 to Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is
+left to the chip. The ports, registers and their behaviour are specified in the
+document edp_unpacker interface, and the function in the edp_unpacker specification.
 
-2. Views
-========
+The figures in these notes come from run r6, the routed layout of the current RTL and
+floorplan, and from sign-off run s6 on that layout, unless a row names another run.
+The block is not signed off. Section 13 lists what stays open.
 
-The hand-off views are built by ``make`` from the repository and the installed tools,
-as listed in the following table. Where a view is not yet built by the flow, the README
-says so.
+2. Hand-off set
+===============
 
-==================  ============================================  =====================
-View                Content                                       Make target
-==================  ============================================  =====================
-GDS                 layout with fill, top cell ``edp_unpacker``   ``views``
-LEF                 abstract with pins and obstructions           ``views``
-Liberty             one file for each corner, written alone       ``views``
-Netlist             final Verilog netlist                         ``views``
-SPEF                parasitics for each corner                    ``views``
-SDC                 ``constraints/func.sdc``, ``shift.sdc``       in the repository
-Grade script        ``constraints/grade.tcl``                     in the repository
-Trunk report        clock trunk segments, layer and width         ``views``
-==================  ============================================  =====================
+2.1 Files
+---------
 
-Each Liberty view is written in a session with a single corner loaded, because a
-session with several corners gives the fast view the slow clock-to-output and hides
-hold misses at the chip level.
+``make handoff RUN=name`` builds the set in ``build/handoff`` from the final layout,
+where RUN names the run that built that layout (as in the runs table). It builds every
+view that is missing or out of date, from a clean checkout too. The set holds the files
+in the following table.
 
-3. Clocks and resets
-====================
+=================================  ========================================================
+File                               Content
+=================================  ========================================================
+``edp_unpacker.gds``               layout, top cell ``edp_unpacker``
+``edp_unpacker.lef``               abstract: pins, supply pins and obstructions
+``edp_unpacker.v``                 final netlist, filler cells left out
+``edp_unpacker_max.spef``          parasitics for the slow corner
+``edp_unpacker_nom.spef``          parasitics for the typical corner
+``edp_unpacker_min.spef``          parasitics for the fast corner
+``edp_unpacker_C_M.lib``           timing model for corner C (slow, typ, fast) and mode M
+                                   (func, shift), six files
+``edp_unpacker_func.sdc``          constraints of the functional mode
+``edp_unpacker_shift.sdc``         constraints of the scan shift mode
+``grade.tcl``                      the grade script
+``clock_trunk_report.txt``         clock trunk segments of the final layout, with verdict
+``NOTES.txt``                      what each file is, and the points of this section
+``MANIFEST``                       sha256 of every file, with the run and the commit
+=================================  ========================================================
+
+The manifest gives every file with its checksum, the run named by RUN and the commit
+of the checkout (marked ``-dirty`` when the checkout had changes). Its second line
+gives the checksum of the final database. Every view and the trunk report carry that
+checksum in their first lines, so a view written from another layout is recognized.
+The GDS and the grade script are tied to the layout by the manifest alone.
+
+The SDC files are written by OpenROAD from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` with every value resolved, so they source nothing. They were
+written at the slow corner. Their port delays refer to a register clock pin
+(``-reference_pin``) whose arrival is the mean of the clock's registers at that corner.
+
+2.2 RC corners
+--------------
+
+The kit's extraction rules (``IHP_rcx_patterns.rules``) hold one nominal RC corner.
+Sign-off times the slow corner with that extraction's capacitance times 1.12 and the
+fast corner with it times 0.88, and the set gives the same three files. Resistance is
+not scaled. Each Liberty view was written from the SPEF of its corner. On run r6 the
+total wire capacitance is given in the following table.
+
+===========  ==========  ==============  =============
+SPEF         Factor      Corner          Capacitance
+===========  ==========  ==============  =============
+max          1.12        slow            1,340.9 pF
+nom          1.00        typical         1,197.2 pF
+min          0.88        fast            1,053.5 pF
+===========  ==========  ==============  =============
+
+2.3 Integration check
+---------------------
+
+``make handoff`` ends with ``scripts/check_handoff.tcl``, which reads the set as chip
+integration would. It checks every file against the manifest and every view's stamp
+against the layout. Then, in a fresh OpenROAD session for each Liberty view, it reads
+the kit's technology LEF, the abstract and that Liberty view, instantiates the block
+in a one-instance top (``chip_top``) built from the netlist's ports, links it and lists
+every port with its edge, layer, position and timing arcs. It fails on a port that the
+abstract or the Liberty view lacks or gives another direction, on an extra pin, on a
+clock port that the model does not mark as a clock, on an arc related to a pin other
+than a clock port and on an output without an arc. Inputs without an arc are listed.
+Its report is ``build/flow/reports/handoff_check.txt``.
+
+``make test-handoff`` shows that the check fails on three bad sets: a Liberty view
+stamped with another database (the global route's), an abstract without the pin of
+``vid_valid``, and a netlist changed after the manifest was written.
+
+3. Pins
+=======
+
+The data flows from west to east, and the pins follow it. Their places on run r6 are
+given in the following table, with positions measured from the south-west corner of
+the die (2,537.76 x 1,281.42 um) to the pin's centre. Signal pins are 0.21 um wide and
+reach 1 um into the block, and the clock pins on Metal5 are 0.42 um wide.
+
+=====  =========  ====================================  ==============================
+Edge   Layer      Pins, in order along the edge         Place
+=====  =========  ====================================  ==============================
+west   Metal5     ``link_clk``                          y = 31.50 um, southmost pin
+west   Metal3     lane 0 to 3, south to north. Each     pitch 1.68 um, each lane's 36
+                  lane l: for s = 0 to 3,               pins centred on its quarter of
+                  ``phy_ctrl[4l+s]`` then               the core, y = 139.44 (lane 0
+                  ``phy_symbol[32l+8s]`` to             first) to 1,141.98 um (lane 3
+                  ``phy_symbol[32l+8s+7]``              last)
+east   Metal5     ``pix_clk``                           y = 640.50 um, the middle
+east   Metal3     ``vid_data[0]`` to ``vid_data[76]``   pitch 1.68 um, y = 511.14 to
+                  south of pix_clk, then                769.86 um
+                  ``vid_data[77]`` to
+                  ``vid_data[143]``, ``vid_valid``,
+                  ``vid_ready``, ``vid_hsync``,
+                  ``vid_vsync``, ``vid_de``,
+                  ``vid_pixel_valid[0]`` to ``[3]``,
+                  ``vid_lower_line`` north of it
+north  Metal4     west to east: ``apb_paddr[0]`` to     pitch 1.92 um, x = 1,184.64 to
+                  ``[11]``, ``apb_psel``,               1,353.60 um, pclk at
+                  ``apb_penable``, ``apb_pwrite``,      x = 1,269.12 um
+                  ``apb_pstrb[0]`` to ``[3]``,
+                  ``apb_pprot[0]`` to ``[2]``,
+                  ``apb_pready``, ``apb_pslverr``,
+                  ``apb_pwdata[0]`` to ``[19]``,
+                  ``pclk``, ``apb_pwdata[20]`` to
+                  ``[31]``, ``apb_prdata[0]`` to
+                  ``[31]``
+south  Metal4     ``link_rst_n``                        x = 49.92 um
+south  Metal4     ``presetn``, ``scan_en``,             x = 1,266.72, 1,269.12 and
+                  ``test_mode``                         1,271.04 um
+south  Metal4     ``scan_in[c]`` and ``scan_out[c]``    chain c at x = 80.16 +
+                  for c = 0 to 17, west to east         139.87 c um (scan_in), its
+                                                        scan_out 1.92 um east
+south  Metal4     ``pix_rst_n``                         x = 2,487.84 um
+=====  =========  ====================================  ==============================
+
+Each scan port pair stands within 0.5 um of the listed place, since pins snap to the
+0.48 um grid. The integration check lists every pin with its exact place.
+
+4. Clocks
+=========
+
+4.1 Entry pins and trees
+------------------------
 
 The three clocks are mutually asynchronous and need no phase relation at the chip
-level. Their periods and the insertion delay and skew of the block's own trees are
-given in the following table.
+level. Each enters at one pin and is distributed by the block's own tree, as given in
+the following table.
 
-==========  ==========  =================  ==========================================
-Clock       Period      Insertion delay    Notes
-==========  ==========  =================  ==========================================
-link_clk    7.407 ns    at most 2.7 ns     south-west corner pin, Metal5
-pix_clk     8.333 ns    at most 2.7 ns     middle of the east edge, Metal5
-pclk        20 ns       not limited        north edge
-==========  ==========  =================  ==========================================
+==========  ===========  ===========  ===================================================
+Clock       Period       Shift        Entry and tree
+==========  ===========  ===========  ===================================================
+link_clk    7.407 ns     40 ns        west edge, Metal5, south-west corner. A buffered
+                                      trunk of 9 nets to 9 taps, leaf trees below them
+pix_clk     8.333 ns     40 ns        east edge, Metal5, middle. A buffered trunk of 10
+                                      nets to 8 taps, leaf trees below them
+pclk        20 ns        40 ns        north edge, Metal4, middle of the APB pins. One
+                                      ordinary tree
+==========  ===========  ===========  ===================================================
 
-In the ``shift`` mode every clock runs at 40 ns from its own port, and ``scan_en`` and
-``test_mode`` are both 1. Each reset is asserted asynchronously and released through
-the block's own synchronizer. A reset must be held low for at least 320 ns, which is
-16 pclk periods. Each reset may be applied alone at any time; the outcome is
-specified in the interface document.
+4.2 Insertion delay and skew
+----------------------------
 
-4. Port timing
+The port budgets of section 5 count from the mean clock arrival at the block's
+registers, so the chip aligns its own registers to that mean. The arrivals that
+sign-off measured on run s6 are given in the following table, at the slow corner with
+max RC, the typical with nominal RC and the fast with min RC. Skew is the spread of
+the registers on port paths.
+
+==========  ===============  ===============  ===============  =========================
+Clock       Mean, slow       Mean, typical    Mean, fast       Port register skew, slow
+==========  ===============  ===============  ===============  =========================
+link_clk    2.229 ns         1.404 ns         0.944 ns         1.877 ns (limit 0.5 ns)
+pix_clk     1.965 ns         1.221 ns         0.809 ns         0.206 ns
+pclk        1.328 ns         0.819 ns         0.531 ns         0.084 ns
+==========  ===============  ===============  ===============  =========================
+
+Over all registers, the project's clock check (``make clock-checks``) gives the
+figures in the following table for run r6 with the set's SPEF files and the grade's
+derates, latest arrivals.
+
+==========  ===========================  ===========================  ==============
+Clock       Slow: insertion / skew       Fast: insertion / skew       Limit
+==========  ===========================  ===========================  ==============
+link_clk    4.391 / 2.196 ns             1.785 / 0.863 ns             2.7 / 0.6 ns
+pix_clk     2.395 / 0.557 ns             1.068 / 0.313 ns             2.7 / 0.6 ns
+pclk        1.498 / 0.233 ns             0.601 / 0.095 ns             none
+==========  ===========================  ===========================  ==============
+
+The Liberty views give each clock pin's earliest and latest register arrival as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip clock tree can
+take as the pin's insertion delay. They carry no derate (section 10). Their rising
+values on run r6 are given in the following table.
+
+==========  ===================  ===================  ===================
+Clock       slow (min / max)     typ (min / max)      fast (min / max)
+==========  ===================  ===================  ===================
+link_clk    1.937 / 3.999 ns     1.218 / 2.497 ns     0.811 / 1.639 ns
+pix_clk     1.608 / 2.154 ns     0.993 / 1.399 ns     0.658 / 0.969 ns
+pclk        0.960 / 1.199 ns     0.601 / 0.753 ns     0.399 / 0.500 ns
+==========  ===================  ===================  ===================
+
+5. Constraints
 ==============
 
-The budgets below are counted from the mean clock arrival at the block's registers,
-with each input driven by an sg13g2_buf_4 and each output loaded with 20 fF.
+5.1 Modes
+---------
 
-=============  ================  ==========  =============================
-Ports          Clock             Input       Output
-=============  ================  ==========  =============================
-``phy_*``      link_clk          3.0 ns
-``vid_*``      pix_clk           4.2 ns      4.2 ns
-``apb_*``      pclk              9.0 ns      9.0 ns
-``scan_in*``   each chain's own  12.0 ns     (shift mode)
-``scan_out*``  each chain's own              12.0 ns (shift mode)
-=============  ================  ==========  =============================
+The block has two modes. In ``func`` the three clocks run at their periods, and
+``scan_en`` and ``test_mode`` are 0. In ``shift`` every clock runs at 40 ns (25 MHz)
+from its own port, and ``scan_en`` and ``test_mode`` are 1. Every mode applies the grade
+script (section 10), 3% of each period as setup uncertainty and 50 ps of hold
+uncertainty.
 
-5. Pins
-=======
+5.2 Port budgets
+----------------
 
-The data flows from west to east, and the pins are placed on the edges in the
+Each budget below is the delay outside the block, counted from the mean clock arrival
+at the block's registers (section 4.2). The block's SDC drives every input with an
+sg13g2_buf_4 and loads every output with 20 fF, so the chip must drive each input at
+least as strongly and load each output with no more. The budgets are given in the
 following table.
 
-=======  =========================================================  ==========
-Edge     Pins                                                       Layer
-=======  =========================================================  ==========
-west     ``phy_*``, each lane's pins at its lane's height, lane 0   Metal3
-         southmost; ``link_clk`` as the southmost pin               Metal5
-east     ``vid_*``; ``pix_clk`` in the middle                       Metal3, 5
-north    ``apb_*``, ``pclk``                                        Metal4
-south    resets, ``scan_en``, ``test_mode``, ``scan_in*``,          Metal4
-         ``scan_out*``
-=======  =========================================================  ==========
+=============  ================  ==========  ==========  =====================================
+Ports          Clock             Input       Output      Inside the block
+=============  ================  ==========  ==========  =====================================
+``phy_*``      link_clk          3.0 ns                  4.19 ns to the input register
+``vid_*``      pix_clk           4.2 ns      4.2 ns      3.88 ns from the clock pin
+``apb_*``      pclk              9.0 ns      9.0 ns      10.4 ns on each side
+``scan_in*``   chain's clock     30% of the               in func, at the chain's clock period
+                                 period
+``scan_out*``  chain's clock                 30% of the
+                                             period
+``scan_in*``   chain's clock     12.0 ns                 in shift (30% of 40 ns)
+``scan_out*``  chain's clock                 12.0 ns     in shift
+=============  ================  ==========  ==========  =====================================
 
-6. Power
-========
+The scaler core takes ``vid_data``, the syncs, ``vid_valid`` and ``vid_pixel_valid``
+4.2 ns after the mean pix_clk arrival at the block's registers and must return
+``vid_ready`` by 4.2 ns before the next edge at those registers. Its wires to the east
+edge and its own clock insertion count against these 4.2 ns. The PHY must present
+symbols within 3.0 ns of the mean link_clk arrival, so the link clock that the PHY and
+the block see must be balanced to that mean. Every input's minimum delay is 0 ns, so
+the chip must not change an input before the mean clock arrival at the block's
+registers.
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal. Its pins are the
-TopMetal1 straps, which run north to south across the whole block. The chip connects
-them from TopMetal2. The static drop limit of 3% of the supply applies to the block
-from its TopMetal1 pins. The grid is sized so that the rails take at most half of it,
-and the chip's own grid drop adds to the block's, so the chip must budget its part of
-the drop to the TopMetal1 pins separately.
+5.3 Crossings and resets
+------------------------
 
-7. Test
-=======
-
-The block has full scan with 18 chains of at most 500 flops, each within one clock
-domain (10 on link_clk, 6 on pix_clk, 2 on pclk), so no lockup latch is needed. The
-SRAM BIST pins are tied inactive inside the block.
-
-8. Clock-domain crossings
-=========================
-
-Every port except the resets and the test controls is timed to one clock (section 4),
-so no crossing leaves the block. The resets are asynchronous inputs, and ``scan_en`` and
-``test_mode`` are constant in each mode. A chip-level crossing check can take the block
-on these terms. Inside, signals pass between the three clocks only at the points in the
-following table.
+Every path between two clocks inside the block is bounded by ``set_max_delay 7.4
+-ignore_clock_latency`` with ``set_false_path -hold``, and each reset port by the same
+bound from the port. No clock group is used. At the chip level the block needs nothing
+of these: no port is timed to more than one clock, the resets are asynchronous inputs,
+and ``scan_en`` and ``test_mode`` are held constant in each mode. The internal
+crossings are given in the following table.
 
 ==========================  ======================  ==========================================
 Signal                      Clocks                  Structure
@@ -133,9 +274,178 @@ copies                      to pclk
 
 A handshake word stays in its source register until the destination acknowledges it,
 and the destination register is loaded through a clock gate that opens on the
-synchronized request. Every path between two clocks is bounded by a maximum delay of
-7.4 ns, with no hold check. The crossings are listed in ``signoff/edp_unpacker.toml``
-for the sign-off crossing check.
+synchronized request. The crossings are listed in ``signoff/edp_unpacker.toml`` for
+sign-off's crossing check.
 
-In the ``func`` mode each ``scan_out`` port follows the last flop of its chain, so the
-chip must not use these ports outside scan shift.
+6. Power
+========
+
+The block has one supply pair, VDD and VSS at 1.2 V nominal, with the SRAM array
+supply joined to VDD inside. Its pins are TopMetal1 straps that run north to south over
+the whole height of the block. Their places on run r6 are given in the following table.
+
+========  ============  ========  ============================================
+Net       Straps        Width     x of the west edge
+========  ============  ========  ============================================
+VSS       8             4.0 um    95.86 um and every 351.12 um after it, and
+                                  one strap at the east end (2,470.98 um)
+VDD       8             4.0 um    103.86 um and every 351.12 um after it, and
+                                  one strap at the east end (2,461.86 um)
+========  ============  ========  ============================================
+
+The chip connects every strap from TopMetal2 with TopVia2. TopMetal2 over the block
+belongs to the chip, which can run its straps and signals across it. Where the chip's
+TopMetal2 lines are wider than 5 um and run side by side for over 50 um, they must
+keep 5 um apart (the kit's TM2.bR), over the block as elsewhere.
+
+The static drop limit of 3% of the supply applies to the block from its TopMetal1
+pins to the cell rails. Sign-off measured 0.59% (7.1 mV) on VDD and 0.57% on VSS on run
+s6, with ideal supplies at the pins and 71.96 mW on the workload at the typical corner.
+The chip's drop to the pins adds to the block's, so the chip must hold its own grid to
+its share of the chip's limit.
+
+7. Blockages and keep-outs
+==========================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block, because the routed
+block leaves no useful gaps. The chip must not route over the block below TopMetal2.
+The supply pins lie inside the TopMetal1 obstruction, so the chip's router must be
+allowed to drop TopVia2 onto pin shapes inside an obstruction of their own layer.
+
+The die includes a margin of 10.08 um on the west and east edges and 11.34 um on the
+north and south edges between the core rows and the boundary. The block needs no
+halo beyond its die. The chip reaches each signal pin from outside on the pin's own
+layer, so it must leave room at the west, east, north and south pin groups of
+section 3 for that access.
+
+8. Resets
+=========
+
+Each domain has its own active-low reset (``link_rst_n``, ``pix_rst_n``, ``presetn``),
+asserted asynchronously and released on the second rising edge of its clock after
+the port rises. A reset must be held low for at least 320 ns (16 pclk periods), with
+all three clocks running, so that the other domains see it. The resets may be released
+in any order, and each may be applied alone at any time. While a domain is in reset,
+no port behind it accepts a transfer. What a reset of one domain alone does is
+summarized in the following table and specified in the edp_unpacker specification
+(section 9.1) and the edp_unpacker interface (section 6.1).
+
+==========  ============================================================================
+Reset       Effect of this reset alone
+==========  ============================================================================
+link_rst_n  The PHY input is ignored and the link side loses its attributes. The pixel
+            side sends the beats already in its output buffer, then holds vid_valid at 0
+            until the next header pair. APB reads 0 from the link copies, and CTRL is
+            sent again after the release.
+pix_rst_n   vid_valid is 0 at once. The link side drops units without an error and,
+            after the release, waits for a frame start after a new MSA capture. APB
+            reads 0 from the pixel copies.
+presetn     apb_pready is 0 and the registers take their reset values. The other
+            domains keep running. After the release CTRL is sent with its reset value,
+            which forces a resync if it changes the lane count or enable.
+==========  ============================================================================
+
+9. Scan
+=======
+
+The block has full scan with 18 chains, each within one clock domain, so no lockup
+latch is needed. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains of
+run r6's final netlist are given in the following table.
+
+===================================  ==========  =========  =================
+Chains                               Domain      Chains     Flops a chain
+===================================  ==========  =========  =================
+0 to 7, 10, 12                       link_clk    10         444 or 445
+9, 13 to 17                          pix_clk     6          448 or 449
+8, 11                                pclk        2          231 and 230
+===================================  ==========  =========  =================
+
+That is 7,598 flops, at most 449 a chain against the limit of 500. The tester shifts
+with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz (40 ns) from its own
+port. ``test_mode`` forces every clock gate on and bypasses each reset synchronizer
+with its reset port, so the resets must be held high during shift. The project's scan
+shift test (``make scan-shift``) shifts 513 cycles through every chain of the final
+netlist and passes on run r6.
+
+In ``func`` each ``scan_out`` port follows the last flop of its chain, so the chip
+must not use these ports outside scan. The SRAM BIST pins are tied inactive inside the
+block, so the macros cannot be tested through their BIST from the chip.
+
+10. Grade script
+================
+
+``grade.tcl`` applies the automotive grade over the installed kit: the late cell delay
+derate 1.09 (5% on-chip variation and 4% end-of-life aging), 0.95 early and 1.05 late
+on nets, 0.95 early on cells, a 0.6 ns transition limit on data nets and 0.3 ns on
+clock paths, and the double-width and double-spacing rule ``clock_trunk``. The rule is
+created only in an OpenROAD session with a loaded database, so in OpenSTA or another
+timer only the derates and limits apply.
+
+The chip's own timing must source the script after its SDC. OpenROAD's
+``write_timing_model`` leaves timing derates out: on run r6 the slow ``func`` view
+written with the grade's derates and one written with every derate at 1.0 were equal
+in all 1,611 tables. The model's arcs are therefore derated only at the chip level,
+where they count as cell delay, so their wire part takes the cell derate (1.09 late)
+in place of the net derate (1.05).
+
+11. Timing model
+================
+
+Each Liberty view is written by OpenROAD's ``write_timing_model`` from the final layout
+with the SPEF of its corner and the mode's SDC, in a session of its own. A session with
+several corners gives the fast view the slow clock-to-output and hides hold misses at
+the chip level. The model holds, for each port, the setup and hold checks of inputs
+against their clock, the clock-to-output arcs of outputs, indexed by output load, and
+the clock pins' insertion delay. It leaves out the following:
+
+* the port drivers of the block's SDC, since the chip drives the ports with its own
+  cells,
+* every path inside the block, crossings included, which sign-off closes,
+* the dependence of input checks and clock insertion on the input slew (single values),
+* the mode's case values: a view holds only the arcs of its own mode,
+* the timing derates, which the chip applies (section 10),
+* power, noise and the transition and capacitance limits of the block's internal
+  nets.
+
+The integration check lists the ports and arcs of each view. On run r6 every view has
+430 ports, with 602 arcs in ``func`` and 608 in ``shift``. In both modes 25 inputs have
+no arc: ``scan_en`` and ``test_mode``, which the SDC holds constant, and the 23 APB
+inputs that the register map does not read (``apb_pprot[2:1]``, ``apb_pstrb[3:2]``,
+``apb_pwdata[11:10]`` and ``apb_pwdata[31:15]``). The flops' scan and data inputs are
+checked whatever the value of ``scan_en``, so ``scan_in`` keeps its arcs in ``func``
+and the functional inputs keep theirs in ``shift``. Each reset port has a setup arc
+from its ``set_max_delay`` bound, to its own clock in ``func`` and to all three clocks
+in ``shift``, where it bypasses the synchronizers. The model also lists ``VDD`` and
+``VSS`` as input pins without arcs, which the final netlist does not have. The
+one-instance top leaves them unconnected and links.
+
+12. Trunk report
+================
+
+``clock_trunk_report.txt`` lists every segment of the link and pixel clock trunks,
+from the entry pin to the tap buffers, with its layer, width and length, and ends with
+its verdict. The grade requires every trunk segment on Metal4 or Metal5 at double
+width. On run r6 the report fails with 474 segments on Metal2 and Metal3: the 19 trunk
+nets keep their rule, but the routing stages gave clock nets Metal2 to Metal5.
+
+13. Known limitations
+=====================
+
+The following points are open on run r6 and sign-off run s6.
+
+* The block is not signed off. Routing (645 rule violations), DRC (59 markers), LVS (39
+  shorts, one of them VDD to VSS), slack (setup -5.418 ns at the slow corner, hold
+  -1.602 ns, removal -0.217 ns), clocks (link_clk port register skew 1.877 ns) and
+  electrical checks (3,593 pins over the slew limit) are open.
+* link_clk is over its insertion and skew limits and its trunk is off Metal4 and
+  Metal5 (sections 4.2 and 12). The late branch of the packer also sets the mean
+  arrival that the PHY budget counts from.
+* The SDC files were written at the slow corner, so their reference pins are right at
+  that corner and close at the others.
+* The max and min SPEF files are scaled from one nominal extraction (section 2.2).
+* The Liberty views carry no derate, so they are right only in a chip timing run that
+  sources the grade script (section 10).
+* The GDS carries no stamp of its layout and is tied to it by the manifest only.
+* The supply pins lie inside the TopMetal1 obstruction of the abstract (section 7).
+* No capture mode is constrained. Scan capture with ``scan_en`` at 0 and ``test_mode``
+  at 1 is not timed, and the set holds no test protocol or scan DEF.
