@@ -832,6 +832,9 @@ bypassed by its port. The SRAM BIST pins are tied inactive.
 12. Floorplan
 =============
 
+12.1 Outline
+------------
+
 The outline is a 2:1 rectangle, wider than tall, fixed at RTL freeze. Its starting
 utilization is the standard-cell area after scan replacement over the placeable core,
 which is the core less the macros, their halos and any hard keep-out. It is 46%, low
@@ -840,72 +843,159 @@ because the crossbar is wire-bound. With about 0.64 mm2 of cells, 0.85 mm2 of ma
 placeable core is 0.64 / 0.46 = 1.39 mm2 and the core about 2.6 mm2, about 2,300 um by
 1,150 um.
 
-The data flows west to east, and the regions follow it as given in the following table.
+The floorplan steps the row count from that estimate until the measured utilization
+comes closest to 46%. The frozen outline and its utilization, from the floorplan
+report of run b6 and the final database of run r6, are given in the following table.
 
-==============  ===========================================================================
-Region          Content
-==============  ===========================================================================
-west band       four lanes as horizontal stripes, lane 0 southmost beside link_clk, each
-                lane's PHY pins at its stripe's height
-centre west     crossbar and packer, at low density, as each output draws on all four lanes
-centre          FIFO: five macros stacked horizontally, two face-to-face pairs and one
-                single, write registers at each channel's west end, read registers at its
-                east end
-east            line store: two face-to-face pairs, with unpacker, mapper and timing
-                generator around them
-east strip      stream output and the video pins
-north centre    ``apb_regs`` and the APB pins
-==============  ===========================================================================
+=======================================  ===========================  =========
+Item                                     Value                        Run
+=======================================  ===========================  =========
+die                                      2,537.76 x 1,281.42 um       b6
+core                                     2,517.60 x 1,258.74 um       b6
+margin between core and die              10.08 um east and west,      b6
+                                         11.34 um north and south
+cell area after scan replacement         908,829 um2                  b6
+macros with 20 um halos                  1,180,937 um2                b6
+placeable rows                           1,967,505 um2                b6
+starting utilization                     46.19%                       b6
+final utilization (logic and antenna     60.34% (77,906 cells and     r6
+cells)                                   415 diodes)
+=======================================  ===========================  =========
+
+12.2 Macros and channels
+------------------------
+
+The data flows west to east, and the regions follow it: the lanes in a west band,
+crossbar and packer west of the FIFO, the FIFO in the centre, the pixel-side units and
+the line store east of it, the stream output and video pins at the east edge, and
+``apb_regs`` in the north centre. Each lane is a horizontal stripe, lane 0 southmost
+beside link_clk, with its PHY pins at its stripe's height.
 
 All macro pins lie on one long edge in Metal2, with data bits spread over 700 to 785 um.
 The macros obstruct Metal1 to Metal4, so nothing crosses them north to south below
-TopMetal1 and only Metal5 crosses them east to west. A FIFO pair's channel is sized
-from the nets it carries plus a band of rows for the pin registers, 70 um. The
-line-store channels also carry every net that leaves the banks towards the unpacker and
-the timing generator, through their west mouths. At 110 um a mouth has about 420
-horizontal tracks of Metal3 and Metal5 for about 690 nets, and global routing overflowed
-there. The line-store channels therefore take the height that the stack leaves, less a
-70 um band of rows at the north and south core edges: 301.8 um each. Halos are at least
-20 um. Five FIFO macros of 137 um, two 70 um channels and two 40 um gaps take about
-905 um of the 1,258.74 um core height.
+TopMetal1 and only Metal5 crosses them east to west. Macros stand in pairs face to
+face, so that both rows of pins share one channel, and back to back two halos apart.
+Halos are 20 um. Each channel is sized from the nets that it carries plus a band of
+rows for the registers at the macro pins, and every net with loads in more than one
+channel of a stack is led there by buffers beside each channel. The floorplan script
+places the macros from these rules and stops when the outline cannot hold them.
 
-A net between two channels of one stack, or between a channel and a unit north or
-south of the stack, must turn north or south beside the stack. The gap between the FIFO
-and line-store stacks is therefore 260 um and the strip east of the line store 140 um,
-both measured between macro edges, and the west band keeps the rest of the width. Every
-net with loads in more than one channel of a stack is led there by buffers: one beside
-each channel of loads that the driver's own channel does not hold, and one beside the
-driver's channel when the driver lies within the stack. The frozen outline has a core of
-2,517.60 x 1,258.74 um and a die of 2,537.76 x 1,281.42 um at 46.15% starting
-utilization.
+The arrangement of run b6, on which runs r6 and s6 were routed and judged, stacks the
+FIFO macros in the centre (two pairs and a single) and the line store east of them
+(two pairs). Its channels are given in the following table.
 
-Pins use Metal3 on the west and east edges and Metal2 or Metal4 on the north and south
-edges. link_clk is the southmost west pin and pix_clk the middle east pin, both on
-Metal5. The test ports are on the south edge.
+=====================================  ==========
+Channel or gap (between macro edges)   Width
+=====================================  ==========
+FIFO pair channel                      110 um
+line store pair channel                301.81 um
+band north and south of the store      70 um
+gap between the FIFO and the store     260 um
+strip east of the store                140 um
+back-to-back gap                       40 um
+=====================================  ==========
+
+On run b6 global routing left 291 overflow, 186 of it at the second line store bank's
+pin edge (record ``routing_second``).
+
+12.3 Pins
+---------
+
+Pins use Metal3 on the west and east edges and Metal4 on the north and south edges.
+link_clk is the southmost west pin and pix_clk the middle east pin, both on Metal5.
+The test ports and resets are on the south edge, with one scan port pair for each
+chain spread over the width. The place of every pin is given in the edp_unpacker
+integration notes, section 3.
 
 13. Clock distribution
 ======================
 
+13.1 Trunks
+-----------
+
 The link and pixel clock trunks run on Metal4 and Metal5 at double width and spacing
-from the entry pin to the last trunk branch. link_clk enters at the south-west corner.
-Its trunk runs east along the south side on Metal5 and north on Metal4 west of the FIFO
-stack, with taps at each lane stripe, the crossbar and each FIFO channel's west end.
-pix_clk enters mid-east, and its trunk feeds the line-store channels, the east regions
-and each FIFO channel's east end. Trunk buffers are placed by script, the trunk nets are
-routed first with their non-default rule, and the leaf trees are built below the taps.
-Both clocks are held to 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner,
-with slews of at most 0.3 ns. pclk has an ordinary tree.
+from the entry pin to the last trunk branch. link_clk enters at the south-west corner,
+and its taps stand at the centre of each lane stripe, at the crossbar, at the west end
+of each FIFO channel and in the region north of the FIFO. pix_clk enters mid-east,
+and its taps stand in the line store channels, in the regions north and south of the
+store, at the east end of each FIFO channel and north of the FIFO. The trunk buffers
+are placed by script from the taps: a driver reaches its taps directly while they lie
+within the trunk span, and taps beyond it are split at the median of their longer side
+behind a buffer of their own. Each trunk net carries the non-default rule
+``clock_trunk``. pclk has an ordinary tree.
+
+13.2 Leaf trees
+---------------
+
+A leaf tree is built below each tap, below each clock gate and for pclk, from
+sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, with sinks clustered 8 at a time within
+60 um. A clock gate is copied so that each copy drives the registers of one tap region
+from their centre. Registers are grouped by the point where their branch leaves a tap,
+a gate or the port, and each group is delayed by a buffer chain until its latest
+register is within a stage of the clock's latest. The kit's fanout limit of 8 binds
+clock nets too.
+
+13.3 Figures
+------------
+
+Both clocks are held to 2.7 ns of insertion delay and 0.6 ns of skew at the slow
+corner, with slews of at most 0.3 ns. The figures measured after the clock tree (run
+b6, placement parasitics) and on the routed layout (run r6, ``make clock-checks`` with
+max RC at the slow corner and min RC at the fast) are given in the following table,
+latest arrivals with the grade's derates.
+
+==========================  ====================  ====================  ==========
+Item                        link_clk              pix_clk               Run
+==========================  ====================  ====================  ==========
+trunk nets, taps            9 nets, 9 taps        10 nets, 8 taps       r6
+sinks                       4,449                 2,702                 r6
+insertion / skew, slow      2.480 / 0.336 ns      2.161 / 0.348 ns      b6
+insertion / skew, slow      4.391 / 2.196 ns      2.395 / 0.557 ns      r6
+insertion / skew, fast      1.785 / 0.863 ns      1.068 / 0.313 ns      r6
+worst clock slew, slow      1.921 ns              0.475 ns              r6
+trunk segments off Metal4   474 for both clocks                         r6
+and Metal5
+==========================  ====================  ====================  ==========
+
+On run r6 the trunk nets kept their rule, but the routing stages gave every clock net
+Metal2 to Metal5, so the router ran most trunk length on Metal2 and Metal3. The latest
+link_clk registers lie behind the packer's entry gates of ``g_entry[14]`` (record
+``routing_third``).
 
 14. Power
 =========
 
-Metal1 rails feed the rows. Metal5 straps run east to west and cross the macros, where
-they join the macros' Metal4 straps (VDD! and VDDARRAY! to VDD, VSS! to VSS). TopMetal1
-straps run north to south and are the block's supply pins. TopMetal2 belongs to the chip
-and the block draws nothing on it. The static drop budget is 3% of the supply on each
-rail, from the TopMetal1 pins to the cell rails. The chip's grid above the pins has its
-own share of the chip's limit, since the drops add. The strap pitch is set from the
-workload's power, so that the farthest row meets the budget.
+Metal1 rails feed the rows. TopMetal1 straps run north to south over the whole height
+and are the block's supply pins. Metal5 straps cross each macro east to west, join the
+macro's Metal4 straps (VDD! and VDDARRAY! to VDD, VSS! to VSS) and reach TopMetal1.
+They stay over the macros, so Metal5 remains free for signals in the channels.
+TopMetal2 belongs to the chip, and the block draws nothing on it.
+
+The static drop budget is 3% of the supply on each rail, from the TopMetal1 pins to
+the cell rails. The chip's grid above the pins has its own share of the chip's limit,
+since the drops add. Half of the budget is given to the rails. Each rail is fed by
+straps on both sides, so its worst drop is j R P^2 / 8 for a current j per um of rail,
+a resistance R per um and a strap pitch P, and the pitch is the largest multiple of the
+TopMetal1 track (2.28 um) below that limit and below half the narrowest macro, so that
+every macro is crossed by two strap pairs. The grid and its figures are given in the
+following table.
+
+================================  ==========================================  =========
+Item                              Value                                       Run
+================================  ==========================================  =========
+Metal1 rails                      0.44 um, one pair for every two rows        b6
+TopMetal1 straps                  4.0 um wide, 4.0 um apart, 351.12 um        b6
+                                  pitch, eight VDD and eight VSS
+Metal5 macro straps               2.0 um wide, 2.0 um apart, 40 um pitch      b6
+power assumed for the pitch       60 mW at 1.2 V                              b6
+pitch for half the budget         1,563 um                                    b6
+rail drop at 351.12 um            0.91 mV of 36 mV, at 60 mW                  b6
+power on the workload             71.96 mW, typical corner                    s6
+static drop, sign-off             0.59% (7.1 mV) on VDD, 0.57% on VSS         s6
+================================  ==========================================  =========
+
+The pitch is bound by the macros, not by the drop, so the measured power above the
+assumed 60 mW leaves the rails far within their share.
 
 15. Timing budgets
 ==================
