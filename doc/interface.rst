@@ -386,6 +386,21 @@ line event before front  The line opens right after the hsync beats with no back
 porch and hsync are      and no error is counted.
 complete
 counter at 0xFFFF        The counter holds 0xFFFF until it is cleared.
+counter read soon after  The order is free. A read within 18 pclk periods of the
+a clear                  clear's access phase returns either the count from before the
+                         clear or the events counted since it.
+two attribute registers  The order is free. Each register is one sample, but two
+read around a new MSA    registers read one after the other can come from different
+capture                  captures.
+FIFO entry written and   Never in one cycle. A word is read only after the write
+read                     pointer that covers it has crossed its 3-stage synchronizer,
+                         so port B never reads the entry that port A is writing.
+line store write and     Never in one cycle. Upper lines write and lower lines read,
+read                     and a write restarts the read, so each single-port macro has
+                         at most one access a cycle.
+line event with three    The event is dropped without an error, so one line fewer is
+opens pending            opened. The next open is checked as in the edp_unpacker
+                         specification, section 7.9.
 =======================  ================================================================
 
 6.2 Override window
