@@ -52,8 +52,8 @@ each run.
 | Detailed routing | no violation | sign-off's routing check: 645 rule violations (Metal5 and Metal4 shorts 412), 283 shorts; the router's count 420 after the main route, 2,586 after the antenna rounds; antenna rule met (0 nets) | run r6, sign-off's routing and antenna checks (run s6) |
 | Starting utilization, 2:1 outline | 46% | 46.19%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run b6 |
 | Cell count | about 31,000 planned | 53,668 after synthesis; 77,906 with scan, repair, bypass and clock buffers after the clock tree | run b6 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | routed: link_clk 4.088 / 1.983 ns (over, latest at u_packer.g_entry[14]), pix_clk 2.295 / 0.515 ns (met), slow corner; after the tree: link_clk 2.480 / 0.336 ns, pix_clk 2.161 / 0.348 ns (run b6, placement parasitics) | run r6, `make clock-checks` with the flow's SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 1.718 ns at a clock delay cell and about 0.6 ns at the crossbar tap's leaf buffers, pix_clk 0.427 ns, pclk 0.154 ns (slow corner; 45 lines over); sign-off's own clock slew limit passes (70.8 ps) | run r6, `scripts/clock_slew.tcl` with the flow's SPEF |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | routed: link_clk 4.391 / 2.196 ns (over, latest at u_packer.g_entry[14]), pix_clk 2.395 / 0.557 ns (met), slow corner with max RC; link_clk skew 0.863 ns at the fast corner with min RC; after the tree: link_clk 2.480 / 0.336 ns, pix_clk 2.161 / 0.348 ns (run b6, placement parasitics) | run r6, `make clock-checks` with the views' max and min SPEF |
+| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 1.921 ns at a clock delay cell, pix_clk 0.475 ns, pclk 0.167 ns (slow corner with max RC; 46 lines over); sign-off's own clock slew limit passes (70.8 ps) | run r6, `scripts/clock_slew.tcl` with the views' max and min SPEF |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | 474 trunk segments on Metal2 and Metal3: the 19 trunk nets keep their rule, but the routing stages give clock nets Metal2 to Metal5 | run r6, `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 291 (Metal4 260), 186 of it at the second line store bank's pin edge, against 2,294 on the first floorplan | runs b6, p11 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
@@ -112,9 +112,9 @@ Open (also in `signoff/pending`):
   route, before detailed routing.
 - The trunk nets keep their double-width rule but were routed on Metal2 and Metal3
   too (474 segments), since the routing stages give clock nets Metal2 to Metal5.
-  link_clk's insertion (4.088 ns) and skew (1.983 ns) are over their limits on the
-  routed layout, latest at u_packer.g_entry[14]'s registers, and the clock slew is
-  over 0.3 ns at 45 places (1.718 ns at worst).
+  link_clk's insertion (4.391 ns) and skew (2.196 ns) are over their limits on the
+  routed layout at the slow corner with max RC, latest at u_packer.g_entry[14]'s
+  registers, and the clock slew is over 0.3 ns at 46 places (1.921 ns at worst).
 - The ECO stage has not yet given a database: run e6 stopped in the incremental
   global route (GRT-0183), and run e7, with the trunk held out of the repair, was
   still in its detailed route's first iteration when the session landed, with
@@ -150,7 +150,9 @@ is copied into the repository.
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
 | `make place`, `make cts`, `make grt`, `make route` | the flow into `build/flow`, stage by stage; `make final ECO=1` takes the ECO stage's repair |
-| `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
+| `make handoff RUN=r6` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
+| `make test-handoff` | the integration check run on three bad sets, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe, a listed miss (fails on the current RTL) |
