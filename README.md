@@ -59,7 +59,7 @@ each run.
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of 427e3ca |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (2.841 ns at the slow corner); final utilization 60.34% | run r6, `make check-targets` |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (3.177 ns at the slow corner with max RC); final utilization 60.34% | run r6, `make check-targets` |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r6, `make scan-shift scan-shift-fault` |
 | Static IR drop | at most 3% per rail | 0.59% (7.1 mV) on VDD, 0.57% on VSS | run r6, sign-off's ir check (run s6) |
 | Power on the workload | reported | 71.96 mW (typical corner, workload run) | run r6, sign-off's power check (run s6) |
