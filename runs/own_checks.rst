@@ -66,3 +66,42 @@ targets                fail    data slew 6.223 ns at the slow corner at _70865_/
 
 The pix_clk trunk's slew follows from its single-width wire, whose rule the flow
 takes off before global routing, and the data slew from the global route's detours.
+
+Views and hand-off set
+======================
+
+``flow/views.tcl`` holds the total capacitance of each SPEF to its factor against the
+nominal one. Its first version scaled the minimum corner by 0.88 / 1.12 from the
+maximum, taking ``adjust_rc`` to act on the previous call's values, and stopped on
+run r6's database with:
+
+::
+
+   parasitics nom: 78507 nets of 78507 routed, 1197.2 pF
+   parasitics max: 78507 nets of 78507 routed, 1340.9 pF
+   parasitics min: 78507 nets of 78507 routed, 940.7 pF
+   Error: views.tcl, 105 parasitics min: 0.7857 times the nominal capacitance, 0.88 expected
+
+``adjust_rc`` scales the extraction's own values, so each corner now takes its factor
+directly, and the minimum corner came to 1,053.5 pF, sign-off's figure for the fast
+corner on run s6.
+
+``scripts/check_handoff.tcl`` ended its first sessions with a Tcl error (the clock pins'
+insertion arcs have no related pin), and each such session counted as a failure:
+
+::
+
+   FAIL session edp_unpacker_typ_func.lib ended without a verdict:
+   FAIL: 6 failures in the hand-off set
+
+``make test-handoff`` runs the check on the set of run r6 (commit 956c389), which
+passes, and on three bad copies of it: the fast ``func`` Liberty view stamped with the
+global route's database, the abstract without the pin of ``vid_valid``, both with the
+manifest brought up to date, and the netlist changed after the manifest was written.
+The check refused each of them with the lines below.
+
+::
+
+   FAIL edp_unpacker_fast_func.lib comes from another layout (sha256 0d693d5664f0...)
+   FAIL vid_valid: netlist port without a pin in the abstract
+   FAIL edp_unpacker.v: checksum 66698466b8c6..., the manifest has 8689d767ad61...
