@@ -241,8 +241,8 @@ handoff: $(FLOW)/6_final.gds $(VIEW_FILES) $(VIEWS)/clock_trunk_report.txt flow/
 	$(call stage,handoff_check,HANDOFF=$(HANDOFF) $(OPENROAD) -no_init -exit scripts/check_handoff.tcl)
 	@grep -E '^(PASS|FAIL)' $(FLOW)/reports/handoff_check.txt | tail -n 1
 
-# The hand-off check must fail on a view of another layout, a missing pin and
-# a file changed after the manifest
+# The hand-off check must fail on a view of another layout, a missing pin, a
+# file changed after the manifest, a missing file and a second run
 test-handoff:
 	tests/handoff/bad_input.sh
 

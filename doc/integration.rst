@@ -87,9 +87,11 @@ clock port that the model does not mark as a clock, on an arc related to a pin o
 than a clock port and on an output without an arc. Inputs without an arc are listed.
 Its report is ``build/flow/reports/handoff_check.txt``.
 
-``make test-handoff`` shows that the check fails on three bad sets: a Liberty view
-stamped with another database (the global route's), an abstract without the pin of
-``vid_valid``, and a netlist changed after the manifest was written.
+The check also fails on a required file missing from the manifest and on files of
+more than one run or commit. ``make test-handoff`` shows that it refuses five bad sets:
+a Liberty view stamped with another database (the global route's), an abstract
+without the pin of ``vid_valid``, a netlist changed after the manifest was written, a
+set without the max SPEF, and a manifest line that names another run.
 
 3. Pins
 =======

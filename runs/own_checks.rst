@@ -94,14 +94,21 @@ insertion arcs have no related pin), and each such session counted as a failure:
    FAIL session edp_unpacker_typ_func.lib ended without a verdict:
    FAIL: 6 failures in the hand-off set
 
-``make test-handoff`` runs the check on the set of run r6 (commit 956c389), which
-passes, and on three bad copies of it: the fast ``func`` Liberty view stamped with the
-global route's database, the abstract without the pin of ``vid_valid``, both with the
-manifest brought up to date, and the netlist changed after the manifest was written.
-The check refused each of them with the lines below.
+``make test-handoff`` runs the check on the set of run r6 (built at commit 956c389),
+which passes, and on five bad copies of it: the fast ``func`` Liberty view stamped
+with the global route's database and the abstract without the pin of ``vid_valid``,
+both with the manifest brought up to date, the netlist changed after the manifest was
+written, the max SPEF left out of the set and its manifest, and one manifest line
+naming another run. The check refused each of them with the lines below.
 
 ::
 
    FAIL edp_unpacker_fast_func.lib comes from another layout (sha256 0d693d5664f0...)
    FAIL vid_valid: netlist port without a pin in the abstract
    FAIL edp_unpacker.v: checksum 66698466b8c6..., the manifest has 8689d767ad61...
+   FAIL edp_unpacker_max.spef is missing from the manifest
+   FAIL manifest: files from more than one run or commit: run r0, commit 956c389...; run r6, commit 956c389...
+
+``make test-views`` still refuses its five bad inputs with the views' new parasitics
+message (``parasitics nom: 0 nets extracted of 0 routed``), and the targets check
+fails every target on its bad inputs with the max SPEF.

@@ -15,6 +15,18 @@ set top_name chip_top
 set clocks   {link_clk pix_clk pclk}
 set supplies {VDD VSS}
 
+# Files that every set holds
+set required {
+  edp_unpacker.gds edp_unpacker.lef edp_unpacker.v
+  edp_unpacker_nom.spef edp_unpacker_max.spef edp_unpacker_min.spef
+  edp_unpacker_func.sdc edp_unpacker_shift.sdc grade.tcl clock_trunk_report.txt NOTES.txt
+}
+foreach corner {slow typ fast} {
+  foreach mode {func shift} {
+    lappend required edp_unpacker_${corner}_$mode.lib
+  }
+}
+
 set failures 0
 
 proc note {text} {
@@ -75,16 +87,27 @@ proc check_set {} {
   }
   set layout ""
   set files {}
+  set origins {}
   foreach line [split [read_file $manifest] \n] {
     if {[regexp {^layout sha256 ([0-9a-f]{64})$} $line -> layout]} continue
     if {[regexp {^([0-9a-f]{64})\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> sum file run commit]} {
       dict set files $file $sum
+      lappend origins "run $run, commit $commit"
     }
   }
   if {$layout eq ""} {
     fail "manifest: no layout checksum"
   }
-  note "Manifest: [dict size $files] files, layout sha256 $layout"
+  set origins [lsort -unique $origins]
+  if {[llength $origins] != 1} {
+    fail "manifest: files from more than one run or commit: [join $origins {; }]"
+  }
+  note "Manifest: [dict size $files] files, layout sha256 $layout, [lindex $origins 0]"
+  foreach file $::required {
+    if {![dict exists $files $file]} {
+      fail "$file is missing from the manifest"
+    }
+  }
 
   foreach file [glob -nocomplain -tails -directory $::handoff *] {
     if {$file ne "MANIFEST" && ![dict exists $files $file]} {

@@ -84,4 +84,16 @@ make_case changed_file edp_unpacker.v keep \
   sed 's/^endmodule$/\/\/ changed\nendmodule/'
 expect_failure changed_file "FAIL edp_unpacker.v: checksum"
 
+# A set without the max SPEF, left out of the manifest too
+make_case missing_file NOTES.txt update cat
+rm "$work/missing_file/edp_unpacker_max.spef"
+sed -i '/  edp_unpacker_max\.spef  /d' "$work/missing_file/MANIFEST"
+expect_failure missing_file "FAIL edp_unpacker_max.spef is missing from the manifest"
+
+# A manifest whose Liberty line names another run
+make_case other_run NOTES.txt update cat
+awk '$2 == "edp_unpacker_slow_func.lib" { $3 = "r0" } { print }' "$handoff/MANIFEST" \
+  > "$work/other_run/MANIFEST"
+expect_failure other_run "FAIL manifest: files from more than one run or commit"
+
 test "$failures" -eq 0 && echo "the hand-off check refused every bad set"

@@ -152,7 +152,7 @@ is copied into the repository.
 | `make place`, `make cts`, `make grt`, `make route` | the flow into `build/flow`, stage by stage; `make final ECO=1` takes the ECO stage's repair |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=r6` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
-| `make test-handoff` | the integration check run on three bad sets, each of which it must refuse |
+| `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe, a listed miss (fails on the current RTL) |
