@@ -89,12 +89,17 @@ Closed:
   `signoff run` in both modes (run s6). On it the antenna rule, IR drop (0.59%),
   structure, crossings, equivalence, gate-level simulation, macros, grid, placement,
   constraints and power pass, and the scan shift passes through all 18 chains.
+- `make handoff RUN=r6` builds the hand-off set of run r6 (GDS, netlist, SPEF for the
+  max, nominal and min RC corners, Liberty for three corners and both modes, standalone
+  SDC, LEF, grade script, trunk report, notes and manifest), and its integration check
+  passes: the LEF and each Liberty view link in a one-instance top with all 430 ports
+  (`doc/integration.rst`, record `own_checks`).
 - `make ci` (through `.ci/run`) passes in a fresh clone of commit 57af8e9 with an
   empty HOME: 5 passed, 0 failed, in 22 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
-  check, and the targets that sign-off does not measure (aging derate, transition
-  limits, TopMetal2 unused, utilization).
+  check, the hand-off check, and the targets that sign-off does not measure (aging
+  derate, transition limits, TopMetal2 unused, utilization).
 
 Open (also in `signoff/pending`):
 
