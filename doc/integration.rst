@@ -79,9 +79,9 @@ min          0.88        fast            1,053.5 pF
 ``make handoff`` ends with ``scripts/check_handoff.tcl``, which reads the set as chip
 integration would. It checks every file against the manifest and every view's stamp
 against the layout. Then, in a fresh OpenROAD session for each Liberty view, it reads
-the kit's technology LEF, the abstract and that Liberty view, instantiates the block
-in a one-instance top (``chip_top``) built from the netlist's ports, links it and lists
-every port with its edge, layer, position and timing arcs. It fails on a port that the
+the flow platform's technology LEF, the abstract and that Liberty view, instantiates
+the block in a one-instance top (``chip_top``) built from the netlist's ports, links
+it and lists every port with its edge, layer, position and timing arcs. It fails on a port that the
 abstract or the Liberty view lacks or gives another direction, on an extra pin, on a
 clock port that the model does not mark as a clock, on an arc related to a pin other
 than a clock port and on an output without an arc. Inputs without an arc are listed.
