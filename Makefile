@@ -159,29 +159,37 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
 VIEWS := build/views
 
 VIEW_INPUTS        := $(FLOW)/6_final.odb flow/views.tcl flow/common.tcl
-TIMING_VIEW_INPUTS := $(VIEWS)/edp_unpacker.spef flow/timing_views.tcl flow/common.tcl \
-                      $(CONSTRAINTS) constraints/shift.sdc
-VIEW_FILES         := $(addprefix $(VIEWS)/edp_unpacker,.lef .spef .v _func.sdc _shift.sdc \
-                      _slow.lib _typ.lib _fast.lib)
+TIMING_VIEW_INPUTS := $(addprefix $(VIEWS)/edp_unpacker_,nom.spef max.spef min.spef) \
+                      flow/timing_views.tcl flow/common.tcl $(CONSTRAINTS) constraints/shift.sdc
+VIEW_CORNERS       := slow typ fast
+VIEW_MODES         := func shift
+LIBERTY_VIEWS      := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+                      $(VIEWS)/edp_unpacker_$(corner)_$(mode).lib))
+VIEW_FILES         := $(addprefix $(VIEWS)/edp_unpacker,.lef _nom.spef _max.spef _min.spef .v \
+                      _func.sdc _shift.sdc) $(LIBERTY_VIEWS)
 
 .PHONY: views check-targets test-views
 
 views: $(FLOW)/6_final.gds $(VIEW_FILES)
 
-$(VIEWS)/edp_unpacker.spef: $(VIEW_INPUTS)
+# One extraction gives the nominal RC corner, and the maximum and minimum are
+# scaled from it
+$(VIEWS)/edp_unpacker_nom.spef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS)
 	$(call stage,6_views,$(OPENROAD) -no_init -exit flow/views.tcl)
 
-$(VIEWS)/edp_unpacker.lef $(VIEWS)/edp_unpacker.v: $(VIEWS)/edp_unpacker.spef ;
+$(VIEWS)/edp_unpacker.lef $(VIEWS)/edp_unpacker.v $(VIEWS)/edp_unpacker_max.spef \
+  $(VIEWS)/edp_unpacker_min.spef: $(VIEWS)/edp_unpacker_nom.spef ;
 
-# Each timing view is written in a session of its own, one mode or corner each
+# Each timing view is written in a session of its own, one mode and corner
+# each, since a session with several corners gives the fast model slow delays
 $(VIEWS)/edp_unpacker_%.sdc: $(TIMING_VIEW_INPUTS)
 	$(call stage,6_sdc_$*,VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow \
 	  $(OPENROAD) -no_init -exit flow/timing_views.tcl)
 
 $(VIEWS)/edp_unpacker_%.lib: $(TIMING_VIEW_INPUTS)
-	$(call stage,6_lib_$*,VIEW_KIND=liberty VIEW_MODE=func VIEW_CORNER=$* \
-	  $(OPENROAD) -no_init -exit flow/timing_views.tcl)
+	$(call stage,6_lib_$*,VIEW_KIND=liberty VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+	  VIEW_MODE=$(word 2,$(subst _, ,$*)) $(OPENROAD) -no_init -exit flow/timing_views.tcl)
 
 # Targets that sign-off does not measure
 check-targets: $(FLOW)/3_pdn.odb $(FLOW)/6_final.gds $(VIEW_FILES) scripts/check_targets.tcl
@@ -198,6 +206,45 @@ check-floorplan: $(FLOW)/4_place.odb
 
 clean:
 	rm -rf $(FLOW)
+
+# ------------------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------------------
+
+# RUN names the run that built the final layout, as in the runs table (for
+# example RUN=r6). The manifest gives it for every file, with the commit of the
+# checkout. It is asked for before any stage runs.
+RUN     ?=
+HANDOFF := build/handoff
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error handoff: name the run that built the layout, for example RUN=r6)
+endif
+endif
+
+.PHONY: handoff test-handoff
+
+# The set carries the trunk report whatever its verdict. A report without
+# its closing verdict line stops the target.
+$(VIEWS)/clock_trunk_report.txt: $(FLOW)/6_final.odb scripts/clock_trunk_report.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	ODB=$< REPORT=$@.new $(OPENROAD) -no_init -exit scripts/clock_trunk_report.tcl \
+	  > $(LOGS)/handoff_trunk.log 2>&1 || true
+	@tail -n 1 $@.new | grep -qE '^(PASS|FAIL): ' || \
+	  { echo "trunk report ended without a verdict"; tail -n 5 $(LOGS)/handoff_trunk.log; exit 1; }
+	@{ echo "layout sha256 $$(sha256sum $< | cut -d ' ' -f 1)"; cat $@.new; } > $@
+	@rm $@.new
+
+handoff: $(FLOW)/6_final.gds $(VIEW_FILES) $(VIEWS)/clock_trunk_report.txt flow/handoff.sh
+	RUN=$(RUN) flow/handoff.sh
+	$(call stage,handoff_check,HANDOFF=$(HANDOFF) $(OPENROAD) -no_init -exit scripts/check_handoff.tcl)
+	@grep -E '^(PASS|FAIL)' $(FLOW)/reports/handoff_check.txt | tail -n 1
+
+# The hand-off check must fail on a view of another layout, a missing pin, a
+# file changed after the manifest, a missing file and a second run
+test-handoff:
+	tests/handoff/bad_input.sh
 
 # ------------------------------------------------------------------------------
 # Project targets
@@ -266,10 +313,10 @@ ci:
 
 # Clock insertion, skew and slew at each corner and mode, and the trunk report,
 # on the final database with its extracted parasitics
-CLOCK_CHECK_ENV := ODB=$(FLOW)/6_final.odb SPEF_SLOW=$(VIEWS)/edp_unpacker.spef \
-                   SPEF_FAST=$(VIEWS)/edp_unpacker.spef
+CLOCK_CHECK_ENV := ODB=$(FLOW)/6_final.odb SPEF_SLOW=$(VIEWS)/edp_unpacker_max.spef \
+                   SPEF_FAST=$(VIEWS)/edp_unpacker_min.spef
 
-clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker.spef
+clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker_max.spef $(VIEWS)/edp_unpacker_min.spef
 	@failed=0; \
 	for check in clock_latency clock_slew clock_trunk_report; do \
 	  $(CLOCK_CHECK_ENV) REPORT=$(FLOW)/reports/$$check.txt \
