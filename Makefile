@@ -13,7 +13,10 @@ SHELL       := /bin/bash
 THREADS       ?= 4
 
 TIMING_DRIVEN ?= 1
-export THREADS TIMING_DRIVEN
+
+# Line store arrangement of the floorplan (column, edges or pairs)
+MACRO_ARRANGEMENT ?= column
+export THREADS TIMING_DRIVEN MACRO_ARRANGEMENT
 
 FLOW     := build/flow
 LOGS     := $(FLOW)/logs
@@ -31,8 +34,8 @@ CONSTRAINTS := constraints/func.sdc constraints/grade.tcl constraints/scan_ports
 SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl flow/abc.script
 FLOORPLAN_INPUTS := $(FLOW)/1_synth.v flow/floorplan.tcl flow/common.tcl $(CONSTRAINTS)
 PDN_INPUTS       := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/common.tcl
-PLACE_INPUTS     := $(FLOW)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/common.tcl \
-                    flow/layout_image.py $(CONSTRAINTS)
+PLACE_INPUTS     := $(FLOW)/3_pdn.odb flow/place.tcl flow/macro_buffers.tcl flow/stitch.tcl \
+                    flow/common.tcl flow/layout_image.py $(CONSTRAINTS)
 REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/bypass.tcl flow/common.tcl $(CONSTRAINTS)
 CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
@@ -78,7 +81,7 @@ $(FLOW)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call checksum)
 
 $(FLOW)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
-	$(call checksum)
+	$(call checksum,MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT))
 
 $(FLOW)/pdn.sum: $(PDN_INPUTS) FORCE
 	$(call checksum)

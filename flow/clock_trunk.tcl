@@ -96,8 +96,8 @@ set fifo_macros    [macros_named RM_IHPSG13_2P_256x32_c2_bm_bist]
 set store_macros   [macros_named RM_IHPSG13_1P_256x64_c2_bm_bist]
 set fifo_channels  [pin_channels $fifo_macros]
 set store_channels [pin_channels $store_macros]
-if {[llength $fifo_channels] != 3 || [llength $store_channels] != 2} {
-  error "expected 3 FIFO and 2 line-store channels, found $fifo_channels and $store_channels"
+if {[llength $fifo_channels] != 3 || [llength $store_channels] < 2} {
+  error "expected 3 FIFO and at least 2 line-store channels, found $fifo_channels and $store_channels"
 }
 
 set fifo_x0      [tcl::mathfunc::min {*}[lmap item $fifo_macros {lindex $item 1}]]
@@ -538,20 +538,36 @@ set link_nodes [plan_trunk [expr {$core_x0 + 15.0}] $link_entry_y $link_taps]
 # Pixel clock taps
 # ------------------------------------------------------------------------------
 
-# The pixel clock enters mid-east, level with the gap between the two
-# line-store pairs. Taps stand in each line-store channel, in the regions
-# south and north of the store, at the east end of each FIFO channel and in
-# the region north of the FIFO stack.
+# The pixel clock enters mid-east. Taps stand in each line-store channel, in
+# every other band of the store's column at least 60 um high (south, north or
+# between the banks), at the east end of each FIFO channel and in the region
+# north of the FIFO stack.
 lassign [port_centre pix_clk] pix_entry_x pix_entry_y
 set store_x [expr {($store_x0 + $store_x1) / 2}]
 set gap_x   [expr {($fifo_x1 + $store_x0) / 2}]
 
 set pix_taps {}
-foreach channel_y $store_channels index {0 1} {
+set index 0
+foreach channel_y $store_channels {
   lappend pix_taps [list store$index $store_x $channel_y]
+  incr index
 }
-lappend pix_taps [list south $store_x [expr {($core_y0 + $store_bottom) / 2}]]
-lappend pix_taps [list northeast $store_x [expr {($store_top + $core_y1) / 2}]]
+set band_edges [lsort -real [concat $core_y0 $core_y1 \
+  {*}[lmap item $store_macros {list [lindex $item 2] [lindex $item 4]}]]]
+foreach {low high} $band_edges {
+  if {$high - $low < 60.0} continue
+  set inside 0
+  foreach channel_y $store_channels {
+    if {$channel_y > $low && $channel_y < $high} {
+      set inside 1
+    }
+  }
+  if {$inside} continue
+  set middle [expr {($low + $high) / 2}]
+  set name [expr {$low == $core_y0 ? "south" : $high == $core_y1 ? "northeast" : "between$index"}]
+  incr index
+  lappend pix_taps [list $name $store_x $middle]
+}
 foreach channel_y $fifo_channels index {0 1 2} {
   lappend pix_taps [list fifo$index $gap_x $channel_y]
 }

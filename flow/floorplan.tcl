@@ -167,6 +167,32 @@ set east_strip    140.0
 set west_minimum  250.0
 set north_minimum 60.0
 
+# Line store arrangements
+#   column  two facing pairs in one column, centred in height
+#   edges   back-to-back pairs at the north and south core edges; the inner
+#           banks face the pixel region between them, the outer ones a
+#           channel along the core edge
+#   pairs   facing pairs at the north and south core edges, each channel
+#           closed to the east, the pixel region between the pairs
+# In edges and pairs the stack stands at the east halo, so the pixel region
+# reaches the vid_ pins and the gap widens by the east strip. An edge
+# channel of 22 um is the halo rounded up to whole rows, so no halo leaves
+# the core and the rows stay as in the column.
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "column"}]
+switch $arrangement {
+  edges {
+    set edge_channel 70.0
+    set pixel_gap    [expr {$pixel_gap + $east_strip - $halo}]
+    set east_strip   $halo
+  }
+  pairs {
+    set edge_channel  22.0
+    set store_channel 110.0
+    set pixel_gap     [expr {$pixel_gap + $east_strip - $halo}]
+    set east_strip    $halo
+  }
+}
+
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }
@@ -182,8 +208,8 @@ proc put_macro {inst x y orient} {
 
 # The FIFO stack stands in the centre with the single macro at the south, its
 # pins facing the south channel. In each pair the lower macro is mirrored (MX),
-# so that both rows of pins face the shared channel. The line store pairs stand
-# to the east, centred in height.
+# so that both rows of pins face the shared channel. The line store stands to
+# the east in one of the arrangements below.
 proc place_macros {} {
   global core_x0 core_y0 core_x1 core_y1
   set store_x [expr {$core_x1 - $::east_strip - $::store_width}]
@@ -207,18 +233,44 @@ proc place_macros {} {
     error "outline too low: [format %.1f [expr {$core_y1 - $fifo_top}]] um north of the FIFO"
   }
 
-  set store_channel [expr {($core_y1 - $core_y0 - 2 * $::store_margin \
-    - 4 * $::store_height - $::back_gap) / 2}]
-  if {$store_channel < $::store_channel_minimum} {
-    error "outline too low: line store channels of [format %.1f $store_channel] um"
-  }
-  set ::store_channel $store_channel
-  set y [expr {$core_y0 + $::store_margin}]
-  foreach {low high} $::store_macros {
-    put_macro $low $store_x $y MX
-    set y [expr {$y + $::store_height + $store_channel}]
-    put_macro $high $store_x $y R0
-    set y [expr {$y + $::store_height + $::back_gap}]
+  lassign $::store_macros bank_0 bank_1 bank_2 bank_3
+  switch $::arrangement {
+    column {
+      set store_channel [expr {($core_y1 - $core_y0 - 2 * $::store_margin \
+        - 4 * $::store_height - $::back_gap) / 2}]
+      if {$store_channel < $::store_channel_minimum} {
+        error "outline too low: line store channels of [format %.1f $store_channel] um"
+      }
+      set ::store_channel $store_channel
+      set y [expr {$core_y0 + $::store_margin}]
+      foreach {low high} $::store_macros {
+        put_macro $low $store_x $y MX
+        set y [expr {$y + $::store_height + $store_channel}]
+        put_macro $high $store_x $y R0
+        set y [expr {$y + $::store_height + $::back_gap}]
+      }
+    }
+    edges {
+      set y [expr {$core_y0 + $::edge_channel}]
+      put_macro $bank_0 $store_x $y R0
+      put_macro $bank_1 $store_x [expr {$y + $::store_height + $::back_gap}] MX
+      set y [expr {$core_y1 - $::edge_channel - $::store_height}]
+      put_macro $bank_3 $store_x $y MX
+      put_macro $bank_2 $store_x [expr {$y - $::back_gap - $::store_height}] R0
+      set ::store_channel [expr {$core_y1 - $core_y0 - 2 * $::edge_channel \
+        - 4 * $::store_height - 2 * $::back_gap}]
+    }
+    pairs {
+      set y [expr {$core_y0 + $::edge_channel}]
+      put_macro $bank_0 $store_x $y MX
+      put_macro $bank_1 $store_x [expr {$y + $::store_height + $::store_channel}] R0
+      set y [expr {$core_y1 - $::edge_channel - $::store_height}]
+      put_macro $bank_3 $store_x $y R0
+      put_macro $bank_2 $store_x [expr {$y - $::store_channel - $::store_height}] MX
+    }
+    default {
+      error "unknown macro arrangement $::arrangement"
+    }
   }
 }
 
@@ -285,7 +337,12 @@ note [format "Placeable rows                    %10.0f um2" $rows]
 note [format "Core                              %10.2f x %.2f um" $core_width $core_height]
 note [format "Die                               %10.2f x %.2f um" $die_x1 $die_y1]
 note [format "Starting utilization              %10.2f %%" [expr {100 * $achieved}]]
-note [format "Line store channels               %10.2f um, bands of %.0f um" $store_channel $store_margin]
+note [format "Line store arrangement            %10s" $arrangement]
+if {$arrangement eq "column"} {
+  note [format "Line store channels               %10.2f um, bands of %.0f um" $store_channel $store_margin]
+} else {
+  note [format "Line store channels               %10.2f um, edge channels of %.0f um" $store_channel $edge_channel]
+}
 
 check_macros
 
