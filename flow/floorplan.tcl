@@ -175,9 +175,10 @@ set north_minimum 60.0
 #   pairs   facing pairs at the north and south core edges, each channel
 #           closed to the east, the pixel region between the pairs
 # In edges and pairs the stack stands at the east halo, so the pixel region
-# reaches the vid_ pins and the gap widens by the east strip. An edge
-# channel of 22 um is the halo rounded up to whole rows, so no halo leaves
-# the core and the rows stay as in the column.
+# reaches the vid_ pins and the gap widens by the east strip. The pairs' edge
+# channel of 19 um (five rows) lets the halo pass the core edge by 1.1 um:
+# at six rows the halos cut two more rows, and the outline search then took
+# 334 rows, over the locked die area.
 set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "column"}]
 switch $arrangement {
   edges {
@@ -186,7 +187,7 @@ switch $arrangement {
     set east_strip   $halo
   }
   pairs {
-    set edge_channel  22.0
+    set edge_channel  19.0
     set store_channel 110.0
     set pixel_gap     [expr {$pixel_gap + $east_strip - $halo}]
     set east_strip    $halo
