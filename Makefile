@@ -167,7 +167,7 @@ TIMING_VIEW_INPUTS := $(VIEWS)/edp_unpacker.spef flow/timing_views.tcl flow/comm
 VIEW_FILES         := $(addprefix $(VIEWS)/edp_unpacker,.lef .spef .v _func.sdc _shift.sdc \
                       _slow.lib _typ.lib _fast.lib)
 
-.PHONY: views check-targets test-views
+.PHONY: views check-targets test-views route-detours test-route-detours
 
 views: $(FLOW)/6_final.gds $(VIEW_FILES)
 
@@ -195,6 +195,15 @@ check-targets: $(FLOW)/3_pdn.odb $(FLOW)/6_final.gds $(VIEW_FILES) scripts/check
 test-views: $(FLOW)/6_final.gds $(VIEW_FILES)
 	tests/views/bad_input.sh
 	tests/targets/bad_input.sh
+
+# Nets whose global-route guides detour, and the count's own bad inputs
+route-detours: $(FLOW)/5_grt.odb scripts/route_detours.tcl
+	$(call stage,route_detours,GRT_DB=$< $(OPENROAD) -threads 1 -no_init -exit scripts/route_detours.tcl)
+	@sed -n '/^nets with guides/,$$p' $(LOGS)/route_detours.log > $(FLOW)/reports/grt_detours.txt
+	@grep '^detoured nets' $(FLOW)/reports/grt_detours.txt
+
+test-route-detours: $(FLOW)/5_grt.odb $(FLOW)/5_cts.odb scripts/route_detours.tcl
+	tests/detours/bad_input.sh
 
 check-floorplan: $(FLOW)/4_place.odb
 	$(call stage,check_floorplan,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
