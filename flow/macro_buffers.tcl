@@ -7,6 +7,7 @@
 # cell drives the long one (FIFO bank 1's read data reached 482 fF against
 # the pin's 64 fF limit in run r6). The buffers are fixed and marked don't
 # touch, with their input nets, so that no later repair removes or moves them.
+# Global connection skips don't-touch cells, so their supplies are wired here.
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
@@ -87,6 +88,9 @@ foreach inst [$block getInsts] {
     $iterm connect $short
     [$buffer findITerm A] connect $short
     [$buffer findITerm X] connect $net
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x [$row_box yMin]
     $buffer setPlacementStatus FIRM
