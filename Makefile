@@ -218,7 +218,7 @@ clean:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: bench latency recovery four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: size-by-unit bench latency recovery four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -229,8 +229,8 @@ latency:
 	tests/run_latency.sh
 
 # The errors run's slow frame with 64-pixel lines in 256-pixel periods at its
-# stated rate over SLOW_FRAME_DIVISOR. At 2 the output stays late after that
-# frame and the check fails, so it is kept out of CI and the sign-off bench.
+# stated rate over SLOW_FRAME_DIVISOR, then the header_drop run, which
+# sign-off's bench check leaves out because it is a second bench
 SLOW_FRAME_DIVISOR ?= 2
 
 recovery:
@@ -248,6 +248,13 @@ scan-shift: $(FLOW)/6_final.v
 scan-shift-fault: $(FLOW)/6_final.v
 	tests/scan_shift/fault_run.sh $(FLOW)/6_final.v
 
+# Synthesized cell count split by unit, hierarchy kept (the planned size)
+size-by-unit: $(SYNTH_INPUTS) scripts/size_by_unit.tcl
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	$(YOSYS) -c scripts/size_by_unit.tcl > $(LOGS)/size_by_unit.log 2>&1
+	@sed -n '/=== design hierarchy ===/,/cells$$/p' $(FLOW)/reports/size_by_unit.txt | \
+	  awk '$$3 == "edp_unpacker" || $$3 ~ /[$$]edp_unpacker[.](lane[[][0-9][]][.])?[a-z_]+$$/ {print $$1, $$3}'
+
 # Constraints and placement judged before routing
 early: $(FLOW)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out build/signoff/early
@@ -255,7 +262,7 @@ early: $(FLOW)/4_place.odb
 # The test command of continuous integration: every step runs, and the last
 # line counts them. Placement is not timing driven here, in every step alike, so
 # that the early check reads the database that ci-flow placed.
-CI_STEPS := ci-checks latency ci-flow four-state early
+CI_STEPS := ci-checks latency recovery ci-flow four-state early
 
 ci-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -34,6 +34,18 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# design.json holds twelve runs, the most a bench may have, so the FIFO
+# overflow run with a dropped header pair is the same bench again
+[[extra_bench]]
+top       = "tb_edp_unpacker"
+files     = ["tb/dp_source_pkg.sv", "tb/tb_edp_unpacker.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=header_drop"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -162,6 +174,16 @@ reason = "Four-phase handshake levels, each held until the other side has answer
 scheme = "synchroniser"
 from   = ["line_toggle"]
 reason = "Blanking-end events cross as a level that toggles once for each line"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_msa.frame_number"]
+reason = "The frame number is a Gray count that steps once for each accepted frame start"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_write.cut"]
+reason = "The cut is a level held from a dropped word to the next header pair that fits"
 
 [[crossing]]
 scheme = "qualified"
