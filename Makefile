@@ -14,8 +14,8 @@ THREADS       ?= 4
 
 TIMING_DRIVEN ?= 1
 
-# Line store arrangement of the floorplan (column, edges or pairs)
-MACRO_ARRANGEMENT ?= column
+# Line store arrangement of the floorplan (edges, pairs or column)
+MACRO_ARRANGEMENT ?= edges
 export THREADS TIMING_DRIVEN MACRO_ARRANGEMENT
 
 FLOW     := build/flow

@@ -897,33 +897,35 @@ centre west     crossbar and packer, at low density, as each output draws on all
 centre          FIFO: five macros stacked horizontally, two face-to-face pairs and one
                 single, write registers at each channel's west end, read registers at its
                 east end
-east            line store: two face-to-face pairs, with unpacker, mapper and timing
-                generator around them
-east strip      stream output and the video pins
+east            line store: two banks back to back at the north core edge and two at
+                the south, the inner banks facing the pixel region between them
+pixel region    unpacker, mapper, line store control, timing generator and stream
+                output, between the FIFO's read ends, the inner banks and the video pins
 north centre    ``apb_regs`` and the APB pins
 ==============  ===========================================================================
 
 All macro pins lie on one long edge in Metal2, with data bits spread over 700 to 785 um.
 The macros obstruct Metal1 to Metal4, so nothing crosses them north to south below
 TopMetal1 and only Metal5 crosses them east to west. A FIFO pair's channel is sized
-from the nets it carries plus a band of rows for the pin registers, 70 um. The
-line-store channels also carry every net that leaves the banks towards the unpacker and
-the timing generator, through their west mouths. At 110 um a mouth has about 420
-horizontal tracks of Metal3 and Metal5 for about 690 nets, and global routing overflowed
-there. The line-store channels therefore take the height that the stack leaves, less a
-70 um band of rows at the north and south core edges: 301.8 um each. Halos are at least
-20 um. Five FIFO macros of 137 um, two 70 um channels and two 40 um gaps take about
-905 um of the 1,258.74 um core height.
+from the nets it carries plus a band of rows for the pin registers, 110 um. The four
+line-store banks form one address space, so the write data and address reach every
+bank and the read data of all four meet in one queue. The inner bank at each edge
+faces the pixel region, and the outer bank faces a 70 um channel along the core edge
+that carries only its own nets, towards the gap west of the line store. No macro then
+stands between the FIFO's read ends and the video pins, and no bank's pin edge is
+crossed by other nets. Two banks side by side at each edge would need 1,609 um of the
+1,164 um east of the FIFO. Halos are at least 20 um.
 
 A net between two channels of one stack, or between a channel and a unit north or
 south of the stack, must turn north or south beside the stack. The gap between the FIFO
-and line-store stacks is therefore 260 um and the strip east of the line store 140 um,
-both measured between macro edges, and the west band keeps the rest of the width. Every
-net with loads in more than one channel of a stack is led there by buffers: one beside
-each channel of loads that the driver's own channel does not hold, and one beside the
-driver's channel when the driver lies within the stack. The frozen outline has a core of
-2,517.60 x 1,258.74 um and a die of 2,537.76 x 1,281.42 um at 46.15% starting
-utilization.
+and line-store stacks is therefore 380 um, and the line store stands at the east halo.
+Every net with loads in more than one channel of a stack is led there by buffers: one
+beside each channel of loads that the driver's own channel does not hold, and one beside
+the driver's channel when the driver lies within the stack. Every SRAM output with a
+load drives a buffer fixed in the first row past the halo at its pin, so that the pin
+sees a short wire against its 64 fF limit. The frozen outline has a core of 2,517.60 x
+1,258.74 um and a die of 2,537.76 x 1,281.42 um at 46% starting utilization (46.12%
+in run b9).
 
 Pins use Metal3 on the west and east edges and Metal2 or Metal4 on the north and south
 edges. link_clk is the southmost west pin and pix_clk the middle east pin, both on

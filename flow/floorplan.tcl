@@ -168,18 +168,19 @@ set west_minimum  250.0
 set north_minimum 60.0
 
 # Line store arrangements
-#   column  two facing pairs in one column, centred in height
 #   edges   back-to-back pairs at the north and south core edges; the inner
 #           banks face the pixel region between them, the outer ones a
-#           channel along the core edge
+#           channel along the core edge (run b9: 13 global-route overflow
+#           against 257 for the column under the same routing stage)
 #   pairs   facing pairs at the north and south core edges, each channel
 #           closed to the east, the pixel region between the pairs
+#   column  two facing pairs in one column, centred in height (run b6)
 # In edges and pairs the stack stands at the east halo, so the pixel region
 # reaches the vid_ pins and the gap widens by the east strip. The pairs' edge
 # channel of 19 um (five rows) lets the halo pass the core edge by 1.1 um:
 # at six rows the halos cut two more rows, and the outline search then took
 # 334 rows, over the locked die area.
-set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "column"}]
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "edges"}]
 switch $arrangement {
   edges {
     set edge_channel 70.0

@@ -20,7 +20,7 @@ flow of commit 444343c (bypass buffers spread) from repair on; its hold after th
 tree is a removal check. b5 is p15's flow with a 340 um gap between the stacks and
 a 60 um east strip. r5 is the detailed routing of p15's global route, stopped in
 iteration 14 with 285 violations. b6 is the flow of commit 95f5713 with 110 um FIFO
-channels, b7 is b6 with b5's gap and strip, and b8 is b6 with a placement blockage in the gap beside the middle line store banks. r6 is the routing stage of commit a4bf79c on b6's global route (its row has the flow's own extraction and the router's count after the antenna rounds), and s6 the whole sign-off run on r6's final database (setup at the slow corner, hold at the slow corner, sign-off's routing rule violations). g9 is b6's clock tree database routed globally by a trial stage that routes only the trunk nets as clock nets (Metal4 and Metal5), stopped in its antenna repair. Runs from p10 on use the RTL of commit 728159d with the
+channels, b7 is b6 with b5's gap and strip, and b8 is b6 with a placement blockage in the gap beside the middle line store banks. r6 is the routing stage of commit a4bf79c on b6's global route (its row has the flow's own extraction and the router's count after the antenna rounds), and s6 the whole sign-off run on r6's final database (setup at the slow corner, hold at the slow corner, sign-off's routing rule violations). g9 is b6's clock tree database routed globally by a trial stage that routes only the trunk nets as clock nets (Metal4 and Metal5), stopped in its antenna repair. b9 and b10 are the flow of commit 4bf9653 with the line store arrangements edges and pairs and a fixed buffer at every SRAM output, from b6's netlist, with the global routing stage of commit fda6ba9. Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
@@ -88,4 +88,12 @@ b8     2026-12-26  427e3ca          groute     -2.987    -3.319    -958      not
 r6     2026-12-26  427e3ca          droute     -4.436    -3.144    -1471     not run   2,586 DRC  1,187k um2   routing_third
 s6     2026-12-26  427e3ca          signoff    -5.418    not read  -2075     -1.602    645 rules  1,187k um2   routing_third
 g9     2026-12-26  427e3ca          groute                                             257                    routing_third
+b9     2026-12-26  427e3ca          placement  -4.639    -3.161    -1898     not run   5,019     1,044k um2   floorplan_data_flow
+b9     2026-12-26  427e3ca          repair     0.000     -0.091    -0.1      not run   not read  1,068k um2   floorplan_data_flow
+b9     2026-12-26  427e3ca          cts        +0.204    +0.249    0.0       +0.038    not read  1,173k um2   floorplan_data_flow
+b9     2026-12-26  427e3ca          groute     -0.620    -0.582    -107      not run   13        1,173k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          placement  -3.963    -3.599    -1912     not run   6,282     1,043k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          repair     0.000     -0.025    -0.0      not run   not read  1,074k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          cts        +0.136    +0.194    0.0       -0.074    not read  1,188k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          groute     -1.138    -1.956    -187      not run   74        1,188k um2   floorplan_data_flow
 =====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
