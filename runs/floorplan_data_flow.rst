@@ -68,7 +68,9 @@ the grade derates; after the tree with placement parasitics, at global route wit
 global-route parasitics. Slew pins are the violators in the max slew section of
 grt_electrical.txt. Detoured nets are counted by scripts/route_detours.tcl (guides over
 1 mm and 2.5 times the half-perimeter), which reads 388 on b6 against 381 by the earlier
-scratch count.
+scratch count. The script stops with an error on a database without guides (b6's clock
+tree database) and on a missing file (tests/detours/bad_input.sh, ``make
+test-route-detours``).
 
 ===============================  ==============  ==============  ==============  ==============
 Figure                           b6 (column)     g11 (column)    b9 (edges)      b10 (pairs)
