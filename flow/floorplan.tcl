@@ -327,7 +327,14 @@ while 1 {
   incr best_rows $step
   set best $next
 }
-set achieved [build_outline $best_rows]
+# The outline froze with the RTL at 333 rows. A later netlist whose best count
+# differs keeps the frozen outline as long as it holds the cells within 1% of
+# the target: RTL b2bfbf7 gave 334 rows, a die over the locked area.
+set frozen_rows 333
+if {$best_rows != $frozen_rows} {
+  note "  $best_rows rows come closest to the target; the frozen $frozen_rows rows are kept"
+}
+set achieved [build_outline $frozen_rows]
 set rows     [row_area]
 if {abs($achieved - $utilization) > 0.01} {
   error "utilization [format %.2f%% [expr {100 * $achieved}]] misses the 46% target"
