@@ -136,6 +136,12 @@ ns. The clock tree meets its limits as in b6. The floorplan check
 (scripts/check_floorplan.tcl) passes on b9's placement: utilization, outline, halos,
 macro orientation, pins, scan chains and routing layers.
 
+The floorplan stage was run alone on the synthesized netlist of RTL b2bfbf7 (913,135
+um2 of cells after scan replacement against 908,829). Its outline search then took 334
+rows for every arrangement (column 45.96%, edges 45.89%), a die of 2,545.44 x 1,285.20
+um and so over the locked area. The stage now builds the frozen 333 rows whatever count
+the search finds, as long as the cells stay within 1% of 46%: edges gives 46.34% there.
+
 The following was not done or remains open:
 
 - Global route of b9 is not at zero overflow (13), so it was not routed in detail. Two
