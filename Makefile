@@ -13,7 +13,10 @@ SHELL       := /bin/bash
 THREADS       ?= 4
 
 TIMING_DRIVEN ?= 1
-export THREADS TIMING_DRIVEN
+
+# Line store arrangement of the floorplan (edges, pairs or column)
+MACRO_ARRANGEMENT ?= edges
+export THREADS TIMING_DRIVEN MACRO_ARRANGEMENT
 
 FLOW     := build/flow
 LOGS     := $(FLOW)/logs
@@ -31,8 +34,8 @@ CONSTRAINTS := constraints/func.sdc constraints/grade.tcl constraints/scan_ports
 SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl flow/abc.script
 FLOORPLAN_INPUTS := $(FLOW)/1_synth.v flow/floorplan.tcl flow/common.tcl $(CONSTRAINTS)
 PDN_INPUTS       := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/common.tcl
-PLACE_INPUTS     := $(FLOW)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/common.tcl \
-                    flow/layout_image.py $(CONSTRAINTS)
+PLACE_INPUTS     := $(FLOW)/3_pdn.odb flow/place.tcl flow/macro_buffers.tcl flow/stitch.tcl \
+                    flow/common.tcl flow/layout_image.py $(CONSTRAINTS)
 REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/bypass.tcl flow/common.tcl $(CONSTRAINTS)
 CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
@@ -78,7 +81,7 @@ $(FLOW)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call checksum)
 
 $(FLOW)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
-	$(call checksum)
+	$(call checksum,MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT))
 
 $(FLOW)/pdn.sum: $(PDN_INPUTS) FORCE
 	$(call checksum)
@@ -168,7 +171,7 @@ LIBERTY_VIEWS      := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MOD
 VIEW_FILES         := $(addprefix $(VIEWS)/edp_unpacker,.lef _nom.spef _max.spef _min.spef .v \
                       _func.sdc _shift.sdc) $(LIBERTY_VIEWS)
 
-.PHONY: views check-targets test-views
+.PHONY: views check-targets test-views route-detours test-route-detours
 
 views: $(FLOW)/6_final.gds $(VIEW_FILES)
 
@@ -200,6 +203,15 @@ check-targets: $(FLOW)/3_pdn.odb $(FLOW)/6_final.gds $(VIEW_FILES) scripts/check
 test-views: $(FLOW)/6_final.gds $(VIEW_FILES)
 	tests/views/bad_input.sh
 	tests/targets/bad_input.sh
+
+# Nets whose global-route guides detour, and the count's own bad inputs
+route-detours: $(FLOW)/5_grt.odb scripts/route_detours.tcl
+	$(call stage,route_detours,GRT_DB=$< $(OPENROAD) -threads 1 -no_init -exit scripts/route_detours.tcl)
+	@sed -n '/^nets with guides/,$$p' $(LOGS)/route_detours.log > $(FLOW)/reports/grt_detours.txt
+	@grep '^detoured nets' $(FLOW)/reports/grt_detours.txt
+
+test-route-detours: $(FLOW)/5_grt.odb $(FLOW)/5_cts.odb scripts/route_detours.tcl
+	tests/detours/bad_input.sh
 
 check-floorplan: $(FLOW)/4_place.odb
 	$(call stage,check_floorplan,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)

@@ -944,38 +944,49 @@ cells)                                   415 diodes)
 12.2 Macros and channels
 ------------------------
 
-The data flows west to east, and the regions follow it: the lanes in a west band,
-crossbar and packer west of the FIFO, the FIFO in the centre, the pixel-side units and
-the line store east of it, the stream output and video pins at the east edge, and
-``apb_regs`` in the north centre. Each lane is a horizontal stripe, lane 0 southmost
-beside link_clk, with its PHY pins at its stripe's height.
+The macros are arranged by the data flow. The regions are given in the following table.
+
+==============  ===========================================================================
+Region          Content
+==============  ===========================================================================
+west band       four lanes as horizontal stripes, lane 0 southmost beside link_clk, each
+                lane's PHY pins at its stripe's height
+centre west     crossbar and packer, at low density, as each output draws on all four lanes
+centre          FIFO: five macros stacked horizontally, two face-to-face pairs and one
+                single, write registers at each channel's west end, read registers at its
+                east end
+east            line store: two banks back to back at the north core edge and two at
+                the south, the inner banks facing the pixel region between them
+pixel region    unpacker, mapper, line store control, timing generator and stream
+                output, between the FIFO's read ends, the inner banks and the video pins
+north centre    ``apb_regs`` and the APB pins
+==============  ===========================================================================
 
 All macro pins lie on one long edge in Metal2, with data bits spread over 700 to 785 um.
 The macros obstruct Metal1 to Metal4, so nothing crosses them north to south below
-TopMetal1 and only Metal5 crosses them east to west. Macros stand in pairs face to
-face, so that both rows of pins share one channel, and back to back two halos apart.
-Halos are 20 um. Each channel is sized from the nets that it carries plus a band of
-rows for the registers at the macro pins, and every net with loads in more than one
-channel of a stack is led there by buffers beside each channel. The floorplan script
-places the macros from these rules and stops when the outline cannot hold them.
+TopMetal1 and only Metal5 crosses them east to west. A FIFO pair's channel is sized
+from the nets it carries plus a band of rows for the pin registers, 110 um. The four
+line-store banks form one address space, so the write data and address reach every
+bank and the read data of all four meet in one queue. The inner bank at each edge
+faces the pixel region, and the outer bank faces a 70 um channel along the core edge
+that carries only its own nets, towards the gap west of the line store. No macro then
+stands between the FIFO's read ends and the video pins, and no bank's pin edge is
+crossed by other nets. Two banks side by side at each edge would need 1,609 um of the
+1,164 um east of the FIFO. Halos are at least 20 um.
 
-The arrangement of run b6, on which runs r6 and s6 were routed and judged, stacks the
-FIFO macros in the centre (two pairs and a single) and the line store east of them
-(two pairs). Its channels are given in the following table.
+A net between two channels of one stack, or between a channel and a unit north or
+south of the stack, must turn north or south beside the stack. The gap between the FIFO
+and line-store stacks is therefore 380 um, and the line store stands at the east halo.
+Every net with loads in more than one channel of a stack is led there by buffers: one
+beside each channel of loads that the driver's own channel does not hold, and one beside
+the driver's channel when the driver lies within the stack. Every SRAM output with a
+load drives a buffer fixed in the first row past the halo at its pin, so that the pin
+sees a short wire against its 64 fF limit. The frozen outline has a core of 2,517.60 x
+1,258.74 um and a die of 2,537.76 x 1,281.42 um at 46% starting utilization (46.12%
+in run b9).
 
-=====================================  ==========
-Channel or gap (between macro edges)   Width
-=====================================  ==========
-FIFO pair channel                      110 um
-line store pair channel                301.81 um
-band north and south of the store      70 um
-gap between the FIFO and the store     260 um
-strip east of the store                140 um
-back-to-back gap                       40 um
-=====================================  ==========
-
-On run b6 global routing left 291 overflow, 186 of it at the second line store bank's
-pin edge (record ``routing_second``).
+The earlier arrangement, with the line store as one column east of the FIFO (run b6,
+on which runs r6 and s6 were routed), is described in the record ``routing_second``.
 
 12.3 Pins
 ---------

@@ -167,6 +167,34 @@ set east_strip    140.0
 set west_minimum  250.0
 set north_minimum 60.0
 
+# Line store arrangements
+#   edges   back-to-back pairs at the north and south core edges; the inner
+#           banks face the pixel region between them, the outer ones a
+#           channel along the core edge (run b9: 13 global-route overflow
+#           against 257 for the column under the same routing stage)
+#   pairs   facing pairs at the north and south core edges, each channel
+#           closed to the east, the pixel region between the pairs
+#   column  two facing pairs in one column, centred in height (run b6)
+# In edges and pairs the stack stands at the east halo, so the pixel region
+# reaches the vid_ pins and the gap widens by the east strip. The pairs' edge
+# channel of 19 um (five rows) lets the halo pass the core edge by 1.1 um:
+# at six rows the halos cut two more rows, and the outline search then took
+# 334 rows, over the locked die area.
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "edges"}]
+switch $arrangement {
+  edges {
+    set edge_channel 70.0
+    set pixel_gap    [expr {$pixel_gap + $east_strip - $halo}]
+    set east_strip   $halo
+  }
+  pairs {
+    set edge_channel  19.0
+    set store_channel 110.0
+    set pixel_gap     [expr {$pixel_gap + $east_strip - $halo}]
+    set east_strip    $halo
+  }
+}
+
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }
@@ -182,8 +210,8 @@ proc put_macro {inst x y orient} {
 
 # The FIFO stack stands in the centre with the single macro at the south, its
 # pins facing the south channel. In each pair the lower macro is mirrored (MX),
-# so that both rows of pins face the shared channel. The line store pairs stand
-# to the east, centred in height.
+# so that both rows of pins face the shared channel. The line store stands to
+# the east in one of the arrangements below.
 proc place_macros {} {
   global core_x0 core_y0 core_x1 core_y1
   set store_x [expr {$core_x1 - $::east_strip - $::store_width}]
@@ -207,18 +235,44 @@ proc place_macros {} {
     error "outline too low: [format %.1f [expr {$core_y1 - $fifo_top}]] um north of the FIFO"
   }
 
-  set store_channel [expr {($core_y1 - $core_y0 - 2 * $::store_margin \
-    - 4 * $::store_height - $::back_gap) / 2}]
-  if {$store_channel < $::store_channel_minimum} {
-    error "outline too low: line store channels of [format %.1f $store_channel] um"
-  }
-  set ::store_channel $store_channel
-  set y [expr {$core_y0 + $::store_margin}]
-  foreach {low high} $::store_macros {
-    put_macro $low $store_x $y MX
-    set y [expr {$y + $::store_height + $store_channel}]
-    put_macro $high $store_x $y R0
-    set y [expr {$y + $::store_height + $::back_gap}]
+  lassign $::store_macros bank_0 bank_1 bank_2 bank_3
+  switch $::arrangement {
+    column {
+      set store_channel [expr {($core_y1 - $core_y0 - 2 * $::store_margin \
+        - 4 * $::store_height - $::back_gap) / 2}]
+      if {$store_channel < $::store_channel_minimum} {
+        error "outline too low: line store channels of [format %.1f $store_channel] um"
+      }
+      set ::store_channel $store_channel
+      set y [expr {$core_y0 + $::store_margin}]
+      foreach {low high} $::store_macros {
+        put_macro $low $store_x $y MX
+        set y [expr {$y + $::store_height + $store_channel}]
+        put_macro $high $store_x $y R0
+        set y [expr {$y + $::store_height + $::back_gap}]
+      }
+    }
+    edges {
+      set y [expr {$core_y0 + $::edge_channel}]
+      put_macro $bank_0 $store_x $y R0
+      put_macro $bank_1 $store_x [expr {$y + $::store_height + $::back_gap}] MX
+      set y [expr {$core_y1 - $::edge_channel - $::store_height}]
+      put_macro $bank_3 $store_x $y MX
+      put_macro $bank_2 $store_x [expr {$y - $::back_gap - $::store_height}] R0
+      set ::store_channel [expr {$core_y1 - $core_y0 - 2 * $::edge_channel \
+        - 4 * $::store_height - 2 * $::back_gap}]
+    }
+    pairs {
+      set y [expr {$core_y0 + $::edge_channel}]
+      put_macro $bank_0 $store_x $y MX
+      put_macro $bank_1 $store_x [expr {$y + $::store_height + $::store_channel}] R0
+      set y [expr {$core_y1 - $::edge_channel - $::store_height}]
+      put_macro $bank_3 $store_x $y R0
+      put_macro $bank_2 $store_x [expr {$y - $::store_channel - $::store_height}] MX
+    }
+    default {
+      error "unknown macro arrangement $::arrangement"
+    }
   }
 }
 
@@ -273,7 +327,14 @@ while 1 {
   incr best_rows $step
   set best $next
 }
-set achieved [build_outline $best_rows]
+# The outline froze with the RTL at 333 rows. A later netlist whose best count
+# differs keeps the frozen outline as long as it holds the cells within 1% of
+# the target: RTL b2bfbf7 gave 334 rows, a die over the locked area.
+set frozen_rows 333
+if {$best_rows != $frozen_rows} {
+  note "  $best_rows rows come closest to the target; the frozen $frozen_rows rows are kept"
+}
+set achieved [build_outline $frozen_rows]
 set rows     [row_area]
 if {abs($achieved - $utilization) > 0.01} {
   error "utilization [format %.2f%% [expr {100 * $achieved}]] misses the 46% target"
@@ -285,7 +346,12 @@ note [format "Placeable rows                    %10.0f um2" $rows]
 note [format "Core                              %10.2f x %.2f um" $core_width $core_height]
 note [format "Die                               %10.2f x %.2f um" $die_x1 $die_y1]
 note [format "Starting utilization              %10.2f %%" [expr {100 * $achieved}]]
-note [format "Line store channels               %10.2f um, bands of %.0f um" $store_channel $store_margin]
+note [format "Line store arrangement            %10s" $arrangement]
+if {$arrangement eq "column"} {
+  note [format "Line store channels               %10.2f um, bands of %.0f um" $store_channel $store_margin]
+} else {
+  note [format "Line store channels               %10.2f um, edge channels of %.0f um" $store_channel $edge_channel]
+}
 
 check_macros
 
