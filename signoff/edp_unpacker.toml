@@ -177,12 +177,12 @@ reason = "Blanking-end events cross as a level that toggles once for each line"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_msa.frame_number"]
+from   = ["frame_number"]
 reason = "The frame number is a Gray count that steps once for each accepted frame start"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo_write.cut"]
+from   = ["fifo_cut"]
 reason = "The cut is a level held from a dropped word to the next header pair that fits"
 
 [[crossing]]
