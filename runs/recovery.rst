@@ -88,11 +88,25 @@ minutes on 3 cores, shared with the latency, synthesis and recovery runs (bench 
 coverage 554 s, mutants 933 s). The lock check was not applicable in that working copy,
 which has no locked limits beside it.
 
-Not checked
-===========
+Failed and not checked
+======================
 
-Sign-off's crossings check was not run on the new crossings (the frame number and the
-cut), which are entered in the sign-off configuration, nor was gate-level simulation.
+Sign-off's crossings check was run on databases placed in the working copy, with a copy
+of the sign-off configuration that reads 4_place.odb. The two new crossings pass there
+under their top-level net names (commit 0293f30). On b2bfbf7 the check fails on a scan
+chain that ends at the middle stage of the FIFO read pointer's synchronizer. With
+``make place TIMING_DRIVEN=0`` the chain end is stage[15] (scan_out[10]), and a
+timing-driven placement gave:
+
+::
+
+   fail synchroniser/u_fifo_read.u_pointer_sync.d: u_fifo_read.u_pointer_sync.d[2] to u_fifo_read.u_pointer_sync.stage[20]: stage 2 of 3 (u_fifo_read.u_pointer_sync.stage[11]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[12], u_fifo_read.u_pointer_sync.q[2]
+
+RTL 427e3ca placed with ``make place TIMING_DRIVEN=0`` passes the same check (8 of 8
+items). The stitching script keeps only a synchronizer's first stage from the end of a
+chain, and the 36 flops added by this change move a chain end onto a second stage. The
+stitching is the flow's and is not changed here. Gate-level simulation was not run.
+
 No run reaches a cut that ends less than 2.1 us after it began, which the
 specification lists as a known limitation. In RGB 10 at exactly 480 Mpix/s two lines of
 the frames after the realigned ones opened with a back porch 3 beats short, one beat
