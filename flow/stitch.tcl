@@ -111,6 +111,25 @@ dict for {name clock} $domain_of {
   }
 }
 
+# Later stages that still feed only the next stage are held back too: the
+# FIFO pointer synchronizer has three stages, and a chain of RTL b2bfbf7 ended
+# on its second (sign-off's crossings check failed on the placed database).
+set added 1
+while {$added} {
+  set added 0
+  dict for {name clock} $domain_of {
+    if {[dict exists $first_stage $name]} continue
+    set inst   [$block findInst $name]
+    set source [driving_flop [$inst findITerm D]]
+    if {$source ne "" && [dict exists $first_stage [$source getName]] &&
+        [feeds_only_flops $inst $clock]} {
+      dict set first_stage $name 1
+      set added 1
+    }
+  }
+}
+puts "synchronizer stages held back from chain ends: [dict size $first_stage]"
+
 # ------------------------------------------------------------------------------
 # Chain count per domain
 # ------------------------------------------------------------------------------
