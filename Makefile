@@ -206,7 +206,7 @@ clean:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: bench latency recovery four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: bench latency recovery mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -223,6 +223,10 @@ SLOW_FRAME_DIVISOR ?= 2
 
 recovery:
 	tests/recovery/run.sh $(SLOW_FRAME_DIVISOR)
+
+# Formal proofs of the surviving mutants, each with a bad input that must fail
+mutant-proofs:
+	tests/mutants/run.sh
 
 # No control output unknown after reset, synthesized netlist in Icarus
 four-state: $(FLOW)/1_synth.v
@@ -274,7 +278,7 @@ clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker.spef
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the
 # project's own scripts. Every part runs, and the last line counts them.
-OWN_CHECKS := latency recovery four-state scan-shift scan-shift-fault clock-checks check-targets
+OWN_CHECKS := latency recovery mutant-proofs four-state scan-shift scan-shift-fault clock-checks check-targets
 
 signoff: $(FLOW)/6_final.gds views
 	@passed=0; failed=0; \
