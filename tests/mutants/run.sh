@@ -3,7 +3,8 @@
 # run.sh  Formal checks of the surviving mutants
 # ----------------------------------------------------------------------------
 # Usage: tests/mutants/run.sh   (from the root; MUTANT_JOBS sets the parallel
-# proofs, 3 by default, each on one core)
+# proofs, 3 by default, each on one core, and MUTANT_ONLY=mutant_12 keeps the
+# tasks of one file)
 
 set -uo pipefail
 
@@ -71,7 +72,17 @@ tasks=(
   "mutant_30 any_load    counterexample"
   "mutant_12 prove       proved"
   "mutant_12 write_fault counterexample"
+  "mutant_20 prove       proved"
+  "mutant_20 wide_window counterexample"
 )
+
+if [ -n "${MUTANT_ONLY:-}" ]; then
+  kept=()
+  for entry in "${tasks[@]}"; do
+    case "$entry" in "$MUTANT_ONLY "*) kept+=("$entry") ;; esac
+  done
+  tasks=("${kept[@]}")
+fi
 
 cd "$here"
 for entry in "${tasks[@]}"; do
