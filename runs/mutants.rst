@@ -42,9 +42,7 @@ Survivors
 =========
 
 The check left four mutants of the full draw, and it did not prove any of them
-equivalent. The reasons below are read from the RTL and the behavioural models of the
-SRAM macros, and they are not a proof. Each argues that no input the specification
-defines makes a port see the mutant.
+equivalent:
 
 ::
 
@@ -53,35 +51,146 @@ defines makes a port see the mutant.
    survivor 20 (all): rtl/fifo_write.sv:126: u_fifo_write.mem_write is never reset
    survivor 30 (all): rtl/lane_gearbox.sv:173: lane[1].u_gearbox.cut_two stuck at 0 in '!cut_two', in the logic of lane[1].u_gearbox.shift_select
 
-Mutant 12 adds a read of bank 3 in every idle cycle and a write into bank 3 with every
-store to banks 0 to 2. In the model a read changes only the output register, and bank
-3's pin registers load only in the cycle after a read issued to bank 3, which the
-unchanged design makes too. A store of word w writes stray data into word
-768 + (w mod 256), and since the write address only rises within an upper line, the
-line's own store of that word comes later. A lower line of the same length reads only
-words that its upper line stored.
+The mutants check was run again on commit 1231f2a (RTL 427e3ca, testbench of
+0eb4560) on 3 cores before the proofs below and gave the same result and the same
+four survivors (``PASS  mutants  2 of 2 items passed, 400 s``). In the mutated
+netlist a lost reset ties the register's reset pin inactive, so the register loads its
+input at every edge, also during the reset. The testbench was not changed afterwards,
+so the check was not run again.
 
-Mutant 18 lets lane 2's queued line start keep its value through a link reset. With
-link_clk running it loads the decoder's line start, which that reset holds at 0, in the
-first cycle, while the gearbox and the crossbar behind it are still in reset. With
-link_clk stopped in the reset a kept 1 only sets the lane's pending line start after
-the release, and the decoder passes no byte before a BE, which raises the line start in
-every lane alike.
+Proofs
+======
 
-Mutant 20 lets the FIFO's macro write enable keep its value through a link reset. A
-kept 1 writes once more, at the pin registers' reset address 0 with data 0, in the
-first link_clk cycle of the reset or after its release. The write pointer restarts at 0,
-so the first word after the reset overwrites that entry before the pixel side can
-read it, and a word read before the pixel side sees the reset never reaches the port,
-since only the beats already in the skid buffer leave (edp_unpacker specification,
-section 9.1).
+``make mutant-proofs`` (``tests/mutants/run.sh``) checks the survivors with
+SymbiYosys on the installed Yosys, reading the RTL with read_slang. The script makes
+each mutant from the current RTL itself and fails if the mutated text is not found.
+Every clock is a free input of the solver's global step (multiclock), so the clock
+gates' latches, the asynchronous resets and a stopped clock are modeled, and every
+proof starts in reset. Each proof has a bad input that must give a counterexample.
+The script fails when a proof ends other than proved, when a bad input passes, and
+on an error or a time-out of 30 minutes. On commit 6c357f3, with 3 proofs at a time,
+it took 14 min 39 s and printed:
 
-Mutant 30 drops the !cut_two term of the single 32-bit shift, which only 32-bit units
-use. At P = 32 each line starts with no bits held and a lane adds at most 32 bits a
-cycle, so fewer than 32 bits stay held after each cut and the 64 bits of a second cut
-never arrive. More could be held only if the unit size changed inside a line, which
-takes a stream that breaks the blanking rule (edp_unpacker specification, sections 3.3
-and 17).
+::
+
+   PASS  lane[2].u_queue.line_start: 7 loads, 0 outside lane_gearbox.sv, as expected
+   PASS  lane[0].u_decode.line_start: 2 loads, 1 outside lane_queue.sv, as expected
+   STRAY full pair: 0 of 2880 beats differ, 0 cycles with other handshakes
+   STRAY short upper line: 384 of 2220 beats differ, 0 cycles with other handshakes
+   PASS  mutant_18 pdr: proved in 874 s
+   PASS  mutant_18 scan_reset: counterexample at step 2 as expected, 5 s
+   PASS  mutant_30 pdr: proved in 222 s
+   PASS  mutant_30 any_load: counterexample at step 6 as expected, 8 s
+   PASS  mutant_12 prove: proved in 3 s
+   PASS  mutant_12 write_fault: counterexample at step 8 as expected, 2 s
+   PASS  mutant_20 prove: proved in 0 s
+   PASS  mutant_20 wide_window: counterexample at step 17 as expected, 1 s
+   MUTANT PROOFS PASS: 8 tasks
+
+The results are summed up in the following table. A step is half a clock period or
+less, since each clock is a free input.
+
+========  ==========================  ==================  ==========  ======  ======================
+Survivor  Result                      Scope               Engine      Time    Bad input fails at
+========  ==========================  ==================  ==========  ======  ======================
+18        proved, unbounded           block ports, func   abc pdr     874 s   step 2 (test_mode free)
+30        proved, unbounded, under    gearbox ports       abc pdr     222 s   step 6 (size loaded
+          the size rule                                                       with bits held)
+12        proved by k-induction,      line store ports    smtbmc z3   3 s     step 8 (bank 0 write
+          depth 4, under the stream                                           fault)
+          rules
+20        proved by k-induction,      FIFO read side      smtbmc z3   < 1 s   step 17 (reads after
+          depth 8, for the read side  ports                                       the reset marked)
+========  ==========================  ==================  ==========  ======  ======================
+
+Mutant 18 is unobservable at the block's ports in func. The miter holds two copies of
+lane 2's front end (reset synchronizer, decoder, queue and gearbox), one with the
+queue's line start cut from its reset. Every other register and every output of the
+two copies is compared at every step, with the clock, the reset port and all other
+inputs free and test_mode at 0. abc pdr proves that they never differ. A line start
+kept through the reset is loaded with the decoder's 0 at the two edges that the reset
+synchronizer needs before it releases, also when link_clk stops during the reset, so
+the earlier reading of this record that a kept 1 could reach the gearbox after a
+stopped clock was wrong. ``tests/mutants/fanout.tcl`` reads the whole RTL and finds
+the register's 7 loads all in lane 2's gearbox logic, so the gearbox outputs are its
+only way to a port. The same check finds a load outside the queue for lane 0's
+decoder line start, which also feeds the frame control. With test_mode free, the port
+reset bypasses the synchronizer and the kept value shows at step 2, so the result
+holds in func, where test_mode is 0.
+
+Mutant 30 is proved at the gearbox's ports under three rules: at most four bytes a
+cycle, scan_en at 0, and a new unit size taken only at an edge after which no bits are
+held since the last line end (the size rule). Every register and output of the
+gearbox and of its mutant is compared. Without the size rule the check fails at step
+6, with 32 bits held under 48-bit units, the size changed to 32 bits and 64 bits
+available in the next cycle. The block keeps the size rule for every stream that
+keeps the blanking rule, since no pixel byte reaches a gearbox between a line end and
+the new unit size (edp_unpacker specification, section 4.6), but that step is not
+part of the proof. A stream that breaks the blanking rule is the known limitation of
+section 17, where the frame's first bytes are cut with the previous size and the
+specification gives no output to check. Mutant 30 therefore stays a survivor.
+
+Mutant 12 is proved on the line store alone, with the macros' read data free. One
+arbitrary bank 3 address is followed: a store to banks 0 to 2 at that address marks
+it, as the mutant's stray write does, and a store to bank 3 clears the mark. A read
+of a marked word is followed through the read pipeline and the queue, and the
+property is that no joined beat takes one. Invariants on the write counter, the read
+order and the index of the marked word make it inductive. The proof holds under two
+rules at the line store's input: an upper line holds at most 960 words, and a lower
+line is no longer than the upper line stored before it. The rest of the argument is
+read from the macro model: the mutant's extra reads change only bank 3's outputs, and
+bank 3's pin registers load only in the cycle after a read that the design issues
+itself. With every store to bank 0 marked, as a write fault would, the check fails at
+step 8.
+
+Outside the second rule mutant 12 is seen. ``tests/mutants/line_store_stray_tb.sv``
+runs the line store and its mutant side by side on the kit's SRAM model in Verilator.
+After a pair of 960-word lines it sends an upper line of 300 words and a lower line of
+960:
+
+::
+
+   STRAY full pair: 0 of 2880 beats differ, 0 cycles with other handshakes
+   STRAY short upper line: 384 of 2220 beats differ, 0 cycles with other handshakes
+
+Words 768 to 959 of the second lower line then take stray data in the mutant and the
+previous pair's data in the design, in both beats that each word joins. A stream comes
+to this case when an upper line of a 4:2:0 frame wider than 3,072 pixels is cut short,
+for example with a line length error. The specification gives no value for the
+chroma past the end of a short upper line, so no testbench run can check it, and the
+mutant stays a survivor. A run at the block's ports was not made.
+
+Mutant 20 is proved in part. The kept write enable writes once more at the first
+link_clk edge of a link reset, at the pin registers' reset address 0 with data 0,
+and loads the reset's 0 at that edge. The proof is on the FIFO read side with the
+macro's read data free. Every read issued while the link reset is low is marked,
+whatever its entry, a marked read is followed into the two-entry buffer, and the
+property is that neither the head word nor the word behind it is marked while the
+reader's peer flag is low. It holds under a link reset of at least four pixel clock
+edges (the specification's 320 ns are about 38), scan_en at 0 and a start in reset.
+With every read after the first link reset marked, the check fails at step 17. The
+rest is read from the RTL and not proved: the unpacker, the only reader of those
+words, acts on a word only while its flag is low and drops every word while it is
+set, and after the reset both pointers restart at entry 0, so the first word written
+afterwards replaces the stray one before the reader can reach it. A first attempt, a
+miter of the read side and the unpacker under abc pdr, was stopped undecided after
+22 minutes. The proof reads only ``rtl/fifo_read.sv``, but the change of
+``rtl/fifo_write.sv`` for the FIFO overflow recovery, on another branch, can move or
+replace the mutant. Mutant 20 stays a survivor.
+
+The results before and after these proofs are compared in the following table. The
+mutants check itself is unchanged at 26 of 30 and 20 of 20.
+
+========  ==============================  ================================================
+Survivor  Before                          After
+========  ==============================  ================================================
+12        argued from the RTL and models  proved under the stream rules, seen at the line
+                                          store past them
+18        argued, with a wrong step       proved unobservable at the ports in func
+20        argued                          read side proved, the rest argued
+30        argued                          proved at the gearbox for size changes with no
+                                          bits held
+========  ==============================  ================================================
 
 Late-line probe
 ===============

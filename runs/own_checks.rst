@@ -44,6 +44,21 @@ limit raised from 5 to 7 cycles. It stopped with exit status 1 after:
 
    ERROR 50085.8 ns: frame 10 line 0 unit 27 (YCbCr422/8, 4 lanes, TU 32): latency 13 cycles
 
+Mutant proofs
+=============
+
+Each proof of ``tests/mutants/run.sh`` has its own bad input, which must give a
+counterexample in every run (record ``mutants``). The script itself was run with
+MUTANT_ONLY=mutant_12 in a scratch copy whose line store harness had lost the rule
+that a lower line is no longer than its upper line. The induction then fails, and
+the script stopped with exit status 1 after:
+
+::
+
+   FAIL  mutant_12 prove: UNKNOWN where proved was expected (log /tmp/scratch_mut/build/mutants/mutant_12_prove.log)
+   PASS  mutant_12 write_fault: counterexample at step 7 as expected, 2 s
+   MUTANT PROOFS FAIL: 1 of 2 tasks
+
 On the routed layout
 ====================
 

@@ -42,7 +42,7 @@ each run.
 | Testbench, 12 runs from the specification | all pass | all pass | `make bench` (sign-off bench check) on 427e3ca |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 427e3ca |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 12, 18, 20 and 30 are argued unobservable in record `mutants`, not proved | sign-off mutants check, testbench of 0eb4560 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; of the survivors 12, 18, 20 and 30, only 18 is proved unobservable at the ports (record `mutants`) | sign-off mutants check, testbench of 0eb4560; `make mutant-proofs` on 6c357f3 |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on 427e3ca |
 | Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.214 ns, pix_clk +0.263 ns, pclk +4.947 ns | run b6, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.030 ns at worst (link_clk, fast corner); run p15 missed one removal check by 0.037 ns | run b6, placement parasitics |
@@ -93,8 +93,8 @@ Closed:
   empty HOME: 5 passed, 0 failed, in 22 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
-  check, and the targets that sign-off does not measure (aging derate, transition
-  limits, TopMetal2 unused, utilization).
+  check, the mutant proofs, and the targets that sign-off does not measure (aging
+  derate, transition limits, TopMetal2 unused, utilization).
 
 Open (also in `signoff/pending`):
 
@@ -129,9 +129,11 @@ Open (also in `signoff/pending`):
   at half its stated rate and fails on the current RTL (9 of 9 frames late). The
   specification's line 0 and realignment rules allow it (known limitations). The
   probe runs among `make signoff`'s own checks, not in CI.
-- Four mutants of the full draw survive (12, 18, 20 and 30). The record `mutants`
-  argues from the RTL and the memory models that no port can see them, which is not
-  a proof.
+- Four mutants of the full draw survive the check (12, 18, 20 and 30). `make
+  mutant-proofs` proves 18 unobservable at the ports in func. It proves 30 only for
+  streams that keep the blanking rule, 12 only for lower lines no longer than their
+  upper line (a line store run shows it past that), and 20 only on the FIFO read side
+  (record `mutants`).
 - Since 427e3ca a stream that breaks the blanking rule of the specification (fewer
   than three data symbols between BS and BE) can have the first bytes of a frame cut
   with the previous unit size. No testbench run reaches this case.
@@ -154,6 +156,7 @@ is copied into the repository.
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe, a listed miss (fails on the current RTL) |
+| `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
 `build/` is a plain folder in a fresh checkout; every result is rebuilt from the
 committed files.
