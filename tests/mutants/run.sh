@@ -66,14 +66,16 @@ fi
 
 # Proofs must pass, and each bad input must give a counterexample
 tasks=(
-  "mutant_18 pdr         proved"
-  "mutant_18 scan_reset  counterexample"
-  "mutant_30 pdr         proved"
-  "mutant_30 any_load    counterexample"
-  "mutant_12 prove       proved"
-  "mutant_12 write_fault counterexample"
-  "mutant_20 prove       proved"
-  "mutant_20 wide_window counterexample"
+  "mutant_18 pdr             proved"
+  "mutant_18 scan_reset      counterexample"
+  "mutant_30 pdr             proved"
+  "mutant_30 any_load        counterexample"
+  "mutant_12 prove           proved"
+  "mutant_12 write_fault     counterexample"
+  "mutant_20_write prove     proved"
+  "mutant_20_write any_write counterexample"
+  "mutant_20_read prove      proved"
+  "mutant_20_read wide_window counterexample"
 )
 
 if [ -n "${MUTANT_ONLY:-}" ]; then
