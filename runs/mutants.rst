@@ -68,8 +68,8 @@ Every clock is a free input of the solver's global step (multiclock), so the clo
 gates' latches, the asynchronous resets and a stopped clock are modeled, and every
 proof starts in reset. Each proof has a bad input that must give a counterexample.
 The script fails when a proof ends other than proved, when a bad input passes, and
-on an error or a time-out of 30 minutes. On commit 6c357f3, with 3 proofs at a time,
-it took 14 min 39 s and printed:
+on an error or a time-out of 30 minutes. On commit 4f39c61, with 2 proofs at a time,
+it took 9 min 48 s and printed:
 
 ::
 
@@ -77,15 +77,21 @@ it took 14 min 39 s and printed:
    PASS  lane[0].u_decode.line_start: 2 loads, 1 outside lane_queue.sv, as expected
    STRAY full pair: 0 of 2880 beats differ, 0 cycles with other handshakes
    STRAY short upper line: 384 of 2220 beats differ, 0 cycles with other handshakes
-   PASS  mutant_18 pdr: proved in 874 s
+   PASS  mutant_18 pdr: proved in 583 s
    PASS  mutant_18 scan_reset: counterexample at step 2 as expected, 5 s
-   PASS  mutant_30 pdr: proved in 222 s
+   PASS  mutant_30 pdr: proved in 379 s
    PASS  mutant_30 any_load: counterexample at step 6 as expected, 8 s
-   PASS  mutant_12 prove: proved in 3 s
-   PASS  mutant_12 write_fault: counterexample at step 8 as expected, 2 s
-   PASS  mutant_20 prove: proved in 0 s
-   PASS  mutant_20 wide_window: counterexample at step 17 as expected, 1 s
-   MUTANT PROOFS PASS: 8 tasks
+   PASS  mutant_12 prove: proved in 2 s
+   PASS  mutant_12 write_fault: counterexample at step 8 as expected, 1 s
+   PASS  mutant_20_write prove: proved in 13 s
+   PASS  mutant_20_write any_write: counterexample at step 1 as expected, 1 s
+   PASS  mutant_20_read prove: proved in 0 s
+   PASS  mutant_20_read wide_window: counterexample at step 17 as expected, 0 s
+   MUTANT PROOFS PASS: 10 tasks
+
+An earlier run of the same proofs of 18, 30 and 12 on commit 6c357f3, with 3 at a
+time, took 874 s and 222 s for the two abc pdr proofs, so their times depend on the
+machine's load.
 
 The results are summed up in the following table. A step is half a clock period or
 less, since each clock is a free input.
@@ -93,14 +99,16 @@ less, since each clock is a free input.
 ========  ==========================  ==================  ==========  ======  ======================
 Survivor  Result                      Scope               Engine      Time    Bad input fails at
 ========  ==========================  ==================  ==========  ======  ======================
-18        proved, unbounded           block ports, func   abc pdr     874 s   step 2 (test_mode free)
-30        proved, unbounded, under    gearbox ports       abc pdr     222 s   step 6 (size loaded
+18        proved, unbounded           block ports, func   abc pdr     583 s   step 2 (test_mode free)
+30        proved, unbounded, under    gearbox ports       abc pdr     379 s   step 6 (size loaded
           the size rule                                                       with bits held)
-12        proved by k-induction,      line store ports    smtbmc z3   3 s     step 8 (bank 0 write
+12        proved by k-induction,      line store ports    smtbmc z3   2 s     step 8 (bank 0 write
           depth 4, under the stream                                           fault)
           rules
-20        proved by k-induction,      FIFO read side      smtbmc z3   < 1 s   step 17 (reads after
-          depth 8, for the read side  ports                                       the reset marked)
+20        write side proved,          FIFO write side     abc pdr     13 s    step 1 (no difference)
+          unbounded
+          read side proved by         FIFO read side      smtbmc z3   < 1 s   step 17 (reads after
+          k-induction, depth 8                                                the reset marked)
 ========  ==========================  ==================  ==========  ======  ======================
 
 Mutant 18 is unobservable at the block's ports in func. The miter holds two copies of
@@ -160,23 +168,37 @@ for example with a line length error. The specification gives no value for the
 chroma past the end of a short upper line, so no testbench run can check it, and the
 mutant stays a survivor. A run at the block's ports was not made.
 
-Mutant 20 is proved in part. The kept write enable writes once more at the first
-link_clk edge of a link reset, at the pin registers' reset address 0 with data 0,
-and loads the reset's 0 at that edge. The proof is on the FIFO read side with the
-macro's read data free. Every read issued while the link reset is low is marked,
+Mutant 20 is proved in two parts, and the rest is argued. The first part compares
+the FIFO write side with its mutant, behind the link reset synchronizer: every other
+output is the same, and the write enables differ only while the link logic is in
+reset, when the pin registers hold address 0 and data 0 (abc pdr). Every stray write
+therefore puts zeros into entry 0 during a link reset. Asked for no difference at all,
+the check fails at step 1, at power-up. The second part is on the FIFO read side with
+the macro's read data free. Every read issued while the link reset is low is marked,
 whatever its entry, a marked read is followed into the two-entry buffer, and the
 property is that neither the head word nor the word behind it is marked while the
-reader's peer flag is low. It holds under a link reset of at least four pixel clock
+reader's peer flag is low (k-induction at depth 8, with invariants on the buffer and
+the flag's synchronizer). It holds under a link reset of at least four pixel clock
 edges (the specification's 320 ns are about 38), scan_en at 0 and a start in reset.
-With every read after the first link reset marked, the check fails at step 17. The
-rest is read from the RTL and not proved: the unpacker, the only reader of those
-words, acts on a word only while its flag is low and drops every word while it is
-set, and after the reset both pointers restart at entry 0, so the first word written
-afterwards replaces the stray one before the reader can reach it. A first attempt, a
-miter of the read side and the unpacker under abc pdr, was stopped undecided after
-22 minutes. The proof reads only ``rtl/fifo_read.sv``, but the change of
-``rtl/fifo_write.sv`` for the FIFO overflow recovery, on another branch, can move or
-replace the mutant. Mutant 20 stays a survivor.
+With every read after the first link reset marked, the check fails at step 17.
+
+Two steps are read from the RTL and not proved. The unpacker, the only reader of
+those words, takes a word only while its flag is low. A miter of the unpacker alone,
+not kept, showed that its beat register can take bits of a word that it does not
+take, above the beat's last unit, which the RTL's comment says every later stage
+ignores. That was not followed further. After the reset both pointers restart at
+entry 0, so the first word written afterwards replaces the stray one before the
+reader can reach it.
+A proof of that FIFO order (both sides, both clocks free, one followed entry) was
+stopped undecided after 20 minutes of abc pdr and is not kept. With weaker reset and
+clock rules it had found that a link clock that stops right after a pixel reset of
+only four link clock edges lets the reader take a stale entry, which the
+specification's reset length and running clocks rule out. A first attempt at the
+whole, a miter of the read side and the unpacker, was stopped undecided after 22
+minutes and is not kept either. The proofs read ``rtl/fifo_write.sv`` and
+``rtl/fifo_read.sv`` as they are now, and the change of ``rtl/fifo_write.sv`` for the
+FIFO overflow recovery, on another branch, can move or replace the mutant. Mutant 20
+stays a survivor.
 
 The results before and after these proofs are compared in the following table. The
 mutants check itself is unchanged at 26 of 30 and 20 of 20.
@@ -187,7 +209,7 @@ Survivor  Before                          After
 12        argued from the RTL and models  proved under the stream rules, seen at the line
                                           store past them
 18        argued, with a wrong step       proved unobservable at the ports in func
-20        argued                          read side proved, the rest argued
+20        argued                          write and read sides proved, the rest argued
 30        argued                          proved at the gearbox for size changes with no
                                           bits held
 ========  ==============================  ================================================

@@ -132,7 +132,8 @@ Open (also in `signoff/pending`):
 - Four mutants of the full draw survive the check (12, 18, 20 and 30). `make
   mutant-proofs` proves 18 unobservable at the ports in func. It proves 30 only for
   streams that keep the blanking rule, 12 only for lower lines no longer than their
-  upper line (a line store run shows it past that), and 20 only on the FIFO read side
+  upper line (a line store run shows it past that), and 20 on the FIFO's write and
+  read sides, with the unpacker's part and the FIFO order after a reset argued
   (record `mutants`).
 - Since 427e3ca a stream that breaks the blanking rule of the specification (fewer
   than three data symbols between BS and BE) can have the first bytes of a frame cut
