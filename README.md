@@ -44,7 +44,7 @@ each run.
 | Testbench, 12 runs from the specification and the header_drop run | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7 |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 4, 13, 20 and 30, of which 13, 20 and 30 are survivors 12, 18 and 30 of record `mutants` (argued unobservable there, not proved) and 4 is new to the draw | sign-off mutants check on b2bfbf7, testbench of 4c8b954 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 4, 13, 20 and 30 of the draw on b2bfbf7, of which 13, 20 and 30 are survivors 12, 18 and 30 of the draw on 427e3ca; only 18 (now 13) is proved unobservable at the ports, 12, 20 and 30 are proved under stated conditions, and 4 is new (record `mutants`) | sign-off mutants check on b2bfbf7, testbench of 4c8b954; `make mutant-proofs` on 4f39c61 |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
 | Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.214 ns, pix_clk +0.263 ns, pclk +4.947 ns | run b6, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.030 ns at worst (link_clk, fast corner); run p15 missed one removal check by 0.037 ns | run b6, placement parasitics |
@@ -100,7 +100,7 @@ Closed:
   empty HOME: 5 passed, 0 failed, in 22 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
-  check, the hand-off check, and the targets that sign-off does not measure (aging
+  check, the hand-off check, the mutant proofs, and the targets that sign-off does not measure (aging
   derate, transition limits, TopMetal2 unused, utilization).
 
 Open (also in `signoff/pending`):
@@ -136,9 +136,12 @@ Open (also in `signoff/pending`):
   at half its stated rate and fails on the current RTL (9 of 9 frames late). The
   specification's line 0 and realignment rules allow it (known limitations). The
   probe runs among `make signoff`'s own checks, not in CI.
-- Four mutants of the full draw survive (12, 18, 20 and 30). The record `mutants`
-  argues from the RTL and the memory models that no port can see them, which is not
-  a proof.
+- Four mutants of the full draw survive the check (12, 18, 20 and 30). `make
+  mutant-proofs` proves 18 unobservable at the ports in func. It proves 30 only for
+  streams that keep the blanking rule, 12 only for lower lines no longer than their
+  upper line (a line store run shows it past that), and 20 on the FIFO's write and
+  read sides, with the unpacker's part and the FIFO order after a reset argued
+  (record `mutants`).
 - Since 427e3ca a stream that breaks the blanking rule of the specification (fewer
   than three data symbols between BS and BE) can have the first bytes of a frame cut
   with the previous unit size. No testbench run reaches this case.
@@ -163,6 +166,7 @@ is copied into the repository.
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe, a listed miss (fails on the current RTL) |
+| `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
 `build/` is a plain folder in a fresh checkout; every result is rebuilt from the
 committed files.
