@@ -123,6 +123,29 @@ pins and registers, and the write data, which go to all four banks, have loads i
 channels, so bypass buffers lead them round the pairs. Fourteen store input pins
 (A_DIN, A_REN, A_WEN) miss the slew limit there, against none in b9.
 
+Run b11 (``column`` with the buffers, the same flow at 8 threads) separates the
+buffers from the arrangement. The column with buffers is compared with the column
+without them (g11) in the following table.
+
+===============================  ==============  ==============
+Figure                           g11 (column)    b11 (column,
+                                                 buffers)
+===============================  ==============  ==============
+Placement estimate, overflow     10,038 (b6)     10,390
+link_clk insertion/skew          2.480/0.336     2.590/0.442
+Global route overflow            257             326
+At the second bank's pin edge    about 157       144
+Setup, link_clk / pix_clk        -1.955/-1.697   -3.187/-1.357
+Setup TNS, both clocks           -544.6 ns       -416.7 ns
+Pins over the slew limit         899             820
+Macro pins over the cap limit    6               0
+Detoured nets                    382             417
+===============================  ==============  ==============
+
+The buffers clear the macro output pins' capacitance misses in every arrangement, but
+they do not move the overflow: the column keeps its hot spot at the second bank's pin
+edge with or without them. The gains of b9 come from the arrangement.
+
 4. Outcome
 ==========
 
@@ -146,9 +169,6 @@ The following was not done or remains open:
 
 - Global route of b9 is not at zero overflow (13), so it was not routed in detail. Two
   nets stay over the antenna ratio after the repair on the guides.
-- The buffers' effect is not separated from the arrangement's: run b11, the column with
-  the buffers under the same flow, had not reached global routing when this record was
-  written.
 - The trials used RTL 427e3ca. The RTL of b2bfbf7, merged in the same branch, was not
   placed with this floorplan.
 - Sign-off's electrical check, which covers finding I7, needs a routed layout and was
