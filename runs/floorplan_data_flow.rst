@@ -134,7 +134,7 @@ Figure                           g11 (column)    b11 (column,
 Placement estimate, overflow     10,038 (b6)     10,390
 link_clk insertion/skew          2.480/0.336     2.590/0.442
 Global route overflow            257             326
-At the second bank's pin edge    about 157       144
+At the second bank's pin edge    157             168
 Setup, link_clk / pix_clk        -1.955/-1.697   -3.187/-1.357
 Setup TNS, both clocks           -544.6 ns       -416.7 ns
 Pins over the slew limit         899             820
@@ -144,7 +144,8 @@ Detoured nets                    382             417
 
 The buffers clear the macro output pins' capacitance misses in every arrangement, but
 they do not move the overflow: the column keeps its hot spot at the second bank's pin
-edge with or without them. The gains of b9 come from the arrangement.
+edge (x 1,600 to 2,200 um, y 400 to 600 um) with or without them. The gains of b9
+come from the arrangement.
 
 4. Outcome
 ==========
