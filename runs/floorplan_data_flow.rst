@@ -3,11 +3,11 @@ Line store arrangement from the data flow
 =========================================
 
 On the pixel side the data run from the FIFO's read pins through the unpacker and the
-mapper to the line store, and from there through the stream output to the vid_ pins in
+mapper to the line store, and from there through the stream output to the ``vid_`` pins in
 the middle of the east edge. The four line store banks form one address space (the
 word address's two top bits select the bank), so the write data and address reach all
 four banks and the read data of all four meet in one queue. In the column of run b6 the
-two middle banks stood back to back level with the vid_ pins, the placer put the
+two middle banks stood back to back level with the ``vid_`` pins, the placer put the
 unpacker south of the column and the mapper north of it, and the second bank's pin edge
 carried their traffic: 186 of b6's 291 global-route overflow, and most of r6's last
 router violations.
@@ -37,7 +37,7 @@ of width against the 1,164 um between the FIFO stack's halo and the core's east 
 ``edges`` the inner bank at each edge therefore faces the pixel region and the outer one
 a channel along the core edge, which carries only that bank's own nets. In ``pairs``
 each facing pair shares one channel, whose only mouth is the gap. In both the stack
-stands at the east halo, so that the pixel region reaches the vid_ pins. The halos stay
+stands at the east halo, so that the pixel region reaches the ``vid_`` pins. The halos stay
 inside the core (the pairs' edge channel is 19 um, five rows), and the outline search
 keeps 333 rows: core 2,517.60 x 1,258.74 um, 46.12% starting utilization in both.
 
