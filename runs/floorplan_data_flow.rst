@@ -152,7 +152,7 @@ come from the arrangement.
 
 ``edges`` is the default from this commit on. It removes the pin edge that took the
 pixel side's through-traffic, and the unpacker, mapper, line store control and stream
-output stand together between the FIFO's read ends, the inner banks' pins and the vid_
+output stand together between the FIFO's read ends, the inner banks' pins and the ``vid_``
 pins (runs/place.png, placement of b9). Against the column under the same routing stage
 (g11) it cuts the global-route overflow from 257 to 13, the detoured nets from 382 to
 79 and the slew pins from 899 to 181, and setup at global route improves by 1.1 to 1.3
