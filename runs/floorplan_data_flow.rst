@@ -3,11 +3,11 @@ Line store arrangement from the data flow
 =========================================
 
 On the pixel side the data run from the FIFO's read pins through the unpacker and the
-mapper to the line store, and from there through the stream output to the vid_ pins in
+mapper to the line store, and from there through the stream output to the ``vid_`` pins in
 the middle of the east edge. The four line store banks form one address space (the
 word address's two top bits select the bank), so the write data and address reach all
 four banks and the read data of all four meet in one queue. In the column of run b6 the
-two middle banks stood back to back level with the vid_ pins, the placer put the
+two middle banks stood back to back level with the ``vid_`` pins, the placer put the
 unpacker south of the column and the mapper north of it, and the second bank's pin edge
 carried their traffic: 186 of b6's 291 global-route overflow, and most of r6's last
 router violations.
@@ -37,7 +37,7 @@ of width against the 1,164 um between the FIFO stack's halo and the core's east 
 ``edges`` the inner bank at each edge therefore faces the pixel region and the outer one
 a channel along the core edge, which carries only that bank's own nets. In ``pairs``
 each facing pair shares one channel, whose only mouth is the gap. In both the stack
-stands at the east halo, so that the pixel region reaches the vid_ pins. The halos stay
+stands at the east halo, so that the pixel region reaches the ``vid_`` pins. The halos stay
 inside the core (the pairs' edge channel is 19 um, five rows), and the outline search
 keeps 333 rows: core 2,517.60 x 1,258.74 um, 46.12% starting utilization in both.
 
@@ -123,12 +123,36 @@ pins and registers, and the write data, which go to all four banks, have loads i
 channels, so bypass buffers lead them round the pairs. Fourteen store input pins
 (A_DIN, A_REN, A_WEN) miss the slew limit there, against none in b9.
 
+Run b11 (``column`` with the buffers, the same flow at 8 threads) separates the
+buffers from the arrangement. The column with buffers is compared with the column
+without them (g11) in the following table.
+
+===============================  ==============  ==============
+Figure                           g11 (column)    b11 (column,
+                                                 buffers)
+===============================  ==============  ==============
+Placement estimate, overflow     10,038 (b6)     10,390
+link_clk insertion/skew          2.480/0.336     2.590/0.442
+Global route overflow            257             326
+At the second bank's pin edge    157             168
+Setup, link_clk / pix_clk        -1.955/-1.697   -3.187/-1.357
+Setup TNS, both clocks           -544.6 ns       -416.7 ns
+Pins over the slew limit         899             820
+Macro pins over the cap limit    6               0
+Detoured nets                    382             417
+===============================  ==============  ==============
+
+The buffers clear the macro output pins' capacitance misses in every arrangement, but
+they do not move the overflow: the column keeps its hot spot at the second bank's pin
+edge (x 1,600 to 2,200 um, y 400 to 600 um) with or without them. The gains of b9
+come from the arrangement.
+
 4. Outcome
 ==========
 
 ``edges`` is the default from this commit on. It removes the pin edge that took the
 pixel side's through-traffic, and the unpacker, mapper, line store control and stream
-output stand together between the FIFO's read ends, the inner banks' pins and the vid_
+output stand together between the FIFO's read ends, the inner banks' pins and the ``vid_``
 pins (runs/place.png, placement of b9). Against the column under the same routing stage
 (g11) it cuts the global-route overflow from 257 to 13, the detoured nets from 382 to
 79 and the slew pins from 899 to 181, and setup at global route improves by 1.1 to 1.3
@@ -146,9 +170,6 @@ The following was not done or remains open:
 
 - Global route of b9 is not at zero overflow (13), so it was not routed in detail. Two
   nets stay over the antenna ratio after the repair on the guides.
-- The buffers' effect is not separated from the arrangement's: run b11, the column with
-  the buffers under the same flow, had not reached global routing when this record was
-  written.
 - The trials used RTL 427e3ca. The RTL of b2bfbf7, merged in the same branch, was not
   placed with this floorplan.
 - Sign-off's electrical check, which covers finding I7, needs a routed layout and was
