@@ -1,0 +1,81 @@
+=========================================
+First closure pass of the frozen RTL
+=========================================
+
+This record covers the routing stage's changes for review findings I4 and I5, the
+causes found for I6 and for the VDD to VSS short of run s6, and the first closure run
+of RTL b2bfbf7 on the ``edges`` arrangement (record ``floorplan_data_flow``).
+
+1. Trunk layers and antennas at global route
+============================================
+
+Run r6's trunk report found 474 trunk segments on Metal2 and Metal3. The global router
+applies its clock layer range to every net of type CLOCK, and the stage gave that range
+Metal2 to Metal5, since the leaf nets alone overflowed through 30 iterations when held
+to Metal4 and Metal5. From commit fda6ba9 the leaf clock nets are typed SIGNAL for the
+global route and the antenna repair and typed CLOCK again before the database is
+written, so that the clock range (Metal4 and Metal5) holds the 19 trunk nets only.
+Detailed routing follows the guides. On b6's clock tree database (trial g11) the trunk
+guides lie on Metal4 (145 boxes) and Metal5 (51), with one box on each of Metal1 to
+Metal3 at each pin for access, and the overflow fell from 291 to 257.
+
+Antennas are now repaired on the guides, so that the diodes are placed before detailed
+routing, and the routing stage only checks them. In r6 each repair round after detailed
+routing reran the router's first passes and raised its count from 420 to 2,586. The
+first trial on the guides (g10) ran ``repair_antennas`` without ``-allow_congestion``,
+and its incremental reroute of 18,116 nets was still in the maze router
+(``FastRouteCore::mazeRouteMSMD``, one thread) after 25 minutes in the 257 overflow, so
+it was stopped. With ``-allow_congestion`` (g11) the repair ended in 229 s:
+
+::
+
+   antenna check on the guides: 258 nets over the ratio
+   [INFO GRT-0302] Inserted 119 jumpers for 93 nets.
+   [INFO GRT-0015] Inserted 213 diodes.
+   [INFO GRT-0009] rerouting 18116 nets.
+   [INFO GRT-0012] Found 76 antenna violations.
+   [INFO GRT-0015] Inserted 55 diodes.
+   antenna repair: 229 s, 0 nets left over the ratio
+   antenna diodes: 275
+
+g11's setup with global-route parasitics was -1.955 ns (link_clk) and -1.697 ns
+(pix_clk), against b6's -1.762 and -1.669 ns.
+
+2. The late link_clk branch (finding I6)
+========================================
+
+On r6's final database with the flow's SPEF, u_packer.g_entry[14].age[2] is clocked at
+4.088 ns through the crossbar tap. Its clock path, from the hold report of that flop:
+
+::
+
+   link_clk_tap_crossbar/X (sg13g2_buf_8)          0.785
+   clock_delay67132/X (sg13g2_buf_2)                1.224
+   clock_delay67133/X (sg13g2_buf_2)                1.477
+   clock_delay67134/X (sg13g2_buf_2)   0.486 pF     2.530   slew 1.531
+   clock_delay67135/A                               2.960   slew 1.718
+   clkbuf_3_7__f_link_clk_tap_crossbar_net_regs/X   4.086
+
+The delay chain is one of the latency balancing chains of the clock tree stage, spread
+on a straight line from the crossbar tap (613.9, 612.4 um, west of the FIFO stack) to
+the root of a leaf tree in the gap east of the stack (1,450.6, 623.7 um). Its stages were
+legalized into the FIFO channel at y 457.4 um, and the hop from clock_delay67134
+(1,114.6 um) to clock_delay67135 (1,363.2, 631.3 um) has 423.5 um of half-perimeter. The
+global route of b6 gave that net 2,930 um of guides: the channel's east mouth was full,
+so the router took the clock net round the stack, and a buf_2 then drove 0.486 pF. In
+b6's global route 15 clock nets had guides over 200 um and twice their half-perimeter,
+and the 7 longest are this chain and the crossbar tap's branches. The cause is a
+clock net detoured round congestion at a FIFO channel's mouth, which the arrangement of
+``floorplan_data_flow`` removes; the setup path's 2.04 ns slew and the hold misses on
+u_packer's scan inputs both follow from that one net.
+
+3. The VDD to VSS short of s6
+=============================
+
+Sign-off's LVS check listed one short between VDD and VSS among its 39. The router's
+report of r6 holds 58 signal nets shorted to a supply, and 14 of them to both, on
+Metal4 at macro pin edges: the FIFO pins at y 492 and 790 um and the second line store
+bank's at y 511 to 518 um, where the SRAMs' own supply pins (``VDD!``, ``VSS!``, upright
+on Metal4) stand beside the signal pins. A signal net touching both supplies joins them
+in the extracted netlist. The short is therefore a result of the router's open shorts at
+congested pin edges, not of the power grid, and it leaves with them.
