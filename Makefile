@@ -265,7 +265,7 @@ test-handoff:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: size-by-unit bench latency recovery mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: size-by-unit cell-kinds bench latency recovery mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -305,6 +305,13 @@ size-by-unit: $(SYNTH_INPUTS) scripts/size_by_unit.tcl
 	$(YOSYS) -c scripts/size_by_unit.tcl > $(LOGS)/size_by_unit.log 2>&1
 	@sed -n '/=== design hierarchy ===/,/cells$$/p' $(FLOW)/reports/size_by_unit.txt | \
 	  awk '$$3 == "edp_unpacker" || $$3 ~ /[$$]edp_unpacker[.](lane[[][0-9][]][.])?[a-z_]+$$/ {print $$1, $$3}'
+
+# Cells added after synthesis by kind, on the final database
+cell-kinds: $(FLOW)/6_final.odb $(FLOW)/1_synth.v scripts/cell_kinds.tcl
+	ODB=$(FLOW)/6_final.odb NETLIST=$(FLOW)/1_synth.v REPORT=$(FLOW)/reports/cell_kinds.txt \
+	  $(OPENROAD) -no_init -exit scripts/cell_kinds.tcl > $(LOGS)/cell_kinds.log 2>&1 || \
+	  { tail -3 $(LOGS)/cell_kinds.log; exit 1; }
+	@cat $(FLOW)/reports/cell_kinds.txt
 
 # Constraints and placement judged before routing
 early: $(FLOW)/4_place.odb
