@@ -157,7 +157,7 @@ foreach inst $macros {
 # router's last violations at its west end (run r5); at 110 um its global-route
 # overflow fell from 109 to 35 (run b6). The stack still ends 222 um below the
 # core's north edge.
-set fifo_channel  110.0
+set fifo_channel  [expr {[info exists ::env(FIFO_CHANNEL)] ? $::env(FIFO_CHANNEL) : 110.0}]
 set store_margin  70.0
 set store_channel_minimum 110.0
 set back_gap      [expr {2 * $halo}]
