@@ -79,3 +79,73 @@ bank's at y 511 to 518 um, where the SRAMs' own supply pins (``VDD!``, ``VSS!``,
 on Metal4) stand beside the signal pins. A signal net touching both supplies joins them
 in the extracted netlist. The short is therefore a result of the router's open shorts at
 congested pin edges, not of the power grid, and it leaves with them.
+
+4. Closure run b12
+==================
+
+Run b12 is the flow of commit 436f608 on RTL b2bfbf7 with the ``edges`` arrangement,
+from synthesis to global routing at 10 threads (placement 1,474 s, repair 307 s, clock
+tree 913 s, global route 381 s, antenna repair 106 s). Synthesis gives 53,859 cells. The
+outline is the frozen one (333 rows, 46.34%). Scan stitching holds 62 synchronizer
+stages back from chain ends, and sign-off's crossings check passes on the placed
+database (10 of 10 items, with a copy of the configuration that reads 4_place.odb). The
+floorplan check passes (18 chains, 7,634 flops).
+
+The figures are given in the following table. Setup is at the slow corner with the grade
+derates.
+
+=============================  ==================  ==================
+Figure                         b9 (RTL 427e3ca)    b12 (RTL b2bfbf7)
+=============================  ==================  ==================
+Setup after repair, link/pix   0.000 / -0.091      -0.140 / 0.000
+Setup after the tree           +0.204 / +0.249     -0.420 / +0.308
+Hold after the tree, worst     +0.038              +0.025
+link_clk insertion / skew      2.414 / 0.350       2.397 / 0.344
+pix_clk insertion / skew       2.052 / 0.241       2.135 / 0.251
+Global route overflow          13                  264
+Setup at global route          -0.620 / -0.582     -1.222 / -0.537
+Pins over the slew limit       181                 266
+Detoured nets                  79                  130
+Clock nets detoured            not counted         3
+Antenna nets left, diodes      2, 467              4, 358
+=============================  ==================  ==================
+
+The overflow lies in the southern FIFO pair's channel and at its pin edges (x 600 to
+1,400 um, y 300 to 500 um; 202 of it vertical), where b9 had 11 of its 13. The synthesized
+netlist grew by 191 cells (53,668 to 53,859), 80 of them in the FIFO writer, and the
+channel, already at its limit in b9, overflows. Whether the new cells or the placement's
+own variation tipped it was not separated. The worst setup at global route
+is at fifo_bank[1]'s inputs (-1.222 ns, 5 endpoints) in that channel and at the header
+registers (-0.969 ns, from u_link_reset.stage[1]). The one setup miss after the tree
+(-0.420 ns, lane[3].u_decode.lane_used to line_event) is left to the repair after
+routing. The trunk guides lie on Metal4 (171 boxes) and Metal5 (61), with pin access
+boxes on Metal1 to Metal3 (58 each), and 3 clock nets have guides over 200 um and twice
+their half-perimeter, against 15 on b6.
+
+Detailed routing was not started on b12, since its global route is not free of
+overflow.
+
+Cells added after synthesis (``make cell-kinds`` on b12's global-route database) are
+split by kind in the following table.
+
+=======================  ======
+Kind                     Cells
+=======================  ======
+repair buffers           13,949
+clock buffers            3,752
+ties                     2,483
+bypass buffers           1,188
+hold buffers             705
+port buffers             404
+macro output buffers     399
+clock gate copies        358
+antenna diodes           358
+total                    23,596
+=======================  ======
+
+In addition, 7,634 flops were replaced by scan flops and 1,471 cells were resized. Of
+the repair buffers, 10,227 come from fanout repair, 2,993 from long-wire repair, 367
+from slew repair and 338 from setup rebuffering. The fanout repair follows the
+Liberty fanout limit of 8, so every net with more loads gets a buffer tree. The wire
+repair and the bypass buffers are the wire-length share. Each tie drives one load, as
+the floorplan splits them.
