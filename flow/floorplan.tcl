@@ -155,9 +155,10 @@ foreach inst $macros {
 # The FIFO pairs' channels also carry the packer's write data and the bypass
 # nets across the stack. At 70 um the northern one held most of the detailed
 # router's last violations at its west end (run r5); at 110 um its global-route
-# overflow fell from 109 to 35 (run b6). The stack still ends 222 um below the
-# core's north edge.
-set fifo_channel  [expr {[info exists ::env(FIFO_CHANNEL)] ? $::env(FIFO_CHANNEL) : 110.0}]
+# overflow fell from 109 to 35 (run b6). With RTL b2bfbf7 the southern channel
+# overflowed by 264 at 110 um (run b12), 1 at 130 um and 25 at 150 um (runs b13 and
+# b14), so the channels take 130 um and the stack ends 182 um below the north edge.
+set fifo_channel  [expr {[info exists ::env(FIFO_CHANNEL)] ? $::env(FIFO_CHANNEL) : 130.0}]
 set store_margin  70.0
 set store_channel_minimum 110.0
 set back_gap      [expr {2 * $halo}]

@@ -92,7 +92,7 @@ set stage_start [clock seconds]
 set antenna_nets [check_antennas]
 puts "antenna check on the guides: $antenna_nets nets over the ratio"
 if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
   set antenna_nets [check_antennas -report_file $report_dir/grt_antennas.rpt]
 }
 puts "antenna repair: [expr {[clock seconds] - $stage_start}] s, $antenna_nets nets left over the ratio"

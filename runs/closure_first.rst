@@ -149,3 +149,49 @@ from slew repair and 338 from setup rebuffering. The fanout repair follows the
 Liberty fanout limit of 8, so every net with more loads gets a buffer tree. The wire
 repair and the bypass buffers are the wire-length share. Each tie drives one load, as
 the floorplan splits them.
+
+5. FIFO channel trials
+======================
+
+Three ways out of b12's overflow were tried. Run g12 is b12's clock tree database
+through the global routing stage with 50 congestion iterations in place of 15 (3
+threads). It ended at 293 overflow after 1,734 s, so more iterations do not clear the
+channel, and it was stopped in its antenna repair. Runs b13 and b14 are the flow of
+commit 148f07a on b12's netlist with FIFO channels of 130 and 150 um
+(``FIFO_CHANNEL``), at 6 threads each from the floorplan on. The stack then ends 182
+and 142 um below the core's north edge, and the frozen outline stays (333 rows, 46.27%
+and 46.34%). Run b15, 170 um at 3 threads, was stopped in its placement to free the cores once
+b13 had reached global routing.
+
+=============================  ===============  ===============  ===============
+Figure                         b12 (110 um)     b13 (130 um)     b14 (150 um)
+=============================  ===============  ===============  ===============
+Placement estimate, overflow   5,167            4,481            5,357
+Setup after repair, link/pix   -0.140 / 0.000   -0.139 / -0.015  -0.283 / -0.035
+Setup after the tree           -0.420 / +0.308  -0.286 / +0.256  -0.579 / +0.297
+Hold after the tree, worst     +0.025           +0.038           +0.010
+link_clk insertion / skew      2.397 / 0.344    2.406 / 0.274    2.454 / 0.366
+pix_clk insertion / skew       2.135 / 0.251    2.088 / 0.195    2.105 / 0.191
+Global route overflow          264              1                25
+Setup at global route          -1.222 / -0.537  -0.902 / -0.721  -1.218 / -0.341
+Setup TNS at global route      -85.0            -113.4           -56.3
+Pins over the slew limit       266              201              186
+Detoured nets                  130              78               103
+Clock nets detoured            3                5                5
+Antenna nets left, diodes      4, 358           10, 394          3, 403
+=============================  ===============  ===============  ===============
+
+b13's one overflow is a vertical edge at (734.4, 943.2 um), at the northern FIFO pair.
+b14's 25 show that the channel height is not the only factor: the placer's spread
+of the FIFO writer and the packer varies from run to run, and 150 um gave the placer
+more room in the channels without less demand at their mouths. 130 um is taken as the
+default (commit of this record), since b13 is the only run near zero overflow, and
+its setup at global route (-0.902 ns, top-level header registers; -0.721 ns in the
+line store) is the nearest to met of the frozen RTL's runs.
+
+b13's databases became the official build's, and its global routing stage was run
+again there at 12 threads with five antenna repair iterations in place of three, since
+b13 left 10 nets over the ratio. The global route came out the same (1 overflow, 143 s),
+and the repair ended with no net over the ratio in 78 s with 407 diodes (276, 178, 97,
+68, 20, 13, 10, 8, 1 and 1 violations found in its steps). Setup with global-route
+parasitics stayed at -0.902 and -0.721 ns.

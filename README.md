@@ -13,26 +13,21 @@ own Yosys and OpenROAD scripts.
 
 ![Routed layout, run r6](runs/route.png)
 
-**Status: not signed off.** The current RTL and floorplan are routed, streamed and
-judged by a whole `signoff run` in both modes (run r6, routing stage of commit a4bf79c
-on the global route of run b6, flow of commit 5039b63, RTL 427e3ca; sign-off run s6,
-record `routing_third`). Sign-off passes 22 checks and the antenna check (its only
-miss was a stale pending row, now removed); routing (645 rule violations), DRC (59
-markers), LVS (39 shorts), slack (setup -5.418 ns, hold -1.602 ns at the slow
-corner), clocks (link_clk port skew) and electrical (3,593 slew pins) stay open, each
-with its figure in `signoff/pending`. Most of the open routing lies at the second line
-store bank's pin edge, where global routing left 186 of its 291 overflow; the routing
-stage's antenna rounds raised the router's 420 violations after its main route to
-2,586. The ECO stage's first run (e6) stopped in its incremental global route
-(GRT-0183); with the trunk held out of the repair (commit 9baf8c0) its second run
-(e7) passed that step, and its detailed route had not ended when the session landed,
-so no repaired layout has been judged yet (record `routing_third`). RTL freeze is declared again at commit b2bfbf7, for
-the review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
+**Status: not signed off.** RTL freeze is declared again at commit b2bfbf7, for the
+review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
 (realignment after an overflow or a slow frame without a reset), record `recovery`; it
 follows the freeze at 728159d and the change of 427e3ca, and the outline is unchanged.
-Each row of the table names its run and commit: r6 and s6 are commit a4bf79c's flow,
-b6 commit 5039b63's, p15 commit 444343c's, r3 commit 3b4fdb6's. The testbench figures
-come from RTL b2bfbf7 with the testbench of commit 4c8b954.
+The frozen RTL runs on the new line store arrangement (`edges`, record
+`floorplan_data_flow`) through global routing (run b12, flow of commit 436f608, record
+`closure_first`): the global route leaves 264 overflow in the southern FIFO pair's
+channel, so detailed routing was not started. With the FIFO channels at 130 um in place of 110 um (run b13) the overflow falls to 1 and setup at global route to -0.902 ns (link_clk) and -0.721 ns (pix_clk); that channel height is the default from this session's last commit, and b13's databases are the official build's, from which detailed routing starts next. The last routed and
+signed-off layout is still run r6 (RTL 427e3ca, column arrangement, sign-off run s6,
+record `routing_third`), which misses routing, DRC, LVS, slack, clocks and electrical;
+those rows of the table and of `signoff/pending` keep r6's figures until the frozen RTL
+is routed. Each row names its run; runs and their commits are listed in
+`runs/index.rst`. The testbench figures come from RTL b2bfbf7 with the testbench of
+commit 4c8b954. CI of commit d9e7987 passes in a fresh clone with an empty HOME (6
+passed, 0 failed, 24 min).
 
 ## Targets
 
@@ -44,22 +39,22 @@ each run.
 | Testbench, 12 runs from the specification and the header_drop run | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7 |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 4, 13, 20 and 30 of the draw on b2bfbf7, of which 13, 20 and 30 are survivors 12, 18 and 30 of the draw on 427e3ca; only 18 (now 13) is proved unobservable at the ports, 12, 20 and 30 are proved under stated conditions, and 4 is new (record `mutants`) | sign-off mutants check on b2bfbf7, testbench of 4c8b954; `make mutant-proofs` on 4f39c61 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 4, 13, 20 and 30 of the draw on b2bfbf7, of which 13, 20 and 30 are survivors 12, 18 and 30 of the draw on 427e3ca; only 18 (now 20) is proved unobservable at the ports, 12 (now 13) and 30 are proved under stated conditions, and 4 is new (record `mutants`) | sign-off mutants check on b2bfbf7, testbench of 4c8b954; `make mutant-proofs` on 4f39c61 |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
-| Setup, slow corner, after the clock tree | slack at least 0 | met: link_clk +0.214 ns, pix_clk +0.263 ns, pclk +4.947 ns | run b6, placement parasitics |
-| Hold, both corners, after the clock tree | slack at least 0 | met: +0.030 ns at worst (link_clk, fast corner); run p15 missed one removal check by 0.037 ns | run b6, placement parasitics |
-| Setup after global routing | slack at least 0 | link_clk -1.762 ns, pix_clk -1.669 ns; 865 pins over the 0.6 ns slew limit, 381 detoured nets | run b6, global-route parasitics |
+| Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
+| Setup after global routing | slack at least 0 | link_clk -0.902 ns (top-level header registers), pix_clk -0.721 ns (line store); 201 pins over the 0.6 ns slew limit, 78 detoured nets (b6 on the column: -1.762 and -1.669 ns, 859 pins, 388 nets) | run b13, global-route parasitics |
 | Setup and hold after detailed routing | slack at least 0 | setup -5.418 ns at the slow corner (u_packer, 1,389 of 16,221 endpoints), -0.806 ns at the typical one; hold -1.602 ns slow, -0.628 ns fast (u_packer's scan inputs); removal -0.217 ns (3 endpoints) | run r6, sign-off's slack check (run s6) |
 | Slew and capacitance after routing | Liberty and SDC limits | 3,593 pins over the slew limit (3.174 ns at worst), 42 over the capacitance limit, slow corner | run r6, sign-off's electrical check (run s6) |
 | Detailed routing | no violation | sign-off's routing check: 645 rule violations (Metal5 and Metal4 shorts 412), 283 shorts; the router's count 420 after the main route, 2,586 after the antenna rounds; antenna rule met (0 nets) | run r6, sign-off's routing and antenna checks (run s6) |
-| Starting utilization, 2:1 outline | 46% | 46.19%, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um | floorplan report of run b6 |
-| Cell count | about 31,000 planned | 53,668 after synthesis; 77,906 with scan, repair, bypass and clock buffers after the clock tree | run b6 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | routed: link_clk 4.391 / 2.196 ns (over, latest at u_packer.g_entry[14]), pix_clk 2.395 / 0.557 ns (met), slow corner with max RC; link_clk skew 0.863 ns at the fast corner with min RC; after the tree: link_clk 2.480 / 0.336 ns, pix_clk 2.161 / 0.348 ns (run b6, placement parasitics) | run r6, `make clock-checks` with the views' max and min SPEF |
+| Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
+| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); 77,453 at global route, of which 23,596 added after synthesis (13,949 repair, 3,752 clock, 2,483 ties, 1,188 bypass, 705 hold buffers) | run b12, `make size-by-unit`, `make cell-kinds` |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | routed: link_clk 4.391 / 2.196 ns (over, latest at u_packer.g_entry[14]), pix_clk 2.395 / 0.557 ns (met), slow corner with max RC; link_clk skew 0.863 ns at the fast corner with min RC; after the tree: link_clk 2.406 / 0.274 ns, pix_clk 2.088 / 0.195 ns (run b13, placement parasitics) | run r6, `make clock-checks` with the views' max and min SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | link_clk 1.921 ns at a clock delay cell, pix_clk 0.475 ns, pclk 0.167 ns (slow corner with max RC; 46 lines over); sign-off's own clock slew limit passes (70.8 ps) | run r6, `scripts/clock_slew.tcl` with the views' max and min SPEF |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 474 trunk segments on Metal2 and Metal3: the 19 trunk nets keep their rule, but the routing stages give clock nets Metal2 to Metal5 | run r6, `scripts/clock_trunk_report.tcl` |
-| Global routing | no overflow | 291 (Metal4 260), 186 of it at the second line store bank's pin edge, against 2,294 on the first floorplan | runs b6, p11 |
-| Scan chains | at most 500 flops, one domain, no end on a synchronizer's first stage | 18 chains, 7,598 flops, at most 449 a chain; floorplan check passes | run p11 |
-| Clock-domain crossings and netlist structure | sign-off crossings and structure | pass on p11's clock tree database | sign-off, `--only structure,crossings` |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | routed (r6): 474 trunk segments on Metal2 and Metal3, as the routing stages gave clock nets Metal2 to Metal5; from commit fda6ba9 only the trunk nets route as clock nets, and b13's trunk guides lie on Metal4 and Metal5 apart from pin access (not yet routed) | run r6, `scripts/clock_trunk_report.tcl`; run b13's guides |
+| Global routing | no overflow | 1 (northern FIFO pair) with 130 um FIFO channels; 264 at 110 um (southern pair's channel), 25 at 150 um; on RTL 427e3ca 13 (edges) against 291 (column) | runs b13, b12, b14, b9, b6 |
+| Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,634 flops; floorplan check passes | run b12 |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | crossings pass on b12's placement (10 of 10 items); structure passes on r6 (run s6) | sign-off, `--only crossings` on a copy of the configuration that reads 4_place.odb |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of b2bfbf7 |
 | Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (3.177 ns at the slow corner with max RC); final utilization 60.34% | run r6, `make check-targets` |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r6, `make scan-shift scan-shift-fault` |
@@ -72,12 +67,13 @@ each run.
 
 Closed:
 
-- The specification, interface, review table (R1 to R11 and the second review's C1 to
-  C4) and integration notes in `doc/`, with the block's clock-domain crossings.
+- The specification, interface, review table (R1 to R11, the second review's C1 to C4
+  and I1 to I9 from the review of the first routed layout) and integration notes in
+  `doc/`, with the block's clock-domain crossings and the planned size split by unit.
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
   chains, clock gates and synchronizers behind wrappers. RTL freeze at b2bfbf7 for the
   review findings I1 and I2, after the freeze at 728159d and the change of 427e3ca.
-- The sign-off testbench (12 runs, all pass), reference model, latency testbench and
+- The sign-off testbench (12 runs and the header_drop run, all pass), reference model, latency testbench and
   the four-state netlist check. Sign-off's lock, design, bench, coverage and mutant
   checks pass; coverage runs in CI from the freeze on. The errors run now bounds the
   line start errors, which catches the last control mutant (record `mutants`).
@@ -86,7 +82,13 @@ Closed:
   buffers, repair, clock trees and global routing. On run b6 the clock tree stage
   meets setup, hold and the clock insertion and skew limits with no skew buffer, and
   global routing keeps the trunk rule.
-- A routed, streamed layout of the current RTL and floorplan (run r6) with its final
+- The line store arrangement from the data flow (`edges`, review finding I3) with a
+  fixed buffer at every SRAM output (I7), judged at global route against the column:
+  overflow 13 against 257, detoured nets 79 against 382 (runs b9 and g11, RTL 427e3ca,
+  record `floorplan_data_flow`). The global routing stage routes only the trunk nets
+  as clock nets, on Metal4 and Metal5 (I5), and repairs antennas on the guides (I4),
+  258 nets to 0 in 229 s on trial g11; the routing stage only checks them.
+- A routed, streamed layout of the earlier RTL and floorplan (run r6) with its final
   database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC, judged by a whole
   `signoff run` in both modes (run s6). On it the antenna rule, IR drop (0.59%),
   structure, crossings, equivalence, gate-level simulation, macros, grid, placement,
@@ -96,57 +98,49 @@ Closed:
   SDC, LEF, grade script, trunk report, notes and manifest), and its integration check
   passes: the LEF and each Liberty view link in a one-instance top with all 430 ports
   (`doc/integration.rst`, record `own_checks`).
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 57af8e9 with an
-  empty HOME: 5 passed, 0 failed, in 22 minutes.
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit d9e7987 with an
+  empty HOME: 6 passed, 0 failed, in 24 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
-  check, the hand-off check, the mutant proofs, and the targets that sign-off does not measure (aging
-  derate, transition limits, TopMetal2 unused, utilization).
+  check, the hand-off check, the mutant proofs, the route detour count, the cell split
+  by kind, and the targets that sign-off does not measure (aging derate, transition
+  limits, TopMetal2 unused, utilization).
 
 Open (also in `signoff/pending`):
 
-- The routed layout of run r6 misses routing (645 rule violations, 283 shorts),
-  DRC (59 markers), LVS (39 shorts, one of them VDD to VSS), slack (setup -5.418 ns,
-  hold -1.602 ns, removal -0.217 ns at the slow corner), clocks (link_clk port skew
-  1.877 ns) and electrical (3,593 slew pins), each in `signoff/pending` (record
-  `routing_third`). The routing misses lie mostly at the second line store bank's pin
-  edge, where nets from the gap west of the bank cross it on Metal5 and drop through
-  its pin edge (186 of b6's 291 global-route overflow), and at the west end of the
-  northern FIFO pair. That pin edge is the next floorplan work, judged at global
-  route.
-- The routing stage repairs antennas after detailed routing; its three rounds raised
-  the router's count from 420 to 2,586. Antennas are to be repaired on the global
-  route, before detailed routing.
-- The trunk nets keep their double-width rule but were routed on Metal2 and Metal3
-  too (474 segments), since the routing stages give clock nets Metal2 to Metal5.
-  link_clk's insertion (4.391 ns) and skew (2.196 ns) are over their limits on the
-  routed layout at the slow corner with max RC, latest at u_packer.g_entry[14]'s
-  registers, and the clock slew is over 0.3 ns at 46 places (1.921 ns at worst).
+- The frozen RTL is not yet routed. Its global route on the `edges` arrangement (run
+  b12) leaves 264 overflow in the southern FIFO pair's channel and at its pin edges,
+  where b9 on the earlier RTL had 11 of its 13 (record `closure_first`). At 130 um
+  (run b13) one overflow is left, at the northern pair; 150 um gave 25 (run b14) and
+  50 congestion iterations 293 (run g12). Setup with global-route parasitics is
+  -0.902 ns on b13, at top-level header registers and the line store.
+- The last routed layout, run r6 (RTL 427e3ca, column arrangement), misses routing
+  (645 rule violations, 283 shorts), DRC (59 markers), LVS (39 shorts, one of them VDD
+  to VSS), slack (setup -5.418 ns, hold -1.602 ns, removal -0.217 ns at the slow
+  corner), clocks (link_clk port skew 1.877 ns) and electrical (3,593 slew pins), each
+  in `signoff/pending` (record `routing_third`). Their causes, the second line store
+  bank's pin edge, the antenna rounds after detailed routing, the trunk nets routed as
+  ordinary clock nets and a clock net detoured round a full FIFO channel mouth (review
+  findings I3 to I6), are changed in the flow from commits fda6ba9 and 149988d on and
+  are judged so far at global route only (record `closure_first`).
 - The ECO stage has not yet given a database: run e6 stopped in the incremental
   global route (GRT-0183), and run e7, with the trunk held out of the repair, was
   still in its detailed route's first iteration when the session landed, with
   DRT-1010 (non-orthogonal wire) logged on 11 nets beside the FIFO macros.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
-- After a FIFO overflow the output may stay behind its line events until a pixel
-  reset (specification, known limitations).
-- After a slow frame whose units are still in the FIFO when the next frame's line 0
-  opens, every later line opens one line event late until a pixel reset. `make
-  recovery` sends the errors run's slow frame in 64-pixel lines of 256-pixel periods
-  at half its stated rate and fails on the current RTL (9 of 9 frames late). The
-  specification's line 0 and realignment rules allow it (known limitations). The
-  probe runs among `make signoff`'s own checks, not in CI.
-- Four mutants of the full draw survive the check (12, 18, 20 and 30). `make
-  mutant-proofs` proves 18 unobservable at the ports in func. It proves 30 only for
-  streams that keep the blanking rule, 12 only for lower lines no longer than their
-  upper line (a line store run shows it past that), and 20 on the FIFO's write and
-  read sides, with the unpacker's part and the FIFO order after a reset argued
-  (record `mutants`).
-- Since 427e3ca a stream that breaks the blanking rule of the specification (fewer
-  than three data symbols between BS and BE) can have the first bytes of a frame cut
-  with the previous unit size. No testbench run reaches this case.
+- Four mutants of the draw on b2bfbf7 survive (4, 13, 20 and 30; 13, 20 and 30 are
+  survivors 12, 18 and 30 of the draw on 427e3ca). 20 (earlier 18) is proved
+  unobservable at the ports, 30 only at the gearbox under the blanking rule, 13
+  (earlier 12) only under a stream rule outside which it is observable, and 4 is new
+  and not yet studied (record `mutants`).
+- The RTL's known limitations (specification section 17): the back porch can come out
+  3 beats short in RGB 10 at exactly 480 Mpix/s after a realignment, a cut shorter
+  than 2.1 us is not reached by any run, and a stream that breaks the blanking rule can
+  have a frame's first bytes cut with the previous unit size.
 - The twelve-cycle latency bound is met with no margin.
-- The block is above its planned cell count at the smallest supported window.
+- The block is above the 31,000 cells first estimated; the specification states the
+  planned size from one synthesis (53,859 cells).
 
 ## Use
 
@@ -157,7 +151,7 @@ is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
 | `make place`, `make cts`, `make grt`, `make route` | the flow into `build/flow`, stage by stage; `make final ECO=1` takes the ECO stage's repair |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
@@ -165,7 +159,7 @@ is copied into the repository.
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make latency` | the twelve-cycle latency testbench |
-| `make recovery` | the late-line probe, a listed miss (fails on the current RTL) |
+| `make recovery` | the late-line probe at half rate and the header_drop run; passes on b2bfbf7 and runs in CI |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
 `build/` is a plain folder in a fresh checkout; every result is rebuilt from the
