@@ -965,7 +965,8 @@ north centre    ``apb_regs`` and the APB pins
 All macro pins lie on one long edge in Metal2, with data bits spread over 700 to 785 um.
 The macros obstruct Metal1 to Metal4, so nothing crosses them north to south below
 TopMetal1 and only Metal5 crosses them east to west. A FIFO pair's channel is sized
-from the nets it carries plus a band of rows for the pin registers, 110 um. The four
+from the nets it carries plus a band of rows for the pin registers, 130 um (at 110 um
+the southern channel overflowed in global routing, run b12). The four
 line-store banks form one address space, so the write data and address reach every
 bank and the read data of all four meet in one queue. The inner bank at each edge
 faces the pixel region, and the outer bank faces a 70 um channel along the core edge
@@ -982,8 +983,8 @@ beside each channel of loads that the driver's own channel does not hold, and on
 the driver's channel when the driver lies within the stack. Every SRAM output with a
 load drives a buffer fixed in the first row past the halo at its pin, so that the pin
 sees a short wire against its 64 fF limit. The frozen outline has a core of 2,517.60 x
-1,258.74 um and a die of 2,537.76 x 1,281.42 um at 46% starting utilization (46.12%
-in run b9).
+1,258.74 um and a die of 2,537.76 x 1,281.42 um at 46% starting utilization (46.27%
+in run b13).
 
 The earlier arrangement, with the line store as one column east of the FIFO (run b6,
 on which runs r6 and s6 were routed), is described in the record ``routing_second``.
