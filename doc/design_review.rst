@@ -77,25 +77,27 @@ I2   A slow frame at half its rate       high    Late units dropped in vertical 
 I3   The line store column splits the    high    Line store banks back to back at    global route trials b9, b10,
      pixel side, and the second bank's           the north and south core edges,     b11 against b6 and g11 (record
      pin edge takes through-traffic              inner banks facing the pixel        floorplan_data_flow), closure
-     (b6: 186 of 291 overflow there)             region, stack at the east halo      run b12
-                                                 (edges)
+     (b6: 186 of 291 overflow there)             region, stack at the east halo      runs b12 to b14 (record
+                                                 (edges), FIFO channels of 130 um    closure_first)
 I4   Antenna rounds after detailed       high    Diodes placed on the guides in the  trials g10 and g11, closure
-     routing raised r6's 420 violations          global routing stage, no repair     run b12 and routing run r7
-     to 2,586                                    round after detailed routing        (record closure_first)
-I5   474 trunk segments on Metal2 and    high    Only the trunk nets route as clock  trunk report of routing run r7
-     Metal3 (r6)                                 nets in global routing, on Metal4   (make clock-checks)
-                                                 and Metal5, and detailed routing
-                                                 follows their guides
-I6   u_packer.g_entry[14] clocked 4.106  high    Cause: a latency chain's clock net  record closure_first, clock
+     routing raised r6's 420 violations          global routing stage, no repair     runs b12 and b13 (record
+     to 2,586                                    round after detailed routing        closure_first); the routing
+                                                                                     run is still to come
+I5   474 trunk segments on Metal2 and    high    Only the trunk nets route as clock  guides of b12 and b13; trunk
+     Metal3 (r6)                                 nets in global routing, on Metal4   report (make clock-checks) on
+                                                 and Metal5, and detailed routing    the routed layout, still to
+                                                 follows their guides                come
+I6   u_packer.g_entry[14] clocked 4.106  high    Cause: a latency chain's clock net  record closure_first; clock
      ns against a mean of 2.229 ns               detoured round a full FIFO channel  checks and sign-off slack on
-                                                 mouth (2,930 um of guides for 424   r7
-                                                 um); the edges arrangement removes
+                                                 mouth (2,930 um of guides for 424   the routed layout, still to
+                                                 um); the edges arrangement removes  come
                                                  the congestion
-I7   FIFO bank 1's read data pins at     medium  A fixed buffer in the first row     b9 at global route, sign-off
-     482 fF against 64 fF                        past the halo at every SRAM output  electrical check of s7
-                                                 with a load (399)
-I8   No account of the growth from       medium  Cells added after synthesis split   record closure_first
-     53,668 cells after synthesis to             by kind in the run record
+I7   FIFO bank 1's read data pins at     medium  A fixed buffer in the first row     b9 and b13 at global route;
+     482 fF against 64 fF                        past the halo at every SRAM output  sign-off electrical check on
+                                                 with a load (399)                   the routed layout, still to
+                                                                                     come
+I8   No account of the growth from       medium  Cells added after synthesis split   record closure_first, make
+     53,668 cells after synthesis to             by kind in the run record           cell-kinds
      77,906 after the tree
 I9   Pending row cells_limit held a      low     Planned size from one synthesis     specification section 1,
      ceiling as the planned size                 with its split by unit in the       signoff/pending
