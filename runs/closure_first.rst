@@ -195,3 +195,23 @@ b13 left 10 nets over the ratio. The global route came out the same (1 overflow,
 and the repair ended with no net over the ratio in 78 s with 407 diodes (276, 178, 97,
 68, 20, 13, 10, 8, 1 and 1 violations found in its steps). Setup with global-route
 parasitics stayed at -0.902 and -0.721 ns.
+
+6. Detailed routing probe d13
+=============================
+
+Probe d13 is the routing stage of the official build's b13 global route with the
+iteration bound lowered to 2, at 10 threads, to see how the router starts on the new
+floorplan. It was stopped in iteration 2 to land the session, so it left no database
+and no violation report by place. The router's own counts against runs r4 (p13's
+global route, 14 threads) and r6 (b6's, 12 threads):
+
+=========  ===========  ===========  ===========
+Iteration  r4           r6           d13
+=========  ===========  ===========  ===========
+0          54,632       52,900       33,063
+1          28,630       28,178       24,424
+=========  ===========  ===========  ===========
+
+Iteration 0 took about 25 minutes and iteration 1 about 28. The lower start is in line
+with the smaller overflow and wirelength, but two iterations say little about where the
+route ends, so the full routing stage is the next run.

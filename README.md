@@ -20,14 +20,14 @@ follows the freeze at 728159d and the change of 427e3ca, and the outline is unch
 The frozen RTL runs on the new line store arrangement (`edges`, record
 `floorplan_data_flow`) through global routing (run b12, flow of commit 436f608, record
 `closure_first`): the global route leaves 264 overflow in the southern FIFO pair's
-channel, so detailed routing was not started. With the FIFO channels at 130 um in place of 110 um (run b13) the overflow falls to 1 and setup at global route to -0.902 ns (link_clk) and -0.721 ns (pix_clk); that channel height is the default from this session's last commit, and b13's databases are the official build's, from which detailed routing starts next. The last routed and
+channel, so detailed routing was not started. With the FIFO channels at 130 um in place of 110 um (run b13) the overflow falls to 1 and setup at global route to -0.902 ns (link_clk) and -0.721 ns (pix_clk); that channel height is the default from this session's last commit, and b13's databases are the official build's, from which detailed routing starts next. A probe of the routing stage on it (d13, stopped in iteration 2) counted 33,063 and 24,424 router violations in iterations 0 and 1, against r6's 52,900 and 28,178. The last routed and
 signed-off layout is still run r6 (RTL 427e3ca, column arrangement, sign-off run s6,
 record `routing_third`), which misses routing, DRC, LVS, slack, clocks and electrical;
 those rows of the table and of `signoff/pending` keep r6's figures until the frozen RTL
 is routed. Each row names its run; runs and their commits are listed in
 `runs/index.rst`. The testbench figures come from RTL b2bfbf7 with the testbench of
-commit 4c8b954. CI of commit d9e7987 passes in a fresh clone with an empty HOME (6
-passed, 0 failed, 24 min).
+commit 4c8b954. CI of commit 7653068 passes in a fresh clone with an empty HOME (6
+passed, 0 failed, 29 min).
 
 ## Targets
 
@@ -98,8 +98,8 @@ Closed:
   SDC, LEF, grade script, trunk report, notes and manifest), and its integration check
   passes: the LEF and each Liberty view link in a one-instance top with all 430 ports
   (`doc/integration.rst`, record `own_checks`).
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit d9e7987 with an
-  empty HOME: 6 passed, 0 failed, in 24 minutes.
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 7653068 with an
+  empty HOME: 6 passed, 0 failed, in 29 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
