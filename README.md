@@ -158,6 +158,8 @@ is copied into the repository.
 | `make handoff RUN=r6` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
+| `make size-by-unit` | the synthesized cell count split by unit, hierarchy kept |
+| `make route-detours`, `make cell-kinds` | detoured nets on the global route, cells added after synthesis by kind on the final database |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe at half rate and the header_drop run; passes on b2bfbf7 and runs in CI |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
