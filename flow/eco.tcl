@@ -25,11 +25,18 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # Timing before
 # ------------------------------------------------------------------------------
 
-# Timing reads the extracted parasitics only once they are read back
+# Sign-off times the slow corner with the extracted capacitance times 1.12
+# and the fast corner times 0.88, so the repair reads the same scaled values
+# at each corner. adjust_rc scales the extraction itself, not the last call.
 proc extract {} {
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-  write_spef $::out_dir/5_eco.spef
-  read_spef $::out_dir/5_eco.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef $::out_dir/5_eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::out_dir/5_eco_$corner.spef
+  }
 }
 
 proc violations {} {
@@ -66,7 +73,7 @@ puts "before the ECO: $timing_count failing endpoints, $electrical_count slew an
 # that run r5 left. So the stage makes one round, and its route is bounded
 # like the main route's antenna rounds.
 set eco_rounds           1
-set eco_route_iterations 3
+set eco_route_iterations 6
 set rounds 0
 while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
   incr rounds
@@ -102,9 +109,8 @@ while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
   repair_design -slew_margin 10
   set_case_analysis 0 $test_controls
   repair_timing -setup -setup_margin 0.05 -max_utilization 75 -sequence "sizeup,buffer"
-  # The margin covers the difference between this nominal extraction and
-  # sign-off's fast corner. 0.03 ns is known to leave nothing at sign-off.
-  repair_timing -hold -hold_margin 0.06 -max_utilization 75
+  # 0.03 ns of margin is known to leave nothing at sign-off
+  repair_timing -hold -hold_margin 0.05 -max_utilization 75
 
   # Resized cells may move in legalization, the others stay locked
   set changed [dict create]
@@ -148,8 +154,34 @@ while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
     }
   }
   set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
-  detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter $eco_route_iterations -verbose 1
+
+  # The router can stop with DRT-1231 on a pin without an access point, also
+  # on a net that the repair did not touch. That net loses its wires and the
+  # route starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt \
+                   -droute_end_iter $eco_route_iterations -verbose 1} message]} break
+    if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
+      error "ECO detailed route, attempt $attempt: $message"
+    }
+    set stuck {}
+    foreach word [regexp -all -inline {[^ ]+} $message] {
+      set word [string trim $word ".,;"]
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend stuck [$iterm getNet]
+      }
+    }
+    if {[llength $stuck] == 0} {
+      error "ECO detailed route: no pin found in '$message'"
+    }
+    foreach net [lsort -unique $stuck] {
+      puts "ECO detailed route, attempt $attempt: DRT-1231 at [$net getName], wires removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
