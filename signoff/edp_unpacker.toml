@@ -38,12 +38,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 
 # design.json holds twelve runs, the most a bench may have, so the FIFO
-# overflow run with a dropped header pair is the same bench again
+# overflow run with a dropped header pair and the run with units past the
+# end of an inner line on one lane are the same bench again
 [[extra_bench]]
 top       = "tb_edp_unpacker"
 files     = ["tb/dp_source_pkg.sv", "tb/tb_edp_unpacker.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=header_drop"]
+plusargs  = ["+test=header_drop", "+test=extra_units"]
 
 # ----------------------------------------------------------------------------
 # Scan

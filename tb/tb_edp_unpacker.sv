@@ -1957,6 +1957,57 @@ module tb_edp_unpacker;
   endtask
 
   // --------------------------------------------------------------------------
+  // Units past the end of an inner line on one lane
+  // --------------------------------------------------------------------------
+
+  // Units left after a frame's last line are dropped in vertical blanking,
+  // so only a line with another behind it shows whether the link side
+  // dropped the units past its end. Each width ends the line at another
+  // point of the 1, 1, 2 units a cycle that RGB 8 gives on one lane, and in
+  // each a unit past the end comes alone in its cycle with more behind it.
+  task automatic run_extra_units();
+    stream_cfg_t c;
+    frame_rec    f;
+    int          widths[4] = '{252, 253, 254, 255};
+    c = format_cfg(FMT_RGB, 1);
+    c.lanes    = 1;
+    c.mvid     = 12288;
+    c.nvid     = 36864;
+    c.htotal   = 288;
+    c.hsw      = 8;
+    c.hwidth   = widths[0];
+    c.hstart   = 288 - widths[0] - 8;
+    c.vheight  = 3;
+    c.vtotal   = 6;
+    c.vstart   = 2;
+    c.sr_every = 2;
+    c.align_be = 1'b1;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    ctrl_write(1, 1'b1, 1'b0, 0, 0);
+    wait_fresh_frame(40.0, "one lane");
+    clear_counters(9'h1FF);
+
+    foreach (widths[i]) begin
+      int    first;
+      string what;
+      what     = $sformatf("width %0d, four units past the end of line %0d of 3", widths[i], i % 2);
+      c.hwidth = widths[i];
+      c.hstart = 288 - widths[i] - 8;
+      first    = src.frames.size();
+      src.cfg_queue.push_back(c);
+      inject(INJ_EXTRA_UNITS, PLACE_ACTIVE, i % 2);
+      wait_shown(src.frames[first], 40.0, what);
+      check_counters(what, '{0, 0, 0, 0, 0, 1, 0, 0, 0});
+      clear_counters(9'h1FF);
+      note_cover($sformatf("1 lane, %s: dropped, one line length error, the next line opened on its own sol", what));
+    end
+
+    wait_frames(1, 20.0, "extra units end");
+    expect_clean("extra units end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Latency corners: no FIFO underflow at the fixed line delay
   // --------------------------------------------------------------------------
 
@@ -3229,6 +3280,7 @@ module tb_edp_unpacker;
       "registers":    run_apb();
       "backpressure": run_stalls();
       "header_drop":  run_header_drop();
+      "extra_units":  run_extra_units();
       default:     fail({"unknown test ", test});
     endcase
   endtask
