@@ -1167,11 +1167,17 @@ header_drop        vid_ready low from line 6 of an RGB 8 frame to line 6 of the 
                    every counter but the FIFO overflow at 0. Then vid_ready low over
                    five frames of 128-pixel lines, with the second frame to start
                    after the stall shown whole.
+extra_units        1 lane, RGB 8 at 180 Mpix/s with no fill, four units past the end
+                   of line 0 or 1 of a 3-line frame at widths 252 to 255, so that a
+                   unit past the end comes alone in its cycle. Each such frame must
+                   give one line length error and no other counter event, and the
+                   next line must open on its own sol.
 =================  ====================================================================
 
-A bench holds at most twelve runs in design.json, so sign-off runs header_drop as a
-second bench of the same top, named in its configuration. Both count for the coverage
-and mutant checks. Sign-off's bench check runs only the runs of design.json, so
+A bench holds at most twelve runs in design.json, so sign-off runs header_drop and
+extra_units as a second bench of the same top, named in its configuration. Both
+benches count for the coverage and mutant checks, which also fail when a run fails
+on the unchanged RTL. Sign-off's bench check runs only the runs of design.json, so
 ``make recovery`` runs header_drop as well.
 
 With +late_line=D the errors run sends its slow frame with 64-pixel lines in 256-pixel
