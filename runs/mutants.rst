@@ -214,6 +214,95 @@ Survivor  Before                          After
                                           bits held
 ========  ==============================  ================================================
 
+Survivor 4 of the draw on b2bfbf7
+=================================
+
+The draw on RTL b2bfbf7 (record ``recovery``) left a new survivor in the packer:
+
+::
+
+   note: survivor 4 (all): rtl/unit_packer.sv:123: u_packer.beat_short[0] inverted in 'beat_short >= unit_count', in the logic of u_packer.beat_room (Yosys's $ge, pin A, bit 0 of 4)
+
+beat_room is set when a beat's units fit in what is left of the open line, and
+beat_short is that remainder, held at 15 when more are left. With bit 0 inverted the
+comparison changes in two cases. Where the remainder is odd and equal to the beat's
+unit count, the beat is still taken whole and leaves no remainder, so nothing changes.
+Where the remainder is even and the beat holds one unit more, the mutant takes the
+beat as fitting. The remainder then wraps to 0xFFFF, and every later unit of the line
+is written to the FIFO instead of being dropped (specification, section 4.4).
+
+A beat with one unit more than an even remainder needs an odd unit count, and on two
+and four lanes every beat carries a multiple of the lane count. On one lane a beat
+holds one or two units, so the mutant is seen only where a unit past the line's end
+comes alone in its cycle with more units of the line behind it. The lanes run sends
+that case, but in the last line of its frame. Units left after a frame's last line
+are dropped in vertical blanking (section 7.9), so the kept units never reach a port.
+
+The new run extra_units sends RGB 8 on one lane at 180 Mpix/s with no fill, in frames
+of three lines, where the gearbox cuts 1, 1 and 2 units in turn over three cycles.
+Four units follow the end of line 0 or line 1, at widths 252 to 255, so that the line
+ends at each point of that pattern. Each such frame must count one line length error
+and nothing else, and the next line must open on its own sol. The run is part of the
+second bench, beside header_drop, since design.json holds twelve runs.
+
+A copy of the RTL with line 123 changed to
+``{beat_short[3:1], ~beat_short[0]} >= unit_count`` was built under ``build/`` with
+the Verilator command of ``tests/recovery/run.sh`` and is not kept. The run passed
+on RTL b2bfbf7 in 1.4 s and failed on the copy at every width:
+
+::
+
+   ERROR 41513.2 ns: width 252, four units past the end of line 0 of 3: line start counter is 1, expected 0
+   ERROR 60733.2 ns: width 253, four units past the end of line 1 of 3: line start counter is 1, expected 0
+   ERROR 79933.2 ns: width 254, four units past the end of line 0 of 3: line start counter is 1, expected 0
+   ERROR 99153.2 ns: width 255, four units past the end of line 1 of 3: line start counter is 1, expected 0
+   BENCH FAIL (4 errors)
+
+The picture itself was correct in the mutant. At the next line's open the kept units
+were discarded up to its sol before its first beat was due, so only the line start
+counter shows the mutant.
+
+Sign-off's design, bench and mutants checks (``signoff run
+signoff/edp_unpacker.toml --only design,bench,mutants -j 3``) then ran on commit
+957938f in 11 min 25 s on 3 cores:
+
+::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        17 of 17 items passed, 286 s
+   PASS  mutants      2 of 2 items passed, 684 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 10 (all): rtl/fifo_read.sv:180: u_fifo_read.read_pending stuck at 1 in 'read_pending & (fill_select != drain_select)', in the logic of u_fifo_read.side_popped
+           note: survivor 13 (all): rtl/sram_sp_256x64.sv:16: u_line_store.bank[3].u_sram.select stuck at 1 at pin A_MEN of u_line_store.bank[3].u_sram.u_macro
+           note: survivor 20 (all): rtl/lane_queue.sv:18: lane[2].u_queue.line_start is never reset
+
+The check's own run of mutant 4 failed with the same four errors, and its list gives
+the mutant as caught by ``tb_edp_unpacker.test=extra_units``. The figures before and
+after the new run are given in the following table.
+
+===================  ==========================  ==========================
+Item                 Record ``recovery``         With extra_units
+===================  ==========================  ==========================
+all                  26 of 30 (86.7%)            27 of 30 (90%)
+control              20 of 20 (100%)             20 of 20 (100%)
+survivors            4, 13, 20, 30               10, 13, 20
+mutant 10            set aside by the check      survivor, analysis not
+                                                 finished
+===================  ==========================  ==========================
+
+The survivors also moved for a reason outside the bench. In the run of record
+``recovery`` the check set mutant 10 aside and drew 30 in its place. In this run its
+analysis of mutant 10 stopped at the check's own CPU limit (the pdr log ends at
+14.76 s, run under a limit of 28 CPU seconds, with the machine's other cores loaded),
+so 10 stays a survivor and 30 was not drawn. Survivor 10 has not been studied, and
+the gearbox mutant 30 was not simulated in this run, while its proof under ``make
+mutant-proofs`` is unchanged. At a release only the runs of design.json count, which
+catch 26 of 30 (86.7%), since extra_units belongs to the second bench.
+
+Sign-off's coverage check passed on the same commit in 216 s with 98.9% of lines
+(1,569 of 1,586) and 98.2% of branches (601 of 612), as before. Gate-level simulation
+and ``make recovery`` were not run on this testbench.
+
 Late-line probe
 ===============
 
