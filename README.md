@@ -36,10 +36,10 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification and the header_drop run | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7 |
+| Testbench, 12 runs from the specification and the header_drop and extra_units runs | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7; extra_units in the sign-off mutants check with the testbench of 957938f |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors 4, 13, 20 and 30 of the draw on b2bfbf7, of which 13, 20 and 30 are survivors 12, 18 and 30 of the draw on 427e3ca; only 18 (now 20) is proved unobservable at the ports, 12 (now 13) and 30 are proved under stated conditions, and 4 is new (record `mutants`) | sign-off mutants check on b2bfbf7, testbench of 4c8b954; `make mutant-proofs` on 4f39c61 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on b2bfbf7, 4 now caught by the extra_units run; 10 was set aside in the earlier run, with 30 drawn in its place, and stays a survivor when the check's analysis of it does not finish; 13 and 20 are survivors 12 and 18 of the draw on 427e3ca, 18 (now 20) is proved unobservable at the ports, 12 (now 13) and 30 under stated conditions (record `mutants`) | sign-off mutants check on b2bfbf7 with the testbench of 957938f; `make mutant-proofs` on 4f39c61 |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
@@ -73,7 +73,7 @@ Closed:
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
   chains, clock gates and synchronizers behind wrappers. RTL freeze at b2bfbf7 for the
   review findings I1 and I2, after the freeze at 728159d and the change of 427e3ca.
-- The sign-off testbench (12 runs and the header_drop run, all pass), reference model, latency testbench and
+- The sign-off testbench (12 runs and the header_drop and extra_units runs, all pass), reference model, latency testbench and
   the four-state netlist check. Sign-off's lock, design, bench, coverage and mutant
   checks pass; coverage runs in CI from the freeze on. The errors run now bounds the
   line start errors, which catches the last control mutant (record `mutants`).
@@ -129,11 +129,12 @@ Open (also in `signoff/pending`):
   DRT-1010 (non-orthogonal wire) logged on 11 nets beside the FIFO macros.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
-- Four mutants of the draw on b2bfbf7 survive (4, 13, 20 and 30; 13, 20 and 30 are
-  survivors 12, 18 and 30 of the draw on 427e3ca). 20 (earlier 18) is proved
-  unobservable at the ports, 30 only at the gearbox under the blanking rule, 13
-  (earlier 12) only under a stream rule outside which it is observable, and 4 is new
-  and not yet studied (record `mutants`).
+- Three mutants of the draw on b2bfbf7 survive (10, 13 and 20; 13 and 20 are
+  survivors 12 and 18 of the draw on 427e3ca). 20 (earlier 18) is proved
+  unobservable at the ports and 13 (earlier 12) only under a stream rule outside
+  which it is observable. 10 is not yet studied: the check set it aside in an earlier
+  run and drew 30 in its place, which is proved only at the gearbox under the
+  blanking rule. Survivor 4 is caught by the extra_units run (record `mutants`).
 - The RTL's known limitations (specification section 17): the back porch can come out
   3 beats short in RGB 10 at exactly 480 Mpix/s after a realignment, a cut shorter
   than 2.1 us is not reached by any run, and a stream that breaks the blanking rule can
