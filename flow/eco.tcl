@@ -75,7 +75,8 @@ puts "before the ECO: $timing_count failing endpoints, $electrical_count slew an
 set eco_rounds           1
 set eco_route_iterations 6
 set rounds 0
-while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
+set antenna_count [check_antennas]
+while {($timing_count > 0 || $electrical_count > 0 || $antenna_count > 0) && $rounds < $eco_rounds} {
   incr rounds
   set stage_start [clock seconds]
   remove_fillers
@@ -182,6 +183,19 @@ while {($timing_count > 0 || $electrical_count > 0) && $rounds < $eco_rounds} {
       }
     }
   }
+
+  # The main route left 57 nets over the antenna ratio where its wires moved
+  # off the guides that the diodes were placed for (run r13). Each repair
+  # places diodes at the failing gates and the router reroutes their nets.
+  set antenna_rounds 0
+  while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $report_dir/eco_drc.rpt \
+      -droute_end_iter $eco_route_iterations -verbose 1
+  }
+  puts "ECO round $rounds: $antenna_rounds antenna repairs"
+
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
