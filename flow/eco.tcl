@@ -21,6 +21,29 @@ set_global_routing_layer_adjustment Metal5    0.10
 set block [ord::get_db_block]
 set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
+# The router's own off-grid pin access at macro and port pins ends in an
+# extended path point. Read back by a later route, such a wire stopped it with
+# DRT-1010 (unsupported non-orthogonal wire) on 32 nets (run e13), so those
+# nets are routed again from their guides.
+proc clear_extended_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set cleared 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr cleared
+        break
+      }
+    }
+  }
+  return $cleared
+}
+
 # ------------------------------------------------------------------------------
 # Timing before
 # ------------------------------------------------------------------------------
@@ -109,9 +132,17 @@ while {($timing_count > 0 || $electrical_count > 0 || $antenna_count > 0) && $ro
   unset_case_analysis $test_controls
   repair_design -slew_margin 10
   set_case_analysis 0 $test_controls
-  repair_timing -setup -setup_margin 0.05 -max_utilization 75 -sequence "sizeup,buffer"
+  # Sizing alone left -0.41 ns of its own estimate on r13, where chains of
+  # small wire buffers carry the FIFO write data, so every move is allowed
+  repair_timing -setup -setup_margin 0.05 -max_utilization 75
   # 0.03 ns of margin is known to leave nothing at sign-off
   repair_timing -hold -hold_margin 0.05 -max_utilization 75
+
+  # Diodes go in on the routed wires, before the one detailed route, since
+  # every later route of the whole block costs as much as the first
+  if {$antenna_count > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  }
 
   # Resized cells may move in legalization, the others stay locked
   set changed [dict create]
@@ -145,7 +176,8 @@ while {($timing_count > 0 || $electrical_count > 0 || $antenna_count > 0) && $ro
       }
     }
   }
-  puts "ECO round $rounds: $rerouted nets rerouted"
+  set extended [clear_extended_wires]
+  puts "ECO round $rounds: $rerouted nets rerouted, and $extended for extended points"
   global_route -end_incremental
   dict for {net rule} $ruled {
     $net setNonDefaultRule $rule
@@ -185,12 +217,13 @@ while {($timing_count > 0 || $electrical_count > 0 || $antenna_count > 0) && $ro
   }
 
   # The main route left 57 nets over the antenna ratio where its wires moved
-  # off the guides that the diodes were placed for (run r13). Each repair
-  # places diodes at the failing gates and the router reroutes their nets.
+  # off the guides that the diodes were placed for (run r13). What the diodes
+  # placed before this route leave gets one more repair and route.
   set antenna_rounds 0
-  while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  while {[check_antennas] > 0 && $antenna_rounds < 1} {
     incr antenna_rounds
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    clear_extended_wires
     detailed_route -output_drc $report_dir/eco_drc.rpt \
       -droute_end_iter $eco_route_iterations -verbose 1
   }
