@@ -21,29 +21,6 @@ set_global_routing_layer_adjustment Metal5    0.10
 set block [ord::get_db_block]
 set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
-# The router's own off-grid pin access at macro and port pins ends in an
-# extended path point. Read back by a later route, such a wire stopped it with
-# DRT-1010 (unsupported non-orthogonal wire) on 32 nets (run e13), so those
-# nets are routed again from their guides.
-proc clear_extended_wires {} {
-  set decoder [odb::dbWireDecoder]
-  set cleared 0
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$code == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy $wire
-        incr cleared
-        break
-      }
-    }
-  }
-  return $cleared
-}
-
 # ------------------------------------------------------------------------------
 # Timing before
 # ------------------------------------------------------------------------------
@@ -90,13 +67,10 @@ puts "before the ECO: $timing_count failing endpoints, $electrical_count slew an
 # Cells that exist before the repair stay where they are. Only new and resized
 # cells move in legalization.
 #
-# Each round reruns the detailed router over the whole block (its first pass
-# took 22 minutes at 14 threads in run r5) and then revisits every open
-# violation, which took 4 to 77 minutes an iteration at the macro pin edges
-# that run r5 left. So the stage makes one round, and its route is bounded
-# like the main route's antenna rounds.
+# Each round routes the whole block again from its guides, which took the
+# main route 106 minutes at 12 threads (run r13), so the stage makes one.
 set eco_rounds           1
-set eco_route_iterations 6
+set eco_route_iterations 10
 set rounds 0
 set antenna_count [check_antennas]
 while {($timing_count > 0 || $electrical_count > 0 || $antenna_count > 0) && $rounds < $eco_rounds} {
@@ -162,22 +136,21 @@ while {($timing_count > 0 || $electrical_count > 0 || $antenna_count > 0) && $ro
   }
   puts "ECO round $rounds: [dict size $changed] new or resized cells"
 
-  # Nets of new and resized cells lose their wires and are routed again
+  # Every signal net loses its wires and is routed again from its guides.
+  # Read back by the router, the wires of r13 stopped run e13 with DRT-1010
+  # (unsupported non-orthogonal wire) at the off-grid pin access of macro and
+  # port pins, and with those nets cleared run e14's first iteration went at
+  # a seventh of the pace of r13's first iteration from empty.
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [$iterm getInst]]} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-        break
-      }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-  set extended [clear_extended_wires]
-  puts "ECO round $rounds: $rerouted nets rerouted, and $extended for extended points"
+  puts "ECO round $rounds: $rerouted nets to route"
   global_route -end_incremental
   dict for {net rule} $ruled {
     $net setNonDefaultRule $rule
@@ -216,18 +189,10 @@ while {($timing_count > 0 || $electrical_count > 0 || $antenna_count > 0) && $ro
     }
   }
 
-  # The main route left 57 nets over the antenna ratio where its wires moved
-  # off the guides that the diodes were placed for (run r13). What the diodes
-  # placed before this route leave gets one more repair and route.
-  set antenna_rounds 0
-  while {[check_antennas] > 0 && $antenna_rounds < 1} {
-    incr antenna_rounds
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    clear_extended_wires
-    detailed_route -output_drc $report_dir/eco_drc.rpt \
-      -droute_end_iter $eco_route_iterations -verbose 1
-  }
-  puts "ECO round $rounds: $antenna_rounds antenna repairs"
+  # A repair of what the diodes leave would take one more route of the whole
+  # block, so the count goes to the reports and to sign-off
+  set antenna_left [check_antennas]
+  puts "ECO round $rounds: $antenna_left nets over the antenna ratio after the route"
 
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
