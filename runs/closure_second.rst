@@ -1,0 +1,137 @@
+=========================================
+Second closure pass: routing and the ECO
+=========================================
+
+This record covers the detailed routing of b13's global route (run r13), sign-off's
+view of that layout (runs q13 and s13) and the ECO stage on it (runs e13 and e14). All
+runs are of RTL b2bfbf7 on the ``edges`` arrangement with 130 um FIFO channels.
+
+1. Detailed routing (run r13)
+=============================
+
+The routing stage of commit 7e5089a ran on b13's global route (1 overflow, 407 diodes
+placed on the guides) at 12 threads. The router converged in its eighth iteration, the
+first time a layout of this block has routed without a violation. Its counts and times
+are given in the following table.
+
+=========  ===========  ========
+Iteration  Violations   Time
+=========  ===========  ========
+0          45,990       30:41
+1          24,428       25:30
+2          22,785       28:51
+3          1,412        11:12
+4          38           1:50
+5          1            0:04
+6          1            0:01
+7          0            1:41
+=========  ===========  ========
+
+The stage took 6,707 s, of which 6,349 s were detailed routing and 4 min 36 s pin
+access. Against run r6 (RTL 427e3ca, column arrangement, 291 overflow), the first two
+iterations left 45,990 and 24,428 violations against 52,900 and 28,178, and the drop
+came in iteration 3 where r6's count had stalled at the macro pin edges. The routed
+layout has 77,220 logic cells (1,178,239 um2, 59.71% of the rows), 407 diodes and
+77,821 routed signal nets.
+
+The stage's own check found 57 nets over the antenna ratio after routing, where the
+routed wires left the guides for which the diodes had been placed:
+
+::
+
+   [INFO ANT-0002] Found 57 net violations.
+   [INFO ANT-0001] Found 59 pin violations.
+   detailed route violations: 0
+
+2. Sign-off on the routed layout (runs q13 and s13)
+===================================================
+
+Run q13 is ``signoff run --only routing,antenna,drc,lvs,slack,clocks,electrical`` on
+r13's final database and GDS (5 cores, 30 minutes). Routing, DRC, LVS and clocks pass,
+and each failed only on its pending row from run r6, which no longer matched anything.
+The figures are given in the following table, against run s6 on r6.
+
+========================  ===========================  ============================
+Check                     s6 (r6)                      q13 (r13)
+========================  ===========================  ============================
+routing                   645 rule violations, 283     0, wire 5.83 m, 643,216 vias
+                          shorts
+drc                       59 markers                   0
+lvs                       39 shorts (one VDD to VSS)   pass
+clocks                    link_clk port skew 1.877 ns  pass: port skew 0.206 ns
+                                                       (link_clk, slow), clock
+                                                       latency 2.024 ns, clock skew
+                                                       0.499 ns, slew 123.5 ps
+antenna                   pass                         57 nets over the ratio
+slack, setup slow         -5.418 ns                    -1.278 ns, 387 of 16,244
+                                                       endpoints, -88.78 ns in all
+slack, hold               -1.602 ns                    +0.0005 ns (fast corner)
+electrical                3,593 slew pins              2,036 slew pins (slow corner),
+                                                       22 (typical)
+========================  ===========================  ============================
+
+The worst setup paths run from u_packer's word registers to the write data registers
+of the FIFO banks, and from u_unpacker.read_at_write to the top-level beat registers.
+The worst path (slow corner, func) crosses the block through a chain of eight small
+wire buffers and two bypass buffers:
+
+::
+
+   u_packer.word_head[9]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)        2.608
+   fanout57331/X (sg13g2_buf_1)       97 fF  slew 0.504         4.139
+   _79688_/Y (sg13g2_o21ai_1)                                   5.724
+   wire53728/X (sg13g2_buf_2)        273 fF  slew 0.871         7.729
+   bypass_518/X (sg13g2_buf_4)                                 10.039
+   fifo_bank[1].u_sram.a_data[13]$_DFF_PN0_/D                  10.225
+   data required time                                           8.947
+   slack (VIOLATED)                                            -1.278
+
+The worst hold path (fast corner) is u_timing.delay[15] to
+u_line_store.bank[0].captured[3] at +0.0005 ns.
+
+3. ECO on the routed layout (runs e13 and e14)
+==============================================
+
+The ECO stage (``make eco``, flow of commit 8577ead) reads the routed database,
+extracts it, and scales the extraction by 1.12 at the slow corner and by 0.88 at the
+fast one, as sign-off does. Before the repair it counted 729 failing endpoints over both
+corners and both checks, 2,481 slew and capacitance violations and 55 nets over the
+antenna ratio. On that view setup was -1.390 ns (link_clk, 312 endpoints) and
+-1.047 ns (pix_clk, 413 endpoints) at the slow corner.
+
+Run e13 repaired 1,029 slew and 24 fanout violations (751 cells resized, 284 buffers in
+633 nets), sized 876 cells up for setup, which took its own estimate from -1.092 to
+-0.406 ns with 6 endpoints left, and inserted 31 hold buffers. 1,853 cells were new or
+resized and 3,361 nets lost their wires. Its detailed route then stopped in the first
+iteration, after 19 minutes, with DRT-1010 on 32 nets that the repair had not touched:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(649.78, 817.24) end=(649.44, 817.74), layer Metal2 on net net1430
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2536.8, 704.34) end=(2536.32, 704.76), layer Metal3 on net vid_data[114]
+   Error: eco.tcl, 206 ECO detailed route, attempt 1: DRT-1010
+
+Every net named there connects an SRAM pin (tie cells on unused SRAM inputs, a hold
+buffer on a data input) or a port. In r13's database the wire of net1430 starts with an
+extended path point (``POINT_EXT``, extension 0) at the macro pin, which is how the
+router writes its off-grid pin access. Decoding r13's wires found 3,458 nets with such
+a point, among them all 32 named nets, and no path with a non-orthogonal segment in the
+database itself. The router fails when it reads such a wire back. This is the DRT-1010
+of run e7 on r6, where the stage was stopped before the error ended the route.
+
+Commit 98c4c3a makes three changes to the ECO stage. The wires of every net with an
+extended point are removed before the route, so the router routes those nets again
+from their guides. The diodes for the antenna violations are placed on the routed wires
+(``repair_antennas``) before the one detailed route, since every further route of the
+whole block costs as much as its first iteration. The setup repair may use every move
+of repair_timing, not only sizing and buffering.
+
+Run e14 (flow of commit 98c4c3a) made the same repairs with every move allowed. The
+setup repair ended at the same estimate (-0.417 ns, 6 endpoints, 735 cells sized up
+and 178 pin swaps), and repair_antennas found 104 violations at a margin of 10% and
+placed 251 diodes. 1,998 cells were new or resized, and with the 3,430 nets of
+extended points cleared the route passed the point where e13 had stopped, with no
+DRT-1010. Its first iteration reached 10% after 20 minutes, where r13's first iteration
+from empty had reached 30% after 9 minutes, so the route would have taken the rest of
+the session and the run was stopped. Run e15 (commit 4043a90) removes every signal wire
+after the repair and routes the block again from its guides, as the main route does.
