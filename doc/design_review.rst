@@ -79,23 +79,27 @@ I3   The line store column splits the    high    Line store banks back to back a
      pin edge takes through-traffic              inner banks facing the pixel        floorplan_data_flow), closure
      (b6: 186 of 291 overflow there)             region, stack at the east halo      runs b12 to b14 (record
                                                  (edges), FIFO channels of 130 um    closure_first)
-I4   Antenna rounds after detailed       high    Diodes placed on the guides in the  trials g10 and g11, closure
-     routing raised r6's 420 violations          global routing stage, no repair     runs b12 and b13 (record
-     to 2,586                                    round after detailed routing        closure_first); the routing
-                                                                                     run is still to come
+I4   Antenna rounds after detailed       high    Diodes placed on the guides in the  trials g10 and g11, runs b12
+     routing raised r6's 420 violations          global routing stage, no repair     and b13 (record
+     to 2,586                                    round after detailed routing        closure_first); r13 routed
+                                                                                     with no violation in 8
+                                                                                     iterations, 57 nets over the
+                                                                                     ratio left to the ECO stage
+                                                                                     (record closure_second)
 I5   474 trunk segments on Metal2 and    high    Only the trunk nets route as clock  guides of b12 and b13; trunk
-     Metal3 (r6)                                 nets in global routing, on Metal4   report (make clock-checks) on
-                                                 and Metal5, and detailed routing    the routed layout, still to
-                                                 follows their guides                come
-I6   u_packer.g_entry[14] clocked 4.106  high    Cause: a latency chain's clock net  record closure_first; clock
-     ns against a mean of 2.229 ns               detoured round a full FIFO channel  checks and sign-off slack on
-                                                 mouth (2,930 um of guides for 424   the routed layout, still to
-                                                 um); the edges arrangement removes  come
-                                                 the congestion
+     Metal3 (r6)                                 nets in global routing, on Metal4   report on r13: 153 segments
+                                                 and Metal5, and detailed routing    on Metal4 and Metal5 at
+                                                 follows their guides                double width, 7 breaks next
+                                                                                     to pins still open
+I6   u_packer.g_entry[14] clocked 4.106  high    Cause: a latency chain's clock net  record closure_first; sign-off
+     ns against a mean of 2.229 ns               detoured round a full FIFO channel  clocks check on r13 (run s13):
+                                                 mouth (2,930 um of guides for 424   port skew 0.206 ns, clock
+                                                 um); the edges arrangement removes  skew 0.499 ns, latency 2.024
+                                                 the congestion                      ns, slow corner
 I7   FIFO bank 1's read data pins at     medium  A fixed buffer in the first row     b9 and b13 at global route;
      482 fF against 64 fF                        past the halo at every SRAM output  sign-off electrical check on
-                                                 with a load (399)                   the routed layout, still to
-                                                                                     come
+                                                 with a load (399)                   r13 (run s13): no pin over a
+                                                                                     capacitance limit
 I8   No account of the growth from       medium  Cells added after synthesis split   record closure_first, make
      53,668 cells after synthesis to             by kind in the run record           cell-kinds
      77,906 after the tree

@@ -135,3 +135,43 @@ DRT-1010. Its first iteration reached 10% after 20 minutes, where r13's first it
 from empty had reached 30% after 9 minutes, so the route would have taken the rest of
 the session and the run was stopped. Run e15 (commit 4043a90) removes every signal wire
 after the repair and routes the block again from its guides, as the main route does.
+
+Run s13 is the whole ``signoff run --record`` on r13's final database (5 cores, 52
+minutes, shared with the ECO stage). It passed 22 checks, among them bench (17 of 17),
+coverage (98.9% lines, 98.2% branches), mutants (27 of 30, 20 of 20 in control),
+gate-level simulation (24 of 24), equivalence and RTL comparison, crossings (10 of 10,
+416 crossings), macros, grid, placement, power (67.47 mW on the workload at the
+typical corner) and IR drop (0.38%, 4.6 mV). Routing, drc, lvs and clocks failed only
+on r6's pending rows, which this commit removes. Antenna failed on the 57 nets, and
+slack and electrical stayed open. The worst path of each check, mode and corner is
+given in the following table.
+
+=====  ================  ======  ==========  =========================================================
+Mode   Corner            Check   Slack (ns)  Path
+=====  ================  ======  ==========  =========================================================
+func   slow_1p08V_125C   setup   -1.278      u_packer.word_head[9] to fifo_bank[1].u_sram.a_data[13]
+func   slow_1p08V_125C   hold    +0.086      u_packer.g_entry[13].sof_reg to u_packer.tail_hot[10]
+func   typ_1p20V_25C     setup   +1.985      vid_valid to vid_data[87]
+func   typ_1p20V_25C     hold    +0.033      u_unpacker.read_stage[266] to u_unpacker.read_stage[115]
+func   fast_1p32V_m40C   setup   +2.707      vid_valid to vid_data[87]
+func   fast_1p32V_m40C   hold    +0.0005     u_timing.delay[15] to u_line_store.bank[0].captured[3]
+shift  slow_1p08V_125C   setup   +0.776      link_rst_n to header0[13]
+shift  slow_1p08V_125C   hold    +0.086      u_packer.g_entry[13].sof_reg to u_packer.tail_hot[10]
+shift  fast_1p32V_m40C   hold    +0.0005     u_timing.delay[15] to u_line_store.bank[0].captured[3]
+=====  ================  ======  ==========  =========================================================
+
+The hold margin at the fast corner comes from clock skew alone, with the capture clock
+0.20 ns after the launch clock on a direct register to register path:
+
+::
+
+   u_timing.delay[15]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)                 0.6330
+   u_timing.delay[15]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)                   0.7698
+   data arrival time                                                   0.7703
+   u_line_store.bank[0].captured[3]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)   0.8327
+   library hold time                                                  -0.0956
+   slack (MET)                                                         0.0005
+
+Mutant 10 (u_fifo_read.read_pending stuck at 1 in the logic of side_popped) survived
+again, as in the run of record ``mutants``: the check's own analysis of it did not
+finish on the loaded machine, so it was simulated, and no run saw it.

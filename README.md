@@ -11,22 +11,31 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed layout, run r6](runs/route.png)
+![Routed layout, run r13](runs/route.png)
+
+The picture is r13's final database drawn by `flow/layout_image.py` (the routing stage's
+image, copied into `runs/`).
 
 **Status: not signed off.** RTL freeze is declared again at commit b2bfbf7, for the
 review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
 (realignment after an overflow or a slow frame without a reset), record `recovery`; it
 follows the freeze at 728159d and the change of 427e3ca, and the outline is unchanged.
-The frozen RTL runs on the new line store arrangement (`edges`, record
-`floorplan_data_flow`) through global routing (run b12, flow of commit 436f608, record
-`closure_first`): the global route leaves 264 overflow in the southern FIFO pair's
-channel, so detailed routing was not started. With the FIFO channels at 130 um in place of 110 um (run b13) the overflow falls to 1 and setup at global route to -0.902 ns (link_clk) and -0.721 ns (pix_clk); that channel height is the default from this session's last commit, and b13's databases are the official build's, from which detailed routing starts next. A probe of the routing stage on it (d13, stopped in iteration 2) counted 33,063 and 24,424 router violations in iterations 0 and 1, against r6's 52,900 and 28,178. The last routed and
-signed-off layout is still run r6 (RTL 427e3ca, column arrangement, sign-off run s6,
-record `routing_third`), which misses routing, DRC, LVS, slack, clocks and electrical;
-those rows of the table and of `signoff/pending` keep r6's figures until the frozen RTL
-is routed. Each row names its run; runs and their commits are listed in
+
+The frozen RTL is routed: run r13 (routing stage of commit 7e5089a on b13's global
+route, `edges` arrangement, 130 um FIFO channels) converged to no router violation in 8
+iterations and 106 minutes at 12 threads (record `closure_second`). The whole sign-off
+run on it (s13) passes 22 checks, among them routing (0 violations), DRC (0 markers of
+the kit's deck), LVS, clocks (link_clk port skew 0.206 ns), crossings, equivalence,
+gate-level simulation, power and IR drop. Open on r13 are setup at the slow corner
+(-1.278 ns, 387 endpoints, FIFO write data paths across the block), 2,036 pins over the
+0.6 ns slew limit at the slow corner and 57 nets over the antenna ratio, each in
+`signoff/pending`. Hold is met with no margin to spare (+0.0005 ns at the fast corner).
+These go to the ECO stage: runs e13 and e14 stopped in its detailed route (DRT-1010 on
+wires read back, then a route on kept wires at a seventh of the main route's pace), and
+run e15, which routes the repaired block again from its guides, was running when this
+commit landed. Each row names its run; runs and their commits are listed in
 `runs/index.rst`. The testbench figures come from RTL b2bfbf7 with the testbench of
-commit 4c8b954. CI of commit 7653068 passes in a fresh clone with an empty HOME (6
+commit 957938f. CI of commit 7653068 passes in a fresh clone with an empty HOME (6
 passed, 0 failed, 29 min).
 
 ## Targets
@@ -44,24 +53,24 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.902 ns (top-level header registers), pix_clk -0.721 ns (line store); 201 pins over the 0.6 ns slew limit, 78 detoured nets (b6 on the column: -1.762 and -1.669 ns, 859 pins, 388 nets) | run b13, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup -5.418 ns at the slow corner (u_packer, 1,389 of 16,221 endpoints), -0.806 ns at the typical one; hold -1.602 ns slow, -0.628 ns fast (u_packer's scan inputs); removal -0.217 ns (3 endpoints) | run r6, sign-off's slack check (run s6) |
-| Slew and capacitance after routing | Liberty and SDC limits | 3,593 pins over the slew limit (3.174 ns at worst), 42 over the capacitance limit, slow corner | run r6, sign-off's electrical check (run s6) |
-| Detailed routing | no violation | sign-off's routing check: 645 rule violations (Metal5 and Metal4 shorts 412), 283 shorts; the router's count 420 after the main route, 2,586 after the antenna rounds; antenna rule met (0 nets) | run r6, sign-off's routing and antenna checks (run s6) |
+| Setup and hold after detailed routing | slack at least 0 | setup -1.278 ns at the slow corner in func (u_packer.word_head to fifo_bank[1]'s write data, 387 of 16,244 endpoints, -88.78 ns in all), +1.985 ns at the typical corner; hold met, +0.0005 ns at the fast corner, +0.086 ns at the slow one; shift mode meets both | run r13, sign-off's slack check (run s13) |
+| Slew and capacitance after routing | Liberty and SDC limits | 2,036 pins over the 0.6 ns slew limit at the slow corner (1.296 ns at worst), 22 at the typical one; no pin over a capacitance limit | run r13, sign-off's electrical check (run s13) |
+| Detailed routing | no violation | sign-off's routing check: 0 violations (5.83 m of wire, 643,216 vias); the router's count 0 after iteration 7; 57 nets over the antenna ratio after routing (sign-off's antenna check) | run r13, sign-off's routing and antenna checks (run s13) |
 | Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
 | Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); 77,453 at global route, of which 23,596 added after synthesis (13,949 repair, 3,752 clock, 2,483 ties, 1,188 bypass, 705 hold buffers) | run b12, `make size-by-unit`, `make cell-kinds` |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | routed: link_clk 4.391 / 2.196 ns (over, latest at u_packer.g_entry[14]), pix_clk 2.395 / 0.557 ns (met), slow corner with max RC; link_clk skew 0.863 ns at the fast corner with min RC; after the tree: link_clk 2.406 / 0.274 ns, pix_clk 2.088 / 0.195 ns (run b13, placement parasitics) | run r6, `make clock-checks` with the views' max and min SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | link_clk 1.921 ns at a clock delay cell, pix_clk 0.475 ns, pclk 0.167 ns (slow corner with max RC; 46 lines over); sign-off's own clock slew limit passes (70.8 ps) | run r6, `scripts/clock_slew.tcl` with the views' max and min SPEF |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | routed (r6): 474 trunk segments on Metal2 and Metal3, as the routing stages gave clock nets Metal2 to Metal5; from commit fda6ba9 only the trunk nets route as clock nets, and b13's trunk guides lie on Metal4 and Metal5 apart from pin access (not yet routed) | run r6, `scripts/clock_trunk_report.tcl`; run b13's guides |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 153 trunk segments on Metal4 (76) and Metal5 (77) at 0.40 um; 7 breaks on 4 trunk nets, short Metal2 and Metal3 runs next to pins (13.44 um at worst) that the report does not take as pin access; r6 had 474 segments on Metal2 and Metal3 | run r13, `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 1 (northern FIFO pair) with 130 um FIFO channels; 264 at 110 um (southern pair's channel), 25 at 150 um; on RTL 427e3ca 13 (edges) against 291 (column) | runs b13, b12, b14, b9, b6 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,634 flops; floorplan check passes | run b12 |
-| Clock-domain crossings and netlist structure | sign-off crossings and structure | crossings pass on b12's placement (10 of 10 items); structure passes on r6 (run s6) | sign-off, `--only crossings` on a copy of the configuration that reads 4_place.odb |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass on r13 (crossings 10 of 10 items, 416 crossings) | run s13 |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of b2bfbf7 |
 | Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (3.177 ns at the slow corner with max RC); final utilization 60.34% | run r6, `make check-targets` |
 | Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r6, `make scan-shift scan-shift-fault` |
-| Static IR drop | at most 3% per rail | 0.59% (7.1 mV) on VDD, 0.57% on VSS | run r6, sign-off's ir check (run s6) |
-| Power on the workload | reported | 71.96 mW (typical corner, workload run) | run r6, sign-off's power check (run s6) |
-| DRC and LVS | clean | 59 DRC markers of the kit's deck (M2.b 32, M4.b 11; extra rules left out); LVS 39 shorts (one VDD to VSS), opens, ports and devices clean | run r6, sign-off's drc and lvs checks (run s6) |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; routing, drc, lvs, slack, clocks and electrical open; antenna failed only on its stale pending row (no net over the ratio), which is removed | run s6 on run r6, record `routing_third` |
+| Static IR drop | at most 3% per rail | 0.38% (4.6 mV) | run r13, sign-off's ir check (run s13) |
+| Power on the workload | reported | 67.47 mW (typical corner, workload run; clock 22.38 mW, macros 9.90 mW) | run r13, sign-off's power check (run s13) |
+| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run r13, sign-off's drc and lvs checks (run s13) |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; antenna fails (57 nets); slack and electrical open; routing, drc, lvs and clocks failed only on run r6's pending rows, now removed | run s13 on run r13, record `closure_second` |
 
 ## Closed and open
 
