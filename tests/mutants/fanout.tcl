@@ -14,10 +14,13 @@ opt_clean
 
 # Each entry: the register, the file of the logic that may read it, and
 # whether every load must lie there. The decoder's line start of lane 0 also
-# feeds the frame control, so its entry must find a load elsewhere.
+# feeds the frame control, so its entry must find a load elsewhere, and the
+# FIFO's head word is read by the FIFO's own pop logic too.
 set entries {
-  {lane[2].u_queue.line_start  lane_gearbox.sv within}
-  {lane[0].u_decode.line_start lane_queue.sv   outside}
+  {lane[2].u_queue.line_start  lane_gearbox.sv  within}
+  {lane[0].u_decode.line_start lane_queue.sv    outside}
+  {u_fifo_read.word_side       unit_unpacker.sv within}
+  {u_fifo_read.word_valid      unit_unpacker.sv outside}
 }
 
 # Counts the objects of a selection through a listing file

@@ -38,6 +38,21 @@ fi
 sed 's/(size_hot\[i\] & cut_one & !cut_two & !line_end)/(size_hot[i] \& cut_one \& !(cut_two \&\& UNIT_SIZE[i] != 32) \& !line_end)/' \
   "$root/rtl/lane_gearbox.sv" > "$work/src/lane_gearbox_30.sv"
 
+# Mutant 10 takes the macro's sideband after every pop with the entries
+# apart, also when no word arrives
+expression='(read_pending & (fill_select != drain_select))'
+found=$(grep -cF "$expression" "$root/rtl/fifo_read.sv" || true)
+if [ "$found" != 1 ]; then
+  echo "MUTANT PROOFS FAIL: mutant 10's expression found $found times in rtl/fifo_read.sv"
+  exit 1
+fi
+sed "s/(read_pending & (fill_select != drain_select))/(1'b1 \& (fill_select != drain_select))/" \
+  "$root/rtl/fifo_read.sv" > "$work/src/fifo_read_10.sv"
+if [ "$(grep -cF "(1'b1 & (fill_select != drain_select))" "$work/src/fifo_read_10.sv")" != 1 ]; then
+  echo "MUTANT PROOFS FAIL: mutant 10 not made from rtl/fifo_read.sv"
+  exit 1
+fi
+
 # Mutant 12 outside the proof's stream rule: a lower line longer than its
 # upper line must show the stray words, and a full pair must not
 sed -e 's/^module line_store (/module line_store_12 (/' \
@@ -76,6 +91,10 @@ tasks=(
   "mutant_20_write any_write counterexample"
   "mutant_20_read prove      proved"
   "mutant_20_read wide_window counterexample"
+  "mutant_10_read prove      proved"
+  "mutant_10_read any_cycle  counterexample"
+  "mutant_10_unpack prove    proved"
+  "mutant_10_unpack scan_side counterexample"
 )
 
 if [ -n "${MUTANT_ONLY:-}" ]; then
