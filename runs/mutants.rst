@@ -303,6 +303,81 @@ Sign-off's coverage check passed on the same commit in 216 s with 98.9% of lines
 (1,569 of 1,586) and 98.2% of branches (601 of 612), as before. Gate-level simulation
 and ``make recovery`` were not run on this testbench.
 
+Survivor 10 of the draw on b2bfbf7
+==================================
+
+Mutant 10 is set in the head sideband of the FIFO read side:
+
+::
+
+   survivor 10 (all): rtl/fifo_read.sv:180: u_fifo_read.read_pending stuck at 1 in 'read_pending & (fill_select != drain_select)', in the logic of u_fifo_read.side_popped
+
+side_popped is the sideband that word_side takes at a pop, which is that of the
+entry behind the head or, when a word arrives into that entry in the same cycle, the
+macro's output. With read_pending held at 1 the macro's output is also taken when no
+word arrives. The entries differ in select only when one word is held, so such a pop
+empties the buffer and word_valid falls. In the next cycle word_side is loaded again
+from the head path, which the mutant does not change, so the wrong value stands for
+exactly one cycle with no word offered. It can be seen only where the unpacker
+reads word_side while word_valid is low, and in func it never does. No testbench run
+can therefore catch it, and the mutant was proved unobservable instead.
+
+The proof is in two parts, added to ``make mutant-proofs``. ``tests/mutants/run.sh``
+makes the mutant from ``rtl/fifo_read.sv`` with sed and fails when the expression is
+not found exactly once. The fan-out check (``tests/mutants/fanout.tcl``) reads the
+whole RTL and finds that every load of ``u_fifo_read.word_side`` lies in the
+unpacker's logic. For ``u_fifo_read.word_valid`` it must find a load outside the
+unpacker, in the read side's own pop logic, and does.
+
+* ``mutant_10_read`` compares the read side with its mutant, with the clock, both
+  resets, scan_en, the macro's read data and word_ready free. Every output is equal,
+  and word_side is equal whenever word_valid is high (abc pdr). Asked for word_side
+  in every cycle, the check fails at step 14.
+* ``mutant_10_unpack`` compares the unpacker with a copy whose word_side is forced to
+  0 while word_valid is low, with every input free and scan_en at 0. Every register
+  and output is equal. abc merges the corresponding registers (scorr) before pdr.
+  With scan_en free the check fails at step 2, where the frame number register
+  loads word_side through the open header gate.
+
+Since the read side's word outputs come from its registers and the unpacker is their
+only reader, the two results give by induction over the cycles that the block's
+ports are the same with and without the mutant in func. That step of the argument is
+not itself proved by a tool. Scan capture (test_mode at 1 with scan_en at 0) is not
+covered.
+
+Both parts were run on commit 0638f9f, one proof at a time, with ``MUTANT_ONLY`` set
+to each file. The whole of ``make mutant-proofs``, now 14 tasks, was not run.
+
+::
+
+   PASS  u_fifo_read.word_side: 30 loads, 0 outside unit_unpacker.sv, as expected
+   PASS  u_fifo_read.word_valid: 6 loads, 1 outside unit_unpacker.sv, as expected
+   PASS  mutant_10_read prove: proved in 48 s
+   PASS  mutant_10_read any_cycle: counterexample at step 14 as expected, 14 s
+   PASS  mutant_10_unpack prove: proved in 59 s
+   PASS  mutant_10_unpack scan_side: counterexample at step 2 as expected, 70 s
+
+The attempts that did not finish are listed in the following table. None is kept.
+
+==================================  =====================  ==========================
+Miter                               Engine                 Result
+==================================  =====================  ==========================
+read side and unpacker together     abc pdr                stopped undecided, 7 min
+read side and unpacker together     abc bmc3, bad input    stopped at step 7, 5 min
+read side and unpacker together     abc scorr and pdr      time-out at 25 min
+unpacker alone                      abc pdr                stopped undecided, 16 min
+unpacker alone                      smtbmc yices, depth 6  stopped undecided, 8 min
+==================================  =====================  ==========================
+
+A first k-induction of the unpacker miter, built with ``-ignore_gold_x`` as the
+other miters are, failed its induction step within 15 s. Its trace held a difference
+in the ring in every assumed step, and the x masks of that option were among its
+hundreds of free inputs, so the yices run in the table was made without the option.
+
+The sign-off mutants check was not run again. Its own analysis of mutant 10 is
+unchanged, so on a loaded machine the check will still list 10 as a survivor, and
+its figures stay at 27 of 30 and 20 of 20.
+
 Late-line probe
 ===============
 

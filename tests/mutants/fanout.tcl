@@ -14,8 +14,8 @@ opt_clean
 
 # Each entry: the register, the file of the logic that may read it, and
 # whether every load must lie there. The decoder's line start of lane 0 also
-# feeds the frame control, so its entry must find a load elsewhere, and the
-# FIFO's head word is read by the FIFO's own pop logic too.
+# feeds the frame control, and the read side's word_valid also feeds its own
+# pop logic, so their entries must find a load elsewhere.
 set entries {
   {lane[2].u_queue.line_start  lane_gearbox.sv  within}
   {lane[0].u_decode.line_start lane_queue.sv    outside}
