@@ -35,8 +35,8 @@ wires read back, then a route on kept wires at a seventh of the main route's pac
 run e15, which routes the repaired block again from its guides, was running when this
 commit landed. Each row names its run; runs and their commits are listed in
 `runs/index.rst`. The testbench figures come from RTL b2bfbf7 with the testbench of
-commit 957938f. CI of commit 7653068 passes in a fresh clone with an empty HOME (6
-passed, 0 failed, 29 min).
+commit 957938f. CI of commit 34ef3c9 passes in a fresh clone with an empty HOME (6
+passed, 0 failed, 39 min on a machine shared with the ECO stage).
 
 ## Targets
 
@@ -48,7 +48,7 @@ each run.
 | Testbench, 12 runs from the specification and the header_drop and extra_units runs | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7; extra_units in the sign-off mutants check with the testbench of 957938f |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on b2bfbf7, 4 now caught by the extra_units run; 10 was set aside in the earlier run, with 30 drawn in its place, and stays a survivor when the check's analysis of it does not finish; 13 and 20 are survivors 12 and 18 of the draw on 427e3ca, 18 (now 20) is proved unobservable at the ports, 12 (now 13) and 30 under stated conditions (record `mutants`) | sign-off mutants check on b2bfbf7 with the testbench of 957938f; `make mutant-proofs` on 4f39c61 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on b2bfbf7, 4 caught by the extra_units run; 10 is proved unobservable in func in two parts (FIFO read side and unpacker, the composition argued in the record), 20 (earlier 18) at the ports, 13 (earlier 12) under a stated condition (record `mutants`) | sign-off mutants check in run s13 and in CI of 34ef3c9; `make mutant-proofs` |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
@@ -57,16 +57,16 @@ each run.
 | Slew and capacitance after routing | Liberty and SDC limits | 2,036 pins over the 0.6 ns slew limit at the slow corner (1.296 ns at worst), 22 at the typical one; no pin over a capacitance limit | run r13, sign-off's electrical check (run s13) |
 | Detailed routing | no violation | sign-off's routing check: 0 violations (5.83 m of wire, 643,216 vias); the router's count 0 after iteration 7; 57 nets over the antenna ratio after routing (sign-off's antenna check) | run r13, sign-off's routing and antenna checks (run s13) |
 | Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); 77,453 at global route, of which 23,596 added after synthesis (13,949 repair, 3,752 clock, 2,483 ties, 1,188 bypass, 705 hold buffers) | run b12, `make size-by-unit`, `make cell-kinds` |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | routed: link_clk 4.391 / 2.196 ns (over, latest at u_packer.g_entry[14]), pix_clk 2.395 / 0.557 ns (met), slow corner with max RC; link_clk skew 0.863 ns at the fast corner with min RC; after the tree: link_clk 2.406 / 0.274 ns, pix_clk 2.088 / 0.195 ns (run b13, placement parasitics) | run r6, `make clock-checks` with the views' max and min SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 1.921 ns at a clock delay cell, pix_clk 0.475 ns, pclk 0.167 ns (slow corner with max RC; 46 lines over); sign-off's own clock slew limit passes (70.8 ps) | run r6, `scripts/clock_slew.tcl` with the views' max and min SPEF |
+| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); 77,636 on the routed layout (macros included), of which 23,779 added after synthesis (14,138 repair, 3,651 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 675 hold buffers, 407 diodes, 404 port and 399 macro output buffers) | run r13, `make size-by-unit`, `make cell-kinds` |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | met on the routed layout: link_clk 2.438 / 0.532 ns, pix_clk 2.054 / 0.373 ns at the slow corner with max RC; link_clk 0.991 / 0.164 ns, pix_clk 0.860 / 0.136 ns at the fast corner with min RC (r6: link_clk 4.391 / 2.196 ns) | run r13, `make clock-checks` with the views' max and min SPEF |
+| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 0.301 ns at clock_delay64745/A, one pin over in each mode (slow corner with max RC); pix_clk 0.168 ns, pclk 0.110 ns; 0.105 ns at worst at the fast corner; sign-off's own clock slew limit passes (123.5 ps) | run r13, `scripts/clock_slew.tcl` with the views' max and min SPEF |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | 153 trunk segments on Metal4 (76) and Metal5 (77) at 0.40 um; 7 breaks on 4 trunk nets, short Metal2 and Metal3 runs next to pins (13.44 um at worst) that the report does not take as pin access; r6 had 474 segments on Metal2 and Metal3 | run r13, `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 1 (northern FIFO pair) with 130 um FIFO channels; 264 at 110 um (southern pair's channel), 25 at 150 um; on RTL 427e3ca 13 (edges) against 291 (column) | runs b13, b12, b14, b9, b6 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,634 flops; floorplan check passes | run b12 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass on r13 (crossings 10 of 10 items, 416 crossings) | run s13 |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of b2bfbf7 |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (3.177 ns at the slow corner with max RC); final utilization 60.34% | run r6, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,598 flops, 513 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r6, `make scan-shift scan-shift-fault` |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (1.298 ns at the slow corner with max RC, wire51927/A); final utilization 59.82% | run r13, `make check-targets` |
+| Scan shift through every chain | every chain | 18 chains, 7,634 flops, 517 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r13, `make scan-shift scan-shift-fault` |
 | Static IR drop | at most 3% per rail | 0.38% (4.6 mV) | run r13, sign-off's ir check (run s13) |
 | Power on the workload | reported | 67.47 mW (typical corner, workload run; clock 22.38 mW, macros 9.90 mW) | run r13, sign-off's power check (run s13) |
 | DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run r13, sign-off's drc and lvs checks (run s13) |
@@ -97,18 +97,21 @@ Closed:
   record `floorplan_data_flow`). The global routing stage routes only the trunk nets
   as clock nets, on Metal4 and Metal5 (I5), and repairs antennas on the guides (I4),
   258 nets to 0 in 229 s on trial g11; the routing stage only checks them.
-- A routed, streamed layout of the earlier RTL and floorplan (run r6) with its final
-  database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC, judged by a whole
-  `signoff run` in both modes (run s6). On it the antenna rule, IR drop (0.59%),
-  structure, crossings, equivalence, gate-level simulation, macros, grid, placement,
-  constraints and power pass, and the scan shift passes through all 18 chains.
+- The frozen RTL routed without a router violation (run r13, 8 iterations, 106 minutes
+  at 12 threads) and streamed to GDS. The whole `signoff run` on it (s13) passes 22
+  checks in both modes, among them routing, DRC, LVS, clocks, crossings, structure,
+  equivalence, gate-level simulation, macros, grid, placement, constraints, power
+  (67.47 mW) and IR drop (0.38%). Clock insertion and skew meet their targets, 153 of
+  the trunk segments lie on Metal4 and Metal5 at double width, and the scan shift
+  passes through all 18 chains (record `closure_second`). The earlier layout r6 (RTL
+  427e3ca) and its sign-off run s6 are in record `routing_third`.
 - `make handoff RUN=r6` builds the hand-off set of run r6 (GDS, netlist, SPEF for the
   max, nominal and min RC corners, Liberty for three corners and both modes, standalone
   SDC, LEF, grade script, trunk report, notes and manifest), and its integration check
   passes: the LEF and each Liberty view link in a one-instance top with all 430 ports
   (`doc/integration.rst`, record `own_checks`).
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 7653068 with an
-  empty HOME: 6 passed, 0 failed, in 29 minutes.
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 34ef3c9 with an
+  empty HOME: 6 passed, 0 failed, in 39 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
@@ -117,33 +120,32 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The frozen RTL is not yet routed. Its global route on the `edges` arrangement (run
-  b12) leaves 264 overflow in the southern FIFO pair's channel and at its pin edges,
-  where b9 on the earlier RTL had 11 of its 13 (record `closure_first`). At 130 um
-  (run b13) one overflow is left, at the northern pair; 150 um gave 25 (run b14) and
-  50 congestion iterations 293 (run g12). Setup with global-route parasitics is
-  -0.902 ns on b13, at top-level header registers and the line store.
-- The last routed layout, run r6 (RTL 427e3ca, column arrangement), misses routing
-  (645 rule violations, 283 shorts), DRC (59 markers), LVS (39 shorts, one of them VDD
-  to VSS), slack (setup -5.418 ns, hold -1.602 ns, removal -0.217 ns at the slow
-  corner), clocks (link_clk port skew 1.877 ns) and electrical (3,593 slew pins), each
-  in `signoff/pending` (record `routing_third`). Their causes, the second line store
-  bank's pin edge, the antenna rounds after detailed routing, the trunk nets routed as
-  ordinary clock nets and a clock net detoured round a full FIFO channel mouth (review
-  findings I3 to I6), are changed in the flow from commits fda6ba9 and 149988d on and
-  are judged so far at global route only (record `closure_first`).
-- The ECO stage has not yet given a database: run e6 stopped in the incremental
-  global route (GRT-0183), and run e7, with the trunk held out of the repair, was
-  still in its detailed route's first iteration when the session landed, with
-  DRT-1010 (non-orthogonal wire) logged on 11 nets beside the FIFO macros.
+- On the routed layout r13 (run s13): setup at the slow corner misses by 1.278 ns at
+  387 endpoints, on FIFO write data paths that cross the block through chains of small
+  wire buffers; 2,036 pins are over the 0.6 ns slew limit at the slow corner; 57 nets
+  are over the antenna ratio after detailed routing; one link_clk clock pin has a slew
+  of 0.301 ns against 0.3 ns; 7 short trunk runs next to pins lie on Metal2 and
+  Metal3. Hold is met with no margin (+0.0005 ns, fast corner). The global route
+  before it left 1 overflow against the target of none.
+- The ECO stage has not yet given a database. Run e13 stopped in its detailed route
+  with DRT-1010 on wires of r13 that the router could not read back, run e14 routed
+  on kept wires at a seventh of the main route's pace and was stopped, and run e15,
+  which removes every wire after the repair and routes the block again from its
+  guides, was still routing when this commit landed (record `closure_second`). Its
+  repair estimated -0.417 ns of setup left before routing, so a further repair
+  (useful skew at the FIFO write data registers, whose capture clock comes 0.25 ns
+  before the launch clock on the worst path) is still to come.
+- The hand-off set (`make handoff`) and the integration notes carry run r6's figures;
+  the views of r13 are built (`make views`) but not yet packed and checked.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
 - Three mutants of the draw on b2bfbf7 survive (10, 13 and 20; 13 and 20 are
   survivors 12 and 18 of the draw on 427e3ca). 20 (earlier 18) is proved
-  unobservable at the ports and 13 (earlier 12) only under a stream rule outside
-  which it is observable. 10 is not yet studied: the check set it aside in an earlier
-  run and drew 30 in its place, which is proved only at the gearbox under the
-  blanking rule. Survivor 4 is caught by the extra_units run (record `mutants`).
+  unobservable at the ports, 10 is proved unobservable in func in two parts whose
+  composition is argued, not proved by a tool, and 13 (earlier 12) only under a
+  stream rule outside which it is observable. The check counts 10 as a survivor when
+  its own analysis of it does not finish, as on a loaded machine. Survivor 4 is caught
+  by the extra_units run (record `mutants`).
 - The RTL's known limitations (specification section 17): the back porch can come out
   3 beats short in RGB 10 at exactly 480 Mpix/s after a realignment, a cut shorter
   than 2.1 us is not reached by any run, and a stream that breaks the blanking rule can
