@@ -175,3 +175,48 @@ The hold margin at the fast corner comes from clock skew alone, with the capture
 Mutant 10 (u_fifo_read.read_pending stuck at 1 in the logic of side_popped) survived
 again, as in the run of record ``mutants``: the check's own analysis of it did not
 finish on the loaded machine, so it was simulated, and no run saw it.
+
+4. The project's own checks on r13
+==================================
+
+``make views``, ``make clock-checks``, ``make scan-shift scan-shift-fault``,
+``make check-targets`` and ``make cell-kinds`` were run on r13's final database at 4
+threads, beside the ECO stage. Their results are given in the following table.
+
+=========================  ==================================================  ======
+Check                      Result on r13                                       Verdict
+=========================  ==================================================  ======
+clock insertion and skew   link_clk 2.438 / 0.532 ns, pix_clk 2.054 / 0.373    pass
+                           ns (slow corner, max RC); link_clk 0.991 / 0.164
+                           ns (fast corner, min RC)
+clock slew                 link_clk 0.301 ns at clock_delay64745/A (slow       fail
+                           corner, max RC, one pin in each mode); pix_clk
+                           0.168 ns, pclk 0.110 ns
+trunk report               153 segments on Metal4 (76) and Metal5 (77) at      fail
+                           0.40 um; 7 breaks on 4 nets, Metal2 and Metal3
+                           runs next to pins of up to 13.44 um
+scan shift                 18 chains, 7,634 flops, 517 shift cycles            pass
+scan shift, bad inputs     a cut chain and a held enable both fail             pass
+targets                    data slew 1.298 ns at wire51927/A, others pass      fail
+cells added by kind        23,779 after synthesis (14,138 repair, 3,651        info
+                           clock buffers, 2,483 ties, 1,287 bypass, 675 hold)
+=========================  ==================================================  ======
+
+Against r6, the latest link_clk sink moved from u_packer.g_entry[14] at 4.391 ns to
+u_packer.g_entry[9] at 2.438 ns, which answers review finding I6 on the routed layout.
+The trunk breaks are short pin-access jogs that the detailed router placed on Metal2
+and Metal3 inside the pin's global-route cell (for example pix_clk_trunk_n11_net,
+13.44 um on Metal3 at 1664.6, 1138.2 um). The trunk report does not count them as pin
+access, so finding I5 stays open for them.
+
+5. Open after this pass
+=======================
+
+Setup (-1.278 ns), data slew (2,036 pins), the 57 antenna nets and one clock slew pin
+are left to the ECO stage, whose run e15 was still in detailed routing when this record
+was written. Hold has no margin at the fast corner (+0.0005 ns), so the ECO's hold
+repair (0.05 ns margin) adds buffers where the fast corner is tight. The repair's own
+estimate before routing was -0.417 ns, so a further step is needed for setup: on the
+worst path the FIFO bank's write data register is clocked 0.25 ns before u_packer's
+word register, and delaying the capture clock of those registers is the next repair
+to try.
