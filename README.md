@@ -135,8 +135,9 @@ Open (also in `signoff/pending`):
   repair estimated -0.417 ns of setup left before routing, so a further repair
   (useful skew at the FIFO write data registers, whose capture clock comes 0.25 ns
   before the launch clock on the worst path) is still to come.
-- The hand-off set (`make handoff`) and the integration notes carry run r6's figures;
-  the views of r13 are built (`make views`) but not yet packed and checked.
+- The integration notes and specification sections 12 to 14 carry run r6's figures.
+  The hand-off set of r13 is built (`make handoff RUN=r13`) and its integration check
+  passes, but r13 is not signed off.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
 - Three mutants of the draw on b2bfbf7 survive (10, 13 and 20; 13 and 20 are
