@@ -105,10 +105,11 @@ Closed:
   the trunk segments lie on Metal4 and Metal5 at double width, and the scan shift
   passes through all 18 chains (record `closure_second`). The earlier layout r6 (RTL
   427e3ca) and its sign-off run s6 are in record `routing_third`.
-- `make handoff RUN=r6` builds the hand-off set of run r6 (GDS, netlist, SPEF for the
-  max, nominal and min RC corners, Liberty for three corners and both modes, standalone
-  SDC, LEF, grade script, trunk report, notes and manifest), and its integration check
-  passes: the LEF and each Liberty view link in a one-instance top with all 430 ports
+- `make handoff RUN=r13` builds the hand-off set of run r13 (GDS, netlist, SPEF for
+  the max, nominal and min RC corners, Liberty for three corners and both modes, each
+  written in a session of its own, standalone SDC, LEF, grade script, trunk report,
+  notes and manifest), and its integration check passes: the LEF and each Liberty view
+  link in a one-instance top with all 430 ports, 602 arcs in func and 608 in shift
   (`doc/integration.rst`, record `own_checks`).
 - `make ci` (through `.ci/run`) passes in a fresh clone of commit 34ef3c9 with an
   empty HOME: 6 passed, 0 failed, in 39 minutes.
@@ -168,7 +169,7 @@ is copied into the repository.
 | `make bench` | sign-off's testbench check alone |
 | `make place`, `make cts`, `make grt`, `make route` | the flow into `build/flow`, stage by stage; `make final ECO=1` takes the ECO stage's repair |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
-| `make handoff RUN=r6` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
+| `make handoff RUN=r13` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make size-by-unit` | the synthesized cell count split by unit, hierarchy kept |
