@@ -11,9 +11,13 @@ signals use Metal1 to Metal5, its supply pins are TopMetal1 straps, and TopMetal
 left to the chip. The ports, registers and their behaviour are specified in the
 document edp_unpacker interface, and the function in the edp_unpacker specification.
 
-The figures in these notes come from run r6, the routed layout of the current RTL and
-floorplan, and from sign-off run s6 on that layout, unless a row names another run.
-The block is not signed off. Section 13 lists what stays open.
+The figures in these notes come from run r13, the routed layout of the frozen RTL
+(commit b2bfbf7) on the ``edges`` floorplan, from sign-off run s13 on that layout and
+from the project's own checks on it, unless a row names another run. The hand-off set
+of r13 was built with ``make handoff RUN=r13``, and its integration check passes. A
+few figures were read only on run r6, the earlier layout of RTL 427e3ca on the column
+floorplan, and each of them names that run. The block is not signed off, and section 13
+lists what is open on r13.
 
 2. Hand-off set
 ===============
@@ -62,15 +66,17 @@ written at the slow corner. Their port delays refer to a register clock pin
 The kit's extraction rules (``IHP_rcx_patterns.rules``) hold one nominal RC corner.
 Sign-off times the slow corner with that extraction's capacitance times 1.12 and the
 fast corner with it times 0.88, and the set gives the same three files. Resistance is
-not scaled. Each Liberty view was written from the SPEF of its corner. On run r6 the
-total wire capacitance is given in the following table.
+not scaled. Each Liberty view was written from the SPEF of its corner. The total wire
+capacitance that sign-off's parasitics check measured on run r13 (run s13) is given in
+the following table. On run r6 the set's min SPEF held sign-off's figure for the fast
+corner. The totals of r13's own SPEF files were not read.
 
 ===========  ==========  ==============  =============
 SPEF         Factor      Corner          Capacitance
 ===========  ==========  ==============  =============
-max          1.12        slow            1,340.9 pF
-nom          1.00        typical         1,197.2 pF
-min          0.88        fast            1,053.5 pF
+max          1.12        slow            1,198.2 pF
+nom          1.00        typical         1,069.8 pF
+min          0.88        fast            941.4 pF
 ===========  ==========  ==============  =============
 
 2.3 Integration check
@@ -85,10 +91,12 @@ it and lists every port with its edge, layer, position and timing arcs. It fails
 abstract or the Liberty view lacks or gives another direction, on an extra pin, on a
 clock port that the model does not mark as a clock, on an arc related to a pin other
 than a clock port and on an output without an arc. Inputs without an arc are listed.
-Its report is ``build/flow/reports/handoff_check.txt``.
+Its report is ``build/flow/reports/handoff_check.txt``. On the set of run r13 (17
+files and the manifest) it passes in all six sessions.
 
 The check also fails on a required file missing from the manifest and on files of
-more than one run or commit. ``make test-handoff`` shows that it refuses five bad sets:
+more than one run or commit. ``make test-handoff`` showed on the set of run r6 that it
+refuses five bad sets, and it was not run again on the set of r13:
 a Liberty view stamped with another database (the global route's), an abstract
 without the pin of ``vid_valid``, a netlist changed after the manifest was written, a
 set without the max SPEF, and a manifest line that names another run.
@@ -96,10 +104,12 @@ set without the max SPEF, and a manifest line that names another run.
 3. Pins
 =======
 
-The data flows from west to east, and the pins follow it. Their places on run r6 are
-given in the following table, with positions measured from the south-west corner of
-the die (2,537.76 x 1,281.42 um) to the pin's centre. Signal pins are 0.21 um wide and
-reach 1 um into the block, and the clock pins on Metal5 are 0.42 um wide.
+The data flows from west to east, and the pins follow it. Their places on run r13,
+as the integration check lists them, are given in the following table, with positions
+measured from the south-west corner of the die (2,537.76 x 1,281.42 um) to the pin's
+centre. They are the same as on run r6, since the pins are placed from the outline and
+not from the macro arrangement. Signal pins are 0.21 um wide and reach 1 um into the
+block, and the clock pins on Metal5 are 0.42 um wide.
 
 =====  =========  ====================================  ==============================
 Edge   Layer      Pins, in order along the edge         Place
@@ -148,16 +158,17 @@ Each scan port pair stands within 0.5 um of the listed place, since pins snap to
 ------------------------
 
 The three clocks are mutually asynchronous and need no phase relation at the chip
-level. Each enters at one pin and is distributed by the block's own tree, as given in
-the following table.
+level. Each enters at one pin and is distributed by the block's own tree. The trees of
+run r13, with the trunk nets counted in its trunk report, are given in the following
+table.
 
 ==========  ===========  ===========  ===================================================
 Clock       Period       Shift        Entry and tree
 ==========  ===========  ===========  ===================================================
 link_clk    7.407 ns     40 ns        west edge, Metal5, south-west corner. A buffered
-                                      trunk of 9 nets to 9 taps, leaf trees below them
-pix_clk     8.333 ns     40 ns        east edge, Metal5, middle. A buffered trunk of 10
-                                      nets to 8 taps, leaf trees below them
+                                      trunk of 11 nets to 9 taps, leaf trees below them
+pix_clk     8.333 ns     40 ns        east edge, Metal5, middle. A buffered trunk of 12
+                                      nets to 7 taps, leaf trees below them
 pclk        20 ns        40 ns        north edge, Metal4, middle of the APB pins. One
                                       ordinary tree
 ==========  ===========  ===========  ===================================================
@@ -167,34 +178,44 @@ pclk        20 ns        40 ns        north edge, Metal4, middle of the APB pins
 
 The port budgets of section 5 count from the mean clock arrival at the block's
 registers, so the chip aligns its own registers to that mean. The arrivals that
-sign-off measured on run s6 are given in the following table, at the slow corner with
-max RC, the typical with nominal RC and the fast with min RC. Skew is the spread of
-the registers on port paths.
+sign-off measured on run r13 (run s13) are given in the following table, at the slow
+corner with max RC, the typical with nominal RC and the fast with min RC. Skew is the
+spread of the registers on port paths, and every one of them is within its limit.
 
-==========  ===============  ===============  ===============  =========================
-Clock       Mean, slow       Mean, typical    Mean, fast       Port register skew, slow
-==========  ===============  ===============  ===============  =========================
-link_clk    2.229 ns         1.404 ns         0.944 ns         1.877 ns (limit 0.5 ns)
-pix_clk     1.965 ns         1.221 ns         0.809 ns         0.206 ns
-pclk        1.328 ns         0.819 ns         0.531 ns         0.084 ns
-==========  ===============  ===============  ===============  =========================
+==========  ============  ============  ============  ==============  ==========
+Clock       Mean, slow    Mean, typ     Mean, fast    Port skew,      Limit
+                                                      slow
+==========  ============  ============  ============  ==============  ==========
+link_clk    2.024 ns      1.277 ns      0.862 ns      0.206 ns        0.5 ns
+pix_clk     1.736 ns      1.095 ns      0.739 ns      0.177 ns        0.5 ns
+pclk        1.222 ns      0.759 ns      0.500 ns      0.052 ns        0.6 ns
+==========  ============  ============  ============  ==============  ==========
 
 Over all registers, the project's clock check (``make clock-checks``) gives the
-figures in the following table for run r6 with the set's SPEF files and the grade's
-derates, latest arrivals.
+figures in the following table for run r13 with the set's SPEF files and the grade's
+derates, latest arrivals. The latest link_clk register is in the packer
+(``u_packer.g_entry[9]``).
 
 ==========  ===========================  ===========================  ==============
 Clock       Slow: insertion / skew       Fast: insertion / skew       Limit
 ==========  ===========================  ===========================  ==============
-link_clk    4.391 / 2.196 ns             1.785 / 0.863 ns             2.7 / 0.6 ns
-pix_clk     2.395 / 0.557 ns             1.068 / 0.313 ns             2.7 / 0.6 ns
-pclk        1.498 / 0.233 ns             0.601 / 0.095 ns             none
+link_clk    2.438 / 0.532 ns             0.991 / 0.164 ns             2.7 / 0.6 ns
+pix_clk     2.054 / 0.373 ns             0.860 / 0.136 ns             2.7 / 0.6 ns
+pclk        1.373 / 0.191 ns             0.566 / 0.083 ns             none
 ==========  ===========================  ===========================  ==============
+
+The same check measures the slew at every pin of the clock trees against the 0.3 ns
+limit. On run r13 the worst pin is clock_delay64745/A on link_clk at 0.301 ns (slow
+corner, max RC, in both modes), which is open (section 13). pix_clk reaches 0.168 ns,
+pclk 0.110 ns, and no clock pin exceeds 0.105 ns at the fast corner.
 
 The Liberty views give each clock pin's earliest and latest register arrival as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip clock tree can
-take as the pin's insertion delay. They carry no derate (section 10). Their rising
-values on run r6 are given in the following table.
+take as the pin's insertion delay. They carry no derate (section 10). Their values
+were read only in the views of run r6, whose link_clk tree was over its limits, and
+were not read in the views of r13. The chip must therefore take them from the r13
+Liberty views themselves. The rising values on run r6 are given in the following table
+for comparison only.
 
 ==========  ===================  ===================  ===================
 Clock       slow (min / max)     typ (min / max)      fast (min / max)
@@ -284,7 +305,10 @@ sign-off's crossing check.
 
 The block has one supply pair, VDD and VSS at 1.2 V nominal, with the SRAM array
 supply joined to VDD inside. Its pins are TopMetal1 straps that run north to south over
-the whole height of the block. Their places on run r6 are given in the following table.
+the whole height of the block. Their places were read on run r6 and are given in the
+following table. They were not read again on r13, whose grid was built by the same
+script on the same outline and macros. In the abstract of r13 the integration check
+finds 21 TopMetal1 pin shapes for each of VDD and VSS.
 
 ========  ============  ========  ============================================
 Net       Straps        Width     x of the west edge
@@ -301,8 +325,9 @@ TopMetal2 lines are wider than 5 um and run side by side for over 50 um, they mu
 keep 5 um apart (the kit's TM2.bR), over the block as elsewhere.
 
 The static drop limit of 3% of the supply applies to the block from its TopMetal1
-pins to the cell rails. Sign-off measured 0.59% (7.1 mV) on VDD and 0.57% on VSS on run
-s6, with ideal supplies at the pins and 71.96 mW on the workload at the typical corner.
+pins to the cell rails. Sign-off measured 0.38% (4.56 mV) on VDD and 0.35% (4.2 mV) on
+VSS on run r13 (run s13), with ideal supplies at the pins and 67.47 mW on the workload
+at the typical corner.
 The chip's drop to the pins adds to the block's, so the chip must hold its own grid to
 its share of the chip's limit.
 
@@ -352,22 +377,26 @@ presetn     apb_pready is 0 and the registers take their reset values. The other
 
 The block has full scan with 18 chains, each within one clock domain, so no lockup
 latch is needed. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains of
-run r6's final netlist are given in the following table.
+run r13's final netlist are given in the following table, each chain's domain from
+the arcs of its ports in the integration check and its length from the scan shift
+test. Chains take their port pairs in west-to-east order of their first
+flop, so the numbering changes with the placement.
 
 ===================================  ==========  =========  =================
 Chains                               Domain      Chains     Flops a chain
 ===================================  ==========  =========  =================
-0 to 7, 10, 12                       link_clk    10         444 or 445
-9, 13 to 17                          pix_clk     6          448 or 449
-8, 11                                pclk        2          231 and 230
+0 to 7, 10, 11                       link_clk    10         445 or 446
+12 to 17                             pix_clk     6          453
+8, 9                                 pclk        2          231 and 230
 ===================================  ==========  =========  =================
 
-That is 7,598 flops, at most 449 a chain against the limit of 500. The tester shifts
+That is 7,634 flops, at most 453 a chain against the limit of 500. The tester shifts
 with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz (40 ns) from its own
 port. ``test_mode`` forces every clock gate on and bypasses each reset synchronizer
 with its reset port, so the resets must be held high during shift. The project's scan
-shift test (``make scan-shift``) shifts 513 cycles through every chain of the final
-netlist and passes on run r6.
+shift test (``make scan-shift``) shifts 517 cycles through every chain of the final
+netlist and passes on run r13. On a cut chain and on a held scan enable it fails, as
+it must.
 
 In ``func`` each ``scan_out`` port follows the last flop of its chain, so the chip
 must not use these ports outside scan. The SRAM BIST pins are tied inactive inside the
@@ -386,9 +415,9 @@ timer only the derates and limits apply.
 The chip's own timing must source the script after its SDC. OpenROAD's
 ``write_timing_model`` leaves timing derates out: on run r6 the slow ``func`` view
 written with the grade's derates and one written with every derate at 1.0 were equal
-in all 1,611 tables. The model's arcs are therefore derated only at the chip level,
-where they count as cell delay, so their wire part takes the cell derate (1.09 late)
-in place of the net derate (1.05).
+in all 1,611 tables, and the comparison was not repeated on r13. The model's arcs are
+therefore derated only at the chip level, where they count as cell delay, so their
+wire part takes the cell derate (1.09 late) in place of the net derate (1.05).
 
 11. Timing model
 ================
@@ -409,17 +438,17 @@ the clock pins' insertion delay. It leaves out the following:
 * power, noise and the transition and capacitance limits of the block's internal
   nets.
 
-The integration check lists the ports and arcs of each view. On run r6 every view has
-430 ports, with 602 arcs in ``func`` and 608 in ``shift``. In both modes 25 inputs have
-no arc: ``scan_en`` and ``test_mode``, which the SDC holds constant, and the 23 APB
-inputs that the register map does not read (``apb_pprot[2:1]``, ``apb_pstrb[3:2]``,
-``apb_pwdata[11:10]`` and ``apb_pwdata[31:15]``). The flops' scan and data inputs are
-checked whatever the value of ``scan_en``, so ``scan_in`` keeps its arcs in ``func``
-and the functional inputs keep theirs in ``shift``. Each reset port has a setup arc
-from its ``set_max_delay`` bound, to its own clock in ``func`` and to all three clocks
-in ``shift``, where it bypasses the synchronizers. The model also lists ``VDD`` and
-``VSS`` as input pins without arcs, which the final netlist does not have. The
-one-instance top leaves them unconnected and links.
+The integration check lists the ports and arcs of each view. On run r13 every view has
+430 ports, with 602 arcs in ``func`` and 608 in ``shift``, as on run r6. In both modes
+25 inputs have no arc: ``scan_en`` and ``test_mode``, which the SDC holds constant, and
+the 23 APB inputs that the register map does not read (``apb_pprot[2:1]``,
+``apb_pstrb[3:2]``, ``apb_pwdata[11:10]`` and ``apb_pwdata[31:15]``). The flops' scan
+and data inputs are checked whatever the value of ``scan_en``, so ``scan_in`` keeps its
+arcs in ``func`` and the functional inputs keep theirs in ``shift``. Each reset port has
+a setup arc from its ``set_max_delay`` bound, to its own clock in ``func`` and to all
+three clocks in ``shift``, where it bypasses the synchronizers. The model also lists
+``VDD`` and ``VSS`` as input pins without arcs, which the final netlist does not have.
+The one-instance top leaves them unconnected and links.
 
 12. Trunk report
 ================
@@ -427,21 +456,57 @@ one-instance top leaves them unconnected and links.
 ``clock_trunk_report.txt`` lists every segment of the link and pixel clock trunks,
 from the entry pin to the tap buffers, with its layer, width and length, and ends with
 its verdict. The grade requires every trunk segment on Metal4 or Metal5 at double
-width. On run r6 the report fails with 474 segments on Metal2 and Metal3: the 19 trunk
-nets keep their rule, but the routing stages gave clock nets Metal2 to Metal5.
+width. On run r13 the 23 trunk nets (11 of link_clk, 12 of pix_clk) hold 153
+segments on Metal4 (76) and Metal5 (77) at 0.40 um, double width. The report still
+fails on 7 breaks on 4 trunk nets, which are given in the following table. Each is a
+short run on Metal2 or Metal3 that the router placed next to a pin and that the report
+does not take as pin access.
+
+==========================  =========  ================================
+Net                         Layer      Break
+==========================  =========  ================================
+``link_clk_trunk_n2_net``   Metal2     segment of 4.20 um
+``link_clk_trunk_n2_net``   Metal3     patch
+``pix_clk_trunk_n11_net``   Metal3     segment of 13.44 um
+``pix_clk_trunk_n11_net``   Metal2     segment of 3.78 um
+``pix_clk_trunk_n8_net``    Metal3     segment of 7.20 um
+``pix_clk_trunk_n8_net``    Metal2     segment of 0.42 um
+``pix_clk_trunk_n12_net``   Metal3     segment of 6.24 um
+==========================  =========  ================================
+
+On run r6 the report failed with 474 segments on Metal2 and Metal3, because the
+routing stages then gave clock nets Metal2 to Metal5.
 
 13. Known limitations
 =====================
 
-The following points are open on run r6 and sign-off run s6.
+The block is not signed off. Sign-off run s13 on run r13 ends in FAIL with 22 checks
+passed, among them routing (0 violations), DRC (0 markers of the kit's deck, the
+extra rules not run and density not checked), LVS, clocks, crossings, equivalence,
+power and IR drop. Routing, DRC, LVS and clocks failed in s13 only on pending rows of
+run r6 that no longer matched anything, and those rows are removed. The following
+points are open on r13. Each stands in ``signoff/pending`` except the hold margin,
+which passes.
 
-* The block is not signed off. Routing (645 rule violations), DRC (59 markers), LVS (39
-  shorts, one of them VDD to VSS), slack (setup -5.418 ns at the slow corner, hold
-  -1.602 ns, removal -0.217 ns), clocks (link_clk port register skew 1.877 ns) and
-  electrical checks (3,593 pins over the slew limit) are open.
-* link_clk is over its insertion and skew limits and its trunk is off Metal4 and
-  Metal5 (sections 4.2 and 12). The late branch of the packer also sets the mean
-  arrival that the PHY budget counts from.
+* Setup misses by 1.278 ns at the slow corner in ``func``, at 387 of 16,244 endpoints
+  (-88.78 ns in all). The worst paths run from the packer's word registers to the
+  FIFO banks' write data registers. Setup is met at the typical (+1.985 ns) and fast
+  corners and in ``shift``.
+* 2,036 pins are over the 0.6 ns slew limit at the slow corner (1.296 ns at worst) and
+  22 at the typical one, in both modes. No pin is over a capacitance limit.
+* 57 nets are over the antenna ratio after detailed routing (301.78 against 200 at
+  worst). They are in the GDS of the set, and a chip-level antenna check will find
+  them.
+* One link_clk clock pin (clock_delay64745/A) has a slew of 0.301 ns against 0.3 ns at
+  the slow corner (section 4.2).
+* The trunk report fails on 7 breaks on 4 trunk nets, short Metal2 and Metal3 runs
+  next to pins (section 12).
+* Hold is met by +0.0005 ns at the fast corner, with no margin to spare.
+* The ECO stage's run e15, which repairs these points, had not been judged when this
+  set was built, so the set holds the layout of r13 without any ECO.
+
+The following points hold for the set whatever the run.
+
 * The SDC files were written at the slow corner, so their reference pins are right at
   that corner and close at the others.
 * The max and min SPEF files are scaled from one nominal extraction (section 2.2).
