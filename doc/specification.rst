@@ -923,22 +923,24 @@ placeable core is 0.64 / 0.46 = 1.39 mm2 and the core about 2.6 mm2, about 2,300
 1,150 um.
 
 The floorplan steps the row count from that estimate until the measured utilization
-comes closest to 46%. The frozen outline and its utilization, from the floorplan
-report of run b6 and the final database of run r6, are given in the following table.
+comes closest to 46%. The frozen outline and its utilization are given in the
+following table. The figures of run r13 come from ``make check-targets`` and the area
+report on its final database. The macro area with halos was read only on run b6, the
+column arrangement, and was not measured on r13.
 
 =======================================  ===========================  =========
 Item                                     Value                        Run
 =======================================  ===========================  =========
-die                                      2,537.76 x 1,281.42 um       b6
-core                                     2,517.60 x 1,258.74 um       b6
-margin between core and die              10.08 um east and west,      b6
+die                                      2,537.76 x 1,281.42 um       r13
+core                                     2,517.60 x 1,258.74 um       r13
+margin between core and die              10.08 um east and west,      r13
                                          11.34 um north and south
-cell area after scan replacement         908,829 um2                  b6
+cell area after scan replacement         913,135 um2                  r13
 macros with 20 um halos                  1,180,937 um2                b6
-placeable rows                           1,967,505 um2                b6
-starting utilization                     46.19%                       b6
-final utilization (logic and antenna     60.34% (77,906 cells and     r6
-cells)                                   415 diodes)
+placeable rows                           1,973,430 um2                r13
+starting utilization                     46.27%                       r13
+final utilization (logic and antenna     59.82% (77,220 cells and     r13
+cells)                                   407 diodes)
 =======================================  ===========================  =========
 
 12.2 Macros and channels
@@ -988,6 +990,7 @@ in run b13).
 
 The earlier arrangement, with the line store as one column east of the FIFO (run b6,
 on which runs r6 and s6 were routed), is described in the record ``routing_second``.
+The frozen RTL is routed on the arrangement above as run r13.
 
 12.3 Pins
 ---------
@@ -1008,8 +1011,10 @@ The link and pixel clock trunks run on Metal4 and Metal5 at double width and spa
 from the entry pin to the last trunk branch. link_clk enters at the south-west corner,
 and its taps stand at the centre of each lane stripe, at the crossbar, at the west end
 of each FIFO channel and in the region north of the FIFO. pix_clk enters mid-east,
-and its taps stand in the line store channels, in the regions north and south of the
-store, at the east end of each FIFO channel and north of the FIFO. The trunk buffers
+and its taps stand in each channel that line-store pins face, in any band of the store
+at least 60 um high that holds no such channel, at the east end of each FIFO channel
+and north of the FIFO. In the arrangement of section 12.2 the store has three such
+channels and no other band, so pix_clk has seven taps. The trunk buffers
 are placed by script from the taps: a driver reaches its taps directly while they lie
 within the trunk span, and taps beyond it are split at the median of their longer side
 behind a buffer of their own. Each trunk net carries the non-default rule
@@ -1030,28 +1035,35 @@ clock nets too.
 ------------
 
 Both clocks are held to 2.7 ns of insertion delay and 0.6 ns of skew at the slow
-corner, with slews of at most 0.3 ns. The figures measured after the clock tree (run
-b6, placement parasitics) and on the routed layout (run r6, ``make clock-checks`` with
-max RC at the slow corner and min RC at the fast) are given in the following table,
-latest arrivals with the grade's derates.
+corner, with slews of at most 0.3 ns. The figures measured on the routed layout (run
+r13, ``make clock-checks`` with max RC at the slow corner and min RC at the fast, and
+its trunk report) are given in the following table, latest arrivals with the grade's
+derates. The figures after the clock tree were read only on run b6 (placement
+parasitics, column arrangement), and the last row gives run r6 for comparison.
 
 ==========================  ====================  ====================  ==========
 Item                        link_clk              pix_clk               Run
 ==========================  ====================  ====================  ==========
-trunk nets, taps            9 nets, 9 taps        10 nets, 8 taps       r6
-sinks                       4,449                 2,702                 r6
+trunk nets, taps            11 nets, 9 taps       12 nets, 7 taps       r13
+sinks                       4,460                 2,727                 r13
 insertion / skew, slow      2.480 / 0.336 ns      2.161 / 0.348 ns      b6
-insertion / skew, slow      4.391 / 2.196 ns      2.395 / 0.557 ns      r6
-insertion / skew, fast      1.785 / 0.863 ns      1.068 / 0.313 ns      r6
-worst clock slew, slow      1.921 ns              0.475 ns              r6
+insertion / skew, slow      2.438 / 0.532 ns      2.054 / 0.373 ns      r13
+insertion / skew, fast      0.991 / 0.164 ns      0.860 / 0.136 ns      r13
+worst clock slew, slow      0.301 ns              0.168 ns              r13
+trunk segments on Metal4    78                    75                    r13
+and Metal5, double width
+breaks of the trunk rule    2 on 1 net            5 on 3 nets           r13
 trunk segments off Metal4   474 for both clocks                         r6
 and Metal5
 ==========================  ====================  ====================  ==========
 
-On run r6 the trunk nets kept their rule, but the routing stages gave every clock net
-Metal2 to Metal5, so the router ran most trunk length on Metal2 and Metal3. The latest
-link_clk registers lie behind the packer's entry gates of ``g_entry[14]`` (record
-``routing_third``).
+On run r13 the global route takes only the trunk nets as clock nets, on Metal4 and
+Metal5, and the trunks keep that rule except for 7 short runs on Metal2 and Metal3
+next to pins, 13.44 um at worst, which the trunk report does not take as pin access.
+The worst clock slew is 0.301 ns at clock_delay64745/A, one pin over the limit in each
+mode. The latest link_clk register is in ``u_packer.g_entry[9]`` at 2.438 ns, where on
+run r6 it was behind the entry gates of ``g_entry[14]`` at 4.391 ns (records
+``routing_third`` and ``closure_second``).
 
 14. Power
 =========
@@ -1069,7 +1081,9 @@ straps on both sides, so its worst drop is j R P^2 / 8 for a current j per um of
 a resistance R per um and a strap pitch P, and the pitch is the largest multiple of the
 TopMetal1 track (2.28 um) below that limit and below half the narrowest macro, so that
 every macro is crossed by two strap pairs. The grid and its figures are given in the
-following table.
+following table. The grid rows were read on run b6. Run r13 was built by the same grid
+script on the same outline and macros, and its grid rows were not read again. Its
+power and drop come from sign-off run s13.
 
 ================================  ==========================================  =========
 Item                              Value                                       Run
@@ -1081,8 +1095,9 @@ Metal5 macro straps               2.0 um wide, 2.0 um apart, 40 um pitch      b6
 power assumed for the pitch       60 mW at 1.2 V                              b6
 pitch for half the budget         1,563 um                                    b6
 rail drop at 351.12 um            0.91 mV of 36 mV, at 60 mW                  b6
-power on the workload             71.96 mW, typical corner                    s6
-static drop, sign-off             0.59% (7.1 mV) on VDD, 0.57% on VSS         s6
+power on the workload             67.47 mW, typical corner                    s13
+static drop, sign-off             0.38% (4.56 mV) on VDD, 0.35% (4.2 mV)      s13
+                                  on VSS
 ================================  ==========================================  =========
 
 The pitch is bound by the macros, not by the drop, so the measured power above the
