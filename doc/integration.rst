@@ -85,21 +85,21 @@ min          0.88        fast            941.4 pF
 ``make handoff`` ends with ``scripts/check_handoff.tcl``, which reads the set as chip
 integration would. It checks every file against the manifest and every view's stamp
 against the layout. Then, in a fresh OpenROAD session for each Liberty view, it reads
-the flow platform's technology LEF, the abstract and that Liberty view, instantiates
-the block in a one-instance top (``chip_top``) built from the netlist's ports, links
-it and lists every port with its edge, layer, position and timing arcs. It fails on a port that the
-abstract or the Liberty view lacks or gives another direction, on an extra pin, on a
+the flow platform's technology LEF, the abstract and that Liberty view, instantiates the
+block in a one-instance top (``chip_top``) built from the netlist's ports, links it and
+lists every port with its edge, layer, position and timing arcs. It fails on a port that
+the abstract or the Liberty view lacks or gives another direction, on an extra pin, on a
 clock port that the model does not mark as a clock, on an arc related to a pin other
-than a clock port and on an output without an arc. Inputs without an arc are listed.
-Its report is ``build/flow/reports/handoff_check.txt``. On the set of run r13 (17
-files and the manifest) it passes in all six sessions.
+than a clock port and on an output without an arc. Inputs without an arc are listed. Its
+report is ``build/flow/reports/handoff_check.txt``. On the set of run r13 (17 files and
+the manifest) it passes in all six sessions.
 
 The check also fails on a required file missing from the manifest and on files of
-more than one run or commit. ``make test-handoff`` showed on the set of run r6 that it
-refuses five bad sets, and it was not run again on the set of r13:
+more than one run or commit. ``make test-handoff`` shows that it refuses five bad sets:
 a Liberty view stamped with another database (the global route's), an abstract
 without the pin of ``vid_valid``, a netlist changed after the manifest was written, a
-set without the max SPEF, and a manifest line that names another run.
+set without the max SPEF, and a manifest line that names another run. It was run on
+the set of run r6 (record ``own_checks``), and no run on the set of r13 is recorded.
 
 3. Pins
 =======
