@@ -136,9 +136,11 @@ Open (also in `signoff/pending`):
   repair estimated -0.417 ns of setup left before routing, so a further repair
   (useful skew at the FIFO write data registers, whose capture clock comes 0.25 ns
   before the launch clock on the worst path) is still to come.
-- The integration notes and specification sections 12 to 14 carry run r6's figures.
-  The hand-off set of r13 is built (`make handoff RUN=r13`) and its integration check
-  passes, but r13 is not signed off.
+- The hand-off set of r13 is built (`make handoff RUN=r13`) and its integration check
+  passes, and the integration notes and specification sections 12 to 14 give r13's
+  figures, but r13 is not signed off; a few figures there (Liberty clock arcs, strap
+  positions, the derate comparison, `make test-handoff`) are still those of r6's set,
+  each with its run named.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
 - Three mutants of the draw on b2bfbf7 survive (10, 13 and 20; 13 and 20 are
