@@ -98,8 +98,8 @@ The check also fails on a required file missing from the manifest and on files o
 more than one run or commit. ``make test-handoff`` shows that it refuses five bad sets:
 a Liberty view stamped with another database (the global route's), an abstract
 without the pin of ``vid_valid``, a netlist changed after the manifest was written, a
-set without the max SPEF, and a manifest line that names another run. It was run on
-the set of run r6 (record ``own_checks``), and no run on the set of r13 is recorded.
+set without the max SPEF, and a manifest line that names another run. On the set of
+run r13 it passed the set and refused all five bad copies.
 
 3. Pins
 =======

@@ -139,7 +139,7 @@ Open (also in `signoff/pending`):
 - The hand-off set of r13 is built (`make handoff RUN=r13`) and its integration check
   passes, and the integration notes and specification sections 12 to 14 give r13's
   figures, but r13 is not signed off; a few figures there (Liberty clock arcs, strap
-  positions, the derate comparison, `make test-handoff`) are still those of r6's set,
+  positions, the derate comparison) are still those of r6's set,
   each with its run named.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
