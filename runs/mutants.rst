@@ -418,3 +418,15 @@ probe stays a listed miss (edp_unpacker specification, section 17) and is not on
 the bench's twelve runs. The build takes about 4 minutes with 3 jobs and each run
 under 3 seconds. The same build ran the twelve runs without +late_line, and all of
 them passed.
+
+The whole ``make mutant-proofs`` was run on commit 7dc21fb with two jobs, beside the
+ECO stage, and passed its 14 tasks in 24 minutes:
+
+::
+
+   PASS  mutant_18 pdr: proved in 1445 s
+   PASS  mutant_30 pdr: proved in 790 s
+   PASS  mutant_10_read prove: proved in 61 s
+   PASS  mutant_10_unpack prove: proved in 68 s
+   PASS  mutant_10_unpack scan_side: counterexample at step 2 as expected, 76 s
+   MUTANT PROOFS PASS: 14 tasks
