@@ -33,8 +33,9 @@ gate-level simulation, power and IR drop. Open on r13 are setup at the slow corn
 These go to the ECO stage: runs e13 and e14 stopped in its detailed route (DRT-1010 on
 wires read back, then a route on kept wires at a seventh of the main route's pace), and
 run e15, which routes the repaired block again from its guides, was running when this
-commit landed. Each row names its run; runs and their commits are listed in
-`runs/index.rst`. The testbench figures come from RTL b2bfbf7 with the testbench of
+commit landed. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
+RTL b2bfbf7, recorded in commit 34ef3c9) unless a row names another run; runs and
+their commits are listed in `runs/index.rst`. The testbench figures come from RTL b2bfbf7 with the testbench of
 commit 957938f. CI of commit 34ef3c9 passes in a fresh clone with an empty HOME (6
 passed, 0 failed, 39 min on a machine shared with the ECO stage).
 
