@@ -220,3 +220,31 @@ estimate before routing was -0.417 ns, so a further step is needed for setup: on
 worst path the FIFO bank's write data register is clocked 0.25 ns before u_packer's
 word register, and delaying the capture clock of those registers is the next repair
 to try.
+
+6. Probe: room for useful skew on r13
+=====================================
+
+A scratch STA session (not committed) read r13's final database, the slow corner's
+Liberty, the views' max RC SPEF and ``constraints/func.sdc``, grouped the failing
+setup endpoints by register name, and timed the worst member of each group as a
+launch point. It counted 725 failing endpoints, more than sign-off's 387 on its own
+extraction, so its figures only rank the groups. The largest groups are given in the
+following table.
+
+===========================================  =========  ===========  ===================
+Endpoint group                               Endpoints  Worst (ns)   As launch point (ns)
+===========================================  =========  ===========  ===================
+fifo_bank[*].u_sram.a_data[*]                92         -1.390       +6.025
+beat_data[*]                                 150        -1.047       +5.228
+u_packer.g_entry[*] entry clock gates        87         -0.842       clock gate
+line_event                                   1          -0.771       +5.554
+header1[*]                                   4          -0.607       +4.631
+u_packer.entry_data[*]                       33         -0.534       +0.433
+mapped_data[*]                               22         -0.464       +6.858
+===========================================  =========  ===========  ===================
+
+The FIFO write data and the beat registers have over 5 ns to spare as launch points,
+so a later capture clock there costs nothing on their outgoing paths. The clock
+targets bound it: link_clk's latest sink is at 2.438 ns against 2.7 ns and its skew is
+0.532 ns against 0.6 ns, so about 0.26 ns of delay fits within the insertion target.
+The entry clock gates and u_packer.entry_data have no such room.
