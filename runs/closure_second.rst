@@ -245,6 +245,7 @@ mapped_data[*]                               22         -0.464       +6.858
 
 The FIFO write data and the beat registers have over 5 ns to spare as launch points,
 so a later capture clock there costs nothing on their outgoing paths. The clock
-targets bound it: link_clk's latest sink is at 2.438 ns against 2.7 ns and its skew is
-0.532 ns against 0.6 ns, so about 0.26 ns of delay fits within the insertion target.
-The entry clock gates and u_packer.entry_data have no such room.
+targets bound it: link_clk's sinks lie between 1.906 and 2.438 ns (slow corner, max
+RC), and the skew target of 0.6 ns lets a sink move to 2.506 ns at most. The write
+data register of the worst path is clocked at 1.952 ns in sign-off's report, so about
+0.55 ns of delay fits. The entry clock gates and u_packer.entry_data have no such room.
