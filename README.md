@@ -35,7 +35,9 @@ wires read back, then a route on kept wires at a seventh of the main route's pac
 run e15, which routes the repaired block again from its guides, was running when this
 commit landed. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
 RTL b2bfbf7, recorded in commit 34ef3c9) unless a row names another run; runs and
-their commits are listed in `runs/index.rst`. The testbench figures come from RTL b2bfbf7 with the testbench of
+their commits are listed in `runs/index.rst`. No release is signed off; the hand-off set of r13 is an
+engineering drop, described in `doc/release_notes.rst`, and a rebuild of every result
+from the committed files is `make signoff` (section Use). The testbench figures come from RTL b2bfbf7 with the testbench of
 commit 957938f. CI of commit 34ef3c9 passes in a fresh clone with an empty HOME (6
 passed, 0 failed, 39 min on a machine shared with the ECO stage).
 
@@ -196,5 +198,5 @@ committed files.
 | `flow/` | one Tcl script per stage, with the GDS stream and the views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | runs table, run records and the layout picture |
