@@ -249,3 +249,20 @@ targets bound it: link_clk's sinks lie between 1.906 and 2.438 ns (slow corner, 
 RC), and the skew target of 0.6 ns lets a sink move to 2.506 ns at most. The write
 data register of the worst path is clocked at 1.952 ns in sign-off's report, so about
 0.55 ns of delay fits. The entry clock gates and u_packer.entry_data have no such room.
+
+A second scratch session on the same inputs put one sg13g2_dlygate4sd1_1 ahead of
+the clock pins of these registers, one for each clock net that feeds them (66 cells,
+``insert_buffer -load_pins``), and timed again with placement estimates for the new
+nets:
+
+::
+
+   before: fifo_bank*.u_sram.a_data* worst setup -1.390
+   before: beat_data* worst setup -1.047
+   inserted 66 sg13g2_dlygate4sd1_1
+   after: fifo_bank*.u_sram.a_data* worst setup -1.153
+   after: beat_data* worst setup -0.794
+
+One delay cell gains about 0.25 ns at the slow corner, half of what the skew target
+allows. The session was not routed, hold after the change was not read per path, and
+the change is not in the flow.
