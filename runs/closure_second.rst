@@ -135,6 +135,21 @@ DRT-1010. Its first iteration reached 10% after 20 minutes, where r13's first it
 from empty had reached 30% after 9 minutes, so the route would have taken the rest of
 the session and the run was stopped. Run e15 (commit 4043a90) removes every signal wire
 after the repair and routes the block again from its guides, as the main route does.
+It made the same repairs as e14 and routed 74,282 nets at 10 threads. Its route was
+slower and left more violations than r13's, as the following table shows, and it was
+still in its third iteration (38,432 violations at 30%) when the session ended, so it
+left no database.
+
+=========  =====================  =====================
+Iteration  r13 (12 threads)       e15 (10 threads)
+=========  =====================  =====================
+0          45,990 in 30:41        59,594 in 1:12:17
+1          24,428 in 25:30        39,076 in 1:02:33
+=========  =====================  =====================
+
+The cause was not read. e15 shared the machine with CI, the views and the sign-off
+run for its first iteration, and its database holds 1,998 new or resized cells and
+251 more diodes than r13's.
 
 Run s13 is the whole ``signoff run --record`` on r13's final database (5 cores, 52
 minutes, shared with the ECO stage). It passed 22 checks, among them bench (17 of 17),

@@ -32,8 +32,8 @@ gate-level simulation, power and IR drop. Open on r13 are setup at the slow corn
 `signoff/pending`. Hold is met with no margin to spare (+0.0005 ns at the fast corner).
 These go to the ECO stage: runs e13 and e14 stopped in its detailed route (DRT-1010 on
 wires read back, then a route on kept wires at a seventh of the main route's pace), and
-run e15, which routes the repaired block again from its guides, was running when this
-commit landed. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
+run e15, which routes the repaired block again from its guides, was still in its third
+route iteration at the end of the session and left no database. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
 RTL b2bfbf7, recorded in commit 34ef3c9) unless a row names another run; runs and
 their commits are listed in `runs/index.rst`. No release is signed off; the hand-off set of r13 is an
 engineering drop, described in `doc/release_notes.rst`, and a rebuild of every result
@@ -135,7 +135,8 @@ Open (also in `signoff/pending`):
   with DRT-1010 on wires of r13 that the router could not read back, run e14 routed
   on kept wires at a seventh of the main route's pace and was stopped, and run e15,
   which removes every wire after the repair and routes the block again from its
-  guides, was still routing when this commit landed (record `closure_second`). Its
+  guides, was still in its third route iteration at the end of the session, about 65
+  minutes an iteration (record `closure_second`). Its
   repair estimated -0.417 ns of setup left before routing, so a further repair
   (useful skew at the FIFO write data registers, whose capture clock comes 0.25 ns
   before the launch clock on the worst path) is still to come.
