@@ -70,24 +70,94 @@ empty = sorted(name for name in masters if final.cell(name).is_empty())
 if empty:
     errors.append("%d cells without a layout: %s" % (len(empty), " ".join(empty[:10])))
 
-# Each via that the DEF places must come back as one via instance. A via is
-# the name that follows a point of a route, whether or not a LEF defines it.
-route_words = {"(", ")", ";", "+", "NEW", "RECT", "MASK", "VIRTUAL"}
-placed_vias = 0
-section = None
-with open(design_def) as text:
-    for line in text:
-        words = line.split()
-        if not words:
-            continue
-        if words[0] in ("NETS", "SPECIALNETS") and section is None:
-            section = words[0]
-        elif words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-        elif section is not None:
-            placed_vias += sum(1 for before, word in zip(words, words[1:])
-                               if before == ")" and word not in route_words
-                               and not word.lstrip("-").isdigit())
+# Each via that the DEF places must come back as one via instance. The DEF is
+# read as a token stream: a route may run over several lines, and stacked vias
+# follow each other with no point between them (the ECO stage's route of run
+# e16 is written so; counting only the name after a point found 522,877 of
+# its 648,533 vias).
+def count_placed_vias(path):
+    """Vias that the DEF's NETS and SPECIALNETS sections place, read as a token
+    stream: a via is a bare word of a route, outside parentheses, that is not
+    the route's layer, a number or a keyword. A DO array counts once, as the
+    stream makes one via cell of it."""
+    keywords_with_argument = {"MASK", "STYLE", "TAPERRULE", "SHAPE"}
+    route_starts = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
+    plain_keywords = {"TAPER", "VIRTUAL", "RECT", "*"}
+    count = 0
+    section = None
+    depth = 0
+    in_route = False
+    skip = 0
+    after_plus = False
+    expect_layer = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("NETS", "SPECIALNETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            for word in words:
+                if word == "(":
+                    depth += 1
+                    continue
+                if word == ")":
+                    depth -= 1
+                    continue
+                if depth > 0:
+                    continue
+                if skip:
+                    skip -= 1
+                    continue
+                if after_plus:
+                    after_plus = False
+                    if word in keywords_with_argument:
+                        skip = 1
+                        continue
+                    if word in route_starts:
+                        in_route = True
+                        expect_layer = True
+                        continue
+                    if word == "SHIELD":
+                        in_route = True
+                        expect_layer = True
+                        skip = 1
+                        continue
+                    in_route = False
+                    continue
+                if word == "+":
+                    after_plus = True
+                    continue
+                if word in (";", "-"):
+                    in_route = False
+                    continue
+                if word == "NEW":
+                    in_route = True
+                    expect_layer = True
+                    continue
+                if not in_route:
+                    continue
+                if expect_layer:
+                    expect_layer = False
+                    continue
+                if word in keywords_with_argument:
+                    skip = 1
+                    continue
+                if word == "DO":
+                    skip = 5
+                    continue
+                if word in plain_keywords or word.lstrip("-").replace(".", "", 1).isdigit():
+                    continue
+                count += 1
+    return count
+
+
+placed_vias = count_placed_vias(design_def)
 
 streamed_vias = 0
 for instance in final_top.each_inst():
