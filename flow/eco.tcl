@@ -82,7 +82,12 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # Timing before
 # ------------------------------------------------------------------------------
 
+# adjust_rc sets a factor against the extraction and keeps it for the next
+# one: run e16's second extraction, after its route, came out scaled 1.12/0.88
+# at the slow corner and 0.88/0.88 at the fast one (setup -1.746 ns where the
+# right factors give -1.090 ns), so the factor goes back to 1 first.
 proc extract {} {
+  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
   foreach {corner scale} $::rc_scales {
     adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
@@ -222,6 +227,14 @@ proc repair_clock_slew {limit} {
   return $resized
 }
 
+proc save_eco {} {
+  check_antennas -report_file $::report_dir/eco_antennas.rpt
+  check_placement -verbose
+  check_supplies
+  write_checkpoint 5_eco
+  set ::saved 1
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -324,12 +337,21 @@ if {$timing_count > 0 || $electrical_count > 0 || $antenna_count > 0} {
   set_case_analysis 0 $test_controls
   timing_line "after repair_design"
   # The margin covers the difference between a global-route estimate and the
-  # detailed route of the same net
-  repair_timing -setup -setup_margin 0.1 -max_utilization 75
+  # detailed route of the same net: run e16 repaired to -0.674 ns with a
+  # margin of 0.1 ns, and its route gave -1.090 ns (-0.996 ns at sign-off)
+  repair_timing -setup -setup_margin 0.3 -max_utilization 75
   timing_line "after the setup repair"
+
   # 0.03 ns of margin is known to leave nothing at sign-off
   repair_timing -hold -hold_margin 0.05 -max_utilization 75
   timing_line "after the hold repair"
+  # The timing repair's moves left nets over the slew limit in run e16 (a
+  # buf_1 driving 1,124 um of a scan data and enable tree, 1.817 ns at
+  # sign-off), so the slew and capacitance repair runs once more last
+  unset_case_analysis $test_controls
+  repair_design -slew_margin 10
+  set_case_analysis 0 $test_controls
+  timing_line "after the second repair_design"
 
   # Resized and new cells are legalized, the others stay locked
   set changed [dict create]
@@ -414,6 +436,11 @@ if {$timing_count > 0 || $electrical_count > 0 || $antenna_count > 0} {
   puts "ECO: $antenna_left nets over the antenna ratio after the route"
   global_connect
 
+  # The database is written before the extraction: extract_parasitics orders
+  # the wires again, and run e16, written after it, lost the router's
+  # min-area patches (sign-off's routing check: 14,715 Min_Area markers on
+  # Metal2, 3,224 on Metal3 and 934 on Metal4, where the router had counted 0)
+  save_eco
   extract
   lassign [violations] timing_count electrical_count
   puts "ECO: $timing_count failing endpoints, $electrical_count slew and capacitance\
@@ -421,10 +448,9 @@ if {$timing_count > 0 || $electrical_count > 0 || $antenna_count > 0} {
   timing_line "after the ECO, extraction"
 }
 
-check_antennas -report_file $report_dir/eco_antennas.rpt
-check_placement -verbose
-check_supplies
-write_checkpoint 5_eco
+if {![info exists saved]} {
+  save_eco
+}
 
 # ------------------------------------------------------------------------------
 # Reports
