@@ -20,106 +20,108 @@ flow of commit 444343c (bypass buffers spread) from repair on; its hold after th
 tree is a removal check. b5 is p15's flow with a 340 um gap between the stacks and
 a 60 um east strip. r5 is the detailed routing of p15's global route, stopped in
 iteration 14 with 285 violations. b6 is the flow of commit 95f5713 with 110 um FIFO
-channels, b7 is b6 with b5's gap and strip, and b8 is b6 with a placement blockage in the gap beside the middle line store banks. r6 is the routing stage of commit a4bf79c on b6's global route (its row has the flow's own extraction and the router's count after the antenna rounds), and s6 the whole sign-off run on r6's final database (setup at the slow corner, hold at the slow corner, sign-off's routing rule violations). g9 is b6's clock tree database routed globally by a trial stage that routes only the trunk nets as clock nets (Metal4 and Metal5), stopped in its antenna repair. b9 and b10 are the flow of commit 4bf9653 with the line store arrangements edges and pairs and a fixed buffer at every SRAM output, from b6's netlist, with the global routing stage of commit fda6ba9, and b11 is the same flow with the column arrangement. g10 and g11 are b6's clock tree database through the global routing stage of commit fda6ba9 (antenna repair without and with -allow_congestion; g10 was stopped in the repair). b12 is the first closure run: RTL b2bfbf7, the edges arrangement and the flow of commit 436f608. g12 is b12's clock tree database routed globally with 50 congestion iterations. b13 and b14 are b12's netlist with 130 and 150 um FIFO channels (flow of commit 148f07a), and d13 is a probe of the routing stage on b13's global route, stopped in iteration 2. r13 is the routing stage of commit 7e5089a on b13's global route (its row has the flow's own extraction at the nominal corner and the router's count), q13 the sign-off checks routing, antenna, drc, lvs, slack, clocks and electrical on r13's final database, and s13 the whole sign-off run on it (setup at the slow corner, hold at the fast corner, TNS of both clocks in func). e13, e14 and e15 are the ECO stage on r13 (commits 8577ead, 98c4c3a and 4043a90), all stopped in their detailed route. Runs from p10 on use the RTL of commit 728159d with the
+channels, b7 is b6 with b5's gap and strip, and b8 is b6 with a placement blockage in the gap beside the middle line store banks. r6 is the routing stage of commit a4bf79c on b6's global route (its row has the flow's own extraction and the router's count after the antenna rounds), and s6 the whole sign-off run on r6's final database (setup at the slow corner, hold at the slow corner, sign-off's routing rule violations). g9 is b6's clock tree database routed globally by a trial stage that routes only the trunk nets as clock nets (Metal4 and Metal5), stopped in its antenna repair. b9 and b10 are the flow of commit 4bf9653 with the line store arrangements edges and pairs and a fixed buffer at every SRAM output, from b6's netlist, with the global routing stage of commit fda6ba9, and b11 is the same flow with the column arrangement. g10 and g11 are b6's clock tree database through the global routing stage of commit fda6ba9 (antenna repair without and with -allow_congestion; g10 was stopped in the repair). b12 is the first closure run: RTL b2bfbf7, the edges arrangement and the flow of commit 436f608. g12 is b12's clock tree database routed globally with 50 congestion iterations. b13 and b14 are b12's netlist with 130 and 150 um FIFO channels (flow of commit 148f07a), and d13 is a probe of the routing stage on b13's global route, stopped in iteration 2. r13 is the routing stage of commit 7e5089a on b13's global route (its row has the flow's own extraction at the nominal corner and the router's count), q13 the sign-off checks routing, antenna, drc, lvs, slack, clocks and electrical on r13's final database, and s13 the whole sign-off run on it (setup at the slow corner, hold at the fast corner, TNS of both clocks in func). e13, e14 and e15 are the ECO stage on r13 (commits 8577ead, 98c4c3a and 4043a90), all stopped in their detailed route. e16 is the ECO stage of commit c5fd06b on r13 (its row has the stage's extraction scaled 1.12 and 0.88, timed again in a scratch session with the right factors, and the router's count), and s16 the whole sign-off run on e16's final database (setup at the slow corner, hold at the fast corner in shift, TNS in func, and sign-off's routing rule violations, which come from the router's patches that the stage's order lost). Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
-=====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
-Run    Date        RTL              Stage      link WNS  pix WNS   TNS (ns)  Hold      Overflow  Cell area    Record
-=====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
-s1     2026-12-25  2464362 + pixel  synthesis                                                    878k um2     synthesis_first
-p1     2026-12-25  2464362 + pixel  placement  -8.022    -13.148   -9892     not run   53,503    864k um2     placement_first
-p2     2026-12-25  morning, TD      placement  -2.844    -2.808    -1192     not run   33,574    992k um2     placement_first
-p3     2026-12-25  pixel retimed    placement  -0.562     0.000     -40      not run   not read  not read     placement_retime
-p4     2026-12-25  intermediate     placement  -0.369    -0.373     -16.2    not run   not read  1,008k um2   placement_retime
-p4     2026-12-25  intermediate     repair     -0.051     0.000     -0.1     not run   not read  not read     placement_retime
-p5     2026-12-25  728159d          placement  -5.213    -4.874    -3198     not run   28,202    not read     placement_retime
-p5     2026-12-25  728159d          repair     -0.270    -1.074     -5.9     not run   not read  not read     placement_retime
-p6     2026-12-25  728159d          repair     -0.009    -0.082     -0.3     not run   not read  1,053k um2   placement_retime
-g1     2026-12-25  728159d          groute                                         35,095                routability
-p7     2026-12-25  728159d          placement  -5.870    -7.185     -4242    not run   61,653    not read     routability
-p8     2026-12-25  728159d          placement  -9.293    -6.288     -6510    not run   76,304    not read     routability
-p9     2026-12-25  728159d          placement  -6.979    -5.030     -3143    not run   10,404    not read     routability
-p10    2026-12-25  728159d          placement  -5.310    -4.246     -2529    not run   9,996     1,050k um2   routability
-p10    2026-12-25  728159d          repair     -0.026    -0.012     -0.05    not run   not read  1,084k um2   routability
-p10    2026-12-25  728159d          cts        -0.365    +0.279     -1.3     +0.016    not read  1,190k um2   clock_tree
-c13    2026-12-25  728159d          cts        -0.272    +0.226     -1.0     +0.040    not read  1,191k um2   clock_tree
-g2     2026-12-25  728159d          groute                                         stopped               clock_tree
-g3     2026-12-25  728159d          groute                                         stopped               clock_tree
-g4     2026-12-25  728159d          groute                                         2,275                 clock_tree
-g5     2026-12-25  728159d          groute                                         2,275                 clock_tree
-c14    2026-12-25  728159d          cts        -0.272    +0.226     -1.0     +0.040    not read  1,191k um2   routing_pass
-g6     2026-12-25  728159d          groute                                         2,304                 routing_pass
-p11    2026-12-25  728159d          placement  -5.310    -4.246     -2529    not run   10,030    1,050k um2   routing_pass
-p11    2026-12-25  728159d          repair     -0.026    -0.012     -0.05    not run   not read  1,084k um2   routing_pass
-p11    2026-12-25  728159d          cts        +0.084    +0.225     0.0      +0.040    not read  1,191k um2   routing_pass
-p11    2026-12-25  728159d          groute     -1.297    -8.042     -1734    not run   2,294     1,191k um2   routing_pass
-r1     2026-12-25  728159d          droute                                         stopped               routing_pass
-r2     2026-12-25  728159d          droute                                         stopped               routing_pass
-r3     2026-12-25  728159d          droute     -2.476    -8.643     -1968    -0.047    10,936 DRC  1,191k um2   routing_pass
-b3     2026-12-26  728159d          placement  -6.642    -4.003    -3294     not run   not read  not read     floorplan_channels
-b3     2026-12-26  728159d          repair     -0.076    -0.061    -0.4      not run   not read  not read     floorplan_channels
-b3     2026-12-26  728159d          groute     -1.562              -370      not run   132                    floorplan_channels
-p12    2026-12-26  728159d          placement  -5.764    -4.881    -3230     not run   not read  not read     floorplan_channels
-p12    2026-12-26  728159d          repair     -0.064    0.000     -0.1      not run   not read  not read     floorplan_channels
-p12    2026-12-26  728159d          cts        +0.130    +0.235    0.0       +0.005    not read  1,175k um2   floorplan_channels
-p12    2026-12-26  728159d          groute     -0.928    -1.880    -202      not run   2,365     1,175k um2   floorplan_channels
-n1     2026-12-26  728159d          groute                                             2,396                  floorplan_channels
-p14    2026-12-26  728159d          cts        -0.234    +0.287    -0.8      -0.006    not read  1,177k um2   floorplan_channels
-p14    2026-12-26  728159d          groute     -1.560    -3.969    -754      not run   2,915     1,177k um2   floorplan_channels
-b4     2026-12-26  728159d          groute     -2.566    -1.756    -299      not run   361       1,186k um2   floorplan_channels
-p13    2026-12-26  427e3ca          placement  -2.658    -4.169    -2359     not run   not read  not read     floorplan_channels
-p13    2026-12-26  427e3ca          repair     -0.039    -0.003    -0.1      not run   not read  not read     floorplan_channels
-p13    2026-12-26  427e3ca          cts        +0.232    +0.245    0.0       +0.002    not read  1,184k um2   floorplan_channels
-p13    2026-12-26  427e3ca          groute     -2.658    -2.328    -698      not run   261       1,184k um2   floorplan_channels
-r4     2026-12-26  427e3ca          droute                                             stopped                floorplan_channels
-n2     2026-12-26  427e3ca          groute                                             7,353                  floorplan_channels
-p15    2026-12-26  427e3ca          repair     -0.080    -0.019    -0.1      not run   not read  not read     floorplan_channels
-p15    2026-12-26  427e3ca          cts        +0.162    +0.231    0.0       -0.037    not read  1,184k um2   floorplan_channels
-p15    2026-12-26  427e3ca          groute     -2.202    -2.561    -542      not run   254       1,184k um2   floorplan_channels
-b5     2026-12-26  427e3ca          cts        +0.188    +0.264    0.0       +0.014    not read  not read     floorplan_channels
-b5     2026-12-26  427e3ca          groute                                             655                    floorplan_channels
-r5     2026-12-26  427e3ca          droute                                             stopped                routing_second
-b6     2026-12-26  427e3ca          cts        +0.214    +0.263    0.0       +0.030    not read  1,185k um2   routing_second
-b6     2026-12-26  427e3ca          groute     -1.762    -1.669    -553      not run   291       1,185k um2   routing_second
-b7     2026-12-26  427e3ca          cts        +0.264    +0.186    0.0       +0.005    not read  1,182k um2   routing_second
-b7     2026-12-26  427e3ca          groute     -3.528    -3.746    -2207     not run   411       1,182k um2   routing_second
-b8     2026-12-26  427e3ca          cts        +0.145    +0.242    0.0       +0.044    not read  1,198k um2   routing_second
-b8     2026-12-26  427e3ca          groute     -2.987    -3.319    -958      not run   261       1,198k um2   routing_second
-r6     2026-12-26  427e3ca          droute     -4.436    -3.144    -1471     not run   2,586 DRC  1,187k um2   routing_third
-s6     2026-12-26  427e3ca          signoff    -5.418    not read  -2075     -1.602    645 rules  1,187k um2   routing_third
-g9     2026-12-26  427e3ca          groute                                             257                    routing_third
-b9     2026-12-26  427e3ca          placement  -4.639    -3.161    -1898     not run   5,019     1,044k um2   floorplan_data_flow
-b9     2026-12-26  427e3ca          repair     0.000     -0.091    -0.1      not run   not read  1,068k um2   floorplan_data_flow
-b9     2026-12-26  427e3ca          cts        +0.204    +0.249    0.0       +0.038    not read  1,173k um2   floorplan_data_flow
-b9     2026-12-26  427e3ca          groute     -0.620    -0.582    -107      not run   13        1,173k um2   floorplan_data_flow
-b10    2026-12-26  427e3ca          placement  -3.963    -3.599    -1912     not run   6,282     1,043k um2   floorplan_data_flow
-b10    2026-12-26  427e3ca          repair     0.000     -0.025    -0.0      not run   not read  1,074k um2   floorplan_data_flow
-b10    2026-12-26  427e3ca          cts        +0.136    +0.194    0.0       -0.074    not read  1,188k um2   floorplan_data_flow
-b10    2026-12-26  427e3ca          groute     -1.138    -1.956    -187      not run   74        1,188k um2   floorplan_data_flow
-b11    2026-12-26  427e3ca          placement  -3.112    -4.959    -2301     not run   10,390    1,049k um2   floorplan_data_flow
-b11    2026-12-26  427e3ca          repair     -0.007    -0.001    -0.0      not run   not read  1,076k um2   floorplan_data_flow
-b11    2026-12-26  427e3ca          cts        +0.174    +0.296    0.0       0.000     not read  1,191k um2   floorplan_data_flow
-b11    2026-12-26  427e3ca          groute     -3.187    -1.357    -417      not run   326       1,191k um2   floorplan_data_flow
-g10    2026-12-26  427e3ca          groute                                             257                    closure_first
-g11    2026-12-26  427e3ca          groute     -1.955    -1.697    -545      not run   257                    closure_first
-b12    2026-12-26  b2bfbf7          placement  -6.065    -5.187    -2976     not run   5,167     1,046k um2   closure_first
-b12    2026-12-26  b2bfbf7          repair     -0.140    0.000     -0.1      not run   not read  1,070k um2   closure_first
-b12    2026-12-26  b2bfbf7          cts        -0.420    +0.308    -0.4      +0.025    not read  1,176k um2   closure_first
-b12    2026-12-26  b2bfbf7          groute     -1.222    -0.537    -85       not run   264       1,176k um2   closure_first
-g12    2026-12-26  b2bfbf7          groute                                             293                    closure_first
-b13    2026-12-26  b2bfbf7          placement  -4.910    -4.858    -3075     not run   4,481     1,048k um2   closure_first
-b13    2026-12-26  b2bfbf7          repair     -0.139    -0.015    -0.3      not run   not read  1,074k um2   closure_first
-b13    2026-12-26  b2bfbf7          cts        -0.286    +0.256    -0.8      +0.038    not read  1,178k um2   closure_first
-b13    2026-12-26  b2bfbf7          groute     -0.902    -0.721    -113      not run   1         1,178k um2   closure_first
-b14    2026-12-26  b2bfbf7          placement  -7.293    -6.469    -3319     not run   5,357     1,048k um2   closure_first
-b14    2026-12-26  b2bfbf7          repair     -0.283    -0.035    -0.3      not run   not read  1,075k um2   closure_first
-b14    2026-12-26  b2bfbf7          cts        -0.579    +0.297    -0.6      +0.010    not read  1,185k um2   closure_first
-b14    2026-12-26  b2bfbf7          groute     -1.218    -0.341    -56       not run   25        1,185k um2   closure_first
-d13    2026-12-26  b2bfbf7          droute                                             stopped                closure_first
-r13    2026-12-27  b2bfbf7          droute     -0.894    -0.592    -23.8     +0.506    0 DRC     1,178k um2   closure_second
-q13    2026-12-27  b2bfbf7          signoff    -1.278    -0.887    -88.8     +0.0005   0 rules   1,180k um2   closure_second
-s13    2026-12-27  b2bfbf7          signoff    -1.278    -0.887    -88.8     +0.0005   0 rules   1,180k um2   closure_second
-e13    2026-12-27  b2bfbf7          eco                                                stopped                closure_second
-e14    2026-12-27  b2bfbf7          eco                                                stopped                closure_second
-e15    2026-12-27  b2bfbf7          eco                                                stopped                closure_second
-=====  ==========  ===============  =========  ========  ========  ========  ========  ========  ===========  ========================
+=====  ==========  ===============  =========  ========  ========  ========  ========  ==========  ===========  ========================
+Run    Date        RTL              Stage      link WNS  pix WNS   TNS (ns)  Hold      Overflow    Cell area    Record
+=====  ==========  ===============  =========  ========  ========  ========  ========  ==========  ===========  ========================
+s1     2026-12-25  2464362 + pixel  synthesis                                                      878k um2     synthesis_first
+p1     2026-12-25  2464362 + pixel  placement  -8.022    -13.148   -9892     not run   53,503      864k um2     placement_first
+p2     2026-12-25  morning, TD      placement  -2.844    -2.808    -1192     not run   33,574      992k um2     placement_first
+p3     2026-12-25  pixel retimed    placement  -0.562    0.000     -40       not run   not read    not read     placement_retime
+p4     2026-12-25  intermediate     placement  -0.369    -0.373    -16.2     not run   not read    1,008k um2   placement_retime
+p4     2026-12-25  intermediate     repair     -0.051    0.000     -0.1      not run   not read    not read     placement_retime
+p5     2026-12-25  728159d          placement  -5.213    -4.874    -3198     not run   28,202      not read     placement_retime
+p5     2026-12-25  728159d          repair     -0.270    -1.074    -5.9      not run   not read    not read     placement_retime
+p6     2026-12-25  728159d          repair     -0.009    -0.082    -0.3      not run   not read    1,053k um2   placement_retime
+g1     2026-12-25  728159d          groute                                             35,095                   routability
+p7     2026-12-25  728159d          placement  -5.870    -7.185    -4242     not run   61,653      not read     routability
+p8     2026-12-25  728159d          placement  -9.293    -6.288    -6510     not run   76,304      not read     routability
+p9     2026-12-25  728159d          placement  -6.979    -5.030    -3143     not run   10,404      not read     routability
+p10    2026-12-25  728159d          placement  -5.310    -4.246    -2529     not run   9,996       1,050k um2   routability
+p10    2026-12-25  728159d          repair     -0.026    -0.012    -0.05     not run   not read    1,084k um2   routability
+p10    2026-12-25  728159d          cts        -0.365    +0.279    -1.3      +0.016    not read    1,190k um2   clock_tree
+c13    2026-12-25  728159d          cts        -0.272    +0.226    -1.0      +0.040    not read    1,191k um2   clock_tree
+g2     2026-12-25  728159d          groute                                             stopped                  clock_tree
+g3     2026-12-25  728159d          groute                                             stopped                  clock_tree
+g4     2026-12-25  728159d          groute                                             2,275                    clock_tree
+g5     2026-12-25  728159d          groute                                             2,275                    clock_tree
+c14    2026-12-25  728159d          cts        -0.272    +0.226    -1.0      +0.040    not read    1,191k um2   routing_pass
+g6     2026-12-25  728159d          groute                                             2,304                    routing_pass
+p11    2026-12-25  728159d          placement  -5.310    -4.246    -2529     not run   10,030      1,050k um2   routing_pass
+p11    2026-12-25  728159d          repair     -0.026    -0.012    -0.05     not run   not read    1,084k um2   routing_pass
+p11    2026-12-25  728159d          cts        +0.084    +0.225    0.0       +0.040    not read    1,191k um2   routing_pass
+p11    2026-12-25  728159d          groute     -1.297    -8.042    -1734     not run   2,294       1,191k um2   routing_pass
+r1     2026-12-25  728159d          droute                                             stopped                  routing_pass
+r2     2026-12-25  728159d          droute                                             stopped                  routing_pass
+r3     2026-12-25  728159d          droute     -2.476    -8.643    -1968     -0.047    10,936 DRC  1,191k um2   routing_pass
+b3     2026-12-26  728159d          placement  -6.642    -4.003    -3294     not run   not read    not read     floorplan_channels
+b3     2026-12-26  728159d          repair     -0.076    -0.061    -0.4      not run   not read    not read     floorplan_channels
+b3     2026-12-26  728159d          groute     -1.562              -370      not run   132                      floorplan_channels
+p12    2026-12-26  728159d          placement  -5.764    -4.881    -3230     not run   not read    not read     floorplan_channels
+p12    2026-12-26  728159d          repair     -0.064    0.000     -0.1      not run   not read    not read     floorplan_channels
+p12    2026-12-26  728159d          cts        +0.130    +0.235    0.0       +0.005    not read    1,175k um2   floorplan_channels
+p12    2026-12-26  728159d          groute     -0.928    -1.880    -202      not run   2,365       1,175k um2   floorplan_channels
+n1     2026-12-26  728159d          groute                                             2,396                    floorplan_channels
+p14    2026-12-26  728159d          cts        -0.234    +0.287    -0.8      -0.006    not read    1,177k um2   floorplan_channels
+p14    2026-12-26  728159d          groute     -1.560    -3.969    -754      not run   2,915       1,177k um2   floorplan_channels
+b4     2026-12-26  728159d          groute     -2.566    -1.756    -299      not run   361         1,186k um2   floorplan_channels
+p13    2026-12-26  427e3ca          placement  -2.658    -4.169    -2359     not run   not read    not read     floorplan_channels
+p13    2026-12-26  427e3ca          repair     -0.039    -0.003    -0.1      not run   not read    not read     floorplan_channels
+p13    2026-12-26  427e3ca          cts        +0.232    +0.245    0.0       +0.002    not read    1,184k um2   floorplan_channels
+p13    2026-12-26  427e3ca          groute     -2.658    -2.328    -698      not run   261         1,184k um2   floorplan_channels
+r4     2026-12-26  427e3ca          droute                                             stopped                  floorplan_channels
+n2     2026-12-26  427e3ca          groute                                             7,353                    floorplan_channels
+p15    2026-12-26  427e3ca          repair     -0.080    -0.019    -0.1      not run   not read    not read     floorplan_channels
+p15    2026-12-26  427e3ca          cts        +0.162    +0.231    0.0       -0.037    not read    1,184k um2   floorplan_channels
+p15    2026-12-26  427e3ca          groute     -2.202    -2.561    -542      not run   254         1,184k um2   floorplan_channels
+b5     2026-12-26  427e3ca          cts        +0.188    +0.264    0.0       +0.014    not read    not read     floorplan_channels
+b5     2026-12-26  427e3ca          groute                                             655                      floorplan_channels
+r5     2026-12-26  427e3ca          droute                                             stopped                  routing_second
+b6     2026-12-26  427e3ca          cts        +0.214    +0.263    0.0       +0.030    not read    1,185k um2   routing_second
+b6     2026-12-26  427e3ca          groute     -1.762    -1.669    -553      not run   291         1,185k um2   routing_second
+b7     2026-12-26  427e3ca          cts        +0.264    +0.186    0.0       +0.005    not read    1,182k um2   routing_second
+b7     2026-12-26  427e3ca          groute     -3.528    -3.746    -2207     not run   411         1,182k um2   routing_second
+b8     2026-12-26  427e3ca          cts        +0.145    +0.242    0.0       +0.044    not read    1,198k um2   routing_second
+b8     2026-12-26  427e3ca          groute     -2.987    -3.319    -958      not run   261         1,198k um2   routing_second
+r6     2026-12-26  427e3ca          droute     -4.436    -3.144    -1471     not run   2,586 DRC   1,187k um2   routing_third
+s6     2026-12-26  427e3ca          signoff    -5.418    not read  -2075     -1.602    645 rules   1,187k um2   routing_third
+g9     2026-12-26  427e3ca          groute                                             257                      routing_third
+b9     2026-12-26  427e3ca          placement  -4.639    -3.161    -1898     not run   5,019       1,044k um2   floorplan_data_flow
+b9     2026-12-26  427e3ca          repair     0.000     -0.091    -0.1      not run   not read    1,068k um2   floorplan_data_flow
+b9     2026-12-26  427e3ca          cts        +0.204    +0.249    0.0       +0.038    not read    1,173k um2   floorplan_data_flow
+b9     2026-12-26  427e3ca          groute     -0.620    -0.582    -107      not run   13          1,173k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          placement  -3.963    -3.599    -1912     not run   6,282       1,043k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          repair     0.000     -0.025    -0.0      not run   not read    1,074k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          cts        +0.136    +0.194    0.0       -0.074    not read    1,188k um2   floorplan_data_flow
+b10    2026-12-26  427e3ca          groute     -1.138    -1.956    -187      not run   74          1,188k um2   floorplan_data_flow
+b11    2026-12-26  427e3ca          placement  -3.112    -4.959    -2301     not run   10,390      1,049k um2   floorplan_data_flow
+b11    2026-12-26  427e3ca          repair     -0.007    -0.001    -0.0      not run   not read    1,076k um2   floorplan_data_flow
+b11    2026-12-26  427e3ca          cts        +0.174    +0.296    0.0       0.000     not read    1,191k um2   floorplan_data_flow
+b11    2026-12-26  427e3ca          groute     -3.187    -1.357    -417      not run   326         1,191k um2   floorplan_data_flow
+g10    2026-12-26  427e3ca          groute                                             257                      closure_first
+g11    2026-12-26  427e3ca          groute     -1.955    -1.697    -545      not run   257                      closure_first
+b12    2026-12-26  b2bfbf7          placement  -6.065    -5.187    -2976     not run   5,167       1,046k um2   closure_first
+b12    2026-12-26  b2bfbf7          repair     -0.140    0.000     -0.1      not run   not read    1,070k um2   closure_first
+b12    2026-12-26  b2bfbf7          cts        -0.420    +0.308    -0.4      +0.025    not read    1,176k um2   closure_first
+b12    2026-12-26  b2bfbf7          groute     -1.222    -0.537    -85       not run   264         1,176k um2   closure_first
+g12    2026-12-26  b2bfbf7          groute                                             293                      closure_first
+b13    2026-12-26  b2bfbf7          placement  -4.910    -4.858    -3075     not run   4,481       1,048k um2   closure_first
+b13    2026-12-26  b2bfbf7          repair     -0.139    -0.015    -0.3      not run   not read    1,074k um2   closure_first
+b13    2026-12-26  b2bfbf7          cts        -0.286    +0.256    -0.8      +0.038    not read    1,178k um2   closure_first
+b13    2026-12-26  b2bfbf7          groute     -0.902    -0.721    -113      not run   1           1,178k um2   closure_first
+b14    2026-12-26  b2bfbf7          placement  -7.293    -6.469    -3319     not run   5,357       1,048k um2   closure_first
+b14    2026-12-26  b2bfbf7          repair     -0.283    -0.035    -0.3      not run   not read    1,075k um2   closure_first
+b14    2026-12-26  b2bfbf7          cts        -0.579    +0.297    -0.6      +0.010    not read    1,185k um2   closure_first
+b14    2026-12-26  b2bfbf7          groute     -1.218    -0.341    -56       not run   25          1,185k um2   closure_first
+d13    2026-12-26  b2bfbf7          droute                                             stopped                  closure_first
+r13    2026-12-27  b2bfbf7          droute     -0.894    -0.592    -23.8     +0.506    0 DRC       1,178k um2   closure_second
+q13    2026-12-27  b2bfbf7          signoff    -1.278    -0.887    -88.8     +0.0005   0 rules     1,180k um2   closure_second
+s13    2026-12-27  b2bfbf7          signoff    -1.278    -0.887    -88.8     +0.0005   0 rules     1,180k um2   closure_second
+e13    2026-12-27  b2bfbf7          eco                                                stopped                  closure_second
+e14    2026-12-27  b2bfbf7          eco                                                stopped                  closure_second
+e15    2026-12-27  b2bfbf7          eco                                                stopped                  closure_second
+e16    2026-12-27  b2bfbf7          eco        -1.090    -0.248    -87.9     +0.018    0 DR        1,194k um2   closure_third
+s16    2026-12-27  b2bfbf7          signoff    -0.996    -0.104    -63.7     +0.029    18,918      1,195k um2   closure_third
+=====  ==========  ===============  =========  ========  ========  ========  ========  ==========  ===========  ========================
