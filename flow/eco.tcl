@@ -86,9 +86,13 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # one: run e16's second extraction, after its route, came out scaled 1.12/0.88
 # at the slow corner and 0.88/0.88 at the fast one (setup -1.746 ns where the
 # right factors give -1.090 ns), so the factor goes back to 1 first.
+# (adjust_rc stops with RCX-0004 before the first extraction of a session).
 proc extract {} {
-  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+  if {[info exists ::extracted]} {
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+  }
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  set ::extracted 1
   foreach {corner scale} $::rc_scales {
     adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     write_spef $::out_dir/5_eco_$corner.spef
