@@ -30,10 +30,14 @@ gate-level simulation, power and IR drop. Open on r13 are setup at the slow corn
 (-1.278 ns, 387 endpoints, FIFO write data paths across the block), 2,036 pins over the
 0.6 ns slew limit at the slow corner and 57 nets over the antenna ratio, each in
 `signoff/pending`. Hold is met with no margin to spare (+0.0005 ns at the fast corner).
-These go to the ECO stage: runs e13 and e14 stopped in its detailed route (DRT-1010 on
-wires read back, then a route on kept wires at a seventh of the main route's pace), and
-run e15, which routes the repaired block again from its guides, was still in its third
-route iteration at the end of the session and left no database. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
+These go to the ECO stage. Runs e13 to e15 gave no database; run e16 (stage of commit
+c5fd06b, which routes the whole block globally again after the repair and times the
+repair on scaled global-route estimates) routed to no router violation, and sign-off
+on it (run s16) reads setup -0.996 ns at 186 endpoints, 1,057 slew pins and 50
+antenna nets, but fails routing and DRC, since the stage wrote its database after the
+post-route extraction, which drops the router's patches (record `closure_third`).
+Commit b874171 writes the database first; run e17 with that stage was in its repair
+when this paragraph was written. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
 RTL b2bfbf7, recorded in commit 34ef3c9) unless a row names another run; runs and
 their commits are listed in `runs/index.rst`. No release is signed off; the hand-off set of r13 is an
 engineering drop, described in `doc/release_notes.rst`, and a rebuild of every result
@@ -56,9 +60,9 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.902 ns (top-level header registers), pix_clk -0.721 ns (line store); 201 pins over the 0.6 ns slew limit, 78 detoured nets (b6 on the column: -1.762 and -1.669 ns, 859 pins, 388 nets) | run b13, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup -1.278 ns at the slow corner in func (u_packer.word_head to fifo_bank[1]'s write data, 387 of 16,244 endpoints, -88.78 ns in all), +1.985 ns at the typical corner; hold met, +0.0005 ns at the fast corner, +0.086 ns at the slow one; shift mode meets both | run r13, sign-off's slack check (run s13) |
-| Slew and capacitance after routing | Liberty and SDC limits | 2,036 pins over the 0.6 ns slew limit at the slow corner (1.296 ns at worst), 22 at the typical one; no pin over a capacitance limit | run r13, sign-off's electrical check (run s13) |
-| Detailed routing | no violation | sign-off's routing check: 0 violations (5.83 m of wire, 643,216 vias); the router's count 0 after iteration 7; 57 nets over the antenna ratio after routing (sign-off's antenna check) | run r13, sign-off's routing and antenna checks (run s13) |
+| Setup and hold after detailed routing | slack at least 0 | setup -1.278 ns at the slow corner in func (u_packer.word_head to fifo_bank[1]'s write data, 387 of 16,244 endpoints, -88.78 ns in all), +1.985 ns at the typical corner; hold met, +0.0005 ns at the fast corner, +0.086 ns at the slow one; shift mode meets both. ECO run e16 on r13: setup -0.996 ns (u_packer.tail_hot to an entry clock gate's enable, 186 endpoints, -63.68 ns in all), hold +0.029 ns, on a database that lost the router's patches (record `closure_third`) | run r13, sign-off's slack check (run s13); run e16, sign-off run s16 |
+| Slew and capacitance after routing | Liberty and SDC limits | 2,036 pins over the 0.6 ns slew limit at the slow corner (1.296 ns at worst), 22 at the typical one; no pin over a capacitance limit. ECO run e16: 1,057 pins at the slow corner, 49 at the typical and 9 at the fast one (1.817 ns at worst, a buf_1 driving 1,124 um that the timing repair left) | run r13, sign-off's electrical check (run s13); run e16, run s16 |
+| Detailed routing | no violation | sign-off's routing check: 0 violations (5.83 m of wire, 643,216 vias); the router's count 0 after iteration 7; 57 nets over the antenna ratio after routing (sign-off's antenna check); ECO run e16: the router's count 0 after iteration 9, sign-off's routing check 18,918 (14,715 Min_Area on Metal2) and 22 DRC markers, since the stage wrote its database after the extraction, which drops the router's patches; 50 antenna nets | run r13, sign-off's routing and antenna checks (run s13); run e16, run s16 |
 | Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
 | Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); 77,636 on the routed layout (macros included), of which 23,779 added after synthesis (14,138 repair, 3,651 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 675 hold buffers, 407 diodes, 404 port and 399 macro output buffers) | run r13, `make size-by-unit`, `make cell-kinds` |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | met on the routed layout: link_clk 2.438 / 0.532 ns, pix_clk 2.054 / 0.373 ns at the slow corner with max RC; link_clk 0.991 / 0.164 ns, pix_clk 0.860 / 0.136 ns at the fast corner with min RC (r6: link_clk 4.391 / 2.196 ns) | run r13, `make clock-checks` with the views' max and min SPEF |
@@ -73,7 +77,7 @@ each run.
 | Static IR drop | at most 3% per rail | 0.38% (4.6 mV) | run r13, sign-off's ir check (run s13) |
 | Power on the workload | reported | 67.47 mW (typical corner, workload run; clock 22.38 mW, macros 9.90 mW) | run r13, sign-off's power check (run s13) |
 | DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run r13, sign-off's drc and lvs checks (run s13) |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; antenna fails (57 nets); slack and electrical open; routing, drc, lvs and clocks failed only on run r6's pending rows, now removed | run s13 on run r13, record `closure_second` |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; antenna fails (57 nets); slack and electrical open; routing, drc, lvs and clocks failed only on run r6's pending rows, now removed; run s16 on the ECO run e16: FAIL, 24 checks pass; routing, drc and record fail, antenna, slack (-0.996 ns) and electrical open | run s13 on run r13, record `closure_second`; run s16, record `closure_third` |
 
 ## Closed and open
 
@@ -131,15 +135,15 @@ Open (also in `signoff/pending`):
   of 0.301 ns against 0.3 ns; 7 short trunk runs next to pins lie on Metal2 and
   Metal3. Hold is met with no margin (+0.0005 ns, fast corner). The global route
   before it left 1 overflow against the target of none.
-- The ECO stage has not yet given a database. Run e13 stopped in its detailed route
-  with DRT-1010 on wires of r13 that the router could not read back, run e14 routed
-  on kept wires at a seventh of the main route's pace and was stopped, and run e15,
-  which removes every wire after the repair and routes the block again from its
-  guides, was still in its third route iteration at the end of the session, about 65
-  minutes an iteration (record `closure_second`). Its
-  repair estimated -0.417 ns of setup left before routing, so a further repair
-  (useful skew at the FIFO write data registers, whose capture clock comes 0.25 ns
-  before the launch clock on the worst path) is still to come.
+- The ECO stage has not yet given a clean database. Run e16 (record
+  `closure_third`) improved setup to -0.996 ns (186 endpoints) and the slew count to
+  1,057 pins, but its database lost the router's patches (sign-off's routing check
+  18,918 markers, DRC 22), its worst slew rose to 1.817 ns on a net that the timing
+  repair left, 50 nets stay over the antenna ratio, and its global-route estimate
+  (-0.674 ns) was 0.42 ns better than its route. Run e17 carries the fixes. Useful
+  skew at the registers that still miss halves the failing endpoints in a scratch
+  session, but the hold repair after it stops with EST-0104, and the worst endpoints
+  are clock gate enables, which it does not help.
 - The hand-off set of r13 is built (`make handoff RUN=r13`) and its integration check
   passes, and the integration notes and specification sections 12 to 14 give r13's
   figures, but r13 is not signed off; a few figures there (Liberty clock arcs, strap
