@@ -85,7 +85,11 @@ I4   Antenna rounds after detailed       high    Diodes placed on the guides in 
                                                                                      with no violation in 8
                                                                                      iterations, 57 nets over the
                                                                                      ratio left to the ECO stage
-                                                                                     (record closure_second)
+                                                                                     (record closure_second); ECO
+                                                                                     run e16 routed with no
+                                                                                     router violation in 10
+                                                                                     iterations, 50 nets left
+                                                                                     (record closure_third)
 I5   474 trunk segments on Metal2 and    high    Only the trunk nets route as clock  guides of b12 and b13; trunk
      Metal3 (r6)                                 nets in global routing, on Metal4   report on r13: 153 segments
                                                  and Metal5, and detailed routing    on Metal4 and Metal5 at
