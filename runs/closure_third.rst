@@ -204,7 +204,49 @@ repair_design runs once more after the timing repair, and the setup margin is 0.
 ns, as in the clock tree stage, for the 0.42 ns by which e16's estimate missed. Run
 e17 is ``make eco THREADS=12`` with this stage on r13, in a build folder of its own.
 
-E17_PLACEHOLDER
+The first start stopped at once with ``[ERROR RCX-0004] Design not loaded``, since
+``adjust_rc`` needs an extraction; commit 713f090 sets the factor back only after a
+first one. The second start repeated e16 up to repair_design (the same figures), and
+then:
+
+::
+
+   [INFO RSZ-0051] Resized 2006 instances: 1990 up, 16 up match, 0 down, 0 VT
+   [INFO RSZ-0040] Inserted 522 buffers.
+   after the setup repair: setup -0.893 ns (slow), hold -0.020 ns (fast), 0.093 ns (slow)
+   after the hold repair: setup -0.893 ns (slow), hold 0.051 ns (fast), 0.155 ns (slow)
+   [INFO RSZ-0034] Found 20 slew violations.
+   after the second repair_design: setup -0.893 ns (slow), hold 0.051 ns (fast), 0.155 ns (slow)
+   ECO: 3005 new or resized cells
+   ECO: antenna check on the guides: 181 nets over the ratio
+   ECO: after antenna repair on the guides: 0 nets over the ratio
+   ECO: antenna diodes: 639
+
+With the margin of 0.3 ns the setup repair worked on 1,748 endpoints instead of
+1,426, sized 2,006 cells and inserted 522 buffers (e16: 1,152 and 354), and ended
+with a worse worst slack on its own estimate (-0.893 against -0.674 ns, line_event
+both times) and 121 endpoints below its margin. The margin is therefore not what
+closes the gap between estimate and route. The second repair_design found 20 pins
+over the slew limit on this run's global route. The detailed route started at
+12:25 at 12 threads.
+
+The route had not ended when this section was written.
+
+7. Open after this pass
+=======================
+
+- Setup: the worst endpoints after the repair are line_event (room as a launch point
+  of over 5 ns) and the enables of clock gates (u_packer's entry gates and their
+  copies at the FIFO banks, u_msa.u_format_gate). On e16's worst path the enable
+  comes from u_packer.tail_hot through fifteen buffers and gates with loads of up to
+  538 fF, against a gate clock 1.0 ns earlier than the launch register's. Useful skew
+  helps the registers (section 6), not these gates.
+- The global-route estimate is 0.4 ns better than the route on the worst paths,
+  where routed nets carry 20 to 40% more capacitance than the same nets of r13.
+- Antennas: 50 nets after e16's route (median ratio 251, 39 on Metal4), most of
+  them bypass and repair buffer nets that cross the block; diodes placed for the
+  guides with a 20% margin do not cover the routed Metal4 runs.
+- Useful skew in the stage needs the hold repair to run after it without EST-0104.
 
 6. Useful skew on e16's repaired database (scratch)
 ===================================================

@@ -36,14 +36,14 @@ repair on scaled global-route estimates) routed to no router violation, and sign
 on it (run s16) reads setup -0.996 ns at 186 endpoints, 1,057 slew pins and 50
 antenna nets, but fails routing and DRC, since the stage wrote its database after the
 post-route extraction, which drops the router's patches (record `closure_third`).
-Commit b874171 writes the database first; run e17 with that stage was in its repair
-when this paragraph was written. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
+Commit b874171 writes the database first; run e17 with that stage was in its detailed
+route when this paragraph was written. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
 RTL b2bfbf7, recorded in commit 34ef3c9) unless a row names another run; runs and
 their commits are listed in `runs/index.rst`. No release is signed off; the hand-off set of r13 is an
 engineering drop, described in `doc/release_notes.rst`, and a rebuild of every result
 from the committed files is `make signoff` (section Use). The testbench figures come from RTL b2bfbf7 with the testbench of
-commit 957938f. CI of commit 34ef3c9 passes in a fresh clone with an empty HOME (6
-passed, 0 failed, 39 min on a machine shared with the ECO stage).
+commit 957938f. CI of commit d77b48b passes in a fresh clone with an empty HOME (6
+passed, 0 failed, 35 min on a machine shared with the ECO run e17).
 
 ## Targets
 
@@ -55,7 +55,7 @@ each run.
 | Testbench, 12 runs from the specification and the header_drop and extra_units runs | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7; extra_units in the sign-off mutants check with the testbench of 957938f |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on b2bfbf7, 4 caught by the extra_units run; 10 is proved unobservable in func in two parts (FIFO read side and unpacker, the composition argued in the record), 20 (earlier 18) at the ports, 13 (earlier 12) under a stated condition (record `mutants`) | sign-off mutants check in run s13 and in CI of 34ef3c9; `make mutant-proofs` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on b2bfbf7, 4 caught by the extra_units run; 10 is proved unobservable in func in two parts (FIFO read side and unpacker, the composition argued in the record), 20 (earlier 18) at the ports, 13 (earlier 12) under a stated condition (record `mutants`) | sign-off mutants check in run s13 and in CI of d77b48b; `make mutant-proofs` |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
@@ -118,8 +118,8 @@ Closed:
   notes and manifest), and its integration check passes: the LEF and each Liberty view
   link in a one-instance top with all 430 ports, 602 arcs in func and 608 in shift
   (`doc/integration.rst`, record `own_checks`).
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 34ef3c9 with an
-  empty HOME: 6 passed, 0 failed, in 39 minutes.
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit d77b48b with an
+  empty HOME: 6 passed, 0 failed, in 35 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
