@@ -280,5 +280,18 @@ again, the session read:
 The delay cells halve the failing endpoints (75 in the first scratch route, 38
 after), and leave the worst endpoint, a clock gate's enable, where it was; hold
 drops by 0.02 to 0.16 ns. The hold repair after them stopped again with EST-0104
-once the incremental route was started, so the step is not in the flow and the
+once the incremental route was started. Two more scratch sessions put the cells in
+by odb and routed the whole block globally again before the estimates, one with and
+one without an incremental route open while the cells went in:
+
+::
+
+   after the delay cells: setup -0.756 (26 endpoints), hold fast -0.057, hold slow -0.086
+   after the delay cells: setup -0.913 (42 endpoints), hold fast -0.055, hold slow -0.086
+
+and the hold repair stopped with EST-0104 in both, so cells made outside the repair
+commands leave the estimates inconsistent however the global route is made again.
+A new global route of the whole block also moves the worst slack by up to 0.3 ns
+(-0.601 to -0.913 ns), more than the step's own effect on it, so these sessions do
+not show that the step helps the worst path. The step is not in the flow, and the
 clock gate enables need a repair of their own.
