@@ -3,8 +3,9 @@ Third closure pass: the ECO stage on global routes
 ==================================================
 
 This record covers the ECO stage as rewritten in commit c5fd06b, its run e16 on the
-routed layout r13, sign-off's view of the result (run s16) and a useful-skew trial on
-e16's repaired database. All runs are of RTL b2bfbf7 on the ``edges`` arrangement with
+routed layout r13, sign-off's view of the result (run s16), a useful-skew trial on
+e16's repaired database, and run e17 of the corrected stage with its first sign-off
+checks (run q17). All runs are of RTL b2bfbf7 on the ``edges`` arrangement with
 130 um FIFO channels.
 
 1. Why runs e13 to e15 could not close setup
@@ -230,7 +231,55 @@ closes the gap between estimate and route. The second repair_design found 20 pin
 over the slew limit on this run's global route. The detailed route started at
 12:25 at 12 threads.
 
-The route had not ended when this section was written.
+The detailed route converged to no router violation in iteration 8:
+
+=========  ===========  ========
+Iteration  Violations   Time
+=========  ===========  ========
+0          47,483       35:49
+1          26,863       25:12
+2          25,011       24:40
+3          1,766        16:31
+4          179          6:43
+5          55           2:28
+6          20           0:22
+7          20           0:21
+8          0            11:49
+=========  ===========  ========
+
+The stage took 10,384 s (detailed route 2:04:04 at 12 threads, beside CI for its
+first half). Its last lines, now with the right extraction factors:
+
+::
+
+   ECO: 41 nets over the antenna ratio after the route
+   ECO: 170 failing endpoints, 1081 slew and capacitance violations, 9907 s
+   after the ECO, extraction: setup -0.780 ns (slow), hold 0.012 ns (fast), 0.001 ns (slow)
+
+The final DEF keeps the router's patches (1,360,784 NEW segments and 142,133 RECT
+patches), and the GDS stream counts 649,912 vias in the DEF and in the GDS.
+
+Run q17 is ``signoff run --only antenna,electrical,slack -j 14`` on e17's final
+database (6 minutes). Routing, DRC, LVS and the rest were not run on e17 in this
+session.
+
+========================  ===========================  ============================
+Check                     s16 (e16)                    q17 (e17)
+========================  ===========================  ============================
+setup, func, slow         -0.996 ns, 186 endpoints,    -0.664 ns, 135 endpoints,
+                          -63.68 ns in all             -27.76 ns in all
+worst setup path          u_packer.tail_hot[3] to an   u_packer.tail_hot[12] to
+                          entry clock gate's enable    u_packer.entry_data[61]
+hold                      +0.029 ns                    met (only setup fails)
+slew over 0.6 ns (slow)   1,057 pins, 1.817 ns         928 pins, 1.181 ns
+slew (typical / fast)     49 / 9 pins                  7 / 4 pins (0.780 / 0.641
+                                                       ns at an entry gate's enable)
+antenna                   50 nets                      41 nets
+========================  ===========================  ============================
+
+Against r13 (s13: -1.278 ns at 387 endpoints, 2,036 slew pins, 57 antenna nets)
+e17 halves the setup miss and the slew count. Setup, slew and antennas stay open,
+and e17 is not yet judged by the whole sign-off run.
 
 7. Open after this pass
 =======================
