@@ -278,8 +278,21 @@ antenna                   50 nets                      41 nets
 ========================  ===========================  ============================
 
 Against r13 (s13: -1.278 ns at 387 endpoints, 2,036 slew pins, 57 antenna nets)
-e17 halves the setup miss and the slew count. Setup, slew and antennas stay open,
-and e17 is not yet judged by the whole sign-off run.
+e17 halves the setup miss and the slew count.
+
+Run s17 is the whole ``signoff run signoff/edp_unpacker.toml -j 14 --record`` on
+e17's final database and GDS (23 minutes; its figures are in ``runs/signoff.csv``):
+
+::
+
+   SIGNOFF OPEN edp_unpacker (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Routing (0 violations, 5.89 m of wire), DRC (0 markers of the kit's deck, extra
+rules left out above 10,000 cells), LVS, clocks, crossings, equivalence, rtl,
+gate-level simulation, power (68.14 mW), IR drop and the mutant and coverage checks
+pass; setup (-0.664 ns), slew (928 pins) and antennas (41 nets) stay open under
+their pending rows, and hold is met (+0.025 ns). No check fails. The views, the
+project's own checks and the hand-off set were not made from e17 in this session.
 
 7. Open after this pass
 =======================

@@ -39,7 +39,10 @@ post-route extraction, which drops the router's patches (record `closure_third`)
 Commit b874171 writes the database first, and its run e17 keeps the router's patches:
 no router violation, and sign-off's antenna, electrical and slack checks on it (run
 q17) read setup -0.664 ns at 135 endpoints (hold met), 928 slew pins and 41 antenna
-nets; its routing, DRC and the rest of sign-off were not run in this session. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
+nets. The whole sign-off run on e17 (s17, recorded in `runs/signoff.csv`) says
+SIGNOFF OPEN: 26 checks pass, routing, DRC and LVS among them, and only antenna, slack
+and electrical stay open under their pending rows; views and hand-off set are not
+yet made from e17. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
 RTL b2bfbf7, recorded in commit 34ef3c9) unless a row names another run; runs and
 their commits are listed in `runs/index.rst`. No release is signed off; the hand-off set of r13 is an
 engineering drop, described in `doc/release_notes.rst`, and a rebuild of every result
@@ -144,7 +147,7 @@ Open (also in `signoff/pending`):
   repair left, 50 nets stay over the antenna ratio, and its global-route estimate
   (-0.674 ns) was 0.42 ns better than its route. Run e17 carries the fixes and
   reads setup -0.664 ns at 135 endpoints, 928 slew pins (1.181 ns at worst) and 41
-  antenna nets (run q17); the whole sign-off run on it is still to be made. Useful
+  antenna nets (run q17); its whole sign-off run s17 passes every other check. Useful
   skew at the registers that still miss halves the failing endpoints in a scratch
   session, but the hold repair after it stops with EST-0104, and the worst endpoints
   are clock gate enables, which it does not help.
