@@ -41,15 +41,18 @@ CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/
 GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAINTS)
 ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
+ECO_SIZE_INPUTS  := $(FLOW)/5_eco.odb $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef \
+                    flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
 
-# The final database comes from the routed one, or with ECO=1 from the ECO
-# stage's repair of it
+# The final database comes from the routed one, with ECO=1 from the ECO
+# stage's repair of it, and with ECO=2 from the sizing and antenna round on the
+# ECO stage's database
 ECO        ?= 0
-FINAL_FROM := $(if $(filter 1,$(ECO)),5_eco,5_route)
+FINAL_FROM := $(if $(filter 2,$(ECO)),5_eco_size,$(if $(filter 1,$(ECO)),5_eco,5_route))
 export FINAL_FROM
 FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place repair cts grt route eco final gds check-floorplan ci-flow clean FORCE
+.PHONY: synth floorplan pdn place repair cts grt route eco eco-size final gds check-floorplan ci-flow clean FORCE
 
 synth:     $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -60,6 +63,7 @@ cts:       $(FLOW)/5_cts.odb
 grt:       $(FLOW)/5_grt.odb
 route:     $(FLOW)/5_route.odb
 eco:       $(FLOW)/5_eco.odb
+eco-size:  $(FLOW)/5_eco_size.odb
 final:     $(FLOW)/6_final.odb
 gds:       $(FLOW)/6_final.gds
 
@@ -104,6 +108,9 @@ $(FLOW)/route.sum: $(ROUTE_INPUTS) FORCE
 $(FLOW)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call checksum)
 
+$(FLOW)/eco_size.sum: $(ECO_SIZE_INPUTS) FORCE
+	$(call checksum)
+
 $(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
 	$(call checksum,FINAL_FROM=$(FINAL_FROM))
 
@@ -144,6 +151,11 @@ $(FLOW)/5_route.odb: $(FLOW)/route.sum
 
 $(FLOW)/5_eco.odb: $(FLOW)/eco.sum
 	$(call stage,5_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef: $(FLOW)/5_eco.odb ;
+
+$(FLOW)/5_eco_size.odb: $(FLOW)/eco_size.sum
+	$(call stage,5_eco_size,$(OPENROAD) -no_init -exit flow/eco_size.tcl)
 
 $(FLOW)/6_final.odb: $(FLOW)/final.sum
 	$(call stage,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)
