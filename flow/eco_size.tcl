@@ -318,21 +318,66 @@ puts "ECO size: global-route wires removed from $global_wires nets"
 write_checkpoint 5_eco_size_groute
 
 proc route {label} {
+  # Read back by the router, the trunks' wide wires lose segments (link_clk
+  # kept a single point of its 35 um from the pin to the trunk root, and five
+  # trunk nets lost others, after a route of e17's database), so the trunks are
+  # routed again from their guides in every route of the round
+  set trunks 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr trunks
+    }
+  }
+  puts "ECO size route $label: wires removed from $trunks trunk nets"
+
   # A second detailed_route in the same session after a failed one reads the
   # first one's state again (run z17: 67,678 violations after one failure,
   # 135,356 after two), so a failure ends the stage
   detailed_route -output_drc $::report_dir/eco_size_drc_$label.rpt \
     -droute_end_iter 10 -drc_report_iter_step 1 -verbose 1
-  set markers 0
+  return [markers $label]
+}
+
+# Router violations of a route and the nets that they name
+proc markers {label} {
+  set count 0
+  set ::marker_nets {}
   set stream [open $::report_dir/eco_size_drc_$label.rpt]
   while {[gets $stream line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr markers }
+    if {[string match "violation type:*" $line]} { incr count }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend ::marker_nets $name
+    }
   }
   close $stream
+  set ::marker_nets [lsort -unique $::marker_nets]
+  return $count
+}
+
+# Violations that a route leaves stay in one place (run z17: 12 shorts on Metal2
+# at (596, 591) um after both routes), so their nets are routed again from their
+# guides, twice at most
+proc clear_markers {label} {
+  set markers [markers $label]
+  for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
+    set cleared 0
+    foreach name $::marker_nets {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "ECO size: $markers router violations after $label, wires removed from $cleared nets"
+    set label ${label}_clear_$pass
+    set markers [route $label]
+  }
   return $markers
 }
 
 set markers [route sizing]
+set markers [clear_markers sizing]
 set antenna_left [check_antennas]
 puts "ECO size: route of the sizing, $markers router violations, $antenna_left nets over the\
   antenna ratio"
@@ -345,15 +390,17 @@ for {set round 1} {$antenna_left > 0 && $round <= 3} {incr round} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   set markers [route antenna_$round]
+  set markers [clear_markers antenna_$round]
   set antenna_left [check_antennas]
   puts "ECO size: antenna round $round, $markers router violations, $antenna_left nets over\
     the antenna ratio"
 }
+global_connect
+# A copy outside make's target stays when the stage fails from here on
+write_db $out_dir/5_eco_size_routed.odb
 if {$markers > 0} {
   error "ECO size: $markers router violations left"
 }
-
-global_connect
 check_antennas -report_file $report_dir/eco_size_antennas.rpt
 check_placement -verbose
 check_supplies

@@ -11,9 +11,9 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed layout, run r13](runs/route.png)
+![Routed layout, run e17](runs/route.png)
 
-The picture is r13's final database drawn by `flow/layout_image.py` (the routing stage's
+The picture is e17's final database drawn by `flow/layout_image.py` (the final stage's
 image, copied into `runs/`).
 
 **Status: not signed off.** RTL freeze is declared again at commit b2bfbf7, for the
@@ -21,34 +21,32 @@ review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
 (realignment after an overflow or a slow frame without a reset), record `recovery`; it
 follows the freeze at 728159d and the change of 427e3ca, and the outline is unchanged.
 
-The frozen RTL is routed: run r13 (routing stage of commit 7e5089a on b13's global
-route, `edges` arrangement, 130 um FIFO channels) converged to no router violation in 8
-iterations and 106 minutes at 12 threads (record `closure_second`). The whole sign-off
-run on it (s13) passes 22 checks, among them routing (0 violations), DRC (0 markers of
-the kit's deck), LVS, clocks (link_clk port skew 0.206 ns), crossings, equivalence,
-gate-level simulation, power and IR drop. Open on r13 are setup at the slow corner
-(-1.278 ns, 387 endpoints, FIFO write data paths across the block), 2,036 pins over the
-0.6 ns slew limit at the slow corner and 57 nets over the antenna ratio, each in
-`signoff/pending`. Hold is met with no margin to spare (+0.0005 ns at the fast corner).
-These go to the ECO stage. Runs e13 to e15 gave no database; run e16 (stage of commit
-c5fd06b, which routes the whole block globally again after the repair and times the
-repair on scaled global-route estimates) routed to no router violation, and sign-off
-on it (run s16) reads setup -0.996 ns at 186 endpoints, 1,057 slew pins and 50
-antenna nets, but fails routing and DRC, since the stage wrote its database after the
-post-route extraction, which drops the router's patches (record `closure_third`).
-Commit b874171 writes the database first, and its run e17 keeps the router's patches:
-no router violation, and sign-off's antenna, electrical and slack checks on it (run
-q17) read setup -0.664 ns at 135 endpoints (hold met), 928 slew pins and 41 antenna
-nets. The whole sign-off run on e17 (s17, recorded in `runs/signoff.csv`) says
-SIGNOFF OPEN: 26 checks pass, routing, DRC and LVS among them, and only antenna, slack
-and electrical stay open under their pending rows; views and hand-off set are not
-yet made from e17. The layout figures come from runs r13 and s13 (flow of commit 7e5089a,
-RTL b2bfbf7, recorded in commit 34ef3c9) unless a row names another run; runs and
-their commits are listed in `runs/index.rst`. No release is signed off; the hand-off set of r13 is an
-engineering drop, described in `doc/release_notes.rst`, and a rebuild of every result
-from the committed files is `make signoff` (section Use). The testbench figures come from RTL b2bfbf7 with the testbench of
-commit 957938f. CI of commit d77b48b passes in a fresh clone with an empty HOME (6
-passed, 0 failed, 35 min on a machine shared with the ECO run e17).
+The layout of this drop is run e17: the routed layout r13 (routing stage of commit
+7e5089a on b13's global route, record `closure_second`) repaired by the ECO stage of
+commits b874171 and 713f090, which times its repair on scaled global-route estimates
+and routes the whole block again from one global route without overflow (record
+`closure_third`). The whole sign-off run on it (s17, recorded in `runs/signoff.csv`)
+says SIGNOFF OPEN: 26 checks pass, among them routing (0 violations), DRC (0 markers),
+LVS, clocks, crossings, equivalence, gate-level simulation, power (68.14 mW) and IR
+drop, and only antenna (41 nets), slack (setup -0.664 ns at 135 endpoints, hold met by
++0.025 ns) and electrical (928 slew pins at the slow corner) stay open under their rows
+in `signoff/pending`. Views, the hand-off set (`make handoff RUN=e17`) and the
+project's own checks were made from e17 at commit 54e88d8 or later in this tree; the
+clock checks pass, and the trunk report and the data slew target do not.
+
+The sizing and antenna round on the routed wires (`make eco-size`, record
+`closure_fourth`) brings e17's setup to -0.554 ns at 14 endpoints and its slew
+violations from 1,081 to 122 on the stage's extraction before its route, but its run
+z17 has not yet ended with no router violation (12 shorts in one place), so it gave
+no layout. The ECO run e18 with larger estimates stopped on congestion in its repair.
+
+No release is signed off; the hand-off set of e17 is an engineering drop, described in
+`doc/release_notes.rst`. A rebuild of every result from the committed files is `make
+signoff` (section Use); from a clean checkout it routes the block twice (about 6.5
+hours of stage time at 12 threads, most of it in the two detailed routes) and has not
+been run at this commit. The testbench figures come from RTL b2bfbf7 with the testbench
+of commit 957938f. CI of commit 54e88d8 passes in a fresh clone with an empty HOME (6
+passed, 0 failed, 24 min).
 
 ## Targets
 
@@ -65,24 +63,24 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.902 ns (top-level header registers), pix_clk -0.721 ns (line store); 201 pins over the 0.6 ns slew limit, 78 detoured nets (b6 on the column: -1.762 and -1.669 ns, 859 pins, 388 nets) | run b13, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup -1.278 ns at the slow corner in func (u_packer.word_head to fifo_bank[1]'s write data, 387 of 16,244 endpoints, -88.78 ns in all), +1.985 ns at the typical corner; hold met, +0.0005 ns at the fast corner, +0.086 ns at the slow one; shift mode meets both. ECO run e16 on r13: setup -0.996 ns (u_packer.tail_hot to an entry clock gate's enable, 186 endpoints, -63.68 ns in all), hold +0.029 ns, on a database that lost the router's patches (record `closure_third`) | run r13, sign-off's slack check (run s13); run e16, sign-off run s16 |
-| Slew and capacitance after routing | Liberty and SDC limits | 2,036 pins over the 0.6 ns slew limit at the slow corner (1.296 ns at worst), 22 at the typical one; no pin over a capacitance limit. ECO run e16: 1,057 pins at the slow corner, 49 at the typical and 9 at the fast one (1.817 ns at worst, a buf_1 driving 1,124 um that the timing repair left) | run r13, sign-off's electrical check (run s13); run e16, run s16 |
-| Detailed routing | no violation | sign-off's routing check: 0 violations (5.83 m of wire, 643,216 vias); the router's count 0 after iteration 7; 57 nets over the antenna ratio after routing (sign-off's antenna check); ECO run e16: the router's count 0 after iteration 9, sign-off's routing check 18,918 (14,715 Min_Area on Metal2) and 22 DRC markers, since the stage wrote its database after the extraction, which drops the router's patches; 50 antenna nets | run r13, sign-off's routing and antenna checks (run s13); run e16, run s16 |
+| Setup and hold after detailed routing | slack at least 0 | setup -0.664 ns at the slow corner in func (u_packer.tail_hot[12] to u_packer.entry_data[61], 135 of 16,244 endpoints, -27.76 ns in all), +2.438 ns at the typical corner; hold met, +0.025 ns at the fast corner, +0.029 ns at the slow one; shift meets both. r13 before the ECO: -1.278 ns at 387 endpoints | run e17, sign-off's slack check (run s17); run r13, run s13 |
+| Slew and capacitance after routing | Liberty and SDC limits | 928 pins over the 0.6 ns slew limit at the slow corner (1.181 ns at worst, _61489_/A_N), 7 at the typical and 4 at the fast one; no pin over a capacitance limit (r13: 2,036 at the slow corner) | run e17, sign-off's electrical check (run s17) |
+| Detailed routing | no violation | sign-off's routing check: 0 violations (5.886 m of wire, 638,882 vias); the router's count 0 after iteration 9 of the ECO stage's route; 41 nets over the antenna ratio (sign-off's antenna check; r13: 57) | run e17, sign-off's routing and antenna checks (run s17) |
 | Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); 77,636 on the routed layout (macros included), of which 23,779 added after synthesis (14,138 repair, 3,651 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 675 hold buffers, 407 diodes, 404 port and 399 macro output buffers) | run r13, `make size-by-unit`, `make cell-kinds` |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | met on the routed layout: link_clk 2.438 / 0.532 ns, pix_clk 2.054 / 0.373 ns at the slow corner with max RC; link_clk 0.991 / 0.164 ns, pix_clk 0.860 / 0.136 ns at the fast corner with min RC (r6: link_clk 4.391 / 2.196 ns) | run r13, `make clock-checks` with the views' max and min SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | link_clk 0.301 ns at clock_delay64745/A, one pin over in each mode (slow corner with max RC); pix_clk 0.168 ns, pclk 0.110 ns; 0.105 ns at worst at the fast corner; sign-off's own clock slew limit passes (123.5 ps) | run r13, `scripts/clock_slew.tcl` with the views' max and min SPEF |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 153 trunk segments on Metal4 (76) and Metal5 (77) at 0.40 um; 7 breaks on 4 trunk nets, short Metal2 and Metal3 runs next to pins (13.44 um at worst) that the report does not take as pin access; r6 had 474 segments on Metal2 and Metal3 | run r13, `scripts/clock_trunk_report.tcl` |
-| Global routing | no overflow | 1 (northern FIFO pair) with 130 um FIFO channels; 264 at 110 um (southern pair's channel), 25 at 150 um; on RTL 427e3ca 13 (edges) against 291 (column) | runs b13, b12, b14, b9, b6 |
+| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); 78,742 standard cells and 9 macros on the final layout, of which 24,894 cells added after synthesis (14,982 repair, 3,651 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 714 hold buffers, 639 diodes, 404 port and 399 macro output buffers) and 1,974 resized | run e17, `make size-by-unit`, `make cell-kinds`, sign-off run s17 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | met on the final layout: link_clk 2.468 / 0.565 ns, pix_clk 2.047 / 0.353 ns at the slow corner with max RC; link_clk 1.010 / 0.185 ns, pix_clk 0.856 / 0.131 ns at the fast corner with min RC (r6: link_clk 4.391 / 2.196 ns) | run e17, `make clock-checks` with the views' max and min SPEF |
+| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.223 ns at clock_delay64744/A (slow corner with max RC), pix_clk 0.170 ns, pclk 0.106 ns; 0.101 ns at worst at the fast corner; sign-off's own clock slew limit passes (101.7 ps) | run e17, `scripts/clock_slew.tcl` with the views' max and min SPEF; run s17 |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 115 trunk segments on Metal4 (54) and Metal5 (61) at 0.40 um; 8 breaks on 3 trunk nets, Metal3 runs of up to 43.20 um on link_clk_trunk_n9_net from the ECO stage's route; r13 had 7 short breaks next to pins, r6 474 segments on Metal2 and Metal3 | run e17, `scripts/clock_trunk_report.tcl` |
+| Global routing | no overflow | 0 in the ECO stage's global route of the whole block (77,821 nets), from which e17 was routed; b13's global route before r13 left 1 (northern FIFO pair) with 130 um FIFO channels, 264 at 110 um, 25 at 150 um; on RTL 427e3ca 13 (edges) against 291 (column) | run e17 (stage log), runs b13, b12, b14, b9, b6 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,634 flops; floorplan check passes | run b12 |
-| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass on r13 (crossings 10 of 10 items, 416 crossings) | run s13 |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass on e17 (416 crossings) | run s17 |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of b2bfbf7 |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (1.298 ns at the slow corner with max RC, wire51927/A); final utilization 59.82% | run r13, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,634 flops, 517 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run r13, `make scan-shift scan-shift-fault` |
-| Static IR drop | at most 3% per rail | 0.38% (4.6 mV) | run r13, sign-off's ir check (run s13) |
-| Power on the workload | reported | 67.47 mW (typical corner, workload run; clock 22.38 mW, macros 9.90 mW) | run r13, sign-off's power check (run s13) |
-| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run r13, sign-off's drc and lvs checks (run s13) |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; antenna fails (57 nets); slack and electrical open; routing, drc, lvs and clocks failed only on run r6's pending rows, now removed; run s16 on the ECO run e16: FAIL, 24 checks pass; routing, drc and record fail, antenna, slack (-0.996 ns) and electrical open | run s13 on run r13, record `closure_second`; run s16, record `closure_third` |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (1.185 ns at the slow corner with max RC, _61489_/A_N); final utilization 61.01% | run e17, `make check-targets` |
+| Scan shift through every chain | every chain | 18 chains, 7,634 flops, 517 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run e17, `make scan-shift scan-shift-fault` |
+| Static IR drop | at most 3% per rail | 0.39% (4.67 mV) | run e17, sign-off's ir check (run s17) |
+| Power on the workload | reported | 68.14 mW (typical corner, workload run; clock 22.40 mW, macros 9.90 mW) | run e17, sign-off's power check (run s17) |
+| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run e17, sign-off's drc and lvs checks (run s17) |
+| Whole sign-off run | SIGNOFF PASS | OPEN: 26 checks pass; antenna (41 nets), slack (-0.664 ns) and electrical (928 pins) open under their pending rows; no check fails | run s17 on run e17, records `closure_third` and `closure_fourth` |
 
 ## Closed and open
 
@@ -117,14 +115,19 @@ Closed:
   the trunk segments lie on Metal4 and Metal5 at double width, and the scan shift
   passes through all 18 chains (record `closure_second`). The earlier layout r6 (RTL
   427e3ca) and its sign-off run s6 are in record `routing_third`.
-- `make handoff RUN=r13` builds the hand-off set of run r13 (GDS, netlist, SPEF for
+- The ECO stage (record `closure_third`) writes a clean database: run e17 routed to no
+  router violation from one global route of the whole block without overflow, and its
+  whole sign-off run s17 passes 26 checks, routing, DRC, LVS, clocks, crossings,
+  equivalence, gate-level simulation, power (68.14 mW) and IR drop among them. On e17
+  the clock insertion, skew and slew targets are met (`make clock-checks`).
+- `make handoff RUN=e17` builds the hand-off set of run e17 (GDS, netlist, SPEF for
   the max, nominal and min RC corners, Liberty for three corners and both modes, each
   written in a session of its own, standalone SDC, LEF, grade script, trunk report,
   notes and manifest), and its integration check passes: the LEF and each Liberty view
-  link in a one-instance top with all 430 ports, 602 arcs in func and 608 in shift
-  (`doc/integration.rst`, record `own_checks`).
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit d77b48b with an
-  empty HOME: 6 passed, 0 failed, in 35 minutes.
+  link in a one-instance top with all 430 ports (`doc/integration.rst`, record
+  `own_checks`). `make test-handoff` refuses its five bad copies.
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 54e88d8 with an
+  empty HOME: 6 passed, 0 failed, in 24 minutes.
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
@@ -133,29 +136,25 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- On the routed layout r13 (run s13): setup at the slow corner misses by 1.278 ns at
-  387 endpoints, on FIFO write data paths that cross the block through chains of small
-  wire buffers; 2,036 pins are over the 0.6 ns slew limit at the slow corner; 57 nets
-  are over the antenna ratio after detailed routing; one link_clk clock pin has a slew
-  of 0.301 ns against 0.3 ns; 7 short trunk runs next to pins lie on Metal2 and
-  Metal3. Hold is met with no margin (+0.0005 ns, fast corner). The global route
-  before it left 1 overflow against the target of none.
-- The ECO stage has not yet given a clean database. Run e16 (record
-  `closure_third`) improved setup to -0.996 ns (186 endpoints) and the slew count to
-  1,057 pins, but its database lost the router's patches (sign-off's routing check
-  18,918 markers, DRC 22), its worst slew rose to 1.817 ns on a net that the timing
-  repair left, 50 nets stay over the antenna ratio, and its global-route estimate
-  (-0.674 ns) was 0.42 ns better than its route. Run e17 carries the fixes and
-  reads setup -0.664 ns at 135 endpoints, 928 slew pins (1.181 ns at worst) and 41
-  antenna nets (run q17); its whole sign-off run s17 passes every other check. Useful
-  skew at the registers that still miss halves the failing endpoints in a scratch
-  session, but the hold repair after it stops with EST-0104, and the worst endpoints
-  are clock gate enables, which it does not help.
-- The hand-off set of r13 is built (`make handoff RUN=r13`) and its integration check
-  passes, and the integration notes and specification sections 12 to 14 give r13's
-  figures, but r13 is not signed off; a few figures there (Liberty clock arcs, strap
-  positions, the derate comparison) are still those of r6's set,
-  each with its run named.
+- On the final layout e17 (run s17): setup at the slow corner misses by 0.664 ns at
+  135 endpoints, on u_packer's tail pointer to entry paths through buffer trees of
+  buf_1 and buf_2 cells whose routed wire exceeds the global-route estimate by 20 to
+  70%; 928 pins are over the 0.6 ns slew limit at the slow corner; 41 nets are over
+  the antenna ratio after detailed routing; the trunk report fails on 8 breaks on 3
+  trunk nets (Metal3 runs of up to 43.20 um that the ECO stage's route placed). Hold
+  is met by +0.025 ns at the fast corner.
+- The sizing and antenna round on the routed wires (`make eco-size`, record
+  `closure_fourth`) is written and on e17 reaches setup -0.554 ns at 14 endpoints and
+  122 slew violations before its route, but its run z17 ended with 12 router
+  violations in one place, so it has not yet given a layout. Useful skew at the
+  registers that still miss halves the failing endpoints in a scratch session, but the
+  hold repair after it stops with EST-0104, and the worst endpoints are clock gate
+  enables, which it does not help. A larger capacitance in the ECO stage's estimates
+  (run e18) over-repaired the short nets and stopped on congestion.
+- The hand-off set of e17 and the integration notes are an engineering drop of a
+  layout that is not signed off; a few figures of the notes (Liberty clock arcs, strap
+  positions, the derate comparison) are still those of earlier sets, each with its run
+  named. `make signoff` from a clean clone and the release run have not been run.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
 - Three mutants of the draw on b2bfbf7 survive (10, 13 and 20; 13 and 20 are
@@ -184,9 +183,9 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route` | the flow into `build/flow`, stage by stage; `make final ECO=1` takes the ECO stage's repair |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco` | the flow into `build/flow`, stage by stage; the final database comes from the ECO stage (`ECO=1`, the default), from the routed database with `ECO=0`, or from the sizing and antenna round with `ECO=2` (`make eco-size`) |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
-| `make handoff RUN=r13` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
+| `make handoff RUN=e17` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make size-by-unit` | the synthesized cell count split by unit, hierarchy kept |
