@@ -11,13 +11,15 @@ signals use Metal1 to Metal5, its supply pins are TopMetal1 straps, and TopMetal
 left to the chip. The ports, registers and their behaviour are specified in the
 document edp_unpacker interface, and the function in the edp_unpacker specification.
 
-The figures in these notes come from run r13, the routed layout of the frozen RTL
-(commit b2bfbf7) on the ``edges`` floorplan, from sign-off run s13 on that layout and
-from the project's own checks on it, unless a row names another run. The hand-off set
-of r13 was built with ``make handoff RUN=r13``, and its integration check passes. A
-few figures were read only on run r6, the earlier layout of RTL 427e3ca on the column
-floorplan, and each of them names that run. The block is not signed off, and section 13
-lists what is open on r13.
+The figures in these notes come from run e17, the layout of the frozen RTL (commit
+b2bfbf7) on the ``edges`` floorplan after the ECO stage's repair of the routed layout
+r13, from sign-off run s17 on e17 and from the project's own checks on it, unless a
+row names another run. The hand-off set of e17 was built with ``make handoff
+RUN=e17``, and its integration check passes. The ECO stage keeps the floorplan, the
+pins and the power grid, so figures of those read on r13 hold for e17. A few figures
+were read only on run r6, the earlier layout of RTL 427e3ca on the column floorplan,
+and each of them names that run. The block is not signed off, and section 13 lists
+what is open on e17.
 
 2. Hand-off set
 ===============
@@ -67,16 +69,16 @@ The kit's extraction rules (``IHP_rcx_patterns.rules``) hold one nominal RC corn
 Sign-off times the slow corner with that extraction's capacitance times 1.12 and the
 fast corner with it times 0.88, and the set gives the same three files. Resistance is
 not scaled. Each Liberty view was written from the SPEF of its corner. The total wire
-capacitance that sign-off's parasitics check measured on run r13 (run s13) is given in
+capacitance that sign-off's parasitics check measured on run e17 (run s17) is given in
 the following table. On run r6 the set's min SPEF held sign-off's figure for the fast
-corner. The totals of r13's own SPEF files were not read.
+corner. The totals of e17's own SPEF files were not read.
 
 ===========  ==========  ==============  =============
 SPEF         Factor      Corner          Capacitance
 ===========  ==========  ==============  =============
-max          1.12        slow            1,198.2 pF
-nom          1.00        typical         1,069.8 pF
-min          0.88        fast            941.4 pF
+max          1.12        slow            1,215.3 pF
+nom          1.00        typical         1,085.1 pF
+min          0.88        fast            954.9 pF
 ===========  ==========  ==============  =============
 
 2.3 Integration check
@@ -91,7 +93,7 @@ lists every port with its edge, layer, position and timing arcs. It fails on a p
 the abstract or the Liberty view lacks or gives another direction, on an extra pin, on a
 clock port that the model does not mark as a clock, on an arc related to a pin other
 than a clock port and on an output without an arc. Inputs without an arc are listed. Its
-report is ``build/flow/reports/handoff_check.txt``. On the set of run r13 (17 files and
+report is ``build/flow/reports/handoff_check.txt``. On the set of run e17 (17 files and
 the manifest) it passes in all six sessions.
 
 The check also fails on a required file missing from the manifest and on files of
@@ -99,7 +101,7 @@ more than one run or commit. ``make test-handoff`` shows that it refuses five ba
 a Liberty view stamped with another database (the global route's), an abstract
 without the pin of ``vid_valid``, a netlist changed after the manifest was written, a
 set without the max SPEF, and a manifest line that names another run. On the set of
-run r13 it passed the set and refused all five bad copies.
+run e17 it passed the set and refused all five bad copies.
 
 3. Pins
 =======
@@ -159,7 +161,7 @@ Each scan port pair stands within 0.5 um of the listed place, since pins snap to
 
 The three clocks are mutually asynchronous and need no phase relation at the chip
 level. Each enters at one pin and is distributed by the block's own tree. The trees of
-run r13, with the trunk nets counted in its trunk report, are given in the following
+run e17, with the trunk nets counted in its trunk report, are given in the following
 table.
 
 ==========  ===========  ===========  ===================================================
@@ -178,7 +180,7 @@ pclk        20 ns        40 ns        north edge, Metal4, middle of the APB pins
 
 The port budgets of section 5 count from the mean clock arrival at the block's
 registers, so the chip aligns its own registers to that mean. The arrivals that
-sign-off measured on run r13 (run s13) are given in the following table, at the slow
+sign-off measured on run e17 (run s17) are given in the following table, at the slow
 corner with max RC, the typical with nominal RC and the fast with min RC. Skew is the
 spread of the registers on port paths, and every one of them is within its limit.
 
@@ -186,43 +188,39 @@ spread of the registers on port paths, and every one of them is within its limit
 Clock       Mean, slow    Mean, typ     Mean, fast    Port skew,      Limit
                                                       slow
 ==========  ============  ============  ============  ==============  ==========
-link_clk    2.024 ns      1.277 ns      0.862 ns      0.206 ns        0.5 ns
-pix_clk     1.736 ns      1.095 ns      0.739 ns      0.177 ns        0.5 ns
-pclk        1.222 ns      0.759 ns      0.500 ns      0.052 ns        0.6 ns
+link_clk    2.016 ns      1.270 ns      0.857 ns      0.210 ns        0.5 ns
+pix_clk     1.730 ns      1.092 ns      0.737 ns      0.139 ns        0.5 ns
+pclk        1.209 ns      0.752 ns      0.496 ns      0.058 ns        0.6 ns
 ==========  ============  ============  ============  ==============  ==========
 
 Over all registers, the project's clock check (``make clock-checks``) gives the
-figures in the following table for run r13 with the set's SPEF files and the grade's
-derates, latest arrivals. The latest link_clk register is in the packer
-(``u_packer.g_entry[9]``).
+figures in the following table for run e17 with the set's SPEF files and the grade's
+derates, latest arrivals.
 
 ==========  ===========================  ===========================  ==============
 Clock       Slow: insertion / skew       Fast: insertion / skew       Limit
 ==========  ===========================  ===========================  ==============
-link_clk    2.438 / 0.532 ns             0.991 / 0.164 ns             2.7 / 0.6 ns
-pix_clk     2.054 / 0.373 ns             0.860 / 0.136 ns             2.7 / 0.6 ns
-pclk        1.373 / 0.191 ns             0.566 / 0.083 ns             none
+link_clk    2.468 / 0.565 ns             1.010 / 0.185 ns             2.7 / 0.6 ns
+pix_clk     2.047 / 0.353 ns             0.856 / 0.131 ns             2.7 / 0.6 ns
+pclk        1.363 / 0.197 ns             0.562 / 0.084 ns             none
 ==========  ===========================  ===========================  ==============
 
 The same check measures the slew at every pin of the clock trees against the 0.3 ns
-limit. On run r13 the worst pin is clock_delay64745/A on link_clk at 0.301 ns (slow
-corner, max RC, in both modes), which is open (section 13). pix_clk reaches 0.168 ns,
-pclk 0.110 ns, and no clock pin exceeds 0.105 ns at the fast corner.
+limit. On run e17 the worst pin is clock_delay64744/A on link_clk at 0.223 ns (slow
+corner, max RC, in both modes), pix_clk reaches 0.170 ns and pclk 0.106 ns, and no
+clock pin exceeds 0.101 ns at the fast corner.
 
 The Liberty views give each clock pin's earliest and latest register arrival as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip clock tree can
-take as the pin's insertion delay. They carry no derate (section 10). Their values
-were read only in the views of run r6, whose link_clk tree was over its limits, and
-were not read in the views of r13. The chip must therefore take them from the r13
-Liberty views themselves. The rising values on run r6 are given in the following table
-for comparison only.
+take as the pin's insertion delay. They carry no derate (section 10). The first value
+of each arc in the ``func`` views of run e17 is given in the following table.
 
 ==========  ===================  ===================  ===================
 Clock       slow (min / max)     typ (min / max)      fast (min / max)
 ==========  ===================  ===================  ===================
-link_clk    1.937 / 3.999 ns     1.218 / 2.497 ns     0.811 / 1.639 ns
-pix_clk     1.608 / 2.154 ns     0.993 / 1.399 ns     0.658 / 0.969 ns
-pclk        0.960 / 1.199 ns     0.601 / 0.753 ns     0.399 / 0.500 ns
+link_clk    1.657 / 2.213 ns     1.051 / 1.382 ns     0.717 / 0.912 ns
+pix_clk     1.468 / 1.829 ns     0.929 / 1.150 ns     0.629 / 0.769 ns
+pclk        0.926 / 1.132 ns     0.580 / 0.714 ns     0.387 / 0.480 ns
 ==========  ===================  ===================  ===================
 
 5. Constraints
@@ -307,8 +305,8 @@ The block has one supply pair, VDD and VSS at 1.2 V nominal, with the SRAM array
 supply joined to VDD inside. Its pins are TopMetal1 straps that run north to south over
 the whole height of the block. Their places were read on run r6 and are given in the
 following table. They were not read again on r13, whose grid was built by the same
-script on the same outline and macros. In the abstract of r13 the integration check
-finds 21 TopMetal1 pin shapes for each of VDD and VSS.
+script on the same outline and macros, which the ECO stage keeps. In the abstract of
+r13 the integration check found 21 TopMetal1 pin shapes for each of VDD and VSS.
 
 ========  ============  ========  ============================================
 Net       Straps        Width     x of the west edge
@@ -325,9 +323,9 @@ TopMetal2 lines are wider than 5 um and run side by side for over 50 um, they mu
 keep 5 um apart (the kit's TM2.bR), over the block as elsewhere.
 
 The static drop limit of 3% of the supply applies to the block from its TopMetal1
-pins to the cell rails. Sign-off measured 0.38% (4.56 mV) on VDD and 0.35% (4.2 mV) on
-VSS on run r13 (run s13), with ideal supplies at the pins and 67.47 mW on the workload
-at the typical corner.
+pins to the cell rails. Sign-off measured 0.39% (4.67 mV) at worst on run e17 (run
+s17), with ideal supplies at the pins and 68.14 mW on the workload at the typical
+corner.
 The chip's drop to the pins adds to the block's, so the chip must hold its own grid to
 its share of the chip's limit.
 
@@ -377,7 +375,7 @@ presetn     apb_pready is 0 and the registers take their reset values. The other
 
 The block has full scan with 18 chains, each within one clock domain, so no lockup
 latch is needed. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains of
-run r13's final netlist are given in the following table, each chain's domain from
+run e17's final netlist are given in the following table, each chain's domain from
 the arcs of its ports in the integration check and its length from the scan shift
 test. Chains take their port pairs in west-to-east order of their first
 flop, so the numbering changes with the placement.
@@ -395,7 +393,7 @@ with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz (40 ns) from i
 port. ``test_mode`` forces every clock gate on and bypasses each reset synchronizer
 with its reset port, so the resets must be held high during shift. The project's scan
 shift test (``make scan-shift``) shifts 517 cycles through every chain of the final
-netlist and passes on run r13. On a cut chain and on a held scan enable it fails, as
+netlist and passes on run e17. On a cut chain and on a held scan enable it fails, as
 it must.
 
 In ``func`` each ``scan_out`` port follows the last flop of its chain, so the chip
@@ -438,7 +436,7 @@ the clock pins' insertion delay. It leaves out the following:
 * power, noise and the transition and capacitance limits of the block's internal
   nets.
 
-The integration check lists the ports and arcs of each view. On run r13 every view has
+The integration check lists the ports and arcs of each view. On run e17 every view has
 430 ports, with 602 arcs in ``func`` and 608 in ``shift``, as on run r6. In both modes
 25 inputs have no arc: ``scan_en`` and ``test_mode``, which the SDC holds constant, and
 the 23 APB inputs that the register map does not read (``apb_pprot[2:1]``,
@@ -456,54 +454,49 @@ The one-instance top leaves them unconnected and links.
 ``clock_trunk_report.txt`` lists every segment of the link and pixel clock trunks,
 from the entry pin to the tap buffers, with its layer, width and length, and ends with
 its verdict. The grade requires every trunk segment on Metal4 or Metal5 at double
-width. On run r13 the 23 trunk nets (11 of link_clk, 12 of pix_clk) hold 153
-segments on Metal4 (76) and Metal5 (77) at 0.40 um, double width. The report still
-fails on 7 breaks on 4 trunk nets, which are given in the following table. Each is a
-short run on Metal2 or Metal3 that the router placed next to a pin and that the report
-does not take as pin access.
+width. On run e17 the 23 trunk nets (11 of link_clk, 12 of pix_clk) hold 115
+segments on Metal4 (54) and Metal5 (61) at 0.40 um, double width. The report fails on
+8 breaks on 3 trunk nets, which are given in the following table. The ECO stage routes
+every net again, the trunks from their guides, and these runs came out on Metal2 and
+Metal3 at single width. The clock insertion, skew and slew of section 4.2 include
+them.
 
 ==========================  =========  ================================
 Net                         Layer      Break
 ==========================  =========  ================================
-``link_clk_trunk_n2_net``   Metal2     segment of 4.20 um
-``link_clk_trunk_n2_net``   Metal3     patch
-``pix_clk_trunk_n11_net``   Metal3     segment of 13.44 um
-``pix_clk_trunk_n11_net``   Metal2     segment of 3.78 um
-``pix_clk_trunk_n8_net``    Metal3     segment of 7.20 um
-``pix_clk_trunk_n8_net``    Metal2     segment of 0.42 um
-``pix_clk_trunk_n12_net``   Metal3     segment of 6.24 um
+``link_clk_trunk_n6_net``   Metal3     segment of 17.76 um
+``link_clk_trunk_n7_net``   Metal2     segment of 0.84 um
+``link_clk_trunk_n7_net``   Metal3     patch
+``link_clk_trunk_n9_net``   Metal3     segments of 10.56, 43.20 and 8.16 um
+``link_clk_trunk_n9_net``   Metal2     segments of 2.10 and 23.52 um
 ==========================  =========  ================================
 
+Run r13, before the ECO, had 153 segments on Metal4 and Metal5 and 7 short breaks
+next to pins.
 On run r6 the report failed with 474 segments on Metal2 and Metal3, because the
 routing stages then gave clock nets Metal2 to Metal5.
 
 13. Known limitations
 =====================
 
-The block is not signed off. Sign-off run s13 on run r13 ends in FAIL with 22 checks
-passed, among them routing (0 violations), DRC (0 markers of the kit's deck, the
-extra rules not run and density not checked), LVS, clocks, crossings, equivalence,
-power and IR drop. Routing, DRC, LVS and clocks failed in s13 only on pending rows of
-run r6 that no longer matched anything, and those rows are removed. The following
-points are open on r13. Each stands in ``signoff/pending`` except the hold margin,
-which passes.
+The block is not signed off. Sign-off run s17 on run e17 ends in SIGNOFF OPEN with 26
+checks passed, among them routing (0 violations), DRC (0 markers of the kit's deck,
+the extra rules not run and density not checked), LVS, clocks, crossings,
+equivalence, gate-level simulation, power and IR drop. The following points are open
+on e17. Each stands in ``signoff/pending``.
 
-* Setup misses by 1.278 ns at the slow corner in ``func``, at 387 of 16,244 endpoints
-  (-88.78 ns in all). The worst paths run from the packer's word registers to the
-  FIFO banks' write data registers. Setup is met at the typical (+1.985 ns) and fast
-  corners and in ``shift``.
-* 2,036 pins are over the 0.6 ns slew limit at the slow corner (1.296 ns at worst) and
-  22 at the typical one, in both modes. No pin is over a capacitance limit.
-* 57 nets are over the antenna ratio after detailed routing (301.78 against 200 at
+* Setup misses by 0.664 ns at the slow corner in ``func``, at 135 of 16,244 endpoints
+  (-27.76 ns in all). The worst paths run from the packer's tail pointer through two
+  buffer trees to its entry registers and entry clock gates. Setup is met at the
+  typical (+2.438 ns) and fast corners and in ``shift``. Hold is met by +0.025 ns at
+  the fast corner.
+* 928 pins are over the 0.6 ns slew limit at the slow corner (1.181 ns at worst), 7 at
+  the typical one and 4 at the fast one, in both modes. No pin is over a capacitance
+  limit.
+* 41 nets are over the antenna ratio after detailed routing (236.53 against 200 at
   worst). They are in the GDS of the set, and a chip-level antenna check will find
   them.
-* One link_clk clock pin (clock_delay64745/A) has a slew of 0.301 ns against 0.3 ns at
-  the slow corner (section 4.2).
-* The trunk report fails on 7 breaks on 4 trunk nets, short Metal2 and Metal3 runs
-  next to pins (section 12).
-* Hold is met by +0.0005 ns at the fast corner, with no margin to spare.
-* The ECO stage's run e15, which repairs these points, had not been judged when this
-  set was built, so the set holds the layout of r13 without any ECO.
+* The trunk report fails on 8 breaks on 3 trunk nets (section 12).
 
 The following points hold for the set whatever the run.
 

@@ -5,11 +5,11 @@ edp_unpacker release notes
 1. Drop
 =======
 
-The current hand-off set of edp_unpacker is an engineering drop of run r13, the first
-routed layout of the frozen RTL. It is not signed off and must not be taken into a
-chip tape-out. It is given so that chip integration can place the block, route over it
-on TopMetal2, connect its supply straps and read its timing views, which will not
-change in form before the signed-off release.
+The current hand-off set of edp_unpacker is an engineering drop of run e17, the routed
+layout of the frozen RTL after the ECO stage's repair. It is not signed off and must
+not be taken into a chip tape-out. It is given so that chip integration can place the
+block, route over it on TopMetal2, connect its supply straps and read its timing
+views, which will not change in form before the signed-off release.
 
 The drop is identified in the following table.
 
@@ -17,12 +17,13 @@ The drop is identified in the following table.
 Item                  Value
 ====================  ==========================================================
 RTL                   commit b2bfbf7 (RTL freeze, README)
-Layout                run r13: flow of commit 7e5089a, b13's global route, routed
+Layout                run e17: ECO stage of commits b874171 and 713f090 on run
+                      r13 (flow of commit 7e5089a, b13's global route), routed
                       without a router violation
-Layout checksum       sha256 bbe8247d3ed402f8c13572c8cc95830b8e82dc389ad23ffff066459c580dacbe
-Hand-off set          ``make handoff RUN=r13``, 17 files and the manifest, built at
-                      commit 72dd4e4
-Sign-off run          s13, verdict FAIL (section 3)
+Layout checksum       sha256 66328cde5a884b86e2a61c83017fd6eb4bbbe45aa7062a4eaa39e302efd85517
+Hand-off set          ``make handoff RUN=e17``, 17 files and the manifest, built at
+                      commit e791fa3
+Sign-off run          s17, verdict SIGNOFF OPEN (section 3)
 ====================  ==========================================================
 
 2. Contents
@@ -41,35 +42,36 @@ of its five bad copies.
 3. Sign-off status
 ==================
 
-The whole sign-off run s13 on r13 passed 22 checks. The checks that did not pass, and
-what they found, are given in the following table.
+The whole sign-off run s17 on e17 passed 26 checks, routing, DRC, LVS, clocks,
+crossings, equivalence, gate-level simulation, power and IR drop among them. The
+checks that did not pass, and what they found, are given in the following table. Each
+stands in ``signoff/pending``, so the verdict is SIGNOFF OPEN.
 
 ==========  ======  ==============================================================
 Check       Status  Finding
 ==========  ======  ==============================================================
-slack       open    setup -1.278 ns at the slow corner in func, 387 of 16,244
-                    endpoints, on FIFO write data and beat register paths; hold
-                    met by +0.0005 ns at the fast corner
-electrical  open    2,036 pins over the 0.6 ns slew limit at the slow corner, 22
-                    at the typical corner; no capacitance violation
-antenna     fail    57 nets over the antenna ratio after detailed routing
+slack       open    setup -0.664 ns at the slow corner in func, 135 of 16,244
+                    endpoints, on the packer's tail pointer to entry paths; hold
+                    met by +0.025 ns at the fast corner
+electrical  open    928 pins over the 0.6 ns slew limit at the slow corner, 7 at
+                    the typical and 4 at the fast corner; no capacitance violation
+antenna     open    41 nets over the antenna ratio after detailed routing
 ==========  ======  ==============================================================
 
-Routing, DRC, LVS and clocks failed in s13 only on pending rows of the earlier layout
-r6 that no longer matched anything, and those rows are removed. The kit's extra DRC
-rules were not run, since the block has over 10,000 cells, and density was not
-checked. The project's own checks add one clock pin at 0.301 ns against the 0.3 ns
-clock slew target and 7 trunk runs on Metal2 and Metal3 next to pins.
+The kit's extra DRC rules were not run, since the block has over 10,000 cells, and
+density was not checked. The project's own checks add the trunk report, which fails
+on 8 breaks on 3 trunk nets, and the data slew target. The clock insertion, skew and
+slew targets are met.
 
 4. Changes to come
 ==================
 
-The ECO stage repairs setup, slew and antennas on the routed database and routes the
-block again. Its result will change the netlist, the SPEF and the timing views, but
-not the outline, the pins, the supply straps or the abstract's obstructions. Cell
-positions of the repaired cells and their wires will change. A signed-off release
-will come with its own sign-off run, recorded in ``runs/``, and these notes will then
-name it.
+The sizing and antenna round on the routed wires (``make eco-size``) repairs setup,
+slew and antennas further without a new route of the whole block. Its result will
+change the sizes of some cells, the netlist, the SPEF and the timing views, but not
+the outline, the pins, the supply straps or the abstract's obstructions. A signed-off
+release will come with its own sign-off run, recorded in ``runs/``, and these notes
+will then name it.
 
 5. Known limitations
 ====================
@@ -80,9 +82,10 @@ specification. They are unchanged in this drop.
 6. Rebuild
 ==========
 
-Every file of the set is rebuilt from the repository with ``make handoff RUN=r13``
-after the flow stages up to the final database (``make gds views``). The stages rerun
-when the content of their inputs changes. The stage times of b13 and r13 add up to
-about three and a half hours from an empty build folder, most of it in detailed
-routing (112 minutes at 12 threads), placement (25 minutes) and the clock trees (14
+Every file of the set is rebuilt from the repository with ``make handoff RUN=e17``
+after the flow stages up to the final database (``make gds views``, with the ECO
+stage's database as the final one, the default). The stages rerun when the content of
+their inputs changes. From an empty build folder they take about six and a half hours
+at 12 threads, most of it in the two detailed routes (112 minutes for r13's and about
+2 h 45 min in the ECO stage), placement (25 minutes) and the clock trees (14
 minutes).
