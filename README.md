@@ -30,9 +30,12 @@ says SIGNOFF OPEN: 26 checks pass, among them routing (0 violations), DRC (0 mar
 LVS, clocks, crossings, equivalence, gate-level simulation, power (68.14 mW) and IR
 drop, and only antenna (41 nets), slack (setup -0.664 ns at 135 endpoints, hold met by
 +0.025 ns) and electrical (928 slew pins at the slow corner) stay open under their rows
-in `signoff/pending`. Views, the hand-off set (`make handoff RUN=e17`) and the
-project's own checks were made from e17 at commit 54e88d8 or later in this tree; the
-clock checks pass, and the trunk report and the data slew target do not.
+in `signoff/pending`. The views and the project's own checks ran on e17 with the
+scripts of commit a1bb9a3, which later commits leave unchanged, and the hand-off set
+was built at commit e791fa3 (`make handoff RUN=e17`); the clock checks pass, and the
+trunk report and the data slew target do not. The layout figures come from runs e17
+and s17 unless a row names another run; runs and their commits are listed in
+`runs/index.rst`.
 
 The sizing and antenna round on the routed wires (`make eco-size`, record
 `closure_fourth`) brings e17's setup to -0.554 ns at 14 endpoints and its slew
