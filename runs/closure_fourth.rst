@@ -210,8 +210,13 @@ then 12), 10 nets over the antenna ratio, and the antenna round's route again wi
 The stage stopped as it should, and again left no database. It now writes its copy
 of the routed database before that test, and after a route that leaves violations
 it removes the wires of the nets that they name and routes once or twice more. A
-fourth start with these changes (12 threads, z17 again) had not ended when this
-record was written.
+fourth start with these changes (12 threads) ended its route of the sizing with the
+same 12 violations in the same place; the route after the wires of the four nets that
+they name were removed counted 33 there after five iterations, and the run had not
+ended when this record was written. In e17 that place holds an o21ai_1 (``_59593_``,
+594.24 to 596.64 um) and a nand2_1 (``_59592_``, 596.64 to 598.56 um) in the row at
+589.68 um, next to the resized cells of the tail pointer's trees; which cell of the
+round blocks the route there was not read.
 
 6. Views and own checks on e17
 ==============================
