@@ -215,8 +215,10 @@ same 12 violations in the same place; the route after the wires of the four nets
 they name were removed counted 33 there after five iterations, and the run had not
 ended when this record was written. In e17 that place holds an o21ai_1 (``_59593_``,
 594.24 to 596.64 um) and a nand2_1 (``_59592_``, 596.64 to 598.56 um) in the row at
-589.68 um, next to the resized cells of the tail pointer's trees; which cell of the
-round blocks the route there was not read.
+589.68 um, and z17's database before the route has the same cells at the same places
+and sizes, so the shorts lie between the new routes of those nets and the wires kept
+around those pins. The next change is to clear every net on the pins of the cells
+under the markers, not only the nets that the markers name.
 
 6. Views and own checks on e17
 ==============================
