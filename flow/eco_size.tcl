@@ -334,8 +334,15 @@ proc route {label} {
   # A second detailed_route in the same session after a failed one reads the
   # first one's state again (run z17: 67,678 violations after one failure,
   # 135,356 after two), so a failure ends the stage
+  #
+  # The round's violations are few and in one place, where each iteration after
+  # the first few takes seconds: run z17 stood at 12 shorts from iteration 7 to
+  # its end at 10, while the router's later iterations, with wider rip-up and
+  # higher marker costs, were never reached. The bound is 40 here (the main
+  # route and the ECO stage keep 10, where an iteration takes 10 minutes or
+  # more).
   detailed_route -output_drc $::report_dir/eco_size_drc_$label.rpt \
-    -droute_end_iter 10 -drc_report_iter_step 1 -verbose 1
+    -droute_end_iter 40 -drc_report_iter_step 1 -verbose 1
   return [markers $label]
 }
 
@@ -344,10 +351,14 @@ proc markers {label} {
   set count 0
   set ::marker_nets {}
   set stream [open $::report_dir/eco_size_drc_$label.rpt]
+  set ::marker_boxes {}
   while {[gets $stream line] >= 0} {
     if {[string match "violation type:*" $line]} { incr count }
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       lappend ::marker_nets $name
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend ::marker_boxes [list $x0 $y0 $x1 $y1]
     }
   }
   close $stream
@@ -361,10 +372,32 @@ proc markers {label} {
 proc clear_markers {label} {
   set markers [markers $label]
   for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
-    set cleared 0
+    # The named nets alone came back to the same shorts (run z17), so every
+    # net on the pins of the cells within 2 um of a marker goes too
+    set nets {}
     foreach name $::marker_nets {
       set net [$::block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      if {$net ne "NULL"} { lappend nets $net }
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    foreach box $::marker_boxes {
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {round(($x0 - 2) * $dbu)}]
+      set y0 [expr {round(($y0 - 2) * $dbu)}]
+      set x1 [expr {round(($x1 + 2) * $dbu)}]
+      set y1 [expr {round(($y1 + 2) * $dbu)}]
+      foreach inst [$::block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+        }
+      }
+    }
+    set cleared 0
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
       }
