@@ -44,10 +44,10 @@ ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAIN
 ECO_SIZE_INPUTS  := $(FLOW)/5_eco.odb $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef \
                     flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
 
-# The final database comes from the ECO stage's repair of the routed one
-# (ECO=1, the layout of run e17), from the routed one itself with ECO=0, and
-# with ECO=2 from the sizing and antenna round on the ECO stage's database
-ECO        ?= 1
+# The final database comes from the sizing and antenna round on the ECO stage's
+# database (ECO=2, the layout of run z17), from the ECO stage's repair of the
+# routed one with ECO=1 (run e17), and from the routed one itself with ECO=0
+ECO        ?= 2
 FINAL_FROM := $(if $(filter 2,$(ECO)),5_eco_size,$(if $(filter 1,$(ECO)),5_eco,5_route))
 export FINAL_FROM
 FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl

@@ -90,21 +90,23 @@ I4   Antenna rounds after detailed       high    Diodes placed on the guides in 
                                                                                      router violation in 10
                                                                                      iterations, 50 nets left
                                                                                      (record closure_third); run
-                                                                                     e17 41 nets (run s17)
+                                                                                     e17 41 nets (run s17); the
+                                                                                     sizing round's run z17 0
+                                                                                     nets (run w17)
 I5   474 trunk segments on Metal2 and    high    Only the trunk nets route as clock  guides of b12 and b13; trunk
      Metal3 (r6)                                 nets in global routing, on Metal4   report on r13: 153 segments
                                                  and Metal5, and detailed routing    on Metal4 and Metal5 at
                                                  follows their guides                double width, 7 breaks next
-                                                                                     to pins; on e17 115 segments
+                                                                                     to pins; on z17 128 segments
                                                                                      and 8 breaks on 3 nets (up
-                                                                                     to 43.20 um on Metal3), open
+                                                                                     to 47.52 um on Metal3), open
 I6   u_packer.g_entry[14] clocked 4.106  high    Cause: a latency chain's clock net  record closure_first; sign-off
      ns against a mean of 2.229 ns               detoured round a full FIFO channel  clocks check on r13 (run s13):
                                                  mouth (2,930 um of guides for 424   port skew 0.206 ns, clock
                                                  um); the edges arrangement removes  skew 0.499 ns, latency 2.024
-                                                 the congestion                      ns, slow corner; run s17 on
-                                                                                     e17: port skew 0.210 ns,
-                                                                                     latency 2.016 ns
+                                                 the congestion                      ns, slow corner; run w17 on
+                                                                                     z17: port skew 0.206 ns,
+                                                                                     latency 2.013 ns
 I7   FIFO bank 1's read data pins at     medium  A fixed buffer in the first row     b9 and b13 at global route;
      482 fF against 64 fF                        past the halo at every SRAM output  sign-off electrical check on
                                                  with a load (399)                   r13 (run s13): no pin over a

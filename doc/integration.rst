@@ -11,15 +11,16 @@ signals use Metal1 to Metal5, its supply pins are TopMetal1 straps, and TopMetal
 left to the chip. The ports, registers and their behaviour are specified in the
 document edp_unpacker interface, and the function in the edp_unpacker specification.
 
-The figures in these notes come from run e17, the layout of the frozen RTL (commit
+The figures in these notes come from run z17, the layout of the frozen RTL (commit
 b2bfbf7) on the ``edges`` floorplan after the ECO stage's repair of the routed layout
-r13, from sign-off run s17 on e17 and from the project's own checks on it, unless a
-row names another run. The hand-off set of e17 was built with ``make handoff
-RUN=e17``, and its integration check passes. The ECO stage keeps the floorplan, the
-pins and the power grid, so figures of those read on r13 hold for e17. A few figures
-were read only on run r6, the earlier layout of RTL 427e3ca on the column floorplan,
-and each of them names that run. The block is not signed off, and section 13 lists
-what is open on e17.
+r13 (run e17) and the sizing and antenna round on its routed wires, from sign-off run
+w17 on z17 and from the project's own checks on it, unless a row names another run.
+The hand-off set of z17 was built with ``make handoff RUN=z17``, and its integration
+check passes. The ECO stage and the sizing round keep the floorplan, the pins and the
+power grid, so figures of those read on r13 hold for z17. A few figures were read only
+on run r6, the earlier layout of RTL 427e3ca on the column floorplan, and each of them
+names that run. The block is not signed off, and section 13 lists what is open on
+z17.
 
 2. Hand-off set
 ===============
@@ -69,16 +70,16 @@ The kit's extraction rules (``IHP_rcx_patterns.rules``) hold one nominal RC corn
 Sign-off times the slow corner with that extraction's capacitance times 1.12 and the
 fast corner with it times 0.88, and the set gives the same three files. Resistance is
 not scaled. Each Liberty view was written from the SPEF of its corner. The total wire
-capacitance that sign-off's parasitics check measured on run e17 (run s17) is given in
+capacitance that sign-off's parasitics check measured on run z17 (run w17) is given in
 the following table. On run r6 the set's min SPEF held sign-off's figure for the fast
-corner. The totals of e17's own SPEF files were not read.
+corner. The totals of z17's own SPEF files were not read.
 
 ===========  ==========  ==============  =============
 SPEF         Factor      Corner          Capacitance
 ===========  ==========  ==============  =============
-max          1.12        slow            1,215.3 pF
-nom          1.00        typical         1,085.1 pF
-min          0.88        fast            954.9 pF
+max          1.12        slow            1,211.4 pF
+nom          1.00        typical         1,081.6 pF
+min          0.88        fast            951.8 pF
 ===========  ==========  ==============  =============
 
 2.3 Integration check
@@ -93,7 +94,7 @@ lists every port with its edge, layer, position and timing arcs. It fails on a p
 the abstract or the Liberty view lacks or gives another direction, on an extra pin, on a
 clock port that the model does not mark as a clock, on an arc related to a pin other
 than a clock port and on an output without an arc. Inputs without an arc are listed. Its
-report is ``build/flow/reports/handoff_check.txt``. On the set of run e17 (17 files and
+report is ``build/flow/reports/handoff_check.txt``. On the set of run z17 (17 files and
 the manifest) it passes in all six sessions.
 
 The check also fails on a required file missing from the manifest and on files of
@@ -101,7 +102,7 @@ more than one run or commit. ``make test-handoff`` shows that it refuses five ba
 a Liberty view stamped with another database (the global route's), an abstract
 without the pin of ``vid_valid``, a netlist changed after the manifest was written, a
 set without the max SPEF, and a manifest line that names another run. On the set of
-run e17 it passed the set and refused all five bad copies.
+run z17 it passed the set and refused all five bad copies.
 
 3. Pins
 =======
@@ -161,7 +162,7 @@ Each scan port pair stands within 0.5 um of the listed place, since pins snap to
 
 The three clocks are mutually asynchronous and need no phase relation at the chip
 level. Each enters at one pin and is distributed by the block's own tree. The trees of
-run e17, with the trunk nets counted in its trunk report, are given in the following
+run z17, with the trunk nets counted in its trunk report, are given in the following
 table.
 
 ==========  ===========  ===========  ===================================================
@@ -180,7 +181,7 @@ pclk        20 ns        40 ns        north edge, Metal4, middle of the APB pins
 
 The port budgets of section 5 count from the mean clock arrival at the block's
 registers, so the chip aligns its own registers to that mean. The arrivals that
-sign-off measured on run e17 (run s17) are given in the following table, at the slow
+sign-off measured on run z17 (run w17) are given in the following table, at the slow
 corner with max RC, the typical with nominal RC and the fast with min RC. Skew is the
 spread of the registers on port paths, and every one of them is within its limit.
 
@@ -188,39 +189,39 @@ spread of the registers on port paths, and every one of them is within its limit
 Clock       Mean, slow    Mean, typ     Mean, fast    Port skew,      Limit
                                                       slow
 ==========  ============  ============  ============  ==============  ==========
-link_clk    2.016 ns      1.270 ns      0.857 ns      0.210 ns        0.5 ns
-pix_clk     1.730 ns      1.092 ns      0.737 ns      0.139 ns        0.5 ns
-pclk        1.209 ns      0.752 ns      0.496 ns      0.058 ns        0.6 ns
+link_clk    2.013 ns      1.268 ns      0.855 ns      0.206 ns        0.5 ns
+pix_clk     1.728 ns      1.091 ns      0.736 ns      0.137 ns        0.5 ns
+pclk        1.209 ns      0.752 ns      0.496 ns      0.059 ns        0.6 ns
 ==========  ============  ============  ============  ==============  ==========
 
 Over all registers, the project's clock check (``make clock-checks``) gives the
-figures in the following table for run e17 with the set's SPEF files and the grade's
+figures in the following table for run z17 with the set's SPEF files and the grade's
 derates, latest arrivals.
 
 ==========  ===========================  ===========================  ==============
 Clock       Slow: insertion / skew       Fast: insertion / skew       Limit
 ==========  ===========================  ===========================  ==============
-link_clk    2.468 / 0.565 ns             1.010 / 0.185 ns             2.7 / 0.6 ns
-pix_clk     2.047 / 0.353 ns             0.856 / 0.131 ns             2.7 / 0.6 ns
+link_clk    2.465 / 0.566 ns             1.009 / 0.185 ns             2.7 / 0.6 ns
+pix_clk     2.048 / 0.360 ns             0.856 / 0.134 ns             2.7 / 0.6 ns
 pclk        1.363 / 0.197 ns             0.562 / 0.084 ns             none
 ==========  ===========================  ===========================  ==============
 
 The same check measures the slew at every pin of the clock trees against the 0.3 ns
-limit. On run e17 the worst pin is clock_delay64744/A on link_clk at 0.223 ns (slow
+limit. On run z17 the worst pin is clock_delay64744/A on link_clk at 0.223 ns (slow
 corner, max RC, in both modes), pix_clk reaches 0.170 ns and pclk 0.106 ns, and no
-clock pin exceeds 0.101 ns at the fast corner.
+clock pin exceeds 0.103 ns at the fast corner.
 
 The Liberty views give each clock pin's earliest and latest register arrival as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip clock tree can
 take as the pin's insertion delay. They carry no derate (section 10). The first value
-of each arc in the ``func`` views of run e17 is given in the following table.
+of each arc in the ``func`` views of run z17 is given in the following table.
 
 ==========  ===================  ===================  ===================
 Clock       slow (min / max)     typ (min / max)      fast (min / max)
 ==========  ===================  ===================  ===================
-link_clk    1.657 / 2.213 ns     1.051 / 1.382 ns     0.717 / 0.912 ns
-pix_clk     1.468 / 1.829 ns     0.929 / 1.150 ns     0.629 / 0.769 ns
-pclk        0.926 / 1.132 ns     0.580 / 0.714 ns     0.387 / 0.480 ns
+link_clk    1.654 / 2.211 ns     1.049 / 1.381 ns     0.716 / 0.910 ns
+pix_clk     1.462 / 1.829 ns     0.925 / 1.151 ns     0.627 / 0.769 ns
+pclk        0.926 / 1.133 ns     0.580 / 0.714 ns     0.387 / 0.480 ns
 ==========  ===================  ===================  ===================
 
 5. Constraints
@@ -323,8 +324,8 @@ TopMetal2 lines are wider than 5 um and run side by side for over 50 um, they mu
 keep 5 um apart (the kit's TM2.bR), over the block as elsewhere.
 
 The static drop limit of 3% of the supply applies to the block from its TopMetal1
-pins to the cell rails. Sign-off measured 0.39% (4.67 mV) at worst on run e17 (run
-s17), with ideal supplies at the pins and 68.14 mW on the workload at the typical
+pins to the cell rails. Sign-off measured 0.38% (4.54 mV) at worst on run z17 (run
+w17), with ideal supplies at the pins and 68.18 mW on the workload at the typical
 corner.
 The chip's drop to the pins adds to the block's, so the chip must hold its own grid to
 its share of the chip's limit.
@@ -375,7 +376,7 @@ presetn     apb_pready is 0 and the registers take their reset values. The other
 
 The block has full scan with 18 chains, each within one clock domain, so no lockup
 latch is needed. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The chains of
-run e17's final netlist are given in the following table, each chain's domain from
+run z17's final netlist are given in the following table, each chain's domain from
 the arcs of its ports in the integration check and its length from the scan shift
 test. Chains take their port pairs in west-to-east order of their first
 flop, so the numbering changes with the placement.
@@ -393,7 +394,7 @@ with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz (40 ns) from i
 port. ``test_mode`` forces every clock gate on and bypasses each reset synchronizer
 with its reset port, so the resets must be held high during shift. The project's scan
 shift test (``make scan-shift``) shifts 517 cycles through every chain of the final
-netlist and passes on run e17. On a cut chain and on a held scan enable it fails, as
+netlist and passes on run z17. On a cut chain and on a held scan enable it fails, as
 it must.
 
 In ``func`` each ``scan_out`` port follows the last flop of its chain, so the chip
@@ -436,7 +437,7 @@ the clock pins' insertion delay. It leaves out the following:
 * power, noise and the transition and capacitance limits of the block's internal
   nets.
 
-The integration check lists the ports and arcs of each view. On run e17 every view has
+The integration check lists the ports and arcs of each view. On run z17 every view has
 430 ports, with 602 arcs in ``func`` and 608 in ``shift``, as on run r6. In both modes
 25 inputs have no arc: ``scan_en`` and ``test_mode``, which the SDC holds constant, and
 the 23 APB inputs that the register map does not read (``apb_pprot[2:1]``,
@@ -454,21 +455,22 @@ The one-instance top leaves them unconnected and links.
 ``clock_trunk_report.txt`` lists every segment of the link and pixel clock trunks,
 from the entry pin to the tap buffers, with its layer, width and length, and ends with
 its verdict. The grade requires every trunk segment on Metal4 or Metal5 at double
-width. On run e17 the 23 trunk nets (11 of link_clk, 12 of pix_clk) hold 115
-segments on Metal4 (54) and Metal5 (61) at 0.40 um, double width. The report fails on
-8 breaks on 3 trunk nets, which are given in the following table. The ECO stage routes
-every net again, the trunks from their guides, and these runs came out on Metal2 and
+width. On run z17 the 23 trunk nets (11 of link_clk, 12 of pix_clk) hold 128
+segments on Metal4 (62) and Metal5 (66) at 0.40 um, double width, pin access aside.
+The report fails on 8 breaks on 3 trunk nets, which are given in the following table.
+The ECO stage routes every net again, the trunks from their guides, and the sizing
+round routes the trunks again from the same guides; these runs came out on Metal2 and
 Metal3 at single width. The clock insertion, skew and slew of section 4.2 include
 them.
 
 ==========================  =========  ================================
 Net                         Layer      Break
 ==========================  =========  ================================
-``link_clk_trunk_n6_net``   Metal3     segment of 17.76 um
+``link_clk_trunk_n6_net``   Metal3     segment of 13.92 um
 ``link_clk_trunk_n7_net``   Metal2     segment of 0.84 um
 ``link_clk_trunk_n7_net``   Metal3     patch
-``link_clk_trunk_n9_net``   Metal3     segments of 10.56, 43.20 and 8.16 um
-``link_clk_trunk_n9_net``   Metal2     segments of 2.10 and 23.52 um
+``link_clk_trunk_n9_net``   Metal3     segments of 8.16, 10.56 and 47.52 um
+``link_clk_trunk_n9_net``   Metal2     segments of 2.10 and 23.94 um
 ==========================  =========  ================================
 
 Run r13, before the ECO, had 153 segments on Metal4 and Metal5 and 7 short breaks
@@ -479,23 +481,22 @@ routing stages then gave clock nets Metal2 to Metal5.
 13. Known limitations
 =====================
 
-The block is not signed off. Sign-off run s17 on run e17 ends in SIGNOFF OPEN with 26
-checks passed, among them routing (0 violations), DRC (0 markers of the kit's deck,
-the extra rules not run and density not checked), LVS, clocks, crossings,
-equivalence, gate-level simulation, power and IR drop. The following points are open
-on e17. Each stands in ``signoff/pending``.
+The block is not signed off. Sign-off run w17 on run z17 passes 26 checks, among them
+routing (0 violations), antenna (0 nets), DRC (0 markers of the kit's deck, the extra
+rules not run and density not checked), LVS, clocks, crossings, equivalence,
+gate-level simulation, power and IR drop, and ends in SIGNOFF FAIL, since the pending
+row of the antenna check, left over from e17, no longer had a finding (the row is
+removed since). The following points are open on z17. Each stands in
+``signoff/pending``.
 
-* Setup misses by 0.664 ns at the slow corner in ``func``, at 135 of 16,244 endpoints
-  (-27.76 ns in all). The worst paths run from the packer's tail pointer through two
-  buffer trees to its entry registers and entry clock gates. Setup is met at the
-  typical (+2.438 ns) and fast corners and in ``shift``. Hold is met by +0.025 ns at
-  the fast corner.
-* 928 pins are over the 0.6 ns slew limit at the slow corner (1.181 ns at worst), 7 at
-  the typical one and 4 at the fast one, in both modes. No pin is over a capacitance
+* Setup misses by 0.400 ns at the slow corner in ``func``, at 17 of 16,244 endpoints
+  (-3.11 ns in all). The worst paths run from ``lane[3].u_decode.lane_used`` through
+  41 cells to the header registers, whose clock arrives 0.31 ns before the launching
+  register's. Setup is met at the typical (+2.460 ns) and fast corners and in
+  ``shift``. Hold is met by +0.051 ns at the fast corner.
+* 111 pins are over the 0.6 ns slew limit at the slow corner (0.780 ns at worst) in
+  both modes, none at the typical and fast corners. No pin is over a capacitance
   limit.
-* 41 nets are over the antenna ratio after detailed routing (236.53 against 200 at
-  worst). They are in the GDS of the set, and a chip-level antenna check will find
-  them.
 * The trunk report fails on 8 breaks on 3 trunk nets (section 12).
 
 The following points hold for the set whatever the run.
