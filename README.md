@@ -32,9 +32,9 @@ and IR drop; slack (setup -0.400 ns at 17 endpoints, hold met by +0.051 ns) and
 electrical (111 slew pins at the slow corner) stay open under their rows in
 `signoff/pending`, and it says SIGNOFF FAIL only because the pending row of the
 antenna check, which now passes, was still listed; the row is removed since. The
-views, the project's checks and the hand-off set (`make handoff RUN=z17 ECO=2`) were
-made at commit 9183dce; the clock checks and scan shift pass, and the trunk report and
-the data slew target do not. The layout figures come from runs z17 and w17 unless a
+views and the project's checks were made at commit 9183dce, and the hand-off set
+(`make handoff RUN=z17`) at commit af67b10; the clock checks and scan shift pass, and
+the trunk report and the data slew target do not. The layout figures come from runs z17 and w17 unless a
 row names another run; runs and their commits are listed in `runs/index.rst`.
 
 Run z18, the same round with buffers for the slew nets that sizing cannot fix and
