@@ -46,8 +46,8 @@ No release is signed off; the hand-off set of z17 is an engineering drop, descri
 signoff` (section Use); from a clean checkout it routes the block twice and then the
 sizing round's nets (about 7.3 hours of stage time at 12 to 14 threads, most of it in
 the detailed routes) and has not been run at this commit. The testbench figures come from RTL b2bfbf7 with the testbench
-of commit 957938f. CI of commit 751b188 passes in a fresh clone with an empty HOME (6
-passed, 0 failed, 25 min).
+of commit 957938f. CI of commit 87b1608 passes in a fresh clone with an empty HOME (6
+passed, 0 failed, 23 min).
 
 ## Targets
 
@@ -133,8 +133,8 @@ Closed:
   notes and manifest), and its integration check passes: the LEF and each Liberty view
   link in a one-instance top with all 430 ports (`doc/integration.rst`, record
   `own_checks`). `make test-handoff` refuses its five bad copies.
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 751b188 with an
-  empty HOME: 6 passed, 0 failed, in 25 minutes (and of 54e88d8 in 24 minutes).
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 87b1608 with an
+  empty HOME: 6 passed, 0 failed, in 23 minutes (and of 751b188 in 25 minutes).
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
