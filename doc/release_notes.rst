@@ -72,9 +72,9 @@ skew and slew targets are met.
 
 A second form of the sizing round (run z18, record ``closure_fifth``) adds buffers
 for the slew nets that sizing leaves and routes the trunks from the main route's
-guides. Its result will change some cells, the netlist, the SPEF and the timing
-views, but not the outline, the pins, the supply straps or the abstract's
-obstructions. A signed-off
+guides; its route did not converge in this pass. Such a round changes some cells, the
+netlist, the SPEF and the timing views, but not the outline, the pins, the supply
+straps or the abstract's obstructions. A signed-off
 release will come with its own sign-off run, recorded in ``runs/``, and these notes
 will then name it.
 

@@ -179,12 +179,48 @@ global route ended, which then routed them all again: it was still in
 and was stopped. Their pins have not moved, so their guides stand; the fifth start
 removes their wires only after the global route and the antenna repair.
 
+The fifth start (12 threads, script on branch ``z18``, commit f2a0a31, not merged)
+removed 5,174 wires made from global routes and then the wires of 6,397 nets beside
+changed cells, so that about 11,500 nets were routed among the kept wires. Its route
+did not converge as z17's had:
+
+::
+
+   iteration       0        1        2        3
+   z18        70,324   35,514   31,422   16,087   (about 25 minutes an iteration)
+   z17        20,099    6,596    6,174    1,644
+   e17        47,483   26,863   25,011    1,766   (ECO stage, whole block)
+
+It was stopped after iteration 3, 1 h 50 min into the stage, since at that rate its
+route and antenna round would not have ended inside the session. Of the 15,087
+violations in the iteration's report, 12,453 are on Metal2 (10,000 shorts and 5,087
+spacing violations in all), and 5,114 lie in one 200 um square at 400 to 600 um in x
+and y, with most of the rest in the squares beside it: the packer's region, where the
+sizing changed most cells and the neighbour rule took most nets out. Routing that
+many nets again among fixed wires in the block's densest region is what the rule
+cost; the next form should take out only the nets on pins that the router finds
+without an access point (in a session of its own, since a second route after a
+failed one in the same session reads the failed one's state), or route a whole window
+of the packer's region again from its guides.
+
 4. Open after this pass
 =======================
 
 - Setup -0.400 ns at 17 endpoints and 111 slew pins on z17 (run w17). The worst
   setup paths are long logic paths to the header registers with the capture clock
-  ahead of the launch clock; sizing has done what it can on them.
+  ahead of the launch clock, which the round's repair by sizing left.
 - The trunk rule (8 breaks on 3 nets): the ECO stage's trunk guides, which z18
   replaces with the main route's.
-- Run z18 has not yet given a routed database.
+- Run z18 has not given a routed database: its fifth start stopped with 16,087
+  violations after iteration 3 (section 3). Its buffers for the 50 slew nets and its
+  trunk guides from the main route stand on branch ``z18``.
+- The worst setup paths start at ``lane[3].u_decode.lane_used``, a register that
+  synthesis made of ``LANE < lanes``, the lane count from CTRL. After a change of the
+  lane count the link side drops units until a frame start after a new complete MSA
+  capture (edp_unpacker interface, section 6.1), so the header registers should not
+  take a value from it for many cycles. A multicycle path from it, with a testbench
+  assertion that holds the header registers' loads off for that many cycles, would
+  answer these paths at their cause; it changes the SDC, which every stage from the
+  floorplan on reads, so it needs a whole new flow run. This comes from reading the
+  interface and that line of the RTL only; the hold-off in cycles has not been
+  measured and nothing of it has been tried.

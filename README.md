@@ -38,8 +38,8 @@ the trunk report and the data slew target do not. The layout figures come from r
 row names another run; runs and their commits are listed in `runs/index.rst`.
 
 Run z18, the same round with buffers for the slew nets that sizing cannot fix and
-the trunks routed from the main route's guides (record `closure_fifth`), is the next
-step; it has given no layout at this commit.
+the trunks routed from the main route's guides (record `closure_fifth`), did not
+converge in its route and gave no layout (section Closed and open).
 
 No release is signed off; the hand-off set of z17 is an engineering drop, described in
 `doc/release_notes.rst`. A rebuild of every result from the committed files is `make
@@ -151,12 +151,17 @@ Open (also in `signoff/pending`):
   fails on 8 breaks on 3 trunk nets (Metal2 and Metal3 runs of up to 47.52 um on
   link_clk_trunk_n9_net, laid on the ECO stage's trunk guides). Hold is met by +0.051
   ns at the fast corner.
-- Run z18 (record `closure_fifth`) adds buffers from repair_design for the slew nets
-  that sizing leaves and routes the trunks from the main route's guides; its first
-  three starts stopped before or in their route (wires made from global routes on
-  nets away from any change, and a pin without an access point next to a resized
-  cell), each cause fixed in the stage, and it has given no layout at this commit.
-  The scripts of z18 are not yet committed.
+- Run z18 (record `closure_fifth`, script on branch `z18`, commit f2a0a31, not
+  merged) adds buffers from repair_design for the slew nets that sizing leaves and
+  routes the trunks from the main route's guides. Its first four starts stopped before
+  or in their route, each cause fixed in the stage; the fifth routed about 11,500 nets
+  again among the kept wires and was stopped after iteration 3 with 16,087 violations
+  (z17: 1,644), most of them on Metal2 in the packer's region. It gave no layout.
+- The worst setup paths start at a register of the lane count from CTRL, from which
+  the header registers take no value for many cycles after a change (edp_unpacker
+  interface, section 6.1); a multicycle path with a testbench assertion would answer
+  them at their cause, but changes the SDC and so needs a whole new flow run. Found by
+  reading, not tried.
 - The hand-off set of z17 and the integration notes are an engineering drop of a
   layout that is not signed off; a few figures of the notes (Liberty clock arcs, strap
   positions, the derate comparison) are still those of earlier sets, each with its run
