@@ -481,12 +481,11 @@ routing stages then gave clock nets Metal2 to Metal5.
 13. Known limitations
 =====================
 
-The block is not signed off. Sign-off run w17 on run z17 passes 26 checks, among them
-routing (0 violations), antenna (0 nets), DRC (0 markers of the kit's deck, the extra
-rules not run and density not checked), LVS, clocks, crossings, equivalence,
-gate-level simulation, power and IR drop, and ends in SIGNOFF FAIL, since the pending
-row of the antenna check, left over from e17, no longer had a finding (the row is
-removed since). The following points are open on z17. Each stands in
+The block is not signed off. Sign-off run x17 on run z17 ends in SIGNOFF OPEN with 27
+checks passed, among them routing (0 violations), antenna (0 nets), DRC (0 markers of
+the kit's deck, the extra rules not run and density not checked), LVS, clocks,
+crossings, equivalence, gate-level simulation, power and IR drop. The following points
+are open on z17. Each stands in
 ``signoff/pending``.
 
 * Setup misses by 0.400 ns at the slow corner in ``func``, at 17 of 16,244 endpoints

@@ -25,7 +25,7 @@ Layout                run z17: sizing and antenna round of commit 9183dce on run
 Layout checksum       sha256 5dcbad2add08f4d1a6c38abf38b1d65878794e61b036a8945a23f504b288d808
 Hand-off set          ``make handoff RUN=z17``, 17 files and the manifest, built at
                       commit af67b10
-Sign-off run          w17, verdict SIGNOFF FAIL on a stale pending row (section 3)
+Sign-off run          x17, verdict SIGNOFF OPEN (section 3)
 ====================  ==========================================================
 
 2. Contents
@@ -44,12 +44,12 @@ of its five bad copies.
 3. Sign-off status
 ==================
 
-The whole sign-off run w17 on z17 passed 26 checks, routing, antenna, DRC, LVS,
+The whole sign-off run x17 on z17 passed 27 checks, routing, antenna, DRC, LVS,
 clocks, crossings, equivalence, gate-level simulation, power and IR drop among them.
 The checks that did not pass, and what they found, are given in the following table.
-The open ones stand in ``signoff/pending``. The antenna check failed only because its
-pending row, written for e17's 41 nets, had no finding left; the row is removed since,
-so the next whole run would say SIGNOFF OPEN for this layout.
+Each stands in ``signoff/pending``, so the verdict is SIGNOFF OPEN. The run before it
+(w17) had failed the antenna check only on that check's pending row, written for
+e17's 41 nets, which was removed before x17.
 
 ==========  ======  ==============================================================
 Check       Status  Finding
@@ -59,7 +59,6 @@ slack       open    setup -0.400 ns at the slow corner in func, 17 of 16,244
                     registers; hold met by +0.051 ns at the fast corner
 electrical  open    111 pins over the 0.6 ns slew limit at the slow corner, none at
                     the typical and fast corners; no capacitance violation
-antenna     fail    no net over the antenna ratio; the stale pending row failed it
 ==========  ======  ==============================================================
 
 The kit's extra DRC rules were not run, since the block has over 10,000 cells, and

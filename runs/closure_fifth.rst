@@ -75,7 +75,10 @@ run w17 (``signoff run signoff/edp_unpacker.toml --record -j 6``, about 25 minut
            fail slew/func/slow_1p08V_125C: 111 pins over; worst _62415_/A_N 0.7798 ns
 
 No net breaks an antenna rule any more, so the antenna check failed only on its
-pending row, written for e17's 41 nets; the row is removed since. Routing (0
+pending row, written for e17's 41 nets. With the row removed (commit af67b10), the
+whole run again (x17, ``-j 14``, about 20 minutes, recorded) gave the same figures and
+ended ``SIGNOFF OPEN edp_unpacker (not signed off): 27 passed; open: slack,
+electrical``. Routing (0
 violations, 0 opens, 0 shorts), DRC, LVS, clocks, crossings, equivalence,
 gate-level simulation, power (68.18 mW) and IR drop (0.38%) pass. Hold is met by
 +0.051 ns at the fast corner, setup at the typical corner by +2.460 ns.

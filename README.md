@@ -25,13 +25,14 @@ The layout of this drop is run z17: the sizing and antenna round on the routed w
 (`make eco-size`, commit 9183dce, records `closure_fourth` and `closure_fifth`) on run
 e17, which is the routed layout r13 (routing stage of commit 7e5089a on b13's global
 route) repaired by the ECO stage of commits b874171 and 713f090 (record
-`closure_third`). The whole sign-off run on z17 (w17, recorded in `runs/signoff.csv`)
-passes 26 checks, among them routing (0 violations), antenna (0 nets), DRC (0
-markers), LVS, clocks, crossings, equivalence, gate-level simulation, power (68.18 mW)
-and IR drop; slack (setup -0.400 ns at 17 endpoints, hold met by +0.051 ns) and
-electrical (111 slew pins at the slow corner) stay open under their rows in
-`signoff/pending`, and it says SIGNOFF FAIL only because the pending row of the
-antenna check, which now passes, was still listed; the row is removed since. The
+`closure_third`). The whole sign-off run on z17 (x17, recorded in `runs/signoff.csv`)
+says SIGNOFF OPEN: 27 checks pass, among them routing (0 violations), antenna (0
+nets), DRC (0 markers), LVS, clocks, crossings, equivalence, gate-level simulation,
+power (68.18 mW) and IR drop, and only slack (setup -0.400 ns at 17 endpoints, hold
+met by +0.051 ns) and electrical (111 slew pins at the slow corner) stay open under
+their rows in `signoff/pending`. The first whole run on z17 (w17) had said SIGNOFF
+FAIL only because the pending row of the antenna check, written for e17, was still
+listed after the check had come to pass; the row was removed before x17. The
 views and the project's checks were made at commit 9183dce, and the hand-off set
 (`make handoff RUN=z17`) at commit af67b10; the clock checks and scan shift pass, and
 the trunk report and the data slew target do not. The layout figures come from runs z17 and w17 unless a
@@ -81,7 +82,7 @@ each run.
 | Static IR drop | at most 3% per rail | 0.38% (4.54 mV) on VDD, 0.35% on VSS | run z17, sign-off's ir check (run w17) |
 | Power on the workload | reported | 68.18 mW (typical corner, workload run; clock 22.38 mW, macros 9.90 mW) | run z17, sign-off's power check (run w17) |
 | DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run z17, sign-off's drc and lvs checks (run w17) |
-| Whole sign-off run | SIGNOFF PASS | FAIL (not signed off): 26 checks pass; slack (-0.400 ns) and electrical (111 pins) open under their pending rows; antenna fails only on its pending row, left over from e17 and removed since (0 nets break the rule) | run w17 on run z17, records `closure_fourth` and `closure_fifth` |
+| Whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; slack (-0.400 ns) and electrical (111 pins) open under their pending rows; no check fails (w17 before it failed antenna on its stale pending row alone) | run x17 on run z17, records `closure_fourth` and `closure_fifth` |
 
 ## Closed and open
 
@@ -124,7 +125,8 @@ Closed:
 - The sizing and antenna round on the routed wires (`make eco-size`, records
   `closure_fourth` and `closure_fifth`) writes a clean database: run z17 routed e17's
   sizing to no router violation and no net over the antenna ratio, and its whole
-  sign-off run w17 passes 26 checks, antenna among them (e17: 41 nets). Setup on z17
+  sign-off run x17 says SIGNOFF OPEN with 27 checks passed, antenna among them (e17:
+  41 nets). Setup on z17
   is -0.400 ns at 17 endpoints (e17: -0.664 ns at 135) and 111 pins are over the
   slew limit (e17: 928).
 - `make handoff RUN=z17 ECO=2` builds the hand-off set of run z17 (GDS, netlist, SPEF for
@@ -173,7 +175,9 @@ Open (also in `signoff/pending`):
   unobservable at the ports, 10 is proved unobservable in func in two parts whose
   composition is argued, not proved by a tool, and 13 (earlier 12) only under a
   stream rule outside which it is observable. The check counts 10 as a survivor when
-  its own analysis of it does not finish, as on a loaded machine. Survivor 4 is caught
+  its own analysis of it does not finish, as on a loaded machine; otherwise it sets 10
+  aside and draws 30 in its place, the gearbox mutant proved under the size rule, as in
+  sign-off runs s17 and w17 (survivors 13, 20 and 30). Survivor 4 is caught
   by the extra_units run (record `mutants`).
 - The RTL's known limitations (specification section 17): the back porch can come out
   3 beats short in RGB 10 at exactly 480 Mpix/s after a realignment, a cut shorter
