@@ -35,8 +35,8 @@ FAIL only because the pending row of the antenna check, written for e17, was sti
 listed after the check had come to pass; the row was removed before x17. The
 views and the project's checks were made at commit 9183dce, and the hand-off set
 (`make handoff RUN=z17`) at commit af67b10; the clock checks and scan shift pass, and
-the trunk report and the data slew target do not. The layout figures come from runs z17 and w17 unless a
-row names another run; runs and their commits are listed in `runs/index.rst`.
+the trunk report and the data slew target do not. The layout figures come from runs
+z17, w17 and x17 unless a row names another run; runs and their commits are listed in `runs/index.rst`.
 
 Run z18, the same round with buffers for the slew nets that sizing cannot fix and
 the trunks routed from the main route's guides (record `closure_fifth`), did not
@@ -129,7 +129,7 @@ Closed:
   41 nets). Setup on z17
   is -0.400 ns at 17 endpoints (e17: -0.664 ns at 135) and 111 pins are over the
   slew limit (e17: 928).
-- `make handoff RUN=z17 ECO=2` builds the hand-off set of run z17 (GDS, netlist, SPEF for
+- `make handoff RUN=z17` builds the hand-off set of run z17 (GDS, netlist, SPEF for
   the max, nominal and min RC corners, Liberty for three corners and both modes, each
   written in a session of its own, standalone SDC, LEF, grade script, trunk report,
   notes and manifest), and its integration check passes: the LEF and each Liberty view
@@ -148,8 +148,8 @@ Open (also in `signoff/pending`):
 - On the final layout z17 (run w17): setup at the slow corner misses by 0.400 ns at
   17 endpoints, the worst from lane[3].u_decode.lane_used to the header registers
   through 41 cells (18 of them buffers) with the capture clock 0.31 ns ahead of the
-  launch clock; 111 pins are over the 0.6 ns slew limit at the slow corner, most of
-  them on nets whose drivers have no larger size of their family; the trunk report
+  launch clock; 111 pins are over the 0.6 ns slew limit at the slow corner, 101 of
+  them on the nets whose drivers had no larger size of their family before the route; the trunk report
   fails on 8 breaks on 3 trunk nets (Metal2 and Metal3 runs of up to 47.52 um on
   link_clk_trunk_n9_net, laid on the ECO stage's trunk guides). Hold is met by +0.051
   ns at the fast corner.
