@@ -175,7 +175,8 @@ VIEWS := build/views
 
 VIEW_INPUTS        := $(FLOW)/6_final.odb flow/views.tcl flow/common.tcl
 TIMING_VIEW_INPUTS := $(addprefix $(VIEWS)/edp_unpacker_,nom.spef max.spef min.spef) \
-                      flow/timing_views.tcl flow/common.tcl $(CONSTRAINTS) constraints/shift.sdc
+                      flow/timing_views.tcl flow/common.tcl $(CONSTRAINTS) constraints/shift.sdc \
+                      constraints/func_paths.sdc
 VIEW_CORNERS       := slow typ fast
 VIEW_MODES         := func shift
 LIBERTY_VIEWS      := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
@@ -277,7 +278,7 @@ test-handoff:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: size-by-unit cell-kinds bench latency recovery mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: size-by-unit cell-kinds bench latency recovery multicycle multicycle-fault mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -294,6 +295,15 @@ SLOW_FRAME_DIVISOR ?= 2
 
 recovery:
 	tests/recovery/run.sh $(SLOW_FRAME_DIVISOR)
+
+# The bench check of the multicycle path from the lane count to the frame
+# decision, then the same check on a copy of msa_capture whose resync no longer
+# clears packing_state, which must fail
+multicycle:
+	tests/multicycle/run.sh
+
+multicycle-fault:
+	tests/multicycle/fault_run.sh
 
 # Formal proofs of the surviving mutants, each with a bad input that must fail
 mutant-proofs:
@@ -332,7 +342,7 @@ early: $(FLOW)/4_place.odb
 # The test command of continuous integration: every step runs, and the last
 # line counts them. Placement is not timing driven here, in every step alike, so
 # that the early check reads the database that ci-flow placed.
-CI_STEPS := ci-checks latency recovery ci-flow four-state early
+CI_STEPS := ci-checks latency recovery multicycle ci-flow four-state early
 
 ci-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
@@ -363,7 +373,8 @@ clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker_max.spef $(VIEWS)/edp_un
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the
 # project's own scripts. Every part runs, and the last line counts them.
-OWN_CHECKS := latency recovery mutant-proofs four-state scan-shift scan-shift-fault clock-checks check-targets
+OWN_CHECKS := latency recovery multicycle multicycle-fault mutant-proofs four-state scan-shift \
+              scan-shift-fault clock-checks check-targets
 
 signoff: $(FLOW)/6_final.gds views
 	@passed=0; failed=0; \

@@ -299,6 +299,22 @@ and the destination register is loaded through a clock gate that opens on the
 synchronized request. The crossings are listed in ``signoff/edp_unpacker.toml`` for
 sign-off's crossing check.
 
+5.4 Multicycle path
+-------------------
+
+One exception lies inside a clock. In ``func``, the paths from the lane-count register
+(``lane[3].u_decode.lane_used``, which synthesis made of the lane count and which is
+clocked through msa_capture's configuration clock gate) to the frame decision have two
+link_clk periods for setup, with hold kept at the launch edge. The frame decision is
+the enable of ``u_msa.u_format_gate``, the 15 format registers behind it,
+``packing_state``, ``capture_new`` and ``line_event``. The register changes only at the
+edge that ends a CTRL arrival with a new lane count, and that arrival forces a resync,
+so the frame decision stays idle in the next cycle. ``make multicycle`` asserts this in
+the cycle after every lane-count change of the testbench's runs, and ``make
+multicycle-fault`` shows the check fail on a copy of msa_capture whose resync leaves
+``packing_state`` set. The exception stands in the hand-off SDC of ``func``. The chip
+needs nothing of it at its own level, since both ends are inside the block.
+
 6. Power
 ========
 

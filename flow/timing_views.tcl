@@ -55,6 +55,9 @@ set sdc constraints/$mode.sdc
 switch -- $kind {
   sdc {
     read_constraints $sdc
+    if {$mode eq "func"} {
+      read_constraints constraints/func_paths.sdc
+    }
     set view $view_dir/edp_unpacker_$mode.sdc
     write_sdc -no_timestamp $view
     set source [open $view]
@@ -81,6 +84,9 @@ switch -- $kind {
     }
     close $target
     read_constraints $model_sdc
+    if {$mode eq "func"} {
+      read_constraints constraints/func_paths.sdc
+    }
 
     set view $view_dir/edp_unpacker_${corner}_$mode.lib
     write_timing_model -library_name edp_unpacker_${corner}_$mode -cell_name edp_unpacker $view

@@ -17,7 +17,7 @@ gds   = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/func_paths.sdc"]
 
 [[mode]]
 name = "shift"
