@@ -43,16 +43,21 @@ ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAIN
 ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
 ECO_SIZE_INPUTS  := $(FLOW)/5_eco.odb $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef \
                     flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
+ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/5_eco_size_fast.spef \
+                    $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
+                    flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
 
-# The final database comes from the sizing and antenna round on the ECO stage's
-# database (ECO=2, the layout of run z17), from the ECO stage's repair of the
-# routed one with ECO=1 (run e17), and from the routed one itself with ECO=0
-ECO        ?= 2
-FINAL_FROM := $(if $(filter 2,$(ECO)),5_eco_size,$(if $(filter 1,$(ECO)),5_eco,5_route))
+# The final database comes from the closing round on the sizing round's database
+# (ECO=3), from the sizing and antenna round on the ECO stage's database (ECO=2,
+# the layout of run z17), from the ECO stage's repair of the routed one with
+# ECO=1 (run e17), and from the routed one itself with ECO=0
+ECO        ?= 3
+FINAL_FROM := $(if $(filter 3,$(ECO)),5_eco_close,$(if $(filter 2,$(ECO)),5_eco_size,\
+              $(if $(filter 1,$(ECO)),5_eco,5_route)))
 export FINAL_FROM
 FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place repair cts grt route eco eco-size final gds check-floorplan ci-flow clean FORCE
+.PHONY: synth floorplan pdn place repair cts grt route eco eco-size eco-close final gds check-floorplan ci-flow clean FORCE
 
 synth:     $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -64,6 +69,7 @@ grt:       $(FLOW)/5_grt.odb
 route:     $(FLOW)/5_route.odb
 eco:       $(FLOW)/5_eco.odb
 eco-size:  $(FLOW)/5_eco_size.odb
+eco-close: $(FLOW)/5_eco_close.odb
 final:     $(FLOW)/6_final.odb
 gds:       $(FLOW)/6_final.gds
 
@@ -111,6 +117,9 @@ $(FLOW)/eco.sum: $(ECO_INPUTS) FORCE
 $(FLOW)/eco_size.sum: $(ECO_SIZE_INPUTS) FORCE
 	$(call checksum)
 
+$(FLOW)/eco_close.sum: $(ECO_CLOSE_INPUTS) FORCE
+	$(call checksum)
+
 $(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
 	$(call checksum,FINAL_FROM=$(FINAL_FROM))
 
@@ -156,6 +165,11 @@ $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef: $(FLOW)/5_eco.odb ;
 
 $(FLOW)/5_eco_size.odb: $(FLOW)/eco_size.sum
 	$(call stage,5_eco_size,$(OPENROAD) -no_init -exit flow/eco_size.tcl)
+
+$(FLOW)/5_eco_size_slow.spef $(FLOW)/5_eco_size_fast.spef: $(FLOW)/5_eco_size.odb ;
+
+$(FLOW)/5_eco_close.odb: $(FLOW)/eco_close.sum
+	$(call stage,5_eco_close,OPENROAD=$(OPENROAD) flow/eco_close.sh)
 
 $(FLOW)/6_final.odb: $(FLOW)/final.sum
 	$(call stage,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)
