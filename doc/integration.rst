@@ -312,8 +312,9 @@ edge that ends a CTRL arrival with a new lane count, and that arrival forces a r
 so the frame decision stays idle in the next cycle. ``make multicycle`` asserts this in
 the cycle after every lane-count change of the testbench's runs, and ``make
 multicycle-fault`` shows the check fail on a copy of msa_capture whose resync leaves
-``packing_state`` set. The exception stands in the hand-off SDC of ``func``. The chip
-needs nothing of it at its own level, since both ends are inside the block.
+``packing_state`` set. The exception stands in the ``func`` SDC of every hand-off set
+built from commit 65af7c1 on; z17's set, built before, times these paths in one cycle.
+The chip needs nothing of it at its own level, since both ends are inside the block.
 
 6. Power
 ========

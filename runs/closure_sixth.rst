@@ -94,7 +94,8 @@ the netlist (Icarus) resets these registers. The testbench is unchanged.
    and hold repair.
 3. Changed cells legalized with the others locked, their nets' wires removed, the
    incremental global route, the trunks' guides copied from the main route's database
-   (23 of 23 nets), and one route with the sizing round's antenna rounds.
+   (23 of 23 nets, in c19 and c20), and one route with the sizing round's antenna
+   rounds.
 4. ``flow/eco_close.sh`` starts the route again from the global-route checkpoint
    whenever it stops with DRT-1231, with the named pins' nets routed again. c19 did
    not need it.
@@ -154,9 +155,82 @@ lane[0].u_decode.lanes[1] to line_event at -0.069 ns), hold +0.049 ns at the fas
 corner and 119 pins over the slew limit. The route took 33 minutes against z17's 46
 and c19's 128, since the round changes 58 cells.
 
-SIGNOFF
+The whole sign-off run s20 on c20's final database (``signoff run
+signoff/edp_unpacker.toml --record -j 10``, about 15 minutes, recorded in
+``runs/signoff.csv``) ended:
 
-5. Open after this pass
+::
+
+   SIGNOFF OPEN edp_unpacker (not signed off): 27 passed; open: slack, electrical;
+     not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.059499 ns (at least 0),
+             u_packer.word_head[8]$_DFF_PN0_/Q to fifo_bank[1].u_sram.a_data[10]$_DFF_PN0_/D;
+             1 of 16244 endpoints miss, by 0.0595 ns in all
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 111 pins over; worst _62415_/A_N 0.7798 ns
+
+The figures against z17's run x17 are given in the following table.
+
+=========================================  ===================  ===================
+Figure                                     x17 (z17)            s20 (c20)
+=========================================  ===================  ===================
+setup, slow corner, func                   -0.400 ns, 17 ends   -0.060 ns, 1 end
+TNS, func                                  -3.113 ns            -0.060 ns
+setup, typical corner                      +2.460 ns            +2.517 ns
+hold, fast corner                          +0.051 ns            +0.067 ns
+pins over the slew limit, slow corner      111                  111
+clock slew at the typical corner           not read             112.9 ps
+port skew, link_clk, slow corner           not read             0.207 ns
+power, workload                            68.18 mW             68.24 mW
+IR drop, VDD                               0.38%                0.38%
+wire                                       5.870 m              5.871 m
+cell area                                  1,208k um2           1,209k um2
+=========================================  ===================  ===================
+
+Routing (0 violations, opens and shorts), antenna, DRC, LVS, clocks, crossings,
+equivalence, gate-level simulation, power and IR drop pass. The one endpoint left is
+u_packer.word_head[8]'s 2 mm run to the FIFO banks: 28 of the path's 37 cells are
+buffers, its capture register already sits 0.08 ns under the latest register arrival
+of link_clk, and its launch register is on the word gate's output.
+
+The project's clock check on c20 (``scripts/clock_latency.tcl`` with the views' max
+and min SPEF) fails where z17 passed:
+
+::
+
+   RESULT slow  func   link_clk  sinks  4460  insertion  2.588 ns  earliest  1.914 ns
+     skew  0.674 ns
+   FAIL slow func link_clk: skew 0.674 ns exceeds 0.600 ns
+     (lane[3].u_descrambler.key[8]$_DFF_PN1_/CLK to header1[62]$_DFF_PN0_/CLK)
+
+header1[62] took the format gate's clock buffer and two of its own, each timed in the
+stage without an extraction of its new net, and came out about 0.12 ns later than the
+stage's bound. The fast corner stays within the target (1.115 / 0.278 ns), and
+sign-off's clocks check passes, since it limits skew at the port registers only.
+
+The trunk report on c20 fails in 37 places on 8 trunk nets (z17: 8 on 3), among them
+89.88 um of Metal2 on link_clk_trunk_n7_net and short Metal2 and Metal3 runs on
+link_clk_trunk_n6_net and five pix_clk trunk nets. The main route's guides put the
+trunks on Metal4 and Metal5 tracks that the later stages' wires now hold, so the
+router left them there. The clock slew check (0.223 ns at worst, slow corner) and the
+scan shift (18 chains, 7,634 flops) pass on c20; the data slew target fails as on z17
+(0.783 ns at _62415_/A_N), and the cell split counts 25,013 cells added after
+synthesis (3,678 clock buffers, 737 hold buffers, 708 diodes) and 2,053 resized.
+
+5. Run c21: skew counted against the route, series buffers
+==========================================================
+
+Run c21 changes three things against c20. Each clock buffer is counted at 0.2 ns
+against the arrival range, and a register takes buffers once, at its own pin or at a
+gate above it. Buffers in series on the failing paths go where the one before is a
+buf_8 or buf_16 and the two nets take at most 0.1 pF (on c20's worst path
+rebuffer67618 and fanout57386, 0.24 ns). The trunks keep the ECO stage's guides, as
+in z17.
+
+C21
+
+6. Open after this pass
 =======================
 
 OPEN

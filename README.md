@@ -11,9 +11,9 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed layout, run z17](runs/route.png)
+![Routed layout, run c20](runs/route.png)
 
-The picture is z17's final database drawn by `flow/layout_image.py` (the final stage's
+The picture is c20's final database drawn by `flow/layout_image.py` (the final stage's
 image, copied into `runs/`).
 
 **Status: not signed off.** RTL freeze is declared again at commit b2bfbf7, for the
@@ -21,34 +21,32 @@ review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
 (realignment after an overflow or a slow frame without a reset), record `recovery`; it
 follows the freeze at 728159d and the change of 427e3ca, and the outline is unchanged.
 
-The layout of this drop is run z17: the sizing and antenna round on the routed wires
-(`make eco-size`, commit 9183dce, records `closure_fourth` and `closure_fifth`) on run
-e17, which is the routed layout r13 (routing stage of commit 7e5089a on b13's global
-route) repaired by the ECO stage of commits b874171 and 713f090 (record
-`closure_third`). The whole sign-off run on z17 (x17, recorded in `runs/signoff.csv`)
-says SIGNOFF OPEN: 27 checks pass, among them routing (0 violations), antenna (0
-nets), DRC (0 markers), LVS, clocks, crossings, equivalence, gate-level simulation,
-power (68.18 mW) and IR drop, and only slack (setup -0.400 ns at 17 endpoints, hold
-met by +0.051 ns) and electrical (111 slew pins at the slow corner) stay open under
-their rows in `signoff/pending`. The first whole run on z17 (w17) had said SIGNOFF
-FAIL only because the pending row of the antenna check, written for e17, was still
-listed after the check had come to pass; the row was removed before x17. The
-views and the project's checks were made at commit 9183dce, and the hand-off set
-(`make handoff RUN=z17`) at commit af67b10; the clock checks and scan shift pass, and
-the trunk report and the data slew target do not. The layout figures come from runs
-z17, w17 and x17 unless a row names another run; runs and their commits are listed in `runs/index.rst`.
+The layout of this drop is run c20: the closing round (`make eco-close`, commit
+8e6e698, record `closure_sixth`) on run z17, which is the sizing and antenna round
+(`make eco-size`, records `closure_fourth` and `closure_fifth`) on run e17, the routed
+layout r13 repaired by the ECO stage (record `closure_third`). The closing round gives
+24 capture pins clock buffers and moves 7 launch registers up their clock branches
+within the tree's arrival range, sizes the paths that are left, and routes the trunks
+from the main route's guides. Sign-off's func mode now carries one multicycle path,
+from the lane-count register to the frame decision, checked by the bench assertion of
+`make multicycle` (commit 65af7c1). The whole sign-off run on c20 (s20, recorded in
+`runs/signoff.csv`) says SIGNOFF OPEN: 27 checks pass, among them routing (0
+violations), antenna, DRC, LVS, clocks, crossings, equivalence, gate-level
+simulation, power (68.24 mW) and IR drop, and only slack (setup -0.060 ns at 1 of
+16,244 endpoints, hold met by +0.067 ns) and electrical (111 slew pins at the slow
+corner) stay open under their rows in `signoff/pending`. The layout figures come from
+runs c20 and s20 unless a row names another run; runs and their commits are listed in
+`runs/index.rst`.
 
-Run z18, the same round with buffers for the slew nets that sizing cannot fix and
-the trunks routed from the main route's guides (record `closure_fifth`), did not
-converge in its route and gave no layout (section Closed and open).
-
-No release is signed off; the hand-off set of z17 is an engineering drop, described in
-`doc/release_notes.rst`. A rebuild of every result from the committed files is `make
-signoff` (section Use); from a clean checkout it routes the block twice and then the
-sizing round's nets (about 7.3 hours of stage time at 12 to 14 threads, most of it in
-the detailed routes) and has not been run at this commit. The testbench figures come from RTL b2bfbf7 with the testbench
-of commit 957938f. CI of commit 87b1608 passes in a fresh clone with an empty HOME (6
-passed, 0 failed, 23 min).
+No release is signed off; the hand-off set of z17 (commit af67b10) is the last
+engineering drop built, described in `doc/release_notes.rst`; c20's views are built
+and its hand-off set is not. A rebuild of every result from the committed files is
+`make signoff` (section Use); from a clean checkout it routes the block twice, then the
+sizing round's and the closing round's nets (about 8 hours of stage time at 10 to 14
+threads, most of it in the detailed routes) and has not been run at this commit. The
+testbench figures come from RTL b2bfbf7 with the testbench of commit 957938f. CI of
+commit 87b1608 passes in a fresh clone with an empty HOME (6 passed, 0 failed, 23
+min); CI now also runs `make multicycle`.
 
 ## Targets
 
@@ -61,28 +59,29 @@ each run.
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on b2bfbf7, 4 caught by the extra_units run; 10 is proved unobservable in func in two parts (FIFO read side and unpacker, the composition argued in the record), 20 (earlier 18) at the ports, 13 (earlier 12) under a stated condition (record `mutants`) | sign-off mutants check in run s13 and in CI of d77b48b; `make mutant-proofs` |
+| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 24 violations on an msa_capture whose resync leaves packing_state set | commit 65af7c1 on RTL b2bfbf7 |
 | Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.902 ns (top-level header registers), pix_clk -0.721 ns (line store); 201 pins over the 0.6 ns slew limit, 78 detoured nets (b6 on the column: -1.762 and -1.669 ns, 859 pins, 388 nets) | run b13, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup -0.400 ns at the slow corner in func (lane[3].u_decode.lane_used to header1[61] through 41 cells, 17 of 16,244 endpoints, -3.11 ns in all), +2.460 ns at the typical corner; hold met, +0.051 ns at the fast corner, +0.139 ns at the slow one; shift meets both. e17 before the round: -0.664 ns at 135 endpoints; r13 before the ECO: -1.278 ns at 387 | run z17, sign-off's slack check (run w17); runs s17, s13 |
-| Slew and capacitance after routing | Liberty and SDC limits | 111 pins over the 0.6 ns slew limit at the slow corner (0.780 ns at worst, _62415_/A_N), none at the typical and fast corners; no pin over a capacitance limit (e17: 928 at the slow corner, r13: 2,036) | run z17, sign-off's electrical check (run w17) |
-| Detailed routing | no violation | sign-off's routing check: 0 violations (5.870 m of wire, 645,543 vias); the router's count 0 after iteration 11 of the sizing round's route and after its antenna round; 0 nets over the antenna ratio (sign-off's antenna check; e17: 41, r13: 57) | run z17, sign-off's routing and antenna checks (run w17) |
+| Setup and hold after detailed routing | slack at least 0 | setup -0.060 ns at the slow corner in func at 1 of 16,244 endpoints (u_packer.word_head[8] to fifo_bank[1].u_sram.a_data[10], a 2 mm run through 28 buffers), +2.517 ns at the typical corner; hold met, +0.067 ns at the fast corner, +0.140 ns at the slow one; shift meets both. z17 before the closing round: -0.400 ns at 17 endpoints; e17: -0.664 ns at 135; r13: -1.278 ns at 387 | run c20, sign-off's slack check (run s20); runs x17, s17, s13 |
+| Slew and capacitance after routing | Liberty and SDC limits | 111 pins over the 0.6 ns slew limit at the slow corner (0.780 ns at worst, _62415_/A_N), none at the typical and fast corners; no pin over a capacitance or fanout limit (z17: 111, e17: 928, r13: 2,036) | run c20, sign-off's electrical check (run s20) |
+| Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.871 m of wire); the router's count 0 after iteration 4 of the closing round's route and after its antenna round; 0 nets over the antenna ratio (sign-off's antenna check; e17: 41, r13: 57) | run c20, sign-off's routing and antenna checks (run s20) |
 | Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); on the final layout 24,983 cells added after synthesis (14,982 repair, 3,651 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 736 hold buffers, 706 diodes, 404 port and 399 macro output buffers) and 2,045 resized | run z17, `make size-by-unit`, `make cell-kinds`, sign-off run w17 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | met on the final layout: link_clk 2.465 / 0.566 ns, pix_clk 2.048 / 0.360 ns at the slow corner with max RC; link_clk 1.009 / 0.185 ns, pix_clk 0.856 / 0.134 ns at the fast corner with min RC (r6: link_clk 4.391 / 2.196 ns) | run z17, `make clock-checks` with the views' max and min SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.223 ns at clock_delay64744/A (slow corner with max RC), pix_clk 0.170 ns, pclk 0.106 ns; 0.103 ns at worst at the fast corner; sign-off's clocks check passes | run z17, `scripts/clock_slew.tcl` with the views' max and min SPEF; run w17 |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | 128 trunk segments on Metal4 (62) and Metal5 (66) at 0.40 um, pin access aside; 8 breaks on 3 trunk nets, Metal2 and Metal3 runs of up to 47.52 um on link_clk_trunk_n9_net, which the sizing round's route laid on the ECO stage's trunk guides as e17's route did; r13 had 7 short breaks next to pins, r6 474 segments on Metal2 and Metal3 | run z17, `scripts/clock_trunk_report.tcl` |
+| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); on the final layout 25,013 cells added after synthesis (14,982 repair, 3,678 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 737 hold buffers, 708 diodes, 404 port and 399 macro output buffers) and 2,053 resized | run c20, `make size-by-unit`, `make cell-kinds`, sign-off run s20 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met on c20: link_clk 2.588 / 0.674 ns at the slow corner with max RC (latest header1[62], which took three of the closing round's clock buffers), pix_clk 2.050 / 0.364 ns; fast corner with min RC link_clk 1.115 / 0.278 ns, pix_clk 0.860 / 0.140 ns; z17 met it (2.465 / 0.566 ns) | run c20, `make clock-checks` with the views' max and min SPEF |
+| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.223 ns at clock_delay64744/A (slow corner with max RC), pix_clk 0.176 ns, pclk 0.108 ns; 0.121 ns at worst at the fast corner; sign-off's clocks check passes (112.9 ps at the typical corner against 150 ps) | run c20, `scripts/clock_slew.tcl` with the views' max and min SPEF; run s20 |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met on c20: 37 breaks on 8 trunk nets (89.88 um of Metal2 on link_clk_trunk_n7_net), from the main route's guides, whose Metal4 and Metal5 tracks the later wires hold; z17 had 8 breaks on 3 nets (up to 47.52 um of Metal3), r13 7 short breaks next to pins, r6 474 segments on Metal2 and Metal3 | run c20, `scripts/clock_trunk_report.tcl` |
 | Global routing | no overflow | 0 in the ECO stage's global route of the whole block (77,821 nets), from which e17 was routed; b13's global route before r13 left 1 (northern FIFO pair) with 130 um FIFO channels, 264 at 110 um, 25 at 150 um; on RTL 427e3ca 13 (edges) against 291 (column) | run e17 (stage log), runs b13, b12, b14, b9, b6 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,634 flops; floorplan check passes | run b12 |
-| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass on z17 | run w17 |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass on c20 | run s20 |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of b2bfbf7 |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (0.783 ns at the slow corner with max RC, _62415_/A_N); final utilization 61.24% | run z17, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,634 flops, 517 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run z17, `make scan-shift scan-shift-fault` |
-| Static IR drop | at most 3% per rail | 0.38% (4.54 mV) on VDD, 0.35% on VSS | run z17, sign-off's ir check (run w17) |
-| Power on the workload | reported | 68.18 mW (typical corner, workload run; clock 22.38 mW, macros 9.90 mW) | run z17, sign-off's power check (run w17) |
-| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run z17, sign-off's drc and lvs checks (run w17) |
-| Whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; slack (-0.400 ns) and electrical (111 pins) open under their pending rows; no check fails (w17 before it failed antenna on its stale pending row alone) | run x17 on run z17, records `closure_fourth` and `closure_fifth` |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (0.783 ns at the slow corner with max RC, _62415_/A_N); final utilization 61.26% | run c20, `make check-targets` |
+| Scan shift through every chain | every chain | 18 chains, 7,634 flops, 517 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run c20 (`make scan-shift`); fault runs on z17 (`make scan-shift-fault`) |
+| Static IR drop | at most 3% per rail | 0.38% (4.54 mV) on VDD, 0.35% on VSS | run c20, sign-off's ir check (run s20) |
+| Power on the workload | reported | 68.24 mW (typical corner, workload run) | run c20, sign-off's power check (run s20) |
+| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run c20, sign-off's drc and lvs checks (run s20) |
+| Whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; slack (-0.060 ns at 1 endpoint) and electrical (111 pins) open under their pending rows; no check fails (z17's run x17: the same, with -0.400 ns at 17 endpoints) | run s20 on run c20, record `closure_sixth` |
 
 ## Closed and open
 
@@ -129,6 +128,15 @@ Closed:
   41 nets). Setup on z17
   is -0.400 ns at 17 endpoints (e17: -0.664 ns at 135) and 111 pins are over the
   slew limit (e17: 928).
+- The closing round (`make eco-close`, record `closure_sixth`) writes a clean
+  database: run c20 gives 24 capture pins clock buffers and moves 7 launch registers
+  up their clock branches within the tree's arrival range, sizes what is left, and
+  routes 58 changed cells and the trunks in 33 minutes to no router violation and no
+  net over the antenna ratio. Its whole sign-off run s20 says SIGNOFF OPEN with 27
+  checks passed; setup is -0.060 ns at 1 endpoint (z17: -0.400 ns at 17).
+- The multicycle path from the lane-count register to the frame decision
+  (`constraints/func_paths.sdc`, func only) with its bench assertion (`make
+  multicycle`, in CI) and the fault run that must fail (`make multicycle-fault`).
 - `make handoff RUN=z17` builds the hand-off set of run z17 (GDS, netlist, SPEF for
   the max, nominal and min RC corners, Liberty for three corners and both modes, each
   written in a session of its own, standalone SDC, LEF, grade script, trunk report,
@@ -145,25 +153,34 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- On the final layout z17 (run w17): setup at the slow corner misses by 0.400 ns at
-  17 endpoints, the worst from lane[3].u_decode.lane_used to the header registers
-  through 41 cells (18 of them buffers) with the capture clock 0.31 ns ahead of the
-  launch clock; 111 pins are over the 0.6 ns slew limit at the slow corner, 101 of
-  them on the nets whose drivers had no larger size of their family before the route; the trunk report
-  fails on 8 breaks on 3 trunk nets (Metal2 and Metal3 runs of up to 47.52 um on
-  link_clk_trunk_n9_net, laid on the ECO stage's trunk guides). Hold is met by +0.051
-  ns at the fast corner.
-- Run z18 (record `closure_fifth`, script on branch `z18`, commit f2a0a31, not
-  merged) adds buffers from repair_design for the slew nets that sizing leaves and
-  routes the trunks from the main route's guides. Its first four starts stopped before
-  or in their route, each cause fixed in the stage; the fifth routed about 11,500 nets
-  again among the kept wires and was stopped after iteration 3 with 16,087 violations
-  (z17: 1,644), most of them on Metal2 in the packer's region. It gave no layout.
-- The worst setup paths start at a register of the lane count from CTRL, from which
-  the header registers take no value for many cycles after a change (edp_unpacker
-  interface, section 6.1); a multicycle path with a testbench assertion would answer
-  them at their cause, but changes the SDC and so needs a whole new flow run. Found by
-  reading, not tried.
+- On the final layout c20 (run s20): setup at the slow corner misses by 0.060 ns at
+  one endpoint, u_packer.word_head[8] to fifo_bank[1].u_sram.a_data[10], a 2 mm run
+  from the packer to the FIFO banks through 28 buffers whose capture register's clock
+  is already 0.08 ns under the latest register arrival of link_clk; 111 pins are over
+  the 0.6 ns slew limit at the slow corner (as on z17), 101 of them on nets whose
+  drivers have no larger size of their family. Three rounds have not closed the slew
+  pins: the sizing of z17, repair_design in z18 (its route did not converge) and in
+  c19 (its buf_1 fanout buffers broke setup by 1.4 ns). Hold is met by +0.067 ns.
+- Two of the project's targets that z17 met fail on c20: link_clk skew is 0.674 ns at
+  the slow corner (limit 0.6 ns; header1[62] took three of the round's clock
+  buffers, each later after the route than the stage's timing showed), and the trunk
+  report has 37 breaks on 8 nets (z17: 8 on 3), since the trunks were routed from the
+  main route's guides among the kept wires. The round's script now counts each clock
+  buffer at 0.2 ns against the tree's range, lets a register take buffers once, takes
+  out series buffers on the failing paths and keeps the ECO stage's trunk guides; its
+  run c21 was routing when this commit landed.
+- Run c19 (record `closure_sixth`) routed clean but left setup at -1.416 ns, since
+  repair_design, timed on an extraction, sized the buffers of the nets that it made
+  as if they had no wire; repair_design was taken out of the round.
+- The bench's first link reset starts at time 0, so in Verilator the registers behind
+  the configuration clock gate hold 0, not their reset values, until the first CTRL
+  arrives (found by the multicycle checker, record `closure_sixth`); no bench run
+  checks the block between a reset and the first CTRL arrival. The testbench is
+  unchanged.
+- The multicycle path's assertion checks the RTL cycle by cycle; it does not show the
+  gate netlist free of a glitch on the format gate's enable at the first edge.
+- Run z18 (record `closure_fifth`, branch `z18`, not merged) did not converge in its
+  route and gave no layout.
 - The hand-off set of z17 and the integration notes are an engineering drop of a
   layout that is not signed off; a few figures of the notes (Liberty clock arcs, strap
   positions, the derate comparison) are still those of earlier sets, each with its run
@@ -196,9 +213,9 @@ is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, `make multicycle`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-size` | the flow into `build/flow`, stage by stage; the final database comes from the sizing and antenna round (`ECO=2`, the default, layout of run z17), from the ECO stage with `ECO=1` (run e17) or from the routed database with `ECO=0` |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-size`, `make eco-close` | the flow into `build/flow`, stage by stage; the final database comes from the closing round (`ECO=3`, the default), from the sizing and antenna round with `ECO=2` (run z17), from the ECO stage with `ECO=1` (run e17) or from the routed database with `ECO=0` |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=z17` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
@@ -207,6 +224,7 @@ is copied into the repository.
 | `make route-detours`, `make cell-kinds` | detoured nets on the global route, cells added after synthesis by kind on the final database |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe at half rate and the header_drop run; passes on b2bfbf7 and runs in CI |
+| `make multicycle`, `make multicycle-fault` | the bench assertion of the multicycle path from the lane-count register (in CI), and the same check on a faulty copy of msa_capture, which must fail |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
 `build/` is a plain folder in a fresh checkout; every result is rebuilt from the
@@ -220,7 +238,7 @@ committed files.
 | `tb/` | sign-off testbench and DisplayPort source model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | directed cases, latency testbench, four-state, scan shift, clock and view tests |
-| `constraints/` | SDC for the modes `func` and `shift`, and the grade script |
+| `constraints/` | SDC for the modes `func` and `shift`, the func mode's path exceptions and the grade script |
 | `flow/` | one Tcl script per stage, with the GDS stream and the views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
