@@ -44,7 +44,7 @@ ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAIN
 ECO_SIZE_INPUTS  := $(FLOW)/5_eco.odb $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef \
                     flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
 ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/5_eco_size_fast.spef \
-                    flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
+                    $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
 
 # The final database comes from the closing round on the sizing round's database

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_close.tcl  Clock skew, series buffers and sizing before the route
+# eco_close.tcl  Clock skew, sizing and trunk guides before the route
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -106,12 +106,6 @@ set skew_target  0.05
 set setup_floor  0.10
 set hold_floor   0.08
 set range_margin 0.03
-# Timed here, a clock buffer's new net has no extraction: run c20's buffers came
-# out later after the route than this session measured, and link_clk's skew rose
-# from 0.566 to 0.674 ns at header1[62], which took the format gate's buffer and
-# two of its own. Each buffer is therefore counted at 0.2 ns against the range,
-# and a register takes buffers once, at its own pin or at a gate above it.
-set buffer_delay 0.2
 set skew_limit   0.6
 set delay_cell   sg13g2_buf_2
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -213,7 +207,6 @@ proc sink_margins {sinks} {
 
 # Clock buffers at a capture pin
 set delayed {}
-set delayed_sinks [dict create]
 proc delay_clock {clock_pin need} {
   set iterm [odb_iterm $clock_pin]
   set inst [$iterm getInst]
@@ -228,22 +221,14 @@ proc delay_clock {clock_pin need} {
   } else {
     set sinks [list [get_full_name $clock_pin]]
   }
-  foreach sink $sinks {
-    if {[dict exists $::delayed_sinks $sink]} {
-      return 0
-    }
-  }
-  foreach sink $sinks {
-    dict set ::delayed_sinks $sink 1
-  }
   lassign [sink_margins $sinks] setup hold late
   set room [expr {min($setup - $::setup_floor, $range_end - $::range_margin - $late)}]
-  if {$room < $::buffer_delay} {
+  if {$room < 0.05} {
     return 0
   }
   set start [get_property $clock_pin arrival_max_rise]
   set gained 0
-  for {set count 1} {$count <= 6 && $gained < $need && $count * $::buffer_delay <= $room} {incr count} {
+  for {set count 1} {$count <= 6 && $gained < $need} {incr count} {
     set name "clock_skew_[$inst getName]_$count"
     regsub -all {[^A-Za-z0-9_]} $name _ name
     lassign [$inst getLocation] x y
@@ -376,81 +361,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 puts "ECO close: [llength $delayed] clock buffers, [llength $advanced] registers moved up"
 
 # ------------------------------------------------------------------------------
-# Series buffers
-# ------------------------------------------------------------------------------
-
-# The timing repairs left buffers in series on the failing paths, some with a
-# single load (run c20: rebuffer67618 and fanout57386 behind fanout57407 on
-# u_packer.word_head[8], 0.24 ns of the path that misses by 0.06 ns at sign-off).
-# Such a buffer goes when the buffer before it is a buf_8 or buf_16 and takes
-# at most 0.1 pF in all. Wire, slew and bypass buffers stay, since they are
-# spaced along long wires.
-proc series_buffers {} {
-  set report $::report_dir/eco_close_series.txt
-  report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $::skew_target -fields {fanout cap slew} -digits 4 > $report
-  set stream [open $report]
-  set lines [split [read $stream] \n]
-  close $stream
-  set pattern {^\s+([0-9]+)\s+([0-9.]+)\s+[0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/X \((sg13g2_buf_[0-9]+)\)}
-  set chosen [dict create]
-  set before ""
-  foreach line $lines {
-    if {![regexp $pattern $line -> fanout cap name master]} {
-      set before ""
-      continue
-    }
-    if {$before ne "" && $fanout == 1 && [regexp {^(rebuffer|fanout)[0-9]+$} $name]} {
-      lassign $before driver driver_master driver_cap
-      if {$driver_master in {sg13g2_buf_8 sg13g2_buf_16} && $driver_cap + $cap <= 0.1} {
-        dict set chosen $name 1
-        set before [list $driver $driver_master [expr {$driver_cap + $cap}]]
-        continue
-      }
-    }
-    set before [list $name $master $cap]
-  }
-  return [dict keys $chosen]
-}
-
-set series {}
-set series_nets {}
-foreach name [series_buffers] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-  set out_net [[$inst findITerm X] getNet]
-  if {[llength [$out_net getBTerms]] || [$out_net isDoNotTouch]} continue
-  lappend series $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend series_nets [$net getName]
-    }
-  }
-}
-# By hand, since remove_buffers stops in the incremental global route (GRT-0703)
-foreach name $series {
-  set inst [$block findInst $name]
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  dict unset kept $inst
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-}
-puts "ECO close: [llength $series] series buffers removed ([join $series {, }])"
-timing_line "after the series buffers"
-
-# ------------------------------------------------------------------------------
 # Setup sizing and hold
 # ------------------------------------------------------------------------------
 
@@ -513,12 +423,6 @@ foreach move $advanced {
   dict set touched $home 1
   dict set touched $above 1
 }
-foreach name $series_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $net 1
-  }
-}
 set cleared 0
 dict for {net state} $touched {
   if {[dict exists $ruled $net]} {
@@ -562,10 +466,50 @@ foreach net [$block getNets] {
 }
 puts "ECO close: global-route wires removed from $global_wires nets"
 
-# The trunks keep the ECO stage's guides. Routed from the main route's guides among
-# the kept wires, they broke the trunk rule in 37 places on 8 nets (run c20,
-# against 8 on 3 nets in z17), up to 89.88 um of Metal2 on link_clk_trunk_n7_net,
-# since the later wires take the Metal4 and Metal5 tracks of those guides.
+# ------------------------------------------------------------------------------
+# Trunk guides from the main route
+# ------------------------------------------------------------------------------
+
+# The ECO stage's global route moved parts of the trunks to Metal2 and Metal3
+# (link_clk_trunk_n9_net: guides of 50.4 and 36.0 um, from which the later
+# routes made Metal3 runs of up to 47.52 um), while the main route's guides
+# keep them on Metal4 and Metal5 up to the pins' stacks. A trunk net whose
+# pins differ from the main route's keeps its guides.
+set route_db [odb::dbDatabase_create]
+odb::read_db $route_db $out_dir/5_route.odb
+set route_block [[$route_db getChip] getBlock]
+set tech [[ord::get_db] getTech]
+set restored 0
+dict for {net rule} $ruled {
+  set old [$route_block findNet [$net getName]]
+  set same [expr {$old ne "NULL" && [llength [$old getITerms]] == [llength [$net getITerms]]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set old_inst [$route_block findInst [$inst getName]]
+    if {$old_inst eq "NULL" || [$old_inst getLocation] ne [$inst getLocation] || \
+          [[$old_inst getMaster] getName] ne [[$inst getMaster] getName]} {
+      set same 0
+    }
+  }
+  if {!$same} {
+    puts "ECO close: trunk net [$net getName] keeps its guides (pins differ from the main route)"
+    continue
+  }
+  $net clearGuides
+  foreach guide [$old getGuides] {
+    set via [$guide getViaLayer]
+    if {$via ne "NULL"} {
+      set via [$tech findLayer [$via getName]]
+    }
+    set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via \
+                [$guide getBox] [$guide isCongested]]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+  }
+  incr restored
+}
+odb::dbDatabase_destroy $route_db
+puts "ECO close: main-route guides on $restored of [dict size $ruled] trunk nets"
 
 check_placement -verbose -report_file_name $report_dir/eco_close_check.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -226,11 +226,50 @@ against the arrival range, and a register takes buffers once, at its own pin or 
 gate above it. Buffers in series on the failing paths go where the one before is a
 buf_8 or buf_16 and the two nets take at most 0.1 pF (on c20's worst path
 rebuffer67618 and fanout57386, 0.24 ns). The trunks keep the ECO stage's guides, as
-in z17.
+in z17. The script of c21 stands on branch ``c21`` (commit 19acfa8); main keeps
+c20's (commit 8e6e698), so that the build gives the drop.
 
-C21
+The first start stopped with GRT-0703 in ``remove_buffers`` inside the incremental
+global route, and the second crashed on the removed buffers still listed among the
+kept cells; the buffers are now removed by hand (loads moved to the input net) and
+dropped from that list. The third start (14 threads, 1,862 s) removed rebuffer67618,
+fanout57386 and rebuffer67621, gave 16 clock buffers and moved 10 launch registers
+up, and routed clean (2,104 / 560 / 471 / 104 violations after iterations 0 to 3,
+0 after iteration 5, one antenna round). Its own extraction read setup -0.157 ns at
+14 endpoints. The whole sign-off run s21 (``-j 10``, recorded, then set back in
+``runs/signoff.csv`` since c20 stays the drop) ended:
+
+::
+
+   SIGNOFF FAIL edp_unpacker (not signed off): 26 passed; failed: clocks; open: slack,
+     electrical
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 166.62 ps (at most 150),
+                        u_packer.word_head[7]$_DFF_PN0_/CLK; 3 of 7634 pins over
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.075715 ns,
+                        u_packer.word_head[4]$_DFF_PN0_/Q to fifo_bank[1].u_sram.a_data[10];
+                        3 of 16244 endpoints miss, by 0.1198 ns in all
+   OPEN  electrical   118 pins over the slew limit at the slow corner
+
+The project's clock check read link_clk at 2.506 / 0.607 ns (slow corner, max RC),
+the latest pin now u_packer.word_select[2], which no step touched. The registers moved
+up to the word gate's output (word_head[7] and word_head[8]) load the gate, an
+sg13g2_slgcp_1, so its own tree comes later and the moved pins see 167 ps of slew.
+Moving launch registers onto a gate's output or a net high in the tree changes the
+tree's other arrivals, which the stage did not time again; c21 is not taken. The
+drop stays c20, whose skew (0.674 ns) and trunk report are listed as open.
 
 6. Open after this pass
 =======================
 
-OPEN
+- Setup -0.060 ns at one endpoint and 111 slew pins on c20 (run s20); link_clk skew
+  0.674 ns and 37 trunk breaks on c20, which z17 met or had fewer of.
+- The useful-skew step needs the tree's arrivals timed again after each move, with
+  the new nets estimated, and a bound on the load that a moved register adds to the
+  net it joins (c21: 167 ps of clock slew at the typical corner). Delaying capture
+  registers is bounded by the skew limit, since the tree's own skew is 0.566 ns of
+  the 0.6 ns; lowering the latest arrivals (u_packer's registers at 2.465 ns) would
+  give the step room.
+- The slew pins need buffers whose nets are estimated in the session, or a round
+  that times the buffered nets on a placement estimate before the route.
+- The testbench does not model the registers behind the configuration clock gate
+  between a reset and the first CTRL arrival (section 2).

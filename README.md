@@ -21,8 +21,8 @@ review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
 (realignment after an overflow or a slow frame without a reset), record `recovery`; it
 follows the freeze at 728159d and the change of 427e3ca, and the outline is unchanged.
 
-The layout of this drop is run c20: the closing round (`make eco-close`, commit
-8e6e698, record `closure_sixth`) on run z17, which is the sizing and antenna round
+The layout of this drop is run c20: the closing round (`make eco-close`, the script
+of commit 8e6e698, record `closure_sixth`) on run z17, which is the sizing and antenna round
 (`make eco-size`, records `closure_fourth` and `closure_fifth`) on run e17, the routed
 layout r13 repaired by the ECO stage (record `closure_third`). The closing round gives
 24 capture pins clock buffers and moves 7 launch registers up their clock branches
@@ -165,10 +165,15 @@ Open (also in `signoff/pending`):
   the slow corner (limit 0.6 ns; header1[62] took three of the round's clock
   buffers, each later after the route than the stage's timing showed), and the trunk
   report has 37 breaks on 8 nets (z17: 8 on 3), since the trunks were routed from the
-  main route's guides among the kept wires. The round's script now counts each clock
-  buffer at 0.2 ns against the tree's range, lets a register take buffers once, takes
-  out series buffers on the failing paths and keeps the ECO stage's trunk guides; its
-  run c21 was routing when this commit landed.
+  main route's guides among the kept wires.
+- Run c21 (branch `c21`, commit 19acfa8, not merged) counted each clock buffer at 0.2
+  ns against the tree's range, let a register take buffers once, took out three
+  series buffers on the failing paths and kept the ECO stage's trunk guides. It routed
+  clean, but its sign-off run s21 says SIGNOFF FAIL: the clock slew at the typical
+  corner is 166.6 ps at u_packer.word_head[7]/CLK (limit 150 ps), since the registers
+  moved onto the word gate's output load that gate, setup is -0.076 ns at 3
+  endpoints and link_clk skew is still 0.607 ns. c20 stays the drop, and main keeps
+  c20's script (record `closure_sixth`, section 5).
 - Run c19 (record `closure_sixth`) routed clean but left setup at -1.416 ns, since
   repair_design, timed on an extraction, sized the buffers of the nets that it made
   as if they had no wire; repair_design was taken out of the round.
