@@ -69,13 +69,17 @@ skew and slew targets are met.
 4. Changes to come
 ==================
 
-A second form of the sizing round (run z18, record ``closure_fifth``) adds buffers
-for the slew nets that sizing leaves and routes the trunks from the main route's
-guides; its route did not converge in this pass. Such a round changes some cells, the
-netlist, the SPEF and the timing views, but not the outline, the pins, the supply
-straps or the abstract's obstructions. A signed-off
-release will come with its own sign-off run, recorded in ``runs/``, and these notes
-will then name it.
+The closing round (``make eco-close``, record ``closure_sixth``) gives run c20, whose
+whole sign-off run s20 says SIGNOFF OPEN with setup -0.060 ns at one endpoint in
+place of -0.400 ns at 17, hold +0.067 ns and the same 111 slew pins. It gives 24
+capture pins clock buffers and moves 7 launch registers up their clock branches, and
+its func SDC carries the multicycle path from the lane-count register to the frame
+decision (edp_unpacker integration notes, section 5.4). On c20 the link_clk skew is
+0.674 ns at the slow corner against the 0.6 ns target, and the trunk report has 37
+breaks. A hand-off set of c20 changes the netlist, the SPEF, the timing views and the
+func SDC, but not the outline, the pins, the supply straps or the abstract's
+obstructions. A signed-off release will come with its own sign-off run, recorded in
+``runs/``, and these notes will then name it.
 
 5. Known limitations
 ====================
@@ -86,9 +90,11 @@ specification. They are unchanged in this drop.
 6. Rebuild
 ==========
 
-Every file of the set is rebuilt from the repository with ``make handoff RUN=z17``
-after the flow stages up to the final database (``make gds views``, with the sizing
-round's database as the final one, the default ``ECO=2``). The stages rerun when the
+Every file of z17's set is rebuilt from the repository with ``make handoff RUN=z17``
+after the flow stages up to the final database (``make gds views ECO=2``, with the
+sizing round's database as the final one; the default is now ``ECO=3``, the closing
+round of run c20), at commit af67b10, since later commits add the func path exception
+to the views. The stages rerun when the
 content of their inputs changes. From an empty build folder they take about seven and
 a quarter hours at 12 to 14 threads, most of it in the detailed routes (112 minutes for
 r13's, about 2 h 45 min in the ECO stage and 46 minutes for the sizing round),
