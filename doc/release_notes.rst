@@ -5,12 +5,12 @@ edp_unpacker release notes
 1. Drop
 =======
 
-The current hand-off set of edp_unpacker is an engineering drop of run z17, the routed
-layout of the frozen RTL after the ECO stage's repair and the sizing and antenna round
-on its routed wires. It is not signed off and must
-not be taken into a chip tape-out. It is given so that chip integration can place the
-block, route over it on TopMetal2, connect its supply straps and read its timing
-views, which will not change in form before the signed-off release.
+The current hand-off set of edp_unpacker is an engineering drop of run c20, the
+routed layout of the frozen RTL after the ECO stage's repair, the sizing and antenna
+round and the closing round on its routed wires. It is not signed off and must not be
+taken into a chip tape-out. It is given so that chip integration can place the block,
+route over it on TopMetal2, connect its supply straps and read its timing views, which
+will not change in form before the signed-off release.
 
 The drop is identified in the following table.
 
@@ -18,14 +18,15 @@ The drop is identified in the following table.
 Item                  Value
 ====================  ==========================================================
 RTL                   commit b2bfbf7 (RTL freeze, README)
-Layout                run z17: sizing and antenna round of commit 9183dce on run
-                      e17 (ECO stage of commits b874171 and 713f090 on run r13,
-                      flow of commit 7e5089a, b13's global route), routed
-                      without a router violation
-Layout checksum       sha256 5dcbad2add08f4d1a6c38abf38b1d65878794e61b036a8945a23f504b288d808
-Hand-off set          ``make handoff RUN=z17``, 17 files and the manifest, built at
-                      commit af67b10
-Sign-off run          x17, verdict SIGNOFF OPEN (section 3)
+Layout                run c20: closing round of commit 8e6e698 on run z17 (sizing
+                      and antenna round of commit 9183dce on run e17, the ECO
+                      stage's repair of run r13), routed without a router
+                      violation
+Layout checksum       sha256 87589f40019b40be30306395a60de05096425f1093d73cee8c3dacb48c20fc71
+Hand-off set          ``make handoff RUN=c20``, 17 files and the manifest, built at
+                      commit 0651249
+Sign-off run          s20, verdict SIGNOFF OPEN (section 3)
+Previous drop         run z17, ``make handoff RUN=z17`` at commit af67b10
 ====================  ==========================================================
 
 2. Contents
@@ -44,42 +45,38 @@ of its five bad copies.
 3. Sign-off status
 ==================
 
-The whole sign-off run x17 on z17 passed 27 checks, routing, antenna, DRC, LVS,
+The whole sign-off run s20 on c20 passed 27 checks, routing, antenna, DRC, LVS,
 clocks, crossings, equivalence, gate-level simulation, power and IR drop among them.
 The checks that did not pass, and what they found, are given in the following table.
-Each stands in ``signoff/pending``, so the verdict is SIGNOFF OPEN. The run before it
-(w17) had failed the antenna check only on that check's pending row, written for
-e17's 41 nets, which was removed before x17.
+Each stands in ``signoff/pending``, so the verdict is SIGNOFF OPEN.
 
 ==========  ======  ==============================================================
 Check       Status  Finding
 ==========  ======  ==============================================================
-slack       open    setup -0.400 ns at the slow corner in func, 17 of 16,244
-                    endpoints, from ``lane[3].u_decode.lane_used`` to the header
-                    registers; hold met by +0.051 ns at the fast corner
+slack       open    setup -0.060 ns at the slow corner in func, 1 of 16,244
+                    endpoints, u_packer.word_head[8] to
+                    fifo_bank[1].u_sram.a_data[10]; hold met by +0.067 ns at the
+                    fast corner
 electrical  open    111 pins over the 0.6 ns slew limit at the slow corner, none at
                     the typical and fast corners; no capacitance violation
 ==========  ======  ==============================================================
 
 The kit's extra DRC rules were not run, since the block has over 10,000 cells, and
-density was not checked. The project's own checks add the trunk report, which fails
-on 8 breaks on 3 trunk nets, and the data slew target (0.783 ns). The clock insertion,
-skew and slew targets are met.
+density was not checked. The project's own checks add three misses: link_clk skew is
+0.674 ns at the slow corner against the 0.6 ns target (z17: 0.566 ns), the trunk report
+fails on 37 breaks on 8 trunk nets (z17: 8 on 3), and the data slew target fails
+(0.783 ns). Clock slew and the scan shift pass.
 
 4. Changes to come
 ==================
 
-The closing round (``make eco-close``, record ``closure_sixth``) gives run c20, whose
-whole sign-off run s20 says SIGNOFF OPEN with setup -0.060 ns at one endpoint in
-place of -0.400 ns at 17, hold +0.067 ns and the same 111 slew pins. It gives 24
-capture pins clock buffers and moves 7 launch registers up their clock branches, and
-its func SDC carries the multicycle path from the lane-count register to the frame
-decision (edp_unpacker integration notes, section 5.4). On c20 the link_clk skew is
-0.674 ns at the slow corner against the 0.6 ns target, and the trunk report has 37
-breaks. A hand-off set of c20 changes the netlist, the SPEF, the timing views and the
-func SDC, but not the outline, the pins, the supply straps or the abstract's
-obstructions. A signed-off release will come with its own sign-off run, recorded in
-``runs/``, and these notes will then name it.
+Against z17's set, c20's carries a new netlist, SPEF and timing views, and its func
+SDC holds the multicycle path from the lane-count register to the frame decision
+(edp_unpacker integration notes, section 5.4); the outline, the pins, the supply
+straps and the abstract's obstructions are unchanged. A later round must bring the
+skew back under 0.6 ns and the trunks onto Metal4 and Metal5 without losing c20's
+setup (record ``closure_sixth``). A signed-off release will come with its own sign-off
+run, recorded in ``runs/``, and these notes will then name it.
 
 5. Known limitations
 ====================
@@ -90,12 +87,12 @@ specification. They are unchanged in this drop.
 6. Rebuild
 ==========
 
-Every file of z17's set is rebuilt from the repository with ``make handoff RUN=z17``
-after the flow stages up to the final database (``make gds views ECO=2``, with the
-sizing round's database as the final one; the default is now ``ECO=3``, the closing
-round of run c20), at commit af67b10, since later commits add the func path exception
-to the views. The stages rerun when the
-content of their inputs changes. From an empty build folder they take about seven and
-a quarter hours at 12 to 14 threads, most of it in the detailed routes (112 minutes for
-r13's, about 2 h 45 min in the ECO stage and 46 minutes for the sizing round),
-placement (25 minutes) and the clock trees (14 minutes).
+Every file of c20's set is rebuilt from the repository with ``make handoff RUN=c20``
+after the flow stages up to the final database (``make gds views``, with the closing
+round's database as the final one, the default ``ECO=3``). The stages rerun when the
+content of their inputs changes. From an empty build folder they take about eight
+hours at 10 to 14 threads, most of it in the detailed routes (112 minutes for r13's,
+about 2 h 45 min in the ECO stage, 46 minutes for the sizing round and 33 minutes for
+the closing round), placement (25 minutes) and the clock trees (14 minutes). z17's
+set is rebuilt with ``make gds views handoff ECO=2 RUN=z17`` at commit af67b10, since
+later commits add the func path exception to the views.

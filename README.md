@@ -38,15 +38,16 @@ corner) stay open under their rows in `signoff/pending`. The layout figures come
 runs c20 and s20 unless a row names another run; runs and their commits are listed in
 `runs/index.rst`.
 
-No release is signed off; the hand-off set of z17 (commit af67b10) is the last
-engineering drop built, described in `doc/release_notes.rst`; c20's views are built
-and its hand-off set is not. A rebuild of every result from the committed files is
+No release is signed off. The hand-off set of c20 (`make handoff RUN=c20` at commit
+0651249, 17 files and the manifest, layout sha256 87589f40...) is the engineering drop,
+and its integration check passes; `doc/release_notes.rst` describes it, and the
+integration notes still give z17's clock and Liberty figures. A rebuild of every result from the committed files is
 `make signoff` (section Use); from a clean checkout it routes the block twice, then the
 sizing round's and the closing round's nets (about 8 hours of stage time at 10 to 14
 threads, most of it in the detailed routes) and has not been run at this commit. The
 testbench figures come from RTL b2bfbf7 with the testbench of commit 957938f. CI of
-commit 87b1608 passes in a fresh clone with an empty HOME (6 passed, 0 failed, 23
-min); CI now also runs `make multicycle`.
+commit ce6aeaa, which adds `make multicycle`, passes in a fresh clone with an empty
+HOME (7 passed, 0 failed, 23 min).
 
 ## Targets
 
@@ -143,8 +144,8 @@ Closed:
   notes and manifest), and its integration check passes: the LEF and each Liberty view
   link in a one-instance top with all 430 ports (`doc/integration.rst`, record
   `own_checks`). `make test-handoff` refuses its five bad copies.
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 87b1608 with an
-  empty HOME: 6 passed, 0 failed, in 23 minutes (and of 751b188 in 25 minutes).
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit ce6aeaa with an
+  empty HOME: 7 passed, 0 failed, in 23 minutes (87b1608: 6 passed (and of 751b188 in 25 minutes).
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
@@ -222,7 +223,7 @@ is copied into the repository.
 | `make bench` | sign-off's testbench check alone |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-size`, `make eco-close` | the flow into `build/flow`, stage by stage; the final database comes from the closing round (`ECO=3`, the default), from the sizing and antenna round with `ECO=2` (run z17), from the ECO stage with `ECO=1` (run e17) or from the routed database with `ECO=0` |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
-| `make handoff RUN=z17` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
+| `make handoff RUN=c20` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make size-by-unit` | the synthesized cell count split by unit, hierarchy kept |
