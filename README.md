@@ -145,7 +145,7 @@ Closed:
   link in a one-instance top with all 430 ports (`doc/integration.rst`, record
   `own_checks`). `make test-handoff` refuses its five bad copies.
 - `make ci` (through `.ci/run`) passes in a fresh clone of commit ce6aeaa with an
-  empty HOME: 7 passed, 0 failed, in 23 minutes (87b1608: 6 passed (and of 751b188 in 25 minutes).
+  empty HOME: 7 passed, 0 failed, in 23 minutes (87b1608: 6 passed, 751b188 in 25 minutes).
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
