@@ -234,8 +234,9 @@ Bits     Field         Reset  Function
 =======  ============  =====  =================================================
 
 A change of lanes or enable forces a resync when it reaches the link domain (section
-6.1). The override applies from the next frame start (section 6.2). A read returns the
-value last written, lanes = 3 included.
+6.1). The front end and counters 0 and 1 run whatever the enable bit. The override
+applies from the next frame start (section 6.2). A read returns the value last written,
+lanes = 3 included.
 
 4.3 STATUS
 ----------
@@ -255,7 +256,9 @@ Bits     Field                Function
 
 Bits [0] and [1] come through 2-stage synchronizers and read 1 for 2 pclk cycles after
 the APB reset ends. Bits [2], [5:4] and [10:8] come from the link shadow and bit [3] from
-the pixel shadow (section 5.2), and read 0 while their domain is in reset.
+the pixel shadow (section 5.2), and read 0 while their domain is in reset. While
+link_packing is 0, fmt and bpc keep the values of the last frame packed, 0 after a link
+reset.
 
 4.4 Attribute copies
 --------------------
@@ -292,8 +295,9 @@ n   Counter          Domain  Event
 2   lane align       link    lanes not in step at the crossbar
 3   queue overflow   link    units beyond the packer's 16-unit residue
 4   unsupported      link    frame start in an unsupported format while enabled
-5   line length      link    a line's units, padding included, differ from Hwidth in
-                             units rounded up to a multiple of the lane count
+5   line length      link    a line's units, counted before any queue overflow drop,
+                             padding included, differ from Hwidth in units rounded up
+                             to a multiple of the lane count
 6   fifo overflow    link    a word dropped because the FIFO is full, and each word
                              dropped after it until a header pair fits
 7   fifo underflow   pixel   an active beat due with no units

@@ -196,6 +196,7 @@ or extra, is discarded. A packet is accepted only when every active lane has ope
 since the last resync, every lane closes it in the same cycle as lane 0, and each lane
 has delivered exactly 24/L bytes. A packet that opens and closes in one cycle is
 discarded, and a new SS, a BS or SR or a BE abandons an open packet without an error.
+SS followed at once by SE closes an empty packet without an error.
 The MSA bytes are given in order in the following table.
 
 =====  =====================  =====  =====================
@@ -259,10 +260,10 @@ any lane in a cycle counts one in the error counters.
 
 FS or BE inside fill counts as a fill framing error only. A BE behind a BS or SR in the
 same cycle, which no legal blanking period contains, is a control symbol error and is
-ignored, so its line is lost. An unexpected control symbol never changes the framing
-state. After a reset, and when a lane becomes active, the decoder waits for the first BS
-or SR and until then reports only unexpected control symbols. Lanes l >= L are held
-idle and never report errors.
+ignored, so its line is lost. A symbol counted by counter 0 or 1 is dropped and never
+changes the framing state. After a reset, and when a lane becomes active, the decoder
+waits for the first BS or SR and until then reports only unexpected control symbols.
+Lanes l >= L are held idle and never report errors.
 
 4. Link pipeline
 ================
@@ -351,8 +352,9 @@ most one word a cycle, under the following rules.
   residue reaches the age limit A (section 5), or at line end. A unit that arrives in
   cycle t is thus written by cycle t + A. Only the two header cycles of a frame start
   can delay it, and they fall in blanking.
-* The residue and the arriving beat together hold at most 16 units. The newest units
-  beyond them are dropped and a queue overflow error pulses (counter 3).
+* The residue before that cycle's word is taken and the arriving beat together hold at
+  most 16 units. The newest units beyond them are dropped and a queue overflow error
+  pulses (counter 3).
 * Word bits above count * P are 0.
 * A word that finds the FIFO full is dropped and cuts the frame (section 6.3).
 * While the pixel domain is in reset, units are dropped without an error.
@@ -380,9 +382,10 @@ the gearboxes take the new P one cycle later. Since VB-ID, Mvid and Maud precede
 decision at the earliest, when the new P is in place.
 
 Lines of a frame are numbered from 0 at the frame's first BE. The line's unit count is
-Hwidth in units (pixels, or pairs in 4:2:0). A line whose received units at line end,
-padding included, differ from that count rounded up to a multiple of L is counted as a
-line length error (counter 5). The frame's last unit is the last unit of line Vheight - 1.
+Hwidth in units (pixels, or pairs in 4:2:0). A line whose units, counted before any
+queue overflow drop, padding included, differ at line end from that count rounded up to
+a multiple of L is counted as a line length error (counter 5). The frame's last unit is
+the last unit of line Vheight - 1.
 
 5. Latency
 ==========
@@ -575,8 +578,8 @@ is 5.2 to 5.4 ns at the slow corner, so the read data is registered at their pin
 
 The timing generator takes each frame's timing from its header words. A line is laid
 out in beats of four pixels in the order given in the following table. The active part
-is rounded up to whole beats and the other parts down, and a negative front porch
-counts as 0.
+is rounded up to whole beats and the other parts down, and a negative front porch,
+horizontal or vertical, counts as 0.
 
 ==============  ======================================  =================================
 Part            Beats                                   Beat content
@@ -598,19 +601,20 @@ lower beats. Its active beats are paced at twice the stream's rate, so both line
 in one line time. At 240 Mpix/s this uses the pixel side's full capacity.
 
 The timing generator reads the frame number when each line event is due. An event due
-under a frame number other than the one of the frame it shows is the first line of a
-new frame. The opens still pending from the frame before are dropped, and the line it
-opens is line 0. A frame line in progress completes its active part, front porch and
-hsync first, so a frame that the output has fallen behind on ends there, without its
-vertical blanking. The first line opened after vertical blanking or after a new header
+under a frame number other than the one of the frame it shows is the first line of a new
+frame. The opens still pending from the frame before are dropped, and the line it opens
+is line 0. A frame line in progress completes its active part, front porch and hsync
+first, so a frame that the output has fallen behind on ends there, without its vertical
+blanking. Its beats left when the next frame's header pair is read may be paced at
+either frame's rate. The first line opened after vertical blanking or after a new header
 pair is line 0 as well, and every later one is the previous line plus one. When the
 first line of a frame opens before the frame's header 0 has been read, the units and
 headers ahead of it belong to older frames and are dropped. Its active beats are not
-held back meanwhile but leave empty until the line's sol is found (section 7.9).
-After the frame's last line the
-generator paces blanking lines of floor(Htotal/4) beats on its own: the vertical front porch of Vtotal - Vstart - Vheight lines, then VSW lines
-with vid_vsync set on every beat, then blank lines until the next frame's first line
-opens. Blanking lines keep their hsync beats.
+held back meanwhile but leave empty until the line's sol is found (section 7.9). After
+the frame's last line the generator paces blanking lines of floor(Htotal/4) beats on its
+own: the vertical front porch of Vtotal - Vstart - Vheight lines, then VSW lines with
+vid_vsync set on every beat, then blank lines until the next frame's first line opens.
+Blanking lines keep their hsync beats.
 
 7.4 Pacing
 ----------
@@ -704,8 +708,10 @@ cycles. It is shortened, down to 0 beats, when the output has fallen behind, aft
 vid_ready stalls of more than 4 beats or with a stream faster than 480 Mpix/s. The
 scaler must accept a back porch of 0 beats up to its nominal length plus 2 beats plus
 the clock offset's share, which is the offset times floor(Htotal/4) beats (1 beat at
-0.1% for Htotal up to 4,000). The last blank line before a frame is set by the same
-rule. Active, front porch and hsync lengths never change.
+0.1% for Htotal up to 4,000). The last blank line before a frame can in addition be
+(Vtotal - Vheight) x (Htotal mod 4) / 4 beats longer, and longer or shorter by the clock
+offset's share over those Vtotal - Vheight lines, since the blanking lines are paced at
+floor(Htotal/4) beats. Active, front porch and hsync lengths never change.
 
 7.8 FIFO occupancy
 ------------------
@@ -831,7 +837,9 @@ link_rst_n  Lanes, crossbar, packer, frame     The pixel side stops reading, ign
             control, write pointer and link    the write pointer and clears its read
             counters are reset. The PHY        pointer. It sends the beats already in
             input is ignored and the           the skid buffer, then holds vid_valid
-            attributes are lost.               at 0 until the next header pair. The
+            attributes are lost.               at 0 until the next header pair. It
+                                               counts no underflow or line start
+                                               error for the line it abandons. The
                                                APB side reads 0 from the link
                                                shadows and sends CTRL again after
                                                the release.
