@@ -39,6 +39,7 @@ package dp_source_pkg;
   localparam int INJ_SS_ACTIVE   = 10;
   localparam int INJ_BAD_MSA     = 11;
   localparam int INJ_EXTRA_UNITS = 12;
+  localparam int INJ_EMPTY_LINE  = 13;
 
   localparam int PLACE_ACTIVE = 0;
   localparam int PLACE_HBLANK = 1;
@@ -604,7 +605,8 @@ package dp_source_pkg;
       if (fault_corrupts(f.fault_kind)) begin
         f.corrupt = 1'b1;
       end
-      if (cfg.fill_mvid > 0 && longint'(cfg.fill_mvid) * cfg.nvid != longint'(cfg.mvid) * cfg.fill_nvid) begin
+      // data behind the stated rate underflows, data ahead of it is legal
+      if (cfg.fill_mvid > 0 && longint'(cfg.fill_mvid) * cfg.nvid < longint'(cfg.mvid) * cfg.fill_nvid) begin
         f.corrupt = 1'b1;
       end
       frames.push_back(f);
@@ -1005,6 +1007,21 @@ package dp_source_pkg;
         end
       end
 
+      // BE and then only fill up to the next BS, as long as the line's data
+      if (fault == INJ_EMPTY_LINE) begin
+        int length;
+        length = slots.size();
+        slots.delete();
+        slots.push_back(make_slot(1'b1, SYM_FS, -1));
+        for (int i = 0; i < length - 2; i++) begin
+          slots.push_back(make_slot(1'b0, 8'h00, -1));
+        end
+        slots.push_back(make_slot(1'b1, SYM_FE, -1));
+        if (c.fmt == FMT_420) begin
+          current.corrupt = 1'b1;
+        end
+      end
+
       // blanking ahead of the active part
       symbols = line_symbols() + carry;
       last_active_symbols = symbols;
@@ -1085,6 +1102,9 @@ package dp_source_pkg;
           emit_dummy();
         end
       end
+      if (fault == INJ_EMPTY_LINE) begin
+        line.col_last = col_count - 1;
+      end
       if (index == c.vheight - 1) begin
         current.col_end = line.col_last;
       end
@@ -1111,10 +1131,24 @@ package dp_source_pkg;
             expected_beats(c.alt_fmt, c.alt_bpc, c.hwidth, alt_units, upper_alt, line.alt_beats);
           end
         end
+        if (fault == INJ_EMPTY_LINE) begin
+          beat_t empty;
+          empty.data  = '0;
+          empty.valid = '0;
+          empty.lower = 1'b0;
+          line.beats.delete();
+          line.alt_beats.delete();
+          for (int b = 0; b < (c.hwidth + 3) / 4; b++) begin
+            line.beats.push_back(empty);
+            if (c.alt_fmt >= 0) begin
+              line.alt_beats.push_back(empty);
+            end
+          end
+        end
       end
 
       // unit timing for the latency testbench
-      if (c.record_units) begin
+      if (c.record_units && fault != INJ_EMPTY_LINE) begin
         for (int i = 0; i < units_count; i++) begin
           unit_t u;
           int    last_bit;

@@ -534,10 +534,22 @@ module tb_edp_unpacker;
   int       last_done_id  = -1;
   real      last_open     = 0.0;
 
+  // Repair runs: a frame that breaks is reported once, and the check goes
+  // on loosely up to the next frame whose first beat matches
+  bit       frame_quiet   = 1'b0;
+  string    quiet_message = "";
+  bit       quiet_broken[int];
+
+  // Repair runs: a frame may open anywhere in the vertical blanking of a
+  // frame that the output fell behind on
+  bit       vblank_free   = 1'b0;
+
   function automatic void bad(string message);
     strict_bad = 1'b1;
     if (strict_report) begin
       fail(message);
+    end else if (quiet_message == "") begin
+      quiet_message = message;
     end
   endfunction
 
@@ -545,6 +557,8 @@ module tb_edp_unpacker;
     strict_bad = 1'b1;
     if (strict_report) begin
       fail_class(name, message);
+    end else if (quiet_message == "") begin
+      quiet_message = message;
     end
   endfunction
 
@@ -610,7 +624,9 @@ module tb_edp_unpacker;
   // A new frame's first beat: find the frame among the candidates
   function automatic bit frame_start(beat_t b, bit corrupt_mode);
     bit passed_corrupt;
+    int quiet_skip;
     passed_corrupt = 1'b0;
+    quiet_skip     = -1;
     for (int i = next_cand; i < frames.size(); i++) begin
       frame_rec f;
       int       st;
@@ -662,7 +678,11 @@ module tb_edp_unpacker;
       if (st == ST_CORRUPT) begin
         passed_corrupt = 1'b1;
       end
-      if (st == ST_YES) begin
+      if (st == ST_YES && frame_quiet) begin
+        if (quiet_skip < 0) begin
+          quiet_skip = i;
+        end
+      end else if (st == ST_YES) begin
         if (corrupt_mode || passed_corrupt) begin
           next_cand = i;
           mode      = MODE_LOOSE_CORRUPT;
@@ -676,6 +696,20 @@ module tb_edp_unpacker;
         end
         return 1'b0;
       end
+    end
+    if (frame_quiet) begin
+      bit was_strict;
+      was_strict = (mode == MODE_STRICT);
+      if (quiet_skip >= 0) begin
+        next_cand = quiet_skip;
+      end
+      mode = MODE_LOOSE_CORRUPT;
+      if (was_strict && quiet_skip >= 0) begin
+        bad($sformatf("frame %0d expected, first beat differs: seen %s", frames[quiet_skip].id, beat_text(b)));
+      end else if (was_strict) begin
+        bad($sformatf("pixel beat outside any expected frame: %s", beat_text(b)));
+      end
+      return !was_strict;
     end
     if (corrupt_mode || passed_corrupt) begin
       mode = MODE_LOOSE_CORRUPT;
@@ -878,7 +912,7 @@ module tb_edp_unpacker;
     int expected;
     int slack;
     int back;
-    if (!vblank_clean) begin
+    if (!vblank_clean || vblank_free) begin
       return;
     end
     lines = frame_now.line_beats();
@@ -1047,7 +1081,7 @@ module tb_edp_unpacker;
       fail($sformatf("underflow beat carries %s", beat_text(b)));
     end
     if (de && b.valid != '0) begin
-      void'(frame_start(b, mode == MODE_LOOSE_CORRUPT));
+      void'(frame_start(b, mode == MODE_LOOSE_CORRUPT || frame_quiet));
     end
   endfunction
 
@@ -1058,8 +1092,19 @@ module tb_edp_unpacker;
     end
     case (mode)
       MODE_STRICT: begin
+        strict_report = !frame_quiet;
+        quiet_message = "";
+        if (!strict_beat(b, de, hsync, vsync) && frame_quiet) begin
+          if (quiet_message == "") begin
+            quiet_message = $sformatf("frame %0d not whole", frame_now.id);
+          end
+          fail_class("frame not whole", quiet_message);
+          if (!de && frame_now != null) begin
+            quiet_broken[frame_now.id] = 1'b1;
+          end
+          mode = MODE_LOOSE_CORRUPT;
+        end
         strict_report = 1'b1;
-        void'(strict_beat(b, de, hsync, vsync));
       end
       MODE_TAIL_RESET, MODE_TAIL_CORRUPT: begin
         int fallback;
@@ -3265,6 +3310,703 @@ module tb_edp_unpacker;
     expect_clean("header drop end");
   endtask
 
+  // ==========================================================================
+  // Repair runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Output tallies and line shapes
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    beat_t first;
+    real   first_time;
+    int    active;
+    int    front;
+    int    sync;
+    real   last_active;
+  } shape_t;
+
+  bit     whole_ids[int];
+  int     tally_pixel = 0;
+  int     tally_empty = 0;
+  bit     shape_watch = 1'b0;
+  int     shape_part  = 0;
+  shape_t shapes[$];
+
+  // Active run, then the blank beats up to and through the hsync run
+  function automatic void shape_beat();
+    int last;
+    if (vid_de) begin
+      if (shape_part != 1 || shapes.size() == 0) begin
+        shape_t s;
+        s.first.data  = vid_data;
+        s.first.valid = vid_pixel_valid;
+        s.first.lower = vid_lower_line;
+        s.first_time  = $realtime;
+        s.active      = 0;
+        s.front       = 0;
+        s.sync        = 0;
+        shapes.push_back(s);
+        shape_part = 1;
+      end
+      last = shapes.size() - 1;
+      shapes[last].active      = shapes[last].active + 1;
+      shapes[last].last_active = $realtime;
+    end else if (shapes.size() > 0) begin
+      last = shapes.size() - 1;
+      if ((shape_part == 1 || shape_part == 2) && vid_hsync) begin
+        shapes[last].sync = 1;
+        shape_part        = 3;
+      end else if (shape_part == 1 || shape_part == 2) begin
+        shapes[last].front = shapes[last].front + 1;
+        shape_part         = 2;
+      end else if (shape_part == 3 && vid_hsync) begin
+        shapes[last].sync = shapes[last].sync + 1;
+      end else begin
+        shape_part = 0;
+      end
+    end
+  endfunction
+
+  function automatic int shape_of(beat_t first);
+    for (int i = shapes.size() - 1; i >= 0; i--) begin
+      if (beat_equal(shapes[i].first, first)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge pix_clk) begin
+    if (last_done_id >= 0) begin
+      whole_ids[last_done_id] = 1'b1;
+    end
+    if (vid_valid && vid_ready && pix_rst_n) begin
+      if (vid_de && vid_pixel_valid != 4'h0) begin
+        tally_pixel = tally_pixel + 1;
+      end else if (vid_de) begin
+        tally_empty = tally_empty + 1;
+      end
+      if (shape_watch) begin
+        shape_beat();
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Repair run helpers
+  // --------------------------------------------------------------------------
+
+  task automatic frame_by_id(int id, output frame_rec f);
+    while (src.frames.size() <= id) begin
+      @(posedge link_clk);
+    end
+    f = src.frames[id];
+  endtask
+
+  task automatic read_counters(output int value[COUNTERS]);
+    bit [31:0] word;
+    for (int n = 0; n < COUNTERS; n++) begin
+      apb_read(A_COUNT + 12'(4 * n), word);
+      value[n] = int'(word[15:0]);
+    end
+  endtask
+
+  // No read-back: a broken design may count again before it
+  task automatic clear_quick(bit [8:0] which);
+    if (which[8]) begin
+      line_start_cleared = now_cycle();
+    end
+    apb_write(A_ERR_CLEAR, {23'd0, which});
+    #200;
+  endtask
+
+  // Frames of a list shown whole, opened within the line start delay if
+  // timely is set, the counters as expected and no empty beat since the
+  // tally was cleared. One error line says what is wrong.
+  task automatic judge(string what, frame_rec list[$], real margin_us, int expected[COUNTERS], bit timely);
+    frame_rec last;
+    real      limit;
+    int       broken;
+    int       late;
+    real      latest;
+    int       value[COUNTERS];
+    string    wrong;
+    last = list[list.size() - 1];
+    while (!last.complete) begin
+      @(posedge link_clk);
+    end
+    wait_col(last.col_end);
+    limit = $realtime + margin_us * 1000.0;
+    while (last_done_id < last.id && $realtime < limit) begin
+      @(posedge pix_clk);
+    end
+    repeat (2) @(posedge pix_clk);
+
+    broken = 0;
+    late   = 0;
+    latest = 0.0;
+    foreach (list[i]) begin
+      int      st;
+      int      index;
+      line_rec line;
+      st = frame_status(list[i]);
+      if (st != ST_YES && st != ST_MAYBE) begin
+        fail($sformatf("bench: %s: frame %0d has scoreboard status %0d (rule %0d)", what, list[i].id, st,
+                       status_rule));
+      end
+      if (!whole_ids.exists(list[i].id) || quiet_broken.exists(list[i].id)) begin
+        broken = broken + 1;
+        fail_class("frame not whole", $sformatf("%s: frame %0d not shown whole", what, list[i].id));
+      end
+
+      // first active beat of the frame's first visible line
+      line  = list[i].lines[first_line(list[i])];
+      index = shape_of(line.beats[0]);
+      if (index >= 0) begin
+        real rate;
+        real delay;
+        rate  = 1.125 * real'(list[i].cfg.mvid) / real'(list[i].cfg.nvid) * ((list[i].cfg.fmt == FMT_420) ? 2.0 : 1.0);
+        rate  = (rate > 1.0) ? 1.0 : rate;
+        delay = (shapes[index].first_time - col_time(line.col_be)) / pix_period;
+        if (timely && delay > 48.0 + 1.0 / rate) begin
+          late = late + 1;
+        end
+        if (delay > latest) begin
+          latest = delay;
+        end
+      end
+    end
+
+    read_counters(value);
+    wrong = "";
+    if (broken > 0) begin
+      wrong = $sformatf(", %0d of %0d frames not whole", broken, list.size());
+    end
+    if (late > 0) begin
+      wrong = {wrong, $sformatf(", %0d frames opened late, up to %0.0f pixel cycles after the BE", late, latest)};
+    end
+    if (tally_empty > 0) begin
+      wrong = {wrong, $sformatf(", %0d empty active beats", tally_empty)};
+    end
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (expected[n] != ANY && value[n] != expected[n]) begin
+        wrong = {wrong, $sformatf(", %s counter %0d, expected %0d", counter_names[n], value[n], expected[n])};
+      end
+    end
+    if (wrong != "") begin
+      fail($sformatf("%s, frames %0d to %0d: %s", what, list[0].id, last.id, wrong.substr(2, wrong.len() - 1)));
+    end else begin
+      note_cover($sformatf("%s: frames %0d to %0d whole, line 0 at most %0.0f pixel cycles after its BE, counters as expected",
+                           what, list[0].id, last.id, latest));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Realignment after a long vid_ready stall
+  // --------------------------------------------------------------------------
+
+  // RGB 6 bits at 480 Mpix/s in frames of 3.5 us and 38 words, so a stall
+  // of 7 to 9 us holds back under three frames and the FIFO is not cut.
+  // The first frame to start after the stall may lose the start of its
+  // line 0 while older units are dropped. Every frame after it must be
+  // whole, also after a resync.
+  task automatic run_stall_realign();
+    stream_cfg_t c;
+    frame_rec    f;
+    frame_rec    first;
+    frame_rec    checked[$];
+    real         lengths[3] = '{7000.0, 8000.0, 9000.0};
+    int          value[COUNTERS];
+    int          clean[COUNTERS] = '{default: 0};
+    c = format_cfg(FMT_RGB, 0);
+    c.mvid     = 32768;
+    c.hwidth   = 71;
+    c.htotal   = 120;
+    c.hstart   = 20;
+    c.hsw      = 7;
+    c.vheight  = 4;
+    c.vtotal   = 14;
+    c.vstart   = 2;
+    c.vsw      = 1;
+    c.sr_every = 1;
+    begin_run(c, 1'b0);
+    frame_quiet   = 1'b1;
+    shape_watch   = 1'b1;
+    wait_frames(2, 30.0, "stall start");
+
+    for (int k = 0; k < 3; k++) begin
+      string  what;
+      int     d;
+      int     starts;
+      longint from;
+      longint till;
+
+      // stall from line 1, line 3 or the vertical blanking of a frame
+      wait_next_frame(f);
+      if (k < 2) begin
+        wait_line(f, 1 + 2 * k, 0);
+      end else begin
+        while (!f.complete) begin
+          @(posedge link_clk);
+        end
+        wait_col(f.col_end + 4 * 100);
+      end
+      what = $sformatf("vid_ready low %0.1f us", lengths[k] / 1000.0);
+      d = add_disruption(D_CORRUPT, now_cycle(), NEVER);
+      checker_disrupt(D_CORRUPT, d);
+      from          = now_cycle();
+      stall_hold    = 1'b1;
+      #(lengths[k]);
+      stall_hold = 1'b0;
+      till       = now_cycle();
+
+      first = frame_after(till);
+      while (first == null) begin
+        @(posedge link_clk);
+        first = frame_after(till);
+      end
+      disruptions[d].b = col_cycle(first.col_start);
+      starts = 0;
+      foreach (frames[i]) begin
+        if (frames[i].col_start >= 0 && col_cycle(frames[i].col_start) > from &&
+            col_cycle(frames[i].col_start) <= till) begin
+          starts = starts + 1;
+        end
+      end
+      while (!first.complete) begin
+        @(posedge link_clk);
+      end
+      wait_col(first.col_end + 4 * 40);
+      read_counters(value);
+      if (starts < 2 || value[6] != 0) begin
+        fail($sformatf("bench: %s from frame %0d spanned %0d frame starts and overflowed %0d words", what, f.id,
+                       starts, value[6]));
+      end else begin
+        note_cover($sformatf("%s from frame %0d over %0d frame starts, no FIFO overflow", what, f.id, starts));
+      end
+
+      // three frames after the first one to start after the stall
+      clear_quick(9'h1FF);
+      tally_empty = 0;
+      checked.delete();
+      for (int i = 1; i <= 3; i++) begin
+        frame_rec g;
+        frame_by_id(first.id + i, g);
+        checked.push_back(g);
+      end
+      judge($sformatf("%s, frames after it", what), checked, 4.0, clean, 1'b1);
+
+      // a resync must not keep the output behind
+      if (k == 0) begin
+        longint   on;
+        frame_rec g;
+        ctrl_write(4, 1'b0, 1'b0, 0, 0);
+        #3000;
+        ctrl_write(4, 1'b1, 1'b0, 0, 0);
+        on = now_cycle();
+        clear_quick(9'h1FF);
+        tally_empty = 0;
+        g = checked[checked.size() - 1];
+        do begin
+          frame_by_id(g.id + 1, g);
+          while (!g.msa_here && g.lines.size() == 0) begin
+            @(posedge link_clk);
+          end
+        end while (!g.msa_here || col_cycle(g.col_msa_ss) < on + HANDSHAKE);
+        checked.delete();
+        for (int i = 0; i < 3; i++) begin
+          frame_rec h;
+          frame_by_id(g.id + i, h);
+          checked.push_back(h);
+        end
+        judge($sformatf("%s, then a resync, frames after it", what), checked, 4.0, clean, 1'b1);
+      end
+
+      // a pixel reset puts a broken design back in step
+      if (k < 2) begin
+        pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+        wait_fresh_frame(30.0, "pixel reset between stalls");
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First frame after a reset with the frame number kept
+  // --------------------------------------------------------------------------
+
+  // Resets around the MSA of frame q, so that q is not packed and the frame
+  // after it is the first one packed after the release
+  task automatic reset_around_msa(frame_rec q, bit link, bit pix, string what, output frame_rec next);
+    longint start;
+    longint release_cycle;
+    while (!q.msa_here) begin
+      @(posedge link_clk);
+    end
+    wait_col(q.col_msa_bs - 4 * 10);
+    start = now_cycle();
+    pulse_reset(link, pix, 1'b0, 400.0);
+    release_cycle = now_cycle();
+    frame_by_id(q.id + 1, next);
+    while (!next.msa_here) begin
+      @(posedge link_clk);
+    end
+    if (col_cycle(q.col_msa_ss) < start + 8 || col_cycle(q.col_msa_se) + 8 > release_cycle ||
+        col_cycle(next.col_msa_ss) < release_cycle + RESUME || (link && next.col_msa_bs < sync_col(release_cycle))) begin
+      fail($sformatf("bench: %s: the MSA of frame %0d is not inside the reset, or that of frame %0d is too close",
+                     what, q.id, next.id));
+    end
+  endtask
+
+  // RGB 8 bits at 300 Mpix/s, frames of 1.6 us with the MSA in the last
+  // blank line. Frame numbers start at 1 after a link reset and count on
+  // across a pixel reset, which clears the number the pixel side holds.
+  // The frames from origin on are numbered from 1, and the reset comes
+  // after count of them. With meet set, the first frame packed after the
+  // release has the number that the pixel side holds.
+  task automatic reset_point(bit link, frame_rec origin, int count, bit meet, string what, output frame_rec next);
+    frame_rec q;
+    frame_rec checked[$];
+    int       kept;
+    int       coming;
+    int       shown;
+    int       start_id;
+    int       expected[COUNTERS];
+    frame_by_id(origin.id + count, q);
+    reset_around_msa(q, link, !link, what, next);
+    clear_quick(9'h1FF);
+    tally_empty = 0;
+
+    // the frames since the origin were shown, so their numbers are known
+    start_id = (count > 1) ? origin.id + 1 : origin.id;
+    shown = 0;
+    for (int id = start_id; id < q.id; id++) begin
+      if (whole_ids.exists(id)) begin
+        shown = shown + 1;
+      end
+    end
+    kept   = link ? count % 32 : 0;
+    coming = link ? 1 : (count + 1) % 32;
+    if (shown != q.id - start_id || (kept == coming) != meet) begin
+      fail($sformatf("bench: %s: %0d of frames %0d to %0d shown, kept number %0d, next %0d", what, shown, start_id,
+                     q.id - 1, kept, coming));
+    end else begin
+      note_cover($sformatf("%s: the pixel side kept number %0d (frame %0d), frame %0d is packed next as number %0d",
+                           what, kept, q.id - 1, next.id, coming));
+    end
+
+    expected = link ? '{ANY, ANY, 0, 0, 0, ANY, 0, 0, 0} : '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+    frame_by_id(next.id + 1, q);
+    checked.push_back(next);
+    checked.push_back(q);
+    judge(what, checked, 3.0, expected, 1'b1);
+  endtask
+
+  task automatic run_reset_frame_number();
+    stream_cfg_t c;
+    frame_rec    q;
+    frame_rec    origin;
+    c = format_cfg(FMT_RGB, 1);
+    c.mvid     = 20480;
+    c.hwidth   = 55;
+    c.htotal   = 96;
+    c.hstart   = 24;
+    c.hsw      = 8;
+    c.vheight  = 2;
+    c.vtotal   = 5;
+    c.vstart   = 2;
+    c.vsw      = 1;
+    c.msa_line = 2;
+    c.sr_every = 1;
+    begin_run(c, 1'b0);
+    frame_quiet   = 1'b1;
+    shape_watch   = 1'b1;
+    wait_frames(2, 30.0, "frame number start");
+
+    // both resets: numbers start at 1 and the pixel side holds none
+    wait_next_frame(q);
+    reset_around_msa(q, 1'b1, 1'b1, "link and pixel reset", origin);
+    reset_point(1'b1, origin, 1, 1'b1, "link reset 1 frame after the last one", origin);
+    reset_point(1'b1, origin, 3, 1'b0, "link reset 3 frames after the last one", origin);
+    reset_point(1'b1, origin, 33, 1'b1, "link reset 33 frames after the last one", origin);
+    reset_point(1'b0, origin, 31, 1'b1, "pixel reset 31 frames after the last link reset", origin);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Last line of a frame with the next frame's header read during it
+  // --------------------------------------------------------------------------
+
+  // Frame A at 30 Mpix/s has no blanking lines after its last line. Frame B
+  // follows at once with two blanking lines, at 480 Mpix/s and with a wider
+  // hsync, Htotal and Hstart. Sent in one burst after BE, A's line 1 data
+  // ends long before its active beats, so B's header pair is read during
+  // them; with fill at the stated rate it is read in A's front porch.
+  task automatic run_closing_line();
+    stream_cfg_t slow;
+    stream_cfg_t fast;
+    int          points[3][4] = '{'{12, 4, 4, 1}, '{24, 16, 4, 1}, '{16, 8, 16, 0}};
+    int          clean[COUNTERS] = '{default: 0};
+    slow = format_cfg(FMT_RGB, 1);
+    slow.mvid     = 2048;
+    slow.hwidth   = 64;
+    slow.htotal   = 128;
+    slow.hstart   = 32;
+    slow.hsw      = 8;
+    slow.vheight  = 2;
+    slow.vtotal   = 5;
+    slow.vstart   = 2;
+    slow.vsw      = 1;
+    slow.sr_every = 1;
+    fast = slow;
+    fast.mvid     = 32768;
+    fast.vtotal   = 4;
+    fast.msa_line = 0;
+    fast.hsw      = points[0][0];
+    fast.htotal   = slow.htotal + points[0][1];
+    fast.hstart   = slow.hstart + points[0][2];
+    begin_run(fast, 1'b0);
+    frame_quiet   = 1'b1;
+    vblank_free   = 1'b1;
+    shape_watch   = 1'b1;
+    wait_frames(2, 20.0, "closing line start");
+
+    foreach (points[k]) begin
+      stream_cfg_t a;
+      stream_cfg_t b;
+      frame_rec    fa;
+      frame_rec    fb;
+      frame_rec    fc;
+      frame_rec    checked[$];
+      string       what;
+      string       data;
+      int          index;
+      real         period;
+      real         ahead;
+      a = slow;
+      if (points[k][3] != 0) begin
+        a.fill_mvid = 4 * slow.mvid;
+        a.fill_nvid = slow.nvid;
+      end
+      b = fast;
+      b.hsw    = points[k][0];
+      b.htotal = slow.htotal + points[k][1];
+      b.hstart = slow.hstart + points[k][2];
+      data = "at its rate";
+      if (points[k][3] != 0) begin
+        data = "in one burst";
+      end
+      what = $sformatf("closing line, B with HSW %0d, Htotal +%0d, Hstart +%0d, A's data %s", b.hsw, points[k][1],
+                       points[k][2], data);
+      src.cfg_queue.push_back(a);
+      src.cfg_queue.push_back(b);
+      src.cfg_queue.push_back(b);
+      wait_next_frame(fa);
+
+      // B's blanking lines at B's own length, not stretched to A's line
+      while (!fa.complete) begin
+        @(posedge link_clk);
+      end
+      src.last_active_symbols = 0;
+
+      wait_frame_start(fa, 0);
+      clear_quick(9'h1FF);
+      tally_empty = 0;
+      shapes.delete();
+      shape_part = 0;
+      frame_by_id(fa.id + 1, fb);
+      frame_by_id(fa.id + 2, fc);
+      checked.push_back(fa);
+      checked.push_back(fb);
+      checked.push_back(fc);
+      judge(what, checked, 6.0, clean, 1'b0);
+
+      // A's line 1 at the port
+      index = shape_of(fa.lines[1].beats[0]);
+      if (index < 0) begin
+        fail($sformatf("%s: line 1 of frame A (%0d) not found at the port", what, fa.id));
+        continue;
+      end
+      period = 8.0 * real'(fa.cfg.nvid) / (9.0 * real'(fa.cfg.mvid)) * pix_period;
+      ahead  = shapes[index].last_active - col_time(fb.col_start);
+      if (points[k][3] != 0 && ahead < 250.0) begin
+        fail($sformatf("bench: %s: B's frame start only %0.0f ns before A's last active beat", what, ahead));
+      end else if (ahead + real'(fa.porch_beats()) * period < 250.0) begin
+        fail($sformatf("bench: %s: B's frame start after A's front porch", what));
+      end else if (ahead >= 0.0) begin
+        note_cover($sformatf("%s: B's frame start at the port %0.0f ns before A's last active beat", what, ahead));
+      end else begin
+        note_cover($sformatf("%s: B's frame start at the port %0.0f ns after A's last active beat, %0.0f ns before its front porch ends",
+                             what, -ahead, ahead + real'(fa.porch_beats()) * period));
+      end
+      if (shapes[index].front != fa.porch_beats() || shapes[index].sync != fa.sync_beats()) begin
+        fail($sformatf("%s: frame %0d line 1 ends with %0d front porch and %0d hsync beats, expected its own %0d and %0d",
+                       what, fa.id, shapes[index].front, shapes[index].sync, fa.porch_beats(), fa.sync_beats()));
+      end else begin
+        note_cover($sformatf("%s: frame %0d line 1 ends with its own %0d front porch and %0d hsync beats", what,
+                             fa.id, shapes[index].front, shapes[index].sync));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame line with BE and no pixel data
+  // --------------------------------------------------------------------------
+
+  // The empty line leaves as empty beats and counts one line length error.
+  // Counters 7 and 8 are cleared once the frame is over, and the next frame
+  // must then open clean and whole.
+  task automatic empty_line_point(int line, string what);
+    frame_rec  f;
+    frame_rec  g;
+    frame_rec  checked[$];
+    bit [31:0] word;
+    int        expected[COUNTERS] = '{0, 0, 0, 0, 0, 1, 0, 0, 0};
+    clear_quick(9'h1FF);
+    src.fault_kind  = INJ_EMPTY_LINE;
+    src.fault_place = PLACE_ACTIVE;
+    src.fault_line  = line;
+    wait_next_frame(f);
+    if (f.fault_kind != INJ_EMPTY_LINE) begin
+      fail("bench: fault request not taken by the next frame");
+    end
+    while (!f.complete) begin
+      @(posedge link_clk);
+    end
+    wait_col(f.col_end + 4 * 80);
+    apb_read(A_COUNT + 12'd20, word);
+    if (word[15:0] != 16'd1) begin
+      fail($sformatf("bench: %s: %0d line length errors for line %0d of frame %0d, expected 1", what, word[15:0],
+                     line, f.id));
+    end else begin
+      note_cover($sformatf("%s: line %0d of frame %0d carried BE and only fill, one line length error", what, line,
+                           f.id));
+    end
+    clear_quick(9'h180);
+    tally_empty = 0;
+    frame_by_id(f.id + 1, g);
+    checked.push_back(f);
+    checked.push_back(g);
+    judge(what, checked, 3.0, expected, 1'b1);
+  endtask
+
+  task automatic run_empty_last_line();
+    stream_cfg_t c;
+    stream_cfg_t one;
+    frame_rec    f;
+    c = format_cfg(FMT_RGB, 1);
+    c.mvid     = 10240;
+    c.nvid     = 27648;
+    c.vheight  = 4;
+    c.vtotal   = 8;
+    c.vstart   = 2;
+    c.vsw      = 1;
+    c.sr_every = 1;
+    begin_run(c, 1'b0);
+    frame_quiet   = 1'b1;
+    shape_watch   = 1'b1;
+    wait_frames(2, 30.0, "empty line start");
+    empty_line_point(3, "4 lanes at 200 Mpix/s, line 3 of 4 empty");
+    empty_line_point(1, "4 lanes at 200 Mpix/s, line 1 of 4 empty");
+
+    one       = c;
+    one.lanes = 1;
+    one.nvid  = 36864;
+    src.cfg_queue.push_back(one);
+    wait_next_frame(f);
+    ctrl_write(1, 1'b1, 1'b0, 0, 0);
+    wait_fresh_frame(40.0, "one lane");
+    empty_line_point(3, "1 lane at 150 Mpix/s, line 3 of 4 empty");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resync during a frame's line 0
+  // --------------------------------------------------------------------------
+
+  // CTRL.enable goes to 0 a few cycles into line 0 of frame f and back to 1
+  // 2 us later. The frame after f brings the next MSA and must open with no
+  // line start error and leave whole.
+  task automatic resync_cut(frame_rec f, int offset, string what, output frame_rec g);
+    frame_rec checked[$];
+    int       expected[COUNTERS] = '{0, 0, 0, 0, 0, ANY, 0, 0, 0};
+    real      be_time;
+    real      written;
+    int       pixels;
+    int       empties;
+    wait_line(f, 0, 0);
+    clear_quick(9'h1FF);
+    tally_pixel = 0;
+    tally_empty = 0;
+    wait_col(f.lines[0].col_be + 4 * longint'(offset));
+    be_time = col_time(f.lines[0].col_be);
+    written = $realtime - be_time;
+    ctrl_write(4, 1'b0, 1'b0, 0, 0);
+    #2000;
+    ctrl_write(4, 1'b1, 1'b0, 0, 0);
+
+    // the cut line is over at the port
+    while ($realtime < be_time + 10000.0) begin
+      @(posedge pix_clk);
+    end
+    pixels  = tally_pixel;
+    empties = tally_empty;
+    clear_quick(9'h080);
+    tally_empty = 0;
+    if (f.cfg.fmt == FMT_420) begin
+      note_cover($sformatf("%s: enable 0 written %0.0f ns after the BE of upper line 0, which lasts %0.1f us", what,
+                           written, real'(f.cfg.htotal) * real'(f.cfg.nvid) / (540.0 * real'(f.cfg.mvid))));
+    end else if (pixels == 0 || empties == 0) begin
+      fail($sformatf("bench: %s: line 0 left %0d pixel beats and %0d empty ones, not cut inside", what, pixels,
+                     empties));
+    end else begin
+      note_cover($sformatf("%s: enable 0 written %0.0f ns after line 0's BE, %0d beats of it left, then %0d empty",
+                           what, written, pixels, empties));
+    end
+    frame_by_id(f.id + 1, g);
+    checked.push_back(g);
+    judge(what, checked, 4.0, expected, 1'b1);
+  endtask
+
+  task automatic run_resync_cut();
+    stream_cfg_t c;
+    stream_cfg_t pairs;
+    frame_rec    f;
+    frame_rec    g;
+    int          offsets[8] = '{-2, 1, 4, 8, 13, 19, 27, 38};
+    c = format_cfg(FMT_RGB, 1);
+    c.mvid     = 32768;
+    c.hwidth   = 3840;
+    c.htotal   = 4000;
+    c.hstart   = 64;
+    c.hsw      = 32;
+    c.vheight  = 2;
+    c.vtotal   = 5;
+    c.vstart   = 2;
+    c.vsw      = 1;
+    c.sr_every = 1;
+    pairs        = c;
+    pairs.fmt    = FMT_420;
+    pairs.mvid   = 16384;
+    pairs.htotal = 3904;
+    pairs.hstart = 48;
+    pairs.hsw    = 16;
+    begin_run(c, 1'b0);
+    lag_cycles    = 6000;
+    frame_quiet   = 1'b1;
+    shape_watch   = 1'b1;
+    wait_frames(1, 100.0, "resync cut start");
+
+    wait_next_frame(f);
+    foreach (offsets[k]) begin
+      resync_cut(f, offsets[k], $sformatf("resync %0d cycles after the BE of RGB line 0", offsets[k]), g);
+      frame_by_id(g.id + 1, f);
+    end
+    src.cfg_queue.push_back(pairs);
+    src.cfg_queue.push_back(pairs);
+    wait_next_frame(f);
+    resync_cut(f, 4, "resync 4 cycles after the BE of 4:2:0 upper line 0", g);
+  endtask
+
   task automatic run_test();
     case (test)
       "formats":   run_formats();
@@ -3281,6 +4023,11 @@ module tb_edp_unpacker;
       "backpressure": run_stalls();
       "header_drop":  run_header_drop();
       "extra_units":  run_extra_units();
+      "stall_realign":       run_stall_realign();
+      "reset_frame_number":  run_reset_frame_number();
+      "closing_line":        run_closing_line();
+      "empty_last_line":     run_empty_last_line();
+      "resync_cut":          run_resync_cut();
       default:     fail({"unknown test ", test});
     endcase
   endtask
