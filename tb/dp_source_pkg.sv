@@ -195,6 +195,12 @@ package dp_source_pkg;
     int msa_align;
     bit msa_gaps;
     bit record_units;
+
+    // transfer-unit phase and held data
+    int data_phase;
+    int hold_symbols;
+    int hold_unit;
+    int hold_lines;
   } stream_cfg_t;
 
   function automatic stream_cfg_t default_cfg();
@@ -234,6 +240,10 @@ package dp_source_pkg;
     c.msa_align     = -1;
     c.msa_gaps      = 1'b0;
     c.record_units  = 1'b0;
+    c.data_phase    = -1;
+    c.hold_symbols  = 0;
+    c.hold_unit     = 0;
+    c.hold_lines    = 0;
     return c;
   endfunction
 
@@ -295,6 +305,10 @@ package dp_source_pkg;
     beat_t  beats[$];
     beat_t  alt_beats[$];
     unit_t  units[$];
+    int     held;
+    int     held_first;
+    int     held_end;
+    longint data_cols[$];
   endclass
 
   class frame_rec;
@@ -939,12 +953,24 @@ package dp_source_pkg;
         int     fill_mvid;
         int     fill_nvid;
         bit     fill_fault;
+        int     unit;
+        int     debt;
+        bit     held;
         remaining  = data_bytes;
         next_byte  = 0;
         fill_mvid  = (c.fill_mvid > 0) ? c.fill_mvid : c.mvid;
         fill_nvid  = (c.fill_nvid > 0) ? c.fill_nvid : c.nvid;
         den        = longint'(fill_nvid) * 8 * lanes * ((c.fmt == FMT_420) ? 2 : 1);
         fill_fault = (fault == INJ_FS_IN_FILL || fault == INJ_BE_IN_FILL);
+        unit       = 0;
+        debt       = 0;
+        held       = c.hold_symbols > 0 && index < 32 && c.hold_lines[index];
+
+        // each line's data at the average rounded up, or one data symbol below
+        // it, with the BE's own symbol counted as time
+        if (c.data_phase >= 0) begin
+          tu_acc = ((c.data_phase == 0) ? den - 1 : -1) + longint'(fill_mvid) * longint'(p);
+        end
         while (remaining > 0) begin
           int valid;
           int count;
@@ -966,6 +992,19 @@ package dp_source_pkg;
             end
           end
           count = (valid < remaining) ? valid : remaining;
+
+          // held data: a fill block ahead of the unit's data, made up from the
+          // fill of this and the next units, whose data is late meanwhile
+          if (held && unit == c.hold_unit) begin
+            slots.push_back(make_slot(1'b1, SYM_FS, -1));
+            for (int i = 0; i < c.hold_symbols - 2; i++) begin
+              slots.push_back(make_slot(1'b0, 8'h00, -1));
+            end
+            slots.push_back(make_slot(1'b1, SYM_FE, -1));
+            debt            = c.hold_symbols;
+            line.held       = c.hold_symbols;
+            line.held_first = next_byte;
+          end
           for (int i = 0; i < count; i++) begin
             slots.push_back(make_slot(1'b0, 8'h00, next_byte));
             next_byte = next_byte + 1;
@@ -974,10 +1013,14 @@ package dp_source_pkg;
               fault = INJ_NONE;
             end
           end
+          if (debt > 0) begin
+            line.held_end = next_byte;
+          end
           remaining = remaining - count;
-          if (remaining > 0 && valid < c.tu) begin
+          if (remaining > 0 && valid < c.tu && c.tu - valid - debt >= 2) begin
             int fill;
-            fill = c.tu - valid;
+            fill = c.tu - valid - debt;
+            debt = 0;
             slots.push_back(make_slot(1'b1, SYM_FS, -1));
             for (int i = 0; i < fill - 2; i++) begin
               slots.push_back(make_slot(1'b0, 8'h00, -1));
@@ -987,6 +1030,9 @@ package dp_source_pkg;
               end
             end
             slots.push_back(make_slot(1'b1, SYM_FE, -1));
+          end else if (remaining > 0 && valid < c.tu) begin
+            // fill used up by the hold, or one symbol that cannot be framed
+            debt = (debt > c.tu - valid) ? debt - (c.tu - valid) : 0;
           end else if (remaining == 0 && !c.fill_none) begin
             int mode;
             int extra;
@@ -1002,6 +1048,7 @@ package dp_source_pkg;
               end
             end
           end
+          unit = unit + 1;
         end
       end
 
@@ -1088,7 +1135,8 @@ package dp_source_pkg;
       if (index == c.vheight - 1) begin
         current.col_end = line.col_last;
       end
-      line.pixels = c.hwidth;
+      line.pixels    = c.hwidth;
+      line.data_cols = data_cols;
 
       // expected beats
       if (!current.corrupt && !current.unsupported) begin

@@ -949,7 +949,7 @@ module tb_edp_unpacker;
         end else if (seg == SEG_UPPER) begin
           bad($sformatf("active beat in upper line %0d of frame %0d", line_index, frame_now.id));
         end else begin
-          if (!beat_equal(b, expected_beat(0))) begin
+          if (!slot_beat(b, 0)) begin
             bad($sformatf("frame %0d line %0d beat 0: seen %s expected %s", frame_now.id, line_index,
                           beat_text(b), beat_text(expected_beat(0))));
           end
@@ -967,7 +967,7 @@ module tb_edp_unpacker;
         if (!de) begin
           bad($sformatf("blank beat inside active line %0d of frame %0d at beat %0d", line_index, frame_now.id,
                         beat_index));
-        end else if (!beat_equal(b, expected_beat(beat_index))) begin
+        end else if (!slot_beat(b, beat_index)) begin
           bad($sformatf("frame %0d line %0d beat %0d: seen %s expected %s", frame_now.id, line_index, beat_index,
                         beat_text(b), beat_text(expected_beat(beat_index))));
         end
@@ -1012,7 +1012,9 @@ module tb_edp_unpacker;
         if (!de) begin
           vblank_beat(hsync, vsync);
         end else if (b.valid == '0) begin
-          bad("active beat without pixels after vertical blanking");
+          if (!held_start(b)) begin
+            bad("active beat without pixels after vertical blanking");
+          end
         end else begin
           frame_rec before_frame;
           bit       clean;
@@ -3265,6 +3267,392 @@ module tb_edp_unpacker;
     expect_clean("header drop end");
   endtask
 
+  // ==========================================================================
+  // Repair runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // 4:2:0 lower lines: pacing and beat slots
+  // --------------------------------------------------------------------------
+
+  // Empty and misplaced beats of held lines, keyed by frame and line
+  int slot_empty_count[int];
+  int slot_empty_first[int];
+  int slot_empty_last[int];
+  int slot_wrong[int];
+  int slot_notes = 0;
+
+  function automatic int slot_key(frame_rec f, int n);
+    return f.id * 1024 + n;
+  endfunction
+
+  function automatic void slot_empty(frame_rec f, int n, int beat);
+    int key;
+    key = slot_key(f, n);
+    if (!slot_empty_count.exists(key)) begin
+      slot_empty_count[key] = 0;
+      slot_empty_first[key] = beat;
+    end
+    slot_empty_count[key] = slot_empty_count[key] + 1;
+    slot_empty_last[key]  = beat;
+  endfunction
+
+  // Data symbol index, the same in every lane, whose arrival completes the
+  // units of a beat. A 4:2:0 lower line's upper and lower beats take the
+  // same two pairs.
+  function automatic int slot_symbol(frame_rec f, int beat);
+    int first;
+    int count;
+    int last;
+    first = (f.cfg.fmt == FMT_420) ? 2 * (beat / 2) : 4 * beat;
+    count = (f.cfg.fmt == FMT_420) ? 2 : 4;
+    last  = 0;
+    for (int u = first; u < first + count && u < f.line_units; u++) begin
+      int symbol;
+      symbol = ((u / f.cfg.lanes + 1) * f.p - 1) / 8;
+      last   = (symbol > last) ? symbol : last;
+    end
+    return last;
+  endfunction
+
+  // The source sent the units of this beat late
+  function automatic bit slot_late(frame_rec f, int n, int beat);
+    int symbol;
+    symbol = slot_symbol(f, beat);
+    return f.lines[n].held > 0 && symbol >= f.lines[n].held_first && symbol < f.lines[n].held_end;
+  endfunction
+
+  // A beat whose units the source held back may leave empty, with its
+  // slot's vid_lower_line. Only the first misplaced beat of a held line
+  // fails here, and the rest are counted. A beat of any line that carries a
+  // nearby slot's pixels is named.
+  function automatic bit slot_beat(beat_t b, int n);
+    beat_t   want;
+    line_rec line;
+    int      key;
+    want = expected_beat(n);
+    if (beat_equal(b, want)) begin
+      return 1'b1;
+    end
+    line = frame_now.lines[line_index];
+    key  = slot_key(frame_now, line_index);
+    if (!frame_alt && line.held > 0) begin
+      if (b.valid == '0 && b.data == '0 && b.lower == want.lower && slot_late(frame_now, line_index, n)) begin
+        slot_empty(frame_now, line_index, n);
+        return 1'b1;
+      end
+      if (slot_wrong.exists(key)) begin
+        slot_wrong[key] = slot_wrong[key] + 1;
+        return 1'b1;
+      end
+      slot_wrong[key] = 1;
+    end
+
+    // name the slot whose pixels the beat carries
+    for (int k = n - 4; k <= n + 4; k++) begin
+      if (k != n && k >= 0 && k < expected_count() && b.valid != '0 && slot_notes < 6 &&
+          b.data == expected_beat(k).data && b.valid == expected_beat(k).valid) begin
+        $display("NOTE frame %0d line %0d beat %0d carries the pixels of beat %0d (lower_line %b) with lower_line %b",
+                 frame_now.id, line_index, n, k, expected_beat(k).lower, b.lower);
+        slot_notes = slot_notes + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A frame whose first line was held back may open on an empty beat
+  function automatic bit held_start(beat_t b);
+    frame_rec f;
+    int       n;
+    if (frame_now == null || frames.size() <= frame_now.id + 1) begin
+      return 1'b0;
+    end
+    f = frames[frame_now.id + 1];
+    n = first_line(f);
+    if (f.cfg.alt_fmt >= 0 || frame_status(f) != ST_YES || f.lines.size() <= n || !slot_late(f, n, 0) ||
+        f.lines[n].beats.size() == 0) begin
+      return 1'b0;
+    end
+    if (b.data != '0 || b.lower != f.lines[n].beats[0].lower) begin
+      return 1'b0;
+    end
+    frame_now    = f;
+    frame_alt    = 1'b0;
+    next_cand    = f.id + 1;
+    line_index   = n;
+    beat_index   = 1;
+    seg          = SEG_ACTIVE;
+    active_first = $realtime;
+    slot_empty(f, n, 0);
+    if (beat_index == expected_count()) begin
+      active_done();
+    end
+    return 1'b1;
+  endfunction
+
+  // Frames completed by the checker, each in its turn
+  bit whole_ids[int];
+
+  always @(posedge pix_clk) begin
+    if (last_done_id >= 0) begin
+      whole_ids[last_done_id] = 1'b1;
+    end
+  end
+
+  task automatic wait_whole(frame_rec list[$], real timeout_us, string what);
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (last_done_id < list[list.size() - 1].id && $realtime < limit) begin
+      @(posedge pix_clk);
+    end
+    @(posedge pix_clk);
+    foreach (list[i]) begin
+      if (!whole_ids.exists(list[i].id)) begin
+        fail($sformatf("%s: frame %0d not shown whole (checker mode %0d, last frame %0d)", what, list[i].id, mode,
+                       last_done_id));
+      end
+    end
+  endtask
+
+  // Lowest and highest lead of a frame's data over the stream's average, in
+  // data symbols, taken ahead of every data symbol that follows fill and
+  // counting the BE's own symbol as time
+  function automatic void data_lead(frame_rec f, inout real low, inout real high);
+    real share;
+    int  bits;
+    bits  = (f.cfg.fmt == FMT_420) ? f.p / 2 : f.p;
+    share = real'(f.cfg.mvid) / real'(f.cfg.nvid) * real'(bits) / real'(8 * f.cfg.lanes);
+    foreach (f.lines[n]) begin
+      line_rec line;
+      line = f.lines[n];
+      if (line.held > 0) begin
+        continue;
+      end
+      for (int i = 1; i < line.data_cols.size(); i++) begin
+        real lead;
+        if (line.data_cols[i] == line.data_cols[i - 1] + 1) begin
+          continue;
+        end
+        lead = real'(i) - share * real'(line.data_cols[i] - line.col_be);
+        low  = (lead < low) ? lead : low;
+        high = (lead > high) ? lead : high;
+      end
+    end
+  endfunction
+
+  function automatic stream_cfg_t lower_line_cfg(int lanes, int bpc, int mvid, int nvid, int phase);
+    stream_cfg_t c;
+    c = format_cfg(FMT_420, bpc);
+    c.lanes      = lanes;
+    c.mvid       = mvid;
+    c.nvid       = nvid;
+    c.hwidth     = 112;
+    c.htotal     = 160;
+    c.hstart     = 32;
+    c.hsw        = 4;
+    c.vheight    = 4;
+    c.vtotal     = 7;
+    c.vstart     = 2;
+    c.vsw        = 1;
+    c.tu         = 64;
+    c.data_phase = phase;
+    return c;
+  endfunction
+
+  // 4:2:0 at rates below 170 Mpix/s, with 64-symbol transfer units whose
+  // data is at or above the average, or one data symbol below it. A frame
+  // at 240 Mpix/s leads in, so that the checker follows every line of the
+  // points. Each point sends three frames, and all three must be whole, or
+  // the two after a lane change, with every counter at 0. With +point=N only
+  // point N runs.
+  task automatic run_lower_line_pace();
+    // lanes, bpc, Mvid at an Nvid of 32768, data phase
+    int points[7][4] = '{'{4, 1, 2427, 0}, '{4, 1, 3641, 1}, '{4, 2, 2427, 0}, '{2, 2, 1517, 0},
+                         '{2, 1, 1517, 1}, '{1, 1, 1517, 0}, '{1, 2, 1517, 1}};
+    int only;
+    int lanes;
+    only  = -1;
+    lanes = 4;
+    void'($value$plusargs("point=%d", only));
+    begin_run(lower_line_cfg(4, 1, 16384, 36864, 0), 1'b0);
+    wait_frames(1, 40.0, "lead-in frame at 240 Mpix/s");
+    foreach (points[i]) begin
+      stream_cfg_t c;
+      frame_rec    f[3];
+      frame_rec    whole[$];
+      real         low;
+      real         high;
+      string       what;
+      string       phase;
+      if (only >= 0 && i != only) begin
+        continue;
+      end
+      c     = lower_line_cfg(points[i][0], points[i][1], points[i][2], 32768, points[i][3]);
+      phase = (c.data_phase == 0) ? "at the average" : "one symbol behind";
+      what  = $sformatf("point %0d, 4:2:0 %0d bits, %0d lanes, %0.1f Mpix/s, data %s", i, component_bits(c.bpc),
+                        c.lanes, 540.0 * real'(c.mvid) / real'(c.nvid), phase);
+
+      // three frames, the first behind a resync when the lane count changes
+      for (int k = 0; k < 3; k++) begin
+        src.cfg_queue.push_back(c);
+      end
+      wait_next_frame(f[0]);
+      if (c.lanes != lanes) begin
+        ctrl_write(c.lanes, 1'b1, 1'b0, 0, 0);
+      end
+
+      // the transfer units as sent, the same in every line
+      while (f[0].lines.size() == 0) begin
+        @(posedge link_clk);
+      end
+      low  = 1.0e9;
+      high = -1.0e9;
+      data_lead(f[0], low, high);
+      $display("NOTE %s: data leads the average by %0.2f to %0.2f data symbols ahead of each transfer unit", what,
+               low, high);
+      if (c.data_phase == 0 && low < -1.0e-6) begin
+        fail($sformatf("bench: %s, data %0.2f symbols below the average", what, -low));
+      end
+      if (c.data_phase == 1 && (low > -0.5 || low < -1.0 - 1.0e-6)) begin
+        fail($sformatf("bench: %s, lowest lead %0.2f symbols, not one symbol behind", what, low));
+      end
+
+      if (c.lanes != lanes) begin
+        wait_next_frame(f[1]);
+        wait_frame_start(f[1], -150);
+        clear_counters(9'h1FF);
+      end else begin
+        whole.push_back(f[0]);
+        wait_frame_start(f[0], -150);
+        clear_counters(9'h1FF);
+        wait_next_frame(f[1]);
+      end
+      wait_next_frame(f[2]);
+      whole.push_back(f[1]);
+      whole.push_back(f[2]);
+      wait_whole(whole, 150.0, what);
+      expect_clean(what);
+      lanes = c.lanes;
+      note_cover($sformatf("%s: frames %0d to %0d, %0d whole with every counter at 0", what, f[0].id, f[2].id,
+                           whole.size()));
+    end
+  endtask
+
+  // An underflow beat must leave the rest of its line in their slots. The
+  // data of 4:2:0 lower lines 1 and 3 at 240 Mpix/s starts 28 to 72 symbols
+  // late, behind a fill block after BE, and the data of RGB line 1 at 120
+  // Mpix/s is late from a transfer unit in mid-line. Every beat must carry
+  // its own slot's pixels, or leave empty with its slot's vid_lower_line
+  // when the source sent its units late, and the next lines and frames must
+  // be whole, with counter 7 at the empty beats and every other counter at 0.
+  task automatic run_lower_line_slots();
+    int          holds[4] = '{28, 42, 49, 72};
+    int          mid[3]   = '{60, 90, 120};
+    stream_cfg_t c;
+    stream_cfg_t rgb;
+    frame_rec    f;
+    frame_rec    held[$];
+    frame_rec    whole[$];
+    int          empties;
+    int          reached[2];
+    c = lower_line_cfg(4, 1, 16384, 36864, 0);
+    c.vtotal = 6;
+    rgb = format_cfg(FMT_RGB, 1);
+    rgb.mvid       = 8192;
+    rgb.nvid       = 36864;
+    rgb.hwidth     = 96;
+    rgb.htotal     = 128;
+    rgb.hstart     = 16;
+    rgb.hsw        = 8;
+    rgb.vheight    = 4;
+    rgb.vtotal     = 6;
+    rgb.vstart     = 2;
+    rgb.tu         = 64;
+    rgb.data_phase = 0;
+    begin_run(c, 1'b0);
+    wait_frames(1, 30.0, "lower line slots start");
+    clear_counters(9'h1FF);
+
+    // held frames of each format, then one sent on time
+    foreach (holds[i]) begin
+      stream_cfg_t h;
+      h = c;
+      h.hold_symbols = holds[i];
+      h.hold_unit    = 0;
+      h.hold_lines   = 'b1010;
+      src.cfg_queue.push_back(h);
+    end
+    src.cfg_queue.push_back(c);
+    foreach (mid[i]) begin
+      stream_cfg_t h;
+      h = rgb;
+      h.hold_symbols = mid[i];
+      h.hold_unit    = 3;
+      h.hold_lines   = 'b0010;
+      src.cfg_queue.push_back(h);
+    end
+    src.cfg_queue.push_back(rgb);
+    for (int i = 0; i < $size(holds) + $size(mid) + 2; i++) begin
+      wait_next_frame(f);
+      whole.push_back(f);
+      if (i != $size(holds) && i != $size(holds) + $size(mid) + 1) begin
+        held.push_back(f);
+      end
+    end
+    wait_whole(whole, 100.0, "lower line slots");
+
+    // empty beats by line
+    empties    = 0;
+    reached[0] = 0;
+    reached[1] = 0;
+    foreach (held[i]) begin
+      foreach (held[i].lines[n]) begin
+        line_rec line;
+        int      key;
+        int      count;
+        int      late_first;
+        int      late_last;
+        string   what;
+        line = held[i].lines[n];
+        if (line.held == 0) begin
+          continue;
+        end
+        key        = slot_key(held[i], n);
+        count      = slot_empty_count.exists(key) ? slot_empty_count[key] : 0;
+        late_first = -1;
+        late_last  = -1;
+        foreach (line.beats[k]) begin
+          if (slot_late(held[i], n, k)) begin
+            late_first = (late_first < 0) ? k : late_first;
+            late_last  = k;
+          end
+        end
+        what = $sformatf("frame %0d (%s) line %0d, data symbols %0d to %0d sent %0d symbols late", held[i].id,
+                         format_name(held[i].cfg.fmt, held[i].cfg.bpc), n, line.held_first, line.held_end - 1,
+                         line.held);
+        $display("NOTE %s: late units in beats %0d to %0d, %0d empty beats%s, %0d beats out of their slots", what,
+                 late_first, late_last, count,
+                 (count > 0) ? $sformatf(" (%0d to %0d)", slot_empty_first[key], slot_empty_last[key]) : "",
+                 slot_wrong.exists(key) ? slot_wrong[key] : 0);
+        empties = empties + count;
+        if (count > 0) begin
+          reached[held[i].cfg.fmt == FMT_420] = reached[held[i].cfg.fmt == FMT_420] + 1;
+        end
+      end
+    end
+    check_counters("lower line slots", '{0, 0, 0, 0, 0, 0, 0, empties, 0});
+    if (reached[1] == 0) begin
+      fail("no underflow beat in a held 4:2:0 lower line");
+    end else begin
+      note_cover($sformatf("underflow beats in %0d held 4:2:0 lower lines at 240 Mpix/s", reached[1]));
+    end
+    if (reached[0] == 0) begin
+      fail("no underflow beat in mid-line of a held RGB line");
+    end else begin
+      note_cover($sformatf("underflow beats in mid-line of %0d held RGB 8 lines at 120 Mpix/s", reached[0]));
+    end
+  endtask
+
   task automatic run_test();
     case (test)
       "formats":   run_formats();
@@ -3281,6 +3669,8 @@ module tb_edp_unpacker;
       "backpressure": run_stalls();
       "header_drop":  run_header_drop();
       "extra_units":  run_extra_units();
+      "lower_line_pace":  run_lower_line_pace();
+      "lower_line_slots": run_lower_line_slots();
       default:     fail({"unknown test ", test});
     endcase
   endtask
