@@ -4129,11 +4129,11 @@ module tb_edp_unpacker;
   endfunction
 
   // Frames completed by the checker, each in its turn
-  bit whole_ids[int];
+  bit pace_whole_ids[int];
 
   always @(posedge pix_clk) begin
     if (last_done_id >= 0) begin
-      whole_ids[last_done_id] = 1'b1;
+      pace_whole_ids[last_done_id] = 1'b1;
     end
   end
 
@@ -4145,7 +4145,7 @@ module tb_edp_unpacker;
     end
     @(posedge pix_clk);
     foreach (list[i]) begin
-      if (!whole_ids.exists(list[i].id)) begin
+      if (!pace_whole_ids.exists(list[i].id)) begin
         fail($sformatf("%s: frame %0d not shown whole (checker mode %0d, last frame %0d)", what, list[i].id, mode,
                        last_done_id));
       end
