@@ -62,7 +62,9 @@ module timing_generator (
   // ==========================================================================
 
   // Each value is recomputed every cycle from the frame registers, which
-  // change only when a header is read.
+  // change only when a header is read. The front porch and hsync lengths
+  // are held through a frame line's active part and front porch, so that a
+  // header read during the line applies from the next line.
   logic [13:0] active_beats;
   logic [13:0] front_beats;
   logic [12:0] sync_beats;
@@ -72,6 +74,7 @@ module timing_generator (
   logic [16:0] front_pixels;
   logic [16:0] vfront_count;
   logic [15:0] back_signed;
+  logic        lengths_held;
 
   assign front_pixels = 17'(htotal) - 17'(hstart) - 17'(hwidth);
   assign vfront_count = 17'(vtotal) - 17'(vstart) - 17'(vheight);
@@ -108,8 +111,8 @@ module timing_generator (
       vfront_lines <= '0;
     end else begin
       active_beats <= 14'((17'(hwidth) + 17'd3) >> 2);
-      front_beats  <= front_pixels[16] ? 14'd0 : front_pixels[15:2];
-      sync_beats   <= hsync_width[14:2];
+      front_beats  <= lengths_held ? front_beats : (front_pixels[16] ? 14'd0 : front_pixels[15:2]);
+      sync_beats   <= lengths_held ? sync_beats : hsync_width[14:2];
       back_beats   <= back_signed[15] ? 14'd0 : back_signed[13:0];
       vfront_lines <= vfront_count[16] ? 16'd0 : vfront_count[15:0];
     end
@@ -334,6 +337,9 @@ module timing_generator (
   logic [15:0] open_line;
   logic        open_lower;
   logic        start;
+
+  // Lengths held in a frame line
+  assign lengths_held = (region == FRAME) & ((phase == ACTIVE) | (phase == FRONT));
 
   assign phase_last  = remaining <= 14'd1;
   assign last_line   = (line_count + 16'd1) >= vheight;
