@@ -368,16 +368,22 @@ module unit_unpacker (
   logic       beat_free;
   logic       pop;
   logic       emptied;
+  logic       stale;
+  logic       cleared;
 
-  // A waiting sol word or header closes a line that lost its end
-  assign boundary   = word_valid & !ring_empty
-                    & (header0_word | header1_word | (pixel_word & word_sol));
+  // A waiting sol word closes a line that lost its end
+  assign boundary   = word_valid & !ring_empty & pixel_word & word_sol;
   assign short      = fill_units < 5'(beat_units);
   assign word_total = fill_units + 5'(word_units);
   assign word_fits  = word_total <= 5'(beat_units);
   assign word_fills = !word_fits | (word_total == 5'(beat_units)) | word_eol;
   assign short_last = !push | word_fits;
   assign beat_free  = !beat_valid | beat_ready;
+
+  // A waiting header drops the last units of a line that lost its end, such
+  // as a line cut by a resync. Sent on, they would reach the timing
+  // generator ahead of the next frame's first line.
+  assign stale      = word_valid & (header0_word | header1_word) & short & !ring_empty & !line_closed;
 
   always_comb begin
     if (!beat_free | flush) begin
@@ -392,6 +398,7 @@ module unit_unpacker (
   end
 
   assign emptied = pop & (short ? short_last : ((fill_units == 5'(beat_units)) & !push));
+  assign cleared = emptied | stale;
 
   // The ring is rotated in stages of 2^k pairs, largest first, so each
   // later stage only carries the pairs that reach the beat.
@@ -460,7 +467,7 @@ module unit_unpacker (
   logic [4:0] fill_next;
 
   always_comb begin
-    if (emptied) begin
+    if (cleared) begin
       fill_next = 5'd0;
     end else if (pop) begin
       fill_next = (push ? word_total : fill_units) - 5'(beat_units);
@@ -487,10 +494,10 @@ module unit_unpacker (
     end else begin
       write_pair    <= push ? write_next : write_pair;
       read_pair     <= (pop & !emptied) ? read_after : read_from;
-      read_at_write <= emptied;
+      read_at_write <= cleared;
       fill_units    <= fill_next;
       line_closed   <= (line_closed | (push & word_eol)) & !emptied;
-      sol_pending   <= (sol_pending | (push & word_sol)) & !pop;
+      sol_pending   <= (sol_pending | (push & word_sol)) & !pop & !stale;
     end
   end
 
