@@ -195,6 +195,11 @@ package dp_source_pkg;
     int msa_align;
     bit msa_gaps;
     bit record_units;
+    int burst_line;
+    int short_line;
+    int end_fill;
+    int msa_lead;
+    int be_align;
   } stream_cfg_t;
 
   function automatic stream_cfg_t default_cfg();
@@ -234,6 +239,11 @@ package dp_source_pkg;
     c.msa_align     = -1;
     c.msa_gaps      = 1'b0;
     c.record_units  = 1'b0;
+    c.burst_line    = -1;
+    c.short_line    = -1;
+    c.end_fill      = -1;
+    c.msa_lead      = -1;
+    c.be_align      = -1;
     return c;
   endfunction
 
@@ -295,6 +305,10 @@ package dp_source_pkg;
     beat_t  beats[$];
     beat_t  alt_beats[$];
     unit_t  units[$];
+    bit     lossy;
+    int     shown_min;
+    int     shown_max;
+    int     shown;
   endclass
 
   class frame_rec;
@@ -816,6 +830,15 @@ package dp_source_pkg;
           emit_dummy();
           used = used + 1;
         end
+        // MSA packet opened and abandoned by the next SS
+        if (current.cfg.msa_lead >= 0) begin
+          emit_ctrl(SYM_SS);
+          emit_ctrl(SYM_SS);
+          for (int i = 0; i < current.cfg.msa_lead; i++) begin
+            emit_dummy();
+          end
+          used = used + 2 + current.cfg.msa_lead;
+        end
         emit_msa();
         used = used + 3 + (current.cfg.msa_gaps ? 96 : 24) / current.cfg.lanes;
       end
@@ -895,6 +918,9 @@ package dp_source_pkg;
       end else if (fault == INJ_EXTRA_UNITS) begin
         units_count = units_count + 4;
       end else if (fault == INJ_SHORT_LINE) begin
+        units_count = units_count - lanes;
+      end
+      if (index == c.short_line) begin
         units_count = units_count - lanes;
       end
       per_lane = (units_count + lanes - 1) / lanes;
@@ -992,6 +1018,10 @@ package dp_source_pkg;
             int extra;
             mode  = (c.end_mode >= 0) ? c.end_mode : rnd.range(0, 2);
             extra = rnd.range(0, 6);
+            if (c.end_fill >= 0) begin
+              mode  = 2;
+              extra = c.end_fill;
+            end
             if (mode >= 1) begin
               slots.push_back(make_slot(1'b1, SYM_FS, -1));
               for (int i = 0; i < extra; i++) begin
@@ -1002,6 +1032,27 @@ package dp_source_pkg;
               end
             end
           end
+        end
+      end
+
+      // burst line: all data first, then fill up to the usual length
+      if (index == c.burst_line) begin
+        int total;
+        int rest;
+        total = slots.size();
+        rest  = total - data_bytes;
+        slots.delete();
+        for (int i = 0; i < data_bytes; i++) begin
+          slots.push_back(make_slot(1'b0, 8'h00, i));
+        end
+        if (rest >= 1) begin
+          slots.push_back(make_slot(1'b1, SYM_FS, -1));
+        end
+        for (int i = 0; i < rest - 2; i++) begin
+          slots.push_back(make_slot(1'b0, 8'h00, -1));
+        end
+        if (rest >= 2) begin
+          slots.push_back(make_slot(1'b1, SYM_FE, -1));
         end
       end
 
@@ -1018,10 +1069,10 @@ package dp_source_pkg;
         budget_errors = budget_errors + 1;
         blank = needed;
       end
-      if (c.align_be || fault == INJ_LANE_SKEW) begin
+      if (c.align_be || fault == INJ_LANE_SKEW || c.be_align >= 0) begin
         int target;
         int be_pos;
-        target = (fault == INJ_LANE_SKEW) ? 0 : 3;
+        target = (fault == INJ_LANE_SKEW) ? 0 : (c.be_align >= 0) ? c.be_align : 3;
         be_pos = int'((col_count + longint'(blank) - 1) % 4);
         blank  = blank + ((target - be_pos + 4) % 4);
       end
@@ -1110,6 +1161,32 @@ package dp_source_pkg;
           end else begin
             expected_beats(c.alt_fmt, c.alt_bpc, c.hwidth, alt_units, upper_alt, line.alt_beats);
           end
+        end
+      end
+
+      // Lines that close short. A short line shows every unit it sent, then
+      // empty beats. A burst of 30-bit units on four lanes brings 128/30
+      // units a cycle against one word of 4, so the packer's 16-unit limit
+      // drops at most 1/16 of them. Such a line shows at least 90% of its
+      // pixels in order, but never all of them.
+      if (!current.corrupt && !current.unsupported && c.fmt != FMT_420 &&
+          (index == c.short_line || index == c.burst_line)) begin
+        line.lossy = 1'b1;
+        line.shown = -1;
+        if (index == c.short_line) begin
+          expected_beats(c.fmt, c.bpc, units_count, units, upper_units, line.beats);
+          while (line.beats.size() < (c.hwidth + 3) / 4) begin
+            beat_t empty;
+            empty.data  = '0;
+            empty.valid = '0;
+            empty.lower = 1'b0;
+            line.beats.push_back(empty);
+          end
+          line.shown_min = units_count;
+          line.shown_max = units_count;
+        end else begin
+          line.shown_min = units_count * 9 / 10;
+          line.shown_max = units_count - 1;
         end
       end
 

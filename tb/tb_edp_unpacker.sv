@@ -949,7 +949,9 @@ module tb_edp_unpacker;
         end else if (seg == SEG_UPPER) begin
           bad($sformatf("active beat in upper line %0d of frame %0d", line_index, frame_now.id));
         end else begin
-          if (!beat_equal(b, expected_beat(0))) begin
+          if (frame_now.lines[line_index].lossy) begin
+            lossy_beat(b, 0);
+          end else if (!beat_equal(b, expected_beat(0))) begin
             bad($sformatf("frame %0d line %0d beat 0: seen %s expected %s", frame_now.id, line_index,
                           beat_text(b), beat_text(expected_beat(0))));
           end
@@ -967,6 +969,8 @@ module tb_edp_unpacker;
         if (!de) begin
           bad($sformatf("blank beat inside active line %0d of frame %0d at beat %0d", line_index, frame_now.id,
                         beat_index));
+        end else if (frame_now.lines[line_index].lossy) begin
+          lossy_beat(b, beat_index);
         end else if (!beat_equal(b, expected_beat(beat_index))) begin
           bad($sformatf("frame %0d line %0d beat %0d: seen %s expected %s", frame_now.id, line_index, beat_index,
                         beat_text(b), beat_text(expected_beat(beat_index))));
@@ -3265,6 +3269,402 @@ module tb_edp_unpacker;
     expect_clean("header drop end");
   endtask
 
+  // ==========================================================================
+  // Repair runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Lost line end
+  // --------------------------------------------------------------------------
+
+  // A line that may close short shows pixels of its own in order, each at
+  // most once, then empty beats up to its active length.
+  int lossy_next  = 0;
+  int lossy_shown = 0;
+  bit lossy_ended = 1'b0;
+  int lossy_empty = 0;
+
+  function automatic int lossy_find(line_rec line, bit [35:0] pixel, int from);
+    for (int i = from; i < 4 * line.beats.size(); i++) begin
+      if (line.beats[i / 4].valid[i % 4] && line.beats[i / 4].data[36 * (i % 4) +: 36] == pixel) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void lossy_beat(beat_t b, int n);
+    line_rec line;
+    string   where;
+    line  = frame_now.lines[line_index];
+    where = $sformatf("frame %0d line %0d beat %0d", frame_now.id, line_index, n);
+    if (n == 0) begin
+      lossy_next  = 0;
+      lossy_shown = 0;
+      lossy_ended = 1'b0;
+    end
+    if (b.lower) begin
+      bad($sformatf("%s: lower line flag set", where));
+    end
+    if (b.valid == '0) begin
+      lossy_empty = lossy_empty + 1;
+    end
+    for (int q = 0; q < 4; q++) begin
+      bit [35:0] pixel;
+      int        found;
+      string     origin;
+      pixel = b.data[36*q +: 36];
+      if (!b.valid[q]) begin
+        lossy_ended = 1'b1;
+        if (pixel != '0) begin
+          bad_class("data in an empty slot of a short line",
+                    $sformatf("%s: slot %0d carries %09h with pixel_valid %b", where, q, pixel, b.valid));
+        end
+        continue;
+      end
+      found = lossy_find(line, pixel, lossy_next);
+      if (found >= 0 && !lossy_ended) begin
+        lossy_next  = found + 1;
+        lossy_shown = lossy_shown + 1;
+        continue;
+      end
+
+      // Name the pixel once, then stop comparing the frame, since a lost
+      // line end leaves the rest of it shifted.
+      origin = "a pixel of no line near it";
+      if (found >= 0) begin
+        origin = $sformatf("its own pixel %0d after empty slots", found);
+      end else if (lossy_find(line, pixel, 0) >= 0) begin
+        origin = $sformatf("its own pixel %0d again", lossy_find(line, pixel, 0));
+      end else if (line_index + 1 < frame_now.lines.size() &&
+                   lossy_find(frame_now.lines[line_index + 1], pixel, 0) >= 0) begin
+        origin = $sformatf("pixel %0d of line %0d", lossy_find(frame_now.lines[line_index + 1], pixel, 0),
+                           line_index + 1);
+      end
+      bad_class("line closed short with a wrong pixel",
+                $sformatf("%s: slot %0d carries %s (%09h) after %0d pixels of its own", where, q, origin, pixel,
+                          lossy_shown));
+      checker_disrupt(D_CORRUPT, add_disruption(D_CORRUPT, now_cycle(), now_cycle()));
+      return;
+    end
+    if (n == expected_count() - 1) begin
+      line.shown = lossy_shown;
+      if (lossy_shown < line.shown_min || lossy_shown > line.shown_max) begin
+        bad($sformatf("frame %0d line %0d closed with %0d of its pixels, expected %0d to %0d", frame_now.id,
+                      line_index, lossy_shown, line.shown_min, line.shown_max));
+      end
+    end
+  endfunction
+
+  // Underflows only where a short line's units are missing
+  task automatic check_lossy_underflow(string what);
+    bit [31:0] value;
+    apb_read(A_COUNT + 12'd28, value);
+    if (int'(value[15:0]) > lossy_empty) begin
+      fail($sformatf("%s: %0d underflow errors, more than the %0d empty beats of the short lines", what, value[15:0],
+                     lossy_empty));
+    end
+  endtask
+
+  // Frames in order until the first that is not shown
+  task automatic wait_list_shown(frame_rec list[$], real timeout_us, string what);
+    foreach (list[i]) begin
+      wait_shown(list[i], timeout_us, what);
+      if (last_done_id < list[i].id) begin
+        return;
+      end
+    end
+  endtask
+
+  // Line 1 of each frame in one burst that the packer's 16-unit limit cuts,
+  // or four units short. Its end must reach the pixel side, so that the line
+  // closes with empty beats and lines 2 and 3 open on their own sol. The
+  // horizontal blanking is kept under 100 ns, so that line 2's units reach
+  // the pixel side while line 1 is still active. Line timing is not checked,
+  // because at 480 Mpix/s the source's transfer-unit rounding moves a BE by
+  // more than the back porch tolerance.
+  task automatic run_lost_line_end();
+    stream_cfg_t c;
+    stream_cfg_t s;
+    frame_rec    f;
+    frame_rec    list[$];
+    bit [3:0]    phases;
+    bit [5:0]    residues;
+
+    // RGB 10 at 480 Mpix/s, the BE at each symbol position in turn
+    c = format_cfg(FMT_RGB, 2);
+    c.mvid     = 32768;
+    c.hwidth   = 1200;
+    c.htotal   = 1240;
+    c.hstart   = 32;
+    c.hsw      = 16;
+    c.vheight  = 4;
+    c.vtotal   = 8;
+    c.vstart   = 2;
+    c.be_align = 0;
+    begin_run(c, 1'b0);
+    lag_cycles = 4000;
+    wait_frames(1, 60.0, "burst lines start");
+    clear_counters(9'h1FF);
+    lossy_empty = 0;
+    for (int i = 0; i < 8; i++) begin
+      s            = c;
+      s.be_align   = i % 4;
+      s.burst_line = 1;
+      src.cfg_queue.push_back(s);
+    end
+    src.cfg_queue.push_back(c);
+    for (int i = 0; i < 8; i++) begin
+      wait_next_frame(f);
+      if (f.cfg.burst_line != 1) begin
+        fail($sformatf("bench: frame %0d was to have a burst in line 1", f.id));
+      end
+      list.push_back(f);
+    end
+    wait_list_shown(list, 50.0, "burst lines");
+    phases = '0;
+    foreach (list[i]) begin
+      line_rec line;
+      line = list[i].lines[1];
+      if (line.shown >= 0) begin
+        phases[line.col_be % 4] = 1'b1;
+        note_cover($sformatf("frame %0d: line 1 of 1200 pixels in one burst, BE at symbol %0d, closed short with %0d pixels",
+                             list[i].id, line.col_be % 4, line.shown));
+      end
+    end
+    if (phases != 4'hF) begin
+      fail($sformatf("burst lines: lines closed short with the BE at symbols %b, all four needed", phases));
+    end
+    check_counters("burst lines", '{0, 0, 0, SOME, 0, ANY, 0, ANY, 0});
+    check_lossy_underflow("burst lines");
+
+    // RGB 8 at 480 Mpix/s, line 1 four units short, every line closed by 32
+    // fill symbols so that the last units are written by the age limit
+    // before the BS. A pixel reset during a lead-in frame starts the new
+    // line layout, and an output that lost a line end, afresh.
+    c.bpc      = 1;
+    c.hwidth   = 124;
+    c.htotal   = 168;
+    c.hstart   = 36;
+    c.hsw      = 8;
+    c.end_fill = 32;
+    list.delete();
+    while (src.cfg_queue.size() > 0) begin
+      @(posedge link_clk);
+    end
+    src.cfg_queue.push_back(c);
+    for (int i = 0; i < 12; i++) begin
+      s            = c;
+      s.hwidth     = 124 + 4 * (i / 4);
+      s.hstart     = s.htotal - s.hwidth - 8;
+      s.be_align   = i % 4;
+      s.short_line = 1;
+      src.cfg_queue.push_back(s);
+    end
+    s.short_line = -1;
+    src.cfg_queue.push_back(s);
+    wait_next_frame(f);
+    pulse_reset(1'b0, 1'b1, 1'b0, reset_min);
+    clear_counters(9'h1FF);
+    lossy_empty = 0;
+    for (int i = 0; i < 12; i++) begin
+      wait_next_frame(f);
+      if (f.cfg.short_line != 1) begin
+        fail($sformatf("bench: frame %0d was to have a short line 1", f.id));
+      end
+      list.push_back(f);
+    end
+    wait_list_shown(list, 20.0, "short lines");
+    residues = '0;
+    foreach (list[i]) begin
+      int units;
+      units = list[i].lines[1].shown;
+      if (units >= 0) begin
+        residues[units % 6] = 1'b1;
+        note_cover($sformatf("frame %0d: line 1 of Hwidth %0d four units short, BE at symbol %0d, %0d units over whole words, shown with one empty beat",
+                             list[i].id, list[i].cfg.hwidth, list[i].lines[1].col_be % 4, units % 6));
+      end
+    end
+    if (residues != 6'b010101) begin
+      fail($sformatf("short lines: units over whole words %b shown, 0, 2 and 4 needed", residues));
+    end
+    check_counters("short lines", '{0, 0, 0, 0, 0, 12, 0, ANY, 0});
+    check_lossy_underflow("short lines");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MSA packet behind an abandoned one
+  // --------------------------------------------------------------------------
+
+  // Attribute copies against a frame's MSA, empty when they match
+  task automatic attribute_difference(frame_rec f, output string diff);
+    stream_cfg_t c;
+    bit [11:0]   address[7];
+    bit [31:0]   expected[7];
+    bit [31:0]   seen;
+    c           = f.cfg;
+    address     = '{A_MVID, A_NVID, A_TOTAL, A_START, A_SYNC, A_SIZE, A_MISC};
+    expected[0] = 32'(c.mvid);
+    expected[1] = 32'(c.nvid);
+    expected[2] = {16'(c.vtotal), 16'(c.htotal)};
+    expected[3] = {16'(c.vstart), 16'(c.hstart)};
+    expected[4] = {1'(c.vsp), 15'(c.vsw), 1'(c.hsp), 15'(c.hsw)};
+    expected[5] = {16'(c.vheight), 16'(c.hwidth)};
+    expected[6] = {16'h0000, misc1_of(c), misc0_of(c)};
+    diff = "";
+    foreach (address[i]) begin
+      apb_read(address[i], seen);
+      if (address[i] == A_MISC) begin
+        seen[31:16] = 16'h0000;
+      end
+      if (seen != expected[i] && diff == "") begin
+        diff = $sformatf("register %03h reads %08h, expected %08h", address[i], seen, expected[i]);
+      end
+    end
+  endtask
+
+  // After a resync an MSA packet opened with no byte, or with one, is
+  // abandoned by a complete packet right behind it. The complete packet
+  // must be captured and its frame packed. Each trial brings a new Hwidth,
+  // so a capture that keeps the older values shows in the copies.
+  task automatic run_abandoned_msa();
+    stream_cfg_t c;
+    int          lane_list[3] = '{1, 2, 4};
+    int          trial;
+    int          lost;
+    c = format_cfg(FMT_RGB, 1);
+    c.mvid          = 8192;
+    c.hwidth        = 64;
+    c.htotal        = 96;
+    c.hstart        = 24;
+    c.hsw           = 8;
+    c.vheight       = 2;
+    c.vtotal        = 5;
+    c.vstart        = 2;
+    c.msa_line      = 2;
+    c.sr_every      = 1;
+    c.unused_random = 1'b0;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    wait_frames(1, 30.0, "abandoned MSA start");
+
+    trial = 0;
+    lost  = 0;
+    foreach (lane_list[n]) begin
+      for (int lead = 0; lead <= 1; lead++) begin
+        bit [3:0] seen;
+        seen = '0;
+        for (int position = 0; position < 4; position++) begin
+          stream_cfg_t plain;
+          stream_cfg_t t;
+          frame_rec    f;
+          frame_rec    previous;
+          longint      ss[4];
+          longint      enabled;
+          int          most;
+          string       diff;
+          string       symbols;
+          string       lane_word;
+          string       what;
+          bit          shown;
+
+          plain        = c;
+          plain.lanes  = lane_list[n];
+          plain.hwidth = 56 + 4 * (trial % 4);
+          plain.hstart = plain.htotal - plain.hwidth - 8;
+          t            = plain;
+          t.msa_lead   = lead;
+          t.msa_align  = position;
+          while (src.cfg_queue.size() > 0) begin
+            @(posedge link_clk);
+          end
+          src.cfg_queue.push_back(t);
+          src.cfg_queue.push_back(plain);
+          wait_next_frame(f);
+          if (f.cfg.msa_lead != lead || f.cfg.msa_align != position) begin
+            fail($sformatf("bench: frame %0d was to carry the trial's MSA", f.id));
+          end
+
+          // resync in the first blanking line of the trial frame
+          previous = src.frames[f.id - 1];
+          wait_col(previous.col_end + 4 * 40);
+          ctrl_write(plain.lanes, 1'b0, 1'b0, 0, 0);
+          #300;
+          ctrl_write(plain.lanes, 1'b1, 1'b0, 0, 0);
+          enabled = now_cycle();
+          while (!f.msa_here) begin
+            @(posedge link_clk);
+          end
+          ss = '{f.col_msa_ss - 2 - lead, f.col_msa_ss - 1 - lead, f.col_msa_ss, f.col_msa_ss + 1};
+          if (col_cycle(ss[0]) < enabled + HANDSHAKE) begin
+            fail($sformatf("bench timing: MSA of frame %0d before the resync was in force", f.id));
+          end
+          seen[ss[0] % 4] = 1'b1;
+          most = 0;
+          foreach (ss[i]) begin
+            int count;
+            count = 0;
+            foreach (ss[j]) begin
+              count = count + ((col_cycle(ss[j]) == col_cycle(ss[i])) ? 1 : 0);
+            end
+            most = (count > most) ? count : most;
+          end
+          symbols = "SS SS SS SS";
+          if (lead > 0) begin
+            symbols = "SS SS byte SS SS";
+          end
+          lane_word = "lanes";
+          if (plain.lanes == 1) begin
+            lane_word = "lane";
+          end
+          what = $sformatf("%0d %s, %s from symbol %0d, %0d SS in one link cycle", plain.lanes, lane_word, symbols,
+                           ss[0] % 4, most);
+
+          // capture, then the frame packed with it
+          wait_col(f.col_msa_se + 4 * 40);
+          #250;
+          attribute_difference(f, diff);
+          while (f.lines.size() == 0) begin
+            @(posedge link_clk);
+          end
+          wait_col(f.lines[0].col_be);
+          #1000;
+          shown = (frame_now == f);
+          if (shown) begin
+            wait_shown(f, 20.0, what);
+          end
+          if (diff != "" || !shown) begin
+            lost = lost + 1;
+            if (diff == "") begin
+              diff = "captured";
+            end else begin
+              diff = {"not captured (", diff, ")"};
+            end
+            if (shown) begin
+              diff = $sformatf("%s, frame %0d shown", diff, f.id);
+            end else begin
+              diff = $sformatf("%s, frame %0d not packed", diff, f.id);
+            end
+            fail_class($sformatf("MSA packet lost, first SS at symbol %0d", ss[0] % 4),
+                       $sformatf("%s: complete MSA packet %s", what, diff));
+            // reported once, so the checker no longer expects the frame
+            f.corrupt = 1'b1;
+          end else begin
+            note_cover($sformatf("%s: complete MSA packet captured, frame %0d shown with Hwidth %0d", what, f.id,
+                                 f.cfg.hwidth));
+          end
+          trial = trial + 1;
+        end
+        if (seen != 4'hF) begin
+          fail($sformatf("bench: first SS at symbols %b only on %0d lanes", seen, lane_list[n]));
+        end
+      end
+    end
+    $display("NOTE abandoned_msa: %0d of %0d complete MSA packets behind an abandoned one lost", lost, trial);
+    wait_frames(1, 20.0, "abandoned MSA end");
+    expect_clean("abandoned MSA end");
+  endtask
+
   task automatic run_test();
     case (test)
       "formats":   run_formats();
@@ -3281,6 +3681,8 @@ module tb_edp_unpacker;
       "backpressure": run_stalls();
       "header_drop":  run_header_drop();
       "extra_units":  run_extra_units();
+      "lost_line_end": run_lost_line_end();
+      "abandoned_msa": run_abandoned_msa();
       default:     fail({"unknown test ", test});
     endcase
   endtask
