@@ -133,9 +133,7 @@ module lane_symbol_decode #(
   // A BE behind a BS or SR of the same cycle is rejected as a ctrl symbol
   // error, because a legal blanking holds at least three data symbols. Every
   // position behind a BS or SR is therefore in blanking, and the region of
-  // each position is found without a chain through the cycle. For the same
-  // reason at most one MSA packet opens or closes in a cycle, so msa_data
-  // never mixes two packets.
+  // each position is found without a chain through the cycle.
   logic [3:0] be_seen;
   logic [3:0] line_domain;
   logic [3:0] fill_at;
@@ -182,24 +180,29 @@ module lane_symbol_decode #(
                        (region_at[3] == REGION_FILL && is_fe[3]) ? REGION_ACTIVE : region_at[3];
 
   // Secondary packets, the one chain through the cycle
+  //
+  // An MSA packet abandoned by an SS SS of the same cycle gives way to the
+  // new packet, and only the bytes behind the last open are passed on. An
+  // SS SS behind a close of the same cycle starts an ignored packet, so
+  // that msa_data never mixes two packets.
   for (genvar s = 0; s < 4; s++) begin : position
     logic [1:0] packet_in;
     logic [1:0] packet_out;
-    logic       msa_seen;
+    logic       msa_closed;
 
     if (s == 0) begin : first
-      assign packet_in = packet;
-      assign msa_seen  = 1'b0;
+      assign packet_in  = packet;
+      assign msa_closed = 1'b0;
     end else begin : later
-      assign packet_in = position[s-1].packet_out;
-      assign msa_seen  = position[s-1].msa_seen || open_here[s-1] || close_here[s-1];
+      assign packet_in  = position[s-1].packet_out;
+      assign msa_closed = position[s-1].msa_closed || close_here[s-1];
     end
 
     assign packet_at[s]  = packet_in;
-    assign open_here[s]  = in_blank[s] && is_ss[s] && packet_in == PACKET_HEADER && !msa_seen;
+    assign open_here[s]  = in_blank[s] && is_ss[s] && packet_in == PACKET_HEADER && !msa_closed;
     assign close_here[s] = in_blank[s] && is_se[s] && packet_in == PACKET_MSA;
     assign packet_out    = packet_step(packet_in, is_blank_start[s] || accept_be[s] || !in_blank[s],
-                                       !msa_seen, is_ss[s], is_se[s], is_data[s]);
+                                       !msa_closed, is_ss[s], is_se[s], is_data[s]);
   end
 
   assign packet_last = position[3].packet_out;
