@@ -324,6 +324,7 @@ module unit_packer (
   logic [INPUTS:0]   keep_run;
   logic [INPUTS:0]   kept_is;
   logic              overflow;
+  logic              last_dropped;
 
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
@@ -336,7 +337,8 @@ module unit_packer (
     end
   end
 
-  assign overflow = packing && |(in_accept & ~in_keep);
+  assign overflow     = packing && |(in_accept & ~in_keep);
+  assign last_dropped = |(in_last & ~in_keep);
 
   // ==========================================================================
   // Combined sequence, residue first
@@ -385,6 +387,14 @@ module unit_packer (
         held_last[m] = 1'b1;
         held_eof[m]  = final_line;
       end
+    end
+
+    // A line's last unit dropped by the unit limit passes its end to the
+    // newest kept unit, which is then slot 15. That slot is never in this
+    // cycle's word, so the mark only reaches the residue.
+    if (last_dropped) begin
+      held_last[ENTRIES-1] = 1'b1;
+      held_eof[ENTRIES-1]  = held_eof[ENTRIES-1] | final_line;
     end
   end
 
