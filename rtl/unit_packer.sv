@@ -446,6 +446,7 @@ module unit_packer (
   // decision path.
   logic end_marked;
   logic mark_fits;
+  logic end_only;
 
   always_comb begin
     for (int x = 0; x < SLOTS; x++) begin
@@ -463,7 +464,12 @@ module unit_packer (
     end_marked = beat_end && held_above[0] && mark_fits;
   end
 
-  assign word_due = packing && !header0_now && !header1_now && (word_full || head_aged || end_seen || end_marked);
+  // An eol beat that finds no unit held, in a line short of its unit count,
+  // carries its end in a word of no units, since the line's last word has
+  // already been written.
+  assign end_only = beat_end && !sol && !remaining_is[0] && !held_above[0];
+
+  assign word_due = packing && !header0_now && !header1_now && (word_full || head_aged || end_seen || end_marked || end_only);
 
   // The slots a word would take do not wait for the decision itself, since
   // the word register loads only when a word is due.
@@ -635,6 +641,8 @@ module unit_packer (
       last_eol = last_eol | (count_is[x+1] & held_last[x]);
       last_eof = last_eof | (count_is[x+1] & held_eof[x]);
     end
+    last_eol = last_eol | end_only;
+    last_eof = last_eof | (end_only & final_line);
   end
 
   always_comb begin

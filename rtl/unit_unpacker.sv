@@ -236,13 +236,18 @@ module unit_unpacker (
   logic       room;
   logic       push;
   logic       drop;
+  logic       end_word;
 
+  // A word of no units carries the end of a line whose last units have
+  // already been taken. It closes the units left in the ring and is
+  // dropped when there are none.
+  assign end_word     = pixel_word & (word_units == 4'd0);
   assign ring_empty = fill_units == 5'd0;
   assign room         = fill_units <= capacity;
   assign push         = word_valid & pixel_word & frame_valid & !flush
-                      & room & !line_closed & !(word_sol & !ring_empty);
+                      & room & !line_closed & !(word_sol & !ring_empty) & !(end_word & ring_empty);
   assign drop         = word_valid & (peer_in_reset | (draining & !take_header0)
-                      | (word_kind == 2'd3) | (pixel_word & !frame_valid));
+                      | (word_kind == 2'd3) | (pixel_word & !frame_valid) | (end_word & ring_empty));
   assign word_ready   = push | drop | take_header0 | take_header1;
 
   // ==========================================================================
@@ -391,7 +396,7 @@ module unit_unpacker (
     end
   end
 
-  assign emptied = pop & (short ? short_last : ((fill_units == 5'(beat_units)) & !push));
+  assign emptied = pop & (short ? short_last : ((fill_units == 5'(beat_units)) & (!push | end_word)));
 
   // The ring is rotated in stages of 2^k pairs, largest first, so each
   // later stage only carries the pairs that reach the beat.
@@ -544,8 +549,8 @@ module unit_unpacker (
       beat_data  <= read_stage[0][191:0];
       beat_count <= beat_units;
       beat_sol   <= sol_pending;
-      beat_eol   <= line_closed & (fill_units == 5'(beat_units));
-      beat_eof   <= line_closed & (fill_units == 5'(beat_units)) & eof_held;
+      beat_eol   <= (line_closed | (push & end_word)) & (fill_units == 5'(beat_units));
+      beat_eof   <= (line_closed | (push & end_word)) & (fill_units == 5'(beat_units)) & (push ? word_eof : eof_held);
       beat_line  <= line_held;
       beat_lower <= lower_held;
       beat_fmt   <= fmt;
