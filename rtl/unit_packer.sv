@@ -324,6 +324,7 @@ module unit_packer (
   logic [INPUTS:0]   keep_run;
   logic [INPUTS:0]   kept_is;
   logic              overflow;
+  logic              last_dropped;
 
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
@@ -336,7 +337,8 @@ module unit_packer (
     end
   end
 
-  assign overflow = packing && |(in_accept & ~in_keep);
+  assign overflow     = packing && |(in_accept & ~in_keep);
+  assign last_dropped = |(in_last & ~in_keep);
 
   // ==========================================================================
   // Combined sequence, residue first
@@ -385,6 +387,14 @@ module unit_packer (
         held_last[m] = 1'b1;
         held_eof[m]  = final_line;
       end
+    end
+
+    // A line's last unit dropped by the unit limit passes its end to the
+    // newest kept unit, which is then slot 15. That slot is never in this
+    // cycle's word, so the mark only reaches the residue.
+    if (last_dropped) begin
+      held_last[ENTRIES-1] = 1'b1;
+      held_eof[ENTRIES-1]  = held_eof[ENTRIES-1] | final_line;
     end
   end
 
@@ -436,6 +446,7 @@ module unit_packer (
   // decision path.
   logic end_marked;
   logic mark_fits;
+  logic end_only;
 
   always_comb begin
     for (int x = 0; x < SLOTS; x++) begin
@@ -453,7 +464,12 @@ module unit_packer (
     end_marked = beat_end && held_above[0] && mark_fits;
   end
 
-  assign word_due = packing && !header0_now && !header1_now && (word_full || head_aged || end_seen || end_marked);
+  // An eol beat that finds no unit held, in a line short of its unit count,
+  // carries its end in a word of no units, since the line's last word has
+  // already been written.
+  assign end_only = beat_end && !sol && !remaining_is[0] && !held_above[0];
+
+  assign word_due = packing && !header0_now && !header1_now && (word_full || head_aged || end_seen || end_marked || end_only);
 
   // The slots a word would take do not wait for the decision itself, since
   // the word register loads only when a word is due.
@@ -625,6 +641,8 @@ module unit_packer (
       last_eol = last_eol | (count_is[x+1] & held_last[x]);
       last_eof = last_eof | (count_is[x+1] & held_eof[x]);
     end
+    last_eol = last_eol | end_only;
+    last_eof = last_eof | (end_only & final_line);
   end
 
   always_comb begin
