@@ -50,7 +50,8 @@ module timing_generator (
   // The delay chain and the pending count open a line 22 cycles after
   // line_event. Credit restarts from zero at the open, so at the full rate
   // the first active beat reaches vid_ 24 cycles after the event
-  // (LINE_DELAY), and one beat period later than the open at any rate.
+  // (LINE_DELAY), and one beat period later than the open at any rate
+  // (five half-beat tokens in a 4:2:0 lower line).
   localparam int DELAY_STAGES = 20;
 
   typedef enum logic [1:0] {ACTIVE, FRONT, SYNC, BACK} phase_t;
@@ -161,6 +162,7 @@ module timing_generator (
   logic        active_beat;
   logic        send_data;
   logic        discard;
+  logic        drop;
   logic        mismatch;
   region_t     region;
   phase_t      phase;
@@ -171,12 +173,17 @@ module timing_generator (
   logic [29:0] credit_sum;
   logic [29:0] credit_carry;
   logic [3:0]  tokens;
+  logic [2:0]  group_wait;
   logic        accept;
   logic        hold;
 
+  // A lower-line beat is due once the tokens cover the rest of its group of
+  // four beats plus one. On 4 lanes the group's four lower pairs are cut
+  // together, and the extra token covers a 30-bit pair that ends inside a
+  // symbol (up to 1.6 pixel periods).
   assign running     = region != IDLE;
   assign half_rate   = (region == FRAME) & (phase == ACTIVE) & line_420 & line_lower;
-  assign video_valid = running & !hold & (tokens >= (half_rate ? 4'd1 : 4'd2));
+  assign video_valid = running & !hold & (tokens > (half_rate ? {1'b0, group_wait} : 4'd1));
   assign accept      = video_valid & video_ready;
 
   // Credit is kept as half-beat tokens (4*Nvid each) and a remainder below
@@ -293,15 +300,20 @@ module timing_generator (
   logic [4:0] tokens_taken;
   logic [3:0] tokens_next;
 
+  // Up to four tokens wait for a lower-line group, so the cap is four higher
+  // there and a vid_ready stall is made up by the same eight tokens.
+  logic [4:0] token_cap;
+
   assign spent        = accept ? (half_rate ? 5'd1 : 5'd2) : 5'd0;
+  assign token_cap    = half_rate ? 5'd12 : 5'd8;
   assign tokens_kept  = 5'(tokens) + 5'(whole) - spent;
   assign tokens_taken = 5'(tokens) + 5'(whole) + 5'd1 - spent;
-  assign tokens_next  = extra ? ((tokens_taken >= 5'd8) ? 4'd8 : tokens_taken[3:0])
-                              : ((tokens_kept >= 5'd8) ? 4'd8 : tokens_kept[3:0]);
+  assign tokens_next  = extra ? ((tokens_taken >= token_cap) ? token_cap[3:0] : tokens_taken[3:0])
+                              : ((tokens_kept >= token_cap) ? token_cap[3:0] : tokens_kept[3:0]);
 
-  // Tokens stop at eight (four beats), and a full count clears the
-  // remainder a cycle later. A line open clears both, so that the first
-  // active beat of a slow stream waits until its pixels have arrived.
+  // Tokens stop at the cap, and a full count clears the remainder a cycle
+  // later. A line open clears both, so that the first active beat of a
+  // slow stream waits until its pixels have arrived.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_sum   <= '0;
@@ -312,8 +324,8 @@ module timing_generator (
       credit_carry <= '0;
       tokens       <= '0;
     end else begin
-      credit_sum   <= (tokens == 4'd8) ? 30'd0 : (extra ? taken[29:0] : kept[29:0]);
-      credit_carry <= (tokens == 4'd8) ? 30'd0 : (extra ? taken[59:30] : kept[59:30]);
+      credit_sum   <= (5'(tokens) >= token_cap) ? 30'd0 : (extra ? taken[29:0] : kept[29:0]);
+      credit_carry <= (5'(tokens) >= token_cap) ? 30'd0 : (extra ? taken[59:30] : kept[59:30]);
       tokens       <= tokens_next;
     end
   end
@@ -547,8 +559,8 @@ module timing_generator (
   // short stale fragment costs a few cycles instead of the line's alignment.
   // Older frames sought by a first line may be long, so their units are
   // dropped while the beats go on.
-  assign hold        = discard & data_line & (phase == ACTIVE) & !seek_frame;
-  assign line_ready  = discard | leftover | (locked & line_valid & (absorb | active_beat));
+  assign hold        = ((discard & !seek_frame) | drop) & data_line & (phase == ACTIVE);
+  assign line_ready  = discard | leftover | drop | (locked & line_valid & (absorb | active_beat));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -589,6 +601,47 @@ module timing_generator (
     end else begin
       error_underflow  <= active_beat & (take_state != DONE) & !line_valid;
       error_line_start <= mismatch & !line_error & !open;
+    end
+  end
+
+  // ==========================================================================
+  // Lower-line groups and empty beats
+  // ==========================================================================
+
+  // Group order: joined upper and lower beat of an even pair, then of an
+  // odd pair
+  logic pair_odd;
+
+  assign group_wait = 3'd4 - {1'b0, pair_odd, toggle};
+
+  // An active beat sent empty keeps its slot. Its units are dropped when
+  // they arrive, and active beats wait meanwhile, so every later beat
+  // carries the pixels of its own slot.
+  logic [13:0] owed;
+  logic        owing;
+  logic        empty_slot;
+  logic [13:0] owed_up;
+  logic [13:0] owed_down;
+
+  assign empty_slot = active_beat & (take_state != DONE) & !send_data;
+  // A sol unit reaching a locked line is the next line's and is never dropped
+  assign drop       = owing & locked & line_valid & !(line_sol & (take_state == LOCKED));
+  assign owed_up    = owed + 14'd1;
+  assign owed_down  = owed - 14'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_odd <= 1'b0;
+      owed     <= '0;
+      owing    <= 1'b0;
+    end else if (peer_in_reset | open) begin
+      pair_odd <= 1'b0;
+      owed     <= '0;
+      owing    <= 1'b0;
+    end else begin
+      pair_odd <= pair_odd ^ (accept & half_rate & toggle);
+      owed     <= empty_slot ? owed_up : (drop ? owed_down : owed);
+      owing    <= empty_slot | (owing & !(drop & (owed == 14'd1)));
     end
   end
 
