@@ -2828,9 +2828,9 @@ module tb_edp_unpacker;
     counters_then_clear("unsupported by override", '{0, 0, 0, 0, SOME, 0, 0, 0, 0});
     note_cover("unsupported YCbCr444/6, YCbCr422/6, YCbCr420/12, MISC0 format 11, bpc 5, and override 4:2:0/12");
 
-    // FIFO underflow: fill sized for half the stated rate. Each line leaves
-    // units behind for the next line's open, which counts one line start
-    // error however many units it discards.
+    // FIFO underflow: fill sized for half the stated rate. The units of the
+    // beats sent empty are dropped as they arrive, so every line opens on its
+    // own sol and no line start error is counted.
     u = c;
     u.hwidth    = 48;
     u.vheight   = 6;
@@ -2849,7 +2849,7 @@ module tb_edp_unpacker;
     apb_write(A_ERR_CLEAR, 32'h0000_0100);
     wait_next_frame(f);
     wait_shown(f, 30.0, "after underflow");
-    check_counters("underflow", '{0, 0, 0, 0, 0, 0, 0, SOME, SOME});
+    check_counters("underflow", '{0, 0, 0, 0, 0, 0, 0, SOME, 0});
     check_line_start_once("underflow");
     clear_counters(9'h1FF);
     note_cover("stream slower than its Mvid/Nvid: FIFO underflow");
