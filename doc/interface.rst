@@ -357,7 +357,8 @@ changed                  units until a frame start after a new complete MSA capt
                          line cut short is not checked for length. On the pixel side the
                          active beats of the line in progress whose units were dropped
                          are underflow beats (counter 7). Blanking beats follow until
-                         the new frame's header pair and its first line. A write that
+                         the new frame's header pair and its first line. The next
+                         frame counts no line start error. A write that
                          leaves enable and the decoded lane count unchanged does not
                          resync, and lane codes 2 and 3 both mean four lanes.
 FIFO full                The word is dropped and cuts the frame: every later word is

@@ -189,15 +189,15 @@ blanking, and belongs to the line that follows the BS. Any number of dummy data 
 may follow, then optionally the MSA packet and other secondary packets, then BE. A line
 in vertical blanking carries no BE.
 
-The MSA packet is SS SS, the lane's share of the 24 MSA bytes and SE. MSA byte i
-(i = 0 to 23) is carried on lane (i mod L) at the (i div L)-th data position after SS SS,
-for L active lanes. A packet whose lane shares are incomplete at SE, with bytes missing
-or extra, is discarded. A packet is accepted only when every active lane has opened it
+The MSA packet is SS SS, the lane's share of the 24 MSA bytes and SE. MSA byte i (i = 0
+to 23) is carried on lane (i mod L) at the (i div L)-th data position after SS SS, for L
+active lanes. A packet whose lane shares are incomplete at SE, with bytes missing or
+extra, is discarded. A packet is accepted only when every active lane has opened it
 since the last resync, every lane closes it in the same cycle as lane 0, and each lane
 has delivered exactly 24/L bytes. A packet that opens and closes in one cycle is
-discarded, and a new SS, a BS or SR or a BE abandons an open packet without an error.
-SS followed at once by SE closes an empty packet without an error.
-The MSA bytes are given in order in the following table.
+discarded, and a new SS, a BS or SR or a BE abandons an open packet without an error,
+also when both packets open in one link cycle. SS followed at once by SE closes an empty
+packet without an error. The MSA bytes are given in order in the following table.
 
 =====  =====================  =====  =====================
 Byte   Content                Byte   Content
@@ -352,6 +352,9 @@ most one word a cycle, under the following rules.
   residue reaches the age limit A (section 5), or at line end. A unit that arrives in
   cycle t is thus written by cycle t + A. Only the two header cycles of a frame start
   can delay it, and they fall in blanking.
+* A line end that finds no unit held, in a line short of its unit count, is written as
+  a word of no units with eol set, and eof on the frame's last line. When the unit limit
+  below drops a line's last unit, its eol and eof move to the newest unit kept.
 * The residue before that cycle's word is taken and the arriving beat together hold at
   most 16 units. The newest units beyond them are dropped and a queue overflow error
   pulses (counter 3).
@@ -471,7 +474,7 @@ sideband fields are given in the following table.
 Bits     Field
 =======  =========================================================================
 [15:14]  kind: 0 pixel units, 1 header 0, 2 header 1, 3 reserved
-[13:10]  unit count, 1 to 9 (pixel words)
+[13:10]  unit count, 1 to 9, or 0 in an end-only word (pixel words)
 [9]      sol: the first unit opens a line
 [8]      eol: the last unit closes a line
 [7]      sof: the word holds the frame's first unit
@@ -480,7 +483,9 @@ Bits     Field
 [4:0]    line number mod 32
 =======  =========================================================================
 
-In header 1 the sideband holds only the kind, and its other bits are 0. Header 0 also
+A pixel word of no units carries only the eol, and the eof on a frame's last line, of a
+line whose units have all been written (section 4.5). In header 1 the sideband holds only
+the kind, and its other bits are 0. Header 0 also
 holds the frame number in [4:0] and the cut mark in [13] (section 6.3), with its other
 bits 0. Header 0 carries the frame's timing attributes in its data bits, as given in the
 following table.
@@ -558,8 +563,11 @@ lasts at least that long.
 into beats of four pixels, pixels 4b to 4b+3 of the line in beat b, joining units across
 words where partial words require it. The last beat of a line is partial when Hwidth is
 not a multiple of 4. In 4:2:0 a beat of each line holds two pairs. A header pair that
-arrives before the frame in progress has ended closes that frame. ``unit_unpacker`` keeps
-the frame number of the last header 0 it has read for the timing generator.
+arrives before the frame in progress has ended closes that frame. ``unit_unpacker``
+keeps the frame number of the last header 0 it has read for the timing generator. A word
+of no units closes the units left in the unpacker, and is dropped when none are left. A
+header word that arrives while units of a line that never ended are left, as after a
+resync, drops them, so that no unit of a cut line reaches the next frame.
 ``component_mapper`` places the components (section 2.3) and pairs the 4:2:2 chroma.
 
 7.2 Line store
@@ -630,6 +638,13 @@ is made up by at most 4 beats sent back to back, and one cycle after the cap is 
 the remainder below one token is cleared. Beats are sent only when due and only one a
 cycle, so a stream faster than 480 Mpix/s leaves at 480 Mpix/s.
 
+The active beats of a 4:2:0 lower line are paced in groups of four, the joined upper and
+lower beats of an even pair position and then those of the odd one. A beat is due when
+the tokens on hand exceed the beats left in its group (5, 4, 3 and 2 tokens), so group g
+is due 4g + 5 tokens after the line opens. During a lower line's active part the cap is
+12 tokens, since up to four of them wait for a group, so a stall is made up by the same
+8 tokens as elsewhere.
+
 A line open clears the tokens and the remainder, and the line's first active beat is
 due when one beat of credit has accrued, which at the top rate is the cycle after the
 line opens.
@@ -656,8 +671,9 @@ Each BE of a packed frame raises line_event 3 link cycles after the BE is at phy
 and the event reaches the pixel side as a toggle through a 2-stage synchronizer. The
 line opens 22 pix_clk cycles after the synchronized event, and up to 3 opens are kept
 pending. The first active beat leaves the generator in cycle event + 22 + m, where
-m = ceil(8 * Nvid / (9 * Mvid)) is one beat period in whole cycles (ceil(4 * Nvid /
-(9 * Mvid)) in a 4:2:0 lower line), and is at the video port one cycle later. At
+m = ceil(8 * Nvid / (9 * Mvid)) is one beat period in whole cycles (ceil(20 * Nvid /
+(9 * Mvid)), five tokens, in a 4:2:0 lower line), and is at the video port one cycle
+later. At
 480 Mpix/s m is 1, so the first beat is at the port LINE_DELAY = 24 cycles after the
 event. The first unit must be at the generator's input by the first beat's cycle. The
 time it needs is summed in the following table, counted from the start of the link
@@ -685,7 +701,20 @@ toggle changes at the end of the fourth link cycle (29.6 ns) and the synchronize
 at least one pix_clk period. At the top rate the first beat's cycle, event + 23, then
 starts at least 37.9 + 191.7 = 229.6 ns after the BE's cycle, which leaves 35.2 ns over
 the sum of 194.4 ns. At lower rates m rounds up and each beat is due no earlier than
-the average arrival of its last pixel, so the margin is no smaller. The pixel side must
+the average arrival of its last pixel, so the margin is no smaller.
+
+A 4:2:0 lower line has a rule of its own. Its joined upper beat at pair position b takes
+the Cr of lower pairs 2b and 2b + 1, and the lower pairs are cut in lane groups, on 4
+lanes pairs 4g to 4g + 3 (pixels 8g to 8g + 7) together. Group g of four beats is due
+4g + 5 tokens, or 8g + 10 pixel periods, after the open (section 7.4). The average
+arrival of the group's last symbol is 8g + 8 pixel periods for 24-bit pairs and at most
+8g + 9.6 for 30-bit pairs, whose end rounds up by at most 0.75 symbol. No beat of a lower
+line is therefore due before its units at any rate, and on 1 and 2 lanes the groups
+arrive no later. At 240 Mpix/s group 0's last symbol is in the sixth link cycle, 44.4 ns
+after the start of the BE's cycle against 14.8 ns in the table, and the first beat leaves
+4 cycles later than at m = 1, which leaves a margin of 38.9 ns.
+
+The pixel side must
 keep its read path within the 6 cycles of the table. The margin covers a clock offset
 that drifts by 35 ns over the line's active time, which is 0.44% for a 3,840-pixel line
 at 480 Mpix/s. The design is specified for pix_clk within 0.1% of its nominal ratio to
@@ -711,7 +740,9 @@ the clock offset's share, which is the offset times floor(Htotal/4) beats (1 bea
 0.1% for Htotal up to 4,000). The last blank line before a frame can in addition be
 (Vtotal - Vheight) x (Htotal mod 4) / 4 beats longer, and longer or shorter by the clock
 offset's share over those Vtotal - Vheight lines, since the blanking lines are paced at
-floor(Htotal/4) beats. Active, front porch and hsync lengths never change.
+floor(Htotal/4) beats. Active, front porch and hsync lengths never change, and a frame
+line keeps the lengths it had at its open when the next frame's header pair is read
+during it.
 
 7.8 FIFO occupancy
 ------------------
@@ -727,7 +758,8 @@ rate, the upper line's into the line store and the lower line's to the port.
   figures. The beat leaves at most 254.6 ns after the start of that cycle (29.6 ns for
   the event to leave the link side, 3 pix_clk cycles of synchronizer and 24 to the end
   of the first beat's cycle) plus one beat period. That is 195.3 ns at the stream's rate
-  plus 4 pixels.
+  plus 4 pixels. A 4:2:0 lower line's first beat is due 8 pixel periods later (section
+  7.4), which adds 8 pixels.
 * Burst: a transfer unit's data arrives at the link rate in its first part, so at the
   end of a burst the FIFO holds (1 - f) of the unit's pixels more than average, for a
   data fraction f. The figure is taken at 64 symbols.
@@ -750,8 +782,8 @@ RGB, 4:4:4 10              30  4   480       0.833  576        98     9      0  
 4:2:2 16 (workload)        32  4   540       1.000  540        109    0      427     136
 RGB, 4:4:4 12              36  4   480       1.000  480        98     0      0       26
 RGB, 4:4:4 16              48  3   360       1.000  360        74     0      0       26
-4:2:0 8                    24  6   240       0.167  1,440      51     24     0       8
-4:2:0 10                   30  4   240       0.208  1,152      51     23     0       11
+4:2:0 8                    24  6   240       0.167  1,440      59     24     0       8
+4:2:0 10                   30  4   240       0.208  1,152      59     23     0       12
 =========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
 
 The workload sends 3,840-pixel lines of 4:2:2 at 16 bits with no fill, one unit a lane
@@ -764,17 +796,19 @@ before the next line when the line period meets the rule of section 7.5.
 7.9 Pixel-side errors
 ---------------------
 
-At line open the FIFO head must be the line's sol unit, a word with sol set and the
-line number mod 32. Otherwise a line start error pulses once for the line (counter 8)
-and units are discarded until the matching sol, a word with eof or the sol of the next
-line. Active beats are held back while units are discarded. When an active beat is due
-and its units are not there, a FIFO underflow error pulses (counter 7) and a beat with
-de = 1, pixel_valid = 0 and data 0 is sent in its place. After the line's eol, or after
-a search that ended without a match, the remaining active beats are sent the same way
-without an error. The units of a 4:2:0 upper line are taken as they arrive and never
-underflow. While a first line seeks its frame's header pair (section 7.3), the eof and
-next sol stops do not apply, and the line's sol is matched only after that header 0 has
-been read.
+At line open the FIFO head must be the line's sol unit, a word with sol set and the line
+number mod 32. Otherwise a line start error pulses once for the line (counter 8) and
+units are discarded until the matching sol, a word with eof or the sol of the next line.
+Active beats are held back while units are discarded. When an active beat is due and its
+units are not there, a FIFO underflow error pulses (counter 7) and a beat with de = 1,
+pixel_valid = 0 and data 0 is sent in its place. The units of a beat sent empty are
+dropped when they arrive, so beat b of a line always holds pixels 4b to 4b+3, and in
+4:2:0 vid_lower_line follows the beat's slot. After the line's eol, or after a search
+that ended without a match, the remaining active beats are sent the same way without an
+error. The units of a 4:2:0 upper line are taken as they arrive and never underflow.
+While a first line seeks its frame's header pair (section 7.3), the eof and next sol
+stops do not apply, and the line's sol is matched only after that header 0 has been
+read.
 
 Units still queued after a frame's last line are late units of that frame. In vertical
 blanking they are dropped without an error until the next header pair has been read or a

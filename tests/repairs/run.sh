@@ -61,7 +61,8 @@ echo "bench build: $(( $(date +%s) - start )) s"
 # Runs
 # ============================================================================
 
-# A run passes on its last line BENCH PASS alone; a crash or a time-out fails
+# A run passes on its last line BENCH PASS alone, Verilator's own closing
+# lines aside; a crash or a time-out fails
 cd "$root"
 failed=0
 for run in "${runs[@]}"; do
@@ -70,7 +71,7 @@ for run in "${runs[@]}"; do
   timeout 300 "$work/obj_dir/tb_edp_unpacker" +test="$run" +period_ns=7.407 > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
-  last=$(tail -1 "$log")
+  last=$(grep -v "^- " "$log" | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log"; then
     verdict=pass
   else
