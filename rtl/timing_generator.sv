@@ -123,13 +123,14 @@ module timing_generator (
   logic [1:0]              pending;
   logic                    first_pending;
   logic [4:0]              frame_open;
+  logic                    frame_known;
   logic                    due;
   logic                    due_first;
   logic                    open;
 
   // An event due under a new frame number is that frame's first line
   assign due       = delay[DELAY_STAGES-1];
-  assign due_first = due & (link_frame != frame_open);
+  assign due_first = due & (!frame_known | (link_frame != frame_open));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,11 +140,18 @@ module timing_generator (
     end
   end
 
+  // After a reset of either side or a cut the kept number has nothing to
+  // do with the link's count, so it is forgotten and the next event opens
+  // a frame even when the two numbers happen to match.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open <= '0;
+      frame_open  <= '0;
+      frame_known <= 1'b0;
+    end else if (peer_in_reset) begin
+      frame_known <= 1'b0;
     end else if (due_first) begin
-      frame_open <= link_frame;
+      frame_open  <= link_frame;
+      frame_known <= 1'b1;
     end
   end
 
@@ -368,20 +376,22 @@ module timing_generator (
 
   // A first line opened before its frame's header 0 has been read seeks
   // it, and the units and headers of older frames ahead of it are dropped.
-  // The header pair found that way belongs to the line already open, so it
-  // does not restart the count.
+  // The seek lasts over the frame's later opens until that header 0 is
+  // read. Headers read while it lasts, or while a first line is pending,
+  // belong to older frames and never restart the count.
   logic seek_frame;
   logic frame_behind;
 
-  assign frame_behind = frame_read != frame_open;
+  assign frame_behind = !frame_known | (frame_read != frame_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart    <= 1'b0;
       seek_frame <= 1'b0;
     end else begin
-      restart    <= !peer_in_reset & ((frame_new & !seek_frame & frame_behind) | (restart & !open));
-      seek_frame <= !peer_in_reset & frame_behind & (open ? first_pending : seek_frame);
+      restart    <= !peer_in_reset & ((frame_new & !seek_frame & !first_pending & frame_behind)
+                                      | (restart & !open));
+      seek_frame <= !peer_in_reset & frame_behind & (seek_frame | (open & first_pending));
     end
   end
 
@@ -525,12 +535,23 @@ module timing_generator (
   // Line start check and data take
   // ==========================================================================
 
+  // A line's take ends with the line. The line locks once its sol has been
+  // taken, and a sol reached after that belongs to a later line whose open
+  // must find it, since the line's own eol may have been lost with dropped
+  // units. A search ends after the frame's last line and once a later
+  // frame's header pair has been read, so that it never drops the next
+  // frame's units.
+  logic searching;
+  logic stray_sol;
+
   assign absorb      = line_420 & !line_lower;
   assign data_line   = (region == FRAME) & !absorb;
   assign match       = line_valid & line_sol & (line_number == line_count[4:0]) & !seek_frame;
   assign next_sol    = line_valid & line_sol & (line_number == line_count[4:0] + 5'd1) & !seek_frame;
-  assign locked      = (take_state == LOCKED) | ((take_state == SEEK) & match);
-  assign mismatch    = (take_state == SEEK) & line_valid & !match;
+  assign searching   = (take_state == SEEK) & (region == FRAME) & !restart;
+  assign stray_sol   = (take_state == LOCKED) & line_valid & line_sol;
+  assign locked      = ((take_state == LOCKED) & !line_sol) | (searching & match);
+  assign mismatch    = searching & line_valid & !match;
   assign discard     = mismatch & !next_sol;
   assign active_beat = accept & data_line & (phase == ACTIVE);
   assign send_data   = data_line & (phase == ACTIVE) & locked & line_valid;
@@ -572,9 +593,10 @@ module timing_generator (
     end else begin
       if (line_ready & line_eol & locked) begin
         take_state <= DONE;
-      end else if ((discard & line_eof & !seek_frame) | (mismatch & next_sol)) begin
+      end else if ((discard & line_eof & !seek_frame) | (mismatch & next_sol) | stray_sol
+                   | (region != FRAME) | ((take_state == SEEK) & restart)) begin
         take_state <= DONE;
-      end else if (locked) begin
+      end else if (locked & line_ready) begin
         take_state <= LOCKED;
       end
       line_error <= line_error | mismatch;
