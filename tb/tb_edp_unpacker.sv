@@ -3484,7 +3484,8 @@ module tb_edp_unpacker;
         rate  = 1.125 * real'(list[i].cfg.mvid) / real'(list[i].cfg.nvid) * ((list[i].cfg.fmt == FMT_420) ? 2.0 : 1.0);
         rate  = (rate > 1.0) ? 1.0 : rate;
         delay = (shapes[index].first_time - col_time(line.col_be)) / pix_period;
-        if (timely && delay > 48.0 + 1.0 / rate) begin
+        // a 4:2:0 lower line's first beat waits for five tokens, not one
+        if (timely && delay > 48.0 + ((list[i].cfg.fmt == FMT_420) ? 5.0 : 1.0) / rate) begin
           late = late + 1;
         end
         if (delay > latest) begin
