@@ -292,7 +292,7 @@ test-handoff:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: size-by-unit cell-kinds bench latency recovery multicycle multicycle-fault mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: size-by-unit cell-kinds bench latency recovery repairs repairs-before multicycle multicycle-fault mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -309,6 +309,14 @@ SLOW_FRAME_DIVISOR ?= 2
 
 recovery:
 	tests/recovery/run.sh $(SLOW_FRAME_DIVISOR)
+
+# The nine repair runs of the pixel path and front end, which must pass, and
+# the same runs on the RTL before the repairs, each of which must fail
+repairs:
+	tests/repairs/run.sh
+
+repairs-before:
+	tests/repairs/before.sh
 
 # The bench check of the multicycle path from the lane count to the frame
 # decision, then the same check on a copy of msa_capture whose resync no longer
@@ -356,7 +364,7 @@ early: $(FLOW)/4_place.odb
 # The test command of continuous integration: every step runs, and the last
 # line counts them. Placement is not timing driven here, in every step alike, so
 # that the early check reads the database that ci-flow placed.
-CI_STEPS := ci-checks latency recovery multicycle ci-flow four-state early
+CI_STEPS := ci-checks latency recovery repairs multicycle ci-flow four-state early
 
 ci-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
@@ -387,7 +395,7 @@ clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker_max.spef $(VIEWS)/edp_un
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the
 # project's own scripts. Every part runs, and the last line counts them.
-OWN_CHECKS := latency recovery multicycle multicycle-fault mutant-proofs four-state scan-shift \
+OWN_CHECKS := latency recovery repairs repairs-before multicycle multicycle-fault mutant-proofs four-state scan-shift \
               scan-shift-fault clock-checks check-targets
 
 signoff: $(FLOW)/6_final.gds views

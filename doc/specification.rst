@@ -1191,48 +1191,71 @@ contains a DisplayPort source model following section 3 exactly and checks every
 bit in every cycle against the model. Its runs are selected by +test=NAME and are given
 in the following table.
 
-=================  ====================================================================
-Run                Content
-=================  ====================================================================
-workload           4:2:2 16 bits on 4 lanes, 3,840-pixel lines with no fill, FIFO
-                   occupancy check, prints ``FIGURE pixels_per_kcycle N``, activity
-                   for power
-formats            every format and depth of section 2.1, unsupported ones included,
-                   lane padding, STATUS and MSA registers
-lanes              1, 2 and 4 lanes at the top RGB 8-bit rate, MSA bytes on every lane
-                   count, a line with units past its end
-latency            highest rates with 64-symbol transfer units (RGB 6, 4:2:2 10,
-                   RGB 8), and 4:2:0 8 and 10 bits with 3,840-pixel line pairs at
-                   240 Mpix/s, every counter 0
-directed           the generated cases of tests/cases, the line length counter past
-                   256 and to saturation, then cleared
-attributes         the review's four attribute and control cases, overrides around
-                   frame starts
-resets             random start, resets of 320 ns alone and together, each reset alone
-                   in mid-traffic with an access in the first cycle after it
-reset_sweep_link   link reset in consecutive cycles of pointer traffic
-reset_sweep_pix    pixel reset in consecutive cycles of pointer traffic
-errors             every error counter's event and clears, line start errors at most
-                   one a line after a slow frame and after a FIFO overflow
-registers          every register, pslverr cases, strobes, accesses during resets
-backpressure       random and burst vid_ready stalls, pix_clk 0.3% slow, FIFO filled
-                   to full at every pointer phase
-header_drop        vid_ready low from line 6 of an RGB 8 frame to line 6 of the RGB 10
-                   frame behind it at 480 Mpix/s, so that the header pair meets the
-                   cut, with at most the 2 buffered beats before the next frame start,
-                   that frame and the next shown whole with line timing checked, and
-                   every counter but the FIFO overflow at 0. Then vid_ready low over
-                   five frames of 128-pixel lines, with the second frame to start
-                   after the stall shown whole.
-extra_units        1 lane, RGB 8 at 180 Mpix/s with no fill, four units past the end
-                   of line 0 or 1 of a 3-line frame at widths 252 to 255, so that a
-                   unit past the end comes alone in its cycle. Each such frame must
-                   give one line length error and no other counter event, and the
-                   next line must open on its own sol.
-=================  ====================================================================
+==================  ===================================================================
+Run                 Content
+==================  ===================================================================
+workload            4:2:2 16 bits on 4 lanes, 3,840-pixel lines with no fill, FIFO
+                    occupancy check, prints ``FIGURE pixels_per_kcycle N``, activity
+                    for power
+formats             every format and depth of section 2.1, unsupported ones included,
+                    lane padding, STATUS and MSA registers
+lanes               1, 2 and 4 lanes at the top RGB 8-bit rate, MSA bytes on every lane
+                    count, a line with units past its end
+latency             highest rates with 64-symbol transfer units (RGB 6, 4:2:2 10,
+                    RGB 8), and 4:2:0 8 and 10 bits with 3,840-pixel line pairs at
+                    240 Mpix/s, every counter 0
+directed            the generated cases of tests/cases, the line length counter past
+                    256 and to saturation, then cleared
+attributes          the review's four attribute and control cases, overrides around
+                    frame starts
+resets              random start, resets of 320 ns alone and together, each reset alone
+                    in mid-traffic with an access in the first cycle after it
+reset_sweep_link    link reset in consecutive cycles of pointer traffic
+reset_sweep_pix     pixel reset in consecutive cycles of pointer traffic
+errors              every error counter's event and clears, line start errors at most
+                    one a line after a slow frame and after a FIFO overflow
+registers           every register, pslverr cases, strobes, accesses during resets
+backpressure        random and burst vid_ready stalls, pix_clk 0.3% slow, FIFO filled
+                    to full at every pointer phase
+header_drop         vid_ready low from line 6 of an RGB 8 frame to line 6 of the RGB 10
+                    frame behind it at 480 Mpix/s, so that the header pair meets the
+                    cut, with at most the 2 buffered beats before the next frame start,
+                    that frame and the next shown whole with line timing checked, and
+                    every counter but the FIFO overflow at 0. Then vid_ready low over
+                    five frames of 128-pixel lines, with the second frame to start
+                    after the stall shown whole.
+extra_units         1 lane, RGB 8 at 180 Mpix/s with no fill, four units past the end
+                    of line 0 or 1 of a 3-line frame at widths 252 to 255, so that a
+                    unit past the end comes alone in its cycle. Each such frame must
+                    give one line length error and no other counter event, and the
+                    next line must open on its own sol.
+lower_line_pace     4:2:0 at 8 and 10 bits on 1, 2 and 4 lanes at 25 to 60 Mpix/s, data
+                    at the average or one symbol behind it, every pixel and no counter
+                    event
+lower_line_slots    4:2:0 lower lines and RGB lines whose data is held back behind a fill
+                    block until beats underflow, every later beat in its own slot and
+                    the next lines whole
+stall_realign       vid_ready low for 7 to 9 us over two frame starts, then a resync,
+                    every later frame whole
+reset_frame_number  link and pixel resets after which the first frame has the frame
+                    number kept, that frame whole
+closing_line        the next frame's header pair read during a frame's last line, which
+                    keeps its front porch and hsync lengths
+empty_last_line     a frame whose last line carries BE and fill only, the next frame
+                    whole
+lost_line_end       a line cut by the 16-unit limit and short lines whose last units
+                    leave by the age rule, each closed short and the next lines whole
+abandoned_msa       SS SS directly followed by a complete MSA packet at every symbol
+                    position on 1, 2 and 4 lanes, each packet captured
+resync_cut          a resync in line 0 of RGB and 4:2:0 frames, the next frame whole
+                    with no line start error
+==================  ===================================================================
 
-A bench holds at most twelve runs in design.json, so sign-off runs header_drop and
-extra_units as a second bench of the same top, named in its configuration. Both
+A bench holds at most twelve runs in design.json, so sign-off runs header_drop,
+extra_units and the nine runs from lower_line_pace on as a second bench of the same
+top, named in its configuration. ``make repairs`` runs those nine in continuous
+integration, and ``make repairs-before`` runs them on the RTL before their repairs,
+where each must fail. Both
 benches count for the coverage and mutant checks, which also fail when a run fails
 on the unchanged RTL. Sign-off's bench check runs only the runs of design.json, so
 ``make recovery`` runs header_drop as well.
