@@ -610,19 +610,23 @@ in one line time. At 240 Mpix/s this uses the pixel side's full capacity.
 
 The timing generator reads the frame number when each line event is due. An event due
 under a frame number other than the one of the frame it shows is the first line of a new
-frame. The opens still pending from the frame before are dropped, and the line it opens
+frame, and after a reset of either side or a cut the first event is one whatever its
+number. The opens still pending from the frame before are dropped, and the line it opens
 is line 0. A frame line in progress completes its active part, front porch and hsync
 first, so a frame that the output has fallen behind on ends there, without its vertical
 blanking. Its beats left when the next frame's header pair is read may be paced at
 either frame's rate. The first line opened after vertical blanking or after a new header
 pair is line 0 as well, and every later one is the previous line plus one. When the
 first line of a frame opens before the frame's header 0 has been read, the units and
-headers ahead of it belong to older frames and are dropped. Its active beats are not
-held back meanwhile but leave empty until the line's sol is found (section 7.9). After
-the frame's last line the generator paces blanking lines of floor(Htotal/4) beats on its
-own: the vertical front porch of Vtotal - Vstart - Vheight lines, then VSW lines with
-vid_vsync set on every beat, then blank lines until the next frame's first line opens.
-Blanking lines keep their hsync beats.
+headers ahead of it belong to older frames and are dropped. The seek lasts over the
+frame's later opens until its own header 0 has been read, and a header read meanwhile
+never restarts the line count. Its active beats are not held back meanwhile but leave
+empty until the line's sol is found (section 7.9). After the frame's last line the
+generator paces blanking lines of floor(Htotal/4) beats on its own: the vertical front
+porch of Vtotal - Vstart - Vheight lines, then VSW lines with vid_vsync set on every
+beat, then blank lines until the next frame's first line opens. Blanking lines keep
+their hsync beats. When the next frame's header pair is read before the vertical
+blanking ends, the rest of the blanking follows that frame's timing.
 
 7.4 Pacing
 ----------
@@ -805,7 +809,10 @@ pixel_valid = 0 and data 0 is sent in its place. The units of a beat sent empty 
 dropped when they arrive, so beat b of a line always holds pixels 4b to 4b+3, and in
 4:2:0 vid_lower_line follows the beat's slot. After the line's eol, or after a search
 that ended without a match, the remaining active beats are sent the same way without an
-error. The units of a 4:2:0 upper line are taken as they arrive and never underflow.
+error. A sol unit that reaches a line whose own sol has been taken belongs to a later
+line, so it ends the line, whose remaining active beats leave empty without an error. A
+search ends with the frame's last line, and once a later frame's header pair has been
+read. The units of a 4:2:0 upper line are taken as they arrive and never underflow.
 While a first line seeks its frame's header pair (section 7.3), the eof and next sol
 stops do not apply, and the line's sol is matched only after that header 0 has been
 read.

@@ -1,0 +1,98 @@
+======================================================
+Repairs of the pixel path, frame control and front end
+======================================================
+
+Nine defects of RTL b2bfbf7 were reported with their inputs. Three of them lost picture
+data in legal traffic: 4:2:0 lower lines below about 170 Mpix/s, the frames after a long
+vid_ready stall, and the first frame after a reset whose frame number matched the one
+kept. For each defect the testbench gained a run, written from the specification and the
+reported input, and each run was first seen to fail on the RTL of commit 4b1c2d7
+(``make repairs-before``, RTL b2bfbf7 unchanged up to that commit):
+
+::
+
+   ok   lower_line_pace: fail in 0 s (ERROR 26894.9 ns: active beat without pixels after vertical blanking)
+   ok   lower_line_slots: fail in 0 s (ERROR 18544.3 ns: frame 4 line 1 beat 1: seen data=cb0ca07c... valid=1111 lower=1 expected data=cb03607c... valid=1111 lower=1)
+   ok   stall_realign: fail in 1 s (ERROR 37862.5 ns: frame 8 line 2 beat 0: seen data=000000000000000000000000000000000000 valid=0000 lower=0 ...)
+   ok   reset_frame_number: fail in 0 s (ERROR 13189.7 ns: link reset 1 frame after the last one: frame 6 not shown whole)
+   ok   closing_line: fail in 0 s (ERROR 28353.4 ns: vertical blanking after frame 5, beat 0 (line -1 position 0): hsync 1, expected 0)
+   ok   empty_last_line: fail in 1 s (ERROR 23719.7 ns: active beat without pixels after vertical blanking)
+   ok   lost_line_end: fail in 0 s (ERROR 98409.0 ns: frame 4 line 1 beat 298: slot 0 carries pixel 0 of line 2 (84c1881ac) after 1136 pixels of its own)
+   ok   abandoned_msa: fail in 1 s (ERROR 11767.8 ns: 1 lane, SS SS SS SS from symbol 0, 4 SS in one link cycle: complete MSA packet not captured ...)
+   ok   resync_cut: fail in 3 s (ERROR 167753.2 ns: resync -2 cycles after the BE of RGB line 0, frames 3 to 3: line start counter 1, expected 0)
+   REPAIRS PASS: all 9 runs fail
+
+Causes and repairs
+==================
+
+The causes were found in the RTL as reported and mended where they occur.
+
+* Lower-line pacing (``timing_generator``). Every lower-line beat cost one token and
+  left as soon as one was on hand, so the joined upper beat of pair position b was due
+  4b + 2 pixel periods after the open, while it needs the Cr of lower pairs 2b and
+  2b + 1, which on 4 lanes arrive as a group of four pairs. The beats are now paced in
+  groups of four, each due when the tokens exceed the beats left in its group, and the
+  token cap in a lower line's active part is 12 so that a stall is made up by the same
+  8 tokens (specification, sections 7.4 and 7.6). One flop and the group compare.
+* Empty beats and slots (``timing_generator``). An underflow beat took no units while
+  the slot sequence went on, so the line fell one beat behind its slots. A 14-bit count
+  of beats sent empty now drops the units of those beats when they arrive, with the
+  active beats held meanwhile. A sol unit reaching a locked line is never dropped.
+* Seek across opens and older headers (``timing_generator``). The seek of a first line
+  ended at the frame's next open, and a header 0 of an older frame read after that
+  restarted the line count, which left the output one frame behind for good. The seek
+  now lasts until the frame's own header 0 is read, and a header read while it lasts or
+  while a first line is pending never restarts the count.
+* Frame number after a reset (``timing_generator``). The kept frame number is now marked
+  unknown at a reset of either side and on the peer-in-reset flag, so the first header
+  pair after it begins a new frame whatever its number.
+* Line lengths of a closing line (``timing_generator``). The front porch and hsync
+  lengths were derived every cycle from the frame registers. They are now held through
+  a frame line's active part and front porch.
+* Search past a line (``timing_generator``). A line's search now ends with the line, and
+  a locked line no longer takes a sol unit, which belongs to a later line.
+* Lost line end (``unit_packer``, ``unit_unpacker``). When the unit limit drops a line's
+  last unit, its eol and eof move to the newest kept unit. A line end that finds no unit
+  held in a short line is written as a word of no units. The unpacker closes the units
+  left in its ring with it, or drops it when the ring is empty.
+* MSA packets in one cycle (``lane_symbol_decode``). Only one MSA packet could open in a
+  link cycle. An open that abandons an earlier one in the same cycle is now taken; only
+  a close earlier in the cycle still blocks an open.
+* Cut line (``unit_unpacker``). A waiting header sent a cut line's last 1 to 3 units on
+  as a short beat, which reached the generator ahead of the next frame's line 0. A
+  header now drops those units.
+
+Results
+=======
+
+The runs after the repairs are given in the following table, on the bench of commit
+e9cc537 with the repaired RTL.
+
+==============================================  ==============  ================
+Check                                           RTL 4b1c2d7     Repaired RTL
+==============================================  ==============  ================
+Repair runs (``make repairs``)                  9 of 9 fail     9 of 9 pass
+Sign-off bench check, 12 runs                   pass            pass
+Second bench (header_drop, extra_units)         pass            pass
+Coverage, lines and branches                    98.9%, 98.2%    98.8%, 98.1%
+Mutants, all and control                        27/30, 20/20    27/30, 19/20
+Latency, worst over 96,000 units                12 cycles       12 cycles
+Synthesized cells                               53,859          53,931
+==============================================  ==============  ================
+
+The errors run's slow stream now counts no line start error, since the units of a beat
+sent empty are dropped as they arrive, and the run expects 0 where it allowed some.
+
+Open points
+===========
+
+* The control mutant 109 (``u_msa.u_config_gate.enable`` stuck at 1 inside the resync
+  condition) survives the new draw. It can only act before the first CTRL transfer after
+  a reset, which no run checks (README, open list).
+* An end-only word that finds the unpacker's ring empty is dropped, so the timing
+  generator never sees that line end and relies on the line's own active length and the
+  next sol.
+* By reasoning from the rule of section 3.4 and not in a run: 18, 20 and 30-bit units
+  on 4 lanes can end up to 1.33 pixel periods after the average arrival of their last
+  pixel that section 7.6 assumes, which at 15 Mpix/s (RGB 6) exceeds the margin. The
+  bench's source sends data at each transfer unit's start and does not reach this case.
