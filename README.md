@@ -16,12 +16,22 @@ own Yosys and OpenROAD scripts.
 The picture is c20's final database drawn by `flow/layout_image.py` (the final stage's
 image, copied into `runs/`).
 
-**Status: not signed off.** RTL freeze is declared again at commit b2bfbf7, for the
-review findings I1 (a FIFO overflow that drops a frame's header pair) and I2
-(realignment after an overflow or a slow frame without a reset), record `recovery`; it
-follows the freeze at 728159d and the change of 427e3ca, and the outline is unchanged.
+**Status: not signed off.** The RTL was changed after its freeze at b2bfbf7 for nine
+defects of the pixel path, frame control and front end, three of which lost picture data
+in legal traffic (4:2:0 lower lines below about 170 Mpix/s, every frame after a long
+vid_ready stall, and the first frame after a reset whose frame number matched the one
+kept). Each defect has a testbench run that fails on the RTL before the change and
+passes after it (`make repairs-before`, `make repairs`, record `repairs`). RTL freeze is
+declared again at the merge commit 6414e3c; the outline is unchanged.
 
-The layout of this drop is run c20: the closing round (`make eco-close`, the script
+**The repaired RTL is not yet laid out or signed off.** Its run b22 (the flow's scripts
+unchanged, from synthesis on a new machine) reached global routing with setup at -0.789
+ns on link_clk and an overflow of 5, and its detailed route was started in this
+session; no database of the repaired RTL has been kept in the repository's history, and
+no sign-off run on it exists. Every layout figure below therefore comes from run c20,
+which is the layout of RTL b2bfbf7 with the nine defects, unless a row names run b22.
+
+The layout of the last drop is run c20: the closing round (`make eco-close`, the script
 of commit 8e6e698, record `closure_sixth`) on run z17, which is the sizing and antenna round
 (`make eco-size`, records `closure_fourth` and `closure_fifth`) on run e17, the routed
 layout r13 repaired by the ECO stage (record `closure_third`). The closing round gives
@@ -45,8 +55,8 @@ integration notes still give z17's clock and Liberty figures. A rebuild of every
 `make signoff` (section Use); from a clean checkout it routes the block twice, then the
 sizing round's and the closing round's nets (about 8 hours of stage time at 10 to 14
 threads, most of it in the detailed routes) and has not been run at this commit. The
-testbench figures come from RTL b2bfbf7 with the testbench of commit 957938f. CI of
-commit ce6aeaa, which adds `make multicycle`, passes in a fresh clone with an empty
+testbench figures come from the repaired RTL (6414e3c) with the testbench of commit
+e9cc537. CI of commit ce6aeaa, which adds `make multicycle`, passes in a fresh clone with an empty
 HOME (7 passed, 0 failed, 23 min).
 
 ## Targets
@@ -56,12 +66,12 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification and the header_drop and extra_units runs | all pass | all pass | `make bench` (sign-off bench check) and `make recovery` on b2bfbf7; extra_units in the sign-off mutants check with the testbench of 957938f |
-| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on b2bfbf7 |
-| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on b2bfbf7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on b2bfbf7, 4 caught by the extra_units run; 10 is proved unobservable in func in two parts (FIFO read side and unpacker, the composition argued in the record), 20 (earlier 18) at the ports, 13 (earlier 12) under a stated condition (record `mutants`) | sign-off mutants check in run s13 and in CI of d77b48b; `make mutant-proofs` |
-| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 24 violations on an msa_capture whose resync leaves packing_state set | commit 65af7c1 on RTL b2bfbf7 |
-| Coverage, lines and branches | 90% | 98.9% lines, 98.2% branches | sign-off coverage check on b2bfbf7 |
+| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the nine repair runs | all pass | all pass; the nine repair runs each fail on the RTL of 4b1c2d7 | sign-off's bench, coverage and mutant checks (17 runs of both benches), `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
+| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c |
+| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 6414e3c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (26 of 30 by the runs of design.json alone); survivors 13, 20 and 30 of the draw on 6414e3c (10 set aside by sign-off's rule and redrawn as 30), and control survivor 109 (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition, record `repairs`); 20 is proved unobservable at the ports, 13 under a stated condition (record `mutants`) | sign-off mutants check on 6414e3c (testbench e9cc537); `make mutant-proofs` |
+| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 24 violations on an msa_capture whose resync leaves packing_state set | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations) |
+| Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check on 6414e3c |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.902 ns (top-level header registers), pix_clk -0.721 ns (line store); 201 pins over the 0.6 ns slew limit, 78 detoured nets (b6 on the column: -1.762 and -1.669 ns, 859 pins, 388 nets) | run b13, global-route parasitics |
@@ -69,7 +79,7 @@ each run.
 | Slew and capacitance after routing | Liberty and SDC limits | 111 pins over the 0.6 ns slew limit at the slow corner (0.780 ns at worst, _62415_/A_N), none at the typical and fast corners; no pin over a capacitance or fanout limit (z17: 111, e17: 928, r13: 2,036) | run c20, sign-off's electrical check (run s20) |
 | Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.871 m of wire); the router's count 0 after iteration 4 of the closing round's route and after its antenna round; 0 nets over the antenna ratio (sign-off's antenna check; e17: 41, r13: 57) | run c20, sign-off's routing and antenna checks (run s20) |
 | Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,859 after synthesis (58,482 with the hierarchy kept); on the final layout 25,013 cells added after synthesis (14,982 repair, 3,678 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 737 hold buffers, 708 diodes, 404 port and 399 macro output buffers) and 2,053 resized | run c20, `make size-by-unit`, `make cell-kinds`, sign-off run s20 |
+| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 25,013 cells added after synthesis (14,982 repair, 3,678 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 737 hold buffers, 708 diodes, 404 port and 399 macro output buffers) and 2,053 resized | run c20, `make size-by-unit`, `make cell-kinds`, sign-off run s20 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met on c20: link_clk 2.588 / 0.674 ns at the slow corner with max RC (latest header1[62], which took three of the closing round's clock buffers), pix_clk 2.050 / 0.364 ns; fast corner with min RC link_clk 1.115 / 0.278 ns, pix_clk 0.860 / 0.140 ns; z17 met it (2.465 / 0.566 ns) | run c20, `make clock-checks` with the views' max and min SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.223 ns at clock_delay64744/A (slow corner with max RC), pix_clk 0.176 ns, pclk 0.108 ns; 0.121 ns at worst at the fast corner; sign-off's clocks check passes (112.9 ps at the typical corner against 150 ps) | run c20, `scripts/clock_slew.tcl` with the views' max and min SPEF; run s20 |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met on c20: 37 breaks on 8 trunk nets (89.88 um of Metal2 on link_clk_trunk_n7_net), from the main route's guides, whose Metal4 and Metal5 tracks the later wires hold; z17 had 8 breaks on 3 nets (up to 47.52 um of Metal3), r13 7 short breaks next to pins, r6 474 segments on Metal2 and Metal3 | run c20, `scripts/clock_trunk_report.tcl` |
@@ -92,12 +102,14 @@ Closed:
   and I1 to I9 from the review of the first routed layout) and integration notes in
   `doc/`, with the block's clock-domain crossings and the planned size split by unit.
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
-  chains, clock gates and synchronizers behind wrappers. RTL freeze at b2bfbf7 for the
-  review findings I1 and I2, after the freeze at 728159d and the change of 427e3ca.
-- The sign-off testbench (12 runs and the header_drop and extra_units runs, all pass), reference model, latency testbench and
-  the four-state netlist check. Sign-off's lock, design, bench, coverage and mutant
-  checks pass; coverage runs in CI from the freeze on. The errors run now bounds the
-  line start errors, which catches the last control mutant (record `mutants`).
+  chains, clock gates and synchronizers behind wrappers. RTL freeze at 6414e3c after
+  the repair of nine defects of the pixel path, frame control and front end (record
+  `repairs`), which followed the freeze at b2bfbf7 for the review findings I1 and I2.
+- The sign-off testbench (12 runs, and the header_drop, extra_units and nine repair
+  runs as a second bench, all pass), reference model, latency testbench and the
+  four-state netlist check. Sign-off's design, bench, coverage and mutant checks pass
+  on 6414e3c; coverage runs in CI from the freeze on. The nine repair runs each fail on
+  the RTL before the repairs (`make repairs-before`).
 - Constraints for `func` and `shift` with the grade script, and the flow through
   synthesis, floorplan, scan replacement and stitching, power grid, placement, bypass
   buffers, repair, clock trees and global routing. On run b6 the clock tree stage
@@ -154,6 +166,23 @@ Closed:
 
 Open (also in `signoff/pending`):
 
+- The repaired RTL (6414e3c) has no routed layout, no sign-off run and no hand-off set.
+  Run b22 reached global routing (5 overflow, setup -0.789 ns on link_clk and -0.514 ns
+  on pix_clk with global-route parasitics, against -0.902 and -0.721 ns for b13 on RTL
+  b2bfbf7); its detailed route and the ECO, sizing and closing rounds that made c20
+  are still to run, and `make signoff` from a clean clone has not been run. Every
+  layout row of this README, the hand-off set and the pending rows describe c20.
+- Control mutant 109 of the draw on 6414e3c (`u_msa.u_config_gate.enable` stuck at 1 in
+  the resync condition) survives: it acts only between a reset and the first CTRL
+  transfer, which no run checks (next item). The bars are met (19 of 20).
+- From the repair of the lower-line pacing, by reasoning and not seen in a run: 18, 20
+  and 30-bit units on 4 lanes can end up to 1.33 pixel periods after the average
+  arrival of their last pixel that the line start margin of the specification's
+  section 7.6 assumes, which at 15 Mpix/s (RGB 6) exceeds that margin. The bench's
+  source sends each transfer unit's data at its start and does not reach this case.
+- An end-only word that finds the unpacker empty is dropped, so the timing generator
+  does not see that line end and closes the line by its active length or the next sol.
+
 - On the final layout c20 (run s20): setup at the slow corner misses by 0.060 ns at
   one endpoint, u_packer.word_head[8] to fifo_bank[1].u_sram.a_data[10], a 2 mm run
   from the packer to the FIFO banks through 28 buffers whose capture register's clock
@@ -193,8 +222,9 @@ Open (also in `signoff/pending`):
   named. `make signoff` from a clean clone and the release run have not been run.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
-- Three mutants of the draw on b2bfbf7 survive (10, 13 and 20; 13 and 20 are
-  survivors 12 and 18 of the draw on 427e3ca). 20 (earlier 18) is proved
+- Three mutants of the draw on 6414e3c survive besides control mutant 109: 13, 20 and
+  30, with 10 set aside and redrawn, as on b2bfbf7 (13 and 20 are survivors 12 and 18
+  of the draw on 427e3ca). 20 (earlier 18) is proved
   unobservable at the ports, 10 is proved unobservable in func in two parts whose
   composition is argued, not proved by a tool, and 13 (earlier 12) only under a
   stream rule outside which it is observable. The check counts 10 as a survivor when
@@ -229,7 +259,8 @@ is copied into the repository.
 | `make size-by-unit` | the synthesized cell count split by unit, hierarchy kept |
 | `make route-detours`, `make cell-kinds` | detoured nets on the global route, cells added after synthesis by kind on the final database |
 | `make latency` | the twelve-cycle latency testbench |
-| `make recovery` | the late-line probe at half rate and the header_drop run; passes on b2bfbf7 and runs in CI |
+| `make recovery` | the late-line probe at half rate and the header_drop run; passes on 6414e3c and runs in CI |
+| `make repairs`, `make repairs-before` | the nine repair runs, which must pass (in CI), and the same runs on the RTL of 4b1c2d7, each of which must fail |
 | `make multicycle`, `make multicycle-fault` | the bench assertion of the multicycle path from the lane-count register (in CI), and the same check on a faulty copy of msa_capture, which must fail |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
