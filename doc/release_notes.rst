@@ -12,6 +12,14 @@ taken into a chip tape-out. It is given so that chip integration can place the b
 route over it on TopMetal2, connect its supply straps and read its timing views, which
 will not change in form before the signed-off release.
 
+The drop's RTL, commit b2bfbf7, has nine defects of the pixel path, frame control and
+front end that the RTL of commit 6414e3c repairs. Three of them lose picture data in
+legal traffic: 4:2:0 lower lines below about 170 Mpix/s leave their first beat empty,
+every frame after a vid_ready stall over two frame starts loses lines, and the first
+frame after a reset whose frame number matches the one kept loses its first line. The
+ports, modes and constraints are unchanged. The repaired RTL has not been laid out to a
+routed database yet, so no drop of it exists.
+
 The drop is identified in the following table.
 
 ====================  ==========================================================
