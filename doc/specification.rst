@@ -1209,7 +1209,9 @@ directed            the generated cases of tests/cases, the line length counter 
 attributes          the review's four attribute and control cases, overrides around
                     frame starts
 resets              random start, resets of 320 ns alone and together, each reset alone
-                    in mid-traffic with an access in the first cycle after it
+                    in mid-traffic with an access in the first cycle after it, a link
+                    reset released while presetn is held, with frames shown on the
+                    CTRL reset values before presetn is released
 reset_sweep_link    link reset in consecutive cycles of pointer traffic
 reset_sweep_pix     pixel reset in consecutive cycles of pointer traffic
 errors              every error counter's event and clears, line start errors at most

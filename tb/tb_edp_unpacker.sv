@@ -2549,6 +2549,20 @@ module tb_edp_unpacker;
     expect_clean("presetn alone");
     note_cover("presetn alone mid-line at 320 ns: access started in reset waits, video unaffected");
 
+    // link reset released under presetn
+    // No CTRL reaches the link domain while presetn is held, so the frames
+    // between the two releases run on the reset values of CTRL alone.
+    wait_next_frame(f);
+    wait_line(f, 1, 30);
+    presetn = 1'b0;
+    pulse_reset(1'b1, 1'b0, 1'b0, reset_min);
+    wait_fresh_frame(30.0, "link released while presetn is held");
+    presetn = 1'b1;
+    ctrl_reset_event();
+    wait_frames(2, 30.0, "video across the later presetn release");
+    counters_then_clear("link released before presetn", '{ANY, ANY, 0, 0, 0, ANY, 0, ANY, ANY});
+    note_cover("link_rst_n released while presetn is held: frames shown on the CTRL reset values, none lost at the presetn release");
+
     // link and pixel together, then all three
     wait_next_frame(f);
     wait_line(f, 2, 10);
