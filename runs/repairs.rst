@@ -75,7 +75,7 @@ Repair runs (``make repairs``)                  9 of 9 fail     9 of 9 pass
 Sign-off bench check, 12 runs                   pass            pass
 Second bench (header_drop, extra_units)         pass            pass
 Coverage, lines and branches                    98.9%, 98.2%    98.8%, 98.1%
-Mutants, all and control                        27/30, 20/20    27/30, 19/20
+Mutants, all and control                        27/30, 20/20    27/30, 20/20
 Latency, worst over 96,000 units                12 cycles       12 cycles
 Synthesized cells                               53,859          53,931
 ==============================================  ==============  ================
@@ -87,8 +87,11 @@ Open points
 ===========
 
 * The control mutant 109 (``u_msa.u_config_gate.enable`` stuck at 1 inside the resync
-  condition) survives the new draw. It can only act before the first CTRL transfer after
-  a reset, which no run checks (README, open list).
+  condition), new in the draw on the repaired RTL, survived the bench of e9cc537. It acts
+  only before the first CTRL transfer after a link reset. The resets run now releases a
+  link reset while presetn is held and requires frames on the CTRL reset values (commit
+  63f9fc1), which fails on a copy with the mutant and passes on the RTL, and sign-off's
+  mutant check then catches 20 of 20 in control.
 * An end-only word that finds the unpacker's ring empty is dropped, so the timing
   generator never sees that line end and relies on the line's own active length and the
   next sol.

@@ -69,7 +69,7 @@ each run.
 | Testbench, 12 runs from the specification, the header_drop and extra_units runs and the nine repair runs | all pass | all pass; the nine repair runs each fail on the RTL of 4b1c2d7 | sign-off's bench, coverage and mutant checks (17 runs of both benches), `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 6414e3c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (26 of 30 by the runs of design.json alone); survivors 13, 20 and 30 of the draw on 6414e3c (10 set aside by sign-off's rule and redrawn as 30), and control survivor 109 (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition, record `repairs`); 20 is proved unobservable at the ports, 13 under a stated condition (record `mutants`) | sign-off mutants check on 6414e3c (testbench e9cc537); `make mutant-proofs` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on 6414e3c (13, 20 and 30 when sign-off's analysis sets 10 aside); control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check on 6414e3c with the testbench of 9e4ef29; `make mutant-proofs` |
 | Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 24 violations on an msa_capture whose resync leaves packing_state set | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations) |
 | Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check on 6414e3c |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
@@ -172,9 +172,6 @@ Open (also in `signoff/pending`):
   b2bfbf7); its detailed route and the ECO, sizing and closing rounds that made c20
   are still to run, and `make signoff` from a clean clone has not been run. Every
   layout row of this README, the hand-off set and the pending rows describe c20.
-- Control mutant 109 of the draw on 6414e3c (`u_msa.u_config_gate.enable` stuck at 1 in
-  the resync condition) survives: it acts only between a reset and the first CTRL
-  transfer, which no run checks (next item). The bars are met (19 of 20).
 - From the repair of the lower-line pacing, by reasoning and not seen in a run: 18, 20
   and 30-bit units on 4 lanes can end up to 1.33 pixel periods after the average
   arrival of their last pixel that the line start margin of the specification's
@@ -209,9 +206,10 @@ Open (also in `signoff/pending`):
   as if they had no wire; repair_design was taken out of the round.
 - The bench's first link reset starts at time 0, so in Verilator the registers behind
   the configuration clock gate hold 0, not their reset values, until the first CTRL
-  arrives (found by the multicycle checker, record `closure_sixth`); no bench run
-  checks the block between a reset and the first CTRL arrival. The testbench is
-  unchanged.
+  arrives (found by the multicycle checker, record `closure_sixth`). The resets run
+  now checks a later link reset released while presetn is held, so that frames are
+  packed on the CTRL reset values before the first CTRL arrives (commit 63f9fc1); the
+  time-0 reset itself is still not checked.
 - The multicycle path's assertion checks the RTL cycle by cycle; it does not show the
   gate netlist free of a glitch on the format gate's enable at the first edge.
 - Run z18 (record `closure_fifth`, branch `z18`, not merged) did not converge in its
@@ -222,9 +220,8 @@ Open (also in `signoff/pending`):
   named. `make signoff` from a clean clone and the release run have not been run.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
-- Three mutants of the draw on 6414e3c survive besides control mutant 109: 13, 20 and
-  30, with 10 set aside and redrawn, as on b2bfbf7 (13 and 20 are survivors 12 and 18
-  of the draw on 427e3ca). 20 (earlier 18) is proved
+- Three mutants of the draw on 6414e3c survive, 10, 13 and 20, as on b2bfbf7 (13 and
+  20 are survivors 12 and 18 of the draw on 427e3ca). 20 (earlier 18) is proved
   unobservable at the ports, 10 is proved unobservable in func in two parts whose
   composition is argued, not proved by a tool, and 13 (earlier 12) only under a
   stream rule outside which it is observable. The check counts 10 as a survivor when
