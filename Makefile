@@ -40,6 +40,8 @@ REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/bypass.tcl flow/com
 CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAINTS)
+ROUTE_FIX_INPUTS := $(FLOW)/5_route.odb flow/route_fix.tcl flow/common.tcl $(CONSTRAINTS) \
+                    constraints/func_paths.sdc
 ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
 ECO_SIZE_INPUTS  := $(FLOW)/5_eco.odb $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef \
                     flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
@@ -50,14 +52,16 @@ ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/
 # The final database comes from the closing round on the sizing round's database
 # (ECO=3), from the sizing and antenna round on the ECO stage's database (ECO=2,
 # the layout of run z17), from the ECO stage's repair of the routed one with
-# ECO=1 (run e17), and from the routed one itself with ECO=0
+# ECO=1 (run e17), and with ECO=0 from the routed one with its last router
+# violations and antennas repaired on its wires (make route-fix, which does
+# not yet clear run r22's last shorts, record repairs)
 ECO        ?= 3
 FINAL_FROM := $(if $(filter 3,$(ECO)),5_eco_close,$(if $(filter 2,$(ECO)),5_eco_size,\
-              $(if $(filter 1,$(ECO)),5_eco,5_route)))
+              $(if $(filter 1,$(ECO)),5_eco,5_route_fix)))
 export FINAL_FROM
 FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place repair cts grt route eco eco-size eco-close final gds check-floorplan ci-flow clean FORCE
+.PHONY: synth floorplan pdn place repair cts grt route route-fix eco eco-size eco-close final gds check-floorplan ci-flow clean FORCE
 
 synth:     $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -67,6 +71,7 @@ repair:    $(FLOW)/4_repair.odb
 cts:       $(FLOW)/5_cts.odb
 grt:       $(FLOW)/5_grt.odb
 route:     $(FLOW)/5_route.odb
+route-fix: $(FLOW)/5_route_fix.odb
 eco:       $(FLOW)/5_eco.odb
 eco-size:  $(FLOW)/5_eco_size.odb
 eco-close: $(FLOW)/5_eco_close.odb
@@ -109,6 +114,9 @@ $(FLOW)/grt.sum: $(GRT_INPUTS) FORCE
 	$(call checksum)
 
 $(FLOW)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call checksum)
+
+$(FLOW)/route_fix.sum: $(ROUTE_FIX_INPUTS) FORCE
 	$(call checksum)
 
 $(FLOW)/eco.sum: $(ECO_INPUTS) FORCE
@@ -157,6 +165,9 @@ $(FLOW)/5_grt.odb: $(FLOW)/grt.sum
 
 $(FLOW)/5_route.odb: $(FLOW)/route.sum
 	$(call stage,5_route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(FLOW)/5_route_fix.odb: $(FLOW)/route_fix.sum
+	$(call stage,5_route_fix,$(OPENROAD) -no_init -exit flow/route_fix.tcl)
 
 $(FLOW)/5_eco.odb: $(FLOW)/eco.sum
 	$(call stage,5_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)

@@ -26,9 +26,12 @@ declared again at the merge commit 6414e3c; the outline is unchanged.
 
 **The repaired RTL is not yet laid out or signed off.** Its run b22 (the flow's scripts
 unchanged, from synthesis on a new machine) reached global routing with setup at -0.789
-ns on link_clk and an overflow of 5, and its detailed route was started in this
-session; no database of the repaired RTL has been kept in the repository's history, and
-no sign-off run on it exists. Every layout figure below therefore comes from run c20,
+ns on link_clk and an overflow of 5, and its detailed route r22 stopped at its bound of
+10 iterations with 22 router violations (setup -1.778 ns at the slow corner on the
+stage's extraction, 55 nets over the antenna ratio). The new route fix stage (`make
+route-fix`, run f22) took them to 6 shorts of three nets whose global routes cross
+fifo_bank[0]'s Metal5 supply pins, and was stopped there (record `repairs`). No sign-off
+run on the repaired RTL exists. Every layout figure below therefore comes from run c20,
 which is the layout of RTL b2bfbf7 with the nine defects, unless a row names run b22.
 
 The layout of the last drop is run c20: the closing round (`make eco-close`, the script
@@ -166,12 +169,16 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The repaired RTL (6414e3c) has no routed layout, no sign-off run and no hand-off set.
-  Run b22 reached global routing (5 overflow, setup -0.789 ns on link_clk and -0.514 ns
-  on pix_clk with global-route parasitics, against -0.902 and -0.721 ns for b13 on RTL
-  b2bfbf7); its detailed route and the ECO, sizing and closing rounds that made c20
-  are still to run, and `make signoff` from a clean clone has not been run. Every
-  layout row of this README, the hand-off set and the pending rows describe c20.
+- The repaired RTL (6414e3c) has no routed layout without violations, no sign-off run
+  and no hand-off set. Run b22 reached global routing (5 overflow, setup -0.789 ns on
+  link_clk and -0.514 ns on pix_clk with global-route parasitics, against -0.902 and
+  -0.721 ns for b13 on RTL b2bfbf7). Its detailed route r22 left 22 router violations
+  after 10 iterations (setup -1.778 ns on the stage's extraction), and `make route-fix`
+  (run f22) left 6 shorts: three nets are globally routed on Metal5 over fifo_bank[0]
+  under its Metal5 supply pins, where no via down is legal, and need global routes kept
+  off those pins. The ECO, sizing and closing rounds that made c20 are still to run on
+  it, and `make signoff` from a clean clone has not been run. Every layout row of this
+  README, the hand-off set and the pending rows describe c20.
 - From the repair of the lower-line pacing, by reasoning and not seen in a run: 18, 20
   and 30-bit units on 4 lanes can end up to 1.33 pixel periods after the average
   arrival of their last pixel that the line start margin of the specification's
@@ -248,7 +255,7 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, `make multicycle`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco-size`, `make eco-close` | the flow into `build/flow`, stage by stage; the final database comes from the closing round (`ECO=3`, the default), from the sizing and antenna round with `ECO=2` (run z17), from the ECO stage with `ECO=1` (run e17) or from the routed database with `ECO=0` |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco`, `make eco-size`, `make eco-close` | the flow into `build/flow`, stage by stage; the final database comes from the closing round (`ECO=3`, the default), from the sizing and antenna round with `ECO=2` (run z17), from the ECO stage with `ECO=1` (run e17) or from the route fix stage on the routed database with `ECO=0` (which does not yet clear r22's last shorts) |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=c20` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
