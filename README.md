@@ -59,8 +59,8 @@ integration notes still give z17's clock and Liberty figures. A rebuild of every
 sizing round's and the closing round's nets (about 8 hours of stage time at 10 to 14
 threads, most of it in the detailed routes) and has not been run at this commit. The
 testbench figures come from the repaired RTL (6414e3c) with the testbench of commit
-e9cc537. CI of commit ce6aeaa, which adds `make multicycle`, passes in a fresh clone with an empty
-HOME (7 passed, 0 failed, 23 min).
+e9cc537. CI of commit 4dfb486, which adds `make repairs`, passes in a fresh clone with an
+empty HOME (8 passed, 0 failed, 45 min beside other runs).
 
 ## Targets
 
@@ -159,8 +159,8 @@ Closed:
   notes and manifest), and its integration check passes: the LEF and each Liberty view
   link in a one-instance top with all 430 ports (`doc/integration.rst`, record
   `own_checks`). `make test-handoff` refuses its five bad copies.
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit ce6aeaa with an
-  empty HOME: 7 passed, 0 failed, in 23 minutes (87b1608: 6 passed, 751b188 in 25 minutes).
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 4dfb486 with an
+  empty HOME: 8 passed, 0 failed, in 45 minutes beside other runs (ce6aeaa: 7 passed in 23 minutes).
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
