@@ -40,24 +40,30 @@ REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/bypass.tcl flow/com
 CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAINTS)
-ROUTE_FIX_INPUTS := $(FLOW)/5_route.odb flow/route_fix.tcl flow/common.tcl $(CONSTRAINTS) \
+ROUTE_FIX_INPUTS := $(FLOW)/5_route.odb flow/route_fix.tcl flow/route_fix.sh flow/common.tcl $(CONSTRAINTS) \
                     constraints/func_paths.sdc
 ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
-ECO_SIZE_INPUTS  := $(FLOW)/5_eco.odb $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef \
-                    flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
+# The sizing round runs on the ECO stage's database (ECO=2 and 3) or on the
+# route fix stage's (ECO=4)
+ECO_SIZE_FROM    := $(if $(filter 4,$(ECO)),5_route_fix,5_eco)
+export ECO_SIZE_FROM
+ECO_SIZE_INPUTS  := $(FLOW)/$(ECO_SIZE_FROM).odb $(FLOW)/$(ECO_SIZE_FROM)_slow.spef \
+                    $(FLOW)/$(ECO_SIZE_FROM)_fast.spef flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
 ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/5_eco_size_fast.spef \
                     $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
 
-# The final database comes from the closing round on the sizing round's database
-# (ECO=3), from the sizing and antenna round on the ECO stage's database (ECO=2,
-# the layout of run z17), from the ECO stage's repair of the routed one with
-# ECO=1 (run e17), and with ECO=0 from the routed one with its last router
-# violations and antennas repaired on its wires (make route-fix, which does
-# not yet clear run r22's last shorts, record repairs)
-ECO        ?= 3
-FINAL_FROM := $(if $(filter 3,$(ECO)),5_eco_close,$(if $(filter 2,$(ECO)),5_eco_size,\
-              $(if $(filter 1,$(ECO)),5_eco,5_route_fix)))
+# The final database comes from the routed one with its last router violations
+# and antennas repaired on its wires (make route-fix, ECO=0, the default since
+# the repaired RTL of 6414e3c). The ECO chain that made the layout c20 of the
+# RTL of b2bfbf7 stays in the tree outside the default build: the ECO stage's
+# repair of the routed database (ECO=1, run e17, commits b874171 and 713f090),
+# the sizing and antenna round on it (ECO=2, run z17, commit 9183dce) and the
+# closing round on that (ECO=3, run c20, commit 8e6e698).
+# ECO=4 is the sizing and hold round on the route fix stage's database.
+ECO        ?= 0
+FINAL_FROM := $(strip $(if $(filter 3,$(ECO)),5_eco_close,$(if $(filter 2 4,$(ECO)),5_eco_size,\
+              $(if $(filter 1,$(ECO)),5_eco,5_route_fix))))
 export FINAL_FROM
 FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
 
@@ -123,7 +129,7 @@ $(FLOW)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call checksum)
 
 $(FLOW)/eco_size.sum: $(ECO_SIZE_INPUTS) FORCE
-	$(call checksum)
+	$(call checksum,ECO_SIZE_FROM=$(ECO_SIZE_FROM))
 
 $(FLOW)/eco_close.sum: $(ECO_CLOSE_INPUTS) FORCE
 	$(call checksum)
@@ -167,12 +173,13 @@ $(FLOW)/5_route.odb: $(FLOW)/route.sum
 	$(call stage,5_route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
 $(FLOW)/5_route_fix.odb: $(FLOW)/route_fix.sum
-	$(call stage,5_route_fix,$(OPENROAD) -no_init -exit flow/route_fix.tcl)
+	$(call stage,5_route_fix,OPENROAD=$(OPENROAD) flow/route_fix.sh)
 
 $(FLOW)/5_eco.odb: $(FLOW)/eco.sum
 	$(call stage,5_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(FLOW)/5_eco_slow.spef $(FLOW)/5_eco_fast.spef: $(FLOW)/5_eco.odb ;
+$(FLOW)/5_route_fix_slow.spef $(FLOW)/5_route_fix_fast.spef: $(FLOW)/5_route_fix.odb ;
 
 $(FLOW)/5_eco_size.odb: $(FLOW)/eco_size.sum
 	$(call stage,5_eco_size,$(OPENROAD) -no_init -exit flow/eco_size.tcl)

@@ -1,13 +1,17 @@
 # ------------------------------------------------------------------------------
-# eco_size.tcl  Sizing and antenna round on the routed ECO database
+# eco_size.tcl  Sizing and antenna round on a routed database
 # ------------------------------------------------------------------------------
+
+# The database is the ECO stage's (5_eco) or the route fix stage's
+# (5_route_fix), named by ECO_SIZE_FROM, with its extraction per corner.
+set from $::env(ECO_SIZE_FROM)
 
 # The database is written before the last extraction, which reorders the wires
 # and drops the router's patches (record closure_third).
 
 source flow/common.tcl
 
-read_db $out_dir/5_eco.odb
+read_db $out_dir/$from.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -172,7 +176,7 @@ proc size_slew_drivers {target rounds} {
 # An extraction here would reorder the wires and drop the router's patches
 # before the route.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_eco_$corner.spef
+  read_spef -corner $corner $out_dir/${from}_$corner.spef
 }
 write_timing_summary $report_dir/eco_size_timing_before.txt \
   "Routed ECO database before the sizing round, slow corner, extracted parasitics"

@@ -126,13 +126,52 @@ shorts of three nets to fifo_bank[0]'s Metal5 supply pins at y = 367 to 373 um:
    Short net:VSS net:net65510 (1025.0800, 367.1400) Metal5
    Short net:VDD net:net65524 (1145.9200, 371.1400) Metal5
 
-The three nets' global routes run on Metal5 over the macro (fifo_bank[0] spans y = 238
-to 375 um) in the row just under those pins, where the macro's obstruction leaves no
-legal via down, so each route crosses a pin. Copies of their Metal4 and Metal5 guides
-on Metal2 and Metal3 gave the same shorts at other places. The repair needs new global
-routes for such nets, kept off the macros' Metal5 supply pins, in the global routing
-stage or in this one. f22 was stopped there; the repaired RTL has no routed database
-without violations, and no sign-off run.
+The three nets' global routes run along fifo_bank[0]'s pin edge inside the macro
+(fifo_bank[0] spans y = 238 to 375 um, mirrored, with its pins at the top), in the rows
+under those straps, and climb out of them on Metal4, which the macro obstructs. The
+detailed router then has only Metal5 across the straps. Copies of their Metal4 and Metal5
+guides on Metal2 and Metal3 gave the same shorts at other places. f22 was stopped there.
+
+Trials on b22's clock tree database and f22's database, run in scratch sessions and not
+kept, showed that the global router's capacity settings do not reach this: a Metal4
+obstruction over the macros, a Metal4 region adjustment of 1.0 over them and a Metal2
+obstruction over fifo_bank[0] left every guide and the overflow as they were (and the routing resources reported for
+those layers unchanged, while the same obstruction on Metal5 or one away from the macros
+did reduce them), and with Metal5 adjusted out over the macros the incremental global
+route took the same band on Metal3. A box over each net's pins on every layer, in place
+of its guides, left the shorts in place. A second route in the same session also kept
+the guides that the router had read at the session's first route, so the guides that
+the stage had changed were not used.
+
+The stage now works in sessions (``flow/route_fix.sh``). A session whose pass leaves
+shorts of a signal to a supply net on Metal5 writes its database and ends; the next
+session gives those nets new guides before its first route: a shortest path over the
+GCells whose centres lie outside every macro, one GCell wide on Metal2 to Metal5, with
+Metal1 at the pins. Run u22 (the route fix stage of this commit on r22):
+
+::
+
+   route fix: 6 markers in build/flow/reports/route_fix_drc_s1_markers_1.rpt, ...
+   route fix: session 1 ends, 3 nets need new guides
+   route fix: _20185_ guided round the macros over 66 GCells
+   route fix: net65510 guided round the macros over 162 GCells
+   route fix: net65524 guided round the macros over 65 GCells
+   route fix s2_markers_1: 0 router violations
+   route fix: 0 router violations, 55 nets over the antenna ratio
+   route fix: antenna round 1, 0 router violations, 2 nets over the antenna ratio
+   route fix: antenna round 2, 0 router violations, 0 nets over the antenna ratio
+   route fix: max slow slack -2.336 ns
+   route fix: min slow slack -0.100 ns
+   route fix: min fast slack -0.003 ns
+
+The stage took 1,810 s at 14 threads. u22 is the first routed database of the repaired
+RTL without a router violation or a net over the antenna ratio. Its timing on the
+stage's extraction (scaled 1.12 at the slow corner and 0.88 at the fast one, with the
+func mode's path exceptions) misses setup by 2.336 ns on link_clk (411 endpoints,
+fifo_bank[1] at worst) and 0.967 ns on pix_clk, and hold by 0.100 ns at the slow corner
+and 0.003 ns at the fast one; 3,166 pins are over the 0.6 ns slew limit at the slow
+corner (r22 without the scaling: 1,329). None of the timing rounds that took c20 from
+-1.278 ns to -0.060 ns has run on it.
 
 Open points
 ===========
