@@ -48,7 +48,8 @@ ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAIN
 ECO_SIZE_FROM    := $(if $(filter 4,$(ECO)),5_route_fix,5_eco)
 export ECO_SIZE_FROM
 ECO_SIZE_INPUTS  := $(FLOW)/$(ECO_SIZE_FROM).odb $(FLOW)/$(ECO_SIZE_FROM)_slow.spef \
-                    $(FLOW)/$(ECO_SIZE_FROM)_fast.spef flow/eco_size.tcl flow/common.tcl $(CONSTRAINTS)
+                    $(FLOW)/$(ECO_SIZE_FROM)_fast.spef flow/eco_size.tcl flow/drc_nets.txt flow/common.tcl \
+                    $(CONSTRAINTS)
 ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/5_eco_size_fast.spef \
                     $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc

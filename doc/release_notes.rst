@@ -17,8 +17,9 @@ front end that the RTL of commit 6414e3c repairs. Three of them lose picture dat
 legal traffic: 4:2:0 lower lines below about 170 Mpix/s leave their first beat empty,
 every frame after a vid_ready stall over two frame starts loses lines, and the first
 frame after a reset whose frame number matches the one kept loses its first line. The
-ports, modes and constraints are unchanged. The repaired RTL has not been laid out to a
-routed database yet, so no drop of it exists.
+ports, modes and constraints are unchanged. The repaired RTL is routed without a router
+violation (run u22), but its sign-off run s22 fails on one DRC marker and leaves setup,
+hold and slew open, so no drop of it exists yet.
 
 The drop is identified in the following table.
 

@@ -319,6 +319,24 @@ foreach net $unrouted {
   }
 }
 puts "ECO size: global-route wires removed from $global_wires nets"
+# Nets that sign-off's DRC deck marks and the router's check does not
+# (flow/drc_nets.txt) are routed again from their guides
+set handle [open flow/drc_nets.txt]
+set drc_nets 0
+foreach line [split [read $handle] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set net [$block findNet [lindex $line 0]]
+  if {$net eq "NULL"} {
+    error "ECO size: net [lindex $line 0] of flow/drc_nets.txt not found"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr drc_nets
+}
+close $handle
+puts "ECO size: wires removed from $drc_nets nets of flow/drc_nets.txt"
 write_checkpoint 5_eco_size_groute
 
 proc route {label} {

@@ -173,6 +173,30 @@ and 0.003 ns at the fast one; 3,166 pins are over the 0.6 ns slew limit at the s
 corner (r22 without the scaling: 1,329). None of the timing rounds that took c20 from
 -1.278 ns to -0.060 ns has run on it.
 
+The whole sign-off run s22 on u22's final database (``make final gds views`` with
+ECO=0, ``signoff run --record -j 8``, 1,183 s) says SIGNOFF FAIL: 26 checks pass, among
+them routing, antenna, LVS, clocks, crossings, equivalence, gate-level simulation,
+bench, coverage, mutants, power (68.50 mW) and IR drop; drc fails and slack and
+electrical are open:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 825 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1871.52, 849.83)
+   OPEN  slack        34 of 39 items passed, 524 s
+           fail setup/func/slow_1p08V_125C: -2.2472 ns, u_packer.word_head[3] to
+                fifo_bank[1].u_sram.a_data[6]; 598 of 16316 endpoints miss
+           fail hold/func/slow_1p08V_125C: -0.07201 ns, fifo_bank[0].u_sram.b_address[5]
+                to fifo_bank[4].u_sram.u_macro/B_ADDR[5]; 1 of 15903 endpoints miss
+           (hold at the typical corner -0.020 ns at the same endpoint, and the same in shift)
+   OPEN  electrical   7 of 19 items passed, 524 s
+           fail slew/func/slow_1p08V_125C: 2633 pins over; worst _60338_/A 2.408 ns
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout56801/X 375.1 fF
+   SIGNOFF FAIL edp_unpacker (not signed off): 26 passed; failed: drc; open: slack, electrical
+
+The M2.b marker is a notch inside one net, net66392: its Metal2 wire jogs by 5 nm at
+(1871.515, 849.66) um (``6_final.def``), which the router's own check does not mark.
+
 Open points
 ===========
 

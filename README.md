@@ -11,9 +11,9 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed layout, run c20](runs/route.png)
+![Routed layout, run u22](runs/route.png)
 
-The picture is c20's final database drawn by `flow/layout_image.py` (the final stage's
+The picture is u22's final database drawn by `flow/layout_image.py` (the final stage's
 image, copied into `runs/`).
 
 **Status: not signed off.** The RTL was changed after its freeze at b2bfbf7 for nine
@@ -24,40 +24,31 @@ kept). Each defect has a testbench run that fails on the RTL before the change a
 passes after it (`make repairs-before`, `make repairs`, record `repairs`). RTL freeze is
 declared again at the merge commit 6414e3c; the outline is unchanged.
 
-**The repaired RTL is not yet laid out or signed off.** Its run b22 (the flow's scripts
-unchanged, from synthesis on a new machine) reached global routing with setup at -0.789
-ns on link_clk and an overflow of 5, and its detailed route r22 stopped at its bound of
-10 iterations with 22 router violations (setup -1.778 ns at the slow corner on the
-stage's extraction, 55 nets over the antenna ratio). The new route fix stage (`make
-route-fix`, run f22) took them to 6 shorts of three nets whose global routes cross
-fifo_bank[0]'s Metal5 supply pins, and was stopped there (record `repairs`). No sign-off
-run on the repaired RTL exists. Every layout figure below therefore comes from run c20,
-which is the layout of RTL b2bfbf7 with the nine defects, unless a row names run b22.
+**The repaired RTL is laid out and routed without a router violation, and its whole
+sign-off run says SIGNOFF FAIL.** Run b22 took it from synthesis to global routing (5
+overflow, setup -0.789 ns on link_clk with global-route parasitics); its detailed route
+r22 stopped at its bound of 10 iterations with 22 router violations; the route fix stage
+(`make route-fix`, run u22, commit 5c7aabc) cleared them in two sessions, the second
+giving three nets new guides round the macros, and repaired the 55 nets over the antenna
+ratio. The whole sign-off run s22 on u22 (recorded in `runs/signoff.csv`) passes 26
+checks, among them routing (0 violations), antenna, LVS, clocks, crossings, structure,
+equivalence, gate-level simulation, bench, coverage, mutants, power (68.50 mW) and IR
+drop (0.49%); drc fails on one M2.b notch inside net66392 (a 5 nm jog of its wire that
+the router does not mark), setup misses by 2.247 ns at 598 endpoints, hold by 0.072 ns at
+one endpoint (fifo_bank[0].u_sram.b_address[5] to fifo_bank[4]'s B_ADDR[5], slow and
+typical corners), and 2,633 pins are over the slew limit at the slow corner. None of the
+timing rounds that took the old RTL's layout from -1.278 ns to -0.060 ns (the ECO chain of
+c20) has run on u22. Figures below come from runs b22, u22 and s22 unless a row names
+another run; runs and their commits are listed in `runs/index.rst`, and the layout's
+record is `repairs`.
 
-The layout of the last drop is run c20: the closing round (`make eco-close`, the script
-of commit 8e6e698, record `closure_sixth`) on run z17, which is the sizing and antenna round
-(`make eco-size`, records `closure_fourth` and `closure_fifth`) on run e17, the routed
-layout r13 repaired by the ECO stage (record `closure_third`). The closing round gives
-24 capture pins clock buffers and moves 7 launch registers up their clock branches
-within the tree's arrival range, sizes the paths that are left, and routes the trunks
-from the main route's guides. Sign-off's func mode now carries one multicycle path,
-from the lane-count register to the frame decision, checked by the bench assertion of
-`make multicycle` (commit 65af7c1). The whole sign-off run on c20 (s20, recorded in
-`runs/signoff.csv`) says SIGNOFF OPEN: 27 checks pass, among them routing (0
-violations), antenna, DRC, LVS, clocks, crossings, equivalence, gate-level
-simulation, power (68.24 mW) and IR drop, and only slack (setup -0.060 ns at 1 of
-16,244 endpoints, hold met by +0.067 ns) and electrical (111 slew pins at the slow
-corner) stay open under their rows in `signoff/pending`. The layout figures come from
-runs c20 and s20 unless a row names another run; runs and their commits are listed in
-`runs/index.rst`.
-
-No release is signed off. The hand-off set of c20 (`make handoff RUN=c20` at commit
-0651249, 17 files and the manifest, layout sha256 87589f40...) is the engineering drop,
-and its integration check passes; `doc/release_notes.rst` describes it, and the
-integration notes still give z17's clock and Liberty figures. A rebuild of every result from the committed files is
-`make signoff` (section Use); from a clean checkout it routes the block twice, then the
-sizing round's and the closing round's nets (about 8 hours of stage time at 10 to 14
-threads, most of it in the detailed routes) and has not been run at this commit. The
+The last drop is still the hand-off set of run c20 (`make handoff RUN=c20` at commit
+0651249, layout sha256 87589f40...), the layout of the RTL of b2bfbf7 with the nine
+defects, whose sign-off run s20 said SIGNOFF OPEN (setup -0.060 ns at one endpoint, 111
+slew pins); `doc/release_notes.rst` describes it. No hand-off set of the repaired RTL
+exists. A rebuild of every result from the committed files is `make signoff` (section
+Use); from a clean checkout it routes the block once and runs the route fix stage (about
+2 hours of stage time at 12 to 14 threads), and has not been run at this commit. The
 testbench figures come from the repaired RTL (6414e3c) with the testbench of commit
 e9cc537. CI of commit 4dfb486, which adds `make repairs`, passes in a fresh clone with an
 empty HOME (8 passed, 0 failed, 45 min beside other runs).
@@ -69,33 +60,33 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the nine repair runs | all pass | all pass; the nine repair runs each fail on the RTL of 4b1c2d7 | sign-off's bench, coverage and mutant checks (17 runs of both benches), `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
-| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c |
+| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the nine repair runs | all pass | all pass; the nine repair runs each fail on the RTL of 4b1c2d7 | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run s22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
+| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c; sign-off run s22 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 6414e3c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (26 of 30 by the runs of design.json alone); survivors 10, 13 and 20 of the draw on 6414e3c (13, 20 and 30 when sign-off's analysis sets 10 aside); control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check on 6414e3c with the testbench of 9e4ef29; `make mutant-proofs` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors 10, 13 and 20 of the draw on 6414e3c; control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check, run s22 (and on 6414e3c with the testbench of 9e4ef29); `make mutant-proofs` |
 | Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 24 violations on an msa_capture whose resync leaves packing_state set | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations) |
-| Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check on 6414e3c |
-| Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.286 ns (3 endpoints), pix_clk +0.256 ns, pclk +4.552 ns | run b13, placement parasitics |
-| Hold, both corners, after the clock tree | slack at least 0 | met: +0.038 ns at worst (link_clk, fast corner) | run b13, placement parasitics |
-| Setup after global routing | slack at least 0 | link_clk -0.902 ns (top-level header registers), pix_clk -0.721 ns (line store); 201 pins over the 0.6 ns slew limit, 78 detoured nets (b6 on the column: -1.762 and -1.669 ns, 859 pins, 388 nets) | run b13, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup -0.060 ns at the slow corner in func at 1 of 16,244 endpoints (u_packer.word_head[8] to fifo_bank[1].u_sram.a_data[10], a 2 mm run through 28 buffers), +2.517 ns at the typical corner; hold met, +0.067 ns at the fast corner, +0.140 ns at the slow one; shift meets both. z17 before the closing round: -0.400 ns at 17 endpoints; e17: -0.664 ns at 135; r13: -1.278 ns at 387 | run c20, sign-off's slack check (run s20); runs x17, s17, s13 |
-| Slew and capacitance after routing | Liberty and SDC limits | 111 pins over the 0.6 ns slew limit at the slow corner (0.780 ns at worst, _62415_/A_N), none at the typical and fast corners; no pin over a capacitance or fanout limit (z17: 111, e17: 928, r13: 2,036) | run c20, sign-off's electrical check (run s20) |
-| Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.871 m of wire); the router's count 0 after iteration 4 of the closing round's route and after its antenna round; 0 nets over the antenna ratio (sign-off's antenna check; e17: 41, r13: 57) | run c20, sign-off's routing and antenna checks (run s20) |
-| Starting utilization, 2:1 outline | 46% | 46.27% on the frozen 333 rows, core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | floorplan report of run b13 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 25,013 cells added after synthesis (14,982 repair, 3,678 clock buffers, 335 clock gates, 2,483 ties, 1,287 bypass, 737 hold buffers, 708 diodes, 404 port and 399 macro output buffers) and 2,053 resized | run c20, `make size-by-unit`, `make cell-kinds`, sign-off run s20 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met on c20: link_clk 2.588 / 0.674 ns at the slow corner with max RC (latest header1[62], which took three of the closing round's clock buffers), pix_clk 2.050 / 0.364 ns; fast corner with min RC link_clk 1.115 / 0.278 ns, pix_clk 0.860 / 0.140 ns; z17 met it (2.465 / 0.566 ns) | run c20, `make clock-checks` with the views' max and min SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.223 ns at clock_delay64744/A (slow corner with max RC), pix_clk 0.176 ns, pclk 0.108 ns; 0.121 ns at worst at the fast corner; sign-off's clocks check passes (112.9 ps at the typical corner against 150 ps) | run c20, `scripts/clock_slew.tcl` with the views' max and min SPEF; run s20 |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met on c20: 37 breaks on 8 trunk nets (89.88 um of Metal2 on link_clk_trunk_n7_net), from the main route's guides, whose Metal4 and Metal5 tracks the later wires hold; z17 had 8 breaks on 3 nets (up to 47.52 um of Metal3), r13 7 short breaks next to pins, r6 474 segments on Metal2 and Metal3 | run c20, `scripts/clock_trunk_report.tcl` |
-| Global routing | no overflow | 0 in the ECO stage's global route of the whole block (77,821 nets), from which e17 was routed; b13's global route before r13 left 1 (northern FIFO pair) with 130 um FIFO channels, 264 at 110 um, 25 at 150 um; on RTL 427e3ca 13 (edges) against 291 (column) | run e17 (stage log), runs b13, b12, b14, b9, b6 |
-| Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,634 flops; floorplan check passes | run b12 |
-| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass on c20 | run s20 |
-| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist of b2bfbf7 |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (0.783 ns at the slow corner with max RC, _62415_/A_N); final utilization 61.26% | run c20, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,634 flops, 517 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run c20 (`make scan-shift`); fault runs on z17 (`make scan-shift-fault`) |
-| Static IR drop | at most 3% per rail | 0.38% (4.54 mV) on VDD, 0.35% on VSS | run c20, sign-off's ir check (run s20) |
-| Power on the workload | reported | 68.24 mW (typical corner, workload run) | run c20, sign-off's power check (run s20) |
-| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run c20, sign-off's drc and lvs checks (run s20) |
-| Whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; slack (-0.060 ns at 1 endpoint) and electrical (111 pins) open under their pending rows; no check fails (z17's run x17: the same, with -0.400 ns at 17 endpoints) | run s20 on run c20, record `closure_sixth` |
+| Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check, run s22 |
+| Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.191 ns, pix_clk -0.004 ns | run b22, placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | met: +0.024 ns at worst | run b22, placement parasitics |
+| Setup after global routing | slack at least 0 | link_clk -0.789 ns (fifo_bank[0] at worst), pix_clk -0.514 ns; 244 pins over the 0.6 ns slew limit | run b22, global-route parasitics |
+| Setup and hold after detailed routing | slack at least 0 | not met: setup -2.247 ns at the slow corner in func at 598 of 16,316 endpoints (u_packer.word_head[3] to fifo_bank[1].u_sram.a_data[6]); hold -0.072 ns at the slow corner and -0.020 ns at the typical corner at 1 endpoint (fifo_bank[0].u_sram.b_address[5] to fifo_bank[4].u_sram.u_macro/B_ADDR[5]), met at the fast corner; c20 on the old RTL had -0.060 ns at 1 endpoint after its ECO chain | run u22, sign-off's slack check (run s22) |
+| Slew and capacitance after routing | Liberty and SDC limits | not met: 2,633 pins over the 0.6 ns slew limit at the slow corner (2.408 ns at worst, _60338_/A, behind fanout56801), 85 at the typical corner, 37 at the fast corner; 3 pins over the 300 fF capacitance limit (fanout56801/X 375.1 fF) | run u22, sign-off's electrical check (run s22) |
+| Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.952 m of wire); the router's count 0 after the route fix stage's second session and after its two antenna rounds; 0 nets over the antenna ratio (sign-off's antenna check; r22: 55) | run u22, sign-off's routing and antenna checks (run s22) |
+| Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on u22 |
+| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept) | run b22, `make size-by-unit`, sign-off run s22 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.541 / 0.646 ns at the slow corner with max RC (latest u_packer.size_hot[6], earliest lane[1].u_decode.msa_data[26]), pix_clk 2.029 / 0.398 ns; fast corner with min RC link_clk 1.031 / 0.208 ns, pix_clk 0.853 / 0.149 ns | run u22, `make clock-checks` with the views' max and min SPEF |
+| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.214 ns at clock_delay64924/A (slow corner with max RC), pix_clk 0.133 ns, pclk 0.121 ns; 0.102 ns at worst at the fast corner; sign-off's clocks check passes | run u22, `make clock-checks`; run s22 |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 17 breaks on 4 trunk nets (11 on link_clk_trunk_n9_net, Metal3 runs up to 11.6 um next to its pins) | run u22, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
+| Global routing | no overflow | not met: 5 (three in the channel between fifo_bank[0] and fifo_bank[1], two at fifo_bank[1]'s lower edge, one unit each); the detailed route was started on it | run b22 |
+| Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,652 flops (at most 456 a chain); floorplan check passes | run b22, `make scan-shift` on u22 |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run s22 |
+| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist, in CI of 4dfb486 |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (2.418 ns at the slow corner with max RC, _60338_/A); final utilization 60.18% | run u22, `make check-targets` |
+| Scan shift through every chain | every chain | 18 chains, 7,652 flops, 520 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run u22 (`make scan-shift`); fault runs on z17 (`make scan-shift-fault`) |
+| Static IR drop | at most 3% per rail | 0.49% (5.82 mV) on VDD, 0.38% on VSS | run u22, sign-off's ir check (run s22) |
+| Power on the workload | reported | 68.50 mW (typical corner, workload run) | run u22, sign-off's power check (run s22) |
+| DRC and LVS | clean | DRC not met: 1 marker of the kit's deck, M2.b at (1871.52, 849.83), a notch inside net66392 (extra rules left out above 10,000 cells, density not checked); LVS clean | run u22, sign-off's drc and lvs checks (run s22) |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass; drc fails (1 marker); slack (setup -2.247 ns, hold -0.072 ns) and electrical (2,633 slew pins) are open under their pending rows | run s22 on run u22, record `repairs` |
 
 ## Closed and open
 
@@ -150,6 +141,13 @@ Closed:
   routes 58 changed cells and the trunks in 33 minutes to no router violation and no
   net over the antenna ratio. Its whole sign-off run s20 says SIGNOFF OPEN with 27
   checks passed; setup is -0.060 ns at 1 endpoint (z17: -0.400 ns at 17).
+- The route fix stage (`make route-fix`, `flow/route_fix.sh`, record `repairs`) writes
+  a clean database of the repaired RTL: run u22 routed r22's 22 markers again, gave the
+  three nets whose global routes ran along fifo_bank[0]'s pin edge inside the macro new
+  guides round the macros in a second session (the router reads guides only at a
+  session's first route), and repaired 55 antenna nets in two rounds, to no router
+  violation and no net over the antenna ratio; sign-off's routing, antenna and LVS checks
+  pass on it (run s22).
 - The multicycle path from the lane-count register to the frame decision
   (`constraints/func_paths.sdc`, func only) with its bench assertion (`make
   multicycle`, in CI) and the fault run that must fail (`make multicycle-fault`).
@@ -169,16 +167,19 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The repaired RTL (6414e3c) has no routed layout without violations, no sign-off run
-  and no hand-off set. Run b22 reached global routing (5 overflow, setup -0.789 ns on
-  link_clk and -0.514 ns on pix_clk with global-route parasitics, against -0.902 and
-  -0.721 ns for b13 on RTL b2bfbf7). Its detailed route r22 left 22 router violations
-  after 10 iterations (setup -1.778 ns on the stage's extraction), and `make route-fix`
-  (run f22) left 6 shorts: three nets are globally routed on Metal5 over fifo_bank[0]
-  under its Metal5 supply pins, where no via down is legal, and need global routes kept
-  off those pins. The ECO, sizing and closing rounds that made c20 are still to run on
-  it, and `make signoff` from a clean clone has not been run. Every layout row of this
-  README, the hand-off set and the pending rows describe c20.
+- The layout of the repaired RTL, u22, is not signed off (run s22, SIGNOFF FAIL): one
+  DRC marker of the kit's deck (M2.b, a 5 nm jog inside net66392's Metal2 wire that the
+  router's check does not mark); setup -2.247 ns at 598 endpoints at the slow corner,
+  mostly from the packer to the FIFO banks' write data and in the packer; hold -0.072 ns
+  at one macro address pin (fifo_bank[4]'s B_ADDR[5], slow and typical corners); 2,633
+  pins over the slew limit and 3 over the capacitance limit at the slow corner; link_clk
+  skew 0.646 ns (limit 0.6); 17 trunk breaks; global routing left 5 overflow. The ECO
+  chain that closed most of this on the old RTL (ECO stage, sizing and closing rounds) has
+  not run on it. The sizing and hold round on u22 (`make eco-size ECO=4`, run z22, which
+  also routes net66392 again as `flow/drc_nets.txt` names it) was started and had not
+  finished at this commit. No hand-off set of the repaired RTL exists,
+  the pending rows of the hand-off set and the clock checks still describe c20, and
+  `make signoff` from a clean clone has not been run.
 - From the repair of the lower-line pacing, by reasoning and not seen in a run: 18, 20
   and 30-bit units on 4 lanes can end up to 1.33 pixel periods after the average
   arrival of their last pixel that the line start margin of the specification's
@@ -187,7 +188,7 @@ Open (also in `signoff/pending`):
 - An end-only word that finds the unpacker empty is dropped, so the timing generator
   does not see that line end and closes the line by its active length or the next sol.
 
-- On the final layout c20 (run s20): setup at the slow corner misses by 0.060 ns at
+- On c20, the layout of the old RTL (run s20): setup at the slow corner misses by 0.060 ns at
   one endpoint, u_packer.word_head[8] to fifo_bank[1].u_sram.a_data[10], a 2 mm run
   from the packer to the FIFO banks through 28 buffers whose capture register's clock
   is already 0.08 ns under the latest register arrival of link_clk; 111 pins are over
@@ -255,7 +256,7 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, `make multicycle`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco`, `make eco-size`, `make eco-close` | the flow into `build/flow`, stage by stage; the final database comes from the closing round (`ECO=3`, the default), from the sizing and antenna round with `ECO=2` (run z17), from the ECO stage with `ECO=1` (run e17) or from the route fix stage on the routed database with `ECO=0` (which does not yet clear r22's last shorts) |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size ECO=4` | the flow into `build/flow`, stage by stage; with `ECO=0` (the default) the final database is the route fix stage's (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas), with `ECO=4` the sizing and hold round on it; `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=c20` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
