@@ -64,7 +64,7 @@ each run.
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c; sign-off run s22 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 6414e3c |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors 10, 13 and 20 of the draw on 6414e3c; control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check, run s22 (and on 6414e3c with the testbench of 9e4ef29); `make mutant-proofs` |
-| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 24 violations on an msa_capture whose resync leaves packing_state set | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations) |
+| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set (24 on b2bfbf7) | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations; `make multicycle-fault` in this session's run on 6414e3c) |
 | Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check, run s22 |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.191 ns, pix_clk -0.004 ns | run b22, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.024 ns at worst | run b22, placement parasitics |
@@ -73,16 +73,16 @@ each run.
 | Slew and capacitance after routing | Liberty and SDC limits | not met: 2,633 pins over the 0.6 ns slew limit at the slow corner (2.408 ns at worst, _60338_/A, behind fanout56801), 85 at the typical corner, 37 at the fast corner; 3 pins over the 300 fF capacitance limit (fanout56801/X 375.1 fF) | run u22, sign-off's electrical check (run s22) |
 | Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.952 m of wire); the router's count 0 after the route fix stage's second session and after its two antenna rounds; 0 nets over the antenna ratio (sign-off's antenna check; r22: 55) | run u22, sign-off's routing and antenna checks (run s22) |
 | Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on u22 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept) | run b22, `make size-by-unit`, sign-off run s22 |
+| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 24,006 cells added after synthesis (14,086 repair, 3,826 clock buffers, 371 clock gates, 2,483 ties, 1,372 bypass, 639 hold buffers, 426 diodes, 404 port and 399 macro output buffers) and 1,564 resized | run b22, `make size-by-unit`, `make cell-kinds` on u22, sign-off run s22 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.541 / 0.646 ns at the slow corner with max RC (latest u_packer.size_hot[6], earliest lane[1].u_decode.msa_data[26]), pix_clk 2.029 / 0.398 ns; fast corner with min RC link_clk 1.031 / 0.208 ns, pix_clk 0.853 / 0.149 ns | run u22, `make clock-checks` with the views' max and min SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.214 ns at clock_delay64924/A (slow corner with max RC), pix_clk 0.133 ns, pclk 0.121 ns; 0.102 ns at worst at the fast corner; sign-off's clocks check passes | run u22, `make clock-checks`; run s22 |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 17 breaks on 4 trunk nets (11 on link_clk_trunk_n9_net, Metal3 runs up to 11.6 um next to its pins) | run u22, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
 | Global routing | no overflow | not met: 5 (three in the channel between fifo_bank[0] and fifo_bank[1], two at fifo_bank[1]'s lower edge, one unit each); the detailed route was started on it | run b22 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,652 flops (at most 456 a chain); floorplan check passes | run b22, `make scan-shift` on u22 |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run s22 |
-| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on the synthesized netlist, in CI of 4dfb486 |
+| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on run b22's synthesized netlist of 6414e3c, and in CI of 4dfb486 |
 | Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (2.418 ns at the slow corner with max RC, _60338_/A); final utilization 60.18% | run u22, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,652 flops, 520 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run u22 (`make scan-shift`); fault runs on z17 (`make scan-shift-fault`) |
+| Scan shift through every chain | every chain | 18 chains, 7,652 flops, 520 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run u22 (`make scan-shift`, and `make scan-shift-fault`, whose cut chain and held flop both fail) |
 | Static IR drop | at most 3% per rail | 0.49% (5.82 mV) on VDD, 0.38% on VSS | run u22, sign-off's ir check (run s22) |
 | Power on the workload | reported | 68.50 mW (typical corner, workload run) | run u22, sign-off's power check (run s22) |
 | DRC and LVS | clean | DRC not met: 1 marker of the kit's deck, M2.b at (1871.52, 849.83), a notch inside net66392 (extra rules left out above 10,000 cells, density not checked); LVS clean | run u22, sign-off's drc and lvs checks (run s22) |
