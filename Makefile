@@ -54,15 +54,15 @@ ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/
                     $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
 
-# The final database comes from the routed one with its last router violations
-# and antennas repaired on its wires (make route-fix, ECO=0, the default since
-# the repaired RTL of 6414e3c). The ECO chain that made the layout c20 of the
-# RTL of b2bfbf7 stays in the tree outside the default build: the ECO stage's
-# repair of the routed database (ECO=1, run e17, commits b874171 and 713f090),
-# the sizing and antenna round on it (ECO=2, run z17, commit 9183dce) and the
-# closing round on that (ECO=3, run c20, commit 8e6e698).
-# ECO=4 is the sizing and hold round on the route fix stage's database.
-ECO        ?= 0
+# The final database of the repaired RTL of 6414e3c comes from the sizing and
+# hold round (make eco-size, ECO=4, the default, run z22) on the route fix
+# stage's database (make route-fix, whose database alone is ECO=0, run u22).
+# The ECO chain that made the layout c20 of the RTL of b2bfbf7 stays in the
+# tree outside the default build: the ECO stage's repair of the routed
+# database (ECO=1, run e17, commits b874171 and 713f090), the sizing and
+# antenna round on it (ECO=2, run z17, commit 9183dce) and the closing round
+# on that (ECO=3, run c20, commit 8e6e698).
+ECO        ?= 4
 FINAL_FROM := $(strip $(if $(filter 3,$(ECO)),5_eco_close,$(if $(filter 2 4,$(ECO)),5_eco_size,\
               $(if $(filter 1,$(ECO)),5_eco,5_route_fix))))
 export FINAL_FROM

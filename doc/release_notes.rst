@@ -18,8 +18,9 @@ legal traffic: 4:2:0 lower lines below about 170 Mpix/s leave their first beat e
 every frame after a vid_ready stall over two frame starts loses lines, and the first
 frame after a reset whose frame number matches the one kept loses its first line. The
 ports, modes and constraints are unchanged. The repaired RTL is routed without a router
-violation (run u22), but its sign-off run s22 fails on one DRC marker and leaves setup,
-hold and slew open, so no drop of it exists yet.
+violation (run z22, the sizing and hold round on the route fix stage's database u22), and
+its sign-off run w22 says SIGNOFF OPEN with setup (-1.084 ns at 33 endpoints) and slew
+(289 pins) open; no drop of it exists yet.
 
 The drop is identified in the following table.
 

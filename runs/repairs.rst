@@ -197,6 +197,58 @@ electrical are open:
 The M2.b marker is a notch inside one net, net66392: its Metal2 wire jogs by 5 nm at
 (1871.515, 849.66) um (``6_final.def``), which the router's own check does not mark.
 
+Sizing and hold round on u22 (run z22)
+--------------------------------------
+
+The sizing and antenna round that made z17 on the old RTL now also runs on the route
+fix stage's database (``make eco-size ECO=4``, ``flow/eco_size.tcl`` with
+``ECO_SIZE_FROM=5_route_fix``). It sizes drivers for slew, sizes the setup paths without
+new buffers, repairs hold with buffers, routes the changed nets and the nets that
+``flow/drc_nets.txt`` names (net66392, the M2.b notch of s22) from their guides, and
+repairs antennas on the routed wires. Run z22 (12 threads, 7,996 s, one start stopped
+early to add the DRC net list and not kept):
+
+::
+
+   ECO size, before: setup -2.336 ns (slow), hold -0.003 ns (fast), -0.100 ns (slow); 862 failing endpoints, 3150 slew and capacitance violations
+   ECO size, after the slew sizing (942 drivers): setup -2.086 ns (slow), ...; 706 failing endpoints, 350 slew and capacitance violations
+   ECO size, after the setup sizing: setup -1.541 ns (slow), ...; 35 failing endpoints, 360 slew and capacitance violations
+   ECO size, after the hold repair: setup -1.541 ns (slow), hold 0.050 ns (fast), 0.059 ns (slow); 30 failing endpoints, ...
+   ECO size: 1908 new or resized cells, 0 moved, wires removed from 0 of 3812 nets
+   ECO size: wires removed from 1 nets of flow/drc_nets.txt
+   [router: 44540, 16389, 14710, 5025, 2349, 1507, 1026, 702, 497, 226, 48, ..., 0]
+   ECO size: route of the sizing, 0 router violations, 37 nets over the antenna ratio
+   ECO size: antenna round 1, 0 router violations, 2 nets over the antenna ratio
+   ECO size: antenna round 2, 0 router violations, 0 nets over the antenna ratio
+   ECO size, after the round, extraction: setup -1.164 ns (slow), hold 0.052 ns (fast), 0.077 ns (slow); 49 failing endpoints, 345 slew and capacitance violations
+
+The route of the round's 4,107 nets took most of the stage: iterations of 5 to 30
+minutes at 12 threads, against 10 minutes in z17's.
+
+The whole sign-off run w22 on z22's final database (``make final gds views``, ECO=4,
+``signoff run --record -j 12``) says SIGNOFF OPEN:
+
+::
+
+   PASS  routing      6 of 6 items passed, 503 s
+   PASS  drc          3 of 3 items passed, 730 s
+   PASS  lvs          11 of 11 items passed, 724 s
+   OPEN  electrical   13 of 19 items passed, 319 s
+           fail slew/func/slow_1p08V_125C: 289 pins over; worst wire51989/A 1.931 ns (at most 0.6)
+           fail slew/func/typ_1p20V_25C: 23 pins over; fail slew/func/fast_1p32V_m40C: 3 pins over
+   OPEN  slack        38 of 39 items passed, 323 s
+           fail setup/func/slow_1p08V_125C: -1.0842 ns, u_packer.word_head[5] to
+                fifo_bank[0].u_sram.a_data[30]; 33 of 16316 endpoints miss, by 7.991 ns in all
+   SIGNOFF OPEN edp_unpacker (not signed off): 27 passed; open: slack, electrical
+
+Hold is met (+0.065 ns at worst), the DRC notch of s22 is gone, power is 68.67 mW and IR
+drop 0.48%. The own checks on z22: scan shift passes (18 chains, 7,652 flops, 520
+cycles), clock slew passes (0.220 ns), link_clk skew is 0.653 ns (limit 0.6), the trunk
+report has 10 breaks on 4 nets, and ``make check-targets`` fails only on the data slew
+(1.933 ns). Setup is still open at the endpoints that the closing round handled on the old
+RTL (the packer's word registers to the FIFO banks' write data); that round has not run
+on z22.
+
 Open points
 ===========
 

@@ -11,9 +11,9 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed layout, run u22](runs/route.png)
+![Routed layout, run z22](runs/route.png)
 
-The picture is u22's final database drawn by `flow/layout_image.py` (the final stage's
+The picture is z22's final database drawn by `flow/layout_image.py` (the final stage's
 image, copied into `runs/`).
 
 **Status: not signed off.** The RTL was changed after its freeze at b2bfbf7 for nine
@@ -25,30 +25,28 @@ passes after it (`make repairs-before`, `make repairs`, record `repairs`). RTL f
 declared again at the merge commit 6414e3c; the outline is unchanged.
 
 **The repaired RTL is laid out and routed without a router violation, and its whole
-sign-off run says SIGNOFF FAIL.** Run b22 took it from synthesis to global routing (5
-overflow, setup -0.789 ns on link_clk with global-route parasitics); its detailed route
-r22 stopped at its bound of 10 iterations with 22 router violations; the route fix stage
-(`make route-fix`, run u22, commit 5c7aabc) cleared them in two sessions, the second
-giving three nets new guides round the macros, and repaired the 55 nets over the antenna
-ratio. The whole sign-off run s22 on u22 (recorded in `runs/signoff.csv`) passes 26
-checks, among them routing (0 violations), antenna, LVS, clocks, crossings, structure,
-equivalence, gate-level simulation, bench, coverage, mutants, power (68.50 mW) and IR
-drop (0.49%); drc fails on one M2.b notch inside net66392 (a 5 nm jog of its wire that
-the router does not mark), setup misses by 2.247 ns at 598 endpoints, hold by 0.072 ns at
-one endpoint (fifo_bank[0].u_sram.b_address[5] to fifo_bank[4]'s B_ADDR[5], slow and
-typical corners), and 2,633 pins are over the slew limit at the slow corner. None of the
-timing rounds that took the old RTL's layout from -1.278 ns to -0.060 ns (the ECO chain of
-c20) has run on u22. Figures below come from runs b22, u22 and s22 unless a row names
-another run; runs and their commits are listed in `runs/index.rst`, and the layout's
-record is `repairs`.
+sign-off run says SIGNOFF OPEN.** Run b22 took it from synthesis to global
+routing (5 overflow, setup -0.789 ns on link_clk with global-route parasitics); its
+detailed route r22 stopped at its bound of 10 iterations with 22 router violations; the
+route fix stage (`make route-fix`, run u22, commit 5c7aabc) cleared them in two sessions,
+the second giving three nets new guides round the macros, and repaired the 55 nets over
+the antenna ratio. Sign-off on u22 (run s22) failed on one DRC notch and left setup at
+-2.247 ns, hold at -0.072 ns and 2,633 slew pins. The sizing and hold round on u22's
+routed wires (`make eco-size ECO=4`, run z22, the default final database) sized 942
+drivers for slew and the setup paths, repaired hold, routed its 1,908 new or resized
+cells' nets and net66392 again, and repaired 37 antenna nets, to no router violation. The
+whole sign-off run w22 on z22 (recorded in `runs/signoff.csv`) says SIGNOFF OPEN: 27 checks pass, among them routing (0 violations), antenna, DRC, LVS, clocks, crossings, structure, equivalence, gate-level simulation, bench, coverage, mutants, power (68.67 mW) and IR drop (0.48%), and hold is met (+0.065 ns at worst); setup misses by 1.084 ns at 33 of 16,316 endpoints (the packer's word registers to the FIFO banks' write data) and 289 pins are over the slew limit at the slow corner, both open under their rows in `signoff/pending`. The closing round that took the old RTL's layout from -0.400 to -0.060 ns has not run on z22. Figures
+below come from runs b22, z22 and w22 unless a row names another run; runs and their
+commits are listed in `runs/index.rst`, and the layout's record is `repairs`.
 
 The last drop is still the hand-off set of run c20 (`make handoff RUN=c20` at commit
 0651249, layout sha256 87589f40...), the layout of the RTL of b2bfbf7 with the nine
 defects, whose sign-off run s20 said SIGNOFF OPEN (setup -0.060 ns at one endpoint, 111
 slew pins); `doc/release_notes.rst` describes it. No hand-off set of the repaired RTL
 exists. A rebuild of every result from the committed files is `make signoff` (section
-Use); from a clean checkout it routes the block once and runs the route fix stage (about
-2 hours of stage time at 12 to 14 threads), and has not been run at this commit. The
+Use); from a clean checkout it routes the block once, runs the route fix stage and the
+sizing round on it (about 5 hours of stage time at 12 to 14 threads), and has not been
+run at this commit. The
 testbench figures come from the repaired RTL (6414e3c) with the testbench of commit
 e9cc537. CI of commit 4dfb486, which adds `make repairs`, passes in a fresh clone with an
 empty HOME (8 passed, 0 failed, 45 min beside other runs).
@@ -60,33 +58,33 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the nine repair runs | all pass | all pass; the nine repair runs each fail on the RTL of 4b1c2d7 | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run s22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
-| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c; sign-off run s22 |
+| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the nine repair runs | all pass | all pass; the nine repair runs each fail on the RTL of 4b1c2d7 | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run w22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
+| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c; sign-off run w22 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 6414e3c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors 10, 13 and 20 of the draw on 6414e3c; control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check, run s22 (and on 6414e3c with the testbench of 9e4ef29); `make mutant-proofs` |
-| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set (24 on b2bfbf7) | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations; `make multicycle-fault` in this session's run on 6414e3c) |
-| Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check, run s22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors 10, 13 and 20 of the draw on 6414e3c; control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check, run w22 (and on 6414e3c with the testbench of 9e4ef29); `make mutant-proofs` |
+| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set (24 on b2bfbf7) | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations; `make multicycle-fault` again on 6414e3c at commit 94aec1a) |
+| Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check, run w22 |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.191 ns, pix_clk -0.004 ns | run b22, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.024 ns at worst | run b22, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.789 ns (fifo_bank[0] at worst), pix_clk -0.514 ns; 244 pins over the 0.6 ns slew limit | run b22, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | not met: setup -2.247 ns at the slow corner in func at 598 of 16,316 endpoints (u_packer.word_head[3] to fifo_bank[1].u_sram.a_data[6]); hold -0.072 ns at the slow corner and -0.020 ns at the typical corner at 1 endpoint (fifo_bank[0].u_sram.b_address[5] to fifo_bank[4].u_sram.u_macro/B_ADDR[5]), met at the fast corner; c20 on the old RTL had -0.060 ns at 1 endpoint after its ECO chain | run u22, sign-off's slack check (run s22) |
-| Slew and capacitance after routing | Liberty and SDC limits | not met: 2,633 pins over the 0.6 ns slew limit at the slow corner (2.408 ns at worst, _60338_/A, behind fanout56801), 85 at the typical corner, 37 at the fast corner; 3 pins over the 300 fF capacitance limit (fanout56801/X 375.1 fF) | run u22, sign-off's electrical check (run s22) |
-| Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.952 m of wire); the router's count 0 after the route fix stage's second session and after its two antenna rounds; 0 nets over the antenna ratio (sign-off's antenna check; r22: 55) | run u22, sign-off's routing and antenna checks (run s22) |
-| Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on u22 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 24,006 cells added after synthesis (14,086 repair, 3,826 clock buffers, 371 clock gates, 2,483 ties, 1,372 bypass, 639 hold buffers, 426 diodes, 404 port and 399 macro output buffers) and 1,564 resized | run b22, `make size-by-unit`, `make cell-kinds` on u22, sign-off run s22 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.541 / 0.646 ns at the slow corner with max RC (latest u_packer.size_hot[6], earliest lane[1].u_decode.msa_data[26]), pix_clk 2.029 / 0.398 ns; fast corner with min RC link_clk 1.031 / 0.208 ns, pix_clk 0.853 / 0.149 ns | run u22, `make clock-checks` with the views' max and min SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.214 ns at clock_delay64924/A (slow corner with max RC), pix_clk 0.133 ns, pclk 0.121 ns; 0.102 ns at worst at the fast corner; sign-off's clocks check passes | run u22, `make clock-checks`; run s22 |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 17 breaks on 4 trunk nets (11 on link_clk_trunk_n9_net, Metal3 runs up to 11.6 um next to its pins) | run u22, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
+| Setup and hold after detailed routing | slack at least 0 | setup not met: -1.084 ns at the slow corner in func at 33 of 16,316 endpoints (u_packer.word_head[5] to fifo_bank[0].u_sram.a_data[30]), pix_clk -0.034 ns; hold met, +0.065 ns at worst; u22 before the sizing round: -2.247 ns at 598 endpoints and hold -0.072 ns (run s22); c20 on the old RTL had -0.060 ns at 1 endpoint after its ECO chain | run z22, sign-off's slack check (run w22) |
+| Slew and capacitance after routing | Liberty and SDC limits | not met: 289 pins over the 0.6 ns slew limit at the slow corner (1.931 ns at worst, wire51989/A), 23 at the typical corner, 3 at the fast corner; no pin over a capacitance or fanout limit; the sizing round found 308 nets over the limit whose drivers have no larger size (u22: 2,633 slew and 3 capacitance pins) | run z22, sign-off's electrical check (run w22) |
+| Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.896 m of wire); the router's count 0 after the sizing round's route and its two antenna rounds (u22: 0 after the route fix stage's second session); 0 nets over the antenna ratio (sign-off's antenna check; r22: 55, the sizing round's route: 37) | run z22, sign-off's routing and antenna checks (run w22) |
+| Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on z22 |
+| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 24,130 cells added after synthesis (14,086 repair, 3,826 clock buffers, 371 clock gates, 2,483 ties, 1,372 bypass, 694 hold buffers, 495 diodes, 404 port and 399 macro output buffers) and 1,879 resized | run b22, `make size-by-unit`, `make cell-kinds` on z22, sign-off run w22 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.545 / 0.653 ns at the slow corner with max RC (latest u_packer.size_hot[1], earliest lane[1].u_decode.msa_data[26]), pix_clk 2.011 / 0.385 ns; fast corner with min RC link_clk 1.029 / 0.208 ns, pix_clk 0.848 / 0.145 ns (u22: 0.646 ns of link_clk skew) | run z22, `make clock-checks` with the views' max and min SPEF |
+| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.220 ns at clock_delay64924/A (slow corner with max RC), pix_clk 0.133 ns, pclk 0.106 ns; 0.101 ns at worst at the fast corner; sign-off's clocks check passes | run z22, `make clock-checks`; run w22 |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 10 breaks on 4 trunk nets (link_clk_trunk_n7_net and n9_net, pix_clk_trunk_n4_net and n7_net), short Metal2 and Metal3 pieces next to their pins (u22: 17 on 4 nets) | run z22, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
 | Global routing | no overflow | not met: 5 (three in the channel between fifo_bank[0] and fifo_bank[1], two at fifo_bank[1]'s lower edge, one unit each); the detailed route was started on it | run b22 |
-| Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,652 flops (at most 456 a chain); floorplan check passes | run b22, `make scan-shift` on u22 |
-| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run s22 |
+| Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,652 flops (at most 456 a chain); floorplan check passes | run b22, `make scan-shift` on z22 |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run w22 |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on run b22's synthesized netlist of 6414e3c, and in CI of 4dfb486 |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (2.418 ns at the slow corner with max RC, _60338_/A); final utilization 60.18% | run u22, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,652 flops, 520 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run u22 (`make scan-shift`, and `make scan-shift-fault`, whose cut chain and held flop both fail) |
-| Static IR drop | at most 3% per rail | 0.49% (5.82 mV) on VDD, 0.38% on VSS | run u22, sign-off's ir check (run s22) |
-| Power on the workload | reported | 68.50 mW (typical corner, workload run) | run u22, sign-off's power check (run s22) |
-| DRC and LVS | clean | DRC not met: 1 marker of the kit's deck, M2.b at (1871.52, 849.83), a notch inside net66392 (extra rules left out above 10,000 cells, density not checked); LVS clean | run u22, sign-off's drc and lvs checks (run s22) |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass; drc fails (1 marker); slack (setup -2.247 ns, hold -0.072 ns) and electrical (2,633 slew pins) are open under their pending rows | run s22 on run u22, record `repairs` |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (1.933 ns at the slow corner with max RC, wire51989/A); final utilization 60.84% | run z22, `make check-targets` |
+| Scan shift through every chain | every chain | 18 chains, 7,652 flops, 520 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run z22 (`make scan-shift`); `make scan-shift-fault` on u22, whose cut chain and held flop both fail |
+| Static IR drop | at most 3% per rail | 0.48% (5.77 mV) on VDD, 0.35% (4.18 mV) on VSS | run z22, sign-off's ir check (run w22) |
+| Power on the workload | reported | 68.67 mW (typical corner, workload run) | run z22, sign-off's power check (run w22) |
+| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked; u22 had one M2.b notch inside net66392, which the sizing round routed again from `flow/drc_nets.txt`); LVS clean | run z22, sign-off's drc and lvs checks (run w22) |
+| Whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; slack (setup -1.084 ns at 33 endpoints) and electrical (289 slew pins) are open under their pending rows; no check fails (u22's run s22: FAIL on one DRC marker) | run w22 on run z22, record `repairs` |
 
 ## Closed and open
 
@@ -148,6 +146,12 @@ Closed:
   session's first route), and repaired 55 antenna nets in two rounds, to no router
   violation and no net over the antenna ratio; sign-off's routing, antenna and LVS checks
   pass on it (run s22).
+- The sizing and hold round on the route fix stage's database (`make eco-size ECO=4`,
+  record `repairs`) writes a clean database: run z22 sized 942 drivers for slew and the
+  setup paths, repaired hold (u22: -0.072 ns at sign-off), routed 4,107 nets again
+  with net66392 (u22's DRC notch) to no router violation, and repaired 37 antenna nets
+  in two rounds. Its whole sign-off run w22 says SIGNOFF OPEN with 27 checks passed,
+  DRC and hold among them.
 - The multicycle path from the lane-count register to the frame decision
   (`constraints/func_paths.sdc`, func only) with its bench assertion (`make
   multicycle`, in CI) and the fault run that must fail (`make multicycle-fault`).
@@ -167,19 +171,14 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The layout of the repaired RTL, u22, is not signed off (run s22, SIGNOFF FAIL): one
-  DRC marker of the kit's deck (M2.b, a 5 nm jog inside net66392's Metal2 wire that the
-  router's check does not mark); setup -2.247 ns at 598 endpoints at the slow corner,
-  mostly from the packer to the FIFO banks' write data and in the packer; hold -0.072 ns
-  at one macro address pin (fifo_bank[4]'s B_ADDR[5], slow and typical corners); 2,633
-  pins over the slew limit and 3 over the capacitance limit at the slow corner; link_clk
-  skew 0.646 ns (limit 0.6); 17 trunk breaks; global routing left 5 overflow. The ECO
-  chain that closed most of this on the old RTL (ECO stage, sizing and closing rounds) has
-  not run on it. The sizing and hold round on u22 (`make eco-size ECO=4`, run z22, which
-  also routes net66392 again as `flow/drc_nets.txt` names it) was started and had not
-  finished at this commit. No hand-off set of the repaired RTL exists,
-  the pending rows of the hand-off set and the clock checks still describe c20, and
-  `make signoff` from a clean clone has not been run.
+- The layout of the repaired RTL, z22, is not signed off (run w22, SIGNOFF OPEN): setup
+  -1.084 ns at 33 endpoints at the slow corner, from the packer's word registers to the
+  FIFO banks' write data (pix_clk -0.034 ns); 289 pins over the slew limit at the slow
+  corner, most on nets whose drivers have no larger size; link_clk skew 0.653 ns (limit
+  0.6); 10 trunk breaks; global routing left 5 overflow. The closing round that took the
+  old RTL's layout from -0.400 to -0.060 ns (`make eco-close`, skew buffers at capture
+  pins) has not been run on z22, nor has the ECO stage. No hand-off set of the repaired
+  RTL exists, and `make signoff` from a clean clone has not been run.
 - From the repair of the lower-line pacing, by reasoning and not seen in a run: 18, 20
   and 30-bit units on 4 lanes can end up to 1.33 pixel periods after the average
   arrival of their last pixel that the line start margin of the specification's
@@ -256,7 +255,7 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, `make multicycle`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size ECO=4` | the flow into `build/flow`, stage by stage; with `ECO=0` (the default) the final database is the route fix stage's (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas), with `ECO=4` the sizing and hold round on it; `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=4` (the default) the final database is the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and with `ECO=0` the route fix stage's own (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=c20` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
