@@ -43,6 +43,9 @@ ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAIN
 ROUTE_FIX_INPUTS := $(FLOW)/5_route.odb flow/route_fix.tcl flow/route_fix.sh flow/common.tcl $(CONSTRAINTS) \
                     constraints/func_paths.sdc
 ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
+# The final database's chain (see FINAL_FROM below); set before every use
+ECO ?= 4
+
 # The sizing round runs on the ECO stage's database (ECO=2 and 3) or on the
 # route fix stage's (ECO=4)
 ECO_SIZE_FROM    := $(if $(filter 4,$(ECO)),5_route_fix,5_eco)
@@ -61,8 +64,7 @@ ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/
 # tree outside the default build: the ECO stage's repair of the routed
 # database (ECO=1, run e17, commits b874171 and 713f090), the sizing and
 # antenna round on it (ECO=2, run z17, commit 9183dce) and the closing round
-# on that (ECO=3, run c20, commit 8e6e698).
-ECO        ?= 4
+# on that (ECO=3, run c20, commit 8e6e698). ECO is set near the top.
 FINAL_FROM := $(strip $(if $(filter 3,$(ECO)),5_eco_close,$(if $(filter 2 4,$(ECO)),5_eco_size,\
               $(if $(filter 1,$(ECO)),5_eco,5_route_fix))))
 export FINAL_FROM
