@@ -39,11 +39,11 @@ whole sign-off run w22 on z22 (recorded in `runs/signoff.csv`) says SIGNOFF OPEN
 below come from runs b22, z22 and w22 unless a row names another run; runs and their
 commits are listed in `runs/index.rst`, and the layout's record is `repairs`.
 
-The last drop is still the hand-off set of run c20 (`make handoff RUN=c20` at commit
-0651249, layout sha256 87589f40...), the layout of the RTL of b2bfbf7 with the nine
-defects, whose sign-off run s20 said SIGNOFF OPEN (setup -0.060 ns at one endpoint, 111
-slew pins); `doc/release_notes.rst` describes it. No hand-off set of the repaired RTL
-exists. A rebuild of every result from the committed files is `make signoff` (section
+The hand-off set of z22 (`make handoff RUN=z22` at commit 4bac24c, 17 files and the
+manifest, layout sha256 cb1e882b...) is the current engineering drop, and its integration
+check passes (430 ports in every view, 602 arcs in func, 608 in shift);
+`doc/release_notes.rst` describes it. The previous drop, c20's set (commit 0651249), is
+the layout of the RTL of b2bfbf7 with the nine defects. A rebuild of every result from the committed files is `make signoff` (section
 Use); from a clean checkout it routes the block once, runs the route fix stage and the
 sizing round on it (about 5 hours of stage time at 12 to 14 threads), and has not been
 run at this commit. The
@@ -177,8 +177,9 @@ Open (also in `signoff/pending`):
   corner, most on nets whose drivers have no larger size; link_clk skew 0.653 ns (limit
   0.6); 10 trunk breaks; global routing left 5 overflow. The closing round that took the
   old RTL's layout from -0.400 to -0.060 ns (`make eco-close`, skew buffers at capture
-  pins) has not been run on z22, nor has the ECO stage. No hand-off set of the repaired
-  RTL exists, and `make signoff` from a clean clone has not been run.
+  pins) has not been run on z22, nor has the ECO stage. The hand-off set of z22 is an
+  engineering drop of a layout that is not signed off, and `make signoff` from a clean
+  clone has not been run.
 - From the repair of the lower-line pacing, by reasoning and not seen in a run: 18, 20
   and 30-bit units on 4 lanes can end up to 1.33 pixel periods after the average
   arrival of their last pixel that the line start margin of the specification's
@@ -257,7 +258,7 @@ is copied into the repository.
 | `make bench` | sign-off's testbench check alone |
 | `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=4` (the default) the final database is the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and with `ECO=0` the route fix stage's own (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
-| `make handoff RUN=c20` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
+| `make handoff RUN=z22` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
 | `make signoff` | everything from a clean checkout, the whole `signoff run` and the project's own scripts |
 | `make size-by-unit` | the synthesized cell count split by unit, hierarchy kept |
