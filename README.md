@@ -188,7 +188,7 @@ Open (also in `signoff/pending`):
 - An end-only word that finds the unpacker empty is dropped, so the timing generator
   does not see that line end and closes the line by its active length or the next sol.
 
-- On c20, the layout of the old RTL (run s20): setup at the slow corner misses by 0.060 ns at
+- On c20, the layout of the old RTL and the previous drop (run s20): setup at the slow corner misses by 0.060 ns at
   one endpoint, u_packer.word_head[8] to fifo_bank[1].u_sram.a_data[10], a 2 mm run
   from the packer to the FIFO banks through 28 buffers whose capture register's clock
   is already 0.08 ns under the latest register arrival of link_clk; 111 pins are over
@@ -207,8 +207,8 @@ Open (also in `signoff/pending`):
   clean, but its sign-off run s21 says SIGNOFF FAIL: the clock slew at the typical
   corner is 166.6 ps at u_packer.word_head[7]/CLK (limit 150 ps), since the registers
   moved onto the word gate's output load that gate, setup is -0.076 ns at 3
-  endpoints and link_clk skew is still 0.607 ns. c20 stays the drop, and main keeps
-  c20's script (record `closure_sixth`, section 5).
+  endpoints and link_clk skew is still 0.607 ns. c20 stayed the old RTL's drop, and
+  main keeps c20's script (record `closure_sixth`, section 5).
 - Run c19 (record `closure_sixth`) routed clean but left setup at -1.416 ns, since
   repair_design, timed on an extraction, sized the buffers of the nets that it made
   as if they had no wire; repair_design was taken out of the round.
@@ -222,10 +222,10 @@ Open (also in `signoff/pending`):
   gate netlist free of a glitch on the format gate's enable at the first edge.
 - Run z18 (record `closure_fifth`, branch `z18`, not merged) did not converge in its
   route and gave no layout.
-- The hand-off set of z17 and the integration notes are an engineering drop of a
+- The hand-off set of z22 and the integration notes are an engineering drop of a
   layout that is not signed off; a few figures of the notes (Liberty clock arcs, strap
-  positions, the derate comparison) are still those of earlier sets, each with its run
-  named. `make signoff` from a clean clone and the release run have not been run.
+  positions, the derate comparison) are still those of earlier sets (z17 and before),
+  each with its run named, and have not been read again on z22. `make signoff` from a clean clone and the release run have not been run.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
 - Three mutants of the draw on 6414e3c survive, 10, 13 and 20, as on b2bfbf7 (13 and
