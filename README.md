@@ -48,8 +48,9 @@ Use); from a clean checkout it routes the block once, runs the route fix stage a
 sizing round on it (about 5 hours of stage time at 12 to 14 threads), and has not been
 run at this commit. The
 testbench figures come from the repaired RTL (6414e3c) with the testbench of commit
-e9cc537. CI of commit 4dfb486, which adds `make repairs`, passes in a fresh clone with an
-empty HOME (8 passed, 0 failed, 45 min beside other runs).
+e9cc537. CI of commit 5d15160 passes in a fresh clone with an empty HOME (8 passed, 0 failed,
+46 min beside the hand-off build); the later commits change the Makefile's order of
+the ECO default and documents only.
 
 ## Targets
 
@@ -161,8 +162,8 @@ Closed:
   notes and manifest), and its integration check passes: the LEF and each Liberty view
   link in a one-instance top with all 430 ports (`doc/integration.rst`, record
   `own_checks`). `make test-handoff` refuses its five bad copies.
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 4dfb486 with an
-  empty HOME: 8 passed, 0 failed, in 45 minutes beside other runs (ce6aeaa: 7 passed in 23 minutes).
+- `make ci` (through `.ci/run`) passes in a fresh clone of commit 5d15160 with an
+  empty HOME: 8 passed, 0 failed, in 46 minutes (4dfb486: 45 minutes beside other runs) (ce6aeaa: 7 passed in 23 minutes).
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
