@@ -8,13 +8,20 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -ms "${1:-$root/build/repairs_before}")
-commit=4b1c2d7
 
-# RTL of the commit before the repairs, taken from the history
-rm -rf "$work/rtl_before"
-mkdir -p "$work/rtl_before"
-git -C "$root" archive "$commit" rtl | tar -x -C "$work/rtl_before" || {
-  echo "REPAIRS FAIL: no RTL of commit $commit in this clone"
-  exit 1
-}
-exec "$root/tests/repairs/run.sh" "$work" "$work/rtl_before/rtl" fail
+# Each set of runs on the RTL of the commit before its repairs, taken from
+# the history
+failed=0
+for set_commit in first:4b1c2d7 second:6414e3c; do
+  set=${set_commit%%:*}
+  commit=${set_commit##*:}
+  rm -rf "$work/$set/rtl_before"
+  mkdir -p "$work/$set/rtl_before"
+  if ! git -C "$root" archive "$commit" rtl | tar -x -C "$work/$set/rtl_before"; then
+    echo "REPAIRS FAIL: no RTL of commit $commit in this clone"
+    exit 1
+  fi
+  echo "repair set $set on the RTL of $commit"
+  REPAIR_SET=$set "$root/tests/repairs/run.sh" "$work/$set" "$work/$set/rtl_before/rtl" fail || failed=1
+done
+exit $failed
