@@ -49,9 +49,9 @@ module timing_generator (
 
   // The delay chain and the pending count open a line 22 cycles after
   // line_event. Credit restarts from zero at the open, so at the full rate
-  // the first active beat reaches vid_ 24 cycles after the event
-  // (LINE_DELAY), and one beat period later than the open at any rate
-  // (five half-beat tokens in a 4:2:0 lower line).
+  // the first active beat reaches vid_ 25 cycles after the event
+  // (LINE_DELAY), and three half-beat tokens later than the open at any
+  // rate (five in a 4:2:0 lower line).
   localparam int DELAY_STAGES = 20;
 
   typedef enum logic [1:0] {ACTIVE, FRONT, SYNC, BACK} phase_t;
@@ -188,13 +188,14 @@ module timing_generator (
   logic        accept;
   logic        hold;
 
-  // A lower-line beat is due once the tokens cover the rest of its group of
-  // four beats plus one. On 4 lanes the group's four lower pairs are cut
-  // together, and the extra token covers a 30-bit pair that ends inside a
-  // symbol (up to 1.6 pixel periods).
+  // A beat is due once the tokens cover it plus one, and a lower-line beat
+  // once they cover the rest of its group of four beats plus one. The extra
+  // token covers a unit that ends inside a symbol, which can come up to
+  // 1.33 pixel periods after the unit's average arrival (1.6 for a 30-bit
+  // pair on 4 lanes, whose group is cut together).
   assign running     = region != IDLE;
   assign half_rate   = (region == FRAME) & (phase == ACTIVE) & line_420 & line_lower;
-  assign video_valid = running & !hold & (tokens > (half_rate ? {1'b0, group_wait} : 4'd1));
+  assign video_valid = running & !hold & (tokens > (half_rate ? {1'b0, group_wait} : 4'd2));
   assign accept      = video_valid & video_ready;
 
   // Credit is kept as half-beat tokens (4*Nvid each) and a remainder below
@@ -311,12 +312,13 @@ module timing_generator (
   logic [4:0] tokens_taken;
   logic [3:0] tokens_next;
 
-  // Up to four tokens wait for a lower-line group, so the cap is four higher
-  // there and a vid_ready stall is made up by the same eight tokens.
+  // A beat sent on time leaves one token, so a cap of 4 beats and that
+  // token makes up a vid_ready stall by at most 4 beats sent back to back.
+  // Up to four tokens wait for a lower-line group, so the cap is 12 there.
   logic [4:0] token_cap;
 
   assign spent        = accept ? (half_rate ? 5'd1 : 5'd2) : 5'd0;
-  assign token_cap    = half_rate ? 5'd12 : 5'd8;
+  assign token_cap    = half_rate ? 5'd12 : 5'd9;
   assign tokens_kept  = 5'(tokens) + 5'(whole) - spent;
   assign tokens_taken = 5'(tokens) + 5'(whole) + 5'd1 - spent;
   assign tokens_next  = extra ? ((tokens_taken >= token_cap) ? token_cap[3:0] : tokens_taken[3:0])
