@@ -89,6 +89,7 @@ module edp_unpacker #(
   logic [11:0]  lane_msa_count;
   logic [3:0]   lane_msa_open;
   logic [3:0]   lane_msa_close;
+  logic [3:0]   lane_msa_carry;
   logic [3:0]   lane_error_ctrl;
   logic [3:0]   lane_error_fill;
   logic [191:0] lane_unit0;
@@ -144,6 +145,7 @@ module edp_unpacker #(
       .msa_count   (lane_msa_count[3*l +: 3]),
       .msa_open    (lane_msa_open[l]),
       .msa_close   (lane_msa_close[l]),
+      .msa_carry   (lane_msa_carry[l]),
       .error_ctrl  (lane_error_ctrl[l]),
       .error_fill  (lane_error_fill[l])
     );
@@ -253,6 +255,7 @@ module edp_unpacker #(
     .msa_count           (lane_msa_count),
     .msa_open            (lane_msa_open),
     .msa_close           (lane_msa_close),
+    .msa_carry           (lane_msa_carry),
     .frame_start         (frame_start),
     .frame_accept        (frame_accept),
     .packing             (packing),

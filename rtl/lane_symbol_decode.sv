@@ -21,6 +21,7 @@ module lane_symbol_decode #(
   output logic [2:0]  msa_count,
   output logic        msa_open,
   output logic        msa_close,
+  output logic        msa_carry,
   output logic        error_ctrl,
   output logic        error_fill
 );
@@ -84,7 +85,6 @@ module lane_symbol_decode #(
   function automatic logic [1:0] packet_step(
     input logic [1:0] current,
     input logic       leave,
-    input logic       second_start,
     input logic       start,
     input logic       finish,
     input logic       payload
@@ -93,13 +93,7 @@ module lane_symbol_decode #(
     if (leave) begin
       packet_step = PACKET_NONE;
     end else if (start) begin
-      if (current != PACKET_HEADER) begin
-        packet_step = PACKET_HEADER;
-      end else if (second_start) begin
-        packet_step = PACKET_MSA;
-      end else begin
-        packet_step = PACKET_OTHER;
-      end
+      packet_step = (current == PACKET_HEADER) ? PACKET_MSA : PACKET_HEADER;
     end else if (finish) begin
       packet_step = PACKET_NONE;
     end else if (payload && current == PACKET_HEADER) begin
@@ -121,7 +115,11 @@ module lane_symbol_decode #(
   logic [3:0] accept_be;
   logic [3:0] open_here;
   logic [3:0] close_here;
+  logic [3:0] open_before;
   logic [3:0] open_after;
+  logic       close_first;
+  logic       still_open;
+  logic       carry_here;
   logic [3:0] active_byte;
   logic [3:0] msa_byte;
   logic [3:0] vbid_here;
@@ -180,32 +178,46 @@ module lane_symbol_decode #(
                        (region_at[3] == REGION_FILL && is_fe[3]) ? REGION_ACTIVE : region_at[3];
 
   // Secondary packets, the one chain through the cycle
-  //
-  // An MSA packet abandoned by an SS SS of the same cycle gives way to the
-  // new packet, and only the bytes behind the last open are passed on. An
-  // SS SS behind a close of the same cycle starts an ignored packet, so
-  // that msa_data never mixes two packets.
   for (genvar s = 0; s < 4; s++) begin : position
     logic [1:0] packet_in;
     logic [1:0] packet_out;
-    logic       msa_closed;
 
     if (s == 0) begin : first
-      assign packet_in  = packet;
-      assign msa_closed = 1'b0;
+      assign packet_in = packet;
     end else begin : later
-      assign packet_in  = position[s-1].packet_out;
-      assign msa_closed = position[s-1].msa_closed || close_here[s-1];
+      assign packet_in = position[s-1].packet_out;
     end
 
     assign packet_at[s]  = packet_in;
-    assign open_here[s]  = in_blank[s] && is_ss[s] && packet_in == PACKET_HEADER && !msa_closed;
+    assign open_here[s]  = in_blank[s] && is_ss[s] && packet_in == PACKET_HEADER;
     assign close_here[s] = in_blank[s] && is_se[s] && packet_in == PACKET_MSA;
     assign packet_out    = packet_step(packet_in, is_blank_start[s] || accept_be[s] || !in_blank[s],
-                                       !msa_closed, is_ss[s], is_se[s], is_data[s]);
+                                       is_ss[s], is_se[s], is_data[s]);
   end
 
   assign packet_last = position[3].packet_out;
+
+  // MSA events passed on
+  //
+  // Of the packets seen in a cycle only two reach msa_capture: the packet
+  // open at the cycle's start when it closes ahead of any open (msa_close),
+  // and the packet still open at the cycle's end when it opened in the
+  // cycle (msa_open). The bytes of any other packet are dropped. With both
+  // events in one cycle the new packet can hold a byte only as SE SS SS
+  // byte, where the closing packet has none. That byte is carried at the
+  // top of msa_data with msa_count 0, so that msa_count always belongs to
+  // the closing packet.
+  always_comb begin
+    close_first = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      open_before[s] = |(open_here & 4'((1 << s) - 1));
+      open_after[s]  = |(open_here & ~4'((2 << s) - 1));
+      close_first    = close_first || (close_here[s] && !open_before[s]);
+    end
+  end
+
+  assign still_open = (packet_last == PACKET_MSA);
+  assign carry_here = close_here[0] && open_here[2] && is_data[3];
 
   // Per-position events
   logic [3:0] blank_before;
@@ -218,9 +230,10 @@ module lane_symbol_decode #(
       logic fill;
       active        = (region_at[s] == REGION_ACTIVE);
       fill          = (region_at[s] == REGION_FILL);
-      open_after[s]  = |(open_here & ~4'((2 << s) - 1));
       active_byte[s] = is_data[s] && active;
-      msa_byte[s]    = is_data[s] && in_blank[s] && packet_at[s] == PACKET_MSA && !open_after[s];
+      msa_byte[s]    = is_data[s] && in_blank[s] && packet_at[s] == PACKET_MSA &&
+                       (open_before[s] ? still_open && !open_after[s] && !close_first :
+                                         close_first || (still_open && !(|open_here)));
       vbid_here[s]   = is_data[s] && blank_before[s];
       ctrl_here[s]   = is_unknown[s] ||
                        (is_be[s] && (active || (in_blank[s] && blank_seen[s]))) ||
@@ -283,6 +296,9 @@ module lane_symbol_decode #(
         end
       end
     end
+    if (carry_here) begin
+      msa_data_next[31:24] = descrambled[31:24];
+    end
   end
 
   // ==========================================================================
@@ -304,6 +320,7 @@ module lane_symbol_decode #(
       msa_count    <= '0;
       msa_open     <= 1'b0;
       msa_close    <= 1'b0;
+      msa_carry    <= 1'b0;
       error_ctrl   <= 1'b0;
       error_fill   <= 1'b0;
     end else if (!lane_used) begin
@@ -320,6 +337,7 @@ module lane_symbol_decode #(
       msa_count    <= '0;
       msa_open     <= 1'b0;
       msa_close    <= 1'b0;
+      msa_carry    <= 1'b0;
       error_ctrl   <= 1'b0;
       error_fill   <= 1'b0;
     end else begin
@@ -334,8 +352,9 @@ module lane_symbol_decode #(
       vbid         <= vbid_byte;
       msa_data     <= msa_data_next;
       msa_count    <= msa_count_next;
-      msa_open     <= |open_here;
-      msa_close    <= |close_here;
+      msa_open     <= |open_here && still_open;
+      msa_close    <= close_first;
+      msa_carry    <= carry_here;
       error_ctrl   <= |ctrl_here;
       error_fill   <= |fill_here;
     end

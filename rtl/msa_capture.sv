@@ -20,6 +20,7 @@ module msa_capture (
   input  logic [11:0]  msa_count,
   input  logic [3:0]   msa_open,
   input  logic [3:0]   msa_close,
+  input  logic [3:0]   msa_carry,
   output logic         frame_start,
   output logic         frame_accept,
   output logic         packing,
@@ -119,16 +120,18 @@ module msa_capture (
 
   // Counts saturate at 31, above every share. The bytes a lane still misses
   // to its share are registered when they are 4 or fewer, so that a closing
-  // packet is judged by one compare instead of through the adder.
+  // packet is judged by one compare instead of through the adder. A packet
+  // opened behind a close starts with the carried byte or none.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       logic [5:0] sum;
       lane_count[l]    = msa_count[3*l +: 3];
-      byte_base[l]     = msa_open[l] ? 5'd0 : byte_count[l];
+      byte_base[l]     = (msa_open[l] && !msa_close[l]) ? 5'd0 : byte_count[l];
       sum              = 6'(byte_base[l]) + 6'(lane_count[l]);
-      byte_total[l]    = sum[5] ? 5'd31 : sum[4:0];
+      byte_total[l]    = (msa_open[l] && msa_close[l]) ? 5'(msa_carry[l]) :
+                         sum[5] ? 5'd31 : sum[4:0];
       lane_complete[l] = lane_unused[l] ||
-                         (packet_open[l] && msa_close[l] && !msa_open[l] && missing_few[l] &&
+                         (packet_open[l] && msa_close[l] && missing_few[l] &&
                           lane_count[l] == byte_missing[l]);
     end
   end
@@ -153,7 +156,7 @@ module msa_capture (
         if (resync) begin
           packet_open[l] <= 1'b0;
         end else if (msa_open[l]) begin
-          packet_open[l] <= !msa_close[l];
+          packet_open[l] <= 1'b1;
         end else if (msa_close[l]) begin
           packet_open[l] <= 1'b0;
         end
@@ -171,6 +174,27 @@ module msa_capture (
   logic [7:0]  buffer [24];
   logic [7:0]  byte_value [24];
   logic [23:0] byte_write;
+  logic [3:0]  carry_held;
+  logic [7:0]  carry_byte [4];
+
+  // A carried byte is written one edge late, after the copy of the packet
+  // that closed in its cycle. It is share position 0 of its lane, byte l,
+  // and gives way to a newer packet's own byte there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_held <= '0;
+      for (int l = 0; l < 4; l++) begin
+        carry_byte[l] <= '0;
+      end
+    end else begin
+      carry_held <= msa_carry;
+      for (int l = 0; l < 4; l++) begin
+        if (msa_carry[l]) begin
+          carry_byte[l] <= msa_data[32*l + 31 -: 8];
+        end
+      end
+    end
+  end
 
   // Lane count 1 << m, byte offset o within the lane's msa_data
   always_comb begin
@@ -186,6 +210,12 @@ module msa_capture (
             byte_value[i] = msa_data[32*(i % (1 << m)) + 31 - 8*o -: 8];
           end
         end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (carry_held[l] && !byte_write[l]) begin
+        byte_write[l] = 1'b1;
+        byte_value[l] = carry_byte[l];
       end
     end
   end
@@ -217,8 +247,8 @@ module msa_capture (
   // ==========================================================================
 
   // The buffer is copied one cycle after SE, when the bytes of that cycle
-  // have landed. Bytes of a following packet land one edge later, so the
-  // copy never sees them.
+  // have landed. Bytes of a following packet, a carried byte included, land
+  // one edge later, so the copy never sees them.
   logic         copy_pending;
   logic [191:0] attributes;
   logic         attribute_clk;

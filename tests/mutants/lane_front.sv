@@ -61,6 +61,7 @@ module lane_front #(
     .msa_count   (),
     .msa_open    (),
     .msa_close   (),
+    .msa_carry   (),
     .error_ctrl  (),
     .error_fill  ()
   );
