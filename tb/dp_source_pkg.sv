@@ -206,6 +206,7 @@ package dp_source_pkg;
     int short_line;
     int end_fill;
     int msa_lead;
+    bit msa_cut;
     int be_align;
   } stream_cfg_t;
 
@@ -254,6 +255,7 @@ package dp_source_pkg;
     c.short_line    = -1;
     c.end_fill      = -1;
     c.msa_lead      = -1;
+    c.msa_cut       = 1'b0;
     c.be_align      = -1;
     return c;
   endfunction
@@ -845,6 +847,14 @@ package dp_source_pkg;
         while (current.cfg.msa_align >= 0 && col_count % 4 != current.cfg.msa_align) begin
           emit_dummy();
           used = used + 1;
+        end
+        // MSA packet cut short, one byte a lane, discarded at its SE
+        if (current.cfg.msa_cut) begin
+          emit_ctrl(SYM_SS);
+          emit_ctrl(SYM_SS);
+          emit_dummy();
+          emit_ctrl(SYM_SE);
+          used = used + 4;
         end
         // MSA packet opened and abandoned by the next SS
         if (current.cfg.msa_lead >= 0) begin

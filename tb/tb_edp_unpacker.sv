@@ -4811,6 +4811,135 @@ module tb_edp_unpacker;
     expect_clean("abandoned MSA end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // MSA packet behind a discarded one
+  // --------------------------------------------------------------------------
+
+  // After a resync a packet cut short (SS SS, one byte a lane, SE) is
+  // discarded at its SE, and a complete MSA packet follows at once. The
+  // complete packet must be captured and its frame packed, with the SE at
+  // every symbol position. Each trial brings a new Hwidth, so a capture
+  // that keeps the older values shows in the copies.
+  task automatic run_msa_behind_discard();
+    stream_cfg_t c;
+    int          lane_list[3] = '{1, 2, 4};
+    int          trial;
+    int          lost;
+    c = format_cfg(FMT_RGB, 1);
+    c.mvid          = 8192;
+    c.hwidth        = 64;
+    c.htotal        = 96;
+    c.hstart        = 24;
+    c.hsw           = 8;
+    c.vheight       = 2;
+    c.vtotal        = 5;
+    c.vstart        = 2;
+    c.msa_line      = 2;
+    c.sr_every      = 1;
+    c.unused_random = 1'b0;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    wait_frames(1, 30.0, "MSA behind discard start");
+
+    trial = 0;
+    lost  = 0;
+    foreach (lane_list[n]) begin
+      for (int position = 0; position < 4; position++) begin
+        stream_cfg_t plain;
+        stream_cfg_t t;
+        frame_rec    f;
+        frame_rec    previous;
+        longint      cut_ss;
+        longint      cut_se;
+        longint      enabled;
+        string       diff;
+        string       lane_word;
+        string       what;
+        bit          shown;
+
+        plain        = c;
+        plain.lanes  = lane_list[n];
+        plain.hwidth = 56 + 4 * (trial % 4);
+        plain.hstart = plain.htotal - plain.hwidth - 8;
+        t            = plain;
+        t.msa_cut    = 1'b1;
+        t.msa_align  = (position + 1) % 4;
+        while (src.cfg_queue.size() > 0) begin
+          @(posedge link_clk);
+        end
+        src.cfg_queue.push_back(t);
+        src.cfg_queue.push_back(plain);
+        wait_next_frame(f);
+        if (!f.cfg.msa_cut || f.cfg.msa_align != t.msa_align) begin
+          fail($sformatf("bench: frame %0d was to carry the trial's MSA", f.id));
+        end
+
+        // resync in the first blanking line of the trial frame
+        previous = src.frames[f.id - 1];
+        wait_col(previous.col_end + 4 * 40);
+        ctrl_write(plain.lanes, 1'b0, 1'b0, 0, 0);
+        #300;
+        ctrl_write(plain.lanes, 1'b1, 1'b0, 0, 0);
+        enabled = now_cycle();
+        while (!f.msa_here) begin
+          @(posedge link_clk);
+        end
+        cut_ss = f.col_msa_ss - 4;
+        cut_se = f.col_msa_ss - 1;
+        if (col_cycle(cut_ss) < enabled + HANDSHAKE) begin
+          fail($sformatf("bench timing: MSA of frame %0d before the resync was in force", f.id));
+        end
+        if (cut_se % 4 != position) begin
+          fail($sformatf("bench: SE of the cut packet at symbol %0d, not %0d", cut_se % 4, position));
+        end
+        lane_word = "lanes";
+        if (plain.lanes == 1) begin
+          lane_word = "lane";
+        end
+        what = $sformatf("%0d %s, SE of the cut packet at symbol %0d, SS SS at %0d and %0d", plain.lanes,
+                         lane_word, position, (position + 1) % 4, (position + 2) % 4);
+
+        // capture, then the frame packed with it
+        wait_col(f.col_msa_se + 4 * 40);
+        #250;
+        attribute_difference(f, diff);
+        while (f.lines.size() == 0) begin
+          @(posedge link_clk);
+        end
+        wait_col(f.lines[0].col_be);
+        #1000;
+        shown = (frame_now == f);
+        if (shown) begin
+          wait_shown(f, 20.0, what);
+        end
+        if (diff != "" || !shown) begin
+          lost = lost + 1;
+          if (diff == "") begin
+            diff = "captured";
+          end else begin
+            diff = {"not captured (", diff, ")"};
+          end
+          if (shown) begin
+            diff = $sformatf("%s, frame %0d shown", diff, f.id);
+          end else begin
+            diff = $sformatf("%s, frame %0d not packed", diff, f.id);
+          end
+          fail_class($sformatf("MSA packet lost, SE at symbol %0d", position),
+                     $sformatf("%s: complete MSA packet %s", what, diff));
+          // reported once, so the checker no longer expects the frame
+          f.corrupt = 1'b1;
+        end else begin
+          note_cover($sformatf("%s: complete MSA packet captured, frame %0d shown with Hwidth %0d", what, f.id,
+                               f.cfg.hwidth));
+        end
+        trial = trial + 1;
+      end
+    end
+    $display("NOTE msa_behind_discard: %0d of %0d complete MSA packets behind a discarded one lost", lost, trial);
+    wait_frames(1, 20.0, "MSA behind discard end");
+    expect_clean("MSA behind discard end");
+  endtask
+
   task automatic run_test();
     case (test)
       "formats":   run_formats();
@@ -4836,6 +4965,7 @@ module tb_edp_unpacker;
       "lower_line_slots": run_lower_line_slots();
       "lost_line_end":    run_lost_line_end();
       "abandoned_msa":    run_abandoned_msa();
+      "msa_behind_discard": run_msa_behind_discard();
       default:     fail({"unknown test ", test});
     endcase
   endtask
