@@ -196,8 +196,10 @@ extra, is discarded. A packet is accepted only when every active lane has opened
 since the last resync, every lane closes it in the same cycle as lane 0, and each lane
 has delivered exactly 24/L bytes. A packet that opens and closes in one cycle is
 discarded, and a new SS, a BS or SR or a BE abandons an open packet without an error,
-also when both packets open in one link cycle. SS followed at once by SE closes an empty
-packet without an error. The MSA bytes are given in order in the following table.
+also when both packets open in one link cycle. A packet can also open in the link cycle
+in which the packet ahead of it closes, whether that one is accepted or discarded. SS
+followed at once by SE closes an empty packet without an error. The MSA bytes are given
+in order in the following table.
 
 =====  =====================  =====  =====================
 Byte   Content                Byte   Content
@@ -302,6 +304,13 @@ compacts the remaining data bytes of the active period, first in time at the top
 flags a line start when a BE is in the cycle (the bytes then follow the BE) and a line
 end when a BS or SR is in the cycle (the bytes then precede it). It also passes the
 lane's VB-ID and its compacted MSA bytes to ``msa_capture``.
+
+Of the MSA packets seen in a link cycle, the decoder passes on only the packet that
+closes ahead of any open and the packet that opens in the cycle and is still open at its
+end. The bytes of every other packet are dropped. When both fall in one cycle, the new
+packet holds at most one byte there (SE SS SS byte) and the closing packet none.
+``msa_capture`` writes that byte into its assembly buffer one cycle late, after it has
+copied the closed packet to the attribute registers.
 
 4.3 Gearbox
 -----------
