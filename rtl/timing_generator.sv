@@ -178,6 +178,7 @@ module timing_generator (
   region_t     region;
   phase_t      phase;
   logic        running;
+  logic        active_part;
   logic        line_420;
   logic        line_lower;
   logic        half_rate;
@@ -188,14 +189,17 @@ module timing_generator (
   logic        accept;
   logic        hold;
 
-  // A beat is due once the tokens cover it plus one, and a lower-line beat
-  // once they cover the rest of its group of four beats plus one. The extra
-  // token covers a unit that ends inside a symbol, which can come up to
-  // 1.33 pixel periods after the unit's average arrival (1.6 for a 30-bit
-  // pair on 4 lanes, whose group is cut together).
+  // An active beat is due once the tokens cover it plus one, and a
+  // lower-line beat once they cover the rest of its group of four beats
+  // plus one. The extra token covers a unit that ends inside a symbol, which
+  // can come up to 1.33 pixel periods after the unit's average arrival (1.6
+  // for a 30-bit pair on 4 lanes, whose group is cut together). Blanking
+  // beats need no extra token, so the front porch takes the token back and
+  // the line keeps its length in beats.
   assign running     = region != IDLE;
-  assign half_rate   = (region == FRAME) & (phase == ACTIVE) & line_420 & line_lower;
-  assign video_valid = running & !hold & (tokens > (half_rate ? {1'b0, group_wait} : 4'd2));
+  assign active_part = (region == FRAME) & (phase == ACTIVE);
+  assign half_rate   = active_part & line_420 & line_lower;
+  assign video_valid = running & !hold & (tokens > (half_rate ? {1'b0, group_wait} : (active_part ? 4'd2 : 4'd1)));
   assign accept      = video_valid & video_ready;
 
   // Credit is kept as half-beat tokens (4*Nvid each) and a remainder below
@@ -312,13 +316,13 @@ module timing_generator (
   logic [4:0] tokens_taken;
   logic [3:0] tokens_next;
 
-  // A beat sent on time leaves one token, so a cap of 4 beats and that
-  // token makes up a vid_ready stall by at most 4 beats sent back to back.
-  // Up to four tokens wait for a lower-line group, so the cap is 12 there.
+  // The cap is 4 beats above what a beat sent on time leaves, so a
+  // vid_ready stall is made up by at most 4 beats sent back to back. Up to
+  // four tokens wait for a lower-line group, so the cap is 12 there.
   logic [4:0] token_cap;
 
   assign spent        = accept ? (half_rate ? 5'd1 : 5'd2) : 5'd0;
-  assign token_cap    = half_rate ? 5'd12 : 5'd9;
+  assign token_cap    = half_rate ? 5'd12 : (active_part ? 5'd9 : 5'd8);
   assign tokens_kept  = 5'(tokens) + 5'(whole) - spent;
   assign tokens_taken = 5'(tokens) + 5'(whole) + 5'd1 - spent;
   assign tokens_next  = extra ? ((tokens_taken >= token_cap) ? token_cap[3:0] : tokens_taken[3:0])
