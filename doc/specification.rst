@@ -637,10 +637,13 @@ symbol rate of 540 Mbaud. At four pixels a beat and 120 MHz, the beats due per p
 cycle are 540 / 480 * Mvid/Nvid = 9 * Mvid / (8 * Nvid). A credit accumulator therefore
 adds 9 * Mvid every pix_clk cycle and turns each 4 * Nvid of it into a half-beat token,
 so the arithmetic is exact in integers. A beat costs two tokens, and an active beat of a
-4:2:0 lower line one. The tokens are capped at eight (4 beats), so a stall of vid_ready
-is made up by at most 4 beats sent back to back, and one cycle after the cap is reached
-the remainder below one token is cleared. Beats are sent only when due and only one a
-cycle, so a stream faster than 480 Mpix/s leaves at 480 Mpix/s.
+4:2:0 lower line one. An active beat of a frame line is due when the tokens on hand
+exceed two, and a blanking beat when they exceed one. The tokens are capped 4 beats
+above what a beat sent on time leaves, at nine in a frame line's active part and at
+eight elsewhere, so a stall of vid_ready is made up by at most 4 beats sent back to
+back. One cycle after the cap is reached the remainder below one token is cleared.
+Beats are sent only when due and only one a cycle, so a stream faster than 480 Mpix/s
+leaves at 480 Mpix/s.
 
 The active beats of a 4:2:0 lower line are paced in groups of four, the joined upper and
 lower beats of an even pair position and then those of the odd one. A beat is due when
@@ -649,13 +652,16 @@ is due 4g + 5 tokens after the line opens. During a lower line's active part the
 12 tokens, since up to four of them wait for a group, so a stall is made up by the same
 8 tokens as elsewhere.
 
-A line open clears the tokens and the remainder, and the line's first active beat is
-due when one beat of credit has accrued, which at the top rate is the cycle after the
-line opens.
-Each beat is then due no earlier than the average arrival time of its last pixel. Were the
-first beat due at the open itself, a slow stream on one lane would underflow at every
-line start, since its fourth pixel can come one beat period after the first (1 lane,
-RGB 8 bits, 25 Mpix/s: about 70 ns short).
+A line open clears the tokens and the remainder. The line's first active beat is due
+when three tokens (one and a half beats of credit) have accrued, which at the top rate
+is two cycles after the line opens, and active beat b is due after 2b + 3 tokens. Each
+active beat is then due one token (2 pixel periods) after the average arrival time of
+its last pixel. That token covers a unit that ends inside a symbol (section 7.6). The
+first front porch beat follows the last active beat by one token, so beat k of the
+line is due after 2k + 2 tokens from the front porch on, and the line keeps its length
+in beats. Were the first beat due at the open itself, a slow stream on one lane would
+underflow at every line start, since its fourth pixel can come one beat period after the
+first (1 lane, RGB 8 bits, 25 Mpix/s: about 70 ns short).
 
 7.5 Supported rates
 -------------------
@@ -675,13 +681,12 @@ Each BE of a packed frame raises line_event 3 link cycles after the BE is at phy
 and the event reaches the pixel side as a toggle through a 2-stage synchronizer. The
 line opens 22 pix_clk cycles after the synchronized event, and up to 3 opens are kept
 pending. The first active beat leaves the generator in cycle event + 22 + m, where
-m = ceil(8 * Nvid / (9 * Mvid)) is one beat period in whole cycles (ceil(20 * Nvid /
+m = ceil(12 * Nvid / (9 * Mvid)) is three tokens in whole cycles (ceil(20 * Nvid /
 (9 * Mvid)), five tokens, in a 4:2:0 lower line), and is at the video port one cycle
-later. At
-480 Mpix/s m is 1, so the first beat is at the port LINE_DELAY = 24 cycles after the
-event. The first unit must be at the generator's input by the first beat's cycle. The
-time it needs is summed in the following table, counted from the start of the link
-cycle that holds the BE.
+later. At 480 Mpix/s m is 2, so the first beat is at the port LINE_DELAY = 25 cycles
+after the event. The first unit must be at the generator's input by the first beat's
+cycle. The time it needs is summed in the following table, counted from the start of
+the link cycle that holds the BE.
 
 =============================================  =======  ======  ========  ==========
 Step                                           Clock    Cycles  Time      Sum
@@ -702,10 +707,37 @@ the generator's input
 
 The event cycle starts at least 37.9 ns after the start of the BE's cycle, since the
 toggle changes at the end of the fourth link cycle (29.6 ns) and the synchronizer adds
-at least one pix_clk period. At the top rate the first beat's cycle, event + 23, then
-starts at least 37.9 + 191.7 = 229.6 ns after the BE's cycle, which leaves 35.2 ns over
-the sum of 194.4 ns. At lower rates m rounds up and each beat is due no earlier than
-the average arrival of its last pixel, so the margin is no smaller.
+at least one pix_clk period. At the top rate the first beat's cycle, event + 24, then
+starts at least 37.9 + 200.0 = 237.9 ns after the BE's cycle, which leaves 43.5 ns over
+the sum of 194.4 ns.
+
+At any rate the margin follows from the pacing (section 7.4) and the source's rule
+(section 3.4). The last pixel of beat b ends at lane bit P(u + 1) of its unit u, which
+on every lane count is the average arrival of 4b + 4 pixel periods after the BE. The
+unit is complete only with the symbol that holds that bit, and the rule lets the symbol
+come one symbol time after the average reaches the symbol's end. The symbol's end
+lies up to 8 - gcd(P, 8) bits beyond the unit's end, which is r = (8 - gcd(P, 8)) * L / P
+pixel periods. The largest r of each unit width is given in the following table.
+
+=================  ========  ========  ========
+Unit width P       r on 1    r on 2    r on 4
+(bits)             lane      lanes     lanes
+=================  ========  ========  ========
+16, 24, 32, 48     0         0         0
+18                 0.33      0.67      1.33
+20, 30             0.2       0.4       0.8
+36                 0.11      0.22      0.44
+=================  ========  ========  ========
+
+The symbol's link cycle therefore starts at most 7.4 ns (the BE in the last position
+and one symbol time) plus 4b + 4 + r pixel periods after the start of the BE's cycle,
+and the unit is at the generator's input 179.6 ns later (the table's rows after the
+first). Active beat b leaves the generator in a cycle that starts at least 37.9 +
+183.3 = 221.2 ns plus 2b + 3 tokens, or 4b + 6 pixel periods, after the start of the
+BE's cycle. The margin is therefore at least 34.2 ns plus 2 - r pixel periods, which is
+at least 35.6 ns at 480 Mpix/s and larger at lower rates, for every format and lane
+count. An active beat due after 2b + 2 tokens would leave 34.2 ns less r pixel periods,
+which is too little for 18-bit units on 4 lanes below 39 Mpix/s.
 
 A 4:2:0 lower line has a rule of its own. Its joined upper beat at pair position b takes
 the Cr of lower pairs 2b and 2b + 1, and the lower pairs are cut in lane groups, on 4
@@ -716,7 +748,7 @@ arrival of the group's last symbol is 8g + 8 pixel periods for 24-bit pairs and 
 line is therefore due before its units at any rate, and on 1 and 2 lanes the groups
 arrive no later. At 240 Mpix/s group 0's last symbol is in the sixth link cycle, 44.4 ns
 after the start of the BE's cycle against 14.8 ns in the table, and the first beat leaves
-4 cycles later than at m = 1, which leaves a margin of 38.9 ns.
+the generator in cycle event + 27, which leaves a margin of 38.9 ns.
 
 The pixel side must
 keep its read path within the 6 cycles of the table. The margin covers a clock offset
@@ -735,11 +767,14 @@ beat with no back porch. This is a timing adjustment and not counted as a line s
 error. A generated blank line is cut at once by an open, except that its hsync beats
 complete. A frame line whose next event never comes stays in its back porch.
 
-In steady traffic the back porch stays within 2 beats of its nominal length, from the
-synchronizer's phase, the credit's phase and the rounding of the line period to link
-cycles. It is shortened, down to 0 beats, when the output has fallen behind, after
-vid_ready stalls of more than 4 beats or with a stream faster than 480 Mpix/s. The
-scaler must accept a back porch of 0 beats up to its nominal length plus 2 beats plus
+In steady traffic the back porch stays between 3 beats below and 2 beats above its
+nominal length. The range comes from the synchronizer's phase, the credit's phase and
+the rounding of the line period to link cycles, and from the extra token of the active
+part (section 7.4). Above 240 Mpix/s that token can end the active part one cycle later,
+which the output makes up only where it has cycles to spare, so at 480 Mpix/s it costs
+the back porch one beat. The back porch is shortened, down to 0 beats, when the output
+has fallen behind, after vid_ready stalls of more than 4 beats or with a stream faster
+than 480 Mpix/s. The scaler must accept a back porch of 0 beats up to its nominal length plus 2 beats plus
 the clock offset's share, which is the offset times floor(Htotal/4) beats (1 beat at
 0.1% for Htotal up to 4,000). The last blank line before a frame can in addition be
 (Vtotal - Vheight) x (Htotal mod 4) / 4 beats longer, and longer or shorter by the clock
@@ -761,9 +796,9 @@ rate, the upper line's into the line store and the lower line's to the port.
   the earliest, 59.3 ns with the S of section 5, and a deeper pipeline only lowers the
   figures. The beat leaves at most 254.6 ns after the start of that cycle (29.6 ns for
   the event to leave the link side, 3 pix_clk cycles of synchronizer and 24 to the end
-  of the first beat's cycle) plus one beat period. That is 195.3 ns at the stream's rate
-  plus 4 pixels. A 4:2:0 lower line's first beat is due 8 pixel periods later (section
-  7.4), which adds 8 pixels.
+  of the first beat's cycle) plus three tokens. That is 195.3 ns at the stream's rate
+  plus 6 pixels. A 4:2:0 lower line's first beat is due after five tokens instead of
+  three (section 7.4), which adds 4 pixels.
 * Burst: a transfer unit's data arrives at the link rate in its first part, so at the
   end of a burst the FIFO holds (1 - f) of the unit's pixels more than average, for a
   data fraction f. The figure is taken at 64 symbols.
@@ -777,23 +812,23 @@ below 20 words, partial words from the age rule included.
 Formats                    P   k   Rate      f      Burst      Start  Burst  Excess  Peak
                                    (Mpix/s)         (Mpix/s)   (pix)  (pix)  (pix)   words
 =========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
-4:2:2 8                    16  9   480       0.444  1,080      98     32     0       16
-RGB 6                      18  8   480       0.500  960        98     28     0       17
-4:2:2 10                   20  7   480       0.556  864        98     25     0       19
-RGB, 4:4:4 8, 4:2:2 12     24  6   480       0.667  720        98     19     0       21
-RGB, 4:4:4 10              30  4   480       0.833  576        98     9      0       28
-4:2:2 16                   32  4   480       0.889  540        98     6      0       28
-4:2:2 16 (workload)        32  4   540       1.000  540        109    0      427     136
-RGB, 4:4:4 12              36  4   480       1.000  480        98     0      0       26
-RGB, 4:4:4 16              48  3   360       1.000  360        74     0      0       26
-4:2:0 8                    24  6   240       0.167  1,440      59     24     0       8
-4:2:0 10                   30  4   240       0.208  1,152      59     23     0       12
+4:2:2 8                    16  9   480       0.444  1,080      100    32     0       16
+RGB 6                      18  8   480       0.500  960        100    28     0       18
+4:2:2 10                   20  7   480       0.556  864        100    25     0       19
+RGB, 4:4:4 8, 4:2:2 12     24  6   480       0.667  720        100    19     0       21
+RGB, 4:4:4 10              30  4   480       0.833  576        100    9      0       29
+4:2:2 16                   32  4   480       0.889  540        100    6      0       28
+4:2:2 16 (workload)        32  4   540       1.000  540        111    0      427     136
+RGB, 4:4:4 12              36  4   480       1.000  480        100    0      0       26
+RGB, 4:4:4 16              48  3   360       1.000  360        76     0      0       27
+4:2:0 8                    24  6   240       0.167  1,440      57     24     0       8
+4:2:0 10                   30  4   240       0.208  1,152      57     23     0       11
 =========================  ==  ==  ========  =====  =========  =====  =====  ======  =====
 
 The workload sends 3,840-pixel lines of 4:2:2 at 16 bits with no fill, one unit a lane
 a cycle, which is 540 Mpix/s against the drain of 480 Mpix/s. Over the line's 960 link
 cycles the rate difference leaves 3,840 / 9 = 427 pixels, about 107 words. The line
-start adds about 27 words and one partial word, so the peak is about 136 of the 256
+start adds about 28 words and one partial word, so the peak is about 136 of the 256
 entries. The FIFO empties
 before the next line when the line period meets the rule of section 7.5.
 
