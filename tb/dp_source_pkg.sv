@@ -177,6 +177,7 @@ package dp_source_pkg;
     int mvid;
     int nvid;
     int tu;
+    int least_data_tu;
     bit fill_none;
     int fill_mvid;
     int fill_nvid;
@@ -227,6 +228,7 @@ package dp_source_pkg;
     c.mvid          = 16384;
     c.nvid          = 36864;
     c.tu            = 64;
+    c.least_data_tu = 0;
     c.fill_none     = 1'b0;
     c.fill_mvid     = 0;
     c.fill_nvid     = 0;
@@ -895,6 +897,25 @@ package dp_source_pkg;
       return s;
     endfunction
 
+    // Transfer unit with the fewest data symbols that keep the data sent
+    // since BE at or above the average less one symbol, over at least
+    // least_data_tu symbols, and as long as the rule then allows up to tu.
+    // The BE's own symbol counts as time, and the rate is share/den data
+    // symbols a symbol.
+    function void least_data_unit(int sent, int elapsed, longint share, longint den, output int valid,
+                                  output int length);
+      longint need;
+      longint longest;
+      need    = ((longint'(elapsed) + current.cfg.least_data_tu) * share + den - 1) / den - 1 - sent;
+      valid   = (need > 1) ? int'(need) : 1;
+      longest = (longint'(sent + valid + 1) * den) / share - elapsed;
+      length  = (longest < current.cfg.tu) ? int'(longest) : current.cfg.tu;
+      // a single fill symbol cannot be framed
+      if (length - valid == 1) begin
+        valid = length;
+      end
+    endfunction
+
     function void gen_active_line();
       stream_cfg_t c;
       line_rec     line;
@@ -1002,8 +1023,12 @@ package dp_source_pkg;
         while (remaining > 0) begin
           int valid;
           int count;
+          int length;
+          length = c.tu;
           if (c.fill_none) begin
             valid = c.tu;
+          end else if (c.least_data_tu > 0) begin
+            least_data_unit(next_byte, slots.size() + 1, longint'(fill_mvid) * longint'(p), den, valid, length);
           end else begin
             tu_acc = tu_acc + longint'(c.tu) * longint'(fill_mvid) * longint'(p);
             valid  = int'(tu_acc / den);
@@ -1045,9 +1070,9 @@ package dp_source_pkg;
             line.held_end = next_byte;
           end
           remaining = remaining - count;
-          if (remaining > 0 && valid < c.tu && c.tu - valid - debt >= 2) begin
+          if (remaining > 0 && valid < length && length - valid - debt >= 2) begin
             int fill;
-            fill = c.tu - valid - debt;
+            fill = length - valid - debt;
             debt = 0;
             slots.push_back(make_slot(1'b1, SYM_FS, -1));
             for (int i = 0; i < fill - 2; i++) begin
@@ -1058,9 +1083,9 @@ package dp_source_pkg;
               end
             end
             slots.push_back(make_slot(1'b1, SYM_FE, -1));
-          end else if (remaining > 0 && valid < c.tu) begin
+          end else if (remaining > 0 && valid < length) begin
             // fill used up by the hold, or one symbol that cannot be framed
-            debt = (debt > c.tu - valid) ? debt - (c.tu - valid) : 0;
+            debt = (debt > length - valid) ? debt - (length - valid) : 0;
           end else if (remaining == 0 && !c.fill_none) begin
             int mode;
             int extra;

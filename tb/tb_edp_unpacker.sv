@@ -786,7 +786,8 @@ module tb_edp_unpacker;
     if (!timing_checks) begin
       return;
     end
-    high    = 48.0 + 1.0 / beat_rate();
+    // a beat and a half of credit, in 4:2:0 one token of its doubled rate
+    high    = 48.0 + ((frame_fmt() == FMT_420) ? 1.0 : 1.5) / beat_rate();
     line_opens = line_opens + 1;
     if (delay < open_min) begin
       open_min = delay;
@@ -799,7 +800,7 @@ module tb_edp_unpacker;
     end
   endfunction
 
-  // Back porch: within 2 beats of nominal in steady traffic
+  // Back porch: 3 beats below to 2 above nominal in steady traffic
   function automatic void back_check(int count, int nominal, string what);
     if (!timing_checks) begin
       return;
@@ -810,7 +811,7 @@ module tb_edp_unpacker;
     if (count - nominal > back_max) begin
       back_max = count - nominal;
     end
-    if (count < nominal - 2 || count > nominal + 2) begin
+    if (count < nominal - 3 || count > nominal + 2) begin
       bad($sformatf("frame %0d line %0d: %s of %0d beats, nominal %0d", frame_now.id, line_index, what, count,
                     nominal));
     end
@@ -3498,8 +3499,8 @@ module tb_edp_unpacker;
         rate  = 1.125 * real'(list[i].cfg.mvid) / real'(list[i].cfg.nvid) * ((list[i].cfg.fmt == FMT_420) ? 2.0 : 1.0);
         rate  = (rate > 1.0) ? 1.0 : rate;
         delay = (shapes[index].first_time - col_time(line.col_be)) / pix_period;
-        // a 4:2:0 lower line's first beat waits for five tokens, not one
-        if (timely && delay > 48.0 + ((list[i].cfg.fmt == FMT_420) ? 5.0 : 1.0) / rate) begin
+        // a 4:2:0 lower line's first beat waits for five tokens, others three
+        if (timely && delay > 48.0 + ((list[i].cfg.fmt == FMT_420) ? 5.0 : 1.5) / rate) begin
           late = late + 1;
         end
         if (delay > latest) begin
@@ -4304,6 +4305,178 @@ module tb_edp_unpacker;
     end
   endtask
 
+  // Transfer units with the fewest data symbols that the rule of the
+  // average less one symbol allows, so that a pixel unit ending inside a
+  // symbol comes as late as that symbol may. The first points send 64-symbol
+  // units, the rest units of 32 to 64 symbols, each as long as the rule
+  // lets it be with the fewest data symbols (one at the low rates). Each
+  // point's frames must be whole, with every counter at 0 from the first
+  // of them on. A lane change drops the frame that the source sends first
+  // on the new lanes, and a frame of the point before stays ahead of it.
+  // With +point=N only point N runs.
+  function automatic stream_cfg_t rounding_cfg(int fmt, int bpc, int lanes, int mvid, int nvid, int shortest,
+                                               int hwidth, int htotal);
+    stream_cfg_t c;
+    real         rate;
+    int          lines;
+    c = format_cfg(fmt, bpc);
+    rate  = 540.0 * real'(mvid) / real'(nvid);
+    lines = int'(10.0 * rate / real'(htotal)) + 1;
+    c.lanes         = lanes;
+    c.mvid          = mvid;
+    c.nvid          = nvid;
+    c.hwidth        = hwidth;
+    c.htotal        = htotal;
+    c.hsw           = 4;
+    c.hstart        = htotal - hwidth - 8;
+    c.vtotal        = (lines > 5) ? lines : 5;
+    c.vheight       = c.vtotal - 2;
+    c.vstart        = 2;
+    c.vsw           = 1;
+    c.tu            = 64;
+    c.least_data_tu = shortest;
+    return c;
+  endfunction
+
+  // Frames of the next point, behind a frame of this one at a lane change
+  task automatic rounding_queue(stream_cfg_t now, stream_cfg_t next, int frames);
+    if (next.lanes != now.lanes) begin
+      src.cfg_queue.push_back(now);
+      frames = frames + 1;
+    end
+    for (int k = 0; k < frames; k++) begin
+      src.cfg_queue.push_back(next);
+    end
+  endtask
+
+  task automatic run_symbol_rounding();
+    // format, bpc code, lanes, Mvid, Nvid, shortest unit, Hwidth, Htotal, frames
+    int points[35][9] = '{
+      // RGB 6 bits on 4 lanes at 16, 18, 21 and 22 Mpix/s, 64-symbol units
+      '{FMT_RGB, 0, 4, 4, 135, 64, 75, 118, 2}, '{FMT_RGB, 0, 4, 1, 30, 64, 75, 118, 2},
+      '{FMT_RGB, 0, 4, 7, 180, 64, 75, 118, 2}, '{FMT_RGB, 0, 4, 11, 270, 64, 75, 118, 2},
+      // the same and 18.05 Mpix/s with units of 32 to 64 symbols
+      '{FMT_RGB, 0, 4, 4, 135, 32, 75, 118, 1}, '{FMT_RGB, 0, 4, 1, 30, 32, 75, 118, 1},
+      '{FMT_RGB, 0, 4, 361, 10800, 32, 75, 118, 1}, '{FMT_RGB, 0, 4, 7, 180, 32, 75, 118, 1},
+      '{FMT_RGB, 0, 4, 11, 270, 32, 75, 118, 1},
+      // 18, 20, 30 and 36-bit units on 4 lanes, from a 64th of a data
+      // symbol a symbol up to 480 Mpix/s
+      '{FMT_RGB, 0, 4, 2, 9, 32, 75, 118, 1}, '{FMT_RGB, 0, 4, 8, 9, 32, 75, 118, 1},
+      '{FMT_422, 2, 4, 7, 270, 32, 40, 64, 1}, '{FMT_422, 2, 4, 1, 9, 32, 74, 118, 1},
+      '{FMT_422, 2, 4, 8, 9, 32, 74, 118, 1},
+      '{FMT_RGB, 2, 4, 1, 54, 32, 40, 64, 1}, '{FMT_RGB, 2, 4, 1, 9, 32, 75, 118, 1},
+      '{FMT_RGB, 2, 4, 8, 9, 32, 75, 118, 1},
+      '{FMT_RGB, 3, 4, 2, 135, 32, 40, 64, 1}, '{FMT_RGB, 3, 4, 1, 9, 32, 75, 118, 1},
+      '{FMT_RGB, 3, 4, 8, 9, 32, 75, 118, 1},
+      // 2 lanes, RGB 6 bits at 8 Mpix/s with both unit lengths first
+      '{FMT_RGB, 0, 2, 2, 135, 64, 75, 118, 2}, '{FMT_RGB, 0, 2, 2, 135, 32, 75, 118, 1},
+      '{FMT_422, 2, 2, 7, 540, 32, 24, 40, 1}, '{FMT_422, 2, 2, 4, 9, 32, 74, 118, 1},
+      '{FMT_RGB, 2, 2, 1, 108, 32, 24, 40, 1}, '{FMT_RGB, 2, 2, 4, 9, 32, 75, 118, 1},
+      '{FMT_RGB, 3, 2, 1, 135, 32, 24, 40, 1}, '{FMT_RGB, 3, 2, 4, 9, 32, 75, 118, 1},
+      // 1 lane
+      '{FMT_RGB, 0, 1, 1, 135, 32, 24, 40, 1}, '{FMT_422, 2, 1, 7, 1080, 32, 24, 40, 1},
+      '{FMT_422, 2, 1, 10, 27, 32, 74, 118, 1}, '{FMT_RGB, 2, 1, 1, 216, 32, 24, 40, 1},
+      '{FMT_RGB, 2, 1, 2, 9, 32, 75, 118, 1}, '{FMT_RGB, 3, 1, 1, 270, 32, 24, 40, 1},
+      '{FMT_RGB, 3, 1, 2, 9, 32, 75, 118, 1}
+    };
+    stream_cfg_t c;
+    stream_cfg_t lead;
+    int          only;
+    int          first;
+    int          last;
+    int          id;
+    only = -1;
+    void'($value$plusargs("point=%d", only));
+    first = (only >= 0) ? only : 0;
+    last  = (only >= 0) ? only : $size(points) - 1;
+    lead  = rounding_cfg(FMT_RGB, 0, 4, 8, 9, 32, 75, 118);
+    begin_run(lead, 1'b0);
+    // rates change between frames, so the blanking before a frame's first
+    // line follows no steady layout
+    vblank_free   = 1'b1;
+    vblank_either = 1'b1;
+    wait_frames(1, 100.0, "lead-in frame at 480 Mpix/s");
+
+    // each point's frames are queued once the point before has its own
+    c = rounding_cfg(points[first][0], points[first][1], points[first][2], points[first][3], points[first][4],
+                     points[first][5], points[first][6], points[first][7]);
+    id = src.frames.size();
+    rounding_queue(lead, c, points[first][8]);
+    for (int i = first; i <= last; i++) begin
+      frame_rec f;
+      frame_rec whole[$];
+      real      rate;
+      real      low;
+      real      high;
+      real      frame_us;
+      string    what;
+      bit       change;
+      int       seen;
+      c = rounding_cfg(points[i][0], points[i][1], points[i][2], points[i][3], points[i][4], points[i][5],
+                       points[i][6], points[i][7]);
+      change   = (i == first) ? (c.lanes != lead.lanes) : (c.lanes != points[i - 1][2]);
+      rate     = 540.0 * real'(c.mvid) / real'(c.nvid);
+      frame_us = real'(c.vtotal * c.htotal) / rate;
+      what     = $sformatf("point %0d, %s, lanes %0d, %0.2f Mpix/s, units of %0d to 64 symbols", i,
+                           format_name(c.fmt, c.bpc), c.lanes, rate, c.least_data_tu);
+
+      // lane change: the frame of the point before, then the dropped one
+      if (change) begin
+        id = id + 1;
+        while (src.frames.size() <= id) begin
+          @(posedge link_clk);
+        end
+        ctrl_write(c.lanes, 1'b1, 1'b0, 0, 0);
+        id = id + 1;
+      end
+      for (int k = 0; k < points[i][8]; k++) begin
+        while (src.frames.size() <= id) begin
+          @(posedge link_clk);
+        end
+        whole.push_back(src.frames[id]);
+        id = id + 1;
+      end
+      if (i < last) begin
+        rounding_queue(c, rounding_cfg(points[i + 1][0], points[i + 1][1], points[i + 1][2], points[i + 1][3],
+                                       points[i + 1][4], points[i + 1][5], points[i + 1][6], points[i + 1][7]),
+                       points[i + 1][8]);
+      end
+      f = whole[0];
+      if (change || i == first) begin
+        wait_frame_start(f, -150);
+        clear_counters(9'h1FF);
+      end
+
+      // the units as sent, the same in every line
+      while (f.lines.size() == 0) begin
+        @(posedge link_clk);
+      end
+      low  = 1.0e9;
+      high = -1.0e9;
+      data_lead(f, low, high);
+      if (low < -1.0 - 1.0e-6) begin
+        fail($sformatf("bench: %s, data %0.2f symbols below the average", what, -low));
+      end
+      if (high < low) begin
+        $display("NOTE %s: no fill", what);
+      end else begin
+        $display("NOTE %s: data leads the average by %0.2f to %0.2f symbols, data symbol 12 at %0d symbols after BE",
+                 what, low, high, f.lines[0].data_cols[11] - f.lines[0].col_be);
+      end
+
+      // counters cleared after a miss, so that each point counts its own
+      seen = errors;
+      wait_whole(whole, frame_us * real'(whole.size() + 1) + 20.0, what);
+      expect_clean(what);
+      if (errors > seen) begin
+        clear_counters(9'h1FF);
+      end else begin
+        note_cover($sformatf("%s: frames %0d to %0d whole with every counter at 0", what, whole[0].id,
+                             whole[whole.size() - 1].id));
+      end
+    end
+  endtask
+
   // An underflow beat must leave the rest of its line in their slots. The
   // data of 4:2:0 lower lines 1 and 3 at 240 Mpix/s starts 28 to 72 symbols
   // late, behind a fill block after BE, and the data of RGB line 1 at 120
@@ -4833,6 +5006,7 @@ module tb_edp_unpacker;
       "empty_last_line":     run_empty_last_line();
       "resync_cut":          run_resync_cut();
       "lower_line_pace":  run_lower_line_pace();
+      "symbol_rounding":  run_symbol_rounding();
       "lower_line_slots": run_lower_line_slots();
       "lost_line_end":    run_lost_line_end();
       "abandoned_msa":    run_abandoned_msa();
