@@ -47,8 +47,8 @@ ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAIN
 ECO ?= 4
 
 # The sizing round runs on the ECO stage's database (ECO=2 and 3) or on the
-# route fix stage's (ECO=4)
-ECO_SIZE_FROM    := $(if $(filter 4,$(ECO)),5_route_fix,5_eco)
+# route fix stage's (ECO=4 and 5)
+ECO_SIZE_FROM    := $(if $(filter 4 5,$(ECO)),5_route_fix,5_eco)
 export ECO_SIZE_FROM
 ECO_SIZE_INPUTS  := $(FLOW)/$(ECO_SIZE_FROM).odb $(FLOW)/$(ECO_SIZE_FROM)_slow.spef \
                     $(FLOW)/$(ECO_SIZE_FROM)_fast.spef flow/eco_size.tcl flow/drc_nets.txt flow/common.tcl \
@@ -65,7 +65,7 @@ ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/
 # database (ECO=1, run e17, commits b874171 and 713f090), the sizing and
 # antenna round on it (ECO=2, run z17, commit 9183dce) and the closing round
 # on that (ECO=3, run c20, commit 8e6e698). ECO is set near the top.
-FINAL_FROM := $(strip $(if $(filter 3,$(ECO)),5_eco_close,$(if $(filter 2 4,$(ECO)),5_eco_size,\
+FINAL_FROM := $(strip $(if $(filter 3 5,$(ECO)),5_eco_close,$(if $(filter 2 4,$(ECO)),5_eco_size,\
               $(if $(filter 1,$(ECO)),5_eco,5_route_fix))))
 export FINAL_FROM
 FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl

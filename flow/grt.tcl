@@ -74,12 +74,79 @@ puts "global route: [expr {[clock seconds] - $stage_start}] s"
 set overflow [route_overflow $report_dir/grt_congestion.rpt]
 puts "global route overflow: $overflow"
 
-# Timing is not repaired here. The clock tree stage repairs it with margin, and
-# repair at this stage cost an incremental route of over 40 minutes with
-# overflow left (run g4).
 set handle [open $report_dir/grt_overflow.txt w]
 puts $handle "Global route overflow: $overflow"
 close $handle
+
+# ------------------------------------------------------------------------------
+# Timing repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+# The routed wires add slew and delay that the placement estimate misses, and
+# repair after detailed routing reroutes every changed net. Slew, setup and
+# hold are repaired here with margins, and the moved cells' nets are routed
+# again incrementally.
+proc write_grt_figures {label} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set worst [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 0.0}]
+  set slew [sta::max_slew_violation_count]
+  puts [format "%s: setup %.3f ns, %d failing endpoints, %d slew pins" $label $worst [llength $paths] $slew]
+}
+
+estimate_parasitics -global_routing
+write_grt_figures "global route, before repair"
+
+set test_controls [get_ports {scan_en test_mode}]
+set stage_start [clock seconds]
+unset_case_analysis $test_controls
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $test_controls
+puts "global route slew repair: [expr {[clock seconds] - $stage_start}] s"
+write_grt_figures "global route, after slew repair"
+
+set stage_start [clock seconds]
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70
+puts "global route setup repair: [expr {[clock seconds] - $stage_start}] s"
+write_grt_figures "global route, after setup repair"
+
+set stage_start [clock seconds]
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+puts "global route hold repair: [expr {[clock seconds] - $stage_start}] s"
+
+write_checkpoint 5_grt_repair
+
+# Legalization moves the new cells and their neighbours, whose nets are routed
+# again. Without -allow_congestion the incremental route works on the
+# overflow left by the first route and fails. A trunk net that it reroutes
+# can lose its rule (GRT-0273), so the rules are put back afterwards.
+set trunk_rules [dict create]
+foreach net $trunk_nets {
+  dict set trunk_rules $net [$net getNonDefaultRule]
+}
+set stage_start [clock seconds]
+global_route -start_incremental -allow_congestion
+if {[catch {detailed_placement -max_displacement {500 400}} message]} {
+  write_checkpoint 5_grt_failed
+  error "detailed placement: $message"
+}
+file delete -force $report_dir/grt_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 15 \
+  -congestion_report_file $report_dir/grt_repair_congestion.rpt
+set restored 0
+dict for {net rule} $trunk_rules {
+  if {[$net getNonDefaultRule] ne $rule} {
+    $net setNonDefaultRule $rule
+    incr restored
+  }
+}
+puts "trunk rules put back after the incremental route: $restored"
+set overflow [route_overflow $report_dir/grt_repair_congestion.rpt]
+puts "incremental global route: [expr {[clock seconds] - $stage_start}] s, overflow $overflow"
+set handle [open $report_dir/grt_overflow.txt a]
+puts $handle "Global route overflow after repair: $overflow"
+close $handle
+estimate_parasitics -global_routing
+write_grt_figures "global route, after repair"
 
 # ------------------------------------------------------------------------------
 # Antennas
