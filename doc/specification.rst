@@ -1328,8 +1328,8 @@ The following points are open in this design.
   without its last line. The next frame's first line opens on its own event, without
   vertical blanking ahead of it (section 7.3). No run reaches this case.
 * RGB 10 at exactly 480 Mpix/s leaves no spare beat in a line. In the header_drop run
-  two lines of the frames after the realigned ones opened with a back porch 3 beats
-  short, one beat beyond the bound of section 7.7. The run checks line timing on the
+  a line of the frames after the realigned ones opened with a back porch 4 beats short,
+  one beat beyond the bound of section 7.7. The run checks line timing on the
   realigned frames only, and the cause has not been traced.
 * The twelve-cycle bound is met with no margin: the worst case, S + A, equals it.
 * The gearboxes take a new unit size one cycle after the frame decision. A stream that

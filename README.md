@@ -239,7 +239,7 @@ Open (also in `signoff/pending`):
   sign-off runs s17 and w17 (survivors 13, 20 and 30). Survivor 4 is caught
   by the extra_units run (record `mutants`).
 - The RTL's known limitations (specification section 17): the back porch can come out
-  3 beats short in RGB 10 at exactly 480 Mpix/s after a realignment, a cut shorter
+  4 beats short in RGB 10 at exactly 480 Mpix/s after a realignment, a cut shorter
   than 2.1 us is not reached by any run, and a stream that breaks the blanking rule can
   have a frame's first bytes cut with the previous unit size.
 - The twelve-cycle latency bound is met with no margin.
