@@ -39,8 +39,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # design.json holds twelve runs, the most a bench may have, so the FIFO
 # overflow run with a dropped header pair, the run with units past the end
-# of an inner line on one lane and the repair runs of the pixel path and
-# front end are the same bench again
+# of an inner line on one lane and the repair runs of the pixel path, front
+# end, pacing and MSA decode are the same bench again
 [[extra_bench]]
 top       = "tb_edp_unpacker"
 files     = ["tb/dp_source_pkg.sv", "tb/tb_edp_unpacker.sv"]
@@ -48,7 +48,8 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=header_drop", "+test=extra_units",
              "+test=lower_line_pace", "+test=lower_line_slots", "+test=stall_realign",
              "+test=reset_frame_number", "+test=closing_line", "+test=empty_last_line",
-             "+test=lost_line_end", "+test=abandoned_msa", "+test=resync_cut"]
+             "+test=lost_line_end", "+test=abandoned_msa", "+test=resync_cut",
+             "+test=symbol_rounding", "+test=msa_behind_discard"]
 
 # ----------------------------------------------------------------------------
 # Scan
