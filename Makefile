@@ -53,19 +53,24 @@ export ECO_SIZE_FROM
 ECO_SIZE_INPUTS  := $(FLOW)/$(ECO_SIZE_FROM).odb $(FLOW)/$(ECO_SIZE_FROM)_slow.spef \
                     $(FLOW)/$(ECO_SIZE_FROM)_fast.spef flow/eco_size.tcl flow/drc_nets.txt flow/common.tcl \
                     $(CONSTRAINTS)
-ECO_CLOSE_INPUTS := $(FLOW)/5_eco_size.odb $(FLOW)/5_eco_size_slow.spef $(FLOW)/5_eco_size_fast.spef \
+# The closing round runs on the sizing round's database (ECO=3 and 5) or on the
+# route fix stage's (ECO=6)
+ECO_CLOSE_FROM   := $(if $(filter 6,$(ECO)),5_route_fix,5_eco_size)
+export ECO_CLOSE_FROM
+ECO_CLOSE_INPUTS := $(FLOW)/$(ECO_CLOSE_FROM).odb $(FLOW)/$(ECO_CLOSE_FROM)_slow.spef $(FLOW)/$(ECO_CLOSE_FROM)_fast.spef \
                     $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
 
-# The final database of the repaired RTL of 6414e3c comes from the sizing and
-# hold round (make eco-size, ECO=4, the default, run z22) on the route fix
-# stage's database (make route-fix, whose database alone is ECO=0, run u22).
-# The ECO chain that made the layout c20 of the RTL of b2bfbf7 stays in the
-# tree outside the default build: the ECO stage's repair of the routed
-# database (ECO=1, run e17, commits b874171 and 713f090), the sizing and
-# antenna round on it (ECO=2, run z17, commit 9183dce) and the closing round
-# on that (ECO=3, run c20, commit 8e6e698). ECO is set near the top.
-FINAL_FROM := $(strip $(if $(filter 3 5,$(ECO)),5_eco_close,$(if $(filter 2 4,$(ECO)),5_eco_size,\
+# The final database's chain. The route fix stage's database alone is ECO=0.
+# ECO=4 (the default) is the sizing and hold round on it (run z22 of the RTL
+# of 6414e3c), ECO=5 the closing round on that, and ECO=6 the closing round
+# on the route fix stage's database itself. The ECO chain that made the
+# layout c20 of the RTL of b2bfbf7 stays in the tree outside the default
+# build: the ECO stage's repair of the routed database (ECO=1, run e17,
+# commits b874171 and 713f090), the sizing and antenna round on it (ECO=2,
+# run z17, commit 9183dce) and the closing round on that (ECO=3, run c20,
+# commit 8e6e698). ECO is set near the top.
+FINAL_FROM := $(strip $(if $(filter 3 5 6,$(ECO)),5_eco_close,$(if $(filter 2 4,$(ECO)),5_eco_size,\
               $(if $(filter 1,$(ECO)),5_eco,5_route_fix))))
 export FINAL_FROM
 FINAL_INPUTS     := $(FLOW)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl
@@ -135,7 +140,7 @@ $(FLOW)/eco_size.sum: $(ECO_SIZE_INPUTS) FORCE
 	$(call checksum,ECO_SIZE_FROM=$(ECO_SIZE_FROM))
 
 $(FLOW)/eco_close.sum: $(ECO_CLOSE_INPUTS) FORCE
-	$(call checksum)
+	$(call checksum,ECO_CLOSE_FROM=$(ECO_CLOSE_FROM))
 
 $(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
 	$(call checksum,FINAL_FROM=$(FINAL_FROM))

@@ -4,7 +4,9 @@
 
 source flow/common.tcl
 
-read_db $out_dir/5_eco_size.odb
+# The sizing round's database (ECO=3 and 5) or the route fix stage's (ECO=6)
+set close_from $::env(ECO_CLOSE_FROM)
+read_db $out_dir/$close_from.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -21,9 +23,9 @@ set_global_routing_layer_adjustment Metal3    0.30
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.10
 
-# The sizing round's own extraction, written after its database
+# The input stage's own extraction, written after its database
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_eco_size_$corner.spef
+  read_spef -corner $corner $out_dir/${close_from}_$corner.spef
 }
 
 # ------------------------------------------------------------------------------
