@@ -44,7 +44,7 @@ ROUTE_FIX_INPUTS := $(FLOW)/5_route.odb flow/route_fix.tcl flow/route_fix.sh flo
                     constraints/func_paths.sdc
 ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
 # The final database's chain (see FINAL_FROM below); set before every use
-ECO ?= 4
+ECO ?= 0
 
 # The sizing round runs on the ECO stage's database (ECO=2 and 3) or on the
 # route fix stage's (ECO=4 and 5)

@@ -17,40 +17,40 @@ The picture is z22's final database drawn by `flow/layout_image.py` (the final s
 image, copied into `runs/`).
 
 **Status: not signed off.** The RTL was changed after its freeze at b2bfbf7 for nine
-defects of the pixel path, frame control and front end, three of which lost picture data
-in legal traffic (4:2:0 lower lines below about 170 Mpix/s, every frame after a long
-vid_ready stall, and the first frame after a reset whose frame number matched the one
-kept). Each defect has a testbench run that fails on the RTL before the change and
-passes after it (`make repairs-before`, `make repairs`, record `repairs`). RTL freeze is
-declared again at the merge commit 6414e3c; the outline is unchanged.
+defects (record `repairs`, freeze again at 6414e3c) and then for two more in legal
+traffic (record `repairs_second`): 18, 20, 30 and 36-bit units that end inside a symbol
+could arrive after their active beat was due at low rates, and an MSA packet directly
+behind a discarded one was lost when the SE and the next SS SS shared a link cycle.
+Each defect has a testbench run that fails on the RTL before the change and passes
+after it (`make repairs-before`, `make repairs`; symbol_rounding and msa_behind_discard
+for the two latest). RTL freeze is declared again at the merge commit f7c297d; the
+outline is unchanged.
 
-**The repaired RTL is laid out and routed without a router violation, and its whole
-sign-off run says SIGNOFF OPEN.** Run b22 took it from synthesis to global
-routing (5 overflow, setup -0.789 ns on link_clk with global-route parasitics); its
-detailed route r22 stopped at its bound of 10 iterations with 22 router violations; the
-route fix stage (`make route-fix`, run u22, commit 5c7aabc) cleared them in two sessions,
-the second giving three nets new guides round the macros, and repaired the 55 nets over
-the antenna ratio. Sign-off on u22 (run s22) failed on one DRC notch and left setup at
--2.247 ns, hold at -0.072 ns and 2,633 slew pins. The sizing and hold round on u22's
-routed wires (`make eco-size ECO=4`, run z22, the default final database) sized 942
-drivers for slew and the setup paths, repaired hold, routed its 1,908 new or resized
-cells' nets and net66392 again, and repaired 37 antenna nets, to no router violation. The
-whole sign-off run w22 on z22 (recorded in `runs/signoff.csv`) says SIGNOFF OPEN: 27 checks pass, among them routing (0 violations), antenna, DRC, LVS, clocks, crossings, structure, equivalence, gate-level simulation, bench, coverage, mutants, power (68.67 mW) and IR drop (0.48%), and hold is met (+0.065 ns at worst); setup misses by 1.084 ns at 33 of 16,316 endpoints (the packer's word registers to the FIFO banks' write data) and 289 pins are over the slew limit at the slow corner, both open under their rows in `signoff/pending`. The closing round that took the old RTL's layout from -0.400 to -0.060 ns has not run on z22. Figures
-below come from runs b22, z22 and w22 unless a row names another run; runs and their
-commits are listed in `runs/index.rst`, and the layout's record is `repairs`.
+**The RTL of f7c297d is laid out and routed without a router violation, and its whole
+sign-off run says SIGNOFF FAIL.** Run b24 took it from synthesis to global routing with
+the new repair at global route (no overflow, link_clk -0.161 ns and pix_clk -1.039 ns
+on global-route parasitics), its detailed route r24 ended without a router violation in
+9 iterations, and the route fix stage u24 repaired 56 antenna nets to 1. The whole
+sign-off run s24 on u24 (`ECO=0`, recorded in `runs/signoff.csv`) passes 26 checks,
+routing, DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants,
+crossings, clocks, power (70.78 mW) and IR drop among them, and fails on one antenna
+net (bypass_1024_net, ratio 272 against 200). Setup misses by 1.072 ns at 392
+endpoints, hold by 0.304 ns at 16 (fifo_bank[2]'s write data, whose macro clock arrives
+late), and 790 pins are over the slew limit at the slow corner. The sizing round, the
+closing round and the ECO stage have not run on u24, so these figures are worse than
+the layout z22 of 6414e3c (-1.084 ns at 33 endpoints, 289 slew pins, hold met) and
+than c20 of the old RTL (-0.060 ns at 1 endpoint, 111 slew pins); the own clock checks
+on u24 fail (link_clk insertion 3.234 ns, skew 1.243 ns, 13 trunk breaks). Rows of the
+targets table below that name z22, w22, b22 or earlier runs are figures of the RTL of
+6414e3c or older and have not been measured on f7c297d; rows naming b24, u24 or s24
+are of the current RTL. Runs and their commits are listed in `runs/index.rst`.
 
-The hand-off set of z22 (`make handoff RUN=z22` at commit 4bac24c, 17 files and the
-manifest, layout sha256 cb1e882b...) is the current engineering drop, and its integration
-check passes (430 ports in every view, 602 arcs in func, 608 in shift);
-`doc/release_notes.rst` describes it. The previous drop, c20's set (commit 0651249), is
-the layout of the RTL of b2bfbf7 with the nine defects. A rebuild of every result from the committed files is `make signoff` (section
-Use); from a clean checkout it routes the block once, runs the route fix stage and the
-sizing round on it (about 5 hours of stage time at 12 to 14 threads), and has not been
-run at this commit. The
-testbench figures come from the repaired RTL (6414e3c) with the testbench of commit
-e9cc537. CI of commit 5d15160 passes in a fresh clone with an empty HOME (8 passed, 0 failed,
-46 min beside the hand-off build); the later commits change the Makefile's order of
-the ECO default and documents only.
+The hand-off set of z22 (`make handoff RUN=z22` at commit 4bac24c, RTL 6414e3c) is the
+latest engineering drop; no drop of f7c297d is built. `make signoff` from a clean
+checkout has not been run at this commit. The testbench, coverage and mutant figures
+come from f7c297d with the testbench of commit 21c5c78 (sign-off run s24 and the runs
+of record `repairs_second`). CI of commit 5d15160 passed in a fresh clone with an empty
+HOME (8 passed, 0 failed, 46 min); CI has not been run on the commits of this landing.
 
 ## Targets
 
@@ -59,17 +59,17 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the nine repair runs | all pass | all pass; the nine repair runs each fail on the RTL of 4b1c2d7 | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run w22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
+| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the eleven repair runs | all pass | all pass on f7c297d; the first nine repair runs each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run w22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c; sign-off run w22 |
-| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on 6414e3c |
+| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on f7c297d |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors 10, 13 and 20 of the draw on 6414e3c; control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check, run w22 (and on 6414e3c with the testbench of 9e4ef29); `make mutant-proofs` |
 | Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set (24 on b2bfbf7) | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations; `make multicycle-fault` again on 6414e3c at commit 94aec1a) |
 | Coverage, lines and branches | 90% | 98.8% lines, 98.1% branches | sign-off coverage check, run w22 |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.191 ns, pix_clk -0.004 ns | run b22, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.024 ns at worst | run b22, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.789 ns (fifo_bank[0] at worst), pix_clk -0.514 ns; 244 pins over the 0.6 ns slew limit | run b22, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | setup not met: -1.084 ns at the slow corner in func at 33 of 16,316 endpoints (u_packer.word_head[5] to fifo_bank[0].u_sram.a_data[30]), pix_clk -0.034 ns; hold met, +0.065 ns at worst; u22 before the sizing round: -2.247 ns at 598 endpoints and hold -0.072 ns (run s22); c20 on the old RTL had -0.060 ns at 1 endpoint after its ECO chain | run z22, sign-off's slack check (run w22) |
-| Slew and capacitance after routing | Liberty and SDC limits | not met: 289 pins over the 0.6 ns slew limit at the slow corner (1.931 ns at worst, wire51989/A), 23 at the typical corner, 3 at the fast corner; no pin over a capacitance or fanout limit; the sizing round found 308 nets over the limit whose drivers have no larger size (u22: 2,633 slew and 3 capacitance pins) | run z22, sign-off's electrical check (run w22) |
+| Setup and hold after detailed routing | slack at least 0 | not met on u24: setup -1.072 ns at the slow corner in func at 392 of 16,393 endpoints (u_fifo_write.word_side[14] to fifo_bank[0].u_sram.a_data[6]); hold -0.304 ns at the slow corner at 16 endpoints (fifo_bank[2] write data) and -0.009 ns at the fast corner at 2; z22 of 6414e3c after its sizing round: -1.084 ns at 33, hold met; c20 of the old RTL: -0.060 ns at 1 | run u24, sign-off's slack check (run s24); runs w22 and s20 |
+| Slew and capacitance after routing | Liberty and SDC limits | not met on u24: 790 pins over the 0.6 ns slew limit at the slow corner (1.414 ns at worst, bypass_1228/A), 15 at the typical and 2 at the fast corner; the sizing round has not run on u24 (z22 after it: 289) | run u24, sign-off's electrical check (run s24) |
 | Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.896 m of wire); the router's count 0 after the sizing round's route and its two antenna rounds (u22: 0 after the route fix stage's second session); 0 nets over the antenna ratio (sign-off's antenna check; r22: 55, the sizing round's route: 37) | run z22, sign-off's routing and antenna checks (run w22) |
 | Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on z22 |
 | Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 24,130 cells added after synthesis (14,086 repair, 3,826 clock buffers, 371 clock gates, 2,483 ties, 1,372 bypass, 694 hold buffers, 495 diodes, 404 port and 399 macro output buffers) and 1,879 resized | run b22, `make size-by-unit`, `make cell-kinds` on z22, sign-off run w22 |
@@ -85,7 +85,7 @@ each run.
 | Static IR drop | at most 3% per rail | 0.48% (5.77 mV) on VDD, 0.35% (4.18 mV) on VSS | run z22, sign-off's ir check (run w22) |
 | Power on the workload | reported | 68.67 mW (typical corner, workload run) | run z22, sign-off's power check (run w22) |
 | DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked; u22 had one M2.b notch inside net66392, which the sizing round routed again from `flow/drc_nets.txt`); LVS clean | run z22, sign-off's drc and lvs checks (run w22) |
-| Whole sign-off run | SIGNOFF PASS | OPEN: 27 checks pass; slack (setup -1.084 ns at 33 endpoints) and electrical (289 slew pins) are open under their pending rows; no check fails (u22's run s22: FAIL on one DRC marker) | run w22 on run z22, record `repairs` |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass; antenna fails on one net; slack and electrical are open under their pending rows (z22 of 6414e3c, run w22: OPEN with 27 passed) | run s24 on run u24, record `repairs_second` |
 
 ## Closed and open
 
@@ -153,6 +153,15 @@ Closed:
   with net66392 (u22's DRC notch) to no router violation, and repaired 37 antenna nets
   in two rounds. Its whole sign-off run w22 says SIGNOFF OPEN with 27 checks passed,
   DRC and hold among them.
+- The second repairs (record `repairs_second`): active beats are due one token later,
+  so that a unit ending inside a symbol has arrived at every unit width, lane count and
+  rate (specification, sections 7.4 and 7.6), and an MSA packet opens in the link cycle
+  in which the packet ahead of it closes (section 3.3). The runs symbol_rounding and
+  msa_behind_discard fail on the RTL of 6414e3c and pass on f7c297d.
+- The global routing stage repairs slew, setup and hold on global-route parasitics and
+  routes the changed nets again incrementally (record `repairs_second`): on b24 the
+  global route had no overflow and the detailed route r24 ended without a router
+  violation in 9 iterations (3,625 s at 12 threads).
 - The multicycle path from the lane-count register to the frame decision
   (`constraints/func_paths.sdc`, func only) with its bench assertion (`make
   multicycle`, in CI) and the fault run that must fail (`make multicycle-fault`).
@@ -181,11 +190,6 @@ Open (also in `signoff/pending`):
   pins) has not been run on z22, nor has the ECO stage. The hand-off set of z22 is an
   engineering drop of a layout that is not signed off, and `make signoff` from a clean
   clone has not been run.
-- From the repair of the lower-line pacing, by reasoning and not seen in a run: 18, 20
-  and 30-bit units on 4 lanes can end up to 1.33 pixel periods after the average
-  arrival of their last pixel that the line start margin of the specification's
-  section 7.6 assumes, which at 15 Mpix/s (RGB 6) exceeds that margin. The bench's
-  source sends each transfer unit's data at its start and does not reach this case.
 - An end-only word that finds the unpacker empty is dropped, so the timing generator
   does not see that line end and closes the line by its active length or the next sol.
 
@@ -257,7 +261,7 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, `make multicycle`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=4` (the default) the final database is the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and with `ECO=0` the route fix stage's own (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=0` (the default, run u24) the final database is the route fix stage's, with `ECO=4` the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and the route fix stage (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=5` adds the closing round (`make eco-close`, useful skew and sizing) on the sizing round's database and `ECO=6` the closing round on the route fix stage's; `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=z22` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
@@ -266,7 +270,7 @@ is copied into the repository.
 | `make route-detours`, `make cell-kinds` | detoured nets on the global route, cells added after synthesis by kind on the final database |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe at half rate and the header_drop run; passes on 6414e3c and runs in CI |
-| `make repairs`, `make repairs-before` | the nine repair runs, which must pass (in CI), and the same runs on the RTL of 4b1c2d7, each of which must fail |
+| `make repairs`, `make repairs-before` | the eleven repair runs, which must pass (in CI), and the same runs on the RTL before their repairs (the first nine on 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c), each of which must fail |
 | `make multicycle`, `make multicycle-fault` | the bench assertion of the multicycle path from the lane-count register (in CI), and the same check on a faulty copy of msa_capture, which must fail |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
