@@ -57,6 +57,10 @@ ECO_SIZE_INPUTS  := $(FLOW)/$(ECO_SIZE_FROM).odb $(FLOW)/$(ECO_SIZE_FROM)_slow.s
 # route fix stage's (ECO=6)
 ECO_CLOSE_FROM   := $(if $(filter 6,$(ECO)),5_route_fix,5_eco_size)
 export ECO_CLOSE_FROM
+# The closing round sizes slew drivers up (1) or leaves slew to the sizing
+# round (0)
+ECO_CLOSE_SLEW   ?= 1
+export ECO_CLOSE_SLEW
 ECO_CLOSE_INPUTS := $(FLOW)/$(ECO_CLOSE_FROM).odb $(FLOW)/$(ECO_CLOSE_FROM)_slow.spef $(FLOW)/$(ECO_CLOSE_FROM)_fast.spef \
                     $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
@@ -140,7 +144,7 @@ $(FLOW)/eco_size.sum: $(ECO_SIZE_INPUTS) FORCE
 	$(call checksum,ECO_SIZE_FROM=$(ECO_SIZE_FROM))
 
 $(FLOW)/eco_close.sum: $(ECO_CLOSE_INPUTS) FORCE
-	$(call checksum,ECO_CLOSE_FROM=$(ECO_CLOSE_FROM))
+	$(call checksum,ECO_CLOSE_FROM=$(ECO_CLOSE_FROM) ECO_CLOSE_SLEW=$(ECO_CLOSE_SLEW))
 
 $(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
 	$(call checksum,FINAL_FROM=$(FINAL_FROM))

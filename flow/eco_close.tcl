@@ -94,6 +94,56 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Weak clock drivers
+# ------------------------------------------------------------------------------
+
+# The tree stage's latency balancing strings sg13g2_buf_2 delay cells from a
+# branch towards a far sink, and the first of them can drive a long wire: on
+# run u24 clock_delay65298 drove the wire to fifo_bank[2]'s A_CLK branch (0.684
+# ns of slew at clock_delay65299/A on the extraction), the macro's clock came
+# 3.234 ns after the port and its write data missed hold by 0.304 ns. A clock
+# buffer below the trunks whose load pins see more than clock_slew_target at
+# the slow corner goes up one size at a time, to sg13g2_buf_8 at most. This
+# comes before the arrival range of the useful skew is read, so that the range
+# ends at the resized tree's latest pin.
+set clock_slew_target 0.25
+proc clock_buffer_slew {inst} {
+  set worst 0.0
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} { return 0.0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+set clock_sized 0
+for {set round 1} {$round <= 2} {incr round} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clock_delay|clkbuf_|clock_split|clock_skew)} [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || $size >= 8} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [dict exists $ruled $out] || [$inst isDoNotTouch]} continue
+    set slew [clock_buffer_slew $inst]
+    if {$slew <= $clock_slew_target} continue
+    set bigger sg13g2_buf_[expr {$size * 2}]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+    puts [format "ECO close: clock buffer %s %s to %s (%.3f ns of slew at its loads)" \
+            [$inst getName] $master $bigger $slew]
+    incr resized
+  }
+  incr clock_sized $resized
+  if {$resized == 0} break
+}
+timing_line "after the clock driver sizing ($clock_sized drivers)"
+
+# ------------------------------------------------------------------------------
 # Useful skew
 # ------------------------------------------------------------------------------
 
@@ -361,6 +411,98 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$changes == 0} break
 }
 puts "ECO close: [llength $delayed] clock buffers, [llength $advanced] registers moved up"
+
+# ------------------------------------------------------------------------------
+# Slew: data drivers one size up
+# ------------------------------------------------------------------------------
+
+# The routed wires leave pins over the 0.6 ns slew limit at the slow corner
+# (run s24 on u24: 790, most at bypass and fanout buffers on long channel
+# runs). As in the sizing round (flow/eco_size.tcl), the driver of each net
+# with a pin over 90% of the limit goes up one size, in three rounds; trunk and
+# clock nets, macro outputs and dont_touch cells are left.
+set slew_limit  0.6
+set slew_target [expr {0.9 * $slew_limit}]
+
+proc slew_nets {target} {
+  set nets [dict create]
+  foreach pin [get_pins *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} continue
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return $nets
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  foreach step {2 4 8 16} {
+    set name $family[expr {$size * $step}]
+    if {$name in $::dont_use} continue
+    set candidate [get_lib_cells -quiet */$name]
+    if {[llength $candidate]} {
+      return [lindex $candidate 0]
+    }
+  }
+  return ""
+}
+
+proc sizeable_driver {net} {
+  set odb_net [sta::sta_to_db_net $net]
+  if {$odb_net ne "NULL" && ([dict exists $::ruled $odb_net] || [$odb_net getNonDefaultRule] ne "NULL" \
+                               || [$odb_net getSigType] eq "CLOCK" || [$odb_net isDoNotTouch])} {
+    return ""
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} { return "" }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED LOCKED}} { return "" }
+      return $cell
+    }
+  }
+  return ""
+}
+
+proc size_slew_drivers {target rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [slew_nets $target]
+    set resized 0
+    set unsized 0
+    dict for {name net} $nets {
+      set cell [sizeable_driver $net]
+      if {$cell eq ""} {
+        incr unsized
+        continue
+      }
+      set bigger [next_size [get_property $cell ref_name]]
+      if {$bigger eq ""} {
+        incr unsized
+        continue
+      }
+      replace_cell $cell $bigger
+      incr resized
+    }
+    puts "ECO close, slew round $round: [dict size $nets] nets over the target, $resized drivers\
+      sized up, $unsized left"
+    incr total $resized
+    if {$resized == 0} break
+  }
+  return $total
+}
+
+if {![info exists ::env(ECO_CLOSE_SLEW)] || $::env(ECO_CLOSE_SLEW)} {
+  unset_case_analysis $test_controls
+  set slew_sized [size_slew_drivers $slew_target 3]
+  set_case_analysis 0 $test_controls
+  timing_line "after the slew sizing ($slew_sized drivers)"
+}
 
 # ------------------------------------------------------------------------------
 # Setup sizing and hold
