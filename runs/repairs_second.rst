@@ -162,3 +162,73 @@ Antenna nets               0               0               1
 
 Not run: the sizing round, the closing round and the ECO stage on u24, the hand-off
 set of u24, ``make signoff`` from a clean clone, and CI on the landing commit.
+
+Rebuild and closing round c25
+=============================
+
+The machine was replaced, so b24, r24 and u24 were built again from the committed
+files (commit 49bd209, 8 threads to global route, 12 for the routing and route fix
+stages). Every stage reproduced its earlier figures: the global route's
+-0.161 / -1.039 ns with no overflow, the router's counts of r24 down to 0 in 9
+iterations (3,028 s), and the route fix stage's three antenna rounds (56 to 1 net) and
+its extraction (-1.171 ns slow setup, -0.323 ns slow hold, -0.024 ns fast hold), in
+1,580 s.
+
+What the route fix database shows
+---------------------------------
+
+Read on r24's extraction, the two open items have plain causes:
+
+* The late clock of fifo_bank[2]'s write port (3.234 ns at sign-off, hold -0.304 ns at
+  its write data) is one weak delay cell. The tree stage's latency balancing strings
+  sg13g2_buf_2 cells from a branch towards a far sink, and the first of this chain,
+  clock_delay65298, drives 0.187 pF of wire to the rest of the chain beside the macro
+  (0.102 pF in the global-route estimate): 0.60 ns of slew and 0.60 ns of delay in
+  that one stage, where the other A_CLK pins come about 0.6 ns earlier.
+* The worst setup path (u_fifo_write.word_side[14] to fifo_bank[0].u_sram.a_data[6],
+  -0.663 ns on r24's unscaled extraction, -1.072 ns at sign-off) crosses the FIFO
+  stack twice through four bypass buffers and ends on a repeater, wire52655
+  (sg13g2_buf_2), that drives 0.327 pF with 1.04 ns of slew and 0.90 ns of delay,
+  followed by another buf_2 of 0.74 ns. Most of the 790 slew pins of s24 are such
+  drivers, bypass, fanout and wire buffers on long channel runs.
+
+Closing round (commit e0a2d80)
+------------------------------
+
+The closing round (``make eco-close ECO=6``, on the route fix stage's database) gained
+two steps. A clock buffer below the trunks whose loads see more than 0.25 ns of slew
+goes up one size at a time to sg13g2_buf_8, before the useful-skew range is read; and,
+after the useful skew, the driver of each net with a pin over 90% of the slew limit
+goes up one size, in three rounds, as in the sizing round (trunk and clock nets, macro
+outputs and fixed cells left). The round's own figures on the route fix extraction
+(scaled 1.12 and 0.88, path exceptions) before its route:
+
+::
+
+   ECO close, before: setup -1.171 ns (slow), hold -0.024 ns (fast), -0.323 ns (slow);
+     607 failing endpoints, 912 slew and capacitance violations
+   after the clock driver sizing (2 drivers: clock_delay65298 to buf_8):
+     setup -1.171, hold -0.024 (fast), +0.048 (slow); 587 endpoints
+   useful skew, passes 1 to 3 (577, 206 and 46 changes; 1,279 clock buffers at 816
+     sinks, 13 registers moved up): setup -1.077 ns, 277 endpoints
+   after the slew sizing (380 drivers; 139 nets left without a larger driver):
+     setup -0.710 ns, 239 endpoints, 115 slew and capacitance violations
+   after the setup sizing: setup -0.537 ns, 82 endpoints
+   after the hold repair (64 hold buffers): setup -0.537 ns, hold +0.050 (fast),
+     +0.110 (slow); 78 failing endpoints, 115 slew and capacitance violations
+   2,041 new or resized cells, wires removed from 1,793 of 3,136 nets
+
+The same round without the slew sizing (``ECO_CLOSE_SLEW=0``, run k25, 5 threads in a
+second work tree) reached the same -0.537 ns with 826 slew and capacitance violations
+left and 967 nets to route.
+
+The useful skew did little here: its three passes took about 40 minutes, moved the worst
+setup by 0.094 ns and put 1,279 buf_2 cells on clock pins, most of the round's new
+cells and most of its route. The slew and setup sizing gained 0.54 ns. The next round
+should size first and give the skew pass only what sizing leaves.
+
+Neither route converged in the session. c25's detailed route (10 threads) counted
+53,588, 30,697, 27,150, 18,202, 14,802, 12,928 and 11,294 violations in its first seven
+iterations, about four hours, and k25's (5 threads) 33,175 down to 4,447 in nine; both
+were stopped at the session's end, so neither has a database, a GDS or a sign-off run,
+and u24 with its sign-off run s24 stays the layout of record of the RTL of f7c297d.

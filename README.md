@@ -45,12 +45,23 @@ targets table below that name z22, w22, b22 or earlier runs are figures of the R
 6414e3c or older and have not been measured on f7c297d; rows naming b24, u24 or s24
 are of the current RTL. Runs and their commits are listed in `runs/index.rst`.
 
+**Closing round on u24 (run c25, record `repairs_second`): not finished.** On a new
+machine b24, r24 and u24 were built again from the committed files with the same
+figures. The closing round (`make eco-close ECO=6`, commit e0a2d80) now also sizes weak
+clock drivers (clock_delay65298, whose 0.187 pF wire made fifo_bank[2]'s write clock
+late and its write data miss hold) and the drivers of slew pins. On the route fix
+extraction, before its route, it took setup from -1.171 to -0.537 ns (607 failing
+endpoints to 78), hold at the slow corner from -0.323 to +0.110 ns and slew and
+capacitance violations from 912 to 115. Its detailed route did not converge in the session: after 7 iterations (about 4 hours at 10 threads) it still had 11,294 router violations (53,588 after the first), and it was stopped, so no database, GDS or sign-off run of c25 exists and the layout of record stays u24 (s24). The same round without slew sizing (k25) stood at 4,447 after 9 iterations when stopped.
+
 The hand-off set of z22 (`make handoff RUN=z22` at commit 4bac24c, RTL 6414e3c) is the
 latest engineering drop; no drop of f7c297d is built. `make signoff` from a clean
 checkout has not been run at this commit. The testbench, coverage and mutant figures
 come from f7c297d with the testbench of commit 21c5c78 (sign-off run s24 and the runs
-of record `repairs_second`). CI of commit 5d15160 passed in a fresh clone with an empty
-HOME (8 passed, 0 failed, 46 min); CI has not been run on the commits of this landing.
+of record `repairs_second`). CI passed on the landing at commit 49bd209 (2,837 s, as
+the CI report of that landing gives; the last run here in a fresh clone with an empty
+HOME was of commit 5d15160, 8 passed, 0 failed, 46 min); CI has not been run on the
+commits of this landing.
 
 ## Targets
 
@@ -68,8 +79,8 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.191 ns, pix_clk -0.004 ns | run b22, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | met: +0.024 ns at worst | run b22, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.789 ns (fifo_bank[0] at worst), pix_clk -0.514 ns; 244 pins over the 0.6 ns slew limit | run b22, global-route parasitics |
-| Setup and hold after detailed routing | slack at least 0 | not met on u24: setup -1.072 ns at the slow corner in func at 392 of 16,393 endpoints (u_fifo_write.word_side[14] to fifo_bank[0].u_sram.a_data[6]); hold -0.304 ns at the slow corner at 16 endpoints (fifo_bank[2] write data) and -0.009 ns at the fast corner at 2; z22 of 6414e3c after its sizing round: -1.084 ns at 33, hold met; c20 of the old RTL: -0.060 ns at 1 | run u24, sign-off's slack check (run s24); runs w22 and s20 |
-| Slew and capacitance after routing | Liberty and SDC limits | not met on u24: 790 pins over the 0.6 ns slew limit at the slow corner (1.414 ns at worst, bypass_1228/A), 15 at the typical and 2 at the fast corner; the sizing round has not run on u24 (z22 after it: 289) | run u24, sign-off's electrical check (run s24) |
+| Setup and hold after detailed routing | slack at least 0 | not met on u24: setup -1.072 ns at the slow corner in func at 392 of 16,393 endpoints (u_fifo_write.word_side[14] to fifo_bank[0].u_sram.a_data[6]); hold -0.304 ns at the slow corner at 16 endpoints (fifo_bank[2] write data) and -0.009 ns at the fast corner at 2; z22 of 6414e3c after its sizing round: -1.084 ns at 33, hold met; c20 of the old RTL: -0.060 ns at 1 ; closing round c25 before its route (not finished): -0.537 ns at 78 endpoints, hold met, on the route fix extraction | run u24, sign-off's slack check (run s24); runs w22 and s20; c25 |
+| Slew and capacitance after routing | Liberty and SDC limits | not met on u24: 790 pins over the 0.6 ns slew limit at the slow corner (1.414 ns at worst, bypass_1228/A), 15 at the typical and 2 at the fast corner; the sizing round has not run on u24 (z22 after it: 289); the closing round c25 sized 380 drivers and left 115 slew and capacitance violations before its route, which did not finish | run u24, sign-off's electrical check (run s24); c25 |
 | Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.896 m of wire); the router's count 0 after the sizing round's route and its two antenna rounds (u22: 0 after the route fix stage's second session); 0 nets over the antenna ratio (sign-off's antenna check; r22: 55, the sizing round's route: 37) | run z22, sign-off's routing and antenna checks (run w22) |
 | Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on z22 |
 | Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 24,130 cells added after synthesis (14,086 repair, 3,826 clock buffers, 371 clock gates, 2,483 ties, 1,372 bypass, 694 hold buffers, 495 diodes, 404 port and 399 macro output buffers) and 1,879 resized | run b22, `make size-by-unit`, `make cell-kinds` on z22, sign-off run w22 |
@@ -171,8 +182,9 @@ Closed:
   notes and manifest), and its integration check passes: the LEF and each Liberty view
   link in a one-instance top with all 430 ports (`doc/integration.rst`, record
   `own_checks`). `make test-handoff` refuses its five bad copies.
-- `make ci` (through `.ci/run`) passes in a fresh clone of commit 5d15160 with an
-  empty HOME: 8 passed, 0 failed, in 46 minutes (4dfb486: 45 minutes beside other runs) (ce6aeaa: 7 passed in 23 minutes).
+- `make ci` (through `.ci/run`) passed on the landing at commit 49bd209 (2,837 s, CI
+  report of that landing), and in a fresh clone of commit 5d15160 with an
+  empty HOME here: 8 passed, 0 failed, in 46 minutes (4dfb486: 45 minutes beside other runs) (ce6aeaa: 7 passed in 23 minutes).
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
   check, the hand-off check, the mutant proofs, the route detour count, the cell split
@@ -181,6 +193,13 @@ Closed:
 
 Open (also in `signoff/pending`):
 
+- The closing round c25 on u24 (record `repairs_second`) was stopped in its detailed
+  route at the session's end (11,294 router violations after 7 iterations, from 53,588 after the first), so it left no database, GDS or sign-off
+  run. Its preparation is the best figure of the RTL of f7c297d so far (setup -0.537 ns
+  at 78 endpoints, 115 slew and capacitance violations, hold met, on the route fix
+  extraction before the route), but it is not a measurement of a routed layout. Its
+  useful skew put 1,279 clock buffers on 816 sinks for 0.094 ns, which made most of
+  the route's work; the next round should size first and skew only what is left.
 - The layout of the repaired RTL, z22, is not signed off (run w22, SIGNOFF OPEN): setup
   -1.084 ns at 33 endpoints at the slow corner, from the packer's word registers to the
   FIFO banks' write data (pix_clk -0.034 ns); 289 pins over the slew limit at the slow
@@ -261,7 +280,7 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, `make multicycle`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=0` (the default, run u24) the final database is the route fix stage's, with `ECO=4` the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and the route fix stage (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=5` adds the closing round (`make eco-close`, useful skew and sizing) on the sizing round's database and `ECO=6` the closing round on the route fix stage's; `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=0` (the default, run u24) the final database is the route fix stage's, with `ECO=4` the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and the route fix stage (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=5` adds the closing round (`make eco-close`: weak clock drivers sized, useful skew, slew drivers sized, setup sizing and hold) on the sizing round's database and `ECO=6` the closing round on the route fix stage's (`ECO_CLOSE_SLEW=0` leaves out its slew sizing); `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=z22` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
