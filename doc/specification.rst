@@ -633,9 +633,14 @@ never restarts the line count. Its active beats are not held back meanwhile but 
 empty until the line's sol is found (section 7.9). After the frame's last line the
 generator paces blanking lines of floor(Htotal/4) beats on its own: the vertical front
 porch of Vtotal - Vstart - Vheight lines, then VSW lines with vid_vsync set on every
-beat, then blank lines until the next frame's first line opens. Blanking lines keep
-their hsync beats. When the next frame's header pair is read before the vertical
-blanking ends, the rest of the blanking follows that frame's timing.
+beat, then Vstart - VSW blank lines, the last of which waits in its back porch until the
+next frame's first line opens. Where Vstart - VSW is 0 or less, the line before them
+waits in its back porch instead, with vid_vsync clear on the added beats: the last vsync
+line, or the last front porch line where VSW is 0, or the frame's last line where
+Vtotal - Vheight is 0. After a reset the generator starts with one blank line, which
+waits in its back porch for the first open. Blanking lines keep their hsync beats. When
+the next frame's header pair is read before the vertical blanking ends, the rest of the
+blanking follows that frame's timing.
 
 7.4 Pacing
 ----------
@@ -1302,11 +1307,20 @@ abandoned_msa       SS SS directly followed by a complete MSA packet at every sy
                     position on 1, 2 and 4 lanes, each packet captured
 resync_cut          a resync in line 0 of RGB and 4:2:0 frames, the next frame whole
                     with no line start error
+symbol_rounding     18, 20, 30 and 36-bit units that end inside a symbol at low rates
+                    on 1, 2 and 4 lanes, every active beat carrying its pixels
+msa_behind_discard  an MSA packet directly behind a discarded one, with the SE and the
+                    next SS SS in one link cycle, the packet captured
+blank_line_count    steady frames with vid_ready at 1 on 1, 2 and 4 lanes, Htotal mod 4
+                    of 0 to 3, 1 to 42 blank lines and pix_clk at both ends of its
+                    tolerance: Vtotal - Vheight blank lines between frames, vid_vsync
+                    on the VSW lines after the front porch lines, and the last blank
+                    line's back porch within the bounds of section 7.7
 ==================  ===================================================================
 
 A bench holds at most twelve runs in design.json, so sign-off runs header_drop,
-extra_units and the nine runs from lower_line_pace on as a second bench of the same
-top, named in its configuration. ``make repairs`` runs those nine in continuous
+extra_units and the twelve runs from lower_line_pace on as a second bench of the same
+top, named in its configuration. ``make repairs`` runs those twelve in continuous
 integration, and ``make repairs-before`` runs them on the RTL before their repairs,
 where each must fail. Both
 benches count for the coverage and mutant checks, which also fail when a run fails

@@ -71,14 +71,17 @@ module timing_generator (
   logic [12:0] sync_beats;
   logic [13:0] back_beats;
   logic [15:0] vfront_lines;
+  logic [15:0] vback_lines;
 
   logic [16:0] front_pixels;
   logic [16:0] vfront_count;
+  logic [16:0] vback_count;
   logic [15:0] back_signed;
   logic        lengths_held;
 
   assign front_pixels = 17'(htotal) - 17'(hstart) - 17'(hwidth);
   assign vfront_count = 17'(vtotal) - 17'(vstart) - 17'(vheight);
+  assign vback_count  = 17'(vstart) - 17'(vsync_width);
   // The back porch difference is summed in carry-save form first, with the
   // ones of the three negations in the carries' free low bits and the
   // final carry in.
@@ -110,12 +113,14 @@ module timing_generator (
       sync_beats   <= '0;
       back_beats   <= '0;
       vfront_lines <= '0;
+      vback_lines  <= '0;
     end else begin
       active_beats <= 14'((17'(hwidth) + 17'd3) >> 2);
       front_beats  <= lengths_held ? front_beats : (front_pixels[16] ? 14'd0 : front_pixels[15:2]);
       sync_beats   <= lengths_held ? sync_beats : hsync_width[14:2];
       back_beats   <= back_signed[15] ? 14'd0 : back_signed[13:0];
       vfront_lines <= vfront_count[16] ? 16'd0 : vfront_count[15:0];
+      vback_lines  <= vback_count[16] ? 16'd0 : vback_count[15:0];
     end
   end
 
@@ -430,9 +435,11 @@ module timing_generator (
   logic [13:0] remaining_next;
   logic [15:0] line_count_next;
   logic [15:0] lines_left_next;
+  logic        back_entry;
 
   // Phases of zero length are skipped on entry
   always_comb begin
+    back_entry      = 1'b0;
     region_next     = region;
     phase_next      = phase;
     remaining_next  = remaining - 14'd1;
@@ -472,8 +479,11 @@ module timing_generator (
           remaining_next = back_beats;
         end
         default: begin
-          // A frame line other than the last waits in its back porch for the
-          // next line open, however long that takes.
+          // A frame line other than the last, and the last line of the
+          // vertical back porch, wait in their back porch for the next line
+          // open, however long that takes. A back porch of no lines is
+          // entered in that wait, so the line before it waits in its back
+          // porch beats with vid_vsync clear.
           phase_next     = ACTIVE;
           remaining_next = active_beats;
           unique case (region)
@@ -488,7 +498,7 @@ module timing_generator (
                 region_next     = VSYNC;
                 lines_left_next = 16'(vsync_width);
               end else begin
-                region_next = VBACK;
+                back_entry = 1'b1;
               end
             end
             VFRONT: begin
@@ -498,19 +508,33 @@ module timing_generator (
                   region_next     = VSYNC;
                   lines_left_next = 16'(vsync_width);
                 end else begin
-                  region_next = VBACK;
+                  back_entry = 1'b1;
                 end
               end
             end
             VSYNC: begin
               lines_left_next = lines_left - 16'd1;
               if (lines_left <= 16'd1) begin
-                region_next = VBACK;
+                back_entry = 1'b1;
               end
             end
             default: begin
+              lines_left_next = lines_left - 16'd1;
+              if (lines_left <= 16'd1) begin
+                phase_next      = BACK;
+                remaining_next  = remaining;
+                lines_left_next = lines_left;
+              end
             end
           endcase
+          if (back_entry) begin
+            region_next     = VBACK;
+            lines_left_next = vback_lines;
+            if (vback_lines == 16'd0) begin
+              phase_next     = BACK;
+              remaining_next = remaining;
+            end
+          end
         end
       endcase
     end else if (!accept) begin

@@ -40,7 +40,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # design.json holds twelve runs, the most a bench may have, so the FIFO
 # overflow run with a dropped header pair, the run with units past the end
 # of an inner line on one lane and the repair runs of the pixel path, front
-# end, pacing and MSA decode are the same bench again
+# end, pacing, MSA decode and vertical blanking are the same bench again
 [[extra_bench]]
 top       = "tb_edp_unpacker"
 files     = ["tb/dp_source_pkg.sv", "tb/tb_edp_unpacker.sv"]
@@ -49,7 +49,8 @@ plusargs  = ["+test=header_drop", "+test=extra_units",
              "+test=lower_line_pace", "+test=lower_line_slots", "+test=stall_realign",
              "+test=reset_frame_number", "+test=closing_line", "+test=empty_last_line",
              "+test=lost_line_end", "+test=abandoned_msa", "+test=resync_cut",
-             "+test=symbol_rounding", "+test=msa_behind_discard"]
+             "+test=symbol_rounding", "+test=msa_behind_discard",
+             "+test=blank_line_count"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -847,6 +847,7 @@ module tb_edp_unpacker;
       vblank_count = 0;
       since_hsync  = 0;
       hsync_run    = 0;
+      vblank_lines = 0;
       vblank_clean = (mode == MODE_STRICT);
       frame_next   = (frame_now.id + 1 < frames.size()) ? frames[frame_now.id + 1] : null;
     end else if (frame_fmt() == FMT_420 && line_index % 2 == 0) begin
@@ -858,8 +859,9 @@ module tb_edp_unpacker;
 
   // Vertical blanking follows the last frame's line layout: back porch,
   // then whole lines with their hsync beats, vsync on the VSW lines.
-  int since_hsync = 0;
-  int hsync_run   = 0;
+  int since_hsync  = 0;
+  int hsync_run    = 0;
+  int vblank_lines = 0;
 
   function automatic void vblank_beat(bit hsync, bit vsync);
     int  j;
@@ -872,6 +874,9 @@ module tb_edp_unpacker;
     j = vblank_count;
     vblank_count = vblank_count + 1;
     if (hsync) begin
+      if (hsync_run == 0) begin
+        vblank_lines = vblank_lines + 1;
+      end
       hsync_run   = hsync_run + 1;
       since_hsync = 0;
     end else begin
@@ -912,6 +917,13 @@ module tb_edp_unpacker;
     end
   endfunction
 
+  // Blank lines up to the one that waits for the next frame
+  function automatic int blank_lines(frame_rec f);
+    int back_lines;
+    back_lines = (f.vback_lines() > 0) ? f.vback_lines() : 0;
+    return ((f.vfront_lines() > 0) ? f.vfront_lines() : 0) + f.cfg.vsw + back_lines;
+  endfunction
+
   // Where the next frame's first visible line opens in vertical blanking
   function automatic void vblank_open_check(frame_rec f);
     int t;
@@ -940,8 +952,11 @@ module tb_edp_unpacker;
     if (hsync_run > 0 && hsync_run < frame_now.sync_beats()) begin
       bad($sformatf("frame %0d opened inside an hsync after frame %0d", f.id, frame_now.id));
     end
+    // The last back porch line of the blanking waits for the open, so only
+    // a wait in another line is bounded here
     back = (f.back_beats() > frame_now.back_beats()) ? f.back_beats() : frame_now.back_beats();
-    if (since_hsync > back + (timing_checks ? 2 : 4)) begin
+    if (since_hsync > back + (timing_checks ? 2 : 4) && vblank_lines != blank_lines(frame_now) &&
+        vblank_lines != blank_lines(f)) begin
       bad($sformatf("frame %0d opened %0d beats after an hsync, back porch %0d", f.id, since_hsync, back));
     end
     if (timing_checks && f.id == frame_now.id + 1 && f.same_layout(frame_now)) begin
@@ -5114,6 +5129,284 @@ module tb_edp_unpacker;
     expect_clean("MSA behind discard end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Blank line count between frames
+  // --------------------------------------------------------------------------
+
+  // Blank beats since the last active beat, by hsync pulse. Pulse 0 is the
+  // hsync of a frame's last line, so pulse k ends blank line k.
+  bit          blank_watch   = 1'b0;
+  stream_cfg_t blank_cfg;
+  int          blank_judged  = 0;
+  string       blank_what    = "";
+  int          blank_beats   = 0;
+  bit          blank_in_sync = 1'b0;
+  int          blank_ends[$];
+  bit          blank_vsync[$];
+  int          blank_vsync_beats = 0;
+  int          blank_vsync_runs  = 0;
+  int          blank_vsync_first = -1;
+  bit          blank_vsync_last  = 1'b0;
+  int          blank_tail_min    = 1 << 20;
+  int          blank_tail_max    = -(1 << 20);
+  int          blank_lines_min   = 1 << 20;
+  int          blank_lines_max   = -1;
+
+  function automatic void blank_restart();
+    blank_beats       = 0;
+    blank_in_sync     = 1'b0;
+    blank_vsync_beats = 0;
+    blank_vsync_runs  = 0;
+    blank_vsync_first = -1;
+    blank_vsync_last  = 1'b0;
+    blank_ends.delete();
+    blank_vsync.delete();
+  endfunction
+
+  // Vertical blanking of the configuration under test, judged at the next
+  // frame's first active beat
+  function automatic void blank_judge();
+    stream_cfg_t c;
+    int          line_beats;
+    int          sync_beats;
+    int          back_beats;
+    int          front_lines;
+    int          back_lines;
+    int          expected;
+    int          lines;
+    int          tail;
+    real         offset;
+    real         share;
+    real         low;
+    real         high;
+    c           = blank_cfg;
+    line_beats  = c.htotal / 4;
+    sync_beats  = c.hsw / 4;
+    back_beats  = line_beats - (c.hwidth + 3) / 4 - (c.htotal - c.hstart - c.hwidth) / 4 - sync_beats;
+    back_beats  = (back_beats > 1) ? back_beats : 1;
+    front_lines = c.vtotal - c.vstart - c.vheight;
+    front_lines = (front_lines > 0) ? front_lines : 0;
+    back_lines  = (c.vstart > c.vsw) ? c.vstart - c.vsw : 0;
+    expected    = front_lines + c.vsw + back_lines;
+    lines       = blank_ends.size() - 1;
+    blank_judged = blank_judged + 1;
+
+    // one hsync a line, a line every floor(Htotal/4) beats
+    if (lines != expected) begin
+      fail($sformatf("%s: %0d blank lines (hsync pulses) after frame %0d, expected %0d", blank_what, lines,
+                     last_done_id, expected));
+    end
+    for (int k = 1; k < blank_ends.size(); k++) begin
+      if (blank_ends[k] - blank_ends[k - 1] != line_beats) begin
+        fail($sformatf("%s: blank line %0d ends %0d beats after the line before, expected %0d", blank_what, k,
+                       blank_ends[k] - blank_ends[k - 1], line_beats));
+      end
+    end
+
+    // vsync on every beat of the VSW lines after the front porch lines
+    for (int k = 1; k < blank_vsync.size(); k++) begin
+      if (blank_vsync[k] != (k > front_lines && k <= front_lines + c.vsw)) begin
+        fail($sformatf("%s: blank line %0d has vsync %b at its hsync, front porch %0d lines, VSW %0d", blank_what,
+                       k, blank_vsync[k], front_lines, c.vsw));
+      end
+    end
+    if (c.vsw > 0 && blank_ends.size() > front_lines) begin
+      if (blank_vsync_runs != 1 || blank_vsync_beats != c.vsw * line_beats ||
+          blank_vsync_first != blank_ends[front_lines] + back_beats + 1) begin
+        fail($sformatf("%s: %0d vsync beats in %0d runs from blank beat %0d, expected %0d in one run from beat %0d",
+                       blank_what, blank_vsync_beats, blank_vsync_runs, blank_vsync_first, c.vsw * line_beats,
+                       blank_ends[front_lines] + back_beats + 1));
+      end
+    end
+
+    // The last blank line waits in its back porch for the open. It takes
+    // the rounding of every blanking line and the clock offset over them.
+    tail   = blank_beats - blank_ends[blank_ends.size() - 1] - 1;
+    offset = link_period * 9.0 / 8.0 / pix_period - 1.0;
+    share  = ((offset < 0.0) ? -offset : offset) * real'(line_beats * (c.vtotal - c.vheight + 1));
+    low    = real'(back_beats) - 3.0 - share;
+    high   = real'(back_beats) + 2.0 + real'((c.vtotal - c.vheight) * (c.htotal % 4)) / 4.0 + share;
+    if (real'(tail) < low || real'(tail) > high) begin
+      fail($sformatf("%s: last blank line's back porch of %0d beats after frame %0d, %0.2f to %0.2f allowed",
+                     blank_what, tail, last_done_id, low, high));
+    end
+    blank_tail_min = (tail - back_beats < blank_tail_min) ? tail - back_beats : blank_tail_min;
+    blank_tail_max = (tail - back_beats > blank_tail_max) ? tail - back_beats : blank_tail_max;
+    blank_lines_min = (lines < blank_lines_min) ? lines : blank_lines_min;
+    blank_lines_max = (lines > blank_lines_max) ? lines : blank_lines_max;
+    if (trace) begin
+      $display("TRACE %s: %0d blank lines after frame %0d, last back porch %0d beats", blank_what, lines,
+               last_done_id, tail);
+    end
+  endfunction
+
+  always @(negedge pix_clk) begin
+    if (!pix_rst_n) begin
+      blank_restart();
+    end else if (vid_valid && vid_ready) begin
+      if (vid_de) begin
+        if (blank_watch && blank_ends.size() > 1 && mode == MODE_STRICT) begin
+          blank_judge();
+        end
+        blank_restart();
+      end else begin
+        if (vid_hsync) begin
+          if (!blank_in_sync) begin
+            blank_ends.push_back(blank_beats);
+            blank_vsync.push_back(vid_vsync);
+          end
+          blank_ends[blank_ends.size() - 1] = blank_beats;
+        end
+        if (vid_vsync) begin
+          if (!blank_vsync_last) begin
+            blank_vsync_runs = blank_vsync_runs + 1;
+          end
+          if (blank_vsync_first < 0) begin
+            blank_vsync_first = blank_beats;
+          end
+          blank_vsync_beats = blank_vsync_beats + 1;
+        end
+        blank_in_sync    = vid_hsync;
+        blank_vsync_last = vid_vsync;
+        blank_beats      = blank_beats + 1;
+      end
+    end
+  end
+
+  // Steady frames with vid_ready at 1: exactly Vtotal - Vheight blank lines
+  // between frames, vsync on the VSW lines after the front porch lines,
+  // and the last line held in its back porch until the next frame's first
+  // line opens. The points cover Htotal mod 4 of 0 to 3, short and long
+  // active parts, 1 to 42 blank lines, back porches of no lines, 1, 2 and
+  // 4 lanes and pix_clk at both ends of its tolerance. The first frame
+  // after the reset goes unchecked. A lane change drops the frame that the
+  // source sends first on the new lanes, and a frame of the point before
+  // stays ahead of it. With +point=N only points 0 and N run.
+  function automatic stream_cfg_t blank_line_cfg(int point[15]);
+    stream_cfg_t c;
+    c = format_cfg(point[0], point[1]);
+    c.lanes    = point[2];
+    c.mvid     = point[3];
+    c.nvid     = point[4];
+    c.hwidth   = point[5];
+    c.htotal   = point[6];
+    c.hstart   = point[7];
+    c.hsw      = point[8];
+    c.vheight  = point[9];
+    c.vtotal   = point[10];
+    c.vstart   = point[11];
+    c.vsw      = point[12];
+    c.msa_line = 0;
+    return c;
+  endfunction
+
+  task automatic run_blank_line_count();
+    // format, bpc code, lanes, Mvid, Nvid, Hwidth, Htotal, Hstart, HSW,
+    // Vheight, Vtotal, Vstart, VSW, pix_clk offset (ppm), frames
+    int points[8][15] = '{
+      // RGB 12 bits at 120.7 Mpix/s, Htotal mod 4 of 3, 3 blank lines
+      '{FMT_RGB, 3, 4, 1207, 5400, 4, 55, 47, 13, 6, 9, 2, 1, 637, 5},
+      // RGB 8 bits at 240 Mpix/s, long active part, Htotal mod 4 of 0
+      '{FMT_RGB, 1, 4, 16384, 36864, 640, 720, 64, 8, 2, 14, 6, 3, -1000, 3},
+      // one blank line, the vsync line, with no back porch lines
+      '{FMT_RGB, 1, 4, 3, 40, 8, 61, 45, 8, 4, 5, 1, 1, 1000, 5},
+      // YCbCr 4:2:2 8 bits at 60 Mpix/s, 20 blank lines, Htotal mod 4 of 2
+      '{FMT_422, 1, 2, 4096, 36864, 8, 90, 70, 8, 2, 22, 10, 4, 1000, 4},
+      // RGB 10 bits at 150 Mpix/s, long active part, Htotal mod 4 of 3
+      '{FMT_RGB, 2, 2, 10240, 36864, 400, 471, 60, 12, 2, 5, 2, 1, -1000, 4},
+      // YCbCr 4:4:4 8 bits at 100.5 Mpix/s, 11 blank lines, pix_clk 8.341 ns
+      '{FMT_444, 1, 1, 6097, 32768, 4, 83, 75, 7, 3, 14, 7, 2, -974, 5},
+      // RGB 6 bits at 50 Mpix/s, no front porch lines, 42 blank lines
+      '{FMT_RGB, 0, 1, 5, 54, 12, 100, 80, 12, 2, 44, 42, 6, 1000, 3},
+      // Htotal mod 4 of 1 on one lane, VSW equal to Vstart
+      '{FMT_RGB, 1, 1, 2048, 36864, 24, 101, 60, 16, 3, 7, 3, 3, -1000, 4}
+    };
+    stream_cfg_t c;
+    frame_rec    first;
+    frame_rec    last;
+    int          only;
+    int          id;
+    int          next;
+    only = -1;
+    void'($value$plusargs("point=%d", only));
+    c = blank_line_cfg(points[0]);
+    begin_run(c, 1'b0);
+
+    // each point's frames are queued once the point before has its own
+    id = 1;
+    for (int i = 0; i < $size(points); i = next) begin
+      real   rate;
+      real   frame_us;
+      string what;
+      next = i + 1;
+      while (only >= 0 && next < $size(points) && next != only) begin
+        next = next + 1;
+      end
+      rate     = 540.0 * real'(c.mvid) / real'(c.nvid);
+      frame_us = real'(c.vtotal * c.htotal) / rate;
+      what     = $sformatf("point %0d, %s, %0d lanes, %0.1f Mpix/s, Htotal %0d, Vtotal %0d, Vheight %0d, pix_clk %0d ppm",
+                           i, format_name(c.fmt, c.bpc), c.lanes, rate, c.htotal, c.vtotal, c.vheight,
+                           points[i][13]);
+
+      // every blanking between the point's frames is judged
+      while (src.frames.size() <= id) begin
+        @(posedge link_clk);
+      end
+      first = src.frames[id];
+      wait_shown(first, frame_us * 4.0 + 20.0, what);
+      blank_cfg    = c;
+      blank_what   = what;
+      blank_judged = 0;
+      blank_watch  = 1'b1;
+      clear_counters(9'h1FF);
+      id = id + points[i][14] - 1;
+      while (src.frames.size() <= id) begin
+        @(posedge link_clk);
+      end
+      last = src.frames[id];
+      if (next < $size(points)) begin
+        rounding_queue(c, blank_line_cfg(points[next]), points[next][14]);
+      end
+      wait_shown(last, frame_us * real'(points[i][14] + 1) + 20.0, what);
+      blank_watch = 1'b0;
+
+      // The next point's header pair can arrive in this blanking, whose
+      // rest then follows the next point's timing, so the checker's own
+      // layout check is left out there.
+      vblank_clean = 1'b0;
+      if (blank_judged != points[i][14] - 1) begin
+        fail($sformatf("%s: %0d vertical blankings judged, expected %0d", what, blank_judged, points[i][14] - 1));
+      end
+      expect_clean(what);
+      $display("NOTE %s: %0d to %0d blank lines, the last one's back porch %0d to %0d beats from nominal", what,
+               blank_lines_min, blank_lines_max, blank_tail_min, blank_tail_max);
+      note_cover($sformatf("%s: frames %0d to %0d, %0d blank lines each", what, first.id, last.id,
+                           c.vtotal - c.vheight));
+      blank_tail_min  = 1 << 20;
+      blank_tail_max  = -(1 << 20);
+      blank_lines_min = 1 << 20;
+      blank_lines_max = -1;
+      if (next >= $size(points)) begin
+        break;
+      end
+
+      // pix_clk, then the lanes once the frame ahead of the change is sent
+      pix_period = link_period * 9.0 / 8.0 / (1.0 + 1.0e-6 * real'(points[next][13]));
+      id = id + 1;
+      if (points[next][2] != c.lanes) begin
+        id = id + 1;
+        while (src.frames.size() <= id) begin
+          @(posedge link_clk);
+        end
+        ctrl_write(points[next][2], 1'b1, 1'b0, 0, 0);
+        id = id + 1;
+      end
+      c = blank_line_cfg(points[next]);
+    end
+    wait_frames(1, 100.0, "blank line count end");
+    expect_clean("blank line count end");
+  endtask
+
   task automatic run_test();
     case (test)
       "formats":   run_formats();
@@ -5141,6 +5434,7 @@ module tb_edp_unpacker;
       "lost_line_end":    run_lost_line_end();
       "abandoned_msa":    run_abandoned_msa();
       "msa_behind_discard": run_msa_behind_discard();
+      "blank_line_count":   run_blank_line_count();
       default:     fail({"unknown test ", test});
     endcase
   endtask

@@ -1,0 +1,78 @@
+=========================================
+Third repairs: blank lines before a frame
+=========================================
+
+The timing generator of f7c297d sent one blank line too many before a frame in legal
+traffic. It counted the lines of the vertical front porch and of vsync but kept no
+count in the back porch, where it started another blank line at the end of each one
+until the next frame's first line opened. Its blanking lines are floor(Htotal/4) beats
+against the link's Htotal/4, so by the open it ran ahead by about (Vtotal - Vheight + 1)
+x (Htotal mod 4) / 4 beats plus the clock offset's share. Once that lead passed a blank
+line's active and front porch beats, the open came after the hsync of one more line.
+The pixels were right and the vertical timing was one line long.
+
+The back porch now counts Vstart - VSW lines on every way into it, zero-length regions
+skipped, and its last line waits in its back porch for the open, as a frame line other
+than the last does. Where Vstart - VSW is 0 or less, the line before waits in its back
+porch with vid_vsync clear. The specification, section 7.3, states the count.
+
+Test
+====
+
+The testbench gained the run blank_line_count. It counts the hsync pulses between a
+frame's last line and the next frame's first active beat, checks vid_vsync on the VSW
+lines after the front porch lines and bounds the last blank line's back porch by the
+specification, section 7.7. Each point sends 3 to 5 steady frames with vid_ready at 1,
+and every blanking between them is judged. The points and their blank line counts are
+given in the following table (back porch of the last blank line in beats from nominal,
+after the repair).
+
+=====  ==================  =====  ========  =======  ================  =======  ======  =====  ==========
+Point  Format              Lanes  Rate      Htotal   Vtotal, Vheight,  pix_clk  Lines   Lines  Back porch
+                                  (Mpix/s)  (mod 4)  Vstart, VSW       (ppm)    before  after  after
+=====  ==================  =====  ========  =======  ================  =======  ======  =====  ==========
+0      RGB 12              4      120.7     55 (3)   9, 6, 2, 1        +637     4       3      +2 to +3
+1      RGB 8, Hwidth 640   4      240.0     720 (0)  14, 2, 6, 3       -1000    12      12     -2
+2      RGB 8               4      40.5      61 (1)   5, 4, 1, 1        +1000    1       1      0
+3      YCbCr 4:2:2 8       2      60.0      90 (2)   22, 2, 10, 4      +1000    21      20     +10 to +12
+4      RGB 10, Hwidth 400  2      150.0     471 (3)  5, 2, 2, 1        -1000    3       3      +2
+5      YCbCr 4:4:4 8       1      100.5     83 (3)   14, 3, 7, 2       -974     12      11     +8
+6      RGB 6               1      50.0      100 (0)  44, 2, 42, 6      +1000    42      42     0 to +1
+7      RGB 8               1      30.0      101 (1)  7, 3, 3, 3        -1000    4       4      +1
+=====  ==================  =====  ========  =======  ================  =======  ======  =====  ==========
+
+Points 0 and 5 are the reported inputs. The short active parts are 1 to 6 beats. Point
+3's back porch of +12 beats lies within the bound of 12.46 beats, of which 10 are the
+rounding of its 20 blank lines. On the RTL of f7c297d the run fails at point 0:
+
+::
+
+   repair set third on the RTL of f7c297d
+   ok   blank_line_count: fail in 9 s (ERROR 10377.0 ns: point 0, RGB/12, 4 lanes, 120.7 Mpix/s, Htotal 55,
+        Vtotal 9, Vheight 6, pix_clk 637 ppm: 4 blank lines (hsync pulses) after frame 1, expected 3)
+   REPAIRS PASS: all 1 runs fail
+
+The open check of the testbench bounded the wait after the last hsync of every
+vertical blanking, which held only while the generator kept starting blank lines. It
+now leaves out the line that waits for the open. lower_line_slots needs this where an
+RGB frame at 120 Mpix/s follows 4:2:0 frames at 240 Mpix/s, whose blanking the output
+paces faster than the link sends the next frame: its last line waited 45 beats.
+
+Results
+=======
+
+The results on the repaired RTL are given in the following table. The runs of
+``before.sh`` and the latency testbench were built with ``-O0`` to save build time.
+
+================================  =====================================================
+Check                             Result
+================================  =====================================================
+``tests/repairs/run.sh``          12 of 12 runs pass
+``tests/repairs/before.sh``       9 of 9 fail on 4b1c2d7, 2 of 2 on 6414e3c, 1 of 1 on
+                                  f7c297d
+``tests/run_latency.sh``          pass, 12 cycles at worst
+================================  =====================================================
+
+Sign-off's bench, coverage and mutant checks and ``tests/recovery/run.sh`` were not run
+on this RTL. The model and the generated cases hold the source's blanking and the pixel
+beats only, not the output's line timing, so they are unchanged.

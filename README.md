@@ -26,6 +26,14 @@ after it (`make repairs-before`, `make repairs`; symbol_rounding and msa_behind_
 for the two latest). RTL freeze is declared again at the merge commit f7c297d; the
 outline is unchanged.
 
+**Third repair (record `repairs_third`).** The timing generator of f7c297d sent one
+blank line too many before a frame where its blanking ran ahead of the link. The
+vertical back porch now counts Vstart - VSW lines and its last line waits for the
+next frame's first line (specification, section 7.3). The run blank_line_count fails
+on the RTL of f7c297d and passes on the repaired RTL, which is the RTL of this commit.
+Its layout is run b26 (record `repairs_third`); until b26 has a sign-off run, the
+figures below are those of u24, of the RTL of f7c297d.
+
 **The RTL of f7c297d is laid out and routed without a router violation, and its whole
 sign-off run says SIGNOFF FAIL.** Run b24 took it from synthesis to global routing with
 the new repair at global route (no overflow, link_clk -0.161 ns and pix_clk -1.039 ns
@@ -70,7 +78,7 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the eleven repair runs | all pass | all pass on f7c297d; the first nine repair runs each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run w22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
+| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the twelve repair runs | all pass | the twelve repair runs pass on the repaired RTL; the first nine each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d (`make repairs`, `make repairs-before`, record `repairs_third`); the other runs pass on f7c297d | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run w22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload`, `make latency` on 6414e3c; sign-off run w22 |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 96,000 units | `make latency` on f7c297d |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; survivors 10, 13 and 20 of the draw on 6414e3c; control mutant 109 of the new draw (`u_msa.u_config_gate.enable` stuck at 1 in the resync condition) survived the testbench of e9cc537 and is caught by the resets run since 63f9fc1; 10 and 20 are proved unobservable, 13 under a stated condition (`make mutant-proofs`: 14 tasks pass on 6414e3c, record `mutants`) | sign-off mutants check, run w22 (and on 6414e3c with the testbench of 9e4ef29); `make mutant-proofs` |
@@ -289,7 +297,7 @@ is copied into the repository.
 | `make route-detours`, `make cell-kinds` | detoured nets on the global route, cells added after synthesis by kind on the final database |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe at half rate and the header_drop run; passes on 6414e3c and runs in CI |
-| `make repairs`, `make repairs-before` | the eleven repair runs, which must pass (in CI), and the same runs on the RTL before their repairs (the first nine on 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c), each of which must fail |
+| `make repairs`, `make repairs-before` | the twelve repair runs, which must pass (in CI), and the same runs on the RTL before their repairs (the first nine on 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d), each of which must fail |
 | `make multicycle`, `make multicycle-fault` | the bench assertion of the multicycle path from the lane-count register (in CI), and the same check on a faulty copy of msa_capture, which must fail |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
