@@ -37,9 +37,12 @@ PDN_INPUTS       := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/common.tcl
 PLACE_INPUTS     := $(FLOW)/3_pdn.odb flow/place.tcl flow/macro_buffers.tcl flow/stitch.tcl \
                     flow/common.tcl flow/layout_image.py $(CONSTRAINTS)
 REPAIR_INPUTS    := $(FLOW)/4_place.odb flow/repair.tcl flow/bypass.tcl flow/common.tcl $(CONSTRAINTS)
-CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS)
-GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS)
-ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAINTS)
+CTS_INPUTS       := $(FLOW)/4_repair.odb flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(CONSTRAINTS) \
+                    constraints/func_paths.sdc
+GRT_INPUTS       := $(FLOW)/5_cts.odb flow/grt.tcl flow/common.tcl $(CONSTRAINTS) \
+                    constraints/func_paths.sdc
+ROUTE_INPUTS     := $(FLOW)/5_grt.odb flow/route.tcl flow/common.tcl $(CONSTRAINTS) \
+                    constraints/func_paths.sdc
 ROUTE_FIX_INPUTS := $(FLOW)/5_route.odb flow/route_fix.tcl flow/route_fix.sh flow/common.tcl $(CONSTRAINTS) \
                     constraints/func_paths.sdc
 ECO_INPUTS       := $(FLOW)/5_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINTS)
@@ -61,6 +64,11 @@ export ECO_CLOSE_FROM
 # round (0)
 ECO_CLOSE_SLEW   ?= 1
 export ECO_CLOSE_SLEW
+# Useful skew before the sizing (1) or none (0), and the route of the changed
+# nets among the kept wires (touched) or of every net from its guides (all)
+ECO_CLOSE_SKEW    ?= 0
+ECO_CLOSE_REROUTE ?= all
+export ECO_CLOSE_SKEW ECO_CLOSE_REROUTE
 ECO_CLOSE_INPUTS := $(FLOW)/$(ECO_CLOSE_FROM).odb $(FLOW)/$(ECO_CLOSE_FROM)_slow.spef $(FLOW)/$(ECO_CLOSE_FROM)_fast.spef \
                     $(FLOW)/5_route.odb flow/eco_close.tcl flow/eco_close_route.tcl flow/eco_close.sh \
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
@@ -144,7 +152,7 @@ $(FLOW)/eco_size.sum: $(ECO_SIZE_INPUTS) FORCE
 	$(call checksum,ECO_SIZE_FROM=$(ECO_SIZE_FROM))
 
 $(FLOW)/eco_close.sum: $(ECO_CLOSE_INPUTS) FORCE
-	$(call checksum,ECO_CLOSE_FROM=$(ECO_CLOSE_FROM) ECO_CLOSE_SLEW=$(ECO_CLOSE_SLEW))
+	$(call checksum,ECO_CLOSE_FROM=$(ECO_CLOSE_FROM) ECO_CLOSE_SLEW=$(ECO_CLOSE_SLEW) ECO_CLOSE_SKEW=$(ECO_CLOSE_SKEW) ECO_CLOSE_REROUTE=$(ECO_CLOSE_REROUTE))
 
 $(FLOW)/final.sum: $(FINAL_INPUTS) FORCE
 	$(call checksum,FINAL_FROM=$(FINAL_FROM))

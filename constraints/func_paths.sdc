@@ -28,6 +28,6 @@ set frame_decision [get_pins {
 # whatever the new lane count, so the format gate stays shut and
 # packing_state, line_event and capture_new take 0. The bench assertion of
 # make multicycle checks this in the cycle after every lane-count change. The
-# flow's stages up to the sizing round time these paths in one cycle.
+# stages before the clock tree time these paths in one cycle.
 set_multicycle_path -setup 2 -from $lane_count -to $frame_decision
 set_multicycle_path -hold  1 -from $lane_count -to $frame_decision

@@ -9,6 +9,7 @@ read_db $out_dir/4_repair.odb
 # Setup is judged at the slow corner, hold at both
 read_corner_libs
 read_constraints constraints/func.sdc
+read_constraints constraints/func_paths.sdc
 source $platform_dir/setRC.tcl
 
 set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
@@ -171,6 +172,7 @@ puts "clock cells fixed: $clock_cells"
 set stage_start [clock seconds]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+read_constraints constraints/func_paths.sdc
 estimate_parasitics -placement
 puts "constraints with the tree: [expr {[clock seconds] - $stage_start}] s"
 

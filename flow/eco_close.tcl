@@ -374,8 +374,11 @@ proc advance_clock {clock_pin need} {
   return $gain
 }
 
+# Off by default: on u24 its three passes put 1,279 buf_2 cells on clock pins for
+# 0.094 ns, and their route did not converge (run c25)
+set skew_passes [expr {$::env(ECO_CLOSE_SKEW) ? 3 : 0}]
 set test_controls [get_ports {scan_en test_mode}]
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= $skew_passes} {incr pass} {
   set ends {}
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max $skew_target] {
@@ -609,6 +612,22 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO close: global-route wires removed from $global_wires nets"
+
+# Whole route from the guides
+# Routed among the kept wires, c25's 1,793 changed nets stood at 11,294 router
+# violations after seven iterations, while the main route of the same block
+# ends clean in nine. With ECO_CLOSE_REROUTE=all every signal net loses its wire
+# and the router starts over from the guides.
+if {$::env(ECO_CLOSE_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  puts "ECO close: wires removed from all $cleared routed nets"
+}
 
 # ------------------------------------------------------------------------------
 # Trunk guides from the main route

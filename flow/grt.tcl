@@ -8,6 +8,7 @@ read_db $out_dir/5_cts.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+read_constraints constraints/func_paths.sdc
 source $platform_dir/setRC.tcl
 
 set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
@@ -15,6 +16,55 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
+
+# Weak clock drivers
+# The tree stage's latency balancing strings sg13g2_buf_2 delay cells towards a
+# far sink, and the first of them can drive a long wire (run u24:
+# clock_delay65298 at fifo_bank[2]'s A_CLK branch, 0.187 pF, 0.684 ns of slew
+# after the route and the macro's clock 0.6 ns after the other banks').
+# repair_design leaves clock nets alone, and placement parasitics show no such
+# slew, so a clock buffer below the trunks goes to sg13g2_buf_8 where its net
+# spans more than 150 um (sg13g2_buf_2) or 300 um (sg13g2_buf_4) in half
+# perimeter, about 0.2 ns of slew at the slow corner. This comes before the
+# global route, since a cell replaced on global-route parasitics stops the
+# repair with EST-0104.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set span_limits {2 150 4 300}
+set clock_sized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clock_delay|clkbuf_|clock_split)} [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || ![dict exists $span_limits $size]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  if {$span <= [dict get $span_limits $size]} continue
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  puts [format "global route: clock buffer %s %s to sg13g2_buf_8 (net span %.1f um)" \
+          [$inst getName] $master $span]
+  incr clock_sized
+}
+puts "global route: $clock_sized clock buffers sized up"
+if {$clock_sized > 0} {
+  detailed_placement -max_displacement {500 400}
+}
 
 # The global router gives the top layer of its range no capacity over a
 # macro, although the SRAMs obstruct only Metal1 to Metal4. TopMetal1 is put in
@@ -93,13 +143,30 @@ proc write_grt_figures {label} {
   puts [format "%s: setup %.3f ns, %d failing endpoints, %d slew pins" $label $worst [llength $paths] $slew]
 }
 
+# Slow corner wires for the repair
+# Detailed routes of long nets come out longer than their global routes (run
+# r24: 0.187 pF at clock_delay65298 against 0.102 pF here; 1.19 times in sum on
+# nets of 40 fF and more in run e17), and sign-off's extraction reads 1.12 times
+# the flow's at the slow corner. The repair therefore sees the slow corner's wire
+# capacitance 1.3 times the platform's, and the stage's reports the platform's own.
+set slow_wire_scale 1.3
+set platform_rc {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+foreach {layer resistance capacitance} $platform_rc {
+  set_layer_rc -corner slow -layer $layer -resistance $resistance \
+    -capacitance [expr {$capacitance * $slow_wire_scale}]
+}
 estimate_parasitics -global_routing
-write_grt_figures "global route, before repair"
+write_grt_figures "global route, slow wires scaled $slow_wire_scale, before repair"
 
 set test_controls [get_ports {scan_en test_mode}]
 set stage_start [clock seconds]
 unset_case_analysis $test_controls
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 15
 set_case_analysis 0 $test_controls
 puts "global route slew repair: [expr {[clock seconds] - $stage_start}] s"
 write_grt_figures "global route, after slew repair"
@@ -145,6 +212,11 @@ puts "incremental global route: [expr {[clock seconds] - $stage_start}] s, overf
 set handle [open $report_dir/grt_overflow.txt a]
 puts $handle "Global route overflow after repair: $overflow"
 close $handle
+estimate_parasitics -global_routing
+write_grt_figures "global route, slow wires scaled $slow_wire_scale, after repair"
+foreach {layer resistance capacitance} $platform_rc {
+  set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance $capacitance
+}
 estimate_parasitics -global_routing
 write_grt_figures "global route, after repair"
 

@@ -8,6 +8,7 @@ read_db $out_dir/5_grt.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+read_constraints constraints/func_paths.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock Metal2-Metal5
 
