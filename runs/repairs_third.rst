@@ -71,8 +71,55 @@ Check                             Result
 ``tests/repairs/before.sh``       9 of 9 fail on 4b1c2d7, 2 of 2 on 6414e3c, 1 of 1 on
                                   f7c297d
 ``tests/run_latency.sh``          pass, 12 cycles at worst
+Sign-off's lock, design, bench,   PASS: bench 17 of 17 runs (both benches), coverage
+coverage and mutant checks        98.3% lines and 97.4% branches by the design's own
+                                  bench, mutants: survivors 13, 20 and 30 of 30
+                                  (mutant 10 set aside by rule), 86.7% caught by the
+                                  design's own bench, control 100%
+``tests/recovery/run.sh 2``       RECOVERY PASS, slow frame at half rate and header_drop
 ================================  =====================================================
 
-Sign-off's bench, coverage and mutant checks and ``tests/recovery/run.sh`` were not run
-on this RTL. The model and the generated cases hold the source's blanking and the pixel
+The model and the generated cases hold the source's blanking and the pixel
 beats only, not the output's line timing, so they are unchanged.
+
+Layout b26
+==========
+
+The repaired RTL was laid out from synthesis (run b26, 12 threads, flow of commit
+f3c2d79) with three changes that the reports of u24 and of b26's first start asked for.
+
+* The clock tree, global routing and routing stages read the lane-count multicycle
+  path, which only the stages from the route fix on had read. In b26's first start the
+  tree stage timed the path from lane[3].u_decode.lane_used to the format gate's
+  enable in one cycle (-0.846 ns) and put 12 skew buffers ahead of the gate's clock
+  pin: link_clk insertion 3.864 ns and skew 1.638 ns on placement parasitics, and
+  -1.091 ns at 8 endpoints behind the late gate. With the exception the gate's worst
+  enable path, from lane[1].u_decode.msa_count[2], still missed by 0.165 ns and took
+  4 buffers: 2.865 / 0.638 ns, setup -0.428 ns at 3 endpoints.
+* The global routing stage sizes the clock buffers below the trunks whose nets span
+  more than 150 um (sg13g2_buf_2) or 300 um (sg13g2_buf_4) to sg13g2_buf_8 before its
+  route, the kind of clock_delay65298 that made fifo_bank[2]'s write clock late on
+  u24. Four were sized (clock_delay64655, 64668, 64670 and 64677, 192 to 269 um). The
+  test was first made on global-route slews, where a cell replaced outside the resizer
+  stops the following repair_design with EST-0104, and placement parasitics show no
+  such slew, so the net's half perimeter decides.
+* The stage repairs on slow-corner wire capacitance scaled 1.3 (detailed routes of
+  long nets came out up to 1.8 times their global routes on u24, and sign-off's
+  extraction reads 1.12 times the flow's), with slew margin 25 and cap margin 15.
+
+::
+
+   global route overflow: 20
+   global route, slow wires scaled 1.3, before repair: setup -0.514 ns, 2061 failing endpoints, 3840 slew pins
+   global route slew repair: 1830 s
+   global route, after slew repair: setup -1.378 ns, 1848 failing endpoints, 0 slew pins
+   global route setup repair: 2057 s
+   global route, after setup repair: setup -0.925 ns, 291 failing endpoints, 0 slew pins
+   incremental global route: 16 s, overflow 0
+   global route, slow wires scaled 1.3, after repair: setup -0.954 ns, 370 failing endpoints, 61 slew pins
+   global route, after repair: setup -0.380 ns, 151 failing endpoints, 30 slew pins
+   antenna repair: 82 s, 0 nets left over the ratio
+
+On the platform's own wire values the global route gives link_clk -0.379 ns at 20
+endpoints and pix_clk -0.542 ns at 131 (u_line_store), against b24's -0.161 and
+-1.039 ns. The scaled repair made the stage 4,524 s long (b24: about 1,000 s).
