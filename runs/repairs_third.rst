@@ -123,3 +123,13 @@ f3c2d79) with three changes that the reports of u24 and of b26's first start ask
 On the platform's own wire values the global route gives link_clk -0.379 ns at 20
 endpoints and pix_clk -0.542 ns at 131 (u_line_store), against b24's -0.161 and
 -1.039 ns. The scaled repair made the stage 4,524 s long (b24: about 1,000 s).
+
+The routing stage (r26, 12 threads) ended at its bound with 4 router violations, in
+5,718 s of detailed routing, and 63 nets over the antenna ratio, which the route fix
+stage repairs. On its own extraction (not scaled) it gives link_clk -0.507 ns at 27
+endpoints and pix_clk -0.137 ns at 1 (r24: -0.663 and -0.465 ns) and +0.302 ns of
+hold at the fast corner.
+
+::
+
+   [router: 35563, 25663, 23890, 1612, 211, 73, 41, 8, 8, 4, 4]
