@@ -133,3 +133,22 @@ hold at the fast corner.
 ::
 
    [router: 35563, 25663, 23890, 1612, 211, 73, 41, 8, 8, 4, 4]
+
+The route fix stage (u26, 3,775 s at 12 threads) took r26's 4 markers to 0 in two
+sessions (the second gave net54170 and net53644, which shorted to the macros' Metal5
+straps, guides round the macros) and repaired 64 antenna nets in two rounds, 64 to 3
+to 0. Its own extraction, scaled 1.12 and 0.88, with the path exceptions:
+
+::
+
+   Routed and fixed, slow corner, extracted parasitics, grade derates, path exceptions
+   link_clk       -0.898      -23.694        90      9556
+   pix_clk        -0.567       -5.538        86      6043
+   fifo_bank[0] -0.898 (20), fifo_bank[4] -0.880 (7), fifo_bank[1] -0.842 (19),
+   top -0.585 (29), fifo_bank[2] -0.549 (4), u_packer -0.319 (35), u_line_store -0.130 (58)
+   route fix: min slow slack -0.056 ns
+   route fix: min fast slack -0.031 ns
+
+Against u24 (-1.171 and -0.938 ns, hold -0.323 ns at the slow corner) setup gained
+0.27 ns on link_clk and 0.37 ns on pix_clk and the slow hold 0.27 ns, but the FIFO
+banks' write data still miss. The closing round was not run on u26 in this session.

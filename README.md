@@ -11,9 +11,9 @@ cycle. Control, attribute copies and error counters sit on a 32-bit APB4 port at
 The block is one flat level on IHP SG13G2 with nine SRAM macros, built with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed layout, run z22](runs/route.png)
+![Routed layout, run u26](runs/route.png)
 
-The picture is z22's final database drawn by `flow/layout_image.py` (the final stage's
+The picture is u26's final database drawn by `flow/layout_image.py` (the final stage's
 image, copied into `runs/`).
 
 **Status: not signed off.** The RTL was changed after its freeze at b2bfbf7 for three
