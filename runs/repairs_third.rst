@@ -152,3 +152,59 @@ to 0. Its own extraction, scaled 1.12 and 0.88, with the path exceptions:
 Against u24 (-1.171 and -0.938 ns, hold -0.323 ns at the slow corner) setup gained
 0.27 ns on link_clk and 0.37 ns on pix_clk and the slow hold 0.27 ns, but the FIFO
 banks' write data still miss. The closing round was not run on u26 in this session.
+
+Sign-off s26
+============
+
+The whole sign-off run s26 on u26's final database (``ECO=0``, recorded) says SIGNOFF
+FAIL:
+
+::
+
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row edp_unpacker:antenna: remove the row
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 219 pins over; worst _60278_/A 1.24 ns (at most 0.6)
+           fail slew/func/typ_1p20V_25C: 19 pins over; fail slew/func/fast_1p32V_m40C: 7 pins over
+   OPEN  slack        32 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.80197 ns, u_fifo_write.word_side[15] to
+                fifo_bank[4].u_sram.a_data[6]; 70 of 16411 endpoints miss
+           fail hold/func/slow_1p08V_125C: -0.037619 ns, fifo_bank[3].u_sram.a_data[30] to
+                fifo_bank[3].u_sram.u_macro/A_DIN[30]; 3 endpoints miss
+           fail hold/func/typ_1p20V_25C: -0.00244 ns; 1 endpoint misses
+           fail hold/func/fast_1p32V_m40C: -0.017664 ns, fifo_bank[0].u_sram.b_address[7] to
+                fifo_bank[4].u_sram.u_macro/B_ADDR[7]; 2 endpoints miss
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/typ_1p20V_25C: 323.94 ps (at most 150), u_packer.entry_data[1]$_DFF_PN0_/CLK;
+                2 of 7708 pins over
+   SIGNOFF FAIL edp_unpacker (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical
+
+No net of u26 breaks the antenna rule; the antenna check failed on u24's pending row,
+which was still listed and is removed after the run. The clock slew miss at the
+typical corner was not traced to its driver in the session. Routing, DRC, LVS,
+equivalence, gate-level simulation, bench, coverage, mutants, crossings, power
+(71.79 mW) and IR drop (0.31% on VDD) pass.
+
+The project's clock checks on u26's views (``make clock-checks``) give link_clk
+insertion 2.877 ns and skew 0.866 ns at the slow corner with max RC, latest at
+fifo_bank[3]'s A_CLK, earliest at lane[2].u_decode.msa_data[22] (u24: 3.234 and 1.243
+ns), pix_clk 2.070 / 0.333 ns, and at the fast corner with min RC link_clk 1.246 /
+0.373 ns.
+
+The following table compares u26 with the figures that the issue gives as bounds.
+
+==========================  ==============  ==============  ==============
+Figure                      c20 (old RTL)   u24 (f7c297d)   u26 (c955c17)
+==========================  ==============  ==============  ==============
+Setup, slow corner          -0.060 ns, 1    -1.072 ns, 392  -0.802 ns, 70
+Hold                        +0.067 ns       -0.304 ns       -0.038 ns
+Slew pins, slow corner      111             790             219
+Slew pins, typ and fast     0 and 0         15 and 2        19 and 7
+link_clk insertion          2.588 ns        3.234 ns        2.877 ns
+link_clk skew               0.674 ns        1.243 ns        0.866 ns
+Antenna nets                0               1               0
+Router violations           0               0               0
+==========================  ==============  ==============  ==============
+
+Not run in the session: the closing round on u26, the hand-off set of u26, ``make
+signoff`` from a clean clone, and CI on the landing commit.

@@ -26,19 +26,28 @@ a testbench run that fails on the RTL before its repair and passes after it (`ma
 repairs-before`, `make repairs`; blank_line_count for the latest). RTL freeze is
 declared again at c955c17; the outline is unchanged.
 
-**Layout of c955c17: not finished at this commit.** Run b26 (flow of commit f3c2d79)
-took the RTL from synthesis through global routing with no overflow after its repair
-(link_clk -0.379 ns, pix_clk -0.542 ns on global-route parasitics), and its detailed
-route r26 stood at 8 router violations after 9 iterations when this commit was made;
-its route fix stage, GDS and sign-off run were still to come. The last finished
-layout is u24 of the RTL of f7c297d, whose figures stand in the targets table as
-misses (sign-off run s24, SIGNOFF FAIL: antenna 1 net; setup -1.072 ns at 392
-endpoints; hold -0.304 ns at the slow corner; 790 slew pins at the slow corner;
-link_clk insertion 3.234 ns and skew 1.243 ns, 13 trunk breaks). The hand-off set of
-z22 (RTL 6414e3c, `make handoff RUN=z22` at 4bac24c) is the latest engineering drop.
+**Layout of c955c17: routed, and its whole sign-off run says SIGNOFF FAIL.** Run b26
+(flow of commit f3c2d79) took the RTL from synthesis through global routing with no
+overflow after its repair, its detailed route r26 ended with 4 router violations, and
+the route fix stage u26 took them to 0 and 64 antenna nets to 0. The whole sign-off
+run s26 on u26 (`ECO=0`, recorded in `runs/signoff.csv`) passes 25 checks, routing,
+DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants,
+crossings, power (71.79 mW) and IR drop among them. It fails on two: antenna, only
+because the pending row of u24's antenna net was still listed (no net of u26 breaks
+the rule; the row is removed at this commit), and clocks, whose slew at the typical
+corner is 323.94 ps at u_packer.entry_data[1]/CLK (2 pins over 150 ps). Setup misses
+by 0.802 ns at 70 endpoints (the FIFO write words to the banks), hold by 0.038 ns at
+the slow corner at 3 endpoints and by 0.018 ns at the fast corner at 2, and 219 pins
+are over the slew limit at the slow corner, 19 at the typical and 7 at the fast
+corner. Each figure is better than u24's (-1.072 ns at 392 endpoints, hold -0.304 ns,
+790 slew pins), but none of the targets that c20 met is met again, so the issue's
+bound of c20's misses is not reached. The closing round (`make eco-close ECO=6`,
+useful skew off and every net routed again from its guides) was not run on u26 for
+lack of time in the session. No hand-off set of u26 is built; the hand-off set of z22
+(RTL 6414e3c, `make handoff RUN=z22` at 4bac24c) is the latest engineering drop.
 
-Each row of the targets table names its run: b26 and r26 are of the RTL of c955c17,
-u24 and s24 of f7c297d, and a row that names a run of 6414e3c or older (z22, w22, b22
+Each row of the targets table names its run: b26, r26, u26 and s26 are of the RTL of
+c955c17, and a row that names a run of 6414e3c or older (z22, w22, b22
 and before) has not been measured on c955c17. Runs and their commits are listed in
 `runs/index.rst`.
 
@@ -58,24 +67,24 @@ each run.
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.428 ns at 3 endpoints (line_event and two gearbox registers, behind the format gate's 4 skew buffers), pix_clk +0.167 ns | run b26, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | -0.001 ns at 1 link_clk endpoint at the fast corner, met elsewhere (+0.036 ns at the slow corner); the global routing stage repairs it | run b26, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.379 ns at 20 endpoints, pix_clk -0.542 ns at 131 (u_line_store); 30 pins over the slew limit | run b26, global-route parasitics after the stage's repair |
-| Setup and hold after detailed routing | slack at least 0 | not met on u24: setup -1.072 ns at the slow corner in func at 392 of 16,393 endpoints (u_fifo_write.word_side[14] to fifo_bank[0].u_sram.a_data[6]); hold -0.304 ns at the slow corner at 16 endpoints (fifo_bank[2] write data) and -0.009 ns at the fast corner at 2; z22 of 6414e3c after its sizing round: -1.084 ns at 33, hold met; c20 of the old RTL: -0.060 ns at 1 ; closing round c25 before its route (not finished): -0.537 ns at 78 endpoints, hold met, on the route fix extraction | run u24, sign-off's slack check (run s24); runs w22 and s20; c25 |
-| Slew and capacitance after routing | Liberty and SDC limits | not met on u24: 790 pins over the 0.6 ns slew limit at the slow corner (1.414 ns at worst, bypass_1228/A), 15 at the typical and 2 at the fast corner; the sizing round has not run on u24 (z22 after it: 289); the closing round c25 sized 380 drivers and left 115 slew and capacitance violations before its route, which did not finish | run u24, sign-off's electrical check (run s24); c25 |
-| Detailed routing | no violation | sign-off's routing check: 0 violations, opens and shorts (5.896 m of wire); the router's count 0 after the sizing round's route and its two antenna rounds (u22: 0 after the route fix stage's second session); 0 nets over the antenna ratio (sign-off's antenna check; r22: 55, the sizing round's route: 37) | run z22, sign-off's routing and antenna checks (run w22) |
+| Setup and hold after detailed routing | slack at least 0 | not met on u26: setup -0.802 ns at the slow corner in func at 70 of 16,411 endpoints (u_fifo_write.word_side[15] to fifo_bank[4].u_sram.a_data[6]); hold -0.038 ns at the slow corner at 3 endpoints (fifo_bank[3] write data), -0.002 ns at the typical corner at 1 and -0.018 ns at the fast corner at 2 (fifo_bank[0]'s read address to fifo_bank[4]'s B_ADDR); the closing round has not run on u26 | run u26, sign-off's slack check (run s26) |
+| Slew and capacitance after routing | Liberty and SDC limits | not met on u26: 219 pins over the 0.6 ns slew limit at the slow corner (1.24 ns at worst, _60278_/A), 19 at the typical and 7 at the fast corner | run u26, sign-off's electrical check (run s26) |
+| Detailed routing | no violation | met: sign-off's routing check passes (5.971 m of wire); the router's count 0 after the route fix stage (r26 left 4); no net over the antenna ratio (sign-off's antenna check finds none; its FAIL in s26 is the stale pending row of u24, removed) | run u26, sign-off's routing and antenna checks (run s26) |
 | Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on z22 |
 | Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 24,130 cells added after synthesis (14,086 repair, 3,826 clock buffers, 371 clock gates, 2,483 ties, 1,372 bypass, 694 hold buffers, 495 diodes, 404 port and 399 macro output buffers) and 1,879 resized | run b22, `make size-by-unit`, `make cell-kinds` on z22, sign-off run w22 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.545 / 0.653 ns at the slow corner with max RC (latest u_packer.size_hot[1], earliest lane[1].u_decode.msa_data[26]), pix_clk 2.011 / 0.385 ns; fast corner with min RC link_clk 1.029 / 0.208 ns, pix_clk 0.848 / 0.145 ns (u22: 0.646 ns of link_clk skew) | run z22, `make clock-checks` with the views' max and min SPEF |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.877 / 0.866 ns at the slow corner with max RC (latest fifo_bank[3].u_sram.u_macro/A_CLK, earliest lane[2].u_decode.msa_data[22]), pix_clk 2.070 / 0.333 ns; fast corner with min RC link_clk 1.246 / 0.373 ns, pix_clk 0.872 / 0.113 ns | run u26, `make clock-checks` with the views' max and min SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.220 ns at clock_delay64924/A (slow corner with max RC), pix_clk 0.133 ns, pclk 0.106 ns; 0.101 ns at worst at the fast corner; sign-off's clocks check passes | run z22, `make clock-checks`; run w22 |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 10 breaks on 4 trunk nets (link_clk_trunk_n7_net and n9_net, pix_clk_trunk_n4_net and n7_net), short Metal2 and Metal3 pieces next to their pins (u22: 17 on 4 nets) | run z22, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
 | Global routing | no overflow | met after the stage's repair and incremental route (0); the first route left 20 | run b26 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,652 flops (at most 456 a chain); floorplan check passes | run b22, `make scan-shift` on z22 |
-| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run w22 |
+| Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run s26 |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on run b26's synthesized netlist of c955c17 |
 | Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (1.933 ns at the slow corner with max RC, wire51989/A); final utilization 60.84% | run z22, `make check-targets` |
 | Scan shift through every chain | every chain | 18 chains, 7,652 flops, 520 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run z22 (`make scan-shift`); `make scan-shift-fault` on u22, whose cut chain and held flop both fail |
-| Static IR drop | at most 3% per rail | 0.48% (5.77 mV) on VDD, 0.35% (4.18 mV) on VSS | run z22, sign-off's ir check (run w22) |
-| Power on the workload | reported | 68.67 mW (typical corner, workload run) | run z22, sign-off's power check (run w22) |
-| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked; u22 had one M2.b notch inside net66392, which the sizing round routed again from `flow/drc_nets.txt`); LVS clean | run z22, sign-off's drc and lvs checks (run w22) |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass; antenna fails on one net; slack and electrical are open under their pending rows (z22 of 6414e3c, run w22: OPEN with 27 passed) | run s24 on run u24, record `repairs_second` |
+| Static IR drop | at most 3% per rail | 0.31% (3.69 mV) on VDD, 0.28% (3.41 mV) on VSS | run u26, sign-off's ir check (run s26) |
+| Power on the workload | reported | 71.79 mW (typical corner, workload run) | run u26, sign-off's power check (run s26) |
+| DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run u26, sign-off's drc and lvs checks (run s26) |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 25 checks pass; clocks fails (clock slew 323.94 ps at the typical corner at u_packer.entry_data[1]/CLK, limit 150 ps) and antenna fails on the stale pending row of u24 alone; slack and electrical are open under their pending rows | run s26 on run u26, record `repairs_third` |
 
 ## Closed and open
 
