@@ -99,7 +99,7 @@ specification. They are unchanged in this drop.
 Every file of z22's set is rebuilt from the repository at commit 4bac24c with ``make
 handoff RUN=z22`` after the flow stages up to the final database (``make gds views``,
 with the sizing round's database as the final one, ``ECO=4``, the default at that
-commit; later commits carry the RTL of f7c297d and default to other chains). The stages rerun when the
+commit; later commits carry the RTL of f7c297d or c955c17 and default to other chains). The stages rerun when the
 content of their inputs changes. From an empty build folder they take about five hours
 at 12 to 14 threads: placement (14 minutes), the clock trees (11 minutes), the main
 detailed route (46 minutes for r22's), the route fix stage (30 minutes for u22) and the

@@ -132,10 +132,15 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The layout of c955c17 is not finished at this commit (run r26 in its detailed
-  route), and no layout of it is signed off. u24 of the RTL of f7c297d stands for it
-  in the targets table (sign-off run s24, SIGNOFF FAIL), with its closing round c25
-  stopped in its detailed route (record `repairs_second`).
+- The layout of c955c17, u26, is not signed off (run s26, SIGNOFF FAIL): setup -0.802
+  ns at 70 endpoints at the slow corner, from the FIFO write words to the banks' write
+  data; hold -0.038 ns at the slow corner and -0.018 ns at the fast one; 219 pins over
+  the slew limit at the slow corner, 19 at the typical and 7 at the fast; clock slew
+  323.94 ps at the typical corner at u_packer.entry_data[1]/CLK (limit 150 ps); link_clk
+  insertion 2.877 ns and skew 0.866 ns. Against the misses stated for c20 (setup -0.060
+  ns at 1 endpoint, 111 slew pins, none at the typical and fast corners, link_clk skew
+  0.674 ns, hold met) every one of these is worse, so the bound that the issue set is
+  not met. The closing round (`make eco-close ECO=6`) was not run on u26.
 - The format gate's enable path from lane[1].u_decode.msa_count[2] misses its gating
   check by 0.165 ns at the clock tree stage, which puts 4 skew buffers ahead of the
   gate's clock pin (run b26, link_clk insertion 2.865 ns on placement parasitics).
