@@ -208,3 +208,19 @@ Router violations           0               0               0
 
 Not run in the session: the closing round on u26, the hand-off set of u26, ``make
 signoff`` from a clean clone, and CI on the landing commit.
+
+The clock slew check gives link_clk 0.421 ns at u_packer.entry_data[1]/CLK at the slow
+corner with max RC, behind the entry gate clone
+u_packer.g_entry[12].u_entry_gate.u_cell_fifo2_5, whose GCLK has 0.399 ns, the same
+pin at which sign-off's clocks check fails at the typical corner. The trunk report has
+6 breaks on link_clk_trunk_n12_net and n8_net (u24: 13). The targets script passes the
+aging derate, transition limits and TopMetal2, and fails the data slew (1.243 ns) and
+the starting utilization (46.74% against the planned 46%, 922,314 um2 of cells; the
+repaired RTL synthesized to 54,455 cells). The scan shift passes through 18 chains of
+7,708 flops.
+
+Running check-targets and cell-kinds as two make processes at once in one build
+folder raced on the stages' checksum files (both write ``NAME.sum.new``), which made
+make synthesize again and start the routing stage; the route was stopped at once and
+no database was written. The synthesized netlist was written again with the same cell
+count (54,455). The targets script was then run by hand on u26's database.

@@ -70,17 +70,17 @@ each run.
 | Setup and hold after detailed routing | slack at least 0 | not met on u26: setup -0.802 ns at the slow corner in func at 70 of 16,411 endpoints (u_fifo_write.word_side[15] to fifo_bank[4].u_sram.a_data[6]); hold -0.038 ns at the slow corner at 3 endpoints (fifo_bank[3] write data), -0.002 ns at the typical corner at 1 and -0.018 ns at the fast corner at 2 (fifo_bank[0]'s read address to fifo_bank[4]'s B_ADDR); the closing round has not run on u26 | run u26, sign-off's slack check (run s26) |
 | Slew and capacitance after routing | Liberty and SDC limits | not met on u26: 219 pins over the 0.6 ns slew limit at the slow corner (1.24 ns at worst, _60278_/A), 19 at the typical and 7 at the fast corner | run u26, sign-off's electrical check (run s26) |
 | Detailed routing | no violation | met: sign-off's routing check passes (5.971 m of wire); the router's count 0 after the route fix stage (r26 left 4); no net over the antenna ratio (sign-off's antenna check finds none; its FAIL in s26 is the stale pending row of u24, removed) | run u26, sign-off's routing and antenna checks (run s26) |
-| Starting utilization, 2:1 outline | 46% | 46.36% (914,868 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2) | `make check-targets` on z22 |
-| Cell count | planned size from one synthesis (specification section 1) | 53,931 after synthesis of 6414e3c (run b22; sign-off's size check counts 53,922; 53,859 on b2bfbf7, 58,482 with the hierarchy kept); on the final layout 24,130 cells added after synthesis (14,086 repair, 3,826 clock buffers, 371 clock gates, 2,483 ties, 1,372 bypass, 694 hold buffers, 495 diodes, 404 port and 399 macro output buffers) and 1,879 resized | run b22, `make size-by-unit`, `make cell-kinds` on z22, sign-off run w22 |
+| Starting utilization, 2:1 outline | 46% | not met by the check's bound: 46.74% (922,314 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2); final utilization 62.74% | `scripts/check_targets.tcl` on u26 |
+| Cell count | planned size from one synthesis (specification section 1) | 54,455 after synthesis of c955c17 (run b26; sign-off's size check counts 54,446); on the final layout 26,584 cells added after synthesis (16,211 repair, 4,232 clock buffers, 354 clock gates, 2,483 ties, 1,363 bypass, 760 hold buffers, 378 diodes, 404 port and 399 macro output buffers) and 2,593 resized | run b26, `make cell-kinds` on u26, sign-off run s26 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.877 / 0.866 ns at the slow corner with max RC (latest fifo_bank[3].u_sram.u_macro/A_CLK, earliest lane[2].u_decode.msa_data[22]), pix_clk 2.070 / 0.333 ns; fast corner with min RC link_clk 1.246 / 0.373 ns, pix_clk 0.872 / 0.113 ns | run u26, `make clock-checks` with the views' max and min SPEF |
-| Clock slew at most 0.3 ns | every clock-tree pin | met: link_clk 0.220 ns at clock_delay64924/A (slow corner with max RC), pix_clk 0.133 ns, pclk 0.106 ns; 0.101 ns at worst at the fast corner; sign-off's clocks check passes | run z22, `make clock-checks`; run w22 |
-| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 10 breaks on 4 trunk nets (link_clk_trunk_n7_net and n9_net, pix_clk_trunk_n4_net and n7_net), short Metal2 and Metal3 pieces next to their pins (u22: 17 on 4 nets) | run z22, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
+| Clock slew at most 0.3 ns | every clock-tree pin | not met: link_clk 0.421 ns at u_packer.entry_data[1]/CLK at the slow corner with max RC, behind the entry gate clone u_packer.g_entry[12].u_entry_gate.u_cell_fifo2_5 (0.399 ns at its GCLK), and 0.327 ns at clkbuf_1_1_0_link_clk_tap_fifo2_net/A; pix_clk 0.171 ns, pclk 0.105 ns; sign-off's clocks check fails at the typical corner (323.94 ps at the same pin, limit 150 ps) | run u26, `make clock-checks`; run s26 |
+| Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 6 breaks on 2 trunk nets (link_clk_trunk_n12_net and n8_net), short Metal2 and Metal3 pieces next to their pins (u24: 13) | run u26, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
 | Global routing | no overflow | met after the stage's repair and incremental route (0); the first route left 20 | run b26 |
-| Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,652 flops (at most 456 a chain); floorplan check passes | run b22, `make scan-shift` on z22 |
+| Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,708 flops (at most 459 a chain) | run u26, `make scan-shift` |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run s26 |
 | No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on run b26's synthesized netlist of c955c17 |
-| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | all pass but the data slew (1.933 ns at the slow corner with max RC, wire51989/A); final utilization 60.84% | run z22, `make check-targets` |
-| Scan shift through every chain | every chain | 18 chains, 7,652 flops, 520 shift cycles, pass on the final netlist; fails on a cut chain and a held flop | run z22 (`make scan-shift`); `make scan-shift-fault` on u22, whose cut chain and held flop both fail |
+| Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | aging derate, transition limits and TopMetal2 pass; the data slew fails (1.243 ns at the slow corner with max RC, _60278_/A) and the starting utilization fails (46.74% against 46%) | run u26, `scripts/check_targets.tcl` |
+| Scan shift through every chain | every chain | 18 chains, 7,708 flops, 523 shift cycles, pass on the final netlist | run u26 (`make scan-shift`); `make scan-shift-fault` on u22, whose cut chain and held flop both fail |
 | Static IR drop | at most 3% per rail | 0.31% (3.69 mV) on VDD, 0.28% (3.41 mV) on VSS | run u26, sign-off's ir check (run s26) |
 | Power on the workload | reported | 71.79 mW (typical corner, workload run) | run u26, sign-off's power check (run s26) |
 | DRC and LVS | clean | DRC: 0 markers of the kit's deck (extra rules left out above 10,000 cells, density not checked); LVS clean | run u26, sign-off's drc and lvs checks (run s26) |
