@@ -43,8 +43,10 @@ corner. Each figure is better than u24's (-1.072 ns at 392 endpoints, hold -0.30
 790 slew pins), but none of the targets that c20 met is met again, so the issue's
 bound of c20's misses is not reached. The closing round (`make eco-close ECO=6`,
 useful skew off and every net routed again from its guides) was not run on u26 for
-lack of time in the session. No hand-off set of u26 is built; the hand-off set of z22
-(RTL 6414e3c, `make handoff RUN=z22` at 4bac24c) is the latest engineering drop.
+lack of time in the session. The hand-off set of u26 (`make handoff RUN=u26` at commit bcffd78, 17 files) is built
+and its integration check passes; it is an engineering drop of a layout that is not
+signed off. The release notes in `doc/` still describe the earlier drop of z22 (RTL
+6414e3c) and have not been rewritten for u26.
 
 Each row of the targets table names its run: b26, r26, u26 and s26 are of the RTL of
 c955c17, and a row that names a run of 6414e3c or older (z22, w22, b22
@@ -166,7 +168,8 @@ Open (also in `signoff/pending`):
 - The twelve-cycle latency bound is met with no margin.
 - The block is above the 31,000 cells first estimated; the specification states the
   planned size from one synthesis.
-- `make signoff` from a clean clone and the release run have not been run.
+- `make signoff` from a clean clone and the release run have not been run, and the
+  release and integration notes have not been rewritten for the drop of u26.
 
 ## Use
 
