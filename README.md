@@ -34,16 +34,19 @@ run s26 on u26 (`ECO=0`, recorded in `runs/signoff.csv`) passes 25 checks, routi
 DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants,
 crossings, power (71.79 mW) and IR drop among them. It fails on two: antenna, only
 because the pending row of u24's antenna net was still listed (no net of u26 breaks
-the rule; the row is removed at this commit), and clocks, whose slew at the typical
+the rule; the row is removed), and clocks, whose slew at the typical
 corner is 323.94 ps at u_packer.entry_data[1]/CLK (2 pins over 150 ps). Setup misses
 by 0.802 ns at 70 endpoints (the FIFO write words to the banks), hold by 0.038 ns at
 the slow corner at 3 endpoints and by 0.018 ns at the fast corner at 2, and 219 pins
 are over the slew limit at the slow corner, 19 at the typical and 7 at the fast
 corner. Each figure is better than u24's (-1.072 ns at 392 endpoints, hold -0.304 ns,
-790 slew pins), but none of the targets that c20 met is met again, so the issue's
-bound of c20's misses is not reached. The closing round (`make eco-close ECO=6`,
-useful skew off and every net routed again from its guides) was not run on u26 for
-lack of time in the session. The hand-off set of u26 (`make handoff RUN=u26` at commit bcffd78, 17 files) is built
+790 slew pins). Against the misses stated for c20 of the old RTL (setup -0.060 ns at
+1 endpoint, 111 slew pins at the slow corner and none at the others, link_clk
+insertion 2.588 ns and skew 0.674 ns, hold and clock slew met) setup, hold, slew,
+clock slew and link_clk insertion and skew are worse, so that bound is not reached;
+antenna and routing meet it, and the trunk report has 6 breaks (c20: 37). The closing
+round (`make eco-close ECO=6`, useful skew off and every net routed again from its
+guides) was not run on u26 in the session. The hand-off set of u26 (`make handoff RUN=u26` at commit bcffd78, 17 files) is built
 and its integration check passes; it is an engineering drop of a layout that is not
 signed off. The release notes in `doc/` still describe the earlier drop of z22 (RTL
 6414e3c) and have not been rewritten for u26.
