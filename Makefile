@@ -74,7 +74,7 @@ ECO_CLOSE_INPUTS := $(FLOW)/$(ECO_CLOSE_FROM).odb $(FLOW)/$(ECO_CLOSE_FROM)_slow
                     flow/common.tcl $(CONSTRAINTS) constraints/func_paths.sdc
 
 # The final database's chain. The route fix stage's database alone is ECO=0
-# (the default, run u24). ECO=4 is the sizing and hold round on it (run z22 of the RTL
+# (the default, run u26). ECO=4 is the sizing and hold round on it (run z22 of the RTL
 # of 6414e3c), ECO=5 the closing round on that, and ECO=6 the closing round
 # on the route fix stage's database itself. The ECO chain that made the
 # layout c20 of the RTL of b2bfbf7 stays in the tree outside the default
