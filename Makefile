@@ -330,7 +330,7 @@ test-handoff:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/edp_unpacker.toml
 
-.PHONY: size-by-unit cell-kinds bench latency recovery repairs repairs-before multicycle multicycle-fault mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
+.PHONY: size-by-unit cell-kinds bench latency recovery repairs repairs-before faults faults-miss multicycle multicycle-fault mutant-proofs four-state scan-shift scan-shift-fault clock-checks early ci ci-checks signoff
 
 # Sign-off's own checks of the lock, design.json and the testbench on the RTL
 bench:
@@ -355,6 +355,19 @@ repairs:
 
 repairs-before:
 	tests/repairs/before.sh
+
+# One-line faults that an earlier bench let pass (tests/faults/faults.txt):
+# the bench run named for each must fail on a copy of the RTL with the
+# fault. faults-miss gives the script a run that does not catch its fault,
+# so the script must fail there
+faults:
+	tests/faults/run.sh
+
+faults-miss:
+	@mkdir -p build; tests/faults/run.sh build/faults_miss tests/faults/miss.txt | tee build/faults_miss.log; \
+	if grep -q "^FAULTS FAIL: 1 of 1 faults not caught" build/faults_miss.log; then \
+	  echo "FAULTS-MISS PASS: the fault script failed on the uncaught fault, for that reason"; \
+	else echo "FAULTS-MISS FAIL: the fault script did not report the uncaught fault"; exit 1; fi
 
 # The bench check of the multicycle path from the lane count to the frame
 # decision, then the same check on a copy of msa_capture whose resync no longer
@@ -433,7 +446,7 @@ clock-checks: $(FLOW)/6_final.odb $(VIEWS)/edp_unpacker_max.spef $(VIEWS)/edp_un
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the
 # project's own scripts. Every part runs, and the last line counts them.
-OWN_CHECKS := latency recovery repairs repairs-before multicycle multicycle-fault mutant-proofs four-state scan-shift \
+OWN_CHECKS := latency recovery repairs repairs-before faults faults-miss multicycle multicycle-fault mutant-proofs four-state scan-shift \
               scan-shift-fault clock-checks check-targets
 
 signoff: $(FLOW)/6_final.gds views

@@ -1316,16 +1316,27 @@ blank_line_count    steady frames with vid_ready at 1 on 1, 2 and 4 lanes, Htota
                     tolerance: Vtotal - Vheight blank lines between frames, vid_vsync
                     on the VSW lines after the front porch lines, and the last blank
                     line's back porch within the bounds of section 7.7
+clear_in_flight     two ERR_CLEAR writes with 0 to 9 idle pclk periods between them,
+                    so that the second meets the first one's transfer in each of its
+                    phases and after it: link counters 0 and 1 in both orders at each
+                    gap, each holding one event, and pixel counter 8 then 7 after a
+                    slow frame's underflows at gaps 0, 3, 6 and 9; every counter named
+                    by either write reads 0 after the clears (the edp_unpacker
+                    interface, requests that meet), and counters 0 and 1 count one
+                    event each after them
 ==================  ===================================================================
 
 A bench holds at most twelve runs in design.json, so sign-off runs header_drop,
-extra_units and the twelve runs from lower_line_pace on as a second bench of the same
-top, named in its configuration. ``make repairs`` runs those twelve in continuous
-integration, and ``make repairs-before`` runs them on the RTL before their repairs,
-where each must fail. Both
+extra_units, the twelve runs from lower_line_pace to blank_line_count and
+clear_in_flight as a second bench of the same top, named in its configuration.
+``make repairs`` runs those twelve in continuous integration, and ``make
+repairs-before`` runs them on the RTL before their repairs, where each must fail. Both
 benches count for the coverage and mutant checks, which also fail when a run fails
 on the unchanged RTL. Sign-off's bench check runs only the runs of design.json, so
-``make recovery`` runs header_drop as well.
+``make recovery`` runs header_drop as well. ``make faults`` writes each one-line fault
+of tests/faults/faults.txt into a copy of the RTL and runs the bench run named for it,
+which must fail: clear_in_flight for a link clear that keeps its pending bits while the
+handshake takes them.
 
 With +late_line=D the errors run sends its slow frame with 64-pixel lines in 256-pixel
 line periods at 1/D of its stated rate, follows six more frames, resets the pixel domain

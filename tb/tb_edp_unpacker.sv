@@ -5407,6 +5407,127 @@ module tb_edp_unpacker;
     expect_clean("blank line count end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // A clear written while another clear is in flight
+  // --------------------------------------------------------------------------
+
+  // The edp_unpacker interface, requests that meet: the bits of a clear
+  // written while another clear is in flight are ORed into the next
+  // transfer, so every counter named by either write is cleared. Two writes
+  // of ERR_CLEAR follow each other on the bus with 0 to 9 idle pclk periods
+  // between the first one's access phase and the second one's setup phase,
+  // so that the second access phase falls 1 to 10 pclk periods after the
+  // cycle in which the first clear's transfer starts: in the cycle after
+  // its start, while its handshake is out, and for the larger gaps after
+  // the handshake has returned. Link points count one event in
+  // two link counters (a bad K in horizontal blanking, counter 0, and an FE
+  // in vertical blanking, counter 1) and clear one, then the other. Pixel
+  // points run a frame whose fill is sized for half its stated rate
+  // (underflows, counter 7), then clear counter 8 and after the gap counter
+  // 7. 100 pclk periods later every counter reads 0 (a counter read 18 pclk
+  // periods after a clear returns the events since the clear). A clear of
+  // all counters follows each point, and a last pair of events counts one
+  // in each of counters 0 and 1.
+  task automatic apb_write_pair(bit [31:0] first, bit [31:0] second, int idle);
+    int waits;
+    for (int n = 0; n < 2; n++) begin
+      if (n == 0 || idle > 0) begin
+        @(posedge pclk);
+        #0.5;
+      end
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_paddr   = A_ERR_CLEAR;
+      apb_pwrite  = 1'b1;
+      apb_pwdata  = (n == 0) ? first : second;
+      apb_pstrb   = 4'hF;
+      apb_pprot   = 3'b001;
+      @(posedge pclk);
+      #0.5;
+      apb_penable = 1'b1;
+      waits = 0;
+      do begin
+        @(negedge pclk);
+        waits = waits + 1;
+      end while (!apb_pready && waits < 400);
+      if (!apb_pready || apb_pslverr) begin
+        fail($sformatf("ERR_CLEAR write %0d of a pair: pready %b, pslverr %b", n, apb_pready, apb_pslverr));
+      end
+      @(posedge pclk);
+      #0.5;
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_pwdata  = 32'h0;
+      apb_pstrb   = 4'h0;
+      apb_paddr   = 12'h0;
+      if (n == 0 && idle > 1) begin
+        repeat (idle - 1) @(posedge pclk);
+      end
+    end
+  endtask
+
+  task automatic clear_pair(bit [8:0] first, bit [8:0] second, int gap, string what);
+    apb_write_pair({23'd0, first}, {23'd0, second}, gap);
+    #2000;
+    expect_clean($sformatf("%s, %0d idle pclk periods between the writes", what, gap));
+    // one clear of all counters, so that each point is judged on its own
+    apb_write(A_ERR_CLEAR, 32'h0000_01FF);
+    #2000;
+  endtask
+
+  task automatic run_clear_in_flight();
+    stream_cfg_t c;
+    stream_cfg_t u;
+    frame_rec    f;
+    c = format_cfg(FMT_RGB, 1);
+    c.sr_every = 1;
+    begin_run(c, 1'b0);
+    timing_checks = 1'b1;
+    wait_frames(2, 30.0, "clear in flight start");
+    expect_clean("clear in flight start");
+    src.bad_k_lane = 0;
+
+    // link counters 0 and 1
+    for (int gap = 0; gap < 10; gap++) begin
+      inject(INJ_BAD_K, PLACE_HBLANK, 1);
+      inject(INJ_FE_BLANK, PLACE_VBLANK, 2);
+      check_counters($sformatf("link point %0d before its clears", gap), '{1, 1, 0, 0, 0, 0, 0, 0, 0});
+      if (gap % 2 == 0) begin
+        clear_pair(9'h001, 9'h002, gap, "link counters 0 then 1");
+      end else begin
+        clear_pair(9'h002, 9'h001, gap, "link counters 1 then 0");
+      end
+    end
+    note_cover("second ERR_CLEAR write of link counters after 0 to 9 idle pclk periods: both counters cleared");
+
+    // pixel counters 8 and 7
+    u = c;
+    u.hwidth    = 48;
+    u.vheight   = 6;
+    u.vtotal    = 10;
+    u.fill_mvid = c.mvid / 2;
+    u.fill_nvid = c.nvid;
+    for (int gap = 0; gap < 10; gap = gap + 3) begin
+      src.cfg_queue.push_back(u);
+      src.cfg_queue.push_back(c);
+      wait_next_frame(f);
+      wait_next_frame(f);
+      wait_shown(f, 30.0, "after the slow frame");
+      check_counters($sformatf("pixel point %0d before its clears", gap), '{0, 0, 0, 0, 0, 0, 0, SOME, 0});
+      clear_pair(9'h100, 9'h080, gap, "pixel counters 8 then 7");
+    end
+    note_cover("second ERR_CLEAR write of pixel counter 7 after 0, 3, 6 and 9 idle pclk periods: cleared");
+
+    // the counters count again from 0
+    inject(INJ_BAD_K, PLACE_HBLANK, 1);
+    inject(INJ_FE_BLANK, PLACE_VBLANK, 2);
+    check_counters("events after the clears", '{1, 1, 0, 0, 0, 0, 0, 0, 0});
+    clear_counters(9'h003);
+    wait_frames(1, 20.0, "clear in flight end");
+    expect_clean("clear in flight end");
+  endtask
+
   task automatic run_test();
     case (test)
       "formats":   run_formats();
@@ -5435,6 +5556,7 @@ module tb_edp_unpacker;
       "abandoned_msa":    run_abandoned_msa();
       "msa_behind_discard": run_msa_behind_discard();
       "blank_line_count":   run_blank_line_count();
+      "clear_in_flight":    run_clear_in_flight();
       default:     fail({"unknown test ", test});
     endcase
   endtask
