@@ -364,8 +364,9 @@ faults:
 	tests/faults/run.sh
 
 faults-miss:
-	@mkdir -p build; tests/faults/run.sh build/faults_miss tests/faults/miss.txt | tee build/faults_miss.log; \
-	if grep -q "^FAULTS FAIL: 1 of 1 faults not caught" build/faults_miss.log; then \
+	@mkdir -p build; status=0; tests/faults/run.sh build/faults_miss tests/faults/miss.txt > build/faults_miss.log 2>&1 || status=$$?; \
+	cat build/faults_miss.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAULTS FAIL: 1 of 1 faults not caught" build/faults_miss.log; then \
 	  echo "FAULTS-MISS PASS: the fault script failed on the uncaught fault, for that reason"; \
 	else echo "FAULTS-MISS FAIL: the fault script did not report the uncaught fault"; exit 1; fi
 

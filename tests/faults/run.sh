@@ -45,7 +45,7 @@ for entry in "${entries[@]}"; do
   [ -n "$name" ] && [ -n "$file" ] && [ -n "$line" ] && [ -n "$old" ] && [ -n "$new" ] && [ -n "$run" ] ||
     fail "unparsed entry: $entry"
   dir=$work/$name
-  rm -rf "$dir"
+  rm -rf "$dir/rtl"
   mkdir -p "$dir"
   cp -r "$root/rtl" "$dir/rtl"
 
@@ -65,7 +65,13 @@ EOF
     fail "fault $name left $file unchanged"
   fi
 
+  # The bench is built again when the content of its inputs changed
   cd "$dir"
+  sum=$(cat "${models[@]}" "$dir"/rtl/*.sv "$root/tb/dp_source_pkg.sv" "$root/tb/tb_edp_unpacker.sv" | sha256sum)
+  if [ -x obj_dir/tb_edp_unpacker ] && [ -f inputs.sum ] && [ "$(cat inputs.sum)" = "$sum" ]; then
+    echo "fault $name: bench of the same inputs kept"
+  else
+  rm -rf obj_dir inputs.sum
   start=$(date +%s)
   verilator --binary --timing -O2 --build-jobs 4 --threads 1 \
     -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
@@ -76,7 +82,9 @@ EOF
       fail "bench did not build on fault $name (log $dir/build.log)"
     }
   [ -x obj_dir/tb_edp_unpacker ] || fail "no bench binary for fault $name"
+  echo "$sum" > inputs.sum
   echo "fault $name: bench built in $(( $(date +%s) - start )) s"
+  fi
 
   # A run passes on its last line BENCH PASS alone, Verilator's closing
   # lines aside; a crash or a time-out is a failing run, as in sign-off

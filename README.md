@@ -24,7 +24,12 @@ next frame's first line opens (specification, section 7.3), where the RTL of f7c
 sent one blank line too many once its blanking ran ahead of the link. Each defect has
 a testbench run that fails on the RTL before its repair and passes after it (`make
 repairs-before`, `make repairs`; blank_line_count for the latest). RTL freeze is
-declared again at c955c17; the outline is unchanged.
+declared again at c955c17; the outline is unchanged. A one-line fault reported in
+`rtl/apb_regs.sv` (line 235: a clear written while another clear's transfer is out is
+lost) passed every test of continuous integration, since no run wrote two clears close
+together. The bench's run clear_in_flight now writes such pairs and fails on that
+fault (`make faults`) and, in a probe, on the same fault of the pixel clear (line 240),
+while it passes on c955c17 (record `faults`); the RTL is unchanged.
 
 **Layout of c955c17: routed, and its whole sign-off run says SIGNOFF FAIL.** Run b26
 (flow of commit f3c2d79) took the RTL from synthesis through global routing with no
@@ -63,12 +68,12 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification, the header_drop and extra_units runs and the twelve repair runs | all pass | the twelve repair runs pass on the repaired RTL; the first nine each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d (`make repairs`, `make repairs-before`, record `repairs_third`); the other runs pass on f7c297d | sign-off's bench, coverage and mutant checks (17 runs of both benches) in run w22, `make repairs`, `make repairs-before` and `make recovery` on 6414e3c with the testbench of e9cc537 |
+| Testbench, 12 runs from the specification, the header_drop and extra_units runs, the twelve repair runs and clear_in_flight | all pass | all 27 runs pass on c955c17 (sign-off's bench check runs the 12 of design.json, its coverage and mutant checks all 27); the first nine repair runs each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d; clear_in_flight fails on the fault of `tests/faults/faults.txt` | sign-off's lock, design, bench, coverage and mutant checks on c955c17 with the testbench of 94894fe, `make faults` (record `faults`); `make repairs` and `make repairs-before` (record `repairs_third`) |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload` in sign-off's bench check on c955c17 (record `repairs_third`) |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 1,152 units | `make latency` on c955c17 (record `repairs_third`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (86.7% by the design's own bench), control 100%; survivors 13, 20 and 30, mutant 10 set aside by the check's rule and redrawn; 20 is proved unobservable and 13 under a stated condition (`make mutant-proofs`, record `mutants`) | sign-off's mutants check on c955c17 (record `repairs_third`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (86.7% by the design's own bench), control 100%; survivors 13, 20 and 30, mutant 10 set aside by the check's rule and redrawn; 20 is proved unobservable and 13 under a stated condition (`make mutant-proofs`, record `mutants`) | sign-off's mutants check on c955c17 with the testbench of 94894fe (record `faults`; the same figures in record `repairs_third`) |
 | Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set (24 on b2bfbf7) | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations; `make multicycle-fault` again on 6414e3c at commit 94aec1a) |
-| Coverage, lines and branches | 90% | 98.3% lines, 97.4% branches by the design's own bench | sign-off's coverage check on c955c17 (record `repairs_third`) |
+| Coverage, lines and branches | 90% | 98.3% lines, 97.4% branches by the design's own bench | sign-off's coverage check on c955c17 with the testbench of 94894fe (record `faults`) |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.428 ns at 3 endpoints (line_event and two gearbox registers, behind the format gate's 4 skew buffers), pix_clk +0.167 ns | run b26, placement parasitics |
 | Hold, both corners, after the clock tree | slack at least 0 | -0.001 ns at 1 link_clk endpoint at the fast corner, met elsewhere (+0.036 ns at the slow corner); the global routing stage repairs it | run b26, placement parasitics |
 | Setup after global routing | slack at least 0 | link_clk -0.379 ns at 20 endpoints, pix_clk -0.542 ns at 131 (u_line_store); 30 pins over the slew limit | run b26, global-route parasitics after the stage's repair |
@@ -102,12 +107,14 @@ Closed:
   chains, clock gates and synchronizers behind wrappers. RTL freeze at c955c17 after
   three sets of repairs of defects found in legal traffic (records `repairs`,
   `repairs_second` and `repairs_third`).
-- The sign-off testbench (12 runs, and the header_drop, extra_units and twelve repair
-  runs as a second bench), reference model, latency testbench and the four-state
-  netlist check. On c955c17 sign-off's lock, design, bench (17 of 17), coverage and
-  mutant checks pass, `make repairs` passes and each repair run fails on the RTL
-  before its repair (`make repairs-before`), the latency testbench gives 12 cycles,
-  `make recovery` and `make four-state` pass (record `repairs_third`).
+- The sign-off testbench (12 runs, and the header_drop, extra_units, twelve repair
+  and clear_in_flight runs as a second bench), reference model, latency testbench and
+  the four-state netlist check. On c955c17 sign-off's lock, design, bench (17 of 17),
+  coverage and mutant checks pass with the testbench of 94894fe (record `faults`),
+  clear_in_flight fails on the reported apb_regs fault (`make faults`), `make repairs`
+  passes and each repair run fails on the RTL before its repair (`make
+  repairs-before`), the latency testbench gives 12 cycles, `make recovery` and `make
+  four-state` pass (record `repairs_third`).
 - Constraints for `func` and `shift` with the grade script and the func mode's path
   exceptions (the lane-count multicycle path, read from the clock tree stage on, with
   its bench assertion `make multicycle` and the fault run `make multicycle-fault`).
@@ -129,10 +136,10 @@ Closed:
   copies (`doc/integration.rst`, record `own_checks`).
 - The project's own checks are written and each is seen to fail on a bad input: scan
   shift, clock insertion and skew, clock slew, trunk report, floorplan and scan chain
-  check, the hand-off check, the mutant proofs, the route detour count, the cell split
-  by kind, and the targets that sign-off does not measure (aging derate, transition
-  limits, TopMetal2 unused, utilization).
-- `make ci` (through `.ci/run`) passed on the landing at commit b8fedd7 (2,751 s, CI
+  check, the hand-off check, the mutant proofs, the fault script (`make faults-miss`),
+  the route detour count, the cell split by kind, and the targets that sign-off does
+  not measure (aging derate, transition limits, TopMetal2 unused, utilization).
+- `make ci` (through `.ci/run`) passed on the landing at commit 05ae54d (5,484 s, CI
   report of that landing).
 
 Open (also in `signoff/pending`):
@@ -195,6 +202,7 @@ is copied into the repository.
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe at half rate and the header_drop run; passes on 6414e3c and runs in CI |
 | `make repairs`, `make repairs-before` | the twelve repair runs, which must pass (in CI), and the same runs on the RTL before their repairs (the first nine on 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d), each of which must fail |
+| `make faults`, `make faults-miss` | each one-line fault of `tests/faults/faults.txt` written into a copy of the RTL, with the bench run named for it, which must fail; and the same script given a run that does not catch its fault, where it must fail (both outside CI: each builds the bench again, about 21 minutes) |
 | `make multicycle`, `make multicycle-fault` | the bench assertion of the multicycle path from the lane-count register (in CI), and the same check on a faulty copy of msa_capture, which must fail |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
 
