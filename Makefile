@@ -348,8 +348,8 @@ SLOW_FRAME_DIVISOR ?= 2
 recovery:
 	tests/recovery/run.sh $(SLOW_FRAME_DIVISOR)
 
-# The nine repair runs of the pixel path and front end, which must pass, and
-# the same runs on the RTL before the repairs, each of which must fail
+# The repair runs (tests/repairs/run.sh), which must pass, and the same runs
+# on the RTL before their repairs, each of which must fail
 repairs:
 	tests/repairs/run.sh
 

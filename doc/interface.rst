@@ -258,7 +258,9 @@ Bits [0] and [1] come through 2-stage synchronizers and read 1 for 2 pclk cycles
 the APB reset ends. Bits [2], [5:4] and [10:8] come from the link shadow and bit [3] from
 the pixel shadow (section 5.2), and read 0 while their domain is in reset. While
 link_packing is 0, fmt and bpc keep the values of the last frame packed, 0 after a link
-reset.
+reset. fmt and bpc change only in the link cycle in which link_packing rises, so a
+frame whose start is decided but whose packing does not start (a resync or a pixel
+reset in the next cycle) never shows in them.
 
 4.4 Attribute copies
 --------------------

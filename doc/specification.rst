@@ -389,7 +389,12 @@ also steps the frame number, a 5-bit Gray count that header 0 carries and that c
 to the pixel side through a 2-stage synchronizer (section 7.3).
 
 The frame start is decided in the cycle in which lane 0's VB-ID leaves the decoder, and
-the gearboxes take the new P one cycle later. Since VB-ID, Mvid and Maud precede BE
+the gearboxes take the new P one cycle later. Packing starts one cycle after the
+decision, or two where the MSA closes in the decision cycle, and not at all where a
+resync or the pixel side's reset comes in the cycle after the decision. The fmt and
+bpc that STATUS shows are a second copy of the frame's format, loaded in the cycle in
+which packing starts, so that the link shadow never holds link_packing 0 with the
+format of a frame that was not packed (edp_unpacker interface, section 4.3). Since VB-ID, Mvid and Maud precede BE
 (section 3.3), the frame's first pixel byte reaches a gearbox two cycles after the
 decision at the earliest, when the new P is in place.
 
@@ -1324,13 +1329,23 @@ clear_in_flight     two ERR_CLEAR writes with 0 to 9 idle pclk periods between t
                     by either write reads 0 after the clears (the edp_unpacker
                     interface, requests that meet), and counters 0 and 1 count one
                     event each after them
+status_format       66 trials, each of which stops packing (42 resyncs by the enable
+                    bit, 12 link resets and 12 pixel resets around a frame's MSA) and
+                    sends the next frame in another format, its MSA at the start of
+                    the last blank line or ending 0 to 6 symbols before the frame's
+                    first BS, some in the link cycle of its VB-ID; STATUS read back to
+                    back from each disruption until 60 link cycles after that BS: a
+                    read with link_packing 0 shows the format of the last read with
+                    link_packing 1, or 0 after a link reset, and each frame is read as
+                    packed in its own format (the edp_unpacker interface, STATUS)
 ==================  ===================================================================
 
 A bench holds at most twelve runs in design.json, so sign-off runs header_drop,
-extra_units, the twelve runs from lower_line_pace to blank_line_count and
-clear_in_flight as a second bench of the same top, named in its configuration.
-``make repairs`` runs those twelve in continuous integration, and ``make
-repairs-before`` runs them on the RTL before their repairs, where each must fail. Both
+extra_units, the twelve runs from lower_line_pace to blank_line_count, clear_in_flight
+and status_format as a second bench of the same top, named in its configuration.
+``make repairs`` runs the twelve and status_format in continuous integration, and
+``make repairs-before`` runs them on the RTL before their repairs, where each must
+fail (status_format on the RTL of c955c17). Both
 benches count for the coverage and mutant checks, which also fail when a run fails
 on the unchanged RTL. Sign-off's bench check runs only the runs of design.json, so
 ``make recovery`` runs header_drop as well. ``make faults`` writes each one-line fault

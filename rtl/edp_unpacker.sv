@@ -218,6 +218,8 @@ module edp_unpacker #(
   logic [143:0] header1;
   logic [1:0]   frame_fmt;
   logic [2:0]   frame_bpc;
+  logic [1:0]   status_fmt;
+  logic [2:0]   status_bpc;
   logic [15:0]  line_units;
   logic [15:0]  frame_lines;
   logic         line_event;
@@ -266,6 +268,8 @@ module edp_unpacker #(
     .units_per_word      (),
     .fmt                 (frame_fmt),
     .bpc                 (frame_bpc),
+    .status_fmt          (status_fmt),
+    .status_bpc          (status_bpc),
     .line_units          (line_units),
     .frame_lines         (frame_lines),
     .line_event          (line_event),
@@ -807,8 +811,8 @@ module edp_unpacker #(
     .source_clk        (link_clk),
     .source_rst_n      (link_reset_n),
     .source_start      (1'b1),
-    .source_data       ({frame_bpc,
-                         frame_fmt,
+    .source_data       ({status_bpc,
+                         status_fmt,
                          packing,
                          last_vbid,
                          msa_misc1,

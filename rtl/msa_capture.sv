@@ -31,6 +31,8 @@ module msa_capture (
   output logic [3:0]   units_per_word,
   output logic [1:0]   fmt,
   output logic [2:0]   bpc,
+  output logic [1:0]   status_fmt,
+  output logic [2:0]   status_bpc,
   output logic [15:0]  line_units,
   output logic [15:0]  frame_lines,
   output logic         line_event,
@@ -525,12 +527,23 @@ module msa_capture (
     .gated_clk   (header_clk)
   );
 
+  // status_fmt and status_bpc are what STATUS reports: the format of the
+  // frame being packed, or of the last frame packed while packing is 0. They
+  // load at the edge at which packing rises (accept_now), from fmt and bpc,
+  // which hold the accepted frame's format from the decision cycle on. A
+  // frame whose packing never starts (hold in the cycle after accept) leaves
+  // them unchanged. fmt and bpc themselves still load in the decision cycle,
+  // since the lanes take the unit size from them there.
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header0      <= '0;
       header_video <= '0;
       line_units   <= '0;
+      status_fmt   <= '0;
+      status_bpc   <= '0;
     end else begin
+      status_fmt   <= fmt;
+      status_bpc   <= bpc;
       header0      <= {msa_misc1, msa_misc0, msa_vheight, msa_hwidth, msa_vsync, msa_hsync,
                        msa_vstart, msa_hstart, msa_vtotal, msa_htotal};
       header_video <= {msa_nvid, msa_mvid};

@@ -40,8 +40,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # design.json holds twelve runs, the most a bench may have, so the FIFO
 # overflow run with a dropped header pair, the run with units past the end
 # of an inner line on one lane and the repair runs of the pixel path, front
-# end, pacing, MSA decode and vertical blanking and the run of clears that
-# meet are the same bench again
+# end, pacing, MSA decode, vertical blanking and STATUS format and the run
+# of clears that meet are the same bench again
 [[extra_bench]]
 top       = "tb_edp_unpacker"
 files     = ["tb/dp_source_pkg.sv", "tb/tb_edp_unpacker.sv"]
@@ -51,7 +51,7 @@ plusargs  = ["+test=header_drop", "+test=extra_units",
              "+test=reset_frame_number", "+test=closing_line", "+test=empty_last_line",
              "+test=lost_line_end", "+test=abandoned_msa", "+test=resync_cut",
              "+test=symbol_rounding", "+test=msa_behind_discard",
-             "+test=blank_line_count", "+test=clear_in_flight"]
+             "+test=blank_line_count", "+test=clear_in_flight", "+test=status_format"]
 
 # ----------------------------------------------------------------------------
 # Scan

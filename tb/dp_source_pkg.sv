@@ -208,6 +208,7 @@ package dp_source_pkg;
     int end_fill;
     int msa_lead;
     bit msa_cut;
+    int msa_tail;
     int be_align;
   } stream_cfg_t;
 
@@ -258,6 +259,7 @@ package dp_source_pkg;
     c.end_fill      = -1;
     c.msa_lead      = -1;
     c.msa_cut       = 1'b0;
+    c.msa_tail      = -1;
     c.be_align      = -1;
     return c;
   endfunction
@@ -846,6 +848,16 @@ package dp_source_pkg;
         fault = INJ_NONE;
       end
       if (msa_here) begin
+        // MSA packet at the line's end, its SE msa_tail symbols before the
+        // next line's BS
+        if (current.cfg.msa_tail >= 0) begin
+          int pad;
+          pad = symbols - used - (3 + (current.cfg.msa_gaps ? 96 : 24) / current.cfg.lanes) - current.cfg.msa_tail;
+          for (int i = 0; i < pad; i++) begin
+            emit_dummy();
+            used = used + 1;
+          end
+        end
         while (current.cfg.msa_align >= 0 && col_count % 4 != current.cfg.msa_align) begin
           emit_dummy();
           used = used + 1;

@@ -5528,6 +5528,245 @@ module tb_edp_unpacker;
     expect_clean("clear in flight end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // STATUS format at frame starts after packing stopped
+  // --------------------------------------------------------------------------
+
+  // Interface 4.3: fmt and bpc give the format of the frame being packed,
+  // and while link_packing is 0 that of the last frame packed, 0 after a
+  // link reset; 5.2: all fields of one read come from one sample. Each trial
+  // stops packing, by a resync (enable written 0 and 1 again), a link reset
+  // or a pixel reset, and the next frame comes in a format other than the
+  // last one packed, with its MSA at the start of the last blank line or at
+  // its end, 0 to 6 symbols before the BS that opens the frame (where the
+  // MSA closes in the link cycle of that frame's VB-ID). STATUS is read back
+  // to back from the trial's disruption until 60 link cycles after that BS.
+  // A read with link_packing 0 must show the format of the last read that
+  // showed link_packing 1, or 0 after a link reset, and the frame must be
+  // read as packed in its own format. The copy loop samples the link side
+  // once in several link cycles, so the trials are many and spread over
+  // the loop's phase.
+  int status_fmt_seen = 0;
+  int status_bpc_seen = 0;
+  int status_reads    = 0;
+  int status_misses   = 0;
+  int status_closing  = 0;
+  // trials and trials with a miss: resync, link reset, pixel reset, and of
+  // all three those whose MSA closed in the link cycle of the frame's VB-ID
+  int status_trials[4] = '{default: 0};
+  int status_missed[4] = '{default: 0};
+
+  int status_formats[5][2] = '{'{0, 3}, '{1, 2}, '{0, 1}, '{1, 3}, '{0, 0}};
+
+  task automatic status_seen_packing(string what);
+    bit [31:0] v;
+    apb_read(A_STATUS, v);
+    status_reads = status_reads + 1;
+    if (v[2:0] != 3'b100) begin
+      fail($sformatf("%s: STATUS reads %08h before the trial, expected link_packing 1", what, v));
+    end
+    status_fmt_seen = int'(v[5:4]);
+    status_bpc_seen = int'(v[10:8]);
+  endtask
+
+  task automatic status_poll(frame_rec f, string what, output int misses);
+    bit [31:0] v;
+    bit        was_packed;
+    int        fmt;
+    int        bpc;
+    fmt    = f.cfg.fmt;
+    bpc    = f.cfg.bpc;
+    was_packed = 1'b0;
+    misses     = 0;
+    while (f.lines.size() == 0 || now_cycle() < col_cycle(f.lines[0].col_bs) + 60) begin
+      apb_read(A_STATUS, v);
+      status_reads = status_reads + 1;
+      if (v[0]) begin
+        fail($sformatf("%s: STATUS reads %08h, link_in_reset outside a link reset", what, v));
+      end else if (v[2]) begin
+        status_fmt_seen = int'(v[5:4]);
+        status_bpc_seen = int'(v[10:8]);
+        was_packed = was_packed || (status_fmt_seen == fmt && status_bpc_seen == bpc);
+      end else if (int'(v[5:4]) != status_fmt_seen || int'(v[10:8]) != status_bpc_seen) begin
+        status_misses = status_misses + 1;
+        misses        = misses + 1;
+        fail_class("STATUS shows the format of a frame not packed",
+                   $sformatf("%s: STATUS reads %08h: link_packing 0 with fmt %0d and bpc %0d, the last frame packed had fmt %0d and bpc %0d (frame %0d, %s, starts next)",
+                             what, v, v[5:4], v[10:8], status_fmt_seen, status_bpc_seen, f.id,
+                             format_name(fmt, bpc)));
+      end
+    end
+    if (!was_packed) begin
+      fail($sformatf("%s: frame %0d (%s) never read as packed in its format", what, f.id, format_name(fmt, bpc)));
+    end
+  endtask
+
+  // The trial frame's MSA lies where the trial put it
+  task automatic status_msa_place(frame_rec f, string what, output bit closing);
+    closing = 1'b0;
+    while (f.lines.size() == 0) begin
+      @(posedge link_clk);
+    end
+    if (!f.msa_here) begin
+      fail($sformatf("bench: %s: frame %0d carries no MSA", what, f.id));
+    end else if (f.cfg.msa_tail >= 0) begin
+      if (f.lines[0].col_bs - f.col_msa_se - 1 != longint'(f.cfg.msa_tail)) begin
+        fail($sformatf("bench: %s: MSA of frame %0d ends %0d symbols before its first BS, not %0d", what, f.id,
+                       f.lines[0].col_bs - f.col_msa_se - 1, f.cfg.msa_tail));
+      end
+      if (col_cycle(f.col_msa_se) == col_cycle(f.lines[0].col_bs + 1)) begin
+        status_closing = status_closing + 1;
+        closing        = 1'b1;
+      end
+    end
+  endtask
+
+  function automatic void status_tally(int kind, bit closing, int misses);
+    status_trials[kind] = status_trials[kind] + 1;
+    status_missed[kind] = status_missed[kind] + ((misses > 0) ? 1 : 0);
+    if (closing) begin
+      status_trials[3] = status_trials[3] + 1;
+      status_missed[3] = status_missed[3] + ((misses > 0) ? 1 : 0);
+    end
+  endfunction
+
+  task automatic run_status_format();
+    stream_cfg_t c;
+    int          tails[7] = '{-1, 0, 1, 2, 3, 4, 6};
+    int          k;
+    c = format_cfg(FMT_RGB, 1);
+    c.mvid          = 20480;
+    c.hwidth        = 55;
+    c.htotal        = 96;
+    c.hstart        = 24;
+    c.hsw           = 8;
+    c.vheight       = 2;
+    c.vtotal        = 5;
+    c.vstart        = 2;
+    c.vsw           = 1;
+    c.msa_line      = 2;
+    c.sr_every      = 1;
+    c.unused_random = 1'b0;
+    begin_run(c, 1'b0);
+    frame_quiet = 1'b1;
+    shape_watch = 1'b1;
+    wait_frames(2, 30.0, "status format start");
+    k = 0;
+
+    // resyncs, the trial frame next
+    for (int trial = 0; trial < 42; trial++) begin
+      stream_cfg_t t;
+      stream_cfg_t plain;
+      frame_rec    f;
+      frame_rec    previous;
+      longint      enabled;
+      string       what;
+      int          misses;
+      bit          closing;
+      // 800 ns lines, so that the resync is in force before the MSA
+      plain      = c;
+      plain.mvid = 8192;
+      plain.fmt  = status_formats[k % 5][0];
+      plain.bpc  = status_formats[k % 5][1];
+      k = k + 1;
+      t          = plain;
+      t.msa_tail = tails[trial % 7];
+      what = $sformatf("resync, then %s with its MSA %s", format_name(t.fmt, t.bpc),
+                       (t.msa_tail < 0) ? "at the blank line's start" :
+                       $sformatf("%0d symbols before the frame's BS", t.msa_tail));
+      while (src.cfg_queue.size() > 0) begin
+        @(posedge link_clk);
+      end
+      src.cfg_queue.push_back(t);
+      src.cfg_queue.push_back(plain);
+      wait_next_frame(f);
+      if (f.cfg.msa_tail != t.msa_tail || f.cfg.fmt != t.fmt || f.cfg.bpc != t.bpc) begin
+        fail($sformatf("bench: frame %0d was to be the trial's frame", f.id));
+      end
+      previous = src.frames[f.id - 1];
+      wait_col(previous.col_end + 4 * 40);
+      status_seen_packing(what);
+      ctrl_write(4, 1'b0, 1'b0, 0, 0);
+      #300;
+      ctrl_write(4, 1'b1, 1'b0, 0, 0);
+      enabled = now_cycle();
+      status_poll(f, what, misses);
+      status_msa_place(f, what, closing);
+      status_tally(0, closing, misses);
+      if (col_cycle(f.col_msa_ss) < enabled + HANDSHAKE) begin
+        fail($sformatf("bench timing: %s: MSA of frame %0d before the resync was in force", what, f.id));
+      end
+    end
+
+    // link and pixel resets around a frame's MSA, the trial frame next
+    for (int trial = 0; trial < 24; trial++) begin
+      stream_cfg_t lost;
+      stream_cfg_t t;
+      stream_cfg_t plain;
+      frame_rec    q;
+      frame_rec    f;
+      bit          link;
+      string       what;
+      int          misses;
+      bit          closing;
+      link = (trial % 2 == 0);
+      lost = c;
+      plain = c;
+      // after a link reset, a format other than the reset value
+      if (link && status_formats[k % 5][0] == 0 && status_formats[k % 5][1] == 0) begin
+        k = k + 1;
+      end
+      plain.fmt = status_formats[k % 5][0];
+      plain.bpc = status_formats[k % 5][1];
+      k = k + 1;
+      lost.fmt   = status_formats[k % 5][0];
+      lost.bpc   = status_formats[k % 5][1];
+      t          = plain;
+      t.msa_tail = tails[(trial / 2) % 7];
+      what = $sformatf("%s reset, then %s with its MSA %s", link ? "link" : "pixel", format_name(t.fmt, t.bpc),
+                       (t.msa_tail < 0) ? "at the blank line's start" :
+                       $sformatf("%0d symbols before the frame's BS", t.msa_tail));
+      while (src.cfg_queue.size() > 0) begin
+        @(posedge link_clk);
+      end
+      src.cfg_queue.push_back(lost);
+      src.cfg_queue.push_back(t);
+      src.cfg_queue.push_back(plain);
+      wait_next_frame(q);
+      if (q.cfg.fmt != lost.fmt || q.cfg.bpc != lost.bpc || q.cfg.msa_tail != -1) begin
+        fail($sformatf("bench: frame %0d was to be the trial's lost frame", q.id));
+      end
+      status_seen_packing(what);
+      reset_around_msa(q, link, !link, what, f);
+      if (f.cfg.msa_tail != t.msa_tail || f.cfg.fmt != t.fmt || f.cfg.bpc != t.bpc) begin
+        fail($sformatf("bench: frame %0d was to be the trial's frame", f.id));
+      end
+      if (link) begin
+        status_fmt_seen = 0;
+        status_bpc_seen = 0;
+      end
+      #250;
+      status_poll(f, what, misses);
+      status_msa_place(f, what, closing);
+      status_tally(link ? 1 : 2, closing, misses);
+      wait_frames(1, 20.0, what);
+    end
+
+    $display("NOTE status_format: %0d STATUS reads over 66 trials, %0d with link_packing 0 and the format of a frame not packed; %0d trial MSAs closed in the link cycle of their frame's VB-ID",
+             status_reads, status_misses, status_closing);
+    $display("NOTE status_format: trials with such a read: %0d of %0d after a resync, %0d of %0d after a link reset, %0d of %0d after a pixel reset, %0d of %0d with the MSA closed in the VB-ID's cycle",
+             status_missed[0], status_trials[0], status_missed[1], status_trials[1], status_missed[2],
+             status_trials[2], status_missed[3], status_trials[3]);
+    if (status_closing == 0) begin
+      fail("bench: no trial MSA closed in the link cycle of its frame's VB-ID");
+    end else begin
+      note_cover($sformatf("%0d trial frames with the MSA closed in the link cycle of their VB-ID", status_closing));
+    end
+    clear_quick(9'h1FF);
+    wait_frames(2, 20.0, "status format end");
+    expect_clean("status format end");
+  endtask
+
   task automatic run_test();
     case (test)
       "formats":   run_formats();
@@ -5557,6 +5796,7 @@ module tb_edp_unpacker;
       "msa_behind_discard": run_msa_behind_discard();
       "blank_line_count":   run_blank_line_count();
       "clear_in_flight":    run_clear_in_flight();
+      "status_format":      run_status_format();
       default:     fail({"unknown test ", test});
     endcase
   endtask

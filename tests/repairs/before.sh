@@ -12,7 +12,7 @@ work=$(realpath -ms "${1:-$root/build/repairs_before}")
 # Each set of runs on the RTL of the commit before its repairs, taken from
 # the history
 failed=0
-for set_commit in first:4b1c2d7 second:6414e3c third:f7c297d; do
+for set_commit in first:4b1c2d7 second:6414e3c third:f7c297d fourth:c955c17; do
   set=${set_commit%%:*}
   commit=${set_commit##*:}
   rm -rf "$work/$set/rtl_before"

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # run.sh  Bench runs of the pixel path and front end repairs
 # ----------------------------------------------------------------------------
-# Usage: [REPAIR_SET=first|second|third|all] tests/repairs/run.sh [build folder] [rtl folder] [pass|fail]
+# Usage: [REPAIR_SET=first|second|third|fourth|all] tests/repairs/run.sh [build folder] [rtl folder] [pass|fail]
 # With fail, every run must fail: the check on the RTL before the repairs.
 
 set -uo pipefail
@@ -17,18 +17,20 @@ fail() {
   exit 1
 }
 
-# First repairs (RTL before: 4b1c2d7), the second (RTL before: 6414e3c)
-# and the third (RTL before: f7c297d)
+# First repairs (RTL before: 4b1c2d7), the second (RTL before: 6414e3c),
+# the third (RTL before: f7c297d) and the fourth (RTL before: c955c17)
 first_runs="lower_line_pace lower_line_slots stall_realign reset_frame_number closing_line
             empty_last_line lost_line_end abandoned_msa resync_cut"
 second_runs="symbol_rounding msa_behind_discard"
 third_runs="blank_line_count"
+fourth_runs="status_format"
 case "${REPAIR_SET:-all}" in
   first)  runs=($first_runs) ;;
   second) runs=($second_runs) ;;
   third)  runs=($third_runs) ;;
-  all)    runs=($first_runs $second_runs $third_runs) ;;
-  *)      fail "repair set must be first, second, third or all, not $REPAIR_SET" ;;
+  fourth) runs=($fourth_runs) ;;
+  all)    runs=($first_runs $second_runs $third_runs $fourth_runs) ;;
+  *)      fail "repair set must be first, second, third, fourth or all, not $REPAIR_SET" ;;
 esac
 
 # ============================================================================

@@ -16,20 +16,19 @@ own Yosys and OpenROAD scripts.
 The picture is u26's final database drawn by `flow/layout_image.py` (the final stage's
 image, copied into `runs/`).
 
-**Status: not signed off.** The RTL was changed after its freeze at b2bfbf7 for three
-sets of defects found in legal traffic (records `repairs`, `repairs_second` and
-`repairs_third`). The latest repair makes the timing generator count the vertical
-back porch, Vstart - VSW lines, and hold its last line in its back porch until the
-next frame's first line opens (specification, section 7.3), where the RTL of f7c297d
-sent one blank line too many once its blanking ran ahead of the link. Each defect has
-a testbench run that fails on the RTL before its repair and passes after it (`make
-repairs-before`, `make repairs`; blank_line_count for the latest). RTL freeze is
-declared again at c955c17; the outline is unchanged. A one-line fault reported in
-`rtl/apb_regs.sv` (line 235: a clear written while another clear's transfer is out is
-lost) passed every test of continuous integration, since no run wrote two clears close
-together. The bench's run clear_in_flight now writes such pairs and fails on that
-fault (`make faults`) and, in a probe, on the same fault of the pixel clear (line 240),
-while it passes on c955c17 (record `faults`); the RTL is unchanged.
+**Status: not signed off.** The RTL was changed after its freeze at b2bfbf7 for four
+sets of defects (records `repairs`, `repairs_second`, `repairs_third` and
+`repairs_fourth`). The latest repair makes STATUS's fmt and bpc a copy of the frame's
+format that loads in the link cycle in which link_packing rises, so that a read never
+shows link_packing 0 with the format of a frame that was not packed (edp_unpacker
+interface, section 4.3; specification, section 4.6). Each defect has a testbench run
+that fails on the RTL before its repair and passes after it (`make repairs-before`,
+`make repairs`; status_format for the latest, which fails on c955c17). The bench's run
+clear_in_flight catches the one-line fault of `rtl/apb_regs.sv` listed in
+`tests/faults/faults.txt` (a link clear written while another clear's transfer is out
+is lost), which `make faults` checks. The checks run so far on the repaired RTL are
+status_format alone; the figures below are of c955c17 until this paragraph says
+otherwise. The layout below is of c955c17, not of the repaired RTL.
 
 **Layout of c955c17: routed, and its whole sign-off run says SIGNOFF FAIL.** Run b26
 (flow of commit f3c2d79) took the RTL from synthesis through global routing with no
