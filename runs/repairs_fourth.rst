@@ -1,0 +1,100 @@
+=================================================
+Fourth repairs: STATUS format and layout b27
+=================================================
+
+STATUS of the RTL of c955c17 could show link_packing 0 with the fmt and bpc of a frame
+that was never packed. ``msa_capture`` loads fmt and bpc on the format gate, whose
+enable is the frame decision (accept), since the lanes take the unit size from them in
+that cycle. packing rises from accept_now one cycle later, two where the MSA closes in
+the decision cycle (accept_late), and not at all where hold (a resync or the pixel
+side's reset) comes in the cycle after the decision. The link copy loop sampled fmt,
+bpc and packing at any link edge, so a sample at the edge between the decision and
+packing's rise carried the new format with link_packing 0. The edp_unpacker
+interface, section 4.3, gives fmt and bpc as the format of the frame being packed and,
+while link_packing is 0, of the last frame packed.
+
+The repair adds status_fmt and status_bpc to ``msa_capture``: they load from fmt and
+bpc on the header gate, whose enable is accept_now, the edge at which packing rises,
+and reset to 0 with the link domain. The link copy loop carries them in place of fmt
+and bpc. A frame whose packing never starts leaves them unchanged. fmt, bpc and all
+that the lanes and the packer read are unchanged; the change is five flops.
+
+Test
+====
+
+The testbench gained the run status_format. Each trial stops packing and sends the
+next frame in a format other than the last one packed: 42 trials by a resync (enable
+written 0 and then 1 in the frame's first blank line), 12 by a link reset and 12 by a
+pixel reset of 400 ns around the MSA of the frame before. The trial frame's MSA lies at
+the start of the last blank line or ends 0, 1, 2, 3, 4 or 6 symbols before the BS that
+opens the frame; the source model gained the setting msa_tail for the latter. In 15
+trials the MSA's SE and the frame's VB-ID came in one link cycle, which the run counts
+from the source's symbol positions and requires at least once. STATUS is read back to
+back, every 60 ns, from each disruption (250 ns after a reset's release) until 60 link
+cycles after the frame's first BS. A read with link_packing 0 must show the format of
+the last read with link_packing 1, or 0 after a link reset, and the trial frame must
+be read as packed in its own format. The copy loop samples the link side about once
+in ten link cycles, so a trial meets the window of one or two cycles only now and
+then; the trials spread over the loop's phase because the clocks are not related.
+
+The run on the two RTLs, with the testbench of commit 469704b:
+
+::
+
+   RTL of c955c17
+   NOTE status_format: 2232 STATUS reads over 66 trials, 21 with link_packing 0 and the
+        format of a frame not packed; 15 trial MSAs closed in the link cycle of their
+        frame's VB-ID
+   NOTE status_format: trials with such a read: 5 of 42 after a resync, 1 of 12 after a
+        link reset, 2 of 12 after a pixel reset, 3 of 15 with the MSA closed in the
+        VB-ID's cycle
+   ERROR 7373.2 ns: resync, then RGB/12 with its MSA at the blank line's start: STATUS
+        reads 00000308: link_packing 0 with fmt 0 and bpc 3, the last frame packed had
+        fmt 0 and bpc 1 (frame 3, RGB/12, starts next)
+   BENCH FAIL (21 errors)
+
+   repaired RTL
+   NOTE status_format: 2232 STATUS reads over 66 trials, 0 with link_packing 0 and the
+        format of a frame not packed; 15 trial MSAs closed in the link cycle of their
+        frame's VB-ID
+   BENCH PASS
+
+The case where hold comes in the cycle after the decision is not reached by the run:
+the bench cannot place a resync or a pixel reset on one link edge through their
+synchronizers, and a frame whose packing rose for less than one read period is not
+seen from the ports. The repair covers it by construction, since status_fmt and
+status_bpc load only on accept_now, which hold blocks.
+
+Results
+=======
+
+The results on the repaired RTL (commit 469704b) are given in the following table.
+The four sets of ``tests/repairs/before.sh`` ran side by side, one ``run.sh`` process
+a set with the script's own arguments.
+
+================================  =====================================================
+Check                             Result
+================================  =====================================================
+``tests/repairs/run.sh``          REPAIRS PASS, 13 of 13 runs pass
+``tests/repairs/before.sh``       9 of 9 fail on 4b1c2d7, 2 of 2 on 6414e3c, 1 of 1 on
+                                  f7c297d, status_format fails on c955c17
+``tests/run_latency.sh``          LATENCY PASS, 12 cycles at worst over 96,000 units
+Sign-off's lock, design, bench,   PASS: bench 17 of 17 items (300 s), coverage 98.3%
+coverage and mutant checks        lines and 97.4% branches by the design's own bench,
+(``--only ... -j 4``)             mutants: survivors 13, 20 and 30 (mutant 10 set aside
+                                  by rule and redrawn), 86.7% by the design's own
+                                  bench, control 100% (859 s)
+``tests/faults/run.sh``           FAULTS PASS: clear_in_flight catches the fault of
+                                  faults.txt (ctrl symbol counter 1 after the clears
+                                  at 1 idle pclk period)
+``tests/recovery/run.sh 2``       RECOVERY PASS, slow frame at half rate and
+                                  header_drop
+``tests/multicycle/run.sh``       MULTICYCLE PASS: 4 runs, 17 lane-count changes, 8
+                                  while packing, 0 violations
+``tests/multicycle/fault_run.sh``  MULTICYCLE FAULT PASS: 41 violations on the faulty
+                                  msa_capture
+``make faults-miss``              FAULTS-MISS PASS: the script fails on the registers
+                                  run, which does not catch the fault
+``scripts/four_state.sh``         FOUR-STATE PASS on run b27's synthesized netlist,
+                                  2,406 pixel cycles, no unknown control output
+================================  =====================================================

@@ -26,9 +26,13 @@ that fails on the RTL before its repair and passes after it (`make repairs-befor
 `make repairs`; status_format for the latest, which fails on c955c17). The bench's run
 clear_in_flight catches the one-line fault of `rtl/apb_regs.sv` listed in
 `tests/faults/faults.txt` (a link clear written while another clear's transfer is out
-is lost), which `make faults` checks. The checks run so far on the repaired RTL are
-status_format alone; the figures below are of c955c17 until this paragraph says
-otherwise. The layout below is of c955c17, not of the repaired RTL.
+is lost), which `make faults` checks. On the repaired RTL (469704b) every run of the
+testbench, `make repairs` (13 runs), `make repairs-before`, `make faults`, the latency
+testbench (12 cycles), `make recovery`, `make multicycle`, `make four-state` and
+sign-off's lock, design, bench, coverage and mutant checks pass (record
+`repairs_fourth`). RTL freeze is declared again at 469704b; the outline is unchanged.
+The layout below is still u26 of c955c17: the layout of 469704b (run b27) is in
+progress and its figures are not yet in this file.
 
 **Layout of c955c17: routed, and its whole sign-off run says SIGNOFF FAIL.** Run b26
 (flow of commit f3c2d79) took the RTL from synthesis through global routing with no
