@@ -98,3 +98,37 @@ coverage and mutant checks        lines and 97.4% branches by the design's own b
 ``scripts/four_state.sh``         FOUR-STATE PASS on run b27's synthesized netlist,
                                   2,406 pixel cycles, no unknown control output
 ================================  =====================================================
+
+Layout b27
+==========
+
+The repaired RTL was laid out from synthesis on a new machine with no stage kept (run
+b27, 12 threads), with the flow scripts of commit f3c2d79 unchanged, the flow of runs
+b26, r26 and u26. Synthesis gave 54,416 cells (c955c17: 54,455), and the frozen
+outline of 333 rows holds them at a starting utilization of 46.74%, as on c955c17
+(the outline search would take 335 rows, a die over the locked area).
+
+::
+
+   stage      link_clk   pix_clk    TNS      hold      overflow / violations   time
+   place      -5.330     -4.222     -3194                                      2,073 s
+   repair     -0.915     -0.046     -4.6                                         590 s
+   cts        -0.300     -0.099     -1.8     +0.033                            1,440 s
+   groute     -0.737     -0.660     -70.8              49, 0 after repair      4,442 s
+   droute     -1.268     -0.275     -55.8              119 violations          7,814 s
+
+The clock tree stage gives link_clk insertion 2.421 ns and skew 0.320 ns at the slow
+corner on placement parasitics (b26: 2.865 and 0.638 ns, with 4 skew buffers ahead of
+the format gate), pix_clk 2.132 / 0.217 ns. The global routing stage's first route
+overflowed at 49 points (b26: 20); its repair on slow-corner wires scaled 1.3 ended at
+-0.087 ns on those wires, while on the platform's own wire values the worst paths are
+the FIFO write data, u_packer.word_head[6] to fifo_bank[1].u_sram.a_data[15] at
+-0.737 ns: after the packer's word logic the path crosses to the bank's input
+register through a string of seven sg13g2_buf_4 wire buffers, about 2 ns, and
+u_timing.region[0] to u_line_store.queue[1].entry[48] at -0.660 ns (pix_clk). The
+detailed route took 7,565 s (b26: 5,718 s) and ended at its bound with 119
+violations (88 shorts and 31 spacing faults; iteration counts 50,381, 27,450, 25,318,
+2,780, 831, 314, 226, 200, 161, 121, 119) and 52 nets over the antenna ratio. On its
+own extraction setup is -1.268 ns at 156 link_clk endpoints (fifo_bank[1] -1.268,
+fifo_bank[2] -1.159, fifo_bank[0] -0.795, u_packer -0.717 at 100) and -0.275 ns at
+127 pix_clk endpoints (u_line_store), against r26's -0.507 and -0.137 ns.
