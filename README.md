@@ -31,8 +31,10 @@ testbench, `make repairs` (13 runs), `make repairs-before`, `make faults`, the l
 testbench (12 cycles), `make recovery`, `make multicycle`, `make four-state` and
 sign-off's lock, design, bench, coverage and mutant checks pass (record
 `repairs_fourth`). RTL freeze is declared again at 469704b; the outline is unchanged.
-The layout below is still u26 of c955c17: the layout of 469704b (run b27) is in
-progress and its figures are not yet in this file.
+The last finished layout is u26 of c955c17, described below. The layout of 469704b,
+run b27, is routed (r27: 119 router violations at the routing stage's bound, setup
+-1.268 ns at 156 link_clk endpoints on the stage's own extraction) and its route fix
+stage has not finished; its rows in the targets table go up to global routing.
 
 **Layout of c955c17: routed, and its whole sign-off run says SIGNOFF FAIL.** Run b26
 (flow of commit f3c2d79) took the RTL from synthesis through global routing with no
@@ -59,10 +61,11 @@ and its integration check passes; it is an engineering drop of a layout that is 
 signed off. The release notes in `doc/` still describe the earlier drop of z22 (RTL
 6414e3c) and have not been rewritten for u26.
 
-Each row of the targets table names its run: b26, r26, u26 and s26 are of the RTL of
-c955c17, and a row that names a run of 6414e3c or older (z22, w22, b22
-and before) has not been measured on c955c17. Runs and their commits are listed in
-`runs/index.rst`.
+Each row of the targets table names its run. b27 (and its routing stage r27) is of
+the repaired RTL 469704b; u26 and s26 are of c955c17, whose layout and sign-off
+figures stand until the layout of 469704b is finished and signed off; a row that names
+a run of 6414e3c or older (z22, w22, b22 and before) has not been measured on either.
+Runs and their commits are listed in `runs/index.rst`.
 
 ## Targets
 
@@ -71,15 +74,15 @@ each run.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Testbench, 12 runs from the specification, the header_drop and extra_units runs, the twelve repair runs and clear_in_flight | all pass | all 27 runs pass on c955c17 (sign-off's bench check runs the 12 of design.json, its coverage and mutant checks all 27); the first nine repair runs each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d; clear_in_flight fails on the fault of `tests/faults/faults.txt` | sign-off's lock, design, bench, coverage and mutant checks on c955c17 with the testbench of 94894fe, `make faults` (record `faults`); `make repairs` and `make repairs-before` (record `repairs_third`) |
-| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload` in sign-off's bench check on c955c17 (record `repairs_third`) |
-| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst over 1,152 units | `make latency` on c955c17 (record `repairs_third`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (86.7% by the design's own bench), control 100%; survivors 13, 20 and 30, mutant 10 set aside by the check's rule and redrawn; 20 is proved unobservable and 13 under a stated condition (`make mutant-proofs`, record `mutants`) | sign-off's mutants check on c955c17 with the testbench of 94894fe (record `faults`; the same figures in record `repairs_third`) |
-| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set (24 on b2bfbf7) | commit 65af7c1; again on RTL 6414e3c (`make multicycle`, the same 17 changes, 0 violations; `make multicycle-fault` again on 6414e3c at commit 94aec1a) |
-| Coverage, lines and branches | 90% | 98.3% lines, 97.4% branches by the design's own bench | sign-off's coverage check on c955c17 with the testbench of 94894fe (record `faults`) |
-| Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.428 ns at 3 endpoints (line_event and two gearbox registers, behind the format gate's 4 skew buffers), pix_clk +0.167 ns | run b26, placement parasitics |
-| Hold, both corners, after the clock tree | slack at least 0 | -0.001 ns at 1 link_clk endpoint at the fast corner, met elsewhere (+0.036 ns at the slow corner); the global routing stage repairs it | run b26, placement parasitics |
-| Setup after global routing | slack at least 0 | link_clk -0.379 ns at 20 endpoints, pix_clk -0.542 ns at 131 (u_line_store); 30 pins over the slew limit | run b26, global-route parasitics after the stage's repair |
+| Testbench, 12 runs from the specification, the header_drop and extra_units runs, the thirteen repair runs and clear_in_flight | all pass | all 28 runs pass on 469704b (sign-off's bench check runs the 12 of design.json, its coverage and mutant checks all 28); the first nine repair runs each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d, status_format on c955c17; clear_in_flight fails on the fault of `tests/faults/faults.txt` | sign-off's lock, design, bench, coverage and mutant checks on 469704b, `make faults`, `make repairs` and `make repairs-before` (record `repairs_fourth`) |
+| Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload` in sign-off's bench check on 469704b (record `repairs_fourth`) |
+| Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst (1,152 of 96,000 units) | `make latency` on 469704b (record `repairs_fourth`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (86.7% by the design's own bench), control 100%; survivors 13, 20 and 30, mutant 10 set aside by the check's rule and redrawn; 20 is proved unobservable and 13 under a stated condition (`make mutant-proofs`, record `mutants`) | sign-off's mutants check on 469704b (record `repairs_fourth`) |
+| Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set | both on 469704b (record `repairs_fourth`) |
+| Coverage, lines and branches | 90% | 98.3% lines, 97.4% branches by the design's own bench | sign-off's coverage check on 469704b (record `repairs_fourth`) |
+| Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.300 ns at 8 endpoints, pix_clk -0.099 ns at 7 | run b27, placement parasitics |
+| Hold, both corners, after the clock tree | slack at least 0 | met: +0.033 ns (link_clk, slow corner), +0.040 ns at the fast corner | run b27, placement parasitics |
+| Setup after global routing | slack at least 0 | link_clk -0.737 ns at 99 endpoints (u_packer.word_head to the FIFO banks' input registers), pix_clk -0.660 ns at 139 (u_timing.region to u_line_store); 16 pins over the slew limit | run b27, global-route parasitics after the stage's repair |
 | Setup and hold after detailed routing | slack at least 0 | not met on u26: setup -0.802 ns at the slow corner in func at 70 of 16,411 endpoints (u_fifo_write.word_side[15] to fifo_bank[4].u_sram.a_data[6]); hold -0.038 ns at the slow corner at 3 endpoints (fifo_bank[3] write data), -0.002 ns at the typical corner at 1 and -0.018 ns at the fast corner at 2 (fifo_bank[0]'s read address to fifo_bank[4]'s B_ADDR); the closing round has not run on u26 | run u26, sign-off's slack check (run s26) |
 | Slew and capacitance after routing | Liberty and SDC limits | not met on u26: 219 pins over the 0.6 ns slew limit at the slow corner (1.24 ns at worst, _60278_/A), 19 at the typical and 7 at the fast corner | run u26, sign-off's electrical check (run s26) |
 | Detailed routing | no violation | met: sign-off's routing check passes (5.971 m of wire); the router's count 0 after the route fix stage (r26 left 4); no net over the antenna ratio (sign-off's antenna check finds none; its FAIL in s26 is the stale pending row of u24, removed) | run u26, sign-off's routing and antenna checks (run s26) |
@@ -88,10 +91,10 @@ each run.
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.877 / 0.866 ns at the slow corner with max RC (latest fifo_bank[3].u_sram.u_macro/A_CLK, earliest lane[2].u_decode.msa_data[22]), pix_clk 2.070 / 0.333 ns; fast corner with min RC link_clk 1.246 / 0.373 ns, pix_clk 0.872 / 0.113 ns | run u26, `make clock-checks` with the views' max and min SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | not met: link_clk 0.421 ns at u_packer.entry_data[1]/CLK at the slow corner with max RC, behind the entry gate clone u_packer.g_entry[12].u_entry_gate.u_cell_fifo2_5 (0.399 ns at its GCLK), and 0.327 ns at clkbuf_1_1_0_link_clk_tap_fifo2_net/A; pix_clk 0.171 ns, pclk 0.105 ns; sign-off's clocks check fails at the typical corner (323.94 ps at the same pin, limit 150 ps) | run u26, `make clock-checks`; run s26 |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 6 breaks on 2 trunk nets (link_clk_trunk_n12_net and n8_net), short Metal2 and Metal3 pieces next to their pins (u24: 13) | run u26, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
-| Global routing | no overflow | met after the stage's repair and incremental route (0); the first route left 20 | run b26 |
+| Global routing | no overflow | met after the stage's repair and incremental route (0); the first route left 49 | run b27 |
 | Scan chains | at most 500 flops, one domain, no end on a synchronizer stage | 18 chains, 7,708 flops (at most 459 a chain) | run u26, `make scan-shift` |
 | Clock-domain crossings and netlist structure | sign-off crossings and structure | both pass | run s26 |
-| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on run b26's synthesized netlist of c955c17 |
+| No control output unknown after reset | none | none (2,406 pixel cycles) | `make four-state` on run b27's synthesized netlist of 469704b |
 | Targets sign-off does not measure | aging derate, transition limits, TopMetal2 unused, utilization | aging derate, transition limits and TopMetal2 pass; the data slew fails (1.243 ns at the slow corner with max RC, _60278_/A) and the starting utilization fails (46.74% against 46%) | run u26, `scripts/check_targets.tcl` |
 | Scan shift through every chain | every chain | 18 chains, 7,708 flops, 523 shift cycles, pass on the final netlist | run u26 (`make scan-shift`); `make scan-shift-fault` on u22, whose cut chain and held flop both fail |
 | Static IR drop | at most 3% per rail | 0.31% (3.69 mV) on VDD, 0.28% (3.41 mV) on VSS | run u26, sign-off's ir check (run s26) |
@@ -204,7 +207,7 @@ is copied into the repository.
 | `make route-detours`, `make cell-kinds` | detoured nets on the global route, cells added after synthesis by kind on the final database |
 | `make latency` | the twelve-cycle latency testbench |
 | `make recovery` | the late-line probe at half rate and the header_drop run; passes on 6414e3c and runs in CI |
-| `make repairs`, `make repairs-before` | the twelve repair runs, which must pass (in CI), and the same runs on the RTL before their repairs (the first nine on 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d), each of which must fail |
+| `make repairs`, `make repairs-before` | the thirteen repair runs, which must pass (in CI), and the same runs on the RTL before their repairs (the first nine on 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d, status_format on c955c17), each of which must fail |
 | `make faults`, `make faults-miss` | each one-line fault of `tests/faults/faults.txt` written into a copy of the RTL, with the bench run named for it, which must fail; and the same script given a run that does not catch its fault, where it must fail (both outside CI: each builds the bench again, about 21 minutes) |
 | `make multicycle`, `make multicycle-fault` | the bench assertion of the multicycle path from the lane-count register (in CI), and the same check on a faulty copy of msa_capture, which must fail |
 | `make mutant-proofs` | formal proofs of the surviving mutants, each with a bad input that must fail |
