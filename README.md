@@ -110,17 +110,17 @@ Closed:
   and I1 to I9 from the review of the first routed layout) and integration notes in
   `doc/`, with the block's clock-domain crossings and the planned size split by unit.
 - Full-size RTL of every unit with nine SRAM macros, GEARBOX_BITS = 79, 18 scan
-  chains, clock gates and synchronizers behind wrappers. RTL freeze at c955c17 after
-  three sets of repairs of defects found in legal traffic (records `repairs`,
-  `repairs_second` and `repairs_third`).
-- The sign-off testbench (12 runs, and the header_drop, extra_units, twelve repair
+  chains, clock gates and synchronizers behind wrappers. RTL freeze at 469704b after
+  four sets of repairs (records `repairs`, `repairs_second`, `repairs_third` and
+  `repairs_fourth`).
+- The sign-off testbench (12 runs, and the header_drop, extra_units, thirteen repair
   and clear_in_flight runs as a second bench), reference model, latency testbench and
-  the four-state netlist check. On c955c17 sign-off's lock, design, bench (17 of 17),
-  coverage and mutant checks pass with the testbench of 94894fe (record `faults`),
-  clear_in_flight fails on the reported apb_regs fault (`make faults`), `make repairs`
-  passes and each repair run fails on the RTL before its repair (`make
-  repairs-before`), the latency testbench gives 12 cycles, `make recovery` and `make
-  four-state` pass (record `repairs_third`).
+  the four-state netlist check. On 469704b sign-off's lock, design, bench (17 of 17
+  items), coverage and mutant checks pass, clear_in_flight fails on the apb_regs
+  fault of `tests/faults/faults.txt` (`make faults`), `make repairs` passes and each
+  repair run fails on the RTL before its repair (`make repairs-before`), the latency
+  testbench gives 12 cycles, `make recovery`, `make multicycle` and `make four-state`
+  pass (record `repairs_fourth`).
 - Constraints for `func` and `shift` with the grade script and the func mode's path
   exceptions (the lane-count multicycle path, read from the clock tree stage on, with
   its bench assertion `make multicycle` and the fault run `make multicycle-fault`).
