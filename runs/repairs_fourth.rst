@@ -132,3 +132,29 @@ violations (88 shorts and 31 spacing faults; iteration counts 50,381, 27,450, 25
 own extraction setup is -1.268 ns at 156 link_clk endpoints (fifo_bank[1] -1.268,
 fifo_bank[2] -1.159, fifo_bank[0] -0.795, u_packer -0.717 at 100) and -0.275 ns at
 127 pix_clk endpoints (u_line_store), against r26's -0.507 and -0.137 ns.
+
+The worst routed path, timed again in a session of its own on r27's database and
+extraction (slow corner, propagated clocks, the func mode's path exceptions), runs
+from u_packer.word_head[0] (clock at 2.171 ns behind a clone of the packer's word
+gate) through the word logic and a chain of bypass and wire buffers to
+fifo_bank[1].u_sram.a_data[6], whose clock comes at 1.933 ns behind a clone of
+u_fifo_write's word gate: bypass_44 (sg13g2_buf_4) drives 0.424 pF with 0.537 ns of
+slew, and the wire buffer after it takes 0.717 ns. The global route gave the same
+path kind -0.737 ns; its detailed wires are longer still. The FIFO banks' input
+registers sit by the banks, far from the packer, so the word logic's output crosses
+most of that distance in one cycle. These paths, the capture clock's lead over the
+launch clock and the weak bypass buffers are what a closing round or a placement
+change would have to address; neither was tried in this session.
+
+The route fix stage (``flow/route_fix.sh``) started on r27's 119 markers: one net
+(net62359) got guides round the macros over 85 GCells, wires were removed from 1,457
+nets and the 23 trunk nets, and its first pass's route stood at 40 markers after its
+iterations had come down from 2,346, when this record was written (5 h 25 min into
+the session). The stage did not end within the session, so b27 has no final
+database, GDS, views, clock checks or sign-off run, and u26 of c955c17 stays the last
+finished layout.
+
+Not run in the session: the route fix stage to its end, the closing round, the final
+stage, GDS and views of b27, its sign-off run, the project's clock, trunk, target
+and scan checks on it, the hand-off set, ``make signoff`` from a clean clone, and CI
+on the landing commit (CI runs on each landing).

@@ -31,35 +31,45 @@ testbench, `make repairs` (13 runs), `make repairs-before`, `make faults`, the l
 testbench (12 cycles), `make recovery`, `make multicycle`, `make four-state` and
 sign-off's lock, design, bench, coverage and mutant checks pass (record
 `repairs_fourth`). RTL freeze is declared again at 469704b; the outline is unchanged.
-The last finished layout is u26 of c955c17, described below. The layout of 469704b,
-run b27, is routed (r27: 119 router violations at the routing stage's bound, setup
--1.268 ns at 156 link_clk endpoints on the stage's own extraction) and its route fix
-stage has not finished; its rows in the targets table go up to global routing.
+The last finished layout is u26 of c955c17; the layout of 469704b, run b27, has not
+finished.
 
-**Layout of c955c17: routed, and its whole sign-off run says SIGNOFF FAIL.** Run b26
-(flow of commit f3c2d79) took the RTL from synthesis through global routing with no
-overflow after its repair, its detailed route r26 ended with 4 router violations, and
-the route fix stage u26 took them to 0 and 64 antenna nets to 0. The whole sign-off
-run s26 on u26 (`ECO=0`, recorded in `runs/signoff.csv`) passes 25 checks, routing,
-DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants,
-crossings, power (71.79 mW) and IR drop among them. It fails on two: antenna, only
-because the pending row of u24's antenna net was still listed (no net of u26 breaks
-the rule; the row is removed), and clocks, whose slew at the typical
-corner is 323.94 ps at u_packer.entry_data[1]/CLK (2 pins over 150 ps). Setup misses
-by 0.802 ns at 70 endpoints (the FIFO write words to the banks), hold by 0.038 ns at
-the slow corner at 3 endpoints and by 0.018 ns at the fast corner at 2, and 219 pins
-are over the slew limit at the slow corner, 19 at the typical and 7 at the fast
-corner. Each figure is better than u24's (-1.072 ns at 392 endpoints, hold -0.304 ns,
-790 slew pins). Against the misses stated for c20 of the old RTL (setup -0.060 ns at
-1 endpoint, 111 slew pins at the slow corner and none at the others, link_clk
-insertion 2.588 ns and skew 0.674 ns, hold and clock slew met) setup, hold, slew,
-clock slew and link_clk insertion and skew are worse, so that bound is not reached;
-antenna and routing meet it, and the trunk report has 6 breaks (c20: 37). The closing
-round (`make eco-close ECO=6`, useful skew off and every net routed again from its
-guides) was not run on u26 in the session. The hand-off set of u26 (`make handoff RUN=u26` at commit bcffd78, 17 files) is built
-and its integration check passes; it is an engineering drop of a layout that is not
-signed off. The release notes in `doc/` still describe the earlier drop of z22 (RTL
-6414e3c) and have not been rewritten for u26.
+**Layout of 469704b: not finished.** Run b27 (the flow scripts of f3c2d79, unchanged,
+12 threads) took the repaired RTL from synthesis through placement, the clock trees
+(link_clk insertion 2.421 ns and skew 0.320 ns on placement parasitics) and global
+routing (no overflow after the stage's repair). Its detailed route r27 ended at the
+routing stage's bound of 10 iterations with 119 router violations and 52 nets over
+the antenna ratio, and on its own extraction setup is -1.268 ns at 156 link_clk
+endpoints (the packer's word registers to the FIFO banks' input registers) and
+-0.275 ns at 127 pix_clk endpoints (u_timing.region to u_line_store). Its route fix
+stage had 40 markers left in its first session when this file was written, and did
+not finish within the session; there is no final database, GDS, view or sign-off run
+of 469704b. The closing round (`make eco-close ECO=6`) has not run on it.
+
+**Last finished layout: u26 of c955c17, SIGNOFF FAIL.** Its figures stand in the
+targets table as misses. The whole sign-off run s26 on u26 (`ECO=0`, recorded in
+`runs/signoff.csv`) passes 25 checks, routing, DRC, LVS, equivalence, gate-level
+simulation, bench, coverage, mutants, crossings, power (71.79 mW) and IR drop among
+them, and fails on clocks (slew 323.94 ps at the typical corner at
+u_packer.entry_data[1]/CLK, 2 pins over 150 ps) and on antenna, only by a stale
+pending row since removed. Setup misses by 0.802 ns at 70 endpoints (the FIFO write
+words to the banks), hold by 0.038 ns at the slow corner and 0.018 ns at the fast
+corner, and 219 pins are over the slew limit at the slow corner, 19 at the typical
+and 7 at the fast corner. The hand-off set of u26 (`make handoff RUN=u26` at commit
+bcffd78, 17 files) passes its integration check; it is an engineering drop of a
+layout that is not signed off and of the RTL before the STATUS repair. The release
+notes in `doc/` describe the earlier drop of z22 (RTL 6414e3c) and have not been
+rewritten.
+
+Against the bound stated for a layout that still misses, the misses stated for c20
+before the repairs (setup -0.060
+ns at one endpoint, 111 slew pins at the slow corner and none at the typical and fast
+corners, link_clk skew 0.674 ns, insertion at most 2.7 ns, clock slew at most 0.3 ns
+with sign-off's clocks check passing, hold met at both corners, no antenna net, no
+router violation, at most 37 trunk breaks, a starting utilization that the targets
+check passes), u26 misses setup, hold, the slew pins at all three corners, link_clk
+insertion (2.877 ns) and skew (0.866 ns), clock slew (0.421 ns) and the starting
+utilization (46.74%); it meets antenna, routing and the trunk bound (6 breaks).
 
 Each row of the targets table names its run. b27 (and its routing stage r27) is of
 the repaired RTL 469704b; u26 and s26 are of c955c17, whose layout and sign-off
@@ -86,8 +96,8 @@ each run.
 | Setup and hold after detailed routing | slack at least 0 | not met on u26: setup -0.802 ns at the slow corner in func at 70 of 16,411 endpoints (u_fifo_write.word_side[15] to fifo_bank[4].u_sram.a_data[6]); hold -0.038 ns at the slow corner at 3 endpoints (fifo_bank[3] write data), -0.002 ns at the typical corner at 1 and -0.018 ns at the fast corner at 2 (fifo_bank[0]'s read address to fifo_bank[4]'s B_ADDR); the closing round has not run on u26 | run u26, sign-off's slack check (run s26) |
 | Slew and capacitance after routing | Liberty and SDC limits | not met on u26: 219 pins over the 0.6 ns slew limit at the slow corner (1.24 ns at worst, _60278_/A), 19 at the typical and 7 at the fast corner | run u26, sign-off's electrical check (run s26) |
 | Detailed routing | no violation | met: sign-off's routing check passes (5.971 m of wire); the router's count 0 after the route fix stage (r26 left 4); no net over the antenna ratio (sign-off's antenna check finds none; its FAIL in s26 is the stale pending row of u24, removed) | run u26, sign-off's routing and antenna checks (run s26) |
-| Starting utilization, 2:1 outline | 46% | not met by the check's bound: 46.74% (922,314 um2 of cells over 1,973,430 um2 of rows), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2); final utilization 62.74% | `scripts/check_targets.tcl` on u26 |
-| Cell count | planned size from one synthesis (specification section 1) | 54,455 after synthesis of c955c17 (run b26; sign-off's size check counts 54,446); on the final layout 26,584 cells added after synthesis (16,211 repair, 4,232 clock buffers, 354 clock gates, 2,483 ties, 1,363 bypass, 760 hold buffers, 378 diodes, 404 port and 399 macro output buffers) and 2,593 resized | run b26, `make cell-kinds` on u26, sign-off run s26 |
+| Starting utilization, 2:1 outline | 46% | not met by the check's bound: 46.74% on b27's floorplan (922,455 um2 of cells after scan replacement over 1,973,430 um2 of rows; 46.74% on u26 by `scripts/check_targets.tcl`), core 2517.60 x 1258.74 um, die 2537.76 x 1281.42 um (3,251,936 um2 against the locked goal of at most 3,252,000 um2); the frozen 333 rows are kept, since the 335 rows that come nearest 46% make a die over the locked area; final utilization of u26 62.74% | floorplan stage of run b27; `scripts/check_targets.tcl` on u26 |
+| Cell count | planned size from one synthesis (specification section 1) | 54,416 after synthesis of 469704b (run b27); on u26 (c955c17, 54,455 after synthesis) 26,584 cells added after synthesis (16,211 repair, 4,232 clock buffers, 354 clock gates, 2,483 ties, 1,363 bypass, 760 hold buffers, 378 diodes, 404 port and 399 macro output buffers) and 2,593 resized | run b27's synthesis, `make cell-kinds` on u26, sign-off run s26 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | link_clk, pix_clk | not met: link_clk 2.877 / 0.866 ns at the slow corner with max RC (latest fifo_bank[3].u_sram.u_macro/A_CLK, earliest lane[2].u_decode.msa_data[22]), pix_clk 2.070 / 0.333 ns; fast corner with min RC link_clk 1.246 / 0.373 ns, pix_clk 0.872 / 0.113 ns | run u26, `make clock-checks` with the views' max and min SPEF |
 | Clock slew at most 0.3 ns | every clock-tree pin | not met: link_clk 0.421 ns at u_packer.entry_data[1]/CLK at the slow corner with max RC, behind the entry gate clone u_packer.g_entry[12].u_entry_gate.u_cell_fifo2_5 (0.399 ns at its GCLK), and 0.327 ns at clkbuf_1_1_0_link_clk_tap_fifo2_net/A; pix_clk 0.171 ns, pclk 0.105 ns; sign-off's clocks check fails at the typical corner (323.94 ps at the same pin, limit 150 ps) | run u26, `make clock-checks`; run s26 |
 | Trunks on Metal4 and Metal5 at double width | trunk report without exception | not met: 6 breaks on 2 trunk nets (link_clk_trunk_n12_net and n8_net), short Metal2 and Metal3 pieces next to their pins (u24: 13) | run u26, `scripts/clock_trunk_report.tcl` (`make clock-checks`) |
@@ -150,15 +160,22 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- The layout of c955c17, u26, is not signed off (run s26, SIGNOFF FAIL): setup -0.802
-  ns at 70 endpoints at the slow corner, from the FIFO write words to the banks' write
-  data; hold -0.038 ns at the slow corner and -0.018 ns at the fast one; 219 pins over
-  the slew limit at the slow corner, 19 at the typical and 7 at the fast; clock slew
-  323.94 ps at the typical corner at u_packer.entry_data[1]/CLK (limit 150 ps); link_clk
-  insertion 2.877 ns and skew 0.866 ns. Against the misses stated for c20 (setup -0.060
-  ns at 1 endpoint, 111 slew pins, none at the typical and fast corners, link_clk skew
-  0.674 ns, hold met) every one of these is worse, so the bound that the issue set is
-  not met. The closing round (`make eco-close ECO=6`) was not run on u26.
+- The layout of the repaired RTL 469704b, run b27, is not finished: its detailed
+  route r27 left 119 router violations and 52 antenna nets, and its route fix stage
+  did not end within the session; setup on r27's own extraction is -1.268 ns at 156
+  link_clk endpoints (u_packer.word_head and word_select to the FIFO banks' input
+  registers, through long wires with bypass and wire buffers, bypass_44 driving 0.42
+  pF) and -0.275 ns at 127 pix_clk endpoints. No closing round, sign-off run, view or
+  hand-off set of 469704b exists.
+- The last finished layout, u26 of c955c17, is not signed off (run s26, SIGNOFF FAIL):
+  setup -0.802 ns at 70 endpoints at the slow corner, from the FIFO write words to the
+  banks' write data; hold -0.038 ns at the slow corner and -0.018 ns at the fast one;
+  219 pins over the slew limit at the slow corner, 19 at the typical and 7 at the fast;
+  clock slew 323.94 ps at the typical corner at u_packer.entry_data[1]/CLK (limit 150
+  ps); link_clk insertion 2.877 ns and skew 0.866 ns; starting utilization 46.74%. Each
+  is worse than the misses stated for c20 (setup -0.060 ns at 1 endpoint, 111 slew
+  pins, none at the typical and fast corners, link_clk skew 0.674 ns, hold met). The
+  closing round (`make eco-close ECO=6`) was not run on u26.
 - The format gate's enable path from lane[1].u_decode.msa_count[2] misses its gating
   check by 0.165 ns at the clock tree stage, which puts 4 skew buffers ahead of the
   gate's clock pin (run b26, link_clk insertion 2.865 ns on placement parasitics).
@@ -173,7 +190,7 @@ Open (also in `signoff/pending`):
   gate netlist free of a glitch on the format gate's enable at the first edge.
 - The kit's extra DRC rules are left out of the working runs (`[decks] extra_rules =
   false`), as a release run leaves them out above 10,000 cells.
-- Three mutants survive on c955c17, 13, 20 and 30 (mutant 10 is set aside by the
+- Three mutants survive on 469704b, 13, 20 and 30 (mutant 10 is set aside by the
   check's rule and redrawn). 20 is proved unobservable at the ports and 13 only under
   a stream rule outside which it is observable (`make mutant-proofs`, record
   `mutants`); 30, the gearbox mutant, is proved under the size rule.
@@ -185,7 +202,7 @@ Open (also in `signoff/pending`):
 - The block is above the 31,000 cells first estimated; the specification states the
   planned size from one synthesis.
 - `make signoff` from a clean clone and the release run have not been run, and the
-  release and integration notes have not been rewritten for the drop of u26.
+  release and integration notes have not been rewritten since the drop of z22.
 
 ## Use
 
@@ -198,7 +215,7 @@ is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, testbench, mutant and coverage checks, the latency testbench, `make recovery`, `make multicycle`, the flow through placement with its checks, the four-state netlist run and `signoff run --early` on the placed database |
 | `make bench` | sign-off's testbench check alone |
-| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=0` (the default) the final database is the route fix stage's, with `ECO=4` the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and the route fix stage (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=5` adds the closing round (`make eco-close`: weak clock drivers sized, useful skew if `ECO_CLOSE_SKEW=1`, slew drivers sized, setup sizing and hold, then every net routed again from its guides, or only the changed nets with `ECO_CLOSE_REROUTE=touched`) on the sizing round's database and `ECO=6` the closing round on the route fix stage's (`ECO_CLOSE_SLEW=0` leaves out its slew sizing); the layout of record u26 uses `ECO=0`; the sizing round last ran at commit 94aec1a (z22) and the closing round at e0a2d80 (c25, stopped), neither on c955c17; `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
+| `make place`, `make cts`, `make grt`, `make route`, `make route-fix`, `make eco-size` | the flow into `build/flow`, stage by stage; with `ECO=0` (the default) the final database is the route fix stage's, with `ECO=4` the sizing and hold round's (`flow/eco_size.tcl`, which also routes again the nets of `flow/drc_nets.txt`) on the route fix stage's, and the route fix stage (`flow/route_fix.sh`, which routes the main route's last markers again, in a new session with guides round the macros where a net shorts to a macro's Metal5 straps, and repairs antennas); `ECO=5` adds the closing round (`make eco-close`: weak clock drivers sized, useful skew if `ECO_CLOSE_SKEW=1`, slew drivers sized, setup sizing and hold, then every net routed again from its guides, or only the changed nets with `ECO_CLOSE_REROUTE=touched`) on the sizing round's database and `ECO=6` the closing round on the route fix stage's (`ECO_CLOSE_SLEW=0` leaves out its slew sizing); the last finished layout u26 and run b27 use `ECO=0`; the sizing round last ran at commit 94aec1a (z22) and the closing round at e0a2d80 (c25, stopped), neither on c955c17 or 469704b; `ECO=1` to `ECO=3` select the ECO chain that made c20 on the RTL of b2bfbf7 (`make eco`, `make eco-size`, `make eco-close`, last run at commits 713f090, 9183dce and 8e6e698), which is outside the default build and CI |
 | `make gds views` | final database, GDS and the hand-off views (LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode) |
 | `make handoff RUN=z22` | the hand-off set in `build/handoff` (views, GDS, grade script, trunk report, notes and a manifest naming the run and commit), then the integration check on it |
 | `make test-handoff` | the integration check run on the built set, which must pass, and on five bad copies of it, each of which it must refuse |
