@@ -20,7 +20,7 @@ flow of commit 444343c (bypass buffers spread) from repair on; its hold after th
 tree is a removal check. b5 is p15's flow with a 340 um gap between the stacks and
 a 60 um east strip. r5 is the detailed routing of p15's global route, stopped in
 iteration 14 with 285 violations. b6 is the flow of commit 95f5713 with 110 um FIFO
-channels, b7 is b6 with b5's gap and strip, and b8 is b6 with a placement blockage in the gap beside the middle line store banks. r6 is the routing stage of commit a4bf79c on b6's global route (its row has the flow's own extraction and the router's count after the antenna rounds), and s6 the whole sign-off run on r6's final database (setup at the slow corner, hold at the slow corner, sign-off's routing rule violations). g9 is b6's clock tree database routed globally by a trial stage that routes only the trunk nets as clock nets (Metal4 and Metal5), stopped in its antenna repair. b9 and b10 are the flow of commit 4bf9653 with the line store arrangements edges and pairs and a fixed buffer at every SRAM output, from b6's netlist, with the global routing stage of commit fda6ba9, and b11 is the same flow with the column arrangement. g10 and g11 are b6's clock tree database through the global routing stage of commit fda6ba9 (antenna repair without and with -allow_congestion; g10 was stopped in the repair). b12 is the first closure run: RTL b2bfbf7, the edges arrangement and the flow of commit 436f608. g12 is b12's clock tree database routed globally with 50 congestion iterations. b13 and b14 are b12's netlist with 130 and 150 um FIFO channels (flow of commit 148f07a), and d13 is a probe of the routing stage on b13's global route, stopped in iteration 2. r13 is the routing stage of commit 7e5089a on b13's global route (its row has the flow's own extraction at the nominal corner and the router's count), q13 the sign-off checks routing, antenna, drc, lvs, slack, clocks and electrical on r13's final database, and s13 the whole sign-off run on it (setup at the slow corner, hold at the fast corner, TNS of both clocks in func). e13, e14 and e15 are the ECO stage on r13 (commits 8577ead, 98c4c3a and 4043a90), all stopped in their detailed route. e16 is the ECO stage of commit c5fd06b on r13 (its row has the stage's extraction scaled 1.12 and 0.88, timed again in a scratch session with the right factors, and the router's count), and s16 the whole sign-off run on e16's final database (setup at the slow corner, hold at the fast corner in shift, TNS in func, and sign-off's routing rule violations, which come from the router's patches that the stage's order lost). e17 is the ECO stage of commits b874171 and 713f090 on r13 (stage's own extraction with the right factors, hold at the slow corner, the router's count), q17 sign-off's antenna, electrical and slack checks on e17's final database, and s17 the whole sign-off run on it (recorded). a17 is a scratch round of diodes on e17's routed wires and a route of the database as it stood (antenna nets in place of the overflow). e18 is the ECO stage of commit ae91a78 (1.2 more capacitance in the slow corner's estimates) on r13, stopped by GRT-0232 in its setup repair (slack after repair_design on its estimates). z17 is the sizing and antenna round (make eco-size, commit 9183dce) on e17; its first four starts wrote no database (record closure_fourth), and its row is the fifth start's own extraction after the route (hold at the slow corner) with the router's count. w17 is the whole sign-off run on z17's final database (setup at the slow corner, hold at the fast corner, TNS in func), and x17 the same run again after the antenna check's stale pending row was removed (recorded, SIGNOFF OPEN). z18 is the sizing round with buffers from repair_design and the main route's trunk guides on e17 (slack of its repair on e17's extraction before the route, hold at the slow corner), stopped in or before its route in its first four starts, and in its fifth start after iteration 3 of its route (the router's count then). c19 and c20 are the closing round (make eco-close) on z17, with and without repair_design (commit 8e6e698 for c20; rows of the stage's own extraction after the route, c19's hold not read, c20's at the fast corner, and the router's count), and s20 the whole sign-off run on c20's final database (recorded, SIGNOFF OPEN; setup at the slow corner, hold at the fast corner, TNS in func). c21 is the closing round of branch c21 (commit 19acfa8: buffers counted against the range, series buffers removed, the ECO stage's trunk guides) on z17, and s21 its whole sign-off run (SIGNOFF FAIL on clock slew, not taken). b22 is the flow, its scripts unchanged since run c20, on the repaired RTL (merge 6414e3c, record repairs) from synthesis on a new machine with no stage kept. r22 is its routing stage (the stage's own extraction at the slow corner, hold at the fast corner, the router's count after its bound of 10 iterations), and f22 the route fix stage of make route-fix on r22, stopped with 6 shorts left after two of its routes. u22 is the route fix stage of commit 5c7aabc on r22 in two sessions (the first took r22's 22 markers to 6 shorts of three nets to fifo_bank[0]'s Metal5 straps, the second gave those nets guides round the macros and routed to no violation, then two antenna rounds took 55 nets to 0); its row is the stage's own extraction scaled 1.12 and 0.88 with the func mode's path exceptions (setup at the slow corner, hold the worse of both corners, -0.100 ns at the slow one and -0.003 ns at the fast one), 3,166 pins over the slew limit at the slow corner. s22 is the whole sign-off run on u22's final database (recorded, SIGNOFF FAIL on one DRC marker; setup at the slow corner, TNS in func, hold at the slow corner, sign-off's routing rule violations). z22 is the sizing and hold round (make eco-size ECO=4, commit 94aec1a) on u22 (its row: the stage's own extraction after its route, setup at the slow corner, hold at the fast corner, the router's count), and w22 the whole sign-off run on z22's final database (recorded, SIGNOFF OPEN; setup at the slow corner, TNS in func, hold at worst). b24 is the flow of commit b13642e (repair at global route) on the RTL of the second repairs (f7c297d, record repairs_second) from synthesis; its groute row is the stage's report after the repair and the incremental route (overflow of both routes). r24 is its routing stage (the stage's own extraction, hold at the fast corner, the router's count after 9 iterations), u24 the route fix stage on r24 (its own extraction scaled 1.12 and 0.88 with the path exceptions; hold at the slow corner), and s24 the whole sign-off run on u24's final database (ECO=0; recorded, SIGNOFF FAIL on one antenna net; setup at the slow corner, hold at the slow corner, pix_clk not read). b24, r24 and u24 were built again on a new machine from commit 49bd209 with the same figures (record repairs_second). c25 is the closing round of commit e0a2d80 (make eco-close ECO=6) on u24, and k25 the same round without its slew sizing (ECO_CLOSE_SLEW=0) in a second work tree; both were stopped in their detailed route at the session's end, so their rows have no figures of a routed layout (the preparation's own estimate is in the record). b26 is the flow of commit f3c2d79 (the lane-count multicycle path read from the clock tree on, weak clock buffers sized and the repair on scaled slow-corner wires at global route) on the RTL of the third repair (c955c17, record repairs_third) from synthesis; a first start of the same RTL without the path exception at the tree was stopped in its global routing stage (record repairs_third). Its groute row is the stage's report after the repair and the incremental route, on the platform's wire values. r26 is its routing stage (the stage's own extraction, hold at the fast corner, the router's count after its bound of 10 iterations), u26 the route fix stage on r26 (its own extraction scaled 1.12 and 0.88 with the path exceptions; hold at the slow corner, -0.031 ns at the fast one), and s26 the whole sign-off run on u26's final database (ECO=0; recorded, SIGNOFF FAIL on clock slew and u24's stale antenna row; setup at the slow corner, hold at the slow corner, pix_clk not read). b27 is the flow of commit f3c2d79's scripts, unchanged, on the RTL of the fourth repair (469704b, record repairs_fourth) from synthesis on a new machine, 12 threads; its groute row is the stage's report after the repair and the incremental route, on the platform's wire values. r27 is its routing stage (the stage's own extraction, the router's count after its bound of 10 iterations); the route fix stage on r27 did not end within the session (40 markers left in its first pass; record repairs_fourth). Runs from p10 on use the RTL of commit 728159d with the
+channels, b7 is b6 with b5's gap and strip, and b8 is b6 with a placement blockage in the gap beside the middle line store banks. r6 is the routing stage of commit a4bf79c on b6's global route (its row has the flow's own extraction and the router's count after the antenna rounds), and s6 the whole sign-off run on r6's final database (setup at the slow corner, hold at the slow corner, sign-off's routing rule violations). g9 is b6's clock tree database routed globally by a trial stage that routes only the trunk nets as clock nets (Metal4 and Metal5), stopped in its antenna repair. b9 and b10 are the flow of commit 4bf9653 with the line store arrangements edges and pairs and a fixed buffer at every SRAM output, from b6's netlist, with the global routing stage of commit fda6ba9, and b11 is the same flow with the column arrangement. g10 and g11 are b6's clock tree database through the global routing stage of commit fda6ba9 (antenna repair without and with -allow_congestion; g10 was stopped in the repair). b12 is the first closure run: RTL b2bfbf7, the edges arrangement and the flow of commit 436f608. g12 is b12's clock tree database routed globally with 50 congestion iterations. b13 and b14 are b12's netlist with 130 and 150 um FIFO channels (flow of commit 148f07a), and d13 is a probe of the routing stage on b13's global route, stopped in iteration 2. r13 is the routing stage of commit 7e5089a on b13's global route (its row has the flow's own extraction at the nominal corner and the router's count), q13 the sign-off checks routing, antenna, drc, lvs, slack, clocks and electrical on r13's final database, and s13 the whole sign-off run on it (setup at the slow corner, hold at the fast corner, TNS of both clocks in func). e13, e14 and e15 are the ECO stage on r13 (commits 8577ead, 98c4c3a and 4043a90), all stopped in their detailed route. e16 is the ECO stage of commit c5fd06b on r13 (its row has the stage's extraction scaled 1.12 and 0.88, timed again in a scratch session with the right factors, and the router's count), and s16 the whole sign-off run on e16's final database (setup at the slow corner, hold at the fast corner in shift, TNS in func, and sign-off's routing rule violations, which come from the router's patches that the stage's order lost). e17 is the ECO stage of commits b874171 and 713f090 on r13 (stage's own extraction with the right factors, hold at the slow corner, the router's count), q17 sign-off's antenna, electrical and slack checks on e17's final database, and s17 the whole sign-off run on it (recorded). a17 is a scratch round of diodes on e17's routed wires and a route of the database as it stood (antenna nets in place of the overflow). e18 is the ECO stage of commit ae91a78 (1.2 more capacitance in the slow corner's estimates) on r13, stopped by GRT-0232 in its setup repair (slack after repair_design on its estimates). z17 is the sizing and antenna round (make eco-size, commit 9183dce) on e17; its first four starts wrote no database (record closure_fourth), and its row is the fifth start's own extraction after the route (hold at the slow corner) with the router's count. w17 is the whole sign-off run on z17's final database (setup at the slow corner, hold at the fast corner, TNS in func), and x17 the same run again after the antenna check's stale pending row was removed (recorded, SIGNOFF OPEN). z18 is the sizing round with buffers from repair_design and the main route's trunk guides on e17 (slack of its repair on e17's extraction before the route, hold at the slow corner), stopped in or before its route in its first four starts, and in its fifth start after iteration 3 of its route (the router's count then). c19 and c20 are the closing round (make eco-close) on z17, with and without repair_design (commit 8e6e698 for c20; rows of the stage's own extraction after the route, c19's hold not read, c20's at the fast corner, and the router's count), and s20 the whole sign-off run on c20's final database (recorded, SIGNOFF OPEN; setup at the slow corner, hold at the fast corner, TNS in func). c21 is the closing round of branch c21 (commit 19acfa8: buffers counted against the range, series buffers removed, the ECO stage's trunk guides) on z17, and s21 its whole sign-off run (SIGNOFF FAIL on clock slew, not taken). b22 is the flow, its scripts unchanged since run c20, on the repaired RTL (merge 6414e3c, record repairs) from synthesis on a new machine with no stage kept. r22 is its routing stage (the stage's own extraction at the slow corner, hold at the fast corner, the router's count after its bound of 10 iterations), and f22 the route fix stage of make route-fix on r22, stopped with 6 shorts left after two of its routes. u22 is the route fix stage of commit 5c7aabc on r22 in two sessions (the first took r22's 22 markers to 6 shorts of three nets to fifo_bank[0]'s Metal5 straps, the second gave those nets guides round the macros and routed to no violation, then two antenna rounds took 55 nets to 0); its row is the stage's own extraction scaled 1.12 and 0.88 with the func mode's path exceptions (setup at the slow corner, hold the worse of both corners, -0.100 ns at the slow one and -0.003 ns at the fast one), 3,166 pins over the slew limit at the slow corner. s22 is the whole sign-off run on u22's final database (recorded, SIGNOFF FAIL on one DRC marker; setup at the slow corner, TNS in func, hold at the slow corner, sign-off's routing rule violations). z22 is the sizing and hold round (make eco-size ECO=4, commit 94aec1a) on u22 (its row: the stage's own extraction after its route, setup at the slow corner, hold at the fast corner, the router's count), and w22 the whole sign-off run on z22's final database (recorded, SIGNOFF OPEN; setup at the slow corner, TNS in func, hold at worst). b24 is the flow of commit b13642e (repair at global route) on the RTL of the second repairs (f7c297d, record repairs_second) from synthesis; its groute row is the stage's report after the repair and the incremental route (overflow of both routes). r24 is its routing stage (the stage's own extraction, hold at the fast corner, the router's count after 9 iterations), u24 the route fix stage on r24 (its own extraction scaled 1.12 and 0.88 with the path exceptions; hold at the slow corner), and s24 the whole sign-off run on u24's final database (ECO=0; recorded, SIGNOFF FAIL on one antenna net; setup at the slow corner, hold at the slow corner, pix_clk not read). b24, r24 and u24 were built again on a new machine from commit 49bd209 with the same figures (record repairs_second). c25 is the closing round of commit e0a2d80 (make eco-close ECO=6) on u24, and k25 the same round without its slew sizing (ECO_CLOSE_SLEW=0) in a second work tree; both were stopped in their detailed route at the session's end, so their rows have no figures of a routed layout (the preparation's own estimate is in the record). b26 is the flow of commit f3c2d79 (the lane-count multicycle path read from the clock tree on, weak clock buffers sized and the repair on scaled slow-corner wires at global route) on the RTL of the third repair (c955c17, record repairs_third) from synthesis; a first start of the same RTL without the path exception at the tree was stopped in its global routing stage (record repairs_third). Its groute row is the stage's report after the repair and the incremental route, on the platform's wire values. r26 is its routing stage (the stage's own extraction, hold at the fast corner, the router's count after its bound of 10 iterations), u26 the route fix stage on r26 (its own extraction scaled 1.12 and 0.88 with the path exceptions; hold at the slow corner, -0.031 ns at the fast one), and s26 the whole sign-off run on u26's final database (ECO=0; recorded, SIGNOFF FAIL on clock slew and u24's stale antenna row; setup at the slow corner, hold at the slow corner, pix_clk not read). b27 is the flow of commit f3c2d79's scripts, unchanged, on the RTL of the fourth repair (469704b, record repairs_fourth) from synthesis on a new machine, 12 threads; its groute row is the stage's report after the repair and the incremental route, on the platform's wire values. r27 is its routing stage (the stage's own extraction, the router's count after its bound of 10 iterations); the route fix stage on r27 did not end within the session (26 markers after its first session, the second routing; record repairs_fourth). Runs from p10 on use the RTL of commit 728159d with the
 flow of commit e25875c or later.
 
 =====  ==========  ===============  =========  ========  ========  ========  ========  ==========  ===========  ========================

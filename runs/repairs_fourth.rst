@@ -97,6 +97,8 @@ coverage and mutant checks        lines and 97.4% branches by the design's own b
                                   run, which does not catch the fault
 ``scripts/four_state.sh``         FOUR-STATE PASS on run b27's synthesized netlist,
                                   2,406 pixel cycles, no unknown control output
+``tests/mutants/run.sh``          MUTANT PROOFS PASS: 14 tasks (the proofs of the
+                                  surviving mutants and their bad inputs)
 ================================  =====================================================
 
 Layout b27
@@ -148,11 +150,13 @@ change would have to address; neither was tried in this session.
 
 The route fix stage (``flow/route_fix.sh``) started on r27's 119 markers: one net
 (net62359) got guides round the macros over 85 GCells, wires were removed from 1,457
-nets and the 23 trunk nets, and its first pass's route stood at 40 markers after its
-iterations had come down from 2,346, when this record was written (5 h 25 min into
-the session). The stage did not end within the session, so b27 has no final
-database, GDS, views, clock checks or sign-off run, and u26 of c955c17 stays the last
-finished layout.
+nets and the 23 trunk nets, and its first session's route came down from 2,346
+markers to 26, after which the session ended for new guides (status 3). The second
+session gave net64856 guides round the macros over 84 GCells and removed the wires of
+1,016 nets and the 23 trunk nets; it was routing when this record was written (5 h
+50 min into the session), with the antenna rounds still to come. The stage did not
+end within the session's landing time, so b27 has no final database, GDS, views,
+clock checks or sign-off run, and u26 of c955c17 stays the last finished layout.
 
 Not run in the session: the route fix stage to its end, the closing round, the final
 stage, GDS and views of b27, its sign-off run, the project's clock, trunk, target

@@ -42,8 +42,9 @@ routing stage's bound of 10 iterations with 119 router violations and 52 nets ov
 the antenna ratio, and on its own extraction setup is -1.268 ns at 156 link_clk
 endpoints (the packer's word registers to the FIFO banks' input registers) and
 -0.275 ns at 127 pix_clk endpoints (u_timing.region to u_line_store). Its route fix
-stage had 40 markers left in its first session when this file was written, and did
-not finish within the session; there is no final database, GDS, view or sign-off run
+stage ended its first session at 26 markers (down from 119) and was routing in its
+second when this file was written, with its antenna rounds still to come; it did not
+finish within the session, and there is no final database, GDS, view or sign-off run
 of 469704b. The closing round (`make eco-close ECO=6`) has not run on it.
 
 **Last finished layout: u26 of c955c17, SIGNOFF FAIL.** Its figures stand in the
@@ -87,7 +88,7 @@ each run.
 | Testbench, 12 runs from the specification, the header_drop and extra_units runs, the thirteen repair runs and clear_in_flight | all pass | all 28 runs pass on 469704b (sign-off's bench check runs the 12 of design.json, its coverage and mutant checks all 28); the first nine repair runs each fail on the RTL of 4b1c2d7, symbol_rounding and msa_behind_discard on 6414e3c, blank_line_count on f7c297d, status_format on c955c17; clear_in_flight fails on the fault of `tests/faults/faults.txt` | sign-off's lock, design, bench, coverage and mutant checks on 469704b, `make faults`, `make repairs` and `make repairs-before` (record `repairs_fourth`) |
 | Throughput, workload run | at least 4000 pixels per 1,000 link cycles | 4000 (port side and FIFO side) | bench `test=workload` in sign-off's bench check on 469704b (record `repairs_fourth`) |
 | Latency, last symbol to FIFO write | at most 12 link cycles | 12 at worst (1,152 of 96,000 units) | `make latency` on 469704b (record `repairs_fourth`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (86.7% by the design's own bench), control 100%; survivors 13, 20 and 30, mutant 10 set aside by the check's rule and redrawn; 20 is proved unobservable and 13 under a stated condition (`make mutant-proofs`, record `mutants`) | sign-off's mutants check on 469704b (record `repairs_fourth`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (86.7% by the design's own bench), control 100%; survivors 13, 20 and 30, mutant 10 set aside by the check's rule and redrawn; 20 is proved unobservable and 13 under a stated condition (`make mutant-proofs`, 14 tasks pass on 469704b; record `mutants`) | sign-off's mutants check and `make mutant-proofs` on 469704b (record `repairs_fourth`) |
 | Multicycle path inside link_clk | a testbench assertion, seen to fail on a bad input | `make multicycle`: 17 lane-count changes in 4 bench runs, 8 of them while a frame was being packed, 0 violations; `make multicycle-fault`: 41 violations on an msa_capture whose resync leaves packing_state set | both on 469704b (record `repairs_fourth`) |
 | Coverage, lines and branches | 90% | 98.3% lines, 97.4% branches by the design's own bench | sign-off's coverage check on 469704b (record `repairs_fourth`) |
 | Setup, slow corner, after the clock tree | slack at least 0 | link_clk -0.300 ns at 8 endpoints, pix_clk -0.099 ns at 7 | run b27, placement parasitics |
@@ -162,7 +163,7 @@ Open (also in `signoff/pending`):
 
 - The layout of the repaired RTL 469704b, run b27, is not finished: its detailed
   route r27 left 119 router violations and 52 antenna nets, and its route fix stage
-  did not end within the session; setup on r27's own extraction is -1.268 ns at 156
+  (26 markers after its first session) did not end within the session; setup on r27's own extraction is -1.268 ns at 156
   link_clk endpoints (u_packer.word_head and word_select to the FIFO banks' input
   registers, through long wires with bypass and wire buffers, bypass_44 driving 0.42
   pF) and -0.275 ns at 127 pix_clk endpoints. No closing round, sign-off run, view or
